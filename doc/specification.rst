@@ -1,0 +1,623 @@
+===========================
+Palmarosa-VRU specification
+===========================
+
+Palmarosa-VRU is the vault request unpacker of one link of the memory cube. It
+takes CRC-checked packets from the link layer as 128-bit flits on clk_lnk,
+brings them into clk_core through a dual-clock FIFO, and splits every packet
+into a header, a payload and a tail. The payload is stored in the packet
+buffer, and a 64-bit descriptor is written to the queue of one of 16 vaults.
+An ordering tracker holds back any request that overlaps a write or atomic of
+its vault still in flight. A 16-way arbiter sends one 32-byte request with byte
+enables per core cycle to the vault switch, against per-vault credits. An
+atomic is sent as a read, its line comes back on the atomic read-return port,
+and the block writes the modified line back as a request of its own. Buffer
+space that a request frees returns to the link as tokens. An AXI4-Lite port on
+clk_cfg carries the address map and the error counters.
+
+The block is one flat level, module ``vru``, with one parameter:
+
+========================  =======  =====  ====================================
+parameter                 default  range  meaning
+========================  =======  =====  ====================================
+``TRACKER_DEPTH``         16       6..20  tracker entries per vault
+========================  =======  =====  ====================================
+
+The ports are specified in the interface specification. This document
+describes what the block does with them.
+
+Units
+=====
+
+=======================  ===============  =====================================
+unit                     module           content
+=======================  ===============  =====================================
+link FIFO                vru_link_fifo    flit port registers on clk_lnk, cut
+                                          flag, 8 entries of 132 bits in flops,
+                                          Gray pointers, read side on clk_core
+parser                   vru_parser       framing, header and tail split,
+                                          decode, error checks, vault map,
+                                          chunk allocation, payload steering,
+                                          descriptor, drops
+packet buffer            vru_pkt_buf      8 SRAMs of 128 x 64, chunk free list,
+                                          chunk link table
+token return             vru_token        token counter, drain wait,
+                                          advertisement, ``tok_count`` register
+vault queue (16)         vru_vault_queue  one SRAM of 64 x 64, head prefetch,
+                                          request split counter
+ordering tracker         vru_tracker      ``TRACKER_DEPTH`` entries per vault in
+                                          flops, hold bits, allocate, retire
+arbiter                  vru_arbiter      credit counters, write-backs first,
+                                          16-way round robin
+request path             vru_req_path     buffer read, bank select and
+                                          alignment, atomic ALU, ``req_*``
+                                          register
+atomic engine            vru_atomic       line store of two SRAMs of 64 x 64,
+                                          line free list, ready list
+configuration            vru_cfg          AXI4-Lite slave on clk_cfg, map and
+                                          counters on clk_core
+=======================  ===============  =====================================
+
+SRAMs, clock gates, synchronizers and the clock divider are instantiated only
+in the wrappers ``vru_sram_2p_128x64``, ``vru_sram_2p_64x64``, ``vru_icg``,
+``vru_sync``, ``vru_rst_sync`` and ``vru_clk_div``.
+
+Packets
+=======
+
+Flits
+-----
+
+A flit is 128 bits with three marks: valid, start of packet (sop) and end of
+packet (eop). A packet is one to nine flits. Its header is bits 63:0 of the
+first flit and its tail is bits 127:64 of the last flit, so a packet of n flits
+carries 16(n-1) bytes of payload. In a one-flit packet the header and the tail
+share the flit.
+
+Payload words are 8 bytes, little-endian (byte 0 in bits 7:0). Word 0 is bits
+127:64 of flit 0. Flit k (k from 1) carries word 2k-1 in bits 63:0 and word 2k
+in bits 127:64, except that bits 127:64 of the last flit are the tail. Payload
+byte j is byte j mod 8 of word j/8.
+
+Header
+------
+
+======  ========  ==============================================================
+bits    field     meaning
+======  ========  ==============================================================
+7:0     CMD       command code
+11:8    LNG       packet length in flits, 1 to 9
+20:12   TAG       host tag, returned on every request of the packet
+54:21   ADDR      byte address, 34 bits, bits 3:0 zero
+63:55             reserved, zero
+======  ========  ==============================================================
+
+The tail is ignored except by the masked write, whose bits 15:0 are the byte
+mask of its 16 payload bytes (bit i enables payload byte i).
+
+Commands
+--------
+
+==============  ===========================  ==============  =====
+CMD             operation                    size (bytes)    LNG
+==============  ===========================  ==============  =====
+0x10 + k        read                         16(k+1)         1
+0x20 + k        write                        16(k+1)         k+2
+0x30            masked write                 16              2
+0x40            atomic add                   16              2
+0x41            atomic swap                  16              2
+0x42            atomic bitwise OR            16              2
+0x43            atomic compare-and-swap      16              2
+==============  ===========================  ==============  =====
+
+k runs from 0 to 7, so reads and writes are 16 to 128 bytes in steps of 16.
+An atomic works on the 16-byte line at ADDR with the operand in payload words 0
+and 1. Words of the line and the operand are 64-bit little-endian integers.
+
+=====  ===========================================================================
+CMD    new line
+=====  ===========================================================================
+0x40   word 0 + operand word 0, word 1 + operand word 1, each modulo 2^64
+0x41   operand
+0x42   line OR operand
+0x43   word 0 = operand word 1 if word 0 equals operand word 0, else unchanged;
+       word 1 unchanged
+=====  ===========================================================================
+
+The write-back is sent whatever the result, also for a compare-and-swap that
+fails, because it releases the switch's hold on the block and the tracker slot.
+
+Boundary rule
+-------------
+
+A packet never crosses a 128-byte boundary of the address: ADDR[6:0] plus the
+size must not exceed 128. Because the vault map selects vaults at 128-byte
+granularity or coarser, a packet then falls in one vault and in at most four
+32-byte blocks of one 128-byte region. A packet that breaks the rule is dropped
+(see `Vault queues and drops`_).
+
+Address map
+===========
+
+The vault of a packet is (ADDR >> VAULT_SHIFT) & 15. VAULT_SHIFT is the
+``VAULT_MAP`` register, 7 to 30, and resets to 7, which interleaves the 16
+vaults at 128 bytes. A packet takes the map that is in effect when its header
+is parsed. Packets already parsed keep their vault, so the map must be changed
+only while no packet is in flight, because ordering is kept per vault.
+
+Registers
+---------
+
+The registers are read and written over AXI4-Lite (12-bit address, 32-bit
+data). They are clk_core registers, reset by rst_core_n.
+
+=============  ================  ===============  ============  ==================================
+offset         name              access           reset         content
+=============  ================  ===============  ============  ==================================
+0x000          ID                read only        0x56525501    identification
+0x004          VAULT_MAP         read/write       0x00000007    bits 4:0 VAULT_SHIFT, 7 to 30
+0x010          DROP_MALFORMED    clear on write   0             malformed packets dropped
+0x014          DROP_BOUNDARY     clear on write   0             packets across a 128-byte boundary
+0x018          DROP_CUT          clear on write   0             packets cut by a link reset
+0x01C          DROP_OVERFLOW     clear on write   0             packets without a free chunk
+0x020          CRD_UNEXPECTED    clear on write   0             unexpected credits
+0x024          AMO_UNEXPECTED    clear on write   0             unexpected line returns
+0x040 + 4v     DROP_FULL[v]      clear on write   0             queue-full drops of vault v, v 0..15
+=============  ================  ===============  ============  ==================================
+
+Counters are 32 bits and saturate at 0xFFFFFFFF. Any write to a counter clears
+it, whatever the data. A clearing write and an event in the same core cycle
+leave the counter at 1, so no event is lost. Reads have no side effects.
+
+A write completes with SLVERR and changes nothing when its offset is not in the
+table (unaligned offsets included), when it writes ID, when its strobes are not
+all set, or when it writes VAULT_MAP with a value outside 7 to 30 (upper bits
+included). A read of an offset not in the table completes with SLVERR and data
+0. Every other access completes with OKAY.
+
+Descriptors
+===========
+
+The parser writes one 64-bit descriptor to the vault queue when the tail of a
+packet arrives.
+
+=====  ========  ==============================================================
+bits   field     content
+=====  ========  ==============================================================
+3:0    KIND      0 read, 1 write, 2 masked write, 4 add, 5 swap, 6 or, 7 cas
+6:4    SIZE16    size / 16 - 1
+36:7   ADDR      ADDR[33:4]
+45:37  TAG       host tag
+53:46  CHUNK     first chunk of the payload, 0 for a read
+57:54  LNG       packet length in flits
+63:58            zero
+=====  ========  ==============================================================
+
+Packet buffer
+=============
+
+The buffer holds 512 flits of payload: eight SRAMs of 128 words of 8 bytes,
+1,024 words in 256 chunks of 32 bytes. Word position p (0 to 3) of chunk c is
+row c/2 of bank 4(c mod 2) + p. Payload word i of a packet is position i mod 4
+of the packet's chunk i/4. The chunks of a packet form a list: the descriptor
+holds the first, and a link table in flops (256 entries of 8 bits) holds the
+next. A masked write stores its tail word at position 2 of its only chunk, in
+the same cycle as payload words 0 and 1. A packet of n flits takes
+ceil((n-1)/2) chunks, none for a read.
+
+The two payload words of a flit fall in two positions, so in two banks, and the
+four words of a 32-byte request, aligned or 16 bytes off, take four different
+positions. Neither the parser nor the request path ever waits for a bank.
+Request lane L (bytes 8L to 8L+7 of the block) takes its word from position L
+when the packet is 32-byte aligned and position (L+2) mod 4 when it is 16 bytes
+off, in either bank half, so each lane is a one-hot 4:1 select.
+
+A chunk is freed when its last word has been read for a request, and at most
+two chunks are freed per core cycle. An atomic keeps its chunk, which holds the
+operand, until its write-back has been read out. A dropped packet frees its
+chunks when it is dropped.
+
+Tokens
+======
+
+The link spends one token per flit and sends no flit without one. Its pool
+holds 512 tokens, the size of the buffer, and starts empty with rst_core_n.
+Space returns as tokens:
+
+=====================================  =========================================
+event                                  tokens returned
+=====================================  =========================================
+a chunk freed, not the packet's last   2
+the last chunk of a packet freed       n - 2(chunks - 1), that is 2 or 3
+the last request of a read issued      1
+a packet dropped                       see `Vault queues and drops`_
+=====================================  =========================================
+
+``tok_count`` carries 0 to 7 tokens per core cycle. Tokens freed in a cycle
+reach ``tok_count`` within 4 core cycles of the buffer read or drop that frees
+them, while the returns average no more than 7 a cycle, which every sequence of
+well-framed packets respects (at most 3 tokens per request, and a drop returns
+the flits it received). Tokens are never lost. A link that breaks the framing
+rules can delay its tokens beyond that bound.
+
+After rst_core_n is released the block waits 64 core cycles (DRAIN_CYCLES),
+then advertises 512 tokens, 7 per cycle over 74 cycles. Until the
+advertisement starts, every flit that reaches the parser is discarded,
+uncounted and without a token, because it belongs to a packet sent before the
+reset. See `Resets`_.
+
+Vault queues and drops
+======================
+
+Each vault queue holds 64 descriptors in one SRAM. A descriptor holds its place
+from its enqueue until the last request of its packet has been granted. The
+head prefetch reads ahead so that one vault alone can be granted a
+single-request packet in every core cycle.
+
+The parser never stalls, because the link cannot be held. A packet that cannot
+be taken is dropped whole. Its chunks are freed, its tokens returned and its
+counter incremented. Each dropped packet is counted once, under the first
+reason found in flit order, and a header that is both malformed and across a
+boundary counts as malformed.
+
+==============  ==============================================================  =============================
+counter         reason                                                          tokens returned
+==============  ==============================================================  =============================
+DROP_MALFORMED  unknown CMD, LNG not as the command table, reserved bits set,   flits received, sop to eop
+                ADDR[3:0] not zero, eop before LNG flits, no eop at LNG flits,
+                flits without sop outside a packet
+DROP_BOUNDARY   ADDR[6:0] + size > 128                                          flits received, sop to eop
+DROP_CUT        packet open when the cut mark arrives, or sop while a packet    LNG of its header, or the
+                is open                                                         flits received if more
+DROP_OVERFLOW   no free chunk when one is needed                                flits received, sop to eop
+DROP_FULL[v]    vault v holds 64 descriptors when the tail arrives              LNG
+==============  ==============================================================  =============================
+
+A packet found malformed before its eop is discarded up to its eop, or up to
+the next sop or cut mark, as one drop. A run of flits without sop outside a
+packet, up to and including its eop, is one malformed drop. A cut packet
+returns the whole of its header's length because the link debited the whole
+packet. A link that keeps its tokens never causes DROP_OVERFLOW, as derived in
+`Sizes and margins`_.
+
+The link may send up to 512 packets to one vault, against 64 places in its
+queue. To avoid queue-full drops, the host must keep no more than 64 packets
+outstanding to any one vault.
+
+Requests
+========
+
+A packet touches the 32-byte blocks b0 = ADDR[6:5] to b1 = (ADDR + size -
+1)[6:5] of its region. It makes one request per block, in ascending order.
+
+==========  ======================================================================
+field       content
+==========  ======================================================================
+req_vault   vault of the packet
+req_kind    0 read, 1 write or masked write, 2 atomic read, 3 atomic write-back
+req_addr    ADDR[33:5] of the block
+req_be      bytes of the block covered by the packet; a masked write ANDs its mask
+            in (payload byte i is block byte 16 ADDR[4] + i); an atomic read and a
+            write-back enable the 16 bytes of the line
+req_data    byte i of the block in bits 8i+7:8i; zero for reads and atomic reads
+req_tag     TAG of the packet
+req_id      tracker slot for a write and a write-back, line for an atomic read,
+            0 for a read
+==========  ======================================================================
+
+Write data lane L of block b is payload word i = 4(b - b0) + L - 2 ADDR[4]
+when 0 <= i < size/8, and zero with its byte enables clear otherwise. A write-
+back carries the new line in its 16 bytes and zero elsewhere. A masked write
+whose mask is zero is still sent, with no byte enabled, so that its credit and
+retire follow the same rule as any write.
+
+All requests leave through one output register at a fixed latency from their
+grant, so ``req_*`` shows them in grant order.
+
+Ordering
+========
+
+Requests of one vault are granted in queue order, except write-backs, which go
+ahead of the queue. Requests of different vaults are independent.
+
+The tracker keeps one entry per issued write, masked write or atomic packet of
+its vault: the 128-byte region (ADDR[33:7]), the mask of 32-byte blocks it
+touches and the number of retiring credits it still owes. A write or masked
+write owes one per request. An atomic owes one, for its write-back, and lives
+from its atomic read until that write-back's credit returns. An entry is freed
+when its owed count reaches zero.
+
+A packet at the head of its queue is held while its region matches a live entry
+and their block masks overlap. Reads, writes and atomics are held alike. The
+hold is decided once per packet, at its first request, so the later requests
+of a granted packet are never held, and a packet is never held by its own
+entry. A write-back owns its slot and is never held. A read does not create an
+entry, so a read already issued does not hold a later write to its block. The
+order of such a read and write is left to the switch and is free.
+
+Each vault has ``TRACKER_DEPTH`` slots. A write or atomic is granted only with
+a free slot, so a vault with that many writes and atomics in flight waits for
+a retire.
+
+Credits
+=======
+
+Each vault has a credit counter of 6 bits that starts at 0 after rst_core_n.
+The switch advertises each vault's credits by returning them on ``crd_*`` with
+``crd_retire`` low, between 2 and 63 per vault. Every request takes one credit
+of its vault when it is granted, except that an atomic read is granted only
+with two credits and takes both. The second is reserved for its write-back,
+which is then granted without a credit. Every request returns one credit:
+
+==================  ===========  ==========
+request             crd_retire   crd_id
+==================  ===========  ==========
+read                0            ignored
+atomic read         0            ignored
+write, masked       1            its slot
+write-back          1            its slot
+==================  ===========  ==========
+
+A credit with ``crd_retire`` set also decrements the owed count of slot
+``crd_id`` of the vault. A credit that finds its counter at 63 is not counted
+and increments CRD_UNEXPECTED. A retire of a slot that is not in use (or a
+``crd_id`` at or above ``TRACKER_DEPTH``) changes no entry and increments
+CRD_UNEXPECTED, while its credit still counts. One credit increments
+CRD_UNEXPECTED at most once.
+
+Atomics and the line store
+==========================
+
+The line store holds 64 lines of 16 bytes in two SRAMs of 64 x 64 (low and
+high words). An atomic read is granted only with a free line, and ``req_id``
+names that line. The switch returns the line on ``amo_*`` with its index. The
+line is written to the store and joins the ready list, in order of return. A
+return for a line that awaits none (free, or already returned) is discarded and
+increments AMO_UNEXPECTED.
+
+A write-back is granted ahead of every vault head whenever a returned line is
+ready, one per core cycle, oldest return first. Because its credit was reserved
+at the atomic read, it never waits. Its request reads the line and the operand
+from the buffer, and the ALU combines them in E4. The line is freed when the
+write-back is granted, and the chunk when its operand has been read. Lines return in any order, and
+several atomics of one vault may wait for lines at once, each with its own
+line and slot.
+
+Which free slot or line is taken is not specified. A testbench must accept any
+free one and check only that ids are consistent.
+
+Request pipeline
+================
+
+The request side is a pipeline of four core cycles.
+
+=====  ============================================================================
+stage  work
+=====  ============================================================================
+E1     The arbiter grants one request: a ready write-back if there is one, else a
+       round robin over vaults whose head is eligible. A head that has not yet
+       started is eligible when its hold bit is clear, its vault has a credit (two
+       for an atomic read), a free slot for a write or atomic, and a free line for
+       an atomic. A started packet needs only a credit. The granted packet's entry
+       is allocated in the same cycle.
+E2     The read addresses and bank selects of four buffer words are registered.
+E3     The SRAMs are read, and the words are bank-selected and aligned into a
+       register.
+E4     The ALU forms the new line of a write-back, and the output register drives
+       ``req_*``.
+=====  ============================================================================
+
+The hold bits are registered one cycle ahead, one for the head and one for the
+next packet of each vault, and the grant selects between them, so the compare
+and the arbiter are not in series. In cycle t the tracker compares the packets
+that can be head or next in cycle t+1 against the entries live in cycle t and
+against the entry allocated in cycle t. Back-to-back packets of one vault
+therefore see each other. An entry that retires in cycle t still counts in that
+compare, which costs at most one held cycle. A packet that enters the head or
+next place without having been compared is held for its first cycle there.
+This happens only when the prefetch has run empty, so it costs no throughput.
+
+The vault queue keeps at least four packets in its prefetch and starts SRAM
+reads ahead, counting the reads in flight, so a single vault fed with 32-byte
+reads is granted one packet in every core cycle while it has credits.
+
+Clocks and modes
+================
+
+==========  ==========================================  ========  =====  ==========
+clock       source                                      func      shift  insertion
+==========  ==========================================  ========  =====  ==========
+clk_core    port ``clk_core``, base-die PLL             709 ps    10 ns  380 ps max
+clk_cfg     clk_core divided by 2 in ``u_clk_div``      1,418 ps  10 ns  450 ps max
+clk_lnk     port ``clk_lnk``, forwarded with the flits  800 ps    10 ns  380 ps max
+==========  ==========================================  ========  =====  ==========
+
+clk_core and clk_cfg are synchronous, and paths between them are timed both
+ways. ``cfg_phase`` is high in the clk_core cycle that ends on a rising edge of
+clk_cfg. clk_lnk is asynchronous to both and crosses only in the link FIFO,
+through Gray pointers. With clk_lnk at the clk_core period the FIFO never
+overflows, because its read side takes one entry in every core cycle.
+
+The modes are func and shift. In shift, ``scan_mode`` and ``scan_en`` are
+high, every clock runs at 10 ns, and the divider's clock mux passes clk_core to
+the clk_cfg tree, so every flop shifts at 100 MHz. Every flop is a mux-D scan
+flop on one of 16 chains, and clock gates are open through their test enable.
+
+Resets
+======
+
+Each reset input is active low and asynchronous at the pin. It is sampled by a
+synchronizer of two plain flops in each domain that uses it, and every register
+takes the synchronizer output as a synchronous reset. Assertion and release
+are therefore both synchronous to the domain, and logic that must keep its
+state through another domain's reset never sees an asynchronous edge. A reset
+takes effect two cycles of its domain after the pin falls and ends two cycles
+after it rises, and the domain's clock must run meanwhile.
+
+==========================  ===========================  =============================================
+reset                       synchronized in              resets
+==========================  ===========================  =============================================
+rst_core_n                  clk_core, clk_lnk, clk_cfg   all clk_core logic, the flit port registers
+                                                         and the FIFO write side, token state, credit
+                                                         counters, map and counters, and through the
+                                                         clk_cfg copy the AXI4-Lite handshake
+rst_lnk_n                   clk_lnk                      the cut flag of the write-side framing only
+rst_cfg_n                   clk_cfg                      the AXI4-Lite handshake state only
+rst_core_n and rst_cfg_n    clk_core                     the clock divider and ``cfg_phase``, only
+both asserted                                            while both are asserted
+==========================  ===========================  =============================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+rst_core_n alone
+----------------
+
+All clk_core state is cleared: queues, tracker, lines, credits, chunks, tokens,
+``VAULT_MAP`` (to 7) and the counters. The flit port registers and the FIFO
+write side are reset through the clk_lnk copy, so no flit is accepted. AXI is
+not ready. clk_cfg and ``cfg_phase`` keep running. The switch's port for this
+link and the link's transmit side are reset by the same pin, so no credit or
+line is returned afterwards for a request issued before the reset, and the link
+restarts with an empty pool.
+
+After release the block waits 64 core cycles, discarding every flit that
+reaches the parser, then advertises its 512 tokens. Flits already in the link's
+forwarded path when the reset was asserted are therefore lost without adding to
+the pool. A flit sent against an advertised token always reaches the parser
+after the discard has ended. The switch then advertises its credits. A credit
+or line return in the first cycle after release is handled as at any other
+time: a credit counts, and a line return, for which no line can be waiting,
+increments AMO_UNEXPECTED.
+
+rst_lnk_n alone
+---------------
+
+rst_lnk_n resets the link's forwarded-clock domain, so the link sends no flit
+while it is asserted, and abandons the packet it was sending. It does not gate
+acceptance: the flit port registers and the FIFO write side run on. It sets a
+sticky cut flag, and the next flit written to the FIFO carries the cut mark,
+which clears the flag. The parser drops a packet open at the cut mark as
+DROP_CUT, frees its chunks and returns its header's length in tokens, and then
+takes the marked flit as usual. A header sent in the first clk_lnk cycle after
+the release is therefore accepted, and a packet whose header was already in the
+port register when the reset was asserted is dropped as cut. The link must not
+send the rest of a cut packet after the release.
+
+rst_cfg_n alone
+---------------
+
+The AXI4-Lite handshake state is reset. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` are low and no response is started, and a response pending at
+the assertion is abandoned. A write whose address and data were both accepted
+before the assertion is applied. The map and the counters keep their values,
+and clk_cfg and ``cfg_phase`` keep running.
+
+Sizes and margins
+=================
+
+Buffer against the token pool
+-----------------------------
+
+A packet of n flits holds n tokens until its space is returned and takes
+ceil((n-1)/2) chunks of two flits each, which is n flits for even n and n-1 for
+odd n, and nothing for a read. Each chunk returns its tokens (2, or 2 or 3 for
+the last) when it is freed, so the chunks in use never hold more than the
+tokens outstanding at the link: at most 512 flits, or 256 chunks, the size of
+the buffer. The buffer has no spare space beyond this, so DROP_OVERFLOW marks a
+link that broke its token rule. The pool is also sized to the token round
+trip, which the 4-cycle return bound keeps.
+
+=======================  ==============  ===============
+packet                   tokens          buffer (flits)
+=======================  ==============  ===============
+read                     1               0
+write of 16 bytes        2               2
+write of 32 bytes        3               2
+write of 128 bytes       9               8
+atomic, masked write     2               2
+=======================  ==============  ===============
+
+The vault queues hold 64 descriptors each, 1,024 in all, against 512 packets
+that the pool allows, but only 64 per vault, which is why the host keeps to 64
+outstanding packets per vault.
+
+Throughput
+----------
+
+The link delivers at most 709 / 800 = 0.886 flits per core cycle. One request
+per core cycle out therefore needs more than 1.13 requests per flit, which only
+reads give: a read of 64 bytes makes two requests from one flit and a read of
+128 bytes four. A write of 64 bytes makes two requests from five flits, 0.4 per
+flit. The goal of one request per core cycle is therefore measured on a
+read-heavy mix at the link's full rate, and the input side separately with
+clk_lnk at the clk_core period, at one flit per core cycle.
+
+Outline
+-------
+
+=====================================================  ============
+item                                                   area (um2)
+=====================================================  ============
+8 x fakeregfile_128x64, 8.36 x 33.6 um                 2,247
+18 x fakeregfile_64x64, 8.36 x 28.0 um                 4,213
+standard cells, synthesized (82,000 cells)             about 10,250
+standard cells, routed (+20% scan, buffering, hold)    about 12,300
+cells and macros                                       about 18,760
+core at 62% utilization                                about 30,260
+=====================================================  ============
+
+A 2:1 rectangle of 30,260 um2 is 246 x 123 um. Utilization is measured on the
+routed design as standard cells (fill and decap cells aside) plus macros over
+the core area. The cell figures are estimates until the first placed run sets
+the outline, which is then locked at RTL freeze.
+
+Timing budgets
+--------------
+
+Setup uncertainty is 3% of each period (21.3 ps on clk_core, 42.6 ps on
+clk_cfg, 24.0 ps on clk_lnk) and hold uncertainty 8 ps. A clk_core
+register-to-register path has 709 - 21.3 = 687.7 ps, about 650 ps of cell and
+wire delay after the 5% late derate. Figures that rest on the SRAMs' 218 ps
+access and 50 ps setup and hold come from their typical-only view and are
+estimates.
+
+=============================  ============================================================
+path                           budget
+=============================  ============================================================
+tracker loop, E1               about 650 ps for the hold-bit select, 16-way round robin and
+                               slot enables; the compare (about 823 ps with them in series)
+                               is moved a cycle ahead, because skew cannot shorten a loop
+                               that starts and ends in the same registers
+packet buffer read, E3         687.7 ps + 80 ps early SRAM clock - 240 ps access (218 ps
+                               + 10% derate) = about 528 ps for the macro-to-band wires, the
+                               one-hot 4:1 select, alignment and setup (estimate)
+vault queue read               the same access into the head prefetch, without the select
+                               (estimate)
+SRAM write and address inputs  687.7 - 80 ps early capture - 50 ps setup = about 558 ps
+                               (estimate)
+token return                   4 core cycles, 2,836 ps, pipelined
+flit input                     800 - 320 - 24.0 = 456 ps from pin to port register
+request output                 709 - 355 - 21.3 = 332.7 ps from port register to pin
+credit and line-return input   709 - 355 - 21.3 = 332.7 ps from pin to port register
+token output                   709 - 285 - 21.3 = 402.7 ps
+AXI4-Lite                      1,418 - 780 - 42.6 = 595.4 ps
+clk_cfg insertion              T_core - 100 ps (divider clocked early) + about 78 ps
+                               clock-to-output + about 48 ps mux + the clk_cfg tree must
+                               stay within 450 ps, so the clk_cfg tree gets 424 ps - T_core
+                               (about 120 ps for a clk_core tree of 300 ps)
+=============================  ============================================================
+
+Hold-buffer budget
+------------------
+
+Hold buffers must stay under 7% of the standard-cell area. At the estimate that
+is about 720 um2 of the synthesized area, or about 860 um2 of the routed area,
+that is about 9,900 to 11,800 BUFx2 (0.0729 um2 each). The SRAM inputs are the
+largest group of short paths: 8 x 80 and 18 x 78 timed inputs, about 2,040
+(the bit write masks are tied high in the wrappers). Against a hold time of 50
+ps plus 8 ps uncertainty and about 31 ps of clock-to-output, each would need
+about three buffers, about 6,100 BUFx2 or 60% of the budget. The rclk and wclk
+pins of all 26 SRAMs are therefore clocked about 80 ps early, which turns that
+deficit into a margin of about 50 ps at FF, and the write and address paths are
+timed with the loss (see above). The per-group offsets are in the skew
+schedule, and no offset is put on a port register.
