@@ -1,0 +1,139 @@
+module vru_arbiter
+  import vru_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               crd_valid,
+  input  logic [3:0]         crd_vault,
+  input  logic               crd_retire,
+  input  logic [ID_BITS-1:0] crd_id,
+
+  input  logic [VAULTS-1:0]  head_valid,
+  input  logic [VAULTS-1:0]  head_busy,
+  input  logic [VAULTS-1:0]  head_first,
+  input  logic [VAULTS-1:0]  head_tracked,
+  input  logic [VAULTS-1:0]  head_atomic,
+  input  logic [VAULTS-1:0]  hold,
+  input  logic [VAULTS-1:0]  slot_free,
+  input  logic               line_free,
+  input  logic               wb_ready,
+
+  output logic [VAULTS-1:0]  grant,
+  output logic               grant_atomic,
+  output logic               wb_grant,
+
+  output logic               retire_valid,
+  output logic [3:0]         retire_vault,
+  output logic [ID_BITS-1:0] retire_id,
+  input  logic               retire_miss,
+  output logic               evt_crd_unexpected
+);
+
+  logic               crd_valid_q;
+  logic [3:0]         crd_vault_q;
+  logic               crd_retire_q;
+  logic [ID_BITS-1:0] crd_id_q;
+  logic [VAULTS-1:0]  credit_lost;
+  logic [VAULTS-1:0]  eligible;
+  logic [VAULTS-1:0]  masked;
+  logic [VAULTS-1:0]  pick;
+  logic [VAULTS-1:0]  above_last;
+  logic [VAULTS-1:0]  above_grant;
+
+  // credit port registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crd_valid_q <= 1'b0;
+    end
+    else begin
+      crd_valid_q <= crd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    crd_vault_q <= crd_vault;
+    crd_retire_q <= crd_retire;
+    crd_id_q <= crd_id;
+  end
+
+  assign retire_valid = crd_valid_q && crd_retire_q;
+  assign retire_vault = crd_vault_q;
+  assign retire_id = crd_id_q;
+
+  // credit counters and eligibility
+  for (genvar v = 0; v < VAULTS; v++) begin : gen_vault
+    logic [CREDIT_BITS-1:0] credit;
+    logic [CREDIT_BITS-1:0] kept;
+    logic                   returned;
+    logic                   credit_ok;
+
+    assign returned = crd_valid_q && crd_vault_q == 4'(v);
+    assign credit_lost[v] = returned && credit == '1;
+    assign kept = credit + CREDIT_BITS'(returned && !credit_lost[v]);
+
+    // an atomic read takes a second credit, reserved for its write-back
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit <= '0;
+      end
+      else if (grant[v]) begin
+        credit <= head_atomic[v] ? kept - CREDIT_BITS'(2) : kept - CREDIT_BITS'(1);
+      end
+      else begin
+        credit <= kept;
+      end
+    end
+
+    assign credit_ok = head_atomic[v] ? credit[CREDIT_BITS-1:1] != '0 : credit != '0;
+    assign eligible[v] = head_valid[v] && !head_busy[v] && (!head_first[v] || !hold[v]) && credit_ok && (!(head_first[v] && head_tracked[v]) || slot_free[v]) && (!head_atomic[v] || line_free);
+  end
+
+  // round robin, starting after the vault granted last
+  assign masked = eligible & above_last;
+
+  always_comb begin
+    logic [VAULTS-1:0] pool;
+    logic              found;
+    pool = masked != '0 ? masked : eligible;
+    found = 1'b0;
+    for (int v = 0; v < VAULTS; v++) begin
+      pick[v] = pool[v] && !found;
+      found = found || pool[v];
+    end
+  end
+
+  // write-backs go first
+  assign wb_grant = wb_ready;
+  assign grant = wb_ready ? '0 : pick;
+  assign grant_atomic = (grant & head_atomic) != '0;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int v = 0; v < VAULTS; v++) begin
+      above_grant[v] = seen;
+      seen = seen || grant[v];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      above_last <= '1;
+    end
+    else if (grant != '0) begin
+      above_last <= above_grant;
+    end
+  end
+
+  // events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_crd_unexpected <= 1'b0;
+    end
+    else begin
+      evt_crd_unexpected <= credit_lost != '0 || retire_miss;
+    end
+  end
+
+endmodule

@@ -1,0 +1,225 @@
+module vru_atomic
+  import vru_pkg::*;
+#(
+  parameter int TRACKER_DEPTH = 16,
+  localparam int SLOT_BITS = $clog2(TRACKER_DEPTH),
+  localparam int LINE_BITS = $clog2(LINES)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 amo_valid,
+  input  logic [LINE_BITS-1:0] amo_line,
+  input  logic [127:0]         amo_data,
+
+  input  logic                 alloc_en,
+  output logic                 line_free,
+  output logic [LINE_BITS-1:0] alloc_line,
+
+  input  logic                 ctx_wr_en,
+  input  logic [LINE_BITS-1:0] ctx_wr_line,
+  input  logic [3:0]           ctx_wr_vault,
+  input  logic [SLOT_BITS-1:0] ctx_wr_slot,
+  input  logic [7:0]           ctx_wr_chunk,
+  input  logic [1:0]           ctx_wr_op,
+  input  logic [29:0]          ctx_wr_addr,
+  input  logic [TAG_BITS-1:0]  ctx_wr_tag,
+
+  output logic                 wb_ready,
+  input  logic                 wb_grant,
+  output logic [3:0]           wb_vault,
+  output logic [SLOT_BITS-1:0] wb_slot,
+  output logic [7:0]           wb_chunk,
+  output logic [1:0]           wb_op,
+  output logic [29:0]          wb_addr,
+  output logic [TAG_BITS-1:0]  wb_tag,
+  output logic [127:0]         line_data,
+
+  output logic                 evt_amo_unexpected
+);
+
+  logic                 amo_valid_q;
+  logic [LINE_BITS-1:0] amo_line_q;
+  logic [127:0]         amo_data_q;
+  logic                 expected;
+  logic                 accept;
+  logic [LINES-1:0]     line_idle;
+  logic [LINES-1:0]     line_waiting;
+  logic [LINES-1:0]     alloc_pick;
+  logic                 read_en;
+  logic [LINE_BITS-1:0] read_line;
+
+  // line return port registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      amo_valid_q <= 1'b0;
+    end
+    else begin
+      amo_valid_q <= amo_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    amo_line_q <= amo_line;
+    amo_data_q <= amo_data;
+  end
+
+  // a return for a line that awaits none is dropped, so it cannot overwrite a ready line
+  assign expected = line_waiting[amo_line_q];
+  assign accept = amo_valid_q && expected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_amo_unexpected <= 1'b0;
+    end
+    else begin
+      evt_amo_unexpected <= amo_valid_q && !expected;
+    end
+  end
+
+  // line store
+  vru_sram_2p_64x64 u_line_lo (
+    .clk     (clk),
+    .wr_en   (accept),
+    .wr_addr (amo_line_q),
+    .wr_data (amo_data_q[63:0]),
+    .rd_en   (read_en),
+    .rd_addr (read_line),
+    .rd_data (line_data[63:0])
+  );
+
+  vru_sram_2p_64x64 u_line_hi (
+    .clk     (clk),
+    .wr_en   (accept),
+    .wr_addr (amo_line_q),
+    .wr_data (amo_data_q[127:64]),
+    .rd_en   (read_en),
+    .rd_addr (read_line),
+    .rd_data (line_data[127:64])
+  );
+
+  // free lines
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    alloc_line = '0;
+    for (int i = 0; i < LINES; i++) begin
+      alloc_pick[i] = line_idle[i] && !taken;
+      if (alloc_pick[i]) begin
+        alloc_line = LINE_BITS'(i);
+      end
+      taken = taken || line_idle[i];
+    end
+  end
+
+  assign line_free = line_idle != '0;
+
+  // ready list of returned lines, oldest first
+  logic [LINES-1:0][LINE_BITS-1:0] ready_list;
+  logic [LINE_BITS-1:0]            ready_wr_ptr;
+  logic [LINE_BITS-1:0]            ready_rd_ptr;
+  logic [LINE_BITS:0]              ready_count;
+  logic [LINE_BITS:0]              ready_left;
+  logic [LINE_BITS-1:0]            ready_head;
+  logic                            ready_any;
+
+  assign ready_left = ready_count - (LINE_BITS + 1)'(wb_grant);
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      ready_list[ready_wr_ptr] <= amo_line_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_wr_ptr <= '0;
+      ready_rd_ptr <= '0;
+      ready_count <= '0;
+      ready_any <= 1'b0;
+    end
+    else begin
+      ready_wr_ptr <= ready_wr_ptr + LINE_BITS'(accept);
+      ready_rd_ptr <= ready_rd_ptr + LINE_BITS'(wb_grant);
+      ready_count <= ready_left + (LINE_BITS + 1)'(accept);
+      ready_any <= ready_left != '0 || accept;
+    end
+  end
+
+  // the head is kept in a register so that the write-back's context read starts from a flop
+  always_ff @(posedge clk) begin
+    if (ready_left == '0) begin
+      ready_head <= amo_line_q;
+    end
+    else begin
+      ready_head <= ready_list[ready_rd_ptr + LINE_BITS'(wb_grant)];
+    end
+  end
+
+  assign wb_ready = ready_any;
+
+  // line states
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_idle <= '1;
+      line_waiting <= '0;
+    end
+    else begin
+      for (int i = 0; i < LINES; i++) begin
+        if (alloc_en && alloc_pick[i]) begin
+          line_idle[i] <= 1'b0;
+        end
+        else if (wb_grant && ready_head == LINE_BITS'(i)) begin
+          line_idle[i] <= 1'b1;
+        end
+        if (alloc_en && alloc_pick[i]) begin
+          line_waiting[i] <= 1'b1;
+        end
+        else if (accept && amo_line_q == LINE_BITS'(i)) begin
+          line_waiting[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // context of each atomic, written in the cycle after its grant
+  logic [LINES-1:0][3:0]           ctx_vault;
+  logic [LINES-1:0][SLOT_BITS-1:0] ctx_slot;
+  logic [LINES-1:0][7:0]           ctx_chunk;
+  logic [LINES-1:0][1:0]           ctx_op;
+  logic [LINES-1:0][29:0]          ctx_addr;
+  logic [LINES-1:0][TAG_BITS-1:0]  ctx_tag;
+
+  always_ff @(posedge clk) begin
+    if (ctx_wr_en) begin
+      ctx_vault[ctx_wr_line] <= ctx_wr_vault;
+      ctx_slot[ctx_wr_line] <= ctx_wr_slot;
+      ctx_chunk[ctx_wr_line] <= ctx_wr_chunk;
+      ctx_op[ctx_wr_line] <= ctx_wr_op;
+      ctx_addr[ctx_wr_line] <= ctx_wr_addr;
+      ctx_tag[ctx_wr_line] <= ctx_wr_tag;
+    end
+  end
+
+  assign wb_vault = ctx_vault[ready_head];
+  assign wb_slot = ctx_slot[ready_head];
+  assign wb_chunk = ctx_chunk[ready_head];
+  assign wb_op = ctx_op[ready_head];
+  assign wb_addr = ctx_addr[ready_head];
+  assign wb_tag = ctx_tag[ready_head];
+
+  // line read for the write-back, from registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_en <= 1'b0;
+    end
+    else begin
+      read_en <= wb_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_line <= ready_head;
+  end
+
+endmodule

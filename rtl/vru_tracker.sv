@@ -1,0 +1,131 @@
+module vru_tracker
+  import vru_pkg::*;
+#(
+  parameter int TRACKER_DEPTH = 16,
+  localparam int SLOT_BITS = $clog2(TRACKER_DEPTH),
+  localparam int REGION_BITS = ADDR_BITS - 7
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  input  logic [VAULTS-1:0]                   head_valid,
+  input  logic [VAULTS-1:0]                   head_first,
+  input  logic [VAULTS-1:0]                   head_last,
+  input  logic [VAULTS-1:0]                   head_tracked,
+  input  logic [VAULTS-1:0][REGION_BITS-1:0]  head_region,
+  input  logic [VAULTS-1:0][3:0]              head_blocks,
+  input  logic [VAULTS-1:0]                   next_valid,
+  input  logic [VAULTS-1:0][REGION_BITS-1:0]  next_region,
+  input  logic [VAULTS-1:0][3:0]              next_blocks,
+
+  input  logic [VAULTS-1:0]                   grant,
+  output logic [VAULTS-1:0]                   hold,
+  output logic [VAULTS-1:0]                   slot_free,
+  output logic [SLOT_BITS-1:0]                alloc_slot,
+
+  input  logic                                retire_valid,
+  input  logic [3:0]                          retire_vault,
+  input  logic [ID_BITS-1:0]                  retire_id,
+  output logic                                retire_miss
+);
+
+  logic [VAULTS-1:0][SLOT_BITS-1:0]     lowest_slot;
+  logic [VAULTS-1:0][TRACKER_DEPTH-1:0] retire_hit;
+
+  for (genvar v = 0; v < VAULTS; v++) begin : gen_vault
+    logic [TRACKER_DEPTH-1:0] live;
+    logic [TRACKER_DEPTH-1:0] head_match;
+    logic [TRACKER_DEPTH-1:0] next_match;
+    logic [TRACKER_DEPTH-1:0] lowest_free;
+    logic                     next_behind_head;
+    logic                     alloc;
+    logic                     pop;
+    logic                     hold_after_pop;
+    logic                     hold_in_place;
+    logic [2:0]               owed_new;
+    logic                     hold_q;
+
+    // entries
+    for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : gen_entry
+      logic                   valid;
+      logic [REGION_BITS-1:0] region;
+      logic [3:0]             blocks;
+      logic [2:0]             owed;
+
+      assign live[i] = valid;
+      assign head_match[i] = valid && region == head_region[v] && (blocks & head_blocks[v]) != 4'd0;
+      assign next_match[i] = valid && region == next_region[v] && (blocks & next_blocks[v]) != 4'd0;
+      assign retire_hit[v][i] = valid && retire_valid && retire_vault == 4'(v) && retire_id == ID_BITS'(i);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          valid <= 1'b0;
+        end
+        else if (alloc && lowest_free[i]) begin
+          valid <= 1'b1;
+        end
+        else if (retire_hit[v][i] && owed == 3'd1) begin
+          valid <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (alloc && lowest_free[i]) begin
+          region <= head_region[v];
+          blocks <= head_blocks[v];
+          owed <= owed_new;
+        end
+        else if (retire_hit[v][i]) begin
+          owed <= owed - 3'd1;
+        end
+      end
+    end
+
+    // lowest free slot
+    always_comb begin
+      logic taken;
+      taken = 1'b0;
+      lowest_slot[v] = '0;
+      for (int i = 0; i < TRACKER_DEPTH; i++) begin
+        lowest_free[i] = !live[i] && !taken;
+        if (lowest_free[i]) begin
+          lowest_slot[v] = SLOT_BITS'(i);
+        end
+        taken = taken || !live[i];
+      end
+    end
+
+    assign slot_free[v] = !(&live);
+    assign alloc = grant[v] && head_first[v] && head_tracked[v];
+    assign owed_new = 3'(head_blocks[v][0]) + 3'(head_blocks[v][1]) + 3'(head_blocks[v][2]) + 3'(head_blocks[v][3]);
+
+    // hold bit for the packet at the head in the next cycle
+    // A packet that reaches the head without having been compared is held for that cycle.
+    assign next_behind_head = head_tracked[v] && head_first[v] && next_region[v] == head_region[v] && (next_blocks[v] & head_blocks[v]) != 4'd0;
+    assign pop = grant[v] && head_last[v];
+    assign hold_after_pop = !next_valid[v] || next_match != '0 || next_behind_head;
+    assign hold_in_place = !head_valid[v] || head_match != '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_q <= 1'b1;
+      end
+      else begin
+        hold_q <= pop ? hold_after_pop : hold_in_place;
+      end
+    end
+
+    assign hold[v] = hold_q;
+  end
+
+  // slot of the granted vault
+  always_comb begin
+    alloc_slot = '0;
+    for (int v = 0; v < VAULTS; v++) begin
+      alloc_slot = alloc_slot | (lowest_slot[v] & {SLOT_BITS{grant[v]}});
+    end
+  end
+
+  assign retire_miss = retire_valid && retire_hit == '0;
+
+endmodule

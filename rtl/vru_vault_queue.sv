@@ -1,0 +1,240 @@
+module vru_vault_queue
+  import vru_pkg::*;
+#(
+  parameter int VAULT = 0,
+  parameter int PREFETCH_DEPTH = 4,
+  localparam int DESC_BITS = DESC_LNG_LSB + 4,
+  localparam int REGION_BITS = ADDR_BITS - 7,
+  localparam int COUNT_BITS = $clog2(PREFETCH_DEPTH + 1)
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   enq_valid,
+  input  logic [3:0]             enq_vault,
+  input  logic [63:0]            enq_desc,
+  output logic                   queue_full,
+
+  input  logic                   grant,
+  input  logic                   walk_en,
+  input  logic [7:0]             walk_chunk,
+
+  output logic                   head_valid,
+  output logic                   head_busy,
+  output logic [DESC_BITS-1:0]   head_desc,
+  output logic [1:0]             head_index,
+  output logic                   head_first,
+  output logic                   head_last,
+  output logic                   head_tracked,
+  output logic                   head_atomic,
+  output logic [REGION_BITS-1:0] head_region,
+  output logic [3:0]             head_blocks,
+  output logic [7:0]             head_chunk,
+  output logic [7:0]             head_prev_chunk,
+  output logic [7:0]             head_read_en,
+  output logic [6:0]             head_row_low,
+  output logic [6:0]             head_row_high,
+
+  output logic                   next_valid,
+  output logic [REGION_BITS-1:0] next_region,
+  output logic [3:0]             next_blocks
+);
+
+  function automatic logic [1:0] last_block(input logic [2:0] first_half, input logic [2:0] size16);
+    return 2'((first_half + size16) >> 1);
+  endfunction
+
+  function automatic logic [3:0] block_mask(input logic [2:0] first_half, input logic [2:0] size16);
+    for (int b = 0; b < 4; b++) begin
+      block_mask[b] = 2'(b) >= first_half[2:1] && 2'(b) <= last_block(first_half, size16);
+    end
+  endfunction
+
+  logic                                    enq_here;
+  logic                                    bypass;
+  logic                                    read_start;
+  logic                                    in_flight;
+  logic [5:0]                              wr_ptr;
+  logic [5:0]                              rd_ptr;
+  logic [6:0]                              stored;
+  logic [6:0]                              held;
+  logic [COUNT_BITS-1:0]                   prefetch_count;
+  logic [PREFETCH_DEPTH-1:0][DESC_BITS-1:0] prefetch;
+  logic [63:0]                             sram_rd_data;
+  logic                                    arrive;
+  logic [DESC_BITS-1:0]                    arrive_desc;
+  logic                                    pop;
+  logic [1:0]                              index;
+  logic                                    busy;
+  logic [7:0]                              walk_cur;
+  logic [7:0]                              walk_prev;
+  logic                                    unused_desc_bits;
+
+  // enqueue and read-ahead
+  assign enq_here = enq_valid && enq_vault == 4'(VAULT) && !queue_full;
+  assign bypass = enq_here && stored == 0 && !in_flight && prefetch_count < COUNT_BITS'(PREFETCH_DEPTH);
+  assign read_start = stored != 0 && prefetch_count + COUNT_BITS'(in_flight) < COUNT_BITS'(PREFETCH_DEPTH);
+
+  vru_sram_2p_64x64 u_sram (
+    .clk     (clk),
+    .wr_en   (enq_here && !bypass),
+    .wr_addr (wr_ptr),
+    .wr_data (enq_desc),
+    .rd_en   (read_start),
+    .rd_addr (rd_ptr),
+    .rd_data (sram_rd_data)
+  );
+
+  assign unused_desc_bits = ^sram_rd_data[63:DESC_BITS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ptr <= '0;
+      rd_ptr <= '0;
+      stored <= '0;
+      in_flight <= 1'b0;
+    end
+    else begin
+      wr_ptr <= wr_ptr + 6'(enq_here && !bypass);
+      rd_ptr <= rd_ptr + 6'(read_start);
+      stored <= stored + 7'(enq_here && !bypass) - 7'(read_start);
+      in_flight <= read_start;
+    end
+  end
+
+  // occupancy and full flag
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+      queue_full <= 1'b0;
+    end
+    else if (pop) begin
+      held <= held + 7'(enq_here) - 7'd1;
+      queue_full <= held + 7'(enq_here) - 7'd1 == 7'(QUEUE_DEPTH);
+    end
+    else begin
+      held <= held + 7'(enq_here);
+      queue_full <= held + 7'(enq_here) == 7'(QUEUE_DEPTH);
+    end
+  end
+
+  // head prefetch
+  assign arrive = in_flight || bypass;
+  assign arrive_desc = in_flight ? sram_rd_data[DESC_BITS-1:0] : enq_desc[DESC_BITS-1:0];
+  assign pop = grant && head_last;
+
+  for (genvar i = 0; i < PREFETCH_DEPTH; i++) begin : gen_prefetch
+    logic [DESC_BITS-1:0] above;
+    logic [DESC_BITS-1:0] shifted;
+    logic [DESC_BITS-1:0] kept;
+
+    if (i < PREFETCH_DEPTH - 1) begin : gen_above
+      assign above = prefetch[i + 1];
+    end
+    else begin : gen_top
+      assign above = arrive_desc;
+    end
+
+    assign shifted = arrive && prefetch_count == COUNT_BITS'(i + 1) ? arrive_desc : above;
+    assign kept = arrive && prefetch_count == COUNT_BITS'(i) ? arrive_desc : prefetch[i];
+
+    // the grant comes late, so it only picks between two prepared values
+    always_ff @(posedge clk) begin
+      prefetch[i] <= pop ? shifted : kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_count <= '0;
+    end
+    else begin
+      prefetch_count <= prefetch_count + COUNT_BITS'(arrive) - COUNT_BITS'(pop);
+    end
+  end
+
+  // request split counter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      index <= '0;
+    end
+    else if (grant) begin
+      index <= head_last ? 2'd0 : index + 2'd1;
+    end
+  end
+
+  // head decode
+  logic [3:0] head_kind;
+  logic [2:0] head_size16;
+  logic [2:0] head_first_half;
+
+  assign head_valid = prefetch_count != 0;
+  assign head_desc = prefetch[0];
+  assign head_index = index;
+  assign head_first = index == 2'd0;
+  assign head_kind = head_desc[DESC_KIND_LSB +: 4];
+  assign head_size16 = head_desc[DESC_SIZE_LSB +: 3];
+  assign head_first_half = head_desc[DESC_ADDR_LSB +: 3];
+  assign head_last = head_first_half[2:1] + index == last_block(head_first_half, head_size16);
+  assign head_atomic = head_kind[2];
+  assign head_tracked = head_kind == KIND_WRITE || head_kind == KIND_MASKED_WRITE || head_atomic;
+  assign head_region = head_desc[DESC_ADDR_LSB + 3 +: REGION_BITS];
+  assign head_blocks = block_mask(head_first_half, head_size16);
+
+  assign next_valid = prefetch_count > COUNT_BITS'(1);
+  assign next_region = prefetch[1][DESC_ADDR_LSB + 3 +: REGION_BITS];
+  assign next_blocks = block_mask(prefetch[1][DESC_ADDR_LSB +: 3], prefetch[1][DESC_SIZE_LSB +: 3]);
+
+  // chunk walk of a write over several requests
+  // The next chunk comes from the link table in the cycle after the grant,
+  // so the head waits that one cycle before its following request.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end
+    else begin
+      busy <= grant && !head_last && head_kind == KIND_WRITE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant && !head_last) begin
+      walk_prev <= head_chunk;
+    end
+    if (walk_en) begin
+      walk_cur <= walk_chunk;
+    end
+  end
+
+  assign head_busy = busy;
+  assign head_chunk = head_first ? head_desc[DESC_CHUNK_LSB +: 8] : walk_cur;
+  assign head_prev_chunk = head_kind == KIND_MASKED_WRITE ? head_chunk : walk_prev;
+
+  // buffer banks of the head's next request
+  logic       offset;
+  logic [4:0] word_limit;
+  logic [3:0] read_lane;
+
+  assign offset = head_first_half[0];
+  assign word_limit = {1'b0, head_size16, 1'b0} + 5'd2 + {3'd0, offset, 1'b0};
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      read_lane[lane] = (head_kind == KIND_WRITE || head_kind == KIND_MASKED_WRITE) && {index, 2'(lane)} >= {2'd0, offset, 1'b0} && {1'b0, index, 2'(lane)} < word_limit;
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic parity;
+      logic [1:0] lane;
+      parity = offset && bank[1] ? head_prev_chunk[0] : head_chunk[0];
+      lane = 2'(bank) ^ {offset, 1'b0};
+      head_read_en[bank] = parity == bank[2] && (read_lane[lane] || (head_kind == KIND_MASKED_WRITE && bank[1:0] == 2'd2));
+    end
+  end
+
+  assign head_row_low = head_chunk[7:1];
+  assign head_row_high = offset ? head_prev_chunk[7:1] : head_chunk[7:1];
+
+endmodule
