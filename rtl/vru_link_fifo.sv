@@ -110,7 +110,6 @@ module vru_link_fifo (
     .WIDTH (4)
   ) u_sync_write (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
     .d     (write_gray),
     .q     (write_gray_core)
   );
@@ -119,7 +118,6 @@ module vru_link_fifo (
     .WIDTH (4)
   ) u_sync_read (
     .clk   (clk_lnk),
-    .rst_n (rst_lnk_core_n),
     .d     (read_gray),
     .q     (read_gray_lnk)
   );

@@ -45,7 +45,7 @@ module vru_parser
   frame_t      state;
   logic [3:0]  count;
   logic [3:0]  lng;
-  logic [3:0]  kind;
+  logic [2:0]  kind;
   logic [2:0]  size16;
   logic [29:0] addr;
   logic [8:0]  tag;
@@ -67,7 +67,7 @@ module vru_parser
   logic        hdr_atomic;
   logic [3:0]  hdr_lng_expected;
   logic [2:0]  hdr_size16;
-  logic [3:0]  hdr_kind;
+  logic [2:0]  hdr_kind;
   logic        hdr_malformed;
   logic        hdr_boundary;
   logic [4:0]  hdr_shift;
@@ -88,19 +88,19 @@ module vru_parser
   always_comb begin
     hdr_lng_expected = 4'd2;
     hdr_size16 = 3'd0;
-    hdr_kind = {2'b01, hdr_cmd[1:0]};
+    hdr_kind = {1'b1, hdr_cmd[1:0]};
     if (hdr_read) begin
       hdr_lng_expected = 4'd1;
       hdr_size16 = hdr_cmd[2:0];
-      hdr_kind = KIND_READ;
+      hdr_kind = KIND_READ[2:0];
     end
     else if (hdr_write) begin
       hdr_lng_expected = {1'b0, hdr_cmd[2:0]} + 4'd2;
       hdr_size16 = hdr_cmd[2:0];
-      hdr_kind = KIND_WRITE;
+      hdr_kind = KIND_WRITE[2:0];
     end
     else if (hdr_masked) begin
-      hdr_kind = KIND_MASKED_WRITE;
+      hdr_kind = KIND_MASKED_WRITE[2:0];
     end
   end
 
@@ -268,7 +268,7 @@ module vru_parser
   // packet buffer and link table writes
   logic masked_tail;
 
-  assign masked_tail = kind == KIND_MASKED_WRITE;
+  assign masked_tail = kind == KIND_MASKED_WRITE[2:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -295,7 +295,8 @@ module vru_parser
 
   // descriptor
   logic        desc_valid;
-  logic [63:0] desc;
+  logic [57:4] desc;
+  logic [2:0]  desc_kind;
   logic [3:0]  desc_vault;
   logic [3:0]  desc_lng;
   logic [3:0]  desc_chunk_held;
@@ -330,12 +331,14 @@ module vru_parser
   always_ff @(posedge clk) begin
     if (complete) begin
       if (store_header) begin
-        desc <= {6'd0, hdr_lng, 8'd0, hdr_tag, hdr_addr[33:4], hdr_size16, hdr_kind};
+        desc <= {hdr_lng, 8'd0, hdr_tag, hdr_addr[33:4], hdr_size16};
+        desc_kind <= hdr_kind;
         desc_vault <= hdr_vault;
         desc_lng <= hdr_lng;
       end
       else begin
-        desc <= {6'd0, lng, first_chunk, tag, addr, size16, kind};
+        desc <= {lng, first_chunk, tag, addr, size16};
+        desc_kind <= kind;
         desc_vault <= vault;
         desc_lng <= lng;
       end
@@ -350,7 +353,7 @@ module vru_parser
   assign queue_hit = queue_full[desc_vault];
   assign enq_valid = desc_valid && !queue_hit;
   assign enq_vault = desc_vault;
-  assign enq_desc = desc;
+  assign enq_desc = {6'd0, desc, 1'b0, desc_kind};
 
   // drops
   logic        open_release;

@@ -2,7 +2,6 @@ module vru_sync #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk,
-  input  logic             rst_n,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
@@ -10,15 +9,10 @@ module vru_sync #(
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
 
+  // no reset, so the first stage sees only the foreign signal; the source is reset by the same reset pin
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage1 <= '0;
-      stage2 <= '0;
-    end
-    else begin
-      stage1 <= d;
-      stage2 <= stage1;
-    end
+    stage1 <= d;
+    stage2 <= stage1;
   end
 
   assign q = stage2;
