@@ -21,7 +21,7 @@ module vru_tracker
   input  logic [VAULTS-1:0]                   grant,
   output logic [VAULTS-1:0]                   hold,
   output logic [VAULTS-1:0]                   slot_free,
-  output logic [SLOT_BITS-1:0]                alloc_slot,
+  output logic [SLOT_BITS-1:0]                grant_slot,
 
   input  logic                                retire_valid,
   input  logic [3:0]                          retire_vault,
@@ -30,6 +30,7 @@ module vru_tracker
 );
 
   logic [VAULTS-1:0][SLOT_BITS-1:0]     lowest_slot;
+  logic [VAULTS-1:0][SLOT_BITS-1:0]     head_slot;
   logic [VAULTS-1:0][TRACKER_DEPTH-1:0] retire_hit;
 
   for (genvar v = 0; v < VAULTS; v++) begin : gen_vault
@@ -95,6 +96,16 @@ module vru_tracker
       end
     end
 
+    // later requests of a write carry the slot taken by its first
+    logic [SLOT_BITS-1:0] owner_slot;
+
+    always_ff @(posedge clk) begin
+      if (alloc) begin
+        owner_slot <= lowest_slot[v];
+      end
+    end
+
+    assign head_slot[v] = head_first[v] ? lowest_slot[v] : owner_slot;
     assign slot_free[v] = !(&live);
     assign alloc = grant[v] && head_first[v] && head_tracked[v];
     assign owed_new = 3'(head_blocks[v][0]) + 3'(head_blocks[v][1]) + 3'(head_blocks[v][2]) + 3'(head_blocks[v][3]);
@@ -120,9 +131,9 @@ module vru_tracker
 
   // slot of the granted vault
   always_comb begin
-    alloc_slot = '0;
+    grant_slot = '0;
     for (int v = 0; v < VAULTS; v++) begin
-      alloc_slot = alloc_slot | (lowest_slot[v] & {SLOT_BITS{grant[v]}});
+      grant_slot = grant_slot | (head_slot[v] & {SLOT_BITS{grant[v]}});
     end
   end
 
