@@ -19,7 +19,7 @@ module vru_req_path
   input  logic [VAULTS-1:0][7:0]              head_read_en,
   input  logic [VAULTS-1:0][6:0]              head_row_low,
   input  logic [VAULTS-1:0][6:0]              head_row_high,
-  input  logic [SLOT_BITS-1:0]                grant_slot,
+  input  logic [SLOT_BITS-1:0]                alloc_slot,
   input  logic [LINE_BITS-1:0]                alloc_line,
 
   input  logic [3:0]                          wb_vault,
@@ -161,7 +161,7 @@ module vru_req_path
     s2_last <= pick_last;
     s2_chunk <= wb_grant ? wb_chunk : pick_chunk;
     s2_prev <= pick_prev;
-    s2_slot <= wb_grant ? wb_slot : grant_slot;
+    s2_slot <= wb_grant ? wb_slot : alloc_slot;
     s2_line <= alloc_line;
     s2_op <= wb_grant ? wb_op : pick_desc[DESC_KIND_LSB +: 2];
   end

@@ -21,7 +21,7 @@ module vru_tracker
   input  logic [VAULTS-1:0]                   grant,
   output logic [VAULTS-1:0]                   hold,
   output logic [VAULTS-1:0]                   slot_free,
-  output logic [SLOT_BITS-1:0]                grant_slot,
+  output logic [SLOT_BITS-1:0]                alloc_slot,
 
   input  logic                                retire_valid,
   input  logic [3:0]                          retire_vault,
@@ -131,9 +131,9 @@ module vru_tracker
 
   // slot of the granted vault
   always_comb begin
-    grant_slot = '0;
+    alloc_slot = '0;
     for (int v = 0; v < VAULTS; v++) begin
-      grant_slot = grant_slot | (head_slot[v] & {SLOT_BITS{grant[v]}});
+      alloc_slot = alloc_slot | (head_slot[v] & {SLOT_BITS{grant[v]}});
     end
   end
 
