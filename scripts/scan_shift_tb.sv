@@ -72,7 +72,7 @@ module scan_shift_tb;
   bit   inverted [CHAINS];
 
   // the last WINDOW bits seen must equal the bits sent a chain length earlier
-  function automatic bit matches(int chain, int delay, bit invert);
+  function automatic bit window_matches(int chain, int delay, bit invert);
     int last = seen[chain].size() - 1;
     for (int k = 0; k < WINDOW; k++) begin
       if (seen[chain][last - k] !== (sent[chain][last - k - delay] ^ invert)) begin
@@ -86,7 +86,7 @@ module scan_shift_tb;
     int limit = seen[chain].size() - WINDOW;
     for (int delay = 1; delay <= limit; delay++) begin
       for (int invert = 0; invert < 2; invert++) begin
-        if (matches(chain, delay, invert[0])) begin
+        if (window_matches(chain, delay, invert[0])) begin
           length[chain] = delay;
           inverted[chain] = invert[0];
           return;
