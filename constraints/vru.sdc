@@ -1,0 +1,94 @@
+# shared by every mode; the mode files set the periods, the clk_cfg divide and scan_state first
+
+# clocks
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_lnk -period $lnk_period [get_ports clk_lnk]
+
+# clk_cfg is defined on the output of the divider's clock mux, never on the divider flop, so that
+# the same definition serves the divided clock in func and the bypass in shift
+set clk_mux [get_cells -hierarchical *u_clk_mux]
+create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by $cfg_divide \
+  [get_pins -of_objects $clk_mux -filter "direction == output"]
+
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
+set_clock_uncertainty -setup $cfg_setup_uncertainty [get_clocks clk_cfg]
+set_clock_uncertainty -setup $lnk_setup_uncertainty [get_clocks clk_lnk]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_max_transition 60 -clock_path [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the SRAMs have a typical view only, so they take twice the derate of the kit cells
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+
+# scan state of the mode
+if {$scan_state ne ""} {
+  # func holds scan_mode and scan_en at 0 (divider drives clk_cfg, flops capture D); shift holds both at 1
+  # (clk_core bypasses the divider, flops shift, clock gates open through their test enable)
+  set_case_analysis $scan_state [get_ports {scan_mode scan_en}]
+}
+
+# port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+
+# flits from the link layer
+set lnk_clock [at_mean_arrival clk_lnk]
+set flit_ports [get_ports {lnk_valid lnk_sop lnk_eop lnk_data[*]}]
+set_input_delay {*}$lnk_clock -max 320 $flit_ports
+set_input_delay {*}$lnk_clock -min 0 $flit_ports
+
+# tokens, requests and phase to the link layer, the switch and the configuration master
+set core_clock [at_mean_arrival clk_core]
+set_output_delay {*}$core_clock -max 285 [get_ports {tok_count[*]}]
+set_output_delay {*}$core_clock -max 355 [get_ports {req_* cfg_phase}]
+set_output_delay {*}$core_clock -min 0 [get_ports {tok_count[*] req_* cfg_phase}]
+
+# credits and atomic line returns from the switch
+set_input_delay {*}$core_clock -max 355 [get_ports {crd_* amo_*}]
+set_input_delay {*}$core_clock -min 0 [get_ports {crd_* amo_*}]
+
+# axi4-lite on clk_cfg
+set cfg_clock [at_mean_arrival clk_cfg]
+set axi_inputs [get_ports axi_* -filter "direction == input"]
+set axi_outputs [get_ports axi_* -filter "direction == output"]
+set_input_delay {*}$cfg_clock -max 780 $axi_inputs
+set_input_delay {*}$cfg_clock -min 0 $axi_inputs
+set_output_delay {*}$cfg_clock -max 780 $axi_outputs
+set_output_delay {*}$cfg_clock -min 0 $axi_outputs
+
+# scan ports; scan_en and scan_mode are free in the flow's own mode, so shift paths get repaired too
+set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
+set_input_delay {*}$core_clock -max 355 $scan_inputs
+set_input_delay {*}$core_clock -min 0 $scan_inputs
+set_output_delay {*}$core_clock -max 355 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
+# asynchronous resets
+set reset_ports [get_ports {rst_core_n rst_cfg_n rst_lnk_n}]
+set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
+set_input_delay {*}$cfg_clock 0 [get_ports rst_cfg_n]
+set_input_delay {*}$lnk_clock 0 [get_ports rst_lnk_n]
+# each reset meets a two-flop synchronizer in every domain that it resets, so only a bound of one
+# clk_core period applies, from the pin and without the latency of the synchronizer's clock
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+# the synchronizers' first stage may go metastable, so the resets have no hold check
+set_false_path -hold -from $reset_ports
+
+# clk_lnk crossings
+# the link FIFO is the only crossing between clk_lnk and clk_core: its Gray pointers are synchronized
+# and its entries are read only after their pointer has crossed, so each direction is bounded by one
+# period of the destination clock, without clock latency, to keep pointer bits apart by less than a cycle
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_lnk] -to [get_clocks clk_core]
+set_max_delay $lnk_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_lnk]
+# the two clocks have no phase relation, so a hold check between them means nothing
+set_false_path -hold -from [get_clocks clk_lnk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_lnk]
