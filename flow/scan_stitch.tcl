@@ -1,0 +1,266 @@
+# scan chains stitched by location after a first global placement
+set block [ord::get_db_block]
+set chains $::env(VRU_SCAN_CHAINS)
+
+# the pins are fixed, so the stock step placed nothing yet
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  global_placement -skip_io -density $::env(PLACE_DENSITY)
+}
+
+proc is_flop {inst} {
+  string match SDFH* [[$inst getMaster] getName]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# clock domain: the clock port behind a flop's clock pin, through gates, buffers and the divider
+proc clock_domain {flop} {
+  set pending [list [[$flop findITerm CLK] getNet]]
+  set seen {}
+  set ports {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {clk_core clk_lnk}} {
+        dict set ports [$bterm getName] 1
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[is_flop $inst]} {
+      lappend pending [[$inst findITerm CLK] getNet]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  set ports [dict keys $ports]
+  if {[llength $ports] != 1} {
+    utl::error FLW 930 "[$flop getName] is clocked from '$ports', not from one clock port"
+  }
+  return $ports
+}
+
+# the flop that alone reads this one, directly or through one inverter; a synchronizer's first
+# stage is followed by its second, so no chain can end on it
+proc successor {flop} {
+  set net [[$flop findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set loads [input_loads $net]
+  if {[llength $loads] != 1} {
+    return NULL
+  }
+  set load [lindex $loads 0]
+  set inst [$load getInst]
+  if {[string match INV* [[$inst getMaster] getName]]} {
+    set inverted [[$inst findITerm Y] getNet]
+    if {$inverted eq "NULL"} {
+      return NULL
+    }
+    set loads [input_loads $inverted]
+    if {[llength $loads] != 1} {
+      return NULL
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+  }
+  if {[is_flop $inst] && [[$load getMTerm] getName] eq "D"} {
+    return $inst
+  }
+  return NULL
+}
+
+# flops by domain, the clk_cfg flops with clk_core
+set flops {}
+foreach inst [$block getInsts] {
+  if {[is_flop $inst]} {
+    dict lappend flops [clock_domain $inst] $inst
+  }
+}
+
+# units of flops that must stay in sequence
+proc units_of {members} {
+  set member {}
+  foreach flop $members {
+    dict set member $flop 1
+  }
+  set next {}
+  set has_predecessor {}
+  foreach flop $members {
+    set follower [successor $flop]
+    if {$follower ne "NULL" && [dict exists $member $follower]} {
+      dict set next $flop $follower
+      dict set has_predecessor $follower 1
+    }
+  }
+  set units {}
+  set taken {}
+  foreach flop $members {
+    if {[dict exists $has_predecessor $flop]} {
+      continue
+    }
+    set unit {}
+    while {$flop ne "" && ![dict exists $taken $flop]} {
+      dict set taken $flop 1
+      lappend unit $flop
+      set flop [expr {[dict exists $next $flop] ? [dict get $next $flop] : ""}]
+    }
+    lappend units $unit
+  }
+  # a ring of followers has no head: cut it anywhere
+  foreach flop $members {
+    if {![dict exists $taken $flop]} {
+      set unit {}
+      while {$flop ne "" && ![dict exists $taken $flop]} {
+        dict set taken $flop 1
+        lappend unit $flop
+        set flop [expr {[dict exists $next $flop] ? [dict get $next $flop] : ""}]
+      }
+      lappend units $unit
+    }
+  }
+  return $units
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list $x $y
+}
+
+# a domain's units cut into vertical stripes of equal flop count; each chain runs up the west half
+# of its stripe and down the east half, so it starts and ends near the south edge
+proc order_chains {units count} {
+  set total 0
+  set keyed {}
+  foreach unit $units {
+    incr total [llength $unit]
+    lappend keyed [list {*}[location [lindex $unit 0]] $unit]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set target [expr {double($total) / $count}]
+  set stripes {}
+  set stripe {}
+  set filled 0
+  foreach entry $keyed {
+    lappend stripe $entry
+    incr filled [llength [lindex $entry 2]]
+    if {$filled >= $target * ([llength $stripes] + 1) && [llength $stripes] < $count - 1} {
+      lappend stripes $stripe
+      set stripe {}
+    }
+  }
+  lappend stripes $stripe
+  set orders {}
+  foreach stripe $stripes {
+    set half [expr {[llength $stripe] / 2}]
+    set west [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
+    set east [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
+    set order {}
+    foreach entry [concat $west $east] {
+      lappend order {*}[lindex $entry 2]
+    }
+    lappend orders $order
+  }
+  return $orders
+}
+
+set core_flops [expr {[dict exists $flops clk_core] ? [llength [dict get $flops clk_core]] : 0}]
+set link_flops [expr {[dict exists $flops clk_lnk] ? [llength [dict get $flops clk_lnk]] : 0}]
+set link_chains [expr {max(1, round(double($chains) * $link_flops / ($core_flops + $link_flops)))}]
+set orders [concat \
+  [order_chains [units_of [dict get $flops clk_core]] [expr {$chains - $link_chains}]] \
+  [order_chains [units_of [dict get $flops clk_lnk]] $link_chains]]
+
+proc net_of_output {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# the RTL ties scan_out low; the tie's load nearest the port takes the chain's last flop instead
+proc drive_port {port net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set load $bterm
+  set current [$bterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [driver_of $current]
+    if {$driver eq "NULL"} {
+      utl::error FLW 931 "$port has no driver to replace"
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match TIE* $master]} {
+      break
+    }
+    if {![string match BUF* $master]} {
+      utl::error FLW 932 "$port is driven by $master, not by a tied buffer"
+    }
+    set load [[$driver getInst] findITerm A]
+    set current [$load getNet]
+  }
+  $load disconnect
+  $load connect $net
+  if {![llength [input_loads $current]] && ![llength [$current getBTerms]]} {
+    set tie [[driver_of $current] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $current
+  }
+}
+
+set index 0
+foreach order $orders {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $bterm connect $net
+  }
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [net_of_output [$flop findITerm QN]]
+  }
+  drive_port "scan_out\[$index\]" $net
+  utl::info FLW 933 "scan chain $index: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  incr index
+}

@@ -1,0 +1,62 @@
+# every flop becomes its mux-D scan twin of the same size and Vt; SI is stitched after the first global placement
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  utl::error FLW 901 "scan_en has no net"
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> size vt]} {
+    continue
+  }
+  set twin [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+  if {$twin eq "NULL"} {
+    utl::error FLW 902 "no scan twin for [$master getName]"
+  }
+
+  # swapMaster refuses masters with more pins, so the flop is rebuilt under its own name
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  $inst rename ${name}__old
+  set scan [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan findITerm $pin] connect $net
+    }
+  }
+  [$scan findITerm SE] connect $scan_enable
+  odb::dbInst_destroy $inst
+  incr swapped
+}
+
+# the rows must hold the larger cells; a plain flop left over would break a chain
+set plain 0
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    incr plain
+  }
+}
+if {$plain > 0} {
+  utl::error FLW 903 "$plain flops have no scan twin"
+}
+
+# clock gates open in shift through their test enable
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set enable [$inst findITerm SE]
+    if {[$enable getNet] ne $scan_enable} {
+      $enable disconnect
+      $enable connect $scan_enable
+    }
+    incr gates
+  }
+}
+utl::info FLW 904 "scan: $swapped flops swapped, $gates clock gates on scan_en"
