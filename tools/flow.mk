@@ -1,0 +1,114 @@
+# synthesis with gatesyn, layout with laypnr running the OpenROAD-flow-scripts stages, equivalence with eqcheck
+# use: make -f tools/flow.mk synth floorplan place cts grt route eco finish gds
+
+VRU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+VRU_BUILD ?= $(VRU_ROOT)/build/flow
+THREADS ?= 8
+# empty: the RTL's own default
+TRACKER_DEPTH ?=
+
+GATESYN ?= $(shell command -v gatesyn)
+LAYPNR ?= $(shell command -v laypnr)
+EQCHECK ?= $(shell command -v eqcheck)
+
+WORK_HOME = $(VRU_BUILD)/orfs
+RESULTS = $(WORK_HOME)/results/asap7/vru/base
+LOGS = $(WORK_HOME)/logs/asap7/vru/base
+REPORTS = $(WORK_HOME)/reports/asap7/vru/base
+STAMPS = $(VRU_BUILD)/stamps
+STAMP = python3 $(VRU_ROOT)/flow/stamp.py
+
+RTL = $(VRU_ROOT)/rtl/vru_pkg.sv $(filter-out %/vru_pkg.sv,$(sort $(wildcard $(VRU_ROOT)/rtl/*.sv)))
+FLOW_DONT_USE = $(shell cat $(VRU_ROOT)/flow/dont_use.txt)
+SYNTH_DONT_USE = $(FLOW_DONT_USE) SDFH*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(VRU_ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+PNR = $(LAYPNR) -exit -no_init -threads $(THREADS)
+
+# a DEF beside a stage's database, for OpenROAD pictures and sign-off
+SAVE_DEF = ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(PNR) $(VRU_ROOT)/flow/write_def.tcl > $(LOGS)/$(1)_def.log 2>&1
+
+SDC = $(wildcard $(VRU_ROOT)/constraints/*.sdc)
+COMMON = $(VRU_ROOT)/flow/config.mk $(VRU_ROOT)/flow/dont_use.txt $(SDC)
+FLOW = $(VRU_ROOT)/flow
+
+.PHONY: synth floorplan place cts grt route eco finish gds FORCE
+FORCE:
+
+# stage: name, stage before, input files, outputs, settings, recipe
+define stage
+$(STAMPS)/$(1).key: $(if $(2),$(STAMPS)/$(2).key) FORCE
+	@stamp_args="$(if $(2),--after $(STAMPS)/$(2).key) --files $(3) --outputs $(4) --settings $(5)"; \
+	if $(STAMP) check $$@ $$$$stamp_args; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  echo "$(1): running"; start=$$$$(date +%s); rm -f $$@; \
+	  ( $(6) ) && $(STAMP) write $$@ $$$$stamp_args && echo "$(1): done in $$$$(( $$$$(date +%s) - start )) s"; \
+	fi
+$(1): $(STAMPS)/$(1).key
+endef
+
+SYNTH_RUN = mkdir -p $(RESULTS) $(LOGS) $(REPORTS) && cd $(RESULTS) && \
+  FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=vru TRACKER_DEPTH=$(TRACKER_DEPTH) SYNTH_THREADS=$(THREADS) \
+  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_SOURCES='$(RTL)' SYNTH_SDC=$(VRU_ROOT)/constraints/vru_flow.sdc \
+  SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
+  $(GATESYN) $(VRU_ROOT)/tools/synth.tcl > $(LOGS)/1_2_gatesyn.log 2>&1 || { tail -20 $(LOGS)/1_2_gatesyn.log; false; } && \
+  echo 'source $(VRU_ROOT)/constraints/vru_flow.sdc' > $(RESULTS)/1_2_yosys.sdc && \
+  cd $(VRU_ROOT) && $(ORFS) do-1_synth && \
+  python3 $(FLOW)/cell_count.py $(RESULTS)/1_2_yosys.v | tee $(REPORTS)/synth_cells.txt
+
+$(eval $(call stage,synth,,$(RTL) $(VRU_ROOT)/tools/synth.tcl $(VRU_ROOT)/flow/dont_use.txt $(SDC),$(RESULTS)/1_synth.odb,TRACKER_DEPTH=$(TRACKER_DEPTH),$(SYNTH_RUN)))
+
+FLOORPLAN_FILES = $(addprefix $(FLOW)/,pins.tcl pin_order.txt scan_swap.tcl macros.tcl pdn.tcl)
+$(eval $(call stage,floorplan,synth,$(FLOORPLAN_FILES) $(COMMON),$(RESULTS)/2_floorplan.odb,,\
+  $(ORFS) do-floorplan && $(call SAVE_DEF,2_floorplan)))
+
+$(eval $(call stage,place,floorplan,$(FLOW)/scan_stitch.tcl $(COMMON),$(RESULTS)/3_place.odb,,\
+  $(ORFS) do-place && $(call SAVE_DEF,3_place)))
+
+CTS_FILES = $(addprefix $(FLOW)/,cts_pre.tcl cts_post.tcl skew_schedule.csv)
+$(eval $(call stage,cts,place,$(CTS_FILES) $(COMMON),$(RESULTS)/4_cts.odb,,\
+  $(ORFS) do-cts && $(call SAVE_DEF,4_cts)))
+
+$(eval $(call stage,grt,cts,$(COMMON),$(RESULTS)/5_1_grt.odb,,\
+  $(ORFS) do-5_1_grt && $(call SAVE_DEF,5_1_grt)))
+
+# the router's database is kept apart, so the ECO script always starts from it
+$(eval $(call stage,route,grt,$(COMMON),$(RESULTS)/5_2_route_base.odb,,\
+  $(ORFS) do-5_2_route && mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_base.odb))
+
+$(eval $(call stage,eco,route,$(FLOW)/eco.tcl $(COMMON),$(RESULTS)/5_2_route.odb,,\
+  cd $(RESULTS) && RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) VRU_SDC=$(VRU_ROOT)/constraints/vru_flow.sdc \
+  $(PNR) $(FLOW)/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 && $(call SAVE_DEF,5_2_route)))
+
+$(eval $(call stage,finish,eco,$(COMMON),$(RESULTS)/6_final.odb $(RESULTS)/6_final.def,,\
+  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish))
+
+$(eval $(call stage,gds,finish,$(COMMON),$(RESULTS)/6_final.gds,,\
+  $(ORFS) do-gds))
+
+# reports on a saved stage: make -f tools/flow.mk timing picture STAGE=3_place MODE=func
+STAGE ?= 3_place
+MODE ?= func
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+PICTURE ?= $(REPORTS)/$(STAGE).jpg
+PARASITICS ?= $(if $(filter 5_% 6_%,$(STAGE)),global_routing,placement)
+
+.PHONY: timing picture
+timing:
+	TIMING_DB=$(RESULTS)/$(STAGE).odb TIMING_SDC=$(VRU_ROOT)/constraints/vru_$(MODE).sdc \
+	TIMING_REPORT=$(REPORTS)/$(STAGE)_$(MODE)_timing.txt TIMING_PATHS=$(REPORTS)/$(STAGE)_$(MODE)_paths.txt SLOW_LIB_FILES='$(SLOW_LIBS)' \
+	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_PARASITICS=$(PARASITICS) \
+	$(PNR) $(FLOW)/report_timing.tcl > $(LOGS)/$(STAGE)_$(MODE)_timing.log 2>&1 || { tail -20 $(LOGS)/$(STAGE)_$(MODE)_timing.log; false; }
+	cat $(REPORTS)/$(STAGE)_$(MODE)_timing.txt
+
+picture:
+	test -f $(RESULTS)/$(STAGE).def || $(call SAVE_DEF,$(STAGE))
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/$(STAGE).def \
+	PICTURE_FILE=$(PICTURE) openroad -exit -no_init $(FLOW)/picture.tcl > $(LOGS)/$(STAGE)_picture.log 2>&1
+	@echo $(PICTURE)
