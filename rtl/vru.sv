@@ -1,7 +1,7 @@
 module vru
   import vru_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 16
+  parameter int TRACKER_DEPTH = 6
 ) (
   input  logic         clk_lnk,
   input  logic         rst_lnk_n,
