@@ -191,12 +191,19 @@ module vru_cfg
   end
 
   always_ff @(posedge clk_cfg) begin
-    if (cmd_valid && cmd_write) begin
-      axi_bresp <= response_error ? RESP_SLVERR : RESP_OKAY;
+    if (handshake_reset) begin
+      axi_bresp <= RESP_OKAY;
+      axi_rresp <= RESP_OKAY;
+      axi_rdata <= '0;
     end
-    if (cmd_valid && !cmd_write) begin
-      axi_rresp <= response_error ? RESP_SLVERR : RESP_OKAY;
-      axi_rdata <= response_error ? 32'd0 : response_data;
+    else begin
+      if (cmd_valid && cmd_write) begin
+        axi_bresp <= response_error ? RESP_SLVERR : RESP_OKAY;
+      end
+      if (cmd_valid && !cmd_write) begin
+        axi_rresp <= response_error ? RESP_SLVERR : RESP_OKAY;
+        axi_rdata <= response_error ? 32'd0 : response_data;
+      end
     end
   end
 
