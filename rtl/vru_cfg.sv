@@ -40,7 +40,7 @@ module vru_cfg
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  // handshake reset: either reset, and the core side's own, since the registers behind the port are clk_core registers
+  // the handshake also waits for the core side, because the registers behind the port are clk_core registers
   logic core_hold;
   logic handshake_reset;
 

@@ -7,7 +7,7 @@ module vru_rst_sync (
   logic stage1;
   logic stage2;
 
-  // no asynchronous reset: the kit's scan flops have none, so assertion is synchronous too
+  // plain flops, because no scan flop of the kit has an asynchronous reset
   always_ff @(posedge clk) begin
     stage1 <= rst_n_raw;
     stage2 <= stage1;

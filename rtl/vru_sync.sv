@@ -9,7 +9,7 @@ module vru_sync #(
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
 
-  // no reset, so the first stage sees only the foreign signal; the source is reset by the same reset pin
+  // no reset, so the first stage sees only the foreign signal. The source side is reset by the same pin.
   always_ff @(posedge clk) begin
     stage1 <= d;
     stage2 <= stage1;
