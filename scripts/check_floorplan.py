@@ -499,7 +499,8 @@ def check_scan(report, design, library):
     wrong = []
     for instance in scan_flops + clock_gates:
         net = netlist.pin_net.get((instance, "SE"))
-        if net is None or netlist.driven_from(net, "scan_en") != 0:
+        inversions = netlist.driven_from(net, "scan_en") if net is not None else None
+        if inversions is None or inversions % 2:
             wrong.append(instance)
     report.item(scan_flops and not wrong, "scan enable",
                 f"{len(scan_flops) + len(clock_gates) - len(wrong)} of {len(scan_flops) + len(clock_gates)} "
