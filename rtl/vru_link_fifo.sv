@@ -40,19 +40,26 @@ module vru_link_fifo (
     port_data <= lnk_data;
   end
 
-  // cut flag, set during a link reset and carried by the next flit
+  // cut flag, set as a link reset begins and carried by the next flit
   logic cut_flag;
+  logic link_reset_seen;
   logic write_en;
 
+  // set on the first cycle of the reset only: the flits that follow the release can be written while the
+  // synchronized reset still shows, and only the first of them may carry the mark
   always_ff @(posedge clk_lnk) begin
     if (!rst_lnk_core_n) begin
       cut_flag <= 1'b0;
+      link_reset_seen <= 1'b0;
     end
-    else if (!rst_lnk_n) begin
-      cut_flag <= 1'b1;
-    end
-    else if (write_en) begin
-      cut_flag <= 1'b0;
+    else begin
+      link_reset_seen <= !rst_lnk_n;
+      if (!rst_lnk_n && !link_reset_seen) begin
+        cut_flag <= 1'b1;
+      end
+      else if (write_en) begin
+        cut_flag <= 1'b0;
+      end
     end
   end
 
