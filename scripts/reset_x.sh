@@ -28,7 +28,7 @@ mkdir -p "$workdir" || fail "cannot make $workdir"
     # the kit models only the RVT cells; LVT and SLVT cells share their function
     sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' "$design" > "$workdir/netlist.v" || fail "cannot copy the netlist"
     echo "$workdir/netlist.v"
-    ls "$cells"/asap7sc7p5t_*_RVT_TT_*.v
+    ls "$cells"/asap7sc7p5t_*_RVT_TT_*.v "$cells"/empty.v
   fi
   echo "$root/models/fakeregfile_128x64.v"
   echo "$root/models/fakeregfile_64x64.v"

@@ -29,7 +29,7 @@ flops=$(grep -cE '^[[:space:]]*SDF[HL]x[0-9]+_ASAP7_75t_R[[:space:]]' "$workdir/
   echo "$workdir/netlist.v"
   echo "$root/models/fakeregfile_128x64.v"
   echo "$root/models/fakeregfile_64x64.v"
-  ls "$cells"/asap7sc7p5t_*_RVT_TT_*.v
+  ls "$cells"/asap7sc7p5t_*_RVT_TT_*.v "$cells"/empty.v
 } > "$workdir/files.f"
 
 $SIM_FOUR_STATE scan_shift_tb "$workdir/files.f" "$workdir" +cycles="$flops" > "$workdir/sim.log" 2>&1
@@ -38,7 +38,7 @@ grep -E '^SCAN ' "$workdir/sim.log"
 shifted=$(sed -n 's/^SCAN SHIFT FLOPS \([0-9]*\)$/\1/p' "$workdir/sim.log")
 
 if [ $status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' "$workdir/sim.log"; then
-  tail -5 "$workdir/sim.log"
+  grep -iE "error|fatal" "$workdir/sim.log" | head -3
   echo "FAIL scan_shift: the shift simulation failed (exit $status, log $workdir/sim.log)"
   exit 1
 fi
