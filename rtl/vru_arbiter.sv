@@ -89,18 +89,21 @@ module vru_arbiter
     assign eligible[v] = head_valid[v] && !head_busy[v] && (!head_first[v] || !hold[v]) && credit_ok && (!(head_first[v] && head_tracked[v]) || slot_free[v]) && (!head_atomic[v] || line_free);
   end
 
-  // round robin, starting after the vault granted last
+  // round robin
   assign masked = eligible & above_last;
 
+  // lowest eligible vault above the last grant, else the lowest of all
   always_comb begin
-    logic [VAULTS-1:0] pool;
-    logic              found;
-    pool = masked != '0 ? masked : eligible;
-    found = 1'b0;
-    for (int v = 0; v < VAULTS; v++) begin
-      pick[v] = pool[v] && !found;
-      found = found || pool[v];
+    logic [2*VAULTS-1:0] both;
+    logic [2*VAULTS-1:0] below;
+    logic [2*VAULTS-1:0] first;
+    both = {eligible, masked};
+    below = both << 1;
+    for (int step = 1; step < 2 * VAULTS; step = step * 2) begin
+      below = below | (below << step);
     end
+    first = both & ~below;
+    pick = first[VAULTS-1:0] | first[2*VAULTS-1:VAULTS];
   end
 
   // write-backs go first

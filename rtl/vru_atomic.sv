@@ -100,15 +100,18 @@ module vru_atomic
 
   // free lines
   always_comb begin
-    logic taken;
-    taken = 1'b0;
+    logic [LINES-1:0] below;
+    below = line_idle << 1;
+    for (int step = 1; step < LINES; step = step * 2) begin
+      below = below | (below << step);
+    end
+    alloc_pick = line_idle & ~below;
+  end
+
+  always_comb begin
     alloc_line = '0;
     for (int i = 0; i < LINES; i++) begin
-      alloc_pick[i] = line_idle[i] && !taken;
-      if (alloc_pick[i]) begin
-        alloc_line = LINE_BITS'(i);
-      end
-      taken = taken || line_idle[i];
+      alloc_line = alloc_line | (LINE_BITS'(i) & {LINE_BITS{alloc_pick[i]}});
     end
   end
 

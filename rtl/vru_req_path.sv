@@ -166,6 +166,11 @@ module vru_req_path
     s2_op <= wb_grant ? wb_op : pick_desc[DESC_KIND_LSB +: 2];
   end
 
+  // the link table's select is a large load, so it gets a register of its own
+  always_ff @(posedge clk) begin
+    link_rd_chunk <= pick_chunk;
+  end
+
   // E2: decode of the request
   logic       is_read;
   logic       is_write;
@@ -236,7 +241,6 @@ module vru_req_path
   end
 
   // chunk walk and atomic context
-  assign link_rd_chunk = s2_chunk;
 
   always_comb begin
     for (int v = 0; v < VAULTS; v++) begin

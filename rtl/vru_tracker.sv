@@ -29,6 +29,15 @@ module vru_tracker
   output logic                                retire_miss
 );
 
+  function automatic logic [TRACKER_DEPTH-1:0] lowest_one(input logic [TRACKER_DEPTH-1:0] bits);
+    logic [TRACKER_DEPTH-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < TRACKER_DEPTH; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
+  endfunction
+
   logic [VAULTS-1:0][SLOT_BITS-1:0]     lowest_slot;
   logic [VAULTS-1:0][SLOT_BITS-1:0]     head_slot;
   logic [VAULTS-1:0][TRACKER_DEPTH-1:0] retire_hit;
@@ -83,16 +92,12 @@ module vru_tracker
     end
 
     // lowest free slot
+    assign lowest_free = lowest_one(~live);
+
     always_comb begin
-      logic taken;
-      taken = 1'b0;
       lowest_slot[v] = '0;
       for (int i = 0; i < TRACKER_DEPTH; i++) begin
-        lowest_free[i] = !live[i] && !taken;
-        if (lowest_free[i]) begin
-          lowest_slot[v] = SLOT_BITS'(i);
-        end
-        taken = taken || !live[i];
+        lowest_slot[v] = lowest_slot[v] | (SLOT_BITS'(i) & {SLOT_BITS{lowest_free[i]}});
       end
     end
 

@@ -50,34 +50,39 @@ module vru_vault_queue
     end
   endfunction
 
-  logic                                    enq_here;
-  logic                                    bypass;
-  logic                                    read_start;
-  logic                                    in_flight;
-  logic [5:0]                              wr_ptr;
-  logic [5:0]                              rd_ptr;
-  logic [6:0]                              stored;
-  logic [6:0]                              held;
-  logic [COUNT_BITS-1:0]                   prefetch_count;
+  logic                                     enq_here;
+  logic                                     to_sram;
+  logic                                     bypass;
+  logic                                     read_start;
+  logic                                     in_flight;
+  logic [5:0]                               wr_ptr;
+  logic [5:0]                               rd_ptr;
+  logic [6:0]                               stored;
+  logic [6:0]                               held;
+  logic [COUNT_BITS-1:0]                    prefetch_count;
   logic [PREFETCH_DEPTH-1:0][DESC_BITS-1:0] prefetch;
-  logic [63:0]                             sram_rd_data;
-  logic                                    arrive;
-  logic [DESC_BITS-1:0]                    arrive_desc;
-  logic                                    pop;
-  logic [1:0]                              index;
-  logic                                    busy;
-  logic [7:0]                              walk_cur;
-  logic [7:0]                              walk_prev;
-  logic                                    unused_desc_bits;
+  logic [PREFETCH_DEPTH-1:0]                head_slot;
+  logic [PREFETCH_DEPTH-1:0]                next_slot;
+  logic [PREFETCH_DEPTH-1:0]                fill_slot;
+  logic [63:0]                              sram_rd_data;
+  logic                                     arrive;
+  logic [DESC_BITS-1:0]                     arrive_desc;
+  logic                                     pop;
+  logic [1:0]                               index;
+  logic                                     busy;
+  logic [7:0]                               walk_cur;
+  logic [7:0]                               walk_prev;
+  logic                                     unused_desc_bits;
 
   // enqueue and read-ahead
-  assign enq_here = enq_valid && enq_vault == 4'(VAULT) && !queue_full;
+  assign enq_here = enq_valid && enq_vault == 4'(VAULT);
   assign bypass = enq_here && stored == 0 && !in_flight && prefetch_count < COUNT_BITS'(PREFETCH_DEPTH);
+  assign to_sram = enq_here && !bypass;
   assign read_start = stored != 0 && prefetch_count + COUNT_BITS'(in_flight) < COUNT_BITS'(PREFETCH_DEPTH);
 
   vru_sram_2p_64x64 u_sram (
     .clk     (clk),
-    .wr_en   (enq_here && !bypass),
+    .wr_en   (to_sram),
     .wr_addr (wr_ptr),
     .wr_data (enq_desc),
     .rd_en   (read_start),
@@ -95,61 +100,80 @@ module vru_vault_queue
       in_flight <= 1'b0;
     end
     else begin
-      wr_ptr <= wr_ptr + 6'(enq_here && !bypass);
+      wr_ptr <= wr_ptr + 6'(to_sram);
       rd_ptr <= rd_ptr + 6'(read_start);
-      stored <= stored + 7'(enq_here && !bypass) - 7'(read_start);
       in_flight <= read_start;
+      case ({to_sram, read_start})
+        2'b10: stored <= stored + 7'd1;
+        2'b01: stored <= stored - 7'd1;
+        default: stored <= stored;
+      endcase
     end
   end
 
   // occupancy and full flag
+  logic [6:0] held_kept;
+  logic [6:0] held_popped;
+
+  assign held_kept = enq_here ? held + 7'd1 : held;
+  assign held_popped = enq_here ? held : held - 7'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= '0;
       queue_full <= 1'b0;
     end
-    else if (pop) begin
-      held <= held + 7'(enq_here) - 7'd1;
-      queue_full <= held + 7'(enq_here) - 7'd1 == 7'(QUEUE_DEPTH);
-    end
     else begin
-      held <= held + 7'(enq_here);
-      queue_full <= held + 7'(enq_here) == 7'(QUEUE_DEPTH);
+      held <= pop ? held_popped : held_kept;
+      queue_full <= pop ? held_popped == 7'(QUEUE_DEPTH) : held_kept == 7'(QUEUE_DEPTH);
     end
   end
 
-  // head prefetch
+  // head prefetch, a ring indexed by one-hot pointers
+  // Entries are written only where the ring is empty, so the late grant moves
+  // the head pointer and the count but never steers the stored descriptors.
   assign arrive = in_flight || bypass;
   assign arrive_desc = in_flight ? sram_rd_data[DESC_BITS-1:0] : enq_desc[DESC_BITS-1:0];
   assign pop = grant && head_last;
+  assign next_slot = {head_slot[PREFETCH_DEPTH-2:0], head_slot[PREFETCH_DEPTH-1]};
 
-  for (genvar i = 0; i < PREFETCH_DEPTH; i++) begin : gen_prefetch
-    logic [DESC_BITS-1:0] above;
-    logic [DESC_BITS-1:0] shifted;
-    logic [DESC_BITS-1:0] kept;
-
-    if (i < PREFETCH_DEPTH - 1) begin : gen_above
-      assign above = prefetch[i + 1];
+  always_comb begin
+    for (int i = 0; i < PREFETCH_DEPTH; i++) begin
+      fill_slot[i] = head_slot[(i + PREFETCH_DEPTH - int'(prefetch_count)) % PREFETCH_DEPTH];
     end
-    else begin : gen_top
-      assign above = arrive_desc;
-    end
+  end
 
-    assign shifted = arrive && prefetch_count == COUNT_BITS'(i + 1) ? arrive_desc : above;
-    assign kept = arrive && prefetch_count == COUNT_BITS'(i) ? arrive_desc : prefetch[i];
-
-    // the grant comes late, so it only picks between two prepared values
-    always_ff @(posedge clk) begin
-      prefetch[i] <= pop ? shifted : kept;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PREFETCH_DEPTH; i++) begin
+      if (arrive && fill_slot[i]) begin
+        prefetch[i] <= arrive_desc;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head_slot <= PREFETCH_DEPTH'(1);
       prefetch_count <= '0;
     end
     else begin
-      prefetch_count <= prefetch_count + COUNT_BITS'(arrive) - COUNT_BITS'(pop);
+      if (pop) begin
+        head_slot <= next_slot;
+      end
+      case ({arrive, pop})
+        2'b10: prefetch_count <= prefetch_count + COUNT_BITS'(1);
+        2'b01: prefetch_count <= prefetch_count - COUNT_BITS'(1);
+        default: prefetch_count <= prefetch_count;
+      endcase
+    end
+  end
+
+  always_comb begin
+    head_desc = '0;
+    next_desc = '0;
+    for (int i = 0; i < PREFETCH_DEPTH; i++) begin
+      head_desc = head_desc | (prefetch[i] & {DESC_BITS{head_slot[i]}});
+      next_desc = next_desc | (prefetch[i] & {DESC_BITS{next_slot[i]}});
     end
   end
 
@@ -167,9 +191,9 @@ module vru_vault_queue
   logic [3:0] head_kind;
   logic [2:0] head_size16;
   logic [2:0] head_first_half;
+  logic [DESC_BITS-1:0] next_desc;
 
   assign head_valid = prefetch_count != 0;
-  assign head_desc = prefetch[0];
   assign head_index = index;
   assign head_first = index == 2'd0;
   assign head_kind = head_desc[DESC_KIND_LSB +: 4];
@@ -182,8 +206,8 @@ module vru_vault_queue
   assign head_blocks = block_mask(head_first_half, head_size16);
 
   assign next_valid = prefetch_count > COUNT_BITS'(1);
-  assign next_region = prefetch[1][DESC_ADDR_LSB + 3 +: REGION_BITS];
-  assign next_blocks = block_mask(prefetch[1][DESC_ADDR_LSB +: 3], prefetch[1][DESC_SIZE_LSB +: 3]);
+  assign next_region = next_desc[DESC_ADDR_LSB + 3 +: REGION_BITS];
+  assign next_blocks = block_mask(next_desc[DESC_ADDR_LSB +: 3], next_desc[DESC_SIZE_LSB +: 3]);
 
   // chunk walk of a write over several requests
   // The next chunk comes from the link table in the cycle after the grant,
@@ -198,11 +222,17 @@ module vru_vault_queue
   end
 
   always_ff @(posedge clk) begin
-    if (grant && !head_last) begin
-      walk_prev <= head_chunk;
+    if (!rst_n) begin
+      walk_prev <= '0;
+      walk_cur <= '0;
     end
-    if (walk_en) begin
-      walk_cur <= walk_chunk;
+    else begin
+      if (grant && !head_last) begin
+        walk_prev <= head_chunk;
+      end
+      if (walk_en) begin
+        walk_cur <= walk_chunk;
+      end
     end
   end
 
