@@ -115,7 +115,21 @@ module vru_atomic
     end
   end
 
-  assign line_free = line_idle != '0;
+  // a free line is registered for the next cycle, because the arbiter starts from it
+  logic line_free_kept;
+  logic line_free_taken;
+
+  assign line_free_kept = line_idle != '0 || wb_grant;
+  assign line_free_taken = (line_idle & ~alloc_pick) != '0 || wb_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_free <= 1'b1;
+    end
+    else begin
+      line_free <= alloc_en ? line_free_taken : line_free_kept;
+    end
+  end
 
   // ready list of returned lines, oldest first
   logic [LINES-1:0][LINE_BITS-1:0] ready_list;

@@ -61,6 +61,7 @@ module vru_vault_queue
   logic [6:0]                               held;
   logic [COUNT_BITS-1:0]                    prefetch_count;
   logic [PREFETCH_DEPTH-1:0][DESC_BITS-1:0] prefetch;
+  logic [DESC_BITS-1:0]                     next_desc;
   logic [PREFETCH_DEPTH-1:0]                head_slot;
   logic [PREFETCH_DEPTH-1:0]                next_slot;
   logic [PREFETCH_DEPTH-1:0]                fill_slot;
@@ -187,11 +188,31 @@ module vru_vault_queue
     end
   end
 
+  // kind flags of the next cycle's head, kept in flops because the arbiter starts from them
+  function automatic logic [1:0] kind_flags(input logic [3:0] kind);
+    return {kind == KIND_WRITE || kind == KIND_MASKED_WRITE || kind[2], kind[2]};
+  endfunction
+
+  logic [1:0] head_flags;
+  logic [1:0] flags_kept;
+  logic [1:0] flags_popped;
+
+  assign flags_kept = prefetch_count == 0 ? kind_flags(arrive_desc[DESC_KIND_LSB +: 4]) : head_flags;
+  assign flags_popped = prefetch_count > COUNT_BITS'(1) ? kind_flags(next_desc[DESC_KIND_LSB +: 4]) : kind_flags(arrive_desc[DESC_KIND_LSB +: 4]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_flags <= '0;
+    end
+    else begin
+      head_flags <= pop ? flags_popped : flags_kept;
+    end
+  end
+
   // head decode
   logic [3:0] head_kind;
   logic [2:0] head_size16;
   logic [2:0] head_first_half;
-  logic [DESC_BITS-1:0] next_desc;
 
   assign head_valid = prefetch_count != 0;
   assign head_index = index;
@@ -200,8 +221,8 @@ module vru_vault_queue
   assign head_size16 = head_desc[DESC_SIZE_LSB +: 3];
   assign head_first_half = head_desc[DESC_ADDR_LSB +: 3];
   assign head_last = head_first_half[2:1] + index == last_block(head_first_half, head_size16);
-  assign head_atomic = head_kind[2];
-  assign head_tracked = head_kind == KIND_WRITE || head_kind == KIND_MASKED_WRITE || head_atomic;
+  assign head_atomic = head_flags[0];
+  assign head_tracked = head_flags[1];
   assign head_region = head_desc[DESC_ADDR_LSB + 3 +: REGION_BITS];
   assign head_blocks = block_mask(head_first_half, head_size16);
 
