@@ -1,0 +1,2187 @@
+module vru_tb;
+  import vru_tb_pkg::*;
+
+  // block facts the bench relies on
+  localparam int TRACKER_DEPTH = 6;
+  localparam int RESET_SYNC = 2;
+  localparam int TOKENS = 512;
+  localparam int CREDIT_MAX = 63;
+  localparam int QUEUE_DEPTH = 64;
+  localparam int VAULTS = 16;
+  localparam int COUNTERS = 22;
+  localparam int TOKEN_BOUND = 4;
+
+  logic clk_core;
+  logic clk_lnk;
+  logic rst_core_n;
+  logic rst_lnk_n;
+  logic rst_cfg_n;
+  logic lnk_valid;
+  logic lnk_sop;
+  logic lnk_eop;
+  logic [127:0] lnk_data;
+  logic [2:0] tok_count;
+  logic req_valid;
+  logic [3:0] req_vault;
+  logic [1:0] req_kind;
+  logic [28:0] req_addr;
+  logic [31:0] req_be;
+  logic [255:0] req_data;
+  logic [8:0] req_tag;
+  logic [5:0] req_id;
+  logic crd_valid;
+  logic [3:0] crd_vault;
+  logic crd_retire;
+  logic [5:0] crd_id;
+  logic amo_valid;
+  logic [5:0] amo_line;
+  logic [127:0] amo_data;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [11:0] axi_awaddr;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [11:0] axi_araddr;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic cfg_phase;
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  vru dut (
+    .clk_lnk(clk_lnk),
+    .rst_lnk_n(rst_lnk_n),
+    .lnk_valid(lnk_valid),
+    .lnk_sop(lnk_sop),
+    .lnk_eop(lnk_eop),
+    .lnk_data(lnk_data),
+    .tok_count(tok_count),
+    .req_valid(req_valid),
+    .req_vault(req_vault),
+    .req_kind(req_kind),
+    .req_addr(req_addr),
+    .req_be(req_be),
+    .req_data(req_data),
+    .req_tag(req_tag),
+    .req_id(req_id),
+    .crd_valid(crd_valid),
+    .crd_vault(crd_vault),
+    .crd_retire(crd_retire),
+    .crd_id(crd_id),
+    .amo_valid(amo_valid),
+    .amo_line(amo_line),
+    .amo_data(amo_data),
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .rst_cfg_n(rst_cfg_n),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .cfg_phase(cfg_phase),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  string test_name;
+  int seed;
+  int max_errors;
+  bit trace;
+  int errors;
+  longint cycle;
+  longint watchdog_cycles;
+  logic [63:0] random_state;
+
+  function automatic void finish_run();
+    $display("test %s: %0d flits sent, %0d requests checked, %0d write-backs, %0d core cycles", test_name,
+             flits_sent, requests_seen, write_backs_seen, cycle);
+    if (errors == 0) begin
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches in test %s", errors, test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    $display("MISMATCH at cycle %0d (%0t): %s", cycle, $time, message);
+    errors++;
+    if (errors >= max_errors) finish_run();
+  endfunction
+
+  function automatic int unsigned urand(input int unsigned range);
+    random_state = xorshift(random_state);
+    return (range == 0) ? 0 : int'(random_state[47:16] % range);
+  endfunction
+
+  function automatic logic [63:0] urand64();
+    random_state = xorshift(random_state);
+    return random_state;
+  endfunction
+
+  // clocks
+  int core_ps;
+  int lnk_ps;
+  int lnk_offset_ps;
+  real period_ns;
+
+  initial begin
+    clk_core = 1'b0;
+    period_ns = 0.709;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_ps = int'(period_ns * 1000.0);
+    #1;
+    forever begin
+      #((core_ps / 2) / 1000.0);
+      clk_core = 1'b1;
+      #((core_ps - core_ps / 2) / 1000.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_lnk = 1'b0;
+    #0.5;
+    lnk_ps = 800;
+    lnk_offset_ps = 137;
+    if (test_name == "input_rate") begin
+      lnk_ps = core_ps;
+      lnk_offset_ps = core_ps / 3;
+    end
+    #(lnk_offset_ps / 1000.0);
+    forever begin
+      #((lnk_ps / 2) / 1000.0);
+      clk_lnk = 1'b1;
+      #((lnk_ps - lnk_ps / 2) / 1000.0);
+      clk_lnk = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      $display("MISMATCH at cycle %0d: watchdog, test %s still running", cycle, test_name);
+      errors++;
+      finish_run();
+    end
+  end
+
+  // reset state as the bench sees it
+  bit in_core_reset;
+  longint core_assert_cycle;
+  longint core_release_cycle;
+  longint release_at;
+  bit judge;
+
+  // link model
+  link_flit_t link_queue[$];
+  build_request_t build_requests[$];
+  int pool;
+  bit pool_full_seen;
+  bit link_wait_full;
+  bit link_stop;
+  int gap_count;
+  bit head_paid;
+  int open_packet;
+  int open_sent;
+  int outstanding[VAULTS];
+  bit host_rule;
+  longint flits_sent;
+  longint link_idle_for_tokens;
+  bit link_reset_armed;
+  int link_reset_packet;
+  int link_reset_after;
+  int link_reset_length;
+  int link_reset_count;
+  bit drain_after_core_reset;
+
+  // scoreboard
+  record_t expect_queue[VAULTS][$];
+  record_t write_back_queue[VAULTS][$];
+  record_t pending[$];
+  record_t scratch[$];
+  packet_info_t info[int];
+  longint issued_count[int];
+  longint first_issue[int];
+  longint last_issue[int];
+  int live[VAULTS][$];
+  int slot_owner[VAULTS][64];
+  longint slot_alloc[VAULTS][64];
+  longint slot_free[VAULTS][64];
+  int line_owner[64];
+  int credits[VAULTS];
+  int expected_count[COUNTERS];
+  longint requests_seen;
+  longint requests_vault[VAULTS];
+  longint atomic_reads_seen;
+  longint write_backs_seen;
+  bit file_mode;
+  int next_packet;
+  int vault_shift;
+  bit predict_to_scratch;
+  logic [127:0] memory[longint];
+
+  // token bound
+  bit bound_enable;
+  bit bound_armed;
+  longint bound_returned;
+  longint bound_due;
+  longint due_ring[8];
+
+  // switch model
+  return_t credit_queue[$];
+  return_t line_queue[$];
+  int credit_latency_min;
+  int credit_latency_max;
+  int line_latency_min;
+  int line_latency_max;
+  int credit_init[VAULTS];
+  bit vault_credit_hold[VAULTS];
+  bit vault_line_hold[VAULTS];
+  bit hold_packet_credits[int];
+  bit hold_packet_line[int];
+  bit hold_last_write;
+  bit hold_all_lines;
+  bit read_id_cycle;
+  int read_id;
+  longint last_credit_cycle;
+  return_t injected_credits[$];
+  return_t injected_lines[$];
+
+  // axi master
+  localparam int AXI_READ = 0;
+  localparam int AXI_WRITE = 1;
+  localparam int AXI_COUNTERS = 2;
+  bit axi_quiet_check;
+  bit axi_busy;
+  int axi_request_kind;
+  logic [11:0] axi_request_addr;
+  logic [31:0] axi_request_data;
+  logic [3:0] axi_request_strobe;
+  bit axi_request_check;
+  logic [31:0] axi_expected_data;
+  logic [1:0] axi_expected_answer;
+  logic [31:0] axi_answer_data;
+  logic [1:0] axi_answer;
+  bit axi_done;
+
+  // drain wait
+  bit quiet_waiting;
+  int quiet_limit;
+  int quiet_waited;
+  int quiet_stable;
+  bit purge_request;
+
+  // stimulus of the generated cases
+  logic [143:0] stim_mem[0:8191];
+  logic [367:0] expect_mem[0:8191];
+  logic [31:0] count_mem[0:COUNTERS-1];
+
+  // packet being built or framed
+  logic [127:0] build_flit[0:15];
+  int build_count;
+
+  function automatic int counter_index_of_drop(input int reason, input int vault);
+    if (reason == DROP_FULL) return 6 + vault;
+    return reason;
+  endfunction
+
+  function automatic logic [11:0] counter_offset(input int index);
+    if (index < 6) return 12'h010 + 12'(4 * index);
+    return 12'h040 + 12'(4 * (index - 6));
+  endfunction
+
+  // memory model of the vault switch
+  function automatic logic [127:0] memory_line(input logic [29:0] line);
+    if (memory.exists(longint'(line))) return memory[longint'(line)];
+    return line_init(line);
+  endfunction
+
+  function automatic void memory_write(input logic [28:0] block, input logic [31:0] be, input logic [255:0] data);
+    logic [127:0] value;
+    for (int half = 0; half < 2; half++) begin
+      if (be[16*half +: 16] != 16'h0) begin
+        value = memory_line({block, half[0]});
+        for (int byte_index = 0; byte_index < 16; byte_index++)
+          if (be[16*half + byte_index]) value[8*byte_index +: 8] = data[128*half + 8*byte_index +: 8];
+        memory[longint'({block, half[0]})] = value;
+      end
+    end
+  endfunction
+
+  // request split of one packet in build_flit
+  function automatic void emit(input record_t record);
+    if (predict_to_scratch) scratch.push_back(record);
+    else pending.push_back(record);
+  endfunction
+
+  function automatic void emit_drop(input int packet, input int reason, input int tokens, input int vault);
+    record_t record;
+    packet_info_t packet_state;
+    record = '0;
+    record.kind_of_record = REC_DROP;
+    record.reason = 4'(reason);
+    record.tokens = 4'(tokens);
+    record.packet = 16'(packet);
+    record.vault = 4'(vault);
+    emit(record);
+    packet_state = '0;
+    packet_state.cls = 2'(CLS_DROPPED);
+    info[packet] = packet_state;
+  endfunction
+
+  // drop reason found in a header, -1 for a good one
+  function automatic int header_reason(input logic [63:0] head);
+    int size;
+    int table_lng;
+    int cls;
+    logic [1:0] operation;
+    decode(head[7:0], size, table_lng, cls, operation);
+    if (cls == CLS_DROPPED || int'(head[11:8]) != table_lng || head[63:55] != 9'h0 || head[24:21] != 4'h0)
+      return DROP_MALFORMED;
+    if (int'(head[27:21]) + size > 128) return DROP_BOUNDARY;
+    return -1;
+  endfunction
+
+  function automatic void predict(input int packet, input bit expect_full);
+    logic [63:0] head;
+    logic [7:0] cmd;
+    int lng;
+    logic [8:0] tag;
+    logic [33:0] addr;
+    int size;
+    int table_lng;
+    int cls;
+    logic [1:0] operation;
+    logic [63:0] words[0:17];
+    int word_count;
+    logic [63:0] tail;
+    int first_block;
+    int last_block;
+    int half;
+    int chunks;
+    int vault;
+    record_t record;
+    packet_info_t packet_state;
+    logic [15:0] byte_mask;
+
+    head = build_flit[0][63:0];
+    cmd = head[7:0];
+    lng = int'(head[11:8]);
+    tag = head[20:12];
+    addr = head[54:21];
+    decode(cmd, size, table_lng, cls, operation);
+    if (cls == CLS_DROPPED || lng != table_lng || build_count != lng || head[63:55] != 9'h0 || addr[3:0] != 4'h0) begin
+      emit_drop(packet, DROP_MALFORMED, build_count, 0);
+      return;
+    end
+    if (int'(addr[6:0]) + size > 128) begin
+      emit_drop(packet, DROP_BOUNDARY, build_count, 0);
+      return;
+    end
+    vault = int'((addr >> vault_shift) & 34'hF);
+    if (expect_full) begin
+      emit_drop(packet, DROP_FULL, build_count, vault);
+      return;
+    end
+
+    word_count = 0;
+    if (build_count > 1) begin
+      words[0] = build_flit[0][127:64];
+      word_count = 1;
+      for (int k = 1; k < build_count; k++) begin
+        words[word_count] = build_flit[k][63:0];
+        words[word_count + 1] = build_flit[k][127:64];
+        word_count += 2;
+      end
+    end
+    tail = build_flit[build_count - 1][127:64];
+    word_count = size / 8;
+    first_block = int'(addr[6:5]);
+    last_block = (int'(addr[6:0]) + size - 1) >> 5;
+    half = int'(addr[4]);
+    chunks = build_count / 2;
+    byte_mask = (cmd == 8'h30) ? tail[15:0] : 16'hFFFF;
+
+    packet_state = '0;
+    packet_state.vault = 4'(vault);
+    packet_state.cls = 2'(cls);
+    packet_state.region = addr[33:7];
+    for (int block = first_block; block <= last_block; block++) packet_state.mask[block] = 1'b1;
+    packet_state.requests = 4'(last_block - first_block + 1);
+    packet_state.operation = operation;
+    packet_state.half = addr[4];
+    if (cls == CLS_ATOMIC) packet_state.operand = {words[1], words[0]};
+    info[packet] = packet_state;
+
+    for (int block = first_block; block <= last_block; block++) begin
+      record = '0;
+      record.kind_of_record = REC_REQUEST;
+      record.packet = 16'(packet);
+      record.vault = 4'(vault);
+      record.tag = tag;
+      record.addr = {addr[33:7], 2'(block)};
+      if (cls == CLS_READ) begin
+        record.kind = REQ_READ;
+        record.id_rule = ID_ZERO;
+        for (int byte_index = 0; byte_index < 32; byte_index++)
+          if (32 * block + byte_index >= int'(addr[6:0]) && 32 * block + byte_index < int'(addr[6:0]) + size)
+            record.be[byte_index] = 1'b1;
+        record.tokens = (block == last_block) ? 4'd1 : 4'd0;
+      end else if (cls == CLS_WRITE) begin
+        int freed;
+        record.kind = REQ_WRITE;
+        record.id_rule = ID_SLOT;
+        freed = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+          int index;
+          index = 4 * (block - first_block) + lane - 2 * half;
+          if (index >= 0 && index < word_count) begin
+            record.data[64*lane +: 64] = words[index];
+            for (int byte_index = 0; byte_index < 8; byte_index++)
+              if (cmd != 8'h30 || byte_mask[8*index + byte_index])
+                record.be[8*lane + byte_index] = 1'b1;
+            if (index == ((4 * (index / 4) + 3 < word_count - 1) ? 4 * (index / 4) + 3 : word_count - 1))
+              freed += (index / 4 < chunks - 1) ? 2 : build_count - 2 * (chunks - 1);
+          end
+        end
+        record.tokens = 4'(freed);
+      end else begin
+        record.kind = REQ_AMO_READ;
+        record.id_rule = ID_LINE;
+        record.be = half ? 32'hFFFF_0000 : 32'h0000_FFFF;
+        record.tokens = 4'd0;
+        emit(record);
+        record.kind_of_record = REC_WRITE_BACK;
+        record.kind = REQ_WRITE_BACK;
+        record.id_rule = ID_SLOT;
+        record.tokens = 4'd2;
+      end
+      emit(record);
+    end
+  endfunction
+
+  // packet building for the generated traffic
+  // the link process builds queued packets, so the predictor has one call site
+  function automatic int build_packet(input logic [7:0] cmd, input logic [33:0] addr, input int gap,
+                                      input logic [127:0] operand, input bit use_operand,
+                                      input logic [15:0] byte_mask, input bit expect_full,
+                                      input bit obey_host_rule);
+    build_request_t request;
+    request.cmd = cmd;
+    request.addr = addr;
+    request.gap = 8'(gap);
+    request.operand = operand;
+    request.use_operand = use_operand;
+    request.byte_mask = byte_mask;
+    request.expect_full = expect_full;
+    request.host_rule = obey_host_rule;
+    request.packet = 32'(next_packet);
+    next_packet++;
+    build_requests.push_back(request);
+    return int'(request.packet);
+  endfunction
+
+  function automatic void build(input build_request_t request);
+    logic [7:0] cmd;
+    logic [33:0] addr;
+    int size;
+    int lng;
+    int cls;
+    logic [1:0] operation;
+    logic [63:0] line_words[0:19];
+    int count;
+    int packet;
+    link_flit_t flit;
+
+    cmd = request.cmd;
+    addr = request.addr;
+    packet = int'(request.packet);
+    decode(cmd, size, lng, cls, operation);
+    line_words[0] = make_header(cmd, 4'(lng), 9'(packet), addr, 9'h0);
+    count = 1;
+    if (cls != CLS_READ) begin
+      for (int i = 0; i < size / 8; i++) line_words[1 + i] = urand64();
+      count += size / 8;
+      if (request.use_operand) begin
+        line_words[1] = request.operand[63:0];
+        line_words[2] = request.operand[127:64];
+      end
+    end
+    line_words[count] = (cmd == 8'h30) ? {48'h0, request.byte_mask} : urand64();
+    count++;
+    build_count = count / 2;
+    for (int k = 0; k < build_count; k++) build_flit[k] = {line_words[2*k + 1], line_words[2*k]};
+    predict(packet, request.expect_full);
+    for (int k = 0; k < build_count; k++) begin
+      flit = '0;
+      flit.gap = (k == 0) ? request.gap : 8'h0;
+      flit.spend = (k == 0) ? 4'(build_count) : 4'h0;
+      flit.sop = (k == 0);
+      flit.eop = (k == build_count - 1);
+      flit.data = build_flit[k];
+      flit.first = (k == 0);
+      flit.packet = 32'(packet);
+      flit.host_rule = request.host_rule && !request.expect_full;
+      flit.vault = info[packet].vault;
+      link_queue.push_back(flit);
+    end
+  endfunction
+
+  function automatic int send(input logic [7:0] cmd, input logic [33:0] addr);
+    return build_packet(cmd, addr, 0, '0, 1'b0, 16'hFFFF, 1'b0, 1'b1);
+  endfunction
+
+  function automatic int send_atomic(input logic [7:0] cmd, input logic [33:0] addr, input logic [127:0] operand);
+    return build_packet(cmd, addr, 0, operand, 1'b1, 16'hFFFF, 1'b0, 1'b1);
+  endfunction
+
+  function automatic logic [33:0] address(input int vault, input int region, input int offset);
+    logic [33:0] addr;
+    logic [63:0] bits;
+    bits = urand64();
+    addr = bits[33:0];
+    addr[6:0] = 7'(offset);
+    addr[33:11] = 23'(region);
+    addr[vault_shift +: 4] = 4'(vault);
+    return addr;
+  endfunction
+
+  // a packet's first flit left the link: its records become expectations
+  function automatic void packet_sent(input int packet);
+    record_t record;
+    int vault;
+    while (pending.size() > 0 && int'(pending[0].packet) == (packet & 16'hFFFF)) begin
+      record = pending.pop_front();
+      vault = int'(record.vault);
+      if (record.kind_of_record == REC_DROP) begin
+        expected_count[counter_index_of_drop(int'(record.reason), vault)]++;
+      end else if (record.kind_of_record == REC_WRITE_BACK) begin
+        write_back_queue[vault].push_back(record);
+      end else begin
+        expect_queue[vault].push_back(record);
+      end
+    end
+    if (info.exists(packet)) begin
+      info[packet].sent = 1'b1;
+      if (info[packet].cls != 2'(CLS_DROPPED)) outstanding[info[packet].vault]++;
+      else info.delete(packet);
+    end
+  endfunction
+
+  // rst_lnk_n cut the open packet: its requests never come, the parser counts it
+  function automatic void cut_open_packet();
+    int vault;
+    int packet;
+    int removed;
+    removed = 0;
+    while (link_queue.size() > 0 && !link_queue[0].first) begin
+      void'(link_queue.pop_front());
+      removed++;
+    end
+    if (removed == 0 || open_packet < 0) return;
+    packet = open_packet;
+    expected_count[DROP_CUT]++;
+    if (info.exists(packet)) begin
+      vault = int'(info[packet].vault);
+      for (int i = expect_queue[vault].size() - 1; i >= 0; i--)
+        if (int'(expect_queue[vault][i].packet) == (packet & 16'hFFFF)) expect_queue[vault].delete(i);
+      for (int i = write_back_queue[vault].size() - 1; i >= 0; i--)
+        if (int'(write_back_queue[vault][i].packet) == (packet & 16'hFFFF)) write_back_queue[vault].delete(i);
+      outstanding[vault]--;
+      info.delete(packet);
+    end
+    open_packet = -1;
+  endfunction
+
+  // link model: one flit per clk_lnk cycle within its tokens, never held
+  function automatic void link_idle();
+    lnk_valid = 1'b0;
+    lnk_sop = 1'b0;
+    lnk_eop = 1'b0;
+    lnk_data = '0;
+  endfunction
+
+  function automatic void link_send_head();
+    link_flit_t flit;
+    bit draining;
+    link_idle();
+    if (link_queue.size() == 0) return;
+    flit = link_queue[0];
+    draining = !flit.first && open_packet >= 0;
+    if (in_core_reset && !draining) return;
+    if (link_stop && flit.first) return;
+    if (flit.first && !head_paid) begin
+      if (int'(flit.gap) > gap_count) begin
+        gap_count++;
+        return;
+      end
+      if ((link_wait_full && !pool_full_seen) || pool < int'(flit.spend) ||
+          (host_rule && flit.host_rule && outstanding[flit.vault] >= QUEUE_DEPTH)) begin
+        if (pool < int'(flit.spend) && pool_full_seen) link_idle_for_tokens++;
+        return;
+      end
+      pool -= int'(flit.spend);
+      head_paid = 1'b1;
+    end
+    void'(link_queue.pop_front());
+    lnk_valid = 1'b1;
+    lnk_sop = flit.sop;
+    lnk_eop = flit.eop;
+    lnk_data = flit.data;
+    flits_sent++;
+    if (trace && flit.first) $display("%0d link packet %0d vault %0d", cycle, int'(flit.packet), flit.vault);
+    if (flit.first) begin
+      gap_count = 0;
+      head_paid = 1'b0;
+      open_packet = int'(flit.packet);
+      open_sent = 0;
+      if (!in_core_reset) packet_sent(int'(flit.packet));
+    end
+    open_sent++;
+    if (link_queue.size() == 0 || link_queue[0].first) open_packet = -1;
+  endfunction
+
+  always @(negedge clk_lnk) begin
+    while (build_requests.size() > 0 && link_queue.size() < 40) build(build_requests.pop_front());
+    if (link_reset_count > 0) begin
+      link_idle();
+      link_reset_count--;
+      if (link_reset_count == 0) begin
+        rst_lnk_n = 1'b1;
+        link_send_head();
+      end
+    end else if (link_reset_armed && open_packet == link_reset_packet && open_sent == link_reset_after) begin
+      link_reset_armed = 1'b0;
+      rst_lnk_n = 1'b0;
+      cut_open_packet();
+      link_idle();
+      link_reset_count = link_reset_length;
+    end else begin
+      link_send_head();
+    end
+  end
+
+  // scoreboard
+  function automatic bit overlaps(input int a, input int b);
+    return info[a].region == info[b].region && (info[a].mask & info[b].mask) != 4'h0;
+  endfunction
+
+  function automatic void free_entry(input int packet);
+    int vault;
+    vault = int'(info[packet].vault);
+    info[packet].live = 1'b0;
+    for (int i = 0; i < live[vault].size(); i++)
+      if (live[vault][i] == packet) begin
+        live[vault].delete(i);
+        break;
+      end
+    if (info[packet].slot_known) begin
+      slot_owner[vault][info[packet].slot] = -1;
+      slot_free[vault][info[packet].slot] = cycle;
+    end
+    if (info[packet].done) info.delete(packet);
+  endfunction
+
+  function automatic void schedule_credit(input int packet, input int vault, input bit retire, input logic [5:0] id,
+                                          input bit last_of_write);
+    return_t entry;
+    entry = '0;
+    entry.due = 64'(cycle + credit_latency_min + urand(credit_latency_max - credit_latency_min + 1));
+    entry.packet = 32'(packet);
+    entry.vault = 4'(vault);
+    entry.retire = retire;
+    entry.id = id;
+    entry.hold = hold_packet_credits.exists(packet) || (hold_last_write && last_of_write);
+    if (!retire && read_id_cycle) begin
+      entry.id = 6'(read_id);
+      read_id = (read_id + 1) % 64;
+    end
+    credit_queue.push_back(entry);
+  endfunction
+
+  function automatic void check_request();
+    record_t record;
+    int vault;
+    int packet;
+    int found;
+    bit write_back;
+    packet_info_t state;
+    string where;
+
+    if ($isunknown({req_vault, req_kind, req_addr, req_be, req_data, req_tag, req_id})) begin
+      fail("req_* carries an unknown value while req_valid is high");
+      return;
+    end
+    vault = int'(req_vault);
+    write_back = (req_kind == REQ_WRITE_BACK);
+    where = $sformatf("vault %0d kind %0d addr %h tag %h id %0d", vault, req_kind, req_addr, req_tag, req_id);
+    if (trace) $display("%0d request %s be %h", cycle, where, req_be);
+    requests_seen++;
+    requests_vault[vault]++;
+
+    if (write_back) begin
+      found = -1;
+      for (int i = 0; i < write_back_queue[vault].size(); i++)
+        if (found < 0 && write_back_queue[vault][i].addr == req_addr && write_back_queue[vault][i].tag == req_tag)
+          found = i;
+      if (found < 0) begin
+        fail($sformatf("unexpected write-back: %s", where));
+        return;
+      end
+      record = write_back_queue[vault][found];
+      write_back_queue[vault].delete(found);
+      write_backs_seen++;
+    end else begin
+      if (expect_queue[vault].size() == 0) begin
+        fail($sformatf("request with none expected in its vault: %s", where));
+        return;
+      end
+      record = expect_queue[vault].pop_front();
+      if (req_kind == REQ_AMO_READ) atomic_reads_seen++;
+    end
+
+    packet = int'(record.packet);
+    if (!info.exists(packet)) begin
+      fail($sformatf("request of a packet the bench no longer tracks: %s", where));
+      return;
+    end
+    state = info[packet];
+
+    if (req_kind !== record.kind || req_addr !== record.addr || req_tag !== record.tag)
+      fail($sformatf("request differs: %s, expected kind %0d addr %h tag %h", where, record.kind, record.addr, record.tag));
+    if (req_be !== record.be)
+      fail($sformatf("byte enables differ: %s, got %h expected %h", where, req_be, record.be));
+    if (req_data !== record.data)
+      fail($sformatf("data differ: %s\n  got      %h\n  expected %h", where, req_data, record.data));
+
+    // ids
+    if (record.id_rule == ID_ZERO && req_id !== 6'd0) fail($sformatf("read with a nonzero id: %s", where));
+    if (req_kind == REQ_WRITE) begin
+      if (state.issued == 4'd0) begin
+        if (slot_owner[vault][req_id] >= 0)
+          fail($sformatf("write takes slot %0d still owned by packet %0d: %s", req_id, slot_owner[vault][req_id], where));
+        if (req_id >= 6'(TRACKER_DEPTH)) fail($sformatf("slot id beyond the tracker depth: %s", where));
+        slot_owner[vault][req_id] = packet;
+        slot_alloc[vault][req_id] = cycle;
+        state.slot = req_id;
+        state.slot_known = 1'b1;
+      end else if (req_id !== state.slot) begin
+        fail($sformatf("requests of one write carry different slots (%0d, %0d): %s", state.slot, req_id, where));
+      end
+    end
+    if (req_kind == REQ_AMO_READ) begin
+      if (line_owner[req_id] >= 0)
+        fail($sformatf("atomic read takes line %0d still held by packet %0d: %s", req_id, line_owner[req_id], where));
+      line_owner[req_id] = packet;
+      state.line = req_id;
+      state.amo_cycle = 64'(cycle);
+    end
+    if (write_back) begin
+      if (!state.line_back) fail($sformatf("write-back before its line was returned: %s", where));
+      if (req_id >= 6'(TRACKER_DEPTH)) fail($sformatf("slot id beyond the tracker depth: %s", where));
+      if (slot_owner[vault][req_id] >= 0 || slot_alloc[vault][req_id] > longint'(state.amo_cycle) ||
+          slot_free[vault][req_id] > longint'(state.amo_cycle))
+        fail($sformatf("write-back slot %0d was used by a write while the atomic was live: %s", req_id, where));
+      slot_owner[vault][req_id] = packet;
+      state.slot = req_id;
+      state.slot_known = 1'b1;
+      line_owner[state.line] = -1;
+    end
+
+    // ordering against live writes and atomics of the vault
+    if (state.issued == 4'd0 || write_back) begin
+      for (int i = 0; i < live[vault].size(); i++) begin
+        int other;
+        other = live[vault][i];
+        if (other != packet && info[other].region == state.region && (info[other].mask & state.mask) != 4'h0)
+          fail($sformatf("packet %0d left while overlapping live entry of packet %0d: %s", packet, other, where));
+      end
+    end
+    if ((req_kind == REQ_WRITE && state.issued == 4'd0) || req_kind == REQ_AMO_READ) begin
+      state.live = 1'b1;
+      state.owed = (req_kind == REQ_WRITE) ? state.requests : 4'd1;
+      live[vault].push_back(packet);
+      if (live[vault].size() > TRACKER_DEPTH)
+        fail($sformatf("%0d writes and atomics live in vault %0d, more than the tracker depth", live[vault].size(), vault));
+    end
+
+    // credits: an atomic read takes two, its write-back none
+    if (!write_back) begin
+      credits[vault] -= (req_kind == REQ_AMO_READ) ? 2 : 1;
+      if (credits[vault] < 0) fail($sformatf("request without its credit: %s", where));
+    end
+
+    // switch and memory
+    if (req_kind == REQ_WRITE || write_back) memory_write(req_addr, req_be, req_data);
+    schedule_credit(packet, vault, req_kind == REQ_WRITE || write_back, req_id,
+                    req_kind == REQ_WRITE && state.issued + 1 == state.requests);
+    if (req_kind == REQ_AMO_READ) begin
+      return_t entry;
+      entry = '0;
+      entry.due = 64'(cycle + line_latency_min + urand(line_latency_max - line_latency_min + 1));
+      entry.packet = 32'(packet);
+      entry.vault = 4'(vault);
+      entry.id = req_id;
+      entry.data = memory_line({req_addr, state.half});
+      entry.hold = hold_all_lines || hold_packet_line.exists(packet);
+      line_queue.push_back(entry);
+    end
+
+    // tokens
+    due_ring[(cycle + TOKEN_BOUND) % 8] += longint'(record.tokens);
+
+    // packet progress
+    if (!issued_count.exists(packet)) begin
+      issued_count[packet] = 0;
+      first_issue[packet] = cycle;
+    end
+    issued_count[packet]++;
+    last_issue[packet] = cycle;
+    if (!write_back) state.issued++;
+    if ((state.cls != 2'(CLS_ATOMIC) && state.issued == state.requests) || write_back) begin
+      state.done = 1'b1;
+      outstanding[vault]--;
+    end
+    info[packet] = state;
+    if (state.done && !state.live) info.delete(packet);
+  endfunction
+
+  function automatic void deliver_credit(input return_t entry);
+    int vault;
+    int packet;
+    bit unexpected;
+    vault = int'(entry.vault);
+    if (trace) $display("%0d credit vault %0d retire %0d id %0d packet %0d", cycle, vault, entry.retire, entry.id,
+                        int'(entry.packet));
+    crd_valid = 1'b1;
+    crd_vault = entry.vault;
+    crd_retire = entry.retire;
+    crd_id = entry.id;
+    last_credit_cycle = cycle;
+    unexpected = 1'b0;
+    if (credits[vault] >= CREDIT_MAX) unexpected = 1'b1;
+    else credits[vault]++;
+    if (entry.retire && int'(entry.packet) < 0) unexpected = 1'b1;
+    if (unexpected) expected_count[4]++;
+    if (entry.retire && int'(entry.packet) >= 0) begin
+      packet = int'(entry.packet);
+      if (!info.exists(packet) || !info[packet].live) begin
+        fail($sformatf("bench retires a slot of packet %0d that is not live", packet));
+        return;
+      end
+      info[packet].owed--;
+      if (info[packet].owed == 4'd0) free_entry(packet);
+    end
+  endfunction
+
+  function automatic void deliver_line(input return_t entry);
+    int packet;
+    int vault;
+    logic [127:0] result;
+    logic [255:0] placed;
+    amo_valid = 1'b1;
+    amo_line = entry.id;
+    amo_data = entry.data;
+    packet = int'(entry.packet);
+    if (trace) $display("%0d line %0d packet %0d", cycle, entry.id, packet);
+    if (packet < 0) begin
+      expected_count[5]++;
+      return;
+    end
+    if (!info.exists(packet)) begin
+      fail($sformatf("line %0d returned for packet %0d that the bench no longer tracks", entry.id, packet));
+      return;
+    end
+    info[packet].line_back = 1'b1;
+    result = atomic_alu(info[packet].operation, entry.data, info[packet].operand);
+    placed = info[packet].half ? {result, 128'h0} : {128'h0, result};
+    vault = int'(info[packet].vault);
+    for (int i = 0; i < write_back_queue[vault].size(); i++)
+      if (int'(write_back_queue[vault][i].packet) == (packet & 16'hFFFF)) begin
+        if (file_mode && write_back_queue[vault][i].data !== placed)
+          fail($sformatf("model and bench differ on the write-back of packet %0d: %h against %h", packet,
+                         write_back_queue[vault][i].data, placed));
+        write_back_queue[vault][i].data = placed;
+      end
+  endfunction
+
+  function automatic int first_due(ref return_t queue[$], input bit is_line);
+    for (int i = 0; i < queue.size(); i++) begin
+      if (queue[i].hold || queue[i].due > 64'(cycle)) continue;
+      if (!is_line && vault_credit_hold[queue[i].vault]) continue;
+      if (is_line && vault_line_hold[queue[i].vault]) continue;
+      return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic void purge_core_state();
+    for (int v = 0; v < VAULTS; v++) begin
+      expect_queue[v].delete();
+      write_back_queue[v].delete();
+      live[v].delete();
+      outstanding[v] = 0;
+      credits[v] = 0;
+      for (int s = 0; s < 64; s++) begin
+        slot_owner[v][s] = -1;
+        slot_alloc[v][s] = 0;
+        slot_free[v][s] = 0;
+      end
+    end
+    for (int l = 0; l < 64; l++) line_owner[l] = -1;
+    begin
+      int keys[$];
+      foreach (info[p]) if (info[p].sent) keys.push_back(p);
+      foreach (keys[i]) info.delete(keys[i]);
+    end
+    credit_queue.delete();
+    line_queue.delete();
+    for (int i = 0; i < COUNTERS; i++) expected_count[i] = 0;
+    pool = 0;
+    pool_full_seen = 1'b0;
+    bound_armed = 1'b0;
+    bound_returned = 0;
+    bound_due = 0;
+    for (int i = 0; i < 8; i++) due_ring[i] = 0;
+    vault_shift = 7;
+    injected_credits.delete();
+    injected_lines.delete();
+  endfunction
+
+  // core-side models: sample outputs, then drive inputs, at the falling edge
+  always @(negedge clk_core) begin
+    crd_valid = 1'b0;
+    crd_vault = 4'h0;
+    crd_retire = 1'b0;
+    crd_id = 6'h0;
+    amo_valid = 1'b0;
+    amo_line = 6'h0;
+    amo_data = '0;
+
+    if (purge_request) begin
+      purge_request = 1'b0;
+      purge_core_state();
+    end
+
+    if (in_core_reset && release_at >= 0 && cycle >= release_at) begin
+      rst_core_n = 1'b1;
+      in_core_reset = 1'b0;
+      core_release_cycle = cycle;
+      release_at = -1;
+      advertise_credits();
+    end
+
+    if (in_core_reset) begin
+      pool = 0;
+      if (cycle >= core_assert_cycle + RESET_SYNC + 1) begin
+        if (req_valid !== 1'b0) fail("req_valid is not low during rst_core_n");
+        if (tok_count !== 3'd0) fail("tok_count is not zero during rst_core_n");
+      end
+    end else if (cycle >= core_release_cycle + RESET_SYNC) begin
+      judge = 1'b1;
+      if ($isunknown({req_valid, tok_count, cfg_phase, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
+        fail("a control output is unknown after reset");
+
+      // tokens
+      pool += int'(tok_count);
+      if (pool > TOKENS) fail($sformatf("the link holds %0d tokens, more than %0d", pool, TOKENS));
+      if (pool == TOKENS && !pool_full_seen) begin
+        pool_full_seen = 1'b1;
+        bound_armed = bound_enable;
+        bound_returned = 0;
+        bound_due = 0;
+        for (int i = 0; i < 8; i++) due_ring[i] = 0;
+      end else if (bound_armed) begin
+        bound_returned += longint'(tok_count);
+      end
+
+      // requests
+      if (req_valid === 1'b1) check_request();
+
+      if (bound_armed) begin
+        bound_due += due_ring[cycle % 8];
+        due_ring[cycle % 8] = 0;
+        if (bound_returned < bound_due)
+          fail($sformatf("tokens late: %0d returned, %0d due %0d cycles after their requests",
+                         bound_returned, bound_due, TOKEN_BOUND));
+      end
+
+      // credits and lines
+      if (injected_credits.size() > 0 && injected_credits[0].due <= 64'(cycle)) begin
+        deliver_credit(injected_credits.pop_front());
+      end else begin
+        int index;
+        index = first_due(credit_queue, 1'b0);
+        if (index >= 0) begin
+          return_t entry;
+          entry = credit_queue[index];
+          credit_queue.delete(index);
+          deliver_credit(entry);
+        end
+      end
+      if (injected_lines.size() > 0 && injected_lines[0].due <= 64'(cycle)) begin
+        deliver_line(injected_lines.pop_front());
+      end else begin
+        int index;
+        index = first_due(line_queue, 1'b1);
+        if (index >= 0) begin
+          return_t entry;
+          entry = line_queue[index];
+          line_queue.delete(index);
+          deliver_line(entry);
+        end
+      end
+    end else begin
+      // still inside the synchronizer's reset: the block must ignore these
+      if (injected_credits.size() > 0 && injected_credits[0].due <= 64'(cycle)) begin
+        return_t entry;
+        entry = injected_credits.pop_front();
+        crd_valid = 1'b1;
+        crd_vault = entry.vault;
+        crd_retire = entry.retire;
+        crd_id = entry.id;
+      end
+      if (injected_lines.size() > 0 && injected_lines[0].due <= 64'(cycle)) begin
+        return_t entry;
+        entry = injected_lines.pop_front();
+        amo_valid = 1'b1;
+        amo_line = entry.id;
+        amo_data = entry.data;
+      end
+    end
+
+    // drain wait
+    if (quiet_waiting) begin
+      quiet_waited++;
+      quiet_stable = quiet() ? quiet_stable + 1 : 0;
+      if (quiet_stable >= 8) begin
+        quiet_waiting = 1'b0;
+      end else if (quiet_waited > quiet_limit) begin
+        report_pending();
+        fail($sformatf("traffic did not drain within %0d cycles", quiet_limit));
+        quiet_waiting = 1'b0;
+      end
+    end
+
+    // axi monitor
+    if (axi_quiet_check && cfg_phase === 1'b1 &&
+        (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
+      fail("AXI port ready or responding while its logic is in reset");
+  end
+
+  // resets
+  task automatic assert_core_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    in_core_reset = 1'b1;
+    judge = 1'b0;
+    core_assert_cycle = cycle;
+    purge_request = 1'b1;
+  endtask
+
+  task automatic release_core_reset();
+    release_at = cycle + 1;
+    while (in_core_reset) @(negedge clk_core);
+  endtask
+
+  function automatic void advertise_credits();
+    for (int round = 0; round < CREDIT_MAX; round++)
+      for (int v = 0; v < VAULTS; v++)
+        if (round < credit_init[v]) begin
+          return_t entry;
+          entry = '0;
+          entry.due = 64'(cycle + RESET_SYNC);
+          entry.packet = 32'hFFFF_FFFF;
+          entry.vault = 4'(v);
+          credit_queue.push_back(entry);
+        end
+  endfunction
+
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_lnk_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    in_core_reset = 1'b1;
+    core_assert_cycle = cycle;
+    purge_request = 1'b1;
+    repeat (10) @(negedge clk_core);
+    rst_lnk_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    release_core_reset();
+    wait_pool_full(2000);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_pool_full(input int limit);
+    int waited;
+    waited = 0;
+    while (!pool_full_seen) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("the block advertised %0d of %0d tokens after %0d cycles", pool, TOKENS, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit quiet();
+    if (link_queue.size() != 0 || build_requests.size() != 0 || pool != TOKENS) return 1'b0;
+    for (int v = 0; v < VAULTS; v++)
+      if (expect_queue[v].size() != 0 || write_back_queue[v].size() != 0 || live[v].size() != 0) return 1'b0;
+    foreach (credit_queue[i]) if (credit_queue[i].retire) return 1'b0;
+    return line_queue.size() == 0;
+  endfunction
+
+  // the core process counts the quiet cycles; traffic must stay drained for 8 of them
+  task automatic wait_quiet(input int limit);
+    quiet_limit = limit;
+    quiet_waited = 0;
+    quiet_stable = 0;
+    quiet_waiting = 1'b1;
+    wait (!quiet_waiting);
+  endtask
+
+  function automatic void report_pending();
+    $display("pending: link %0d flits, pool %0d, credits queued %0d, lines queued %0d",
+             link_queue.size(), pool, credit_queue.size(), line_queue.size());
+    for (int v = 0; v < VAULTS; v++)
+      if (expect_queue[v].size() != 0 || write_back_queue[v].size() != 0 || live[v].size() != 0)
+        $display("  vault %0d: %0d requests, %0d write-backs expected, %0d live entries, %0d credits",
+                 v, expect_queue[v].size(), write_back_queue[v].size(), live[v].size(), credits[v]);
+  endfunction
+
+  task automatic wait_issued(input int packet, input int count, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!issued_count.exists(packet) || issued_count[packet] < count) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: packet %0d not issued within %0d cycles", what, packet, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic longint issued_of(input int packet);
+    return issued_count.exists(packet) ? issued_count[packet] : 0;
+  endfunction
+
+  // credits and lines on a given cycle from now, ahead of the switch's own
+  function automatic void inject(input logic [3:0] vault, input bit retire, input logic [5:0] id, input int delay);
+    return_t entry;
+    entry = '0;
+    entry.due = 64'(cycle + delay);
+    entry.packet = 32'hFFFF_FFFF;
+    entry.vault = vault;
+    entry.retire = retire;
+    entry.id = id;
+    injected_credits.push_back(entry);
+  endfunction
+
+  function automatic void inject_line(input logic [5:0] line, input int delay);
+    return_t entry;
+    entry = '0;
+    entry.due = 64'(cycle + delay);
+    entry.packet = 32'hFFFF_FFFF;
+    entry.id = line;
+    entry.data = {64'hDEAD_0000_0000_0001, 64'(line)};
+    injected_lines.push_back(entry);
+  endfunction
+
+  function automatic void release_credits(input int packet);
+    if (hold_packet_credits.exists(packet)) hold_packet_credits.delete(packet);
+    foreach (credit_queue[i]) if (int'(credit_queue[i].packet) == packet) credit_queue[i].hold = 1'b0;
+  endfunction
+
+  function automatic void release_all_credits();
+    hold_packet_credits.delete();
+    foreach (credit_queue[i]) credit_queue[i].hold = 1'b0;
+  endfunction
+
+  function automatic void release_line(input int packet);
+    if (hold_packet_line.exists(packet)) hold_packet_line.delete(packet);
+    foreach (line_queue[i]) if (int'(line_queue[i].packet) == packet) line_queue[i].hold = 1'b0;
+  endfunction
+
+  // axi4-lite master on clk_cfg; inputs change at a clk_core falling edge, never on a clk_cfg edge
+  task automatic cfg_sample_point();
+    while (cfg_phase !== 1'b1) @(negedge clk_core);
+  endtask
+
+  task automatic axi_write_cycle(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                                 output logic [1:0] response, output bit done);
+    bit address_done;
+    bit data_done;
+    done = 1'b0;
+    response = 2'b00;
+    @(negedge clk_core);
+    if (rst_cfg_n !== 1'b1) return;
+    axi_awvalid = 1'b1;
+    axi_awaddr = addr;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_bready = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    while (!done) begin
+      cfg_sample_point();
+      if (rst_cfg_n !== 1'b1) break;
+      if (axi_bvalid === 1'b1) begin
+        if (!(address_done && data_done)) fail("AXI write response before its address and data");
+        done = 1'b1;
+        response = axi_bresp;
+      end
+      if (axi_awvalid && axi_awready === 1'b1) address_done = 1'b1;
+      if (axi_wvalid && axi_wready === 1'b1) data_done = 1'b1;
+      @(negedge clk_core);
+      if (address_done) axi_awvalid = 1'b0;
+      if (data_done) axi_wvalid = 1'b0;
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read_cycle(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] response,
+                                output bit done);
+    bit address_done;
+    done = 1'b0;
+    data = '0;
+    response = 2'b00;
+    @(negedge clk_core);
+    if (rst_cfg_n !== 1'b1) return;
+    axi_arvalid = 1'b1;
+    axi_araddr = addr;
+    axi_rready = 1'b1;
+    address_done = 1'b0;
+    while (!done) begin
+      cfg_sample_point();
+      if (rst_cfg_n !== 1'b1) break;
+      if (axi_rvalid === 1'b1) begin
+        if (!address_done) fail("AXI read data before its address");
+        done = 1'b1;
+        data = axi_rdata;
+        response = axi_rresp;
+      end
+      if (axi_arvalid && axi_arready === 1'b1) address_done = 1'b1;
+      @(negedge clk_core);
+      if (address_done) axi_arvalid = 1'b0;
+    end
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+  endtask
+
+  // one master process serves every access; the tasks below only post a request
+  initial begin
+    axi_busy = 1'b0;
+    forever begin
+      wait (axi_busy);
+      if (axi_request_kind == AXI_WRITE) begin
+        axi_write_cycle(axi_request_addr, axi_request_data, axi_request_strobe, axi_answer, axi_done);
+      end else if (axi_request_kind == AXI_READ) begin
+        axi_read_cycle(axi_request_addr, axi_answer_data, axi_answer, axi_done);
+      end else begin
+        for (int i = 0; i < COUNTERS; i++) begin
+          axi_read_cycle(counter_offset(i), axi_answer_data, axi_answer, axi_done);
+          if (!axi_done || axi_answer !== 2'b00 || axi_answer_data !== 32'(expected_count[i]))
+            fail($sformatf("counter at %h reads %h (response %0d, done %0d), expected %0d", counter_offset(i),
+                           axi_answer_data, axi_answer, axi_done, expected_count[i]));
+        end
+      end
+      if (axi_request_check && axi_request_kind != AXI_COUNTERS) begin
+        if (!axi_done)
+          fail($sformatf("AXI access to %h did not complete", axi_request_addr));
+        else if (axi_answer !== axi_expected_answer || (axi_request_kind == AXI_READ && axi_answer_data !== axi_expected_data))
+          fail($sformatf("AXI %0s of %h gave %h (response %0d), expected %h (response %0d)",
+                         (axi_request_kind == AXI_WRITE) ? "write" : "read", axi_request_addr, axi_answer_data,
+                         axi_answer, axi_expected_data, axi_expected_answer));
+      end
+      axi_busy = 1'b0;
+    end
+  end
+
+  task automatic axi_access(input int kind, input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                            input bit check, input logic [31:0] expected_data, input logic [1:0] expected_answer);
+    axi_request_kind = kind;
+    axi_request_addr = addr;
+    axi_request_data = data;
+    axi_request_strobe = strobe;
+    axi_request_check = check;
+    axi_expected_data = expected_data;
+    axi_expected_answer = expected_answer;
+    axi_busy = 1'b1;
+    wait (!axi_busy);
+  endtask
+
+  task automatic write_register(input logic [11:0] addr, input logic [31:0] data, input logic [1:0] expected);
+    axi_access(AXI_WRITE, addr, data, 4'hF, 1'b1, 32'h0, expected);
+  endtask
+
+  task automatic read_register(input logic [11:0] addr, input logic [31:0] expected, input logic [1:0] expected_response);
+    axi_access(AXI_READ, addr, 32'h0, 4'h0, 1'b1, expected, expected_response);
+  endtask
+
+  task automatic check_counters();
+    axi_access(AXI_COUNTERS, 12'h0, 32'h0, 4'h0, 1'b1, 32'h0, 2'b00);
+  endtask
+
+  // generated cases
+  task automatic load_case(input string name);
+    int flit_count;
+    int record_count;
+    int packet;
+    int state;
+    int reason;
+    int open_number;
+    int open_lng;
+    link_flit_t flit;
+    link_flit_t staged[$];
+    record_t record;
+
+    for (int i = 0; i < 8192; i++) begin
+      stim_mem[i] = '0;
+      expect_mem[i] = '0;
+    end
+    for (int i = 0; i < COUNTERS; i++) count_mem[i] = 32'hFFFF_FFFF;
+    $readmemh({"tests/cases/", name, "_stim.hex"}, stim_mem);
+    $readmemh({"tests/cases/", name, "_expect.hex"}, expect_mem);
+    $readmemh({"tests/cases/", name, "_count.hex"}, count_mem);
+    file_mode = 1'b1;
+
+    // expectations from the model
+    record_count = 0;
+    while (record_count < 8192 && expect_mem[record_count][357:354] != REC_END) record_count++;
+    if (record_count == 8192) begin
+      fail($sformatf("case %s: expect file missing or without its end record", name));
+      return;
+    end
+    flit_count = 0;
+    while (flit_count < 8192 && !stim_mem[flit_count][130]) flit_count++;
+    if (flit_count == 8192 || flit_count == 0) begin
+      fail($sformatf("case %s: stimulus file missing or without its end mark", name));
+      return;
+    end
+    if (count_mem[COUNTERS - 1] === 32'hFFFF_FFFF) fail($sformatf("case %s: counter file missing or short", name));
+
+    // frame the flits as the parser must, and predict each packet again
+    scratch.delete();
+    predict_to_scratch = 1'b1;
+    state = 0;
+    reason = 0;
+    open_number = 0;
+    open_lng = 0;
+    packet = next_packet;
+    for (int i = 0; i < flit_count; i++) begin
+      flit = '0;
+      flit.gap = stim_mem[i][143:136];
+      flit.spend = stim_mem[i][135:132];
+      flit.sop = stim_mem[i][129];
+      flit.eop = stim_mem[i][128];
+      flit.data = stim_mem[i][127:0];
+      if (flit.sop || state == 0) begin
+        if (state == 1) emit_drop(open_number, DROP_CUT, (open_lng > build_count) ? open_lng : build_count, 0);
+        if (state == 2) emit_drop(open_number, reason, build_count, 0);
+        open_number = packet;
+        packet++;
+        flit.first = 1'b1;
+        flit.packet = 32'(open_number - next_packet);
+        build_count = 0;
+        open_lng = int'(flit.data[11:8]);
+        state = 2;
+        reason = DROP_MALFORMED;
+        if (flit.sop) begin
+          reason = header_reason(flit.data[63:0]);
+          if (reason < 0) state = 1;
+        end
+      end
+      build_flit[build_count] = flit.data;
+      build_count++;
+      if (flit.eop) begin
+        if (state == 1 && build_count == open_lng) predict(open_number, 1'b0);
+        else emit_drop(open_number, (state == 1) ? DROP_MALFORMED : reason, build_count, 0);
+        state = 0;
+      end else if (state == 1 && build_count == open_lng) begin
+        state = 2;
+        reason = DROP_MALFORMED;
+      end
+      staged.push_back(flit);
+    end
+    predict_to_scratch = 1'b0;
+
+    if (scratch.size() != record_count)
+      fail($sformatf("case %s: the model gives %0d records, the bench %0d", name, record_count, scratch.size()));
+    for (int i = 0; i < record_count && i < scratch.size(); i++) begin
+      record_t compared;
+      record = record_t'(expect_mem[i][361:0]);
+      record.packet = 16'(int'(record.packet) + next_packet);
+      compared = record;
+      if (record.kind_of_record == REC_WRITE_BACK) compared.data = scratch[i].data;
+      if (compared !== scratch[i])
+        fail($sformatf("case %s: record %0d of the model differs from the bench's prediction", name, i));
+      pending.push_back(record);
+    end
+
+    foreach (staged[i]) begin
+      flit = staged[i];
+      flit.packet = 32'(int'(flit.packet) + next_packet);
+      if (flit.first && info.exists(int'(flit.packet))) begin
+        flit.host_rule = info[int'(flit.packet)].cls != 2'(CLS_DROPPED);
+        flit.vault = info[int'(flit.packet)].vault;
+      end
+      link_queue.push_back(flit);
+    end
+    next_packet = packet;
+  endtask
+
+  task automatic check_case_counters(input string name);
+    for (int i = 0; i < COUNTERS; i++)
+      if (count_mem[i] !== 32'(expected_count[i]))
+        fail($sformatf("case %s: counter %0d is %0d in the model and %0d in the bench", name, i, count_mem[i],
+                       expected_count[i]));
+    check_counters();
+  endtask
+
+  // traffic
+  function automatic logic [7:0] random_command(input int read_weight, input int write_weight,
+                                                input int masked_weight, input int atomic_weight);
+    int pick;
+    pick = int'(urand(read_weight + write_weight + masked_weight + atomic_weight));
+    if (pick < read_weight) return 8'h10 + 8'(urand(8));
+    pick -= read_weight;
+    if (pick < write_weight) return 8'h20 + 8'(urand(8));
+    pick -= write_weight;
+    if (pick < masked_weight) return 8'h30;
+    return 8'h40 + 8'(urand(4));
+  endfunction
+
+  function automatic int random_offset(input logic [7:0] cmd);
+    int size;
+    int lng;
+    int cls;
+    logic [1:0] operation;
+    decode(cmd, size, lng, cls, operation);
+    return 16 * int'(urand((128 - size) / 16 + 1));
+  endfunction
+
+  task automatic random_traffic(input int count, input int regions, input int read_weight, input int write_weight,
+                                input int masked_weight, input int atomic_weight);
+    logic [7:0] cmd;
+    int packet;
+    for (int i = 0; i < count; i++) begin
+      cmd = random_command(read_weight, write_weight, masked_weight, atomic_weight);
+      packet = build_packet(cmd, address(int'(urand(VAULTS)), int'(urand(regions)), random_offset(cmd)),
+                            (urand(4) == 0) ? int'(urand(4)) : 0, '0, 1'b0, 16'(urand64()), 1'b0, 1'b1);
+      while (build_requests.size() > 8) @(negedge clk_core);
+    end
+  endtask
+
+  task automatic default_switch();
+    credit_latency_min = 12;
+    credit_latency_max = 12;
+    line_latency_min = 16;
+    line_latency_max = 16;
+    for (int v = 0; v < VAULTS; v++) credit_init[v] = 24;
+  endtask
+
+  // tests
+  task automatic test_basic();
+    default_switch();
+    credit_latency_max = 40;
+    line_latency_max = 48;
+    bound_enable = 1'b1;
+    power_up();
+    load_case("basic");
+    wait_quiet(20000);
+    check_case_counters("basic");
+  endtask
+
+  task automatic test_mix();
+    default_switch();
+    credit_latency_min = 2;
+    credit_latency_max = 60;
+    line_latency_min = 4;
+    line_latency_max = 80;
+    bound_enable = 1'b1;
+    power_up();
+    random_traffic(600, 3, 40, 30, 10, 20);
+    wait_quiet(20000);
+    check_counters();
+  endtask
+
+  task automatic test_ordering();
+    int writer;
+    int reader;
+    int independent;
+    int depth_packets[TRACKER_DEPTH + 1];
+    int last;
+    longint released;
+    logic [33:0] base;
+
+    default_switch();
+    credit_init[6] = 40;
+    bound_enable = 1'b1;
+    power_up();
+
+    // a read right behind a write of its block waits for the write's credit
+    base = address(5, 1, 32);
+    writer = send(8'h21, base);
+    hold_packet_credits[writer] = 1'b1;
+    reader = send(8'h11, base);
+    wait_issued(writer, 1, 400, "write before a dependent read");
+    wait_cycles(150);
+    if (issued_of(reader) != 0) fail("a read overlapping a live write left before the write's credit");
+    released = cycle;
+    release_credits(writer);
+    wait_issued(reader, 1, 400, "read after its write retired");
+    if (first_issue[reader] <= released) fail("a held read left before its write's credit was returned");
+
+    // an independent packet right behind a write is not held
+    base = address(3, 2, 32);
+    writer = send(8'h21, base);
+    hold_packet_credits[writer] = 1'b1;
+    independent = send(8'h11, {base[33:7], 7'h40});
+    wait_issued(independent, 1, 400, "independent read behind a live write");
+    if (issued_of(writer) == 0) fail("the write was not issued first");
+    release_credits(writer);
+
+    // masked write, atomic and write followed by a dependent packet
+    base = address(8, 3, 16);
+    writer = build_packet(8'h30, base, 0, '0, 1'b0, 16'h5A5A, 1'b0, 1'b1);
+    hold_packet_credits[writer] = 1'b1;
+    reader = send(8'h20, base);
+    wait_issued(writer, 1, 400, "masked write");
+    wait_cycles(100);
+    if (issued_of(reader) != 0) fail("a write overlapping a live masked write left early");
+    release_credits(writer);
+    base = address(9, 4, 48);
+    writer = send_atomic(8'h40, base, {64'd3, 64'd5});
+    hold_packet_line[writer] = 1'b1;
+    reader = send(8'h17, {base[33:7], 7'h0});
+    wait_issued(writer, 1, 400, "atomic read");
+    wait_cycles(100);
+    if (issued_of(reader) != 0) fail("a read overlapping a live atomic left before its write-back");
+    release_line(writer);
+    wait_issued(reader, 4, 400, "read after the atomic");
+    wait_quiet(4000);
+
+    // dependent chain at full rate
+    base = address(10, 5, 0);
+    for (int i = 0; i < 24; i++) begin
+      case (i % 4)
+        0: last = send(8'h23, base);
+        1: last = send(8'h13, base);
+        2: last = send_atomic(8'h40 + 8'(i % 3), {base[33:7], 7'(16 * (i % 4))}, {urand64(), urand64()});
+        default: last = build_packet(8'h30, {base[33:7], 7'h20}, 0, '0, 1'b0, 16'(urand64()), 1'b0, 1'b1);
+      endcase
+    end
+    wait_quiet(6000);
+
+    // tracker depth: TRACKER_DEPTH writes of 128 bytes stay live, one more waits
+    hold_last_write = 1'b1;
+    for (int i = 0; i <= TRACKER_DEPTH; i++) depth_packets[i] = send(8'h27, address(6, 100 + i, 0));
+    for (int i = 0; i < TRACKER_DEPTH; i++) wait_issued(depth_packets[i], 4, 3000, "write within the tracker depth");
+    wait_cycles(300);
+    if (issued_of(depth_packets[TRACKER_DEPTH]) != 0)
+      fail($sformatf("write %0d issued while %0d writes of its vault were live", TRACKER_DEPTH + 1, TRACKER_DEPTH));
+    hold_last_write = 1'b0;
+    released = cycle;
+    release_credits(depth_packets[0]);
+    wait_issued(depth_packets[TRACKER_DEPTH], 4, 400, "write after a slot retired");
+    if (first_issue[depth_packets[TRACKER_DEPTH]] <= released) fail("write beyond the depth left before a retire");
+    release_all_credits();
+    wait_quiet(6000);
+
+    // read credits carrying every id do not retire live writes
+    read_id_cycle = 1'b1;
+    base = address(7, 6, 0);
+    writer = send(8'h21, base);
+    hold_packet_credits[writer] = 1'b1;
+    for (int i = 0; i < 64; i++) last = send(8'h10, address(7, 200 + i, 64));
+    reader = send(8'h10, base);
+    wait_issued(last, 1, 3000, "reads beside a live write");
+    wait_cycles(200);
+    if (issued_of(reader) != 0) fail("read credits retired a live write");
+    release_credits(writer);
+    wait_issued(reader, 1, 400, "read after its write");
+    read_id_cycle = 1'b0;
+    wait_quiet(6000);
+    check_counters();
+  endtask
+
+  task automatic test_drops();
+    int full_packets[$];
+    default_switch();
+    credit_init[15] = 0;
+    power_up();
+    load_case("drops");
+    wait_quiet(8000);
+    check_case_counters("drops");
+
+    // queue full: vault 15 has no credits, so its queue fills
+    for (int i = 0; i < QUEUE_DEPTH + 2; i++)
+      full_packets.push_back(build_packet(8'h10, address(15, i, 0), 0, '0, 1'b0, 16'hFFFF,
+                                          i >= QUEUE_DEPTH, 1'b0));
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(100);
+    if (requests_vault[15] != 0) fail("vault 15 issued without credits");
+    read_register(counter_offset(6 + 15), 32'd2, 2'b00);
+    for (int i = 0; i < 32; i++) begin
+      return_t entry;
+      entry = '0;
+      entry.packet = 32'hFFFF_FFFF;
+      entry.vault = 4'd15;
+      entry.due = 64'(cycle);
+      credit_queue.push_back(entry);
+    end
+    wait_quiet(4000);
+    if (requests_vault[15] != QUEUE_DEPTH) fail($sformatf("vault 15 issued %0d of %0d queued reads",
+                                                           requests_vault[15], QUEUE_DEPTH));
+    check_counters();
+
+    // counters clear on write
+    write_register(12'h010, 32'hFFFF_FFFF, 2'b00);
+    expected_count[0] = 0;
+    write_register(12'h07C, 32'h0, 2'b00);
+    expected_count[6 + 15] = 0;
+    check_counters();
+  endtask
+
+  task automatic test_credits();
+    int reads[$];
+    int atomics[2];
+    int held_reads[$];
+    default_switch();
+    credit_init[2] = 4;
+    credit_init[9] = 6;
+    credit_init[10] = 63;
+    credit_latency_min = 8;
+    credit_latency_max = 8;
+    bound_enable = 1'b1;
+    power_up();
+
+    // exhaustion: four credits, ten reads
+    vault_credit_hold[2] = 1'b1;
+    for (int i = 0; i < 10; i++) reads.push_back(send(8'h10, address(2, i, 0)));
+    wait_cycles(400);
+    if (requests_vault[2] != 4) fail($sformatf("vault 2 issued %0d requests on 4 credits", requests_vault[2]));
+    if (credit_queue.size() == 0) fail("no credit of vault 2 was held back");
+    vault_credit_hold[2] = 1'b0;
+    wait_quiet(4000);
+
+    // atomic reads keep a credit for their write-backs
+    vault_line_hold[9] = 1'b1;
+    atomics[0] = send_atomic(8'h40, address(9, 1, 0), {64'd1, 64'd1});
+    atomics[1] = send_atomic(8'h42, address(9, 2, 16), {64'hF0, 64'h0F});
+    wait_issued(atomics[1], 1, 400, "second atomic read");
+    wait_cycles(40);
+    for (int i = 0; i < 8; i++) begin
+      held_reads.push_back(send(8'h10, address(9, 10 + i, 0)));
+      hold_packet_credits[held_reads[i]] = 1'b1;
+    end
+    wait_cycles(300);
+    if (requests_vault[9] != 6) fail($sformatf("vault 9 issued %0d requests, expected 2 atomic reads and 4 reads",
+                                               requests_vault[9]));
+    vault_line_hold[9] = 1'b0;
+    wait_cycles(200);
+    if (write_backs_seen < 2) fail("write-backs did not issue while reads held the other credits");
+    release_all_credits();
+    wait_quiet(4000);
+
+    // unexpected credits: one above 63, one retiring a free slot
+    wait_cycles(20);
+    inject(4'd10, 1'b0, 6'd0, 2);
+    inject(4'd11, 1'b1, 6'd5, 4);
+    wait_cycles(26);
+    check_counters();
+    write_register(12'h020, 32'h0, 2'b00);
+    expected_count[4] = 0;
+    check_counters();
+  endtask
+
+  task automatic test_atomics();
+    int packets[$];
+    int first;
+    int second;
+    logic [33:0] addr;
+    longint reads_before;
+    default_switch();
+    credit_latency_max = 30;
+    line_latency_min = 4;
+    line_latency_max = 40;
+    bound_enable = 1'b1;
+    power_up();
+
+    // every operation, both halves, fresh and reused lines
+    for (int i = 0; i < 64; i++) begin
+      addr = address(i % VAULTS, i / 8, 16 * (i % 8));
+      if (i % 4 == 3) void'(send_atomic(8'h43, addr, {urand64(), memory_line(addr[33:4])[63:0]}));
+      else void'(send_atomic(8'h40 + 8'(i % 4), addr, {urand64(), urand64()}));
+      if (i % 5 == 0) void'(send(8'h21, {addr[33:5], 5'h0}));
+      if (i % 7 == 0) void'(send_atomic(8'h40 + 8'(urand(4)), addr, {urand64(), urand64()}));
+    end
+    wait_quiet(8000);
+
+    // 65 atomics in flight on 64 lines
+    hold_all_lines = 1'b1;
+    reads_before = atomic_reads_seen;
+    for (int i = 0; i < 65; i++) packets.push_back(send_atomic(8'h40, address(i % VAULTS, 300 + i, 0), {64'd1, 64'd2}));
+    for (int waited = 0; atomic_reads_seen - reads_before < 64; waited++) begin
+      @(negedge clk_core);
+      if (waited > 3000) begin
+        fail($sformatf("only %0d atomic reads issued with 64 lines free", atomic_reads_seen - reads_before));
+        break;
+      end
+    end
+    wait_cycles(300);
+    if (atomic_reads_seen - reads_before != 64)
+      fail($sformatf("%0d atomic reads issued with 64 lines", atomic_reads_seen - reads_before));
+    hold_all_lines = 1'b0;
+    foreach (line_queue[i]) if (line_queue[i].packet == 32'(packets[5])) line_queue[i].hold = 1'b0;
+    wait_cycles(200);
+    if (atomic_reads_seen - reads_before != 65) fail("the 65th atomic did not take the freed line");
+    foreach (line_queue[i]) line_queue[i].hold = 1'b0;
+    wait_quiet(6000);
+
+    // two atomics of one vault, lines returned in reverse order
+    first = send_atomic(8'h41, address(12, 40, 0), {urand64(), urand64()});
+    second = send_atomic(8'h40, address(12, 41, 16), {64'd7, 64'd9});
+    hold_packet_line[first] = 1'b1;
+    hold_packet_line[second] = 1'b1;
+    wait_issued(second, 1, 400, "second atomic read");
+    wait_cycles(20);
+    release_line(second);
+    wait_issued(second, 2, 200, "write-back of the later atomic");
+    if (issued_of(first) != 1) fail("the earlier atomic wrote back without its line");
+    release_line(first);
+    wait_issued(first, 2, 200, "write-back of the earlier atomic");
+    void'(send(8'h17, address(12, 40, 0)));
+    void'(send_atomic(8'h42, address(12, 41, 16), {64'h1, 64'h1}));
+    wait_quiet(4000);
+
+    // a line nobody waits for
+    inject_line(6'd17, 2);
+    wait_cycles(20);
+    check_counters();
+  endtask
+
+  task automatic test_resets();
+    int cut;
+    int after;
+    logic [1:0] response;
+    bit done;
+    logic [31:0] data;
+    longint completed;
+    longint issued_before;
+    int reads[$];
+
+    default_switch();
+    credit_latency_min = 10;
+    credit_latency_max = 10;
+    power_up();
+
+    // rst_core_n alone while a packet is still in the link's forwarded path
+    random_traffic(20, 8, 40, 40, 10, 10);
+    cut = send(8'h27, address(3, 50, 0));
+    while (!(open_packet == cut && open_sent >= 2)) @(negedge clk_core);
+    assert_core_reset();
+    wait_cycles(4);
+    release_core_reset();
+    wait_pool_full(400);
+    random_traffic(20, 8, 40, 40, 10, 10);
+    wait_quiet(6000);
+    check_counters();
+
+    // rst_core_n alone with AXI and every port used in the first cycle after it
+    random_traffic(30, 8, 40, 40, 10, 10);
+    wait_cycles(60);
+    credit_init[0] = 2;
+    assert_core_reset();
+    wait_cycles(8);
+    axi_quiet_check = 1'b1;
+    fork
+      axi_access(AXI_WRITE, 12'h004, 32'd9, 4'hF, 1'b0, 32'h0, 2'b00);
+      begin
+        wait_cycles(16);
+        axi_quiet_check = 1'b0;
+        // at the release edge the block is still in reset; RESET_SYNC cycles later it is not
+        inject(4'd0, 1'b0, 6'd0, 1);
+        inject(4'd0, 1'b0, 6'd0, 1 + RESET_SYNC);
+        inject_line(6'd1, 1);
+        inject_line(6'd1, 1 + RESET_SYNC);
+        release_core_reset();
+      end
+    join
+    completed = cycle;
+    if (!axi_done || axi_answer !== 2'b00) fail("AXI write issued during rst_core_n did not complete with OKAY");
+    if (completed < core_release_cycle + 2 * RESET_SYNC) fail("AXI write completed while rst_core_n held the registers");
+    read_register(12'h004, 32'd9, 2'b00);
+    write_register(12'h004, 32'd7, 2'b00);
+    wait_pool_full(400);
+    vault_credit_hold[0] = 1'b1;
+    issued_before = requests_vault[0];
+    for (int i = 0; i < 5; i++) reads.push_back(send(8'h10, address(0, 60 + i, 0)));
+    wait_cycles(300);
+    if (requests_vault[0] - issued_before != 3)
+      fail($sformatf("vault 0 issued %0d reads; 3 credits were returned after the reset ended",
+                     requests_vault[0] - issued_before));
+    vault_credit_hold[0] = 1'b0;
+    credit_init[0] = 24;
+    for (int i = 0; i < 8; i++) begin
+      return_t entry;
+      entry = '0;
+      entry.packet = 32'hFFFF_FFFF;
+      entry.vault = 4'd0;
+      entry.due = 64'(cycle);
+      credit_queue.push_back(entry);
+    end
+    random_traffic(20, 8, 40, 40, 10, 10);
+    wait_quiet(6000);
+    check_counters();
+
+    // rst_lnk_n alone in the middle of a packet, next header in the first cycle after
+    random_traffic(10, 8, 40, 40, 10, 10);
+    cut = send(8'h27, address(4, 70, 0));
+    after = send(8'h23, address(4, 71, 0));
+    link_reset_packet = cut;
+    link_reset_after = 3;
+    link_reset_length = 5;
+    link_reset_armed = 1'b1;
+    wait_issued(after, 2, 3000, "packet sent right after rst_lnk_n");
+    wait_quiet(6000);
+
+    // rst_lnk_n while a header sits in the port register
+    cut = send(8'h27, address(5, 72, 0));
+    after = send(8'h11, address(5, 72, 0));
+    link_reset_packet = cut;
+    link_reset_after = 1;
+    link_reset_length = 4;
+    link_reset_armed = 1'b1;
+    wait_issued(after, 1, 3000, "read sent right after rst_lnk_n");
+    wait_quiet(6000);
+    check_counters();
+
+    // rst_cfg_n alone in mid-traffic; the registers keep their values
+    random_traffic(30, 8, 40, 40, 10, 10);
+    fork
+      begin
+        for (int i = 0; i < 6; i++) begin
+          axi_access(AXI_READ, 12'h000, 32'h0, 4'h0, 1'b0, 32'h0, 2'b00);
+          if (!axi_done) break;
+          if (axi_answer_data !== 32'h5652_5501) fail("ID register read wrong around rst_cfg_n");
+        end
+      end
+      begin
+        wait_cycles(9);
+        @(negedge clk_core);
+        rst_cfg_n = 1'b0;
+        wait_cycles(8);
+        axi_quiet_check = 1'b1;
+        wait_cycles(16);
+        axi_quiet_check = 1'b0;
+        rst_cfg_n = 1'b1;
+      end
+    join
+    write_register(12'h004, 32'd7, 2'b00);
+    read_register(12'h018, 32'(expected_count[DROP_CUT]), 2'b00);
+    wait_quiet(6000);
+    check_counters();
+  endtask
+
+  task automatic test_cfg();
+    logic [1:0] response;
+    bit done;
+    default_switch();
+    bound_enable = 1'b1;
+    power_up();
+    read_register(12'h000, 32'h5652_5501, 2'b00);
+    read_register(12'h004, 32'd7, 2'b00);
+
+    write_register(12'h004, 32'd12, 2'b00);
+    read_register(12'h004, 32'd12, 2'b00);
+    vault_shift = 12;
+    random_traffic(60, 64, 50, 30, 10, 10);
+    wait_quiet(6000);
+
+    write_register(12'h004, 32'd6, 2'b10);
+    write_register(12'h004, 32'd31, 2'b10);
+    write_register(12'h004, 32'h2C, 2'b10);
+    read_register(12'h004, 32'd12, 2'b00);
+    axi_access(AXI_WRITE, 12'h004, 32'd8, 4'h3, 1'b1, 32'h0, 2'b10);
+    read_register(12'h004, 32'd12, 2'b00);
+
+    write_register(12'h004, 32'd30, 2'b00);
+    vault_shift = 30;
+    random_traffic(40, 64, 50, 30, 10, 10);
+    wait_quiet(6000);
+    write_register(12'h004, 32'd7, 2'b00);
+    vault_shift = 7;
+    random_traffic(20, 8, 50, 30, 10, 10);
+    wait_quiet(6000);
+
+    write_register(12'h000, 32'h0, 2'b10);
+    read_register(12'h000, 32'h5652_5501, 2'b00);
+    read_register(12'h005, 32'h0, 2'b10);
+    read_register(12'h008, 32'h0, 2'b10);
+    read_register(12'h0FC, 32'h0, 2'b10);
+    read_register(12'h800, 32'h0, 2'b10);
+    write_register(12'h100, 32'h1, 2'b10);
+    check_counters();
+  endtask
+
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_requests;
+    longint start_flits;
+    longint window;
+    int pick;
+    logic [7:0] cmd;
+    bit all_busy;
+    default_switch();
+    credit_latency_min = 32;
+    credit_latency_max = 32;
+    line_latency_min = 32;
+    line_latency_max = 32;
+    for (int v = 0; v < VAULTS; v++) credit_init[v] = 16;
+    bound_enable = 1'b1;
+    power_up();
+
+    fork
+      begin
+        for (int i = 0; i < 1600; i++) begin
+          pick = int'(urand(100));
+          if (pick < 43) cmd = 8'h13;
+          else if (pick < 86) cmd = 8'h17;
+          else if (pick < 96) cmd = 8'h23;
+          else cmd = 8'h40 + 8'(urand(4));
+          void'(build_packet(cmd, address(i % VAULTS, int'(urand(1 << 20)), (cmd == 8'h13) ? 64 * int'(urand(2)) :
+                             (cmd == 8'h17 ? 0 : 16 * int'(urand(4)))), 0, '0, 1'b0, 16'hFFFF, 1'b0, 1'b1));
+          while (build_requests.size() > 20) @(negedge clk_core);
+        end
+      end
+      begin
+        all_busy = 1'b0;
+        while (!all_busy) begin
+          @(negedge clk_core);
+          all_busy = 1'b1;
+          for (int v = 0; v < VAULTS; v++) if (expect_queue[v].size() == 0) all_busy = 1'b0;
+        end
+        start_cycle = cycle;
+        start_requests = requests_seen;
+        start_flits = flits_sent;
+      end
+    join
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    window = cycle - start_cycle;
+    $display("workload window: %0d core cycles, %0d requests, %0d flits", window, requests_seen - start_requests,
+             flits_sent - start_flits);
+    $display("FIGURE req_per_kcycle %0d", (requests_seen - start_requests) * 1000 / window);
+    $display("FIGURE flit_per_kcycle %0d", (flits_sent - start_flits) * 1000 / window);
+    wait_quiet(20000);
+    check_counters();
+  endtask
+
+  task automatic test_input_rate();
+    longint start_cycle;
+    longint start_flits;
+    longint start_idle;
+    longint window;
+    logic [7:0] cmd;
+    default_switch();
+    for (int v = 0; v < VAULTS; v++) credit_init[v] = 24;
+    bound_enable = 1'b1;
+    power_up();
+
+    for (int i = 0; i < 300; i++) begin
+      cmd = (urand(10) < 7) ? 8'h27 : 8'h11;
+      void'(send(cmd, address(i % VAULTS, int'(urand(1 << 20)), cmd == 8'h27 ? 0 : 32 * int'(urand(3)))));
+    end
+    while (flits_sent < 200) @(negedge clk_core);
+    start_cycle = cycle;
+    start_flits = flits_sent;
+    start_idle = link_idle_for_tokens;
+    while (link_queue.size() > 20 || build_requests.size() != 0) @(negedge clk_core);
+    window = cycle - start_cycle;
+    $display("input window: %0d core cycles, %0d flits, %0d link cycles short of tokens", window,
+             flits_sent - start_flits, link_idle_for_tokens - start_idle);
+    $display("FIGURE input_flit_per_kcycle %0d", (flits_sent - start_flits) * 1000 / window);
+    if (link_idle_for_tokens != start_idle) fail("the link ran short of tokens at one flit per core cycle");
+    if ((flits_sent - start_flits) * 100 < window * 99) fail("the link did not send one flit in every cycle");
+    wait_quiet(20000);
+    check_counters();
+  endtask
+
+  task automatic test_single_vault();
+    longint start_cycle;
+    longint start_requests;
+    longint window;
+    longint first_request;
+    default_switch();
+    credit_latency_min = 8;
+    credit_latency_max = 8;
+    for (int v = 0; v < VAULTS; v++) credit_init[v] = 0;
+    bound_enable = 1'b1;
+    power_up();
+
+    for (int i = 0; i < 1100; i++) void'(send(8'h11, address(4, int'(urand(1 << 20)), 32 * int'(urand(4)))));
+    while (flits_sent < QUEUE_DEPTH) @(negedge clk_core);
+    wait_cycles(100);
+    for (int i = 0; i < 48; i++) begin
+      return_t entry;
+      entry = '0;
+      entry.packet = 32'hFFFF_FFFF;
+      entry.vault = 4'd4;
+      entry.due = 64'(cycle);
+      credit_queue.push_back(entry);
+    end
+    while (requests_seen == 0) @(negedge clk_core);
+    first_request = cycle;
+    wait_cycles(60);
+    start_cycle = cycle;
+    start_requests = requests_seen;
+    wait_cycles(300);
+    window = cycle - start_cycle;
+    $display("single vault window: %0d core cycles, %0d requests", window, requests_seen - start_requests);
+    $display("FIGURE single_vault_req_per_kcycle %0d", (requests_seen - start_requests) * 1000 / window);
+    if (requests_seen - start_requests != window) fail("a single vault of 32-byte reads missed a grant in the window");
+    wait_quiet(20000);
+    check_counters();
+  endtask
+
+  // run selection
+  initial begin
+    errors = 0;
+    cycle = 0;
+    judge = 1'b0;
+    random_state = 64'h9E37_79B9_7F4A_7C15;
+    max_errors = 1;
+    seed = 1;
+    test_name = "basic";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("errors=%d", max_errors));
+    trace = $test$plusargs("trace");
+    random_state = xorshift(random_state ^ 64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    watchdog_cycles = 60000;
+
+    rst_core_n = 1'b0;
+    rst_lnk_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    link_idle();
+    crd_valid = 1'b0;
+    crd_vault = '0;
+    crd_retire = 1'b0;
+    crd_id = '0;
+    amo_valid = 1'b0;
+    amo_line = '0;
+    amo_data = '0;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_rready = 1'b0;
+
+    in_core_reset = 1'b1;
+    core_assert_cycle = 0;
+    core_release_cycle = 0;
+    release_at = -1;
+    pool = 0;
+    pool_full_seen = 1'b0;
+    link_wait_full = 1'b1;
+    link_stop = 1'b0;
+    gap_count = 0;
+    head_paid = 1'b0;
+    open_packet = -1;
+    open_sent = 0;
+    host_rule = 1'b1;
+    flits_sent = 0;
+    link_idle_for_tokens = 0;
+    link_reset_armed = 1'b0;
+    link_reset_packet = -1;
+    link_reset_after = 0;
+    link_reset_length = 0;
+    link_reset_count = 0;
+    drain_after_core_reset = 1'b1;
+    requests_seen = 0;
+    atomic_reads_seen = 0;
+    write_backs_seen = 0;
+    for (int v = 0; v < VAULTS; v++) begin
+      requests_vault[v] = 0;
+      vault_credit_hold[v] = 1'b0;
+      vault_line_hold[v] = 1'b0;
+    end
+    file_mode = 1'b0;
+    next_packet = 0;
+    vault_shift = 7;
+    predict_to_scratch = 1'b0;
+    bound_enable = 1'b0;
+    bound_armed = 1'b0;
+    hold_last_write = 1'b0;
+    hold_all_lines = 1'b0;
+    read_id_cycle = 1'b0;
+    read_id = 0;
+    axi_quiet_check = 1'b0;
+    last_credit_cycle = 0;
+    quiet_waiting = 1'b0;
+    purge_request = 1'b1;
+
+    case (test_name)
+      "basic": test_basic();
+      "mix": test_mix();
+      "ordering": test_ordering();
+      "drops": test_drops();
+      "credits": test_credits();
+      "atomics": test_atomics();
+      "resets": test_resets();
+      "cfg": test_cfg();
+      "workload": test_workload();
+      "input_rate": test_input_rate();
+      "single_vault": test_single_vault();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
