@@ -14,11 +14,11 @@ CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_SPEF_SLOW ?= $(CHECK_RESULTS)/6_final.spef
 CHECK_SPEF_FAST ?= $(CHECK_SPEF_SLOW)
 
-# the flow's settings and the functional constraints
+# the flow's settings and written constraints; the clock tree check sets the functional mode itself
 CHECK_SETTINGS ?= $(CHECKS_ROOT)/flow/config.mk
 CHECK_PIN_ORDER ?= $(CHECKS_ROOT)/flow/pin_order.txt
 CHECK_SCHEDULE ?= $(CHECKS_ROOT)/flow/skew_schedule.csv
-CHECK_SDC ?= $(CHECKS_ROOT)/constraints/vru_func.sdc
+CHECK_SDC ?= $(CHECK_RESULTS)/6_final.sdc
 
 # kit views, read in place
 CHECK_LEFS ?= $(ASAP7)/lef/asap7_tech_1x_201209.lef \

@@ -77,6 +77,9 @@ if {[catch {
   read_def [need_file [need DEF]]
   set ::clock_tree_built 1
   read_sdc [need_file [need SDC]]
+
+  # the functional mode: the divider drives clk_cfg, and flops capture D
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
   read_spef [need_file [need SPEF]]
   set_propagated_clock [all_clocks]
 
@@ -112,33 +115,33 @@ if {[catch {
 }
 
 if {[catch {
-  set sinks [dict create]
-  set pin_clock [dict create]
+  set sinks [dict create clk_core {} clk_lnk {} clk_cfg {}]
+  set pins [all_registers -clock_pins]
+  foreach block $blocks {
+    foreach pin [get_pins -quiet -of_objects $block -filter "direction == input"] {
+      if {[llength [get_property $pin clocks]] > 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  foreach pin $pins {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
+      continue
+    }
+    if {[llength $clocks] != 1} {
+      error "[get_full_name $pin] is reached by [llength $clocks] clocks"
+    }
+    set clock [lindex $clocks 0]
+    set name [get_property $clock name]
+    if {![dict exists $sinks $name]} {
+      error "[get_full_name $pin] is clocked by $name, which has no limit"
+    }
+    dict set sinks $name [get_full_name $pin] [latency $pin $clock]
+  }
   foreach name {clk_core clk_lnk clk_cfg} {
-    set clock [get_clocks -quiet $name]
-    if {$clock eq ""} {
-      error "the SDC defines no clock $name"
-    }
-    set pins [get_pins -quiet [all_registers -clock $clock -clock_pins]]
-    foreach block $blocks {
-      foreach pin [get_pins -quiet -of_objects $block -filter "direction == input"] {
-        if {[lsearch -exact [get_property $pin clocks] $name] >= 0} {
-          lappend pins $pin
-        }
-      }
-    }
-    if {[llength $pins] == 0} {
+    if {[dict size [dict get $sinks $name]] == 0} {
       error "clock $name reaches no register"
-    }
-    set values {}
-    foreach pin $pins {
-      set full [get_full_name $pin]
-      if {[dict exists $pin_clock $full]} {
-        error "$full is reached by both [dict get $pin_clock $full] and $name"
-      }
-      set value [latency $pin $clock]
-      dict set pin_clock $full $name
-      dict set sinks $name $full $value
     }
   }
 } error]} {
@@ -203,7 +206,8 @@ set member_group [dict create]
 set unmatched {}
 foreach row $groups {
   set matched 0
-  foreach pattern [regsub -all {[;,]} [dict get $row members] " "] {
+  # members are glob patterns of pins or instances; a backslash keeps a bracket literal
+  foreach pattern [regexp -all -inline {[^\s;,]+} [dict get $row members]] {
     set found 0
     foreach pin [dict keys $core] {
       set instance [file dirname $pin]
@@ -245,7 +249,6 @@ dict for {pin value} $core {
     lappend stray [format "%s %+.1f" $pin [expr {$value - $centre}]]
   }
 }
-set blocks {}
 foreach block $blocks {
   set name [get_full_name $block]
   set listed 0
