@@ -118,6 +118,8 @@ module vru_tb;
   longint cycle;
   longint watchdog_cycles;
   logic [63:0] random_state;
+  logic [63:0] payload_state;
+  logic [63:0] switch_state;
 
   function automatic void finish_run();
     $display("test %s: %0d flits sent, %0d requests checked, %0d write-backs, %0d core cycles", test_name,
@@ -146,6 +148,17 @@ module vru_tb;
   function automatic logic [63:0] urand64();
     random_state = xorshift(random_state);
     return random_state;
+  endfunction
+
+  // the builder and the switch draw from streams of their own, so a run repeats in every simulator
+  function automatic logic [63:0] payload64();
+    payload_state = xorshift(payload_state);
+    return payload_state;
+  endfunction
+
+  function automatic int unsigned switch_rand(input int unsigned range);
+    switch_state = xorshift(switch_state);
+    return (range == 0) ? 0 : int'(switch_state[47:16] % range);
   endfunction
 
   // clocks
@@ -530,14 +543,14 @@ module vru_tb;
     line_words[0] = make_header(cmd, 4'(lng), 9'(packet), addr, 9'h0);
     count = 1;
     if (cls != CLS_READ) begin
-      for (int i = 0; i < size / 8; i++) line_words[1 + i] = urand64();
+      for (int i = 0; i < size / 8; i++) line_words[1 + i] = payload64();
       count += size / 8;
       if (request.use_operand) begin
         line_words[1] = request.operand[63:0];
         line_words[2] = request.operand[127:64];
       end
     end
-    line_words[count] = (cmd == 8'h30) ? {48'h0, request.byte_mask} : urand64();
+    line_words[count] = (cmd == 8'h30) ? {48'h0, request.byte_mask} : payload64();
     count++;
     build_count = count / 2;
     for (int k = 0; k < build_count; k++) build_flit[k] = {line_words[2*k + 1], line_words[2*k]};
@@ -716,7 +729,7 @@ module vru_tb;
                                           input bit last_of_write);
     return_t entry;
     entry = '0;
-    entry.due = 64'(cycle + credit_latency_min + urand(credit_latency_max - credit_latency_min + 1));
+    entry.due = 64'(cycle + credit_latency_min + switch_rand(credit_latency_max - credit_latency_min + 1));
     entry.packet = 32'(packet);
     entry.vault = 4'(vault);
     entry.retire = retire;
@@ -848,7 +861,7 @@ module vru_tb;
     if (req_kind == REQ_AMO_READ) begin
       return_t entry;
       entry = '0;
-      entry.due = 64'(cycle + line_latency_min + urand(line_latency_max - line_latency_min + 1));
+      entry.due = 64'(cycle + line_latency_min + switch_rand(line_latency_max - line_latency_min + 1));
       entry.packet = 32'(packet);
       entry.vault = 4'(vault);
       entry.id = req_id;
@@ -1010,7 +1023,8 @@ module vru_tb;
     end else if (cycle >= core_release_cycle + RESET_SYNC) begin
       judge = 1'b1;
       if ($isunknown({req_valid, tok_count, cfg_phase, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
-        fail("a control output is unknown after reset");
+        fail($sformatf("a control output is unknown after reset: req_valid %b tok_count %b cfg_phase %b ready %b%b%b valid %b%b",
+                       req_valid, tok_count, cfg_phase, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
 
       // tokens
       pool += int'(tok_count);
@@ -1135,8 +1149,12 @@ module vru_tb;
     core_assert_cycle = cycle;
     purge_request = 1'b1;
     repeat (10) @(negedge clk_core);
+
+    // clk_cfg stands still while both resets are asserted, so rst_cfg_n goes first and the clk_cfg copy
+    // of rst_core_n resets the AXI port while clk_cfg runs
     rst_lnk_n = 1'b1;
     rst_cfg_n = 1'b1;
+    repeat (8) @(negedge clk_core);
     release_core_reset();
     wait_pool_full(2000);
   endtask
@@ -1739,6 +1757,7 @@ module vru_tb;
     int first;
     int second;
     logic [33:0] addr;
+    logic [127:0] line;
     longint reads_before;
     default_switch();
     credit_latency_max = 30;
@@ -1750,7 +1769,8 @@ module vru_tb;
     // every operation, both halves, fresh and reused lines
     for (int i = 0; i < 64; i++) begin
       addr = address(i % VAULTS, i / 8, 16 * (i % 8));
-      if (i % 4 == 3) void'(send_atomic(8'h43, addr, {urand64(), memory_line(addr[33:4])[63:0]}));
+      line = memory_line(addr[33:4]);
+      if (i % 4 == 3) void'(send_atomic(8'h43, addr, {urand64(), line[63:0]}));
       else void'(send_atomic(8'h40 + 8'(i % 4), addr, {urand64(), urand64()}));
       if (i % 5 == 0) void'(send(8'h21, {addr[33:5], 5'h0}));
       if (i % 7 == 0) void'(send_atomic(8'h40 + 8'(urand(4)), addr, {urand64(), urand64()}));
@@ -2097,6 +2117,8 @@ module vru_tb;
     void'($value$plusargs("errors=%d", max_errors));
     trace = $test$plusargs("trace");
     random_state = xorshift(random_state ^ 64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    payload_state = xorshift(random_state ^ 64'h6A09_E667_F3BC_C908);
+    switch_state = xorshift(random_state ^ 64'hBB67_AE85_84CA_A73B);
     watchdog_cycles = 60000;
 
     rst_core_n = 1'b0;
