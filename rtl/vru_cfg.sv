@@ -285,16 +285,33 @@ module vru_cfg
     end
   end
 
+  // counter bytes with an all-ones flag each
+  // The flags are loaded from the byte's present value and never from the sum, so the carry into a byte is an AND of
+  // flops and the increment stays eight bits deep.
   for (genvar i = 0; i < COUNTERS; i++) begin : gen_counter
+    logic [3:0] byte_full;
+    logic [3:0] byte_step;
+    logic       count;
+
+    assign count = event_q[i] && !(&byte_full);
+    assign byte_step = {count && &byte_full[2:0], count && &byte_full[1:0], count && byte_full[0], count};
+
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
         counter[i] <= '0;
+        byte_full <= '0;
       end
       else if (write_apply && hit_counter[i]) begin
         counter[i] <= {31'd0, event_q[i]};
+        byte_full <= '0;
       end
-      else if (event_q[i] && counter[i] != '1) begin
-        counter[i] <= counter[i] + 32'd1;
+      else begin
+        for (int b = 0; b < 4; b++) begin
+          if (byte_step[b]) begin
+            counter[i][8*b +: 8] <= counter[i][8*b +: 8] + 8'd1;
+            byte_full[b] <= counter[i][8*b +: 8] == 8'hFE;
+          end
+        end
       end
     end
   end
