@@ -64,24 +64,41 @@ module vru_arbiter
   // credit counters and eligibility
   for (genvar v = 0; v < VAULTS; v++) begin : gen_vault
     logic [CREDIT_BITS-1:0] credit;
+    logic [CREDIT_BITS-1:0] credit_up;
+    logic [CREDIT_BITS-1:0] credit_down;
+    logic [CREDIT_BITS-1:0] credit_down2;
     logic [CREDIT_BITS-1:0] kept;
+    logic [CREDIT_BITS-1:0] taken;
     logic                   returned;
+    logic                   counted;
     logic                   credit_ok;
 
     assign returned = crd_valid_q && crd_vault_q == 4'(v);
     assign credit_lost[v] = returned && credit == '1;
-    assign kept = credit + CREDIT_BITS'(returned && !credit_lost[v]);
+    assign counted = returned && credit != '1;
+
+    // every sum is formed from the counter alone, so the return and the grant only select
+    assign credit_up = credit + CREDIT_BITS'(1);
+    assign credit_down = credit - CREDIT_BITS'(1);
+    assign credit_down2 = credit - CREDIT_BITS'(2);
+    assign kept = counted ? credit_up : credit;
 
     // an atomic read takes a second credit, reserved for its write-back
+    always_comb begin
+      case ({head_atomic[v], counted})
+        2'b00: taken = credit_down;
+        2'b01: taken = credit;
+        2'b10: taken = credit_down2;
+        default: taken = credit_down;
+      endcase
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit <= '0;
       end
-      else if (grant[v]) begin
-        credit <= head_atomic[v] ? kept - CREDIT_BITS'(2) : kept - CREDIT_BITS'(1);
-      end
       else begin
-        credit <= kept;
+        credit <= grant[v] ? taken : kept;
       end
     end
 
@@ -130,12 +147,18 @@ module vru_arbiter
   end
 
   // events
+  // The retire miss comes registered per vault from the tracker, so the lost credit is registered once to meet it.
+  // Both belong to the same credit, which counts once, and the event reaches the counter a cycle later.
+  logic credit_lost_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit_lost_q <= 1'b0;
       evt_crd_unexpected <= 1'b0;
     end
     else begin
-      evt_crd_unexpected <= credit_lost != '0 || retire_miss;
+      credit_lost_q <= credit_lost != '0;
+      evt_crd_unexpected <= credit_lost_q || retire_miss;
     end
   end
 

@@ -142,6 +142,20 @@ module vru_tracker
     end
   end
 
-  assign retire_miss = retire_valid && retire_hit == '0;
+  // a retire that finds no live entry of its vault, registered per vault before the vaults are joined
+  logic [VAULTS-1:0] vault_miss;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vault_miss <= '0;
+    end
+    else begin
+      for (int v = 0; v < VAULTS; v++) begin
+        vault_miss[v] <= retire_valid && retire_vault == 4'(v) && retire_hit[v] == '0;
+      end
+    end
+  end
+
+  assign retire_miss = vault_miss != '0;
 
 endmodule
