@@ -231,6 +231,17 @@ def drops(seed):
     case.add(flits, spend=5, eops=[False, False])
     good(7)
 
+    # a stray flit right behind a one-flit packet, dropped or not, is a drop of its own
+    case.packet(0x52, case.address(2, 0), lng=1, words=[])
+    case.add([case.random.getrandbits(128)], sops=[False], eops=[True])
+    case.packet(0x11, case.address(3, 0x70))
+    case.add([case.random.getrandbits(128)], sops=[False], eops=[True])
+    good(4)
+    case.add([case.random.getrandbits(128)], sops=[False], eops=[True])
+    case.packet(0x13, case.address(5, 0x40), lng=1, reserved=0x100)
+    case.add([case.random.getrandbits(128) for _ in range(2)], sops=[False] * 2, eops=[False, True])
+    good(5)
+
     # drops in consecutive cycles
     for i in range(12):
         case.packet(0x50 + i, case.address(i, 0), lng=1, words=[])

@@ -117,6 +117,9 @@ module vru_tb;
   int errors;
   longint cycle;
   longint watchdog_cycles;
+  longint flits_sent;
+  longint requests_seen;
+  longint write_backs_seen;
   logic [63:0] random_state;
   logic [63:0] payload_state;
   logic [63:0] switch_state;
@@ -228,7 +231,6 @@ module vru_tb;
   int open_sent;
   int outstanding[VAULTS];
   bit host_rule;
-  longint flits_sent;
   longint link_idle_for_tokens;
   bit link_reset_armed;
   int link_reset_packet;
@@ -253,10 +255,8 @@ module vru_tb;
   int line_owner[64];
   int credits[VAULTS];
   int expected_count[COUNTERS];
-  longint requests_seen;
   longint requests_vault[VAULTS];
   longint atomic_reads_seen;
-  longint write_backs_seen;
   bit file_mode;
   int next_packet;
   int vault_shift;
@@ -294,6 +294,10 @@ module vru_tb;
   localparam int AXI_READ = 0;
   localparam int AXI_WRITE = 1;
   localparam int AXI_COUNTERS = 2;
+  localparam int AXI_WRITE_READ = 3;
+  localparam int AXI_READ_PAIR = 4;
+  localparam int AXI_WRITE_PAIR = 5;
+  logic [31:0] axi_second_data;
   bit axi_quiet_check;
   bit axi_busy;
   int axi_request_kind;
@@ -306,6 +310,11 @@ module vru_tb;
   logic [31:0] axi_answer_data;
   logic [1:0] axi_answer;
   bit axi_done;
+  int axi_address_delay;
+  int axi_data_delay;
+  logic [11:0] axi_read_addr;
+  logic [1:0] axi_read_answer;
+  bit axi_read_done;
 
   // drain wait
   bit quiet_waiting;
@@ -926,7 +935,7 @@ module vru_tb;
     amo_line = entry.id;
     amo_data = entry.data;
     packet = int'(entry.packet);
-    if (trace) $display("%0d line %0d packet %0d", cycle, entry.id, packet);
+    if (trace) $display("%0d line %0d packet %0d data %h", cycle, entry.id, packet, entry.data);
     if (packet < 0) begin
       expected_count[5]++;
       return;
@@ -1261,22 +1270,28 @@ module vru_tb;
     while (cfg_phase !== 1'b1) @(negedge clk_core);
   endtask
 
+  // address and data valid may each start some clk_cfg cycles late
   task automatic axi_write_cycle(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
-                                 output logic [1:0] response, output bit done);
+                                 input int address_delay, input int data_delay, output logic [1:0] response,
+                                 output bit done);
     bit address_done;
     bit data_done;
+    int address_wait;
+    int data_wait;
     done = 1'b0;
     response = 2'b00;
     @(negedge clk_core);
     if (rst_cfg_n !== 1'b1) return;
-    axi_awvalid = 1'b1;
     axi_awaddr = addr;
-    axi_wvalid = 1'b1;
     axi_wdata = data;
     axi_wstrb = strobe;
+    axi_awvalid = (address_delay == 0);
+    axi_wvalid = (data_delay == 0);
     axi_bready = 1'b1;
     address_done = 1'b0;
     data_done = 1'b0;
+    address_wait = address_delay;
+    data_wait = data_delay;
     while (!done) begin
       cfg_sample_point();
       if (rst_cfg_n !== 1'b1) break;
@@ -1290,6 +1305,14 @@ module vru_tb;
       @(negedge clk_core);
       if (address_done) axi_awvalid = 1'b0;
       if (data_done) axi_wvalid = 1'b0;
+      if (address_wait > 0) begin
+        address_wait--;
+        axi_awvalid = (address_wait == 0);
+      end
+      if (data_wait > 0) begin
+        data_wait--;
+        axi_wvalid = (data_wait == 0);
+      end
     end
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
@@ -1325,13 +1348,99 @@ module vru_tb;
     axi_rready = 1'b0;
   endtask
 
+  // a second read address follows the first one's handshake before its data return
+  task automatic axi_read_pair(input logic [11:0] first, input logic [11:0] second);
+    int sent;
+    int answered;
+    @(negedge clk_core);
+    if (rst_cfg_n !== 1'b1) return;
+    axi_arvalid = 1'b1;
+    axi_araddr = first;
+    axi_rready = 1'b1;
+    sent = 0;
+    answered = 0;
+    while (answered < 2) begin
+      cfg_sample_point();
+      if (rst_cfg_n !== 1'b1) break;
+      if (axi_rvalid === 1'b1) begin
+        if (answered >= sent) fail("AXI read data before its address");
+        if (answered == 0) axi_answer_data = axi_rdata;
+        else axi_second_data = axi_rdata;
+        if (axi_rresp !== 2'b00) fail($sformatf("AXI read %0d of a pair answered %0d", answered, axi_rresp));
+        answered++;
+      end
+      if (axi_arvalid && axi_arready === 1'b1) sent++;
+      if (trace) $display("%0d read pair: %0d sent, %0d answered", cycle, sent, answered);
+      @(negedge clk_core);
+      if (sent == 1) axi_araddr = second;
+      axi_arvalid = (sent < 2);
+    end
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+    axi_done = (answered == 2);
+  endtask
+
+  // a second write follows the first one's handshakes before its response
+  task automatic axi_write_pair(input logic [11:0] first, input logic [31:0] first_data, input logic [11:0] second,
+                                input logic [31:0] second_data);
+    int addresses;
+    int datas;
+    int answered;
+    @(negedge clk_core);
+    if (rst_cfg_n !== 1'b1) return;
+    axi_awvalid = 1'b1;
+    axi_awaddr = first;
+    axi_wvalid = 1'b1;
+    axi_wdata = first_data;
+    axi_wstrb = 4'hF;
+    axi_bready = 1'b1;
+    addresses = 0;
+    datas = 0;
+    answered = 0;
+    while (answered < 2) begin
+      cfg_sample_point();
+      if (rst_cfg_n !== 1'b1) break;
+      if (axi_bvalid === 1'b1) begin
+        if (answered >= addresses || answered >= datas) fail("AXI write response before its address and data");
+        if (axi_bresp !== 2'b00) fail($sformatf("AXI write %0d of a pair answered %0d", answered, axi_bresp));
+        answered++;
+      end
+      if (axi_awvalid && axi_awready === 1'b1) addresses++;
+      if (axi_wvalid && axi_wready === 1'b1) datas++;
+      @(negedge clk_core);
+      if (addresses == 1) axi_awaddr = second;
+      if (datas == 1) axi_wdata = second_data;
+      axi_awvalid = (addresses < 2);
+      axi_wvalid = (datas < 2);
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_done = (answered == 2);
+  endtask
+
   // one master process serves every access; the tasks below only post a request
   initial begin
     axi_busy = 1'b0;
     forever begin
       wait (axi_busy);
       if (axi_request_kind == AXI_WRITE) begin
-        axi_write_cycle(axi_request_addr, axi_request_data, axi_request_strobe, axi_answer, axi_done);
+        axi_write_cycle(axi_request_addr, axi_request_data, axi_request_strobe, axi_address_delay, axi_data_delay,
+                        axi_answer, axi_done);
+      end else if (axi_request_kind == AXI_WRITE_READ) begin
+        // a write and a read of another register offered in the same cycle
+        fork
+          axi_write_cycle(axi_request_addr, axi_request_data, axi_request_strobe, axi_address_delay, axi_data_delay,
+                          axi_answer, axi_done);
+          axi_read_cycle(axi_read_addr, axi_answer_data, axi_read_answer, axi_read_done);
+        join
+        if (!axi_read_done || axi_read_answer !== 2'b00 || axi_answer_data !== axi_expected_data)
+          fail($sformatf("AXI read of %h beside a write gave %h (response %0d), expected %h", axi_read_addr,
+                         axi_answer_data, axi_read_answer, axi_expected_data));
+      end else if (axi_request_kind == AXI_WRITE_PAIR) begin
+        axi_write_pair(axi_request_addr, axi_request_data, axi_read_addr, axi_expected_data);
+      end else if (axi_request_kind == AXI_READ_PAIR) begin
+        axi_read_pair(axi_request_addr, axi_read_addr);
       end else if (axi_request_kind == AXI_READ) begin
         axi_read_cycle(axi_request_addr, axi_answer_data, axi_answer, axi_done);
       end else begin
@@ -1365,6 +1474,8 @@ module vru_tb;
     axi_expected_answer = expected_answer;
     axi_busy = 1'b1;
     wait (!axi_busy);
+    axi_address_delay = 0;
+    axi_data_delay = 0;
   endtask
 
   task automatic write_register(input logic [11:0] addr, input logic [31:0] data, input logic [1:0] expected);
@@ -1557,7 +1668,7 @@ module vru_tb;
     line_latency_max = 80;
     bound_enable = 1'b1;
     power_up();
-    random_traffic(600, 3, 40, 30, 10, 20);
+    random_traffic(1000, 3, 40, 30, 10, 20);
     wait_quiet(20000);
     check_counters();
   endtask
@@ -1777,10 +1888,10 @@ module vru_tb;
     end
     wait_quiet(8000);
 
-    // 65 atomics in flight on 64 lines
+    // 68 atomics on 64 lines: each freed line lets exactly one waiting atomic in
     hold_all_lines = 1'b1;
     reads_before = atomic_reads_seen;
-    for (int i = 0; i < 65; i++) packets.push_back(send_atomic(8'h40, address(i % VAULTS, 300 + i, 0), {64'd1, 64'd2}));
+    for (int i = 0; i < 68; i++) packets.push_back(send_atomic(8'h40, address(i % VAULTS, 300 + i, 0), {64'd1, 64'd2}));
     for (int waited = 0; atomic_reads_seen - reads_before < 64; waited++) begin
       @(negedge clk_core);
       if (waited > 3000) begin
@@ -1791,10 +1902,14 @@ module vru_tb;
     wait_cycles(300);
     if (atomic_reads_seen - reads_before != 64)
       fail($sformatf("%0d atomic reads issued with 64 lines", atomic_reads_seen - reads_before));
+    for (int line = 0; line < 4; line++) begin
+      if (line_owner[line] >= 0) release_line(line_owner[line]);
+      else fail($sformatf("no atomic holds line %0d with every line taken", line));
+      wait_cycles(100);
+      if (atomic_reads_seen - reads_before != 65 + line)
+        fail($sformatf("%0d atomic reads issued after %0d lines were freed", atomic_reads_seen - reads_before, line + 1));
+    end
     hold_all_lines = 1'b0;
-    foreach (line_queue[i]) if (line_queue[i].packet == 32'(packets[5])) line_queue[i].hold = 1'b0;
-    wait_cycles(200);
-    if (atomic_reads_seen - reads_before != 65) fail("the 65th atomic did not take the freed line");
     foreach (line_queue[i]) line_queue[i].hold = 1'b0;
     wait_quiet(6000);
 
@@ -1951,7 +2066,29 @@ module vru_tb;
     power_up();
     read_register(12'h000, 32'h5652_5501, 2'b00);
     read_register(12'h004, 32'd7, 2'b00);
+    axi_read_addr = 12'h004;
+    axi_access(AXI_READ_PAIR, 12'h000, 32'h0, 4'h0, 1'b0, 32'h0, 2'b00);
+    if (!axi_done || axi_answer_data !== 32'h5652_5501 || axi_second_data !== 32'd7)
+      fail($sformatf("back-to-back reads of ID and VAULT_MAP gave %h and %h", axi_answer_data, axi_second_data));
 
+    axi_read_addr = 12'h004;
+    axi_access(AXI_WRITE_PAIR, 12'h004, 32'd9, 4'hF, 1'b0, 32'd14, 2'b00);
+    if (!axi_done) fail("a pair of writes did not complete");
+    read_register(12'h004, 32'd14, 2'b00);
+    axi_address_delay = 2;
+    write_register(12'h004, 32'd11, 2'b00);
+    read_register(12'h004, 32'd11, 2'b00);
+    axi_data_delay = 3;
+    write_register(12'h004, 32'd10, 2'b00);
+    read_register(12'h004, 32'd10, 2'b00);
+    axi_read_addr = 12'h000;
+    axi_access(AXI_WRITE_READ, 12'h004, 32'd13, 4'hF, 1'b1, 32'h5652_5501, 2'b00);
+    read_register(12'h004, 32'd13, 2'b00);
+    axi_read_addr = 12'h004;
+    axi_data_delay = 1;
+    axi_access(AXI_WRITE_READ, 12'h014, 32'h0, 4'hF, 1'b1, 32'd13, 2'b00);
+    axi_address_delay = 1;
+    axi_access(AXI_WRITE, 12'h004, 32'd12, 4'h7, 1'b1, 32'h0, 2'b10);
     write_register(12'h004, 32'd12, 2'b00);
     read_register(12'h004, 32'd12, 2'b00);
     vault_shift = 12;
@@ -2185,6 +2322,9 @@ module vru_tb;
     read_id_cycle = 1'b0;
     read_id = 0;
     axi_quiet_check = 1'b0;
+    axi_address_delay = 0;
+    axi_data_delay = 0;
+    axi_read_addr = 12'h0;
     last_credit_cycle = 0;
     quiet_waiting = 1'b0;
     purge_request = 1'b1;
