@@ -348,10 +348,12 @@ module vru_parser
   end
 
   // the queue takes the descriptor in the cycle it is offered, so queue_full already counts every earlier enqueue
+  // The descriptor is offered even to a full queue, which refuses it by its own flag. This keeps the flag's loop
+  // inside the queue, and the drop below is decided from the same flag.
   logic queue_hit;
 
   assign queue_hit = queue_full[desc_vault];
-  assign enq_valid = desc_valid && !queue_hit;
+  assign enq_valid = desc_valid;
   assign enq_vault = desc_vault;
   assign enq_desc = {6'd0, desc, 1'b0, desc_kind};
 

@@ -75,23 +75,48 @@ module vru_vault_queue
   logic [7:0]                               walk_prev;
   logic                                     unused_desc_bits;
 
+  // local copy of the descriptor beside the SRAM
+  // The parser's descriptor register drives all sixteen queues, and the SRAM clocks are scheduled early, so the
+  // write takes its data from this register a cycle later. The occupancy below counts the enqueue at once.
+  logic                 stage_valid;
+  logic [DESC_BITS-2:0] stage_bits;
+  logic [DESC_BITS-1:0] stage_desc;
+
+  assign enq_here = enq_valid && enq_vault == 4'(VAULT) && !queue_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end
+    else begin
+      stage_valid <= enq_here;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enq_here) begin
+      stage_bits <= {enq_desc[DESC_BITS-1:4], enq_desc[2:0]};
+    end
+  end
+
+  assign stage_desc = {stage_bits[DESC_BITS-2:3], 1'b0, stage_bits[2:0]};
+
   // enqueue and read-ahead
-  assign enq_here = enq_valid && enq_vault == 4'(VAULT);
-  assign bypass = enq_here && stored == 0 && !in_flight && prefetch_count < COUNT_BITS'(PREFETCH_DEPTH);
-  assign to_sram = enq_here && !bypass;
+  assign bypass = stage_valid && stored == 0 && !in_flight && prefetch_count < COUNT_BITS'(PREFETCH_DEPTH);
+  assign to_sram = stage_valid && !bypass;
   assign read_start = stored != 0 && prefetch_count + COUNT_BITS'(in_flight) < COUNT_BITS'(PREFETCH_DEPTH);
 
   vru_sram_2p_64x64 u_sram (
     .clk     (clk),
     .wr_en   (to_sram),
     .wr_addr (wr_ptr),
-    .wr_data (enq_desc),
+    .wr_data (64'(stage_desc)),
     .rd_en   (read_start),
     .rd_addr (rd_ptr),
     .rd_data (sram_rd_data)
   );
 
-  assign unused_desc_bits = ^sram_rd_data[63:DESC_BITS];
+  assign unused_desc_bits = ^{sram_rd_data[63:DESC_BITS], enq_desc[63:DESC_BITS], enq_desc[3]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,6 +138,7 @@ module vru_vault_queue
   end
 
   // occupancy and full flag
+  // A descriptor is taken only while the flag is clear, so a pop always clears it and an enqueue sets it at 63.
   logic [6:0] held_kept;
   logic [6:0] held_popped;
 
@@ -126,7 +152,7 @@ module vru_vault_queue
     end
     else begin
       held <= pop ? held_popped : held_kept;
-      queue_full <= pop ? held_popped == 7'(QUEUE_DEPTH) : held_kept == 7'(QUEUE_DEPTH);
+      queue_full <= !pop && (enq_here ? held == 7'(QUEUE_DEPTH - 1) : queue_full);
     end
   end
 
@@ -134,7 +160,7 @@ module vru_vault_queue
   // Entries are written only where the ring is empty, so the late grant moves
   // the head pointer and the count but never steers the stored descriptors.
   assign arrive = in_flight || bypass;
-  assign arrive_desc = in_flight ? sram_rd_data[DESC_BITS-1:0] : enq_desc[DESC_BITS-1:0];
+  assign arrive_desc = in_flight ? sram_rd_data[DESC_BITS-1:0] : stage_desc;
   assign pop = grant && head_last;
   assign next_slot = {head_slot[PREFETCH_DEPTH-2:0], head_slot[PREFETCH_DEPTH-1]};
 
