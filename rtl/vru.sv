@@ -301,8 +301,12 @@ module vru
   logic [VAULTS-1:0][6:0]         head_row_low;
   logic [VAULTS-1:0][6:0]         head_row_high;
   logic [VAULTS-1:0]              next_valid;
-  logic [VAULTS-1:0][26:0]        next_region;
-  logic [VAULTS-1:0][3:0]         next_blocks;
+  logic [VAULTS-1:0][3:0]         head_place;
+  logic [VAULTS-1:0]              next_on_head;
+  logic [VAULTS-1:0][3:0]         alloc_match;
+  logic [VAULTS-1:0][3:0]         arrive_place;
+  logic [VAULTS-1:0][26:0]        arrive_region;
+  logic [VAULTS-1:0][3:0]         arrive_blocks;
   logic [VAULTS-1:0]              grant;
   logic [VAULTS-1:0]              walk_en;
   logic [VAULTS-1:0]              hold;
@@ -362,33 +366,41 @@ module vru
       .head_row_low    (head_row_low[v]),
       .head_row_high   (head_row_high[v]),
       .next_valid      (next_valid[v]),
-      .next_region     (next_region[v]),
-      .next_blocks     (next_blocks[v])
+      .head_place      (head_place[v]),
+      .next_on_head    (next_on_head[v]),
+      .alloc_match     (alloc_match[v]),
+      .arrive_place    (arrive_place[v]),
+      .arrive_region   (arrive_region[v]),
+      .arrive_blocks   (arrive_blocks[v])
     );
   end
 
   vru_tracker #(
     .TRACKER_DEPTH (TRACKER_DEPTH)
   ) u_tracker (
-    .clk          (clk_core),
-    .rst_n        (rst_core_sync_n),
-    .head_valid   (head_valid),
-    .head_first   (head_first),
-    .head_last    (head_last),
-    .head_tracked (head_tracked),
-    .head_region  (head_region),
-    .head_blocks  (head_blocks),
-    .next_valid   (next_valid),
-    .next_region  (next_region),
-    .next_blocks  (next_blocks),
-    .grant        (grant),
-    .hold         (hold),
-    .slot_free    (slot_free),
-    .alloc_slot   (alloc_slot),
-    .retire_valid (retire_valid),
-    .retire_vault (retire_vault),
-    .retire_id    (retire_id),
-    .retire_miss  (retire_miss)
+    .clk           (clk_core),
+    .rst_n         (rst_core_sync_n),
+    .head_valid    (head_valid),
+    .head_first    (head_first),
+    .head_last     (head_last),
+    .head_tracked  (head_tracked),
+    .head_region   (head_region),
+    .head_blocks   (head_blocks),
+    .next_valid    (next_valid),
+    .head_place    (head_place),
+    .next_on_head  (next_on_head),
+    .alloc_match   (alloc_match),
+    .arrive_place  (arrive_place),
+    .arrive_region (arrive_region),
+    .arrive_blocks (arrive_blocks),
+    .grant         (grant),
+    .hold          (hold),
+    .slot_free     (slot_free),
+    .alloc_slot    (alloc_slot),
+    .retire_valid  (retire_valid),
+    .retire_vault  (retire_vault),
+    .retire_id     (retire_id),
+    .retire_miss   (retire_miss)
   );
 
   vru_arbiter u_arbiter (

@@ -2,31 +2,36 @@ module vru_tracker
   import vru_pkg::*;
 #(
   parameter int TRACKER_DEPTH = 16,
+  parameter int PREFETCH_DEPTH = 4,
   localparam int SLOT_BITS = $clog2(TRACKER_DEPTH),
   localparam int REGION_BITS = ADDR_BITS - 7
 ) (
-  input  logic                                clk,
-  input  logic                                rst_n,
+  input  logic                                  clk,
+  input  logic                                  rst_n,
 
-  input  logic [VAULTS-1:0]                   head_valid,
-  input  logic [VAULTS-1:0]                   head_first,
-  input  logic [VAULTS-1:0]                   head_last,
-  input  logic [VAULTS-1:0]                   head_tracked,
-  input  logic [VAULTS-1:0][REGION_BITS-1:0]  head_region,
-  input  logic [VAULTS-1:0][3:0]              head_blocks,
-  input  logic [VAULTS-1:0]                   next_valid,
-  input  logic [VAULTS-1:0][REGION_BITS-1:0]  next_region,
-  input  logic [VAULTS-1:0][3:0]              next_blocks,
+  input  logic [VAULTS-1:0]                     head_valid,
+  input  logic [VAULTS-1:0]                     head_first,
+  input  logic [VAULTS-1:0]                     head_last,
+  input  logic [VAULTS-1:0]                     head_tracked,
+  input  logic [VAULTS-1:0][REGION_BITS-1:0]    head_region,
+  input  logic [VAULTS-1:0][3:0]                head_blocks,
+  input  logic [VAULTS-1:0]                     next_valid,
+  input  logic [VAULTS-1:0][PREFETCH_DEPTH-1:0] head_place,
+  input  logic [VAULTS-1:0]                     next_on_head,
+  input  logic [VAULTS-1:0][PREFETCH_DEPTH-1:0] alloc_match,
+  input  logic [VAULTS-1:0][PREFETCH_DEPTH-1:0] arrive_place,
+  input  logic [VAULTS-1:0][REGION_BITS-1:0]    arrive_region,
+  input  logic [VAULTS-1:0][3:0]                arrive_blocks,
 
-  input  logic [VAULTS-1:0]                   grant,
-  output logic [VAULTS-1:0]                   hold,
-  output logic [VAULTS-1:0]                   slot_free,
-  output logic [SLOT_BITS-1:0]                alloc_slot,
+  input  logic [VAULTS-1:0]                     grant,
+  output logic [VAULTS-1:0]                     hold,
+  output logic [VAULTS-1:0]                     slot_free,
+  output logic [SLOT_BITS-1:0]                  alloc_slot,
 
-  input  logic                                retire_valid,
-  input  logic [3:0]                          retire_vault,
-  input  logic [ID_BITS-1:0]                  retire_id,
-  output logic                                retire_miss
+  input  logic                                  retire_valid,
+  input  logic [3:0]                            retire_vault,
+  input  logic [ID_BITS-1:0]                    retire_id,
+  output logic                                  retire_miss
 );
 
   function automatic logic [TRACKER_DEPTH-1:0] lowest_one(input logic [TRACKER_DEPTH-1:0] bits);
@@ -46,8 +51,8 @@ module vru_tracker
     logic [TRACKER_DEPTH-1:0] live;
     logic [TRACKER_DEPTH-1:0] head_match;
     logic [TRACKER_DEPTH-1:0] next_match;
+    logic [PREFETCH_DEPTH-1:0] next_place;
     logic [TRACKER_DEPTH-1:0] lowest_free;
-    logic                     next_behind_head;
     logic                     alloc;
     logic                     pop;
     logic                     hold_after_pop;
@@ -61,10 +66,11 @@ module vru_tracker
       logic [REGION_BITS-1:0] region;
       logic [3:0]             blocks;
       logic [2:0]             owed;
+      logic [PREFETCH_DEPTH-1:0] place_match;
 
       assign live[i] = valid;
-      assign head_match[i] = valid && region == head_region[v] && (blocks & head_blocks[v]) != 4'd0;
-      assign next_match[i] = valid && region == next_region[v] && (blocks & next_blocks[v]) != 4'd0;
+      assign head_match[i] = valid && (place_match & head_place[v]) != '0;
+      assign next_match[i] = valid && (place_match & next_place) != '0;
       assign retire_hit[v][i] = valid && retire_valid && retire_vault == 4'(v) && retire_id == ID_BITS'(i);
 
       always_ff @(posedge clk) begin
@@ -87,6 +93,22 @@ module vru_tracker
         end
         else if (retire_hit[v][i]) begin
           owed <= owed - 3'd1;
+        end
+      end
+
+      // match bits against the prefetch places, set as an entry is allocated or a packet arrives
+      // The arriving packet's compare comes from the SRAM late in the cycle, so it is the last input of the update.
+      logic arrive_match;
+      logic taken;
+
+      assign arrive_match = region == arrive_region[v] && (blocks & arrive_blocks[v]) != 4'd0;
+      assign taken = alloc && lowest_free[i];
+
+      always_ff @(posedge clk) begin
+        for (int q = 0; q < PREFETCH_DEPTH; q++) begin
+          if (taken || arrive_place[v][q]) begin
+            place_match[q] <= taken ? alloc_match[v][q] : arrive_match;
+          end
         end
       end
     end
@@ -117,9 +139,9 @@ module vru_tracker
 
     // hold bit for the packet at the head in the next cycle
     // A packet that reaches the head without having been compared is held for that cycle.
-    assign next_behind_head = head_tracked[v] && head_first[v] && next_region[v] == head_region[v] && (next_blocks[v] & head_blocks[v]) != 4'd0;
+    assign next_place = {head_place[v][PREFETCH_DEPTH-2:0], head_place[v][PREFETCH_DEPTH-1]};
     assign pop = grant[v] && head_last[v];
-    assign hold_after_pop = !next_valid[v] || next_match != '0 || next_behind_head;
+    assign hold_after_pop = !next_valid[v] || next_match != '0 || (head_tracked[v] && head_first[v] && next_on_head[v]);
     assign hold_in_place = !head_valid[v] || head_match != '0;
 
     always_ff @(posedge clk) begin

@@ -7,37 +7,41 @@ module vru_vault_queue
   localparam int REGION_BITS = ADDR_BITS - 7,
   localparam int COUNT_BITS = $clog2(PREFETCH_DEPTH + 1)
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                      clk,
+  input  logic                      rst_n,
 
-  input  logic                   enq_valid,
-  input  logic [3:0]             enq_vault,
-  input  logic [63:0]            enq_desc,
-  output logic                   queue_full,
+  input  logic                      enq_valid,
+  input  logic [3:0]                enq_vault,
+  input  logic [63:0]               enq_desc,
+  output logic                      queue_full,
 
-  input  logic                   grant,
-  input  logic                   walk_en,
-  input  logic [7:0]             walk_chunk,
+  input  logic                      grant,
+  input  logic                      walk_en,
+  input  logic [7:0]                walk_chunk,
 
-  output logic                   head_valid,
-  output logic                   head_busy,
-  output logic [DESC_BITS-1:0]   head_desc,
-  output logic [1:0]             head_index,
-  output logic                   head_first,
-  output logic                   head_last,
-  output logic                   head_tracked,
-  output logic                   head_atomic,
-  output logic [REGION_BITS-1:0] head_region,
-  output logic [3:0]             head_blocks,
-  output logic [7:0]             head_chunk,
-  output logic [7:0]             head_prev_chunk,
-  output logic [7:0]             head_read_en,
-  output logic [6:0]             head_row_low,
-  output logic [6:0]             head_row_high,
+  output logic                      head_valid,
+  output logic                      head_busy,
+  output logic [DESC_BITS-1:0]      head_desc,
+  output logic [1:0]                head_index,
+  output logic                      head_first,
+  output logic                      head_last,
+  output logic                      head_tracked,
+  output logic                      head_atomic,
+  output logic [REGION_BITS-1:0]    head_region,
+  output logic [3:0]                head_blocks,
+  output logic [7:0]                head_chunk,
+  output logic [7:0]                head_prev_chunk,
+  output logic [7:0]                head_read_en,
+  output logic [6:0]                head_row_low,
+  output logic [6:0]                head_row_high,
 
-  output logic                   next_valid,
-  output logic [REGION_BITS-1:0] next_region,
-  output logic [3:0]             next_blocks
+  output logic                      next_valid,
+  output logic [PREFETCH_DEPTH-1:0] head_place,
+  output logic                      next_on_head,
+  output logic [PREFETCH_DEPTH-1:0] alloc_match,
+  output logic [PREFETCH_DEPTH-1:0] arrive_place,
+  output logic [REGION_BITS-1:0]    arrive_region,
+  output logic [3:0]                arrive_blocks
 );
 
   function automatic logic [1:0] last_block(input logic [2:0] first_half, input logic [2:0] size16);
@@ -62,6 +66,8 @@ module vru_vault_queue
   logic [COUNT_BITS-1:0]                    prefetch_count;
   logic [PREFETCH_DEPTH-1:0][DESC_BITS-1:0] prefetch;
   logic [DESC_BITS-1:0]                     next_desc;
+  logic [PREFETCH_DEPTH-1:0][3:0]           place_blocks;
+  logic [PREFETCH_DEPTH-1:0][1:0]           place_last;
   logic [PREFETCH_DEPTH-1:0]                head_slot;
   logic [PREFETCH_DEPTH-1:0]                next_slot;
   logic [PREFETCH_DEPTH-1:0]                fill_slot;
@@ -93,11 +99,18 @@ module vru_vault_queue
     end
   end
 
+  // the block mask and the last request's index ride in the descriptor's spare SRAM bits
+  // They are decoded on the way in, so a descriptor from the SRAM or the bypass goes straight into the compares.
+  logic [5:0] stage_decode;
+
   always_ff @(posedge clk) begin
     if (enq_here) begin
       stage_bits <= {enq_desc[DESC_BITS-1:4], enq_desc[2:0]};
+      stage_decode <= {last_block(enq_desc[DESC_ADDR_LSB +: 3], enq_desc[DESC_SIZE_LSB +: 3]) - enq_desc[DESC_ADDR_LSB + 1 +: 2],
+                       block_mask(enq_desc[DESC_ADDR_LSB +: 3], enq_desc[DESC_SIZE_LSB +: 3])};
     end
   end
+
 
   assign stage_desc = {stage_bits[DESC_BITS-2:3], 1'b0, stage_bits[2:0]};
 
@@ -110,13 +123,13 @@ module vru_vault_queue
     .clk     (clk),
     .wr_en   (to_sram),
     .wr_addr (wr_ptr),
-    .wr_data (64'(stage_desc)),
+    .wr_data ({stage_decode, stage_desc}),
     .rd_en   (read_start),
     .rd_addr (rd_ptr),
     .rd_data (sram_rd_data)
   );
 
-  assign unused_desc_bits = ^{sram_rd_data[63:DESC_BITS], enq_desc[63:DESC_BITS], enq_desc[3]};
+  assign unused_desc_bits = ^{enq_desc[63:DESC_BITS], enq_desc[3]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,6 +217,63 @@ module vru_vault_queue
     end
   end
 
+  // overlaps among the prefetched packets, found as each one arrives
+  // pair[p][q] is set when the packets in places p and q touch a common block. With the tracker's match bits this
+  // turns the hold decision into a select of registered bits.
+  logic [1:0]                                    arrive_last;
+  logic [PREFETCH_DEPTH-1:0]                     arrive_overlap;
+  logic                                          arrive_on_head;
+  logic [PREFETCH_DEPTH-1:0][PREFETCH_DEPTH-1:0] pair;
+  logic [PREFETCH_DEPTH-1:0]                     head_pair;
+
+  assign arrive_region = arrive_desc[DESC_ADDR_LSB + 3 +: REGION_BITS];
+  assign {arrive_last, arrive_blocks} = in_flight ? sram_rd_data[63:DESC_BITS] : stage_decode;
+  assign arrive_place = arrive ? fill_slot : '0;
+
+  always_comb begin
+    for (int q = 0; q < PREFETCH_DEPTH; q++) begin
+      arrive_overlap[q] = arrive_region == prefetch[q][DESC_ADDR_LSB + 3 +: REGION_BITS] && (arrive_blocks & place_blocks[q]) != 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PREFETCH_DEPTH; p++) begin
+      if (arrive && fill_slot[p]) begin
+        place_blocks[p] <= arrive_blocks;
+        place_last[p] <= arrive_last;
+      end
+      for (int q = 0; q < PREFETCH_DEPTH; q++) begin
+        if (p != q && arrive && (fill_slot[p] || fill_slot[q])) begin
+          pair[p][q] <= fill_slot[p] ? arrive_overlap[q] : arrive_overlap[p];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    head_pair = '0;
+    next_on_head = 1'b0;
+    arrive_on_head = 1'b0;
+    for (int p = 0; p < PREFETCH_DEPTH; p++) begin
+      for (int q = 0; q < PREFETCH_DEPTH; q++) begin
+        if (p != q) begin
+          head_pair[q] = head_pair[q] | (head_slot[p] && pair[p][q]);
+        end
+      end
+      next_on_head = next_on_head | (head_slot[p] && pair[p][(p + 1) % PREFETCH_DEPTH]);
+      arrive_on_head = arrive_on_head | (head_slot[p] && arrive_overlap[p]);
+    end
+  end
+
+  // a new entry of the head matches the places by their pairs, and a packet arriving in the same cycle directly
+  always_comb begin
+    for (int q = 0; q < PREFETCH_DEPTH; q++) begin
+      alloc_match[q] = arrive_place[q] ? arrive_on_head : head_pair[q];
+    end
+  end
+
+  assign head_place = head_slot;
+
   // request split counter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -238,23 +308,28 @@ module vru_vault_queue
   // head decode
   logic [3:0] head_kind;
   logic [2:0] head_size16;
-  logic [2:0] head_first_half;
+  logic [1:0] head_last_index;
 
   assign head_valid = prefetch_count != 0;
   assign head_index = index;
   assign head_first = index == 2'd0;
   assign head_kind = head_desc[DESC_KIND_LSB +: 4];
   assign head_size16 = head_desc[DESC_SIZE_LSB +: 3];
-  assign head_first_half = head_desc[DESC_ADDR_LSB +: 3];
-  assign head_last = head_first_half[2:1] + index == last_block(head_first_half, head_size16);
+  always_comb begin
+    head_blocks = '0;
+    head_last_index = '0;
+    for (int i = 0; i < PREFETCH_DEPTH; i++) begin
+      head_blocks = head_blocks | (place_blocks[i] & {4{head_slot[i]}});
+      head_last_index = head_last_index | (place_last[i] & {2{head_slot[i]}});
+    end
+  end
+
+  assign head_last = index == head_last_index;
   assign head_atomic = head_flags[0];
   assign head_tracked = head_flags[1];
   assign head_region = head_desc[DESC_ADDR_LSB + 3 +: REGION_BITS];
-  assign head_blocks = block_mask(head_first_half, head_size16);
 
   assign next_valid = prefetch_count > COUNT_BITS'(1);
-  assign next_region = next_desc[DESC_ADDR_LSB + 3 +: REGION_BITS];
-  assign next_blocks = block_mask(next_desc[DESC_ADDR_LSB +: 3], next_desc[DESC_SIZE_LSB +: 3]);
 
   // chunk walk of a write over several requests
   // The next chunk comes from the link table in the cycle after the grant,
@@ -292,7 +367,7 @@ module vru_vault_queue
   logic [4:0] word_limit;
   logic [3:0] read_lane;
 
-  assign offset = head_first_half[0];
+  assign offset = head_desc[DESC_ADDR_LSB];
   assign word_limit = {1'b0, head_size16, 1'b0} + 5'd2 + {3'd0, offset, 1'b0};
 
   always_comb begin
