@@ -109,7 +109,9 @@ module vru_tb;
     .scan_out(scan_out)
   );
 
-  // run control
+  // run control; the models wait for the marker, because the netlist runs fill every variable at random
+  localparam logic [31:0] STARTED = 32'h5EED_0B1E;
+  logic [31:0] started;
   string test_name;
   int seed;
   int max_errors;
@@ -202,7 +204,7 @@ module vru_tb;
     end
   end
 
-  always @(posedge clk_core) begin
+  always @(posedge clk_core) if (started == STARTED) begin
     cycle <= cycle + 1;
     if (cycle > watchdog_cycles) begin
       $display("MISMATCH at cycle %0d: watchdog, test %s still running", cycle, test_name);
@@ -693,7 +695,7 @@ module vru_tb;
     if (link_queue.size() == 0 || link_queue[0].first) open_packet = -1;
   endfunction
 
-  always @(negedge clk_lnk) begin
+  always @(negedge clk_lnk) if (started == STARTED) begin
     while (build_requests.size() > 0 && link_queue.size() < 40) build(build_requests.pop_front());
     if (link_reset_count > 0) begin
       link_idle();
@@ -1001,7 +1003,7 @@ module vru_tb;
   endfunction
 
   // core-side models: sample outputs, then drive inputs, at the falling edge
-  always @(negedge clk_core) begin
+  always @(negedge clk_core) if (started == STARTED) begin
     crd_valid = 1'b0;
     crd_vault = 4'h0;
     crd_retire = 1'b0;
@@ -2242,6 +2244,7 @@ module vru_tb;
 
   // run selection
   initial begin
+    started = '0;
     errors = 0;
     cycle = 0;
     judge = 1'b0;
@@ -2328,6 +2331,7 @@ module vru_tb;
     last_credit_cycle = 0;
     quiet_waiting = 1'b0;
     purge_request = 1'b1;
+    started = STARTED;
 
     case (test_name)
       "basic": test_basic();
