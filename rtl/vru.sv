@@ -287,19 +287,22 @@ module vru
 
   logic [VAULTS-1:0]              head_valid;
   logic [VAULTS-1:0]              head_busy;
-  logic [VAULTS-1:0][57:0]        head_desc;
-  logic [VAULTS-1:0][1:0]         head_index;
   logic [VAULTS-1:0]              head_first;
   logic [VAULTS-1:0]              head_last;
   logic [VAULTS-1:0]              head_tracked;
   logic [VAULTS-1:0]              head_atomic;
   logic [VAULTS-1:0][26:0]        head_region;
   logic [VAULTS-1:0][3:0]         head_blocks;
-  logic [VAULTS-1:0][7:0]         head_chunk;
-  logic [VAULTS-1:0][7:0]         head_prev_chunk;
-  logic [VAULTS-1:0][7:0]         head_read_en;
-  logic [VAULTS-1:0][6:0]         head_row_low;
-  logic [VAULTS-1:0][6:0]         head_row_high;
+  logic [VAULTS-1:0][2:0]         issue_kind;
+  logic [VAULTS-1:0][2:0]         issue_size16;
+  logic [VAULTS-1:0][3:0]         issue_lng;
+  logic [VAULTS-1:0][29:0]        issue_addr;
+  logic [VAULTS-1:0][8:0]         issue_tag;
+  logic [VAULTS-1:0][1:0]         issue_index;
+  logic [VAULTS-1:0]              issue_last;
+  logic [VAULTS-1:0][7:0]         issue_chunk;
+  logic [VAULTS-1:0][7:0]         issue_prev_chunk;
+  logic [VAULTS-1:0][7:0]         issue_read_en;
   logic [VAULTS-1:0]              next_valid;
   logic [VAULTS-1:0][3:0]         head_place;
   logic [VAULTS-1:0]              next_on_head;
@@ -308,10 +311,9 @@ module vru
   logic [VAULTS-1:0][26:0]        arrive_region;
   logic [VAULTS-1:0][3:0]         arrive_blocks;
   logic [VAULTS-1:0]              grant;
-  logic [VAULTS-1:0]              walk_en;
   logic [VAULTS-1:0]              hold;
   logic [VAULTS-1:0]              slot_free;
-  logic [SLOT_BITS-1:0]           alloc_slot;
+  logic [VAULTS-1:0][SLOT_BITS-1:0] owner_slot;
   logic                           retire_valid;
   logic [3:0]                     retire_vault;
   logic [5:0]                     retire_id;
@@ -341,37 +343,39 @@ module vru
     vru_vault_queue #(
       .VAULT (v)
     ) u_queue (
-      .clk             (clk_core),
-      .rst_n           (rst_core_sync_n),
-      .enq_valid       (enq_valid),
-      .enq_vault       (enq_vault),
-      .enq_desc        (enq_desc),
-      .queue_full      (queue_full[v]),
-      .grant           (grant[v]),
-      .walk_en         (walk_en[v]),
-      .walk_chunk      (link_rd_next),
-      .head_valid      (head_valid[v]),
-      .head_busy       (head_busy[v]),
-      .head_desc       (head_desc[v]),
-      .head_index      (head_index[v]),
-      .head_first      (head_first[v]),
-      .head_last       (head_last[v]),
-      .head_tracked    (head_tracked[v]),
-      .head_atomic     (head_atomic[v]),
-      .head_region     (head_region[v]),
-      .head_blocks     (head_blocks[v]),
-      .head_chunk      (head_chunk[v]),
-      .head_prev_chunk (head_prev_chunk[v]),
-      .head_read_en    (head_read_en[v]),
-      .head_row_low    (head_row_low[v]),
-      .head_row_high   (head_row_high[v]),
-      .next_valid      (next_valid[v]),
-      .head_place      (head_place[v]),
-      .next_on_head    (next_on_head[v]),
-      .alloc_match     (alloc_match[v]),
-      .arrive_place    (arrive_place[v]),
-      .arrive_region   (arrive_region[v]),
-      .arrive_blocks   (arrive_blocks[v])
+      .clk              (clk_core),
+      .rst_n            (rst_core_sync_n),
+      .enq_valid        (enq_valid),
+      .enq_vault        (enq_vault),
+      .enq_desc         (enq_desc),
+      .queue_full       (queue_full[v]),
+      .grant            (grant[v]),
+      .walk_chunk       (link_rd_next),
+      .head_valid       (head_valid[v]),
+      .head_busy        (head_busy[v]),
+      .head_first       (head_first[v]),
+      .head_last        (head_last[v]),
+      .head_tracked     (head_tracked[v]),
+      .head_atomic      (head_atomic[v]),
+      .head_region      (head_region[v]),
+      .head_blocks      (head_blocks[v]),
+      .next_valid       (next_valid[v]),
+      .head_place       (head_place[v]),
+      .next_on_head     (next_on_head[v]),
+      .alloc_match      (alloc_match[v]),
+      .arrive_place     (arrive_place[v]),
+      .arrive_region    (arrive_region[v]),
+      .arrive_blocks    (arrive_blocks[v]),
+      .issue_kind       (issue_kind[v]),
+      .issue_size16     (issue_size16[v]),
+      .issue_lng        (issue_lng[v]),
+      .issue_addr       (issue_addr[v]),
+      .issue_tag        (issue_tag[v]),
+      .issue_index      (issue_index[v]),
+      .issue_last       (issue_last[v]),
+      .issue_chunk      (issue_chunk[v]),
+      .issue_prev_chunk (issue_prev_chunk[v]),
+      .issue_read_en    (issue_read_en[v])
     );
   end
 
@@ -396,7 +400,7 @@ module vru
     .grant         (grant),
     .hold          (hold),
     .slot_free     (slot_free),
-    .alloc_slot    (alloc_slot),
+    .owner_slot    (owner_slot),
     .retire_valid  (retire_valid),
     .retire_vault  (retire_vault),
     .retire_id     (retire_id),
@@ -463,51 +467,52 @@ module vru
   vru_req_path #(
     .TRACKER_DEPTH (TRACKER_DEPTH)
   ) u_req_path (
-    .clk             (clk_core),
-    .rst_n           (rst_core_sync_n),
-    .grant           (grant),
-    .wb_grant        (wb_grant),
-    .head_desc       (head_desc),
-    .head_index      (head_index),
-    .head_last       (head_last),
-    .head_chunk      (head_chunk),
-    .head_prev_chunk (head_prev_chunk),
-    .head_read_en    (head_read_en),
-    .head_row_low    (head_row_low),
-    .head_row_high   (head_row_high),
-    .alloc_slot      (alloc_slot),
-    .alloc_line      (alloc_line),
-    .wb_vault        (wb_vault),
-    .wb_slot         (wb_slot),
-    .wb_chunk        (wb_chunk),
-    .wb_op           (wb_op),
-    .wb_addr         (wb_addr),
-    .wb_tag          (wb_tag),
-    .line_data       (line_data),
-    .ctx_wr_en       (ctx_wr_en),
-    .ctx_wr_line     (ctx_wr_line),
-    .ctx_wr_vault    (ctx_wr_vault),
-    .ctx_wr_slot     (ctx_wr_slot),
-    .ctx_wr_chunk    (ctx_wr_chunk),
-    .ctx_wr_op       (ctx_wr_op),
-    .ctx_wr_addr     (ctx_wr_addr),
-    .ctx_wr_tag      (ctx_wr_tag),
-    .walk_en         (walk_en),
-    .link_rd_chunk   (link_rd_chunk),
-    .buf_rd_en       (buf_rd_en),
-    .buf_rd_row      (buf_rd_row),
-    .buf_rd_data     (buf_rd_data),
-    .free_en         (free_en),
-    .free_chunk      (free_chunk),
-    .tok_ret_count   (tok_ret_count),
-    .req_valid       (req_valid),
-    .req_vault       (req_vault),
-    .req_kind        (req_kind),
-    .req_addr        (req_addr),
-    .req_be          (req_be),
-    .req_data        (req_data),
-    .req_tag         (req_tag),
-    .req_id          (req_id)
+    .clk              (clk_core),
+    .rst_n            (rst_core_sync_n),
+    .grant            (grant),
+    .wb_grant         (wb_grant),
+    .issue_kind       (issue_kind),
+    .issue_size16     (issue_size16),
+    .issue_lng        (issue_lng),
+    .issue_addr       (issue_addr),
+    .issue_tag        (issue_tag),
+    .issue_index      (issue_index),
+    .issue_last       (issue_last),
+    .issue_chunk      (issue_chunk),
+    .issue_prev_chunk (issue_prev_chunk),
+    .issue_read_en    (issue_read_en),
+    .owner_slot       (owner_slot),
+    .alloc_line       (alloc_line),
+    .wb_vault         (wb_vault),
+    .wb_slot          (wb_slot),
+    .wb_chunk         (wb_chunk),
+    .wb_op            (wb_op),
+    .wb_addr          (wb_addr),
+    .wb_tag           (wb_tag),
+    .line_data        (line_data),
+    .ctx_wr_en        (ctx_wr_en),
+    .ctx_wr_line      (ctx_wr_line),
+    .ctx_wr_vault     (ctx_wr_vault),
+    .ctx_wr_slot      (ctx_wr_slot),
+    .ctx_wr_chunk     (ctx_wr_chunk),
+    .ctx_wr_op        (ctx_wr_op),
+    .ctx_wr_addr      (ctx_wr_addr),
+    .ctx_wr_tag       (ctx_wr_tag),
+    .link_rd_chunk    (link_rd_chunk),
+    .buf_rd_en        (buf_rd_en),
+    .buf_rd_row       (buf_rd_row),
+    .buf_rd_data      (buf_rd_data),
+    .free_en          (free_en),
+    .free_chunk       (free_chunk),
+    .tok_ret_count    (tok_ret_count),
+    .req_valid        (req_valid),
+    .req_vault        (req_vault),
+    .req_kind         (req_kind),
+    .req_addr         (req_addr),
+    .req_be           (req_be),
+    .req_data         (req_data),
+    .req_tag          (req_tag),
+    .req_id           (req_id)
   );
 
   // scan chains are stitched after placement

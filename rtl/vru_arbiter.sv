@@ -103,7 +103,7 @@ module vru_arbiter
     end
 
     assign credit_ok = head_atomic[v] ? credit[CREDIT_BITS-1:1] != '0 : credit != '0;
-    assign eligible[v] = head_valid[v] && !head_busy[v] && (!head_first[v] || !hold[v]) && credit_ok && (!(head_first[v] && head_tracked[v]) || slot_free[v]) && (!head_atomic[v] || line_free);
+    assign eligible[v] = !wb_ready && head_valid[v] && !head_busy[v] && (!head_first[v] || !hold[v]) && credit_ok && (!(head_first[v] && head_tracked[v]) || slot_free[v]) && (!head_atomic[v] || line_free);
   end
 
   // round robin
@@ -123,17 +123,15 @@ module vru_arbiter
     pick = first[VAULTS-1:0] | first[2*VAULTS-1:VAULTS];
   end
 
-  // write-backs go first
+  // write-backs go first, as no head is eligible while one is ready
   assign wb_grant = wb_ready;
-  assign grant = wb_ready ? '0 : pick;
+  assign grant = pick;
   assign grant_atomic = (grant & head_atomic) != '0;
 
   always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int v = 0; v < VAULTS; v++) begin
-      above_grant[v] = seen;
-      seen = seen || grant[v];
+    above_grant = grant << 1;
+    for (int step = 1; step < VAULTS; step = step * 2) begin
+      above_grant = above_grant | (above_grant << step);
     end
   end
 

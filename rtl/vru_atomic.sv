@@ -99,13 +99,41 @@ module vru_atomic
   );
 
   // free lines
+  // The line allocated by a grant is marked in the following cycle, because the grant comes late and reaches every
+  // line. Until then it is masked out of the idle lines here.
+  logic                 alloc_q;
+  logic [LINE_BITS-1:0] alloc_line_q;
+  logic [LINES-1:0]     taken;
+  logic [LINES-1:0]     idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_q <= 1'b0;
+    end
+    else begin
+      alloc_q <= alloc_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_line_q <= alloc_line;
+  end
+
+  always_comb begin
+    for (int i = 0; i < LINES; i++) begin
+      taken[i] = alloc_q && alloc_line_q == LINE_BITS'(i);
+    end
+  end
+
+  assign idle = line_idle & ~taken;
+
   always_comb begin
     logic [LINES-1:0] below;
-    below = line_idle << 1;
+    below = idle << 1;
     for (int step = 1; step < LINES; step = step * 2) begin
       below = below | (below << step);
     end
-    alloc_pick = line_idle & ~below;
+    alloc_pick = idle & ~below;
   end
 
   always_comb begin
@@ -116,11 +144,28 @@ module vru_atomic
   end
 
   // a free line is registered for the next cycle, because the arbiter starts from it
+  // A tree of any-idle and two-idle flags tells whether a line is left after this cycle's allocation, which is
+  // shallower than clearing the picked line and testing the rest.
   logic line_free_kept;
   logic line_free_taken;
+  logic two_idle;
 
-  assign line_free_kept = line_idle != '0 || wb_grant;
-  assign line_free_taken = (line_idle & ~alloc_pick) != '0 || wb_grant;
+  always_comb begin
+    logic [LINES-1:0] any;
+    logic [LINES-1:0] two;
+    any = idle;
+    two = '0;
+    for (int width = 1; width < LINES; width = width * 2) begin
+      for (int i = 0; i + width < LINES; i = i + 2 * width) begin
+        two[i] = two[i] || two[i + width] || (any[i] && any[i + width]);
+        any[i] = any[i] || any[i + width];
+      end
+    end
+    two_idle = two[0];
+  end
+
+  assign line_free_kept = idle != '0 || wb_grant;
+  assign line_free_taken = two_idle || wb_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,6 +180,7 @@ module vru_atomic
   logic [LINES-1:0][LINE_BITS-1:0] ready_list;
   logic [LINE_BITS-1:0]            ready_wr_ptr;
   logic [LINE_BITS-1:0]            ready_rd_ptr;
+  logic [LINE_BITS-1:0]            ready_rd_after;
   logic [LINE_BITS:0]              ready_count;
   logic [LINE_BITS:0]              ready_left;
   logic [LINE_BITS-1:0]            ready_head;
@@ -152,25 +198,31 @@ module vru_atomic
     if (!rst_n) begin
       ready_wr_ptr <= '0;
       ready_rd_ptr <= '0;
+      ready_rd_after <= LINE_BITS'(1);
       ready_count <= '0;
       ready_any <= 1'b0;
     end
     else begin
       ready_wr_ptr <= ready_wr_ptr + LINE_BITS'(accept);
-      ready_rd_ptr <= ready_rd_ptr + LINE_BITS'(wb_grant);
+      if (wb_grant) begin
+        ready_rd_ptr <= ready_rd_after;
+        ready_rd_after <= ready_rd_after + LINE_BITS'(1);
+      end
       ready_count <= ready_left + (LINE_BITS + 1)'(accept);
-      ready_any <= ready_left != '0 || accept;
+      ready_any <= (wb_grant ? ready_count > (LINE_BITS + 1)'(1) : ready_count != '0) || accept;
     end
   end
 
   // the head is kept in a register so that the write-back's context read starts from a flop
+  // Both candidates are read before the write-back grant is known, which only selects.
+  logic [LINE_BITS-1:0] head_kept;
+  logic [LINE_BITS-1:0] head_taken;
+
+  assign head_kept = ready_count == '0 ? amo_line_q : ready_list[ready_rd_ptr];
+  assign head_taken = ready_count == (LINE_BITS + 1)'(1) ? amo_line_q : ready_list[ready_rd_after];
+
   always_ff @(posedge clk) begin
-    if (ready_left == '0) begin
-      ready_head <= amo_line_q;
-    end
-    else begin
-      ready_head <= ready_list[ready_rd_ptr + LINE_BITS'(wb_grant)];
-    end
+    ready_head <= wb_grant ? head_taken : head_kept;
   end
 
   assign wb_ready = ready_any;
@@ -183,13 +235,13 @@ module vru_atomic
     end
     else begin
       for (int i = 0; i < LINES; i++) begin
-        if (alloc_en && alloc_pick[i]) begin
+        if (taken[i]) begin
           line_idle[i] <= 1'b0;
         end
         else if (wb_grant && ready_head == LINE_BITS'(i)) begin
           line_idle[i] <= 1'b1;
         end
-        if (alloc_en && alloc_pick[i]) begin
+        if (taken[i]) begin
           line_waiting[i] <= 1'b1;
         end
         else if (accept && amo_line_q == LINE_BITS'(i)) begin
@@ -226,17 +278,24 @@ module vru_atomic
   assign wb_tag = ctx_tag[ready_head];
 
   // line read for the write-back, from registers
+  // The read starts two cycles after the grant, so the line arrives with the operand words in E3.
+  logic                 wb_read;
+  logic [LINE_BITS-1:0] wb_line;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      wb_read <= 1'b0;
       read_en <= 1'b0;
     end
     else begin
-      read_en <= wb_grant;
+      wb_read <= wb_grant;
+      read_en <= wb_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_line <= ready_head;
+    wb_line <= ready_head;
+    read_line <= wb_line;
   end
 
 endmodule

@@ -3,23 +3,24 @@ module vru_req_path
 #(
   parameter int TRACKER_DEPTH = 16,
   localparam int SLOT_BITS = $clog2(TRACKER_DEPTH),
-  localparam int LINE_BITS = $clog2(LINES),
-  localparam int DESC_BITS = DESC_LNG_LSB + 4
+  localparam int LINE_BITS = $clog2(LINES)
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
 
   input  logic [VAULTS-1:0]                   grant,
   input  logic                                wb_grant,
-  input  logic [VAULTS-1:0][DESC_BITS-1:0]    head_desc,
-  input  logic [VAULTS-1:0][1:0]              head_index,
-  input  logic [VAULTS-1:0]                   head_last,
-  input  logic [VAULTS-1:0][7:0]              head_chunk,
-  input  logic [VAULTS-1:0][7:0]              head_prev_chunk,
-  input  logic [VAULTS-1:0][7:0]              head_read_en,
-  input  logic [VAULTS-1:0][6:0]              head_row_low,
-  input  logic [VAULTS-1:0][6:0]              head_row_high,
-  input  logic [SLOT_BITS-1:0]                alloc_slot,
+  input  logic [VAULTS-1:0][2:0]              issue_kind,
+  input  logic [VAULTS-1:0][2:0]              issue_size16,
+  input  logic [VAULTS-1:0][3:0]              issue_lng,
+  input  logic [VAULTS-1:0][29:0]             issue_addr,
+  input  logic [VAULTS-1:0][TAG_BITS-1:0]     issue_tag,
+  input  logic [VAULTS-1:0][1:0]              issue_index,
+  input  logic [VAULTS-1:0]                   issue_last,
+  input  logic [VAULTS-1:0][7:0]              issue_chunk,
+  input  logic [VAULTS-1:0][7:0]              issue_prev_chunk,
+  input  logic [VAULTS-1:0][7:0]              issue_read_en,
+  input  logic [VAULTS-1:0][SLOT_BITS-1:0]    owner_slot,
   input  logic [LINE_BITS-1:0]                alloc_line,
 
   input  logic [3:0]                          wb_vault,
@@ -39,7 +40,6 @@ module vru_req_path
   output logic [29:0]                         ctx_wr_addr,
   output logic [TAG_BITS-1:0]                 ctx_wr_tag,
 
-  output logic [VAULTS-1:0]                   walk_en,
   output logic [7:0]                          link_rd_chunk,
 
   output logic [BANKS-1:0]                    buf_rd_en,
@@ -59,37 +59,78 @@ module vru_req_path
   output logic [ID_BITS-1:0]                  req_id
 );
 
-  // E1: the granted head, picked by an and-or on the one-hot grant
-  logic [DESC_BITS-1:0] pick_desc;
-  logic [1:0]           pick_index;
-  logic                 pick_last;
-  logic [7:0]           pick_chunk;
-  logic [7:0]           pick_prev;
-  logic [7:0]           pick_read_en;
-  logic [6:0]           pick_row_low;
-  logic [6:0]           pick_row_high;
-  logic [3:0]           pick_vault;
+  // E1 registers: the grant, the allocated line and the write-back's context
+  logic [VAULTS-1:0]    s1_grant;
+  logic                 s1_wb;
+  logic [LINE_BITS-1:0] s1_line;
+  logic [3:0]           s1_wb_vault;
+  logic [SLOT_BITS-1:0] s1_wb_slot;
+  logic [7:0]           s1_wb_chunk;
+  logic [1:0]           s1_wb_op;
+  logic [29:0]          s1_wb_addr;
+  logic [TAG_BITS-1:0]  s1_wb_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_grant <= '0;
+      s1_wb <= 1'b0;
+    end
+    else begin
+      s1_grant <= grant;
+      s1_wb <= wb_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_line <= alloc_line;
+    s1_wb_vault <= wb_vault;
+    s1_wb_slot <= wb_slot;
+    s1_wb_chunk <= wb_chunk;
+    s1_wb_op <= wb_op;
+    s1_wb_addr <= wb_addr;
+    s1_wb_tag <= wb_tag;
+  end
+
+  // E2: the granted vault's request, picked by an and-or on the registered one-hot grant
+  logic [2:0]          pick_kind;
+  logic [2:0]          pick_size16;
+  logic [3:0]          pick_lng;
+  logic [29:0]         pick_addr;
+  logic [TAG_BITS-1:0] pick_tag;
+  logic [1:0]          pick_index;
+  logic                pick_last;
+  logic [7:0]          pick_chunk;
+  logic [7:0]          pick_prev;
+  logic [7:0]          pick_read_en;
+  logic [3:0]          pick_vault;
+  logic [SLOT_BITS-1:0] pick_slot;
 
   always_comb begin
-    pick_desc = '0;
+    pick_kind = '0;
+    pick_size16 = '0;
+    pick_lng = '0;
+    pick_addr = '0;
+    pick_tag = '0;
     pick_index = '0;
     pick_last = 1'b0;
     pick_chunk = '0;
     pick_prev = '0;
     pick_read_en = '0;
-    pick_row_low = '0;
-    pick_row_high = '0;
     pick_vault = '0;
+    pick_slot = '0;
     for (int v = 0; v < VAULTS; v++) begin
-      pick_desc = pick_desc | (head_desc[v] & {DESC_BITS{grant[v]}});
-      pick_index = pick_index | (head_index[v] & {2{grant[v]}});
-      pick_last = pick_last | (head_last[v] & grant[v]);
-      pick_chunk = pick_chunk | (head_chunk[v] & {8{grant[v]}});
-      pick_prev = pick_prev | (head_prev_chunk[v] & {8{grant[v]}});
-      pick_read_en = pick_read_en | (head_read_en[v] & {8{grant[v]}});
-      pick_row_low = pick_row_low | (head_row_low[v] & {7{grant[v]}});
-      pick_row_high = pick_row_high | (head_row_high[v] & {7{grant[v]}});
-      pick_vault = pick_vault | (4'(v) & {4{grant[v]}});
+      pick_kind = pick_kind | (issue_kind[v] & {3{s1_grant[v]}});
+      pick_size16 = pick_size16 | (issue_size16[v] & {3{s1_grant[v]}});
+      pick_lng = pick_lng | (issue_lng[v] & {4{s1_grant[v]}});
+      pick_addr = pick_addr | (issue_addr[v] & {30{s1_grant[v]}});
+      pick_tag = pick_tag | (issue_tag[v] & {TAG_BITS{s1_grant[v]}});
+      pick_index = pick_index | (issue_index[v] & {2{s1_grant[v]}});
+      pick_last = pick_last | (issue_last[v] & s1_grant[v]);
+      pick_chunk = pick_chunk | (issue_chunk[v] & {8{s1_grant[v]}});
+      pick_prev = pick_prev | (issue_prev_chunk[v] & {8{s1_grant[v]}});
+      pick_read_en = pick_read_en | (issue_read_en[v] & {8{s1_grant[v]}});
+      pick_vault = pick_vault | (4'(v) & {4{s1_grant[v]}});
+      pick_slot = pick_slot | (owner_slot[v] & {SLOT_BITS{s1_grant[v]}});
     end
   end
 
@@ -98,7 +139,7 @@ module vru_req_path
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      wb_read_en[bank] = bank[2] == wb_chunk[0] && !bank[1];
+      wb_read_en[bank] = bank[2] == s1_wb_chunk[0] && !bank[1];
     end
   end
 
@@ -107,9 +148,9 @@ module vru_req_path
   logic [6:0]       row_low_d;
   logic [6:0]       row_high_d;
 
-  assign read_en_d = wb_grant ? wb_read_en : pick_read_en;
-  assign row_low_d = wb_grant ? wb_chunk[7:1] : pick_row_low;
-  assign row_high_d = pick_row_high;
+  assign read_en_d = s1_wb ? wb_read_en : pick_read_en;
+  assign row_low_d = s1_wb ? s1_wb_chunk[7:1] : pick_chunk[7:1];
+  assign row_high_d = pick_addr[0] ? pick_prev[7:1] : pick_chunk[7:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,7 +168,7 @@ module vru_req_path
   logic                 s2_valid;
   logic                 s2_wb;
   logic [3:0]           s2_vault;
-  logic [3:0]           s2_kind;
+  logic [2:0]           s2_kind;
   logic [2:0]           s2_size16;
   logic [3:0]           s2_lng;
   logic [29:0]          s2_addr;
@@ -145,25 +186,25 @@ module vru_req_path
       s2_valid <= 1'b0;
     end
     else begin
-      s2_valid <= grant != '0 || wb_grant;
+      s2_valid <= s1_grant != '0 || s1_wb;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_wb <= wb_grant;
-    s2_vault <= wb_grant ? wb_vault : pick_vault;
-    s2_kind <= pick_desc[DESC_KIND_LSB +: 4];
-    s2_size16 <= pick_desc[DESC_SIZE_LSB +: 3];
-    s2_lng <= pick_desc[DESC_LNG_LSB +: 4];
-    s2_addr <= wb_grant ? wb_addr : pick_desc[DESC_ADDR_LSB +: 30];
-    s2_tag <= wb_grant ? wb_tag : pick_desc[DESC_TAG_LSB +: TAG_BITS];
+    s2_wb <= s1_wb;
+    s2_vault <= s1_wb ? s1_wb_vault : pick_vault;
+    s2_kind <= pick_kind;
+    s2_size16 <= pick_size16;
+    s2_lng <= pick_lng;
+    s2_addr <= s1_wb ? s1_wb_addr : pick_addr;
+    s2_tag <= s1_wb ? s1_wb_tag : pick_tag;
     s2_index <= pick_index;
     s2_last <= pick_last;
-    s2_chunk <= wb_grant ? wb_chunk : pick_chunk;
+    s2_chunk <= s1_wb ? s1_wb_chunk : pick_chunk;
     s2_prev <= pick_prev;
-    s2_slot <= wb_grant ? wb_slot : alloc_slot;
-    s2_line <= alloc_line;
-    s2_op <= wb_grant ? wb_op : pick_desc[DESC_KIND_LSB +: 2];
+    s2_slot <= s1_wb ? s1_wb_slot : pick_slot;
+    s2_line <= s1_line;
+    s2_op <= s1_wb ? s1_wb_op : pick_kind[1:0];
   end
 
   // the link table's select is a large load, so it gets a register of its own
@@ -182,9 +223,9 @@ module vru_req_path
   logic [3:0] lane_valid;
   logic [3:0] read_lane;
 
-  assign is_read = !s2_wb && s2_kind == KIND_READ;
-  assign is_write = !s2_wb && s2_kind == KIND_WRITE;
-  assign is_masked = !s2_wb && s2_kind == KIND_MASKED_WRITE;
+  assign is_read = !s2_wb && s2_kind == KIND_READ[2:0];
+  assign is_write = !s2_wb && s2_kind == KIND_WRITE[2:0];
+  assign is_masked = !s2_wb && s2_kind == KIND_MASKED_WRITE[2:0];
   assign is_atomic = !s2_wb && s2_kind[2];
   assign payload = is_write || is_masked;
   assign offset = s2_addr[0];
@@ -240,14 +281,7 @@ module vru_req_path
     end
   end
 
-  // chunk walk and atomic context
-
-  always_comb begin
-    for (int v = 0; v < VAULTS; v++) begin
-      walk_en[v] = s2_valid && is_write && !s2_last && s2_vault == 4'(v);
-    end
-  end
-
+  // atomic context
   assign ctx_wr_en = s2_valid && is_atomic;
   assign ctx_wr_line = s2_line;
   assign ctx_wr_vault = s2_vault;

@@ -26,7 +26,7 @@ module vru_tracker
   input  logic [VAULTS-1:0]                     grant,
   output logic [VAULTS-1:0]                     hold,
   output logic [VAULTS-1:0]                     slot_free,
-  output logic [SLOT_BITS-1:0]                  alloc_slot,
+  output logic [VAULTS-1:0][SLOT_BITS-1:0]      owner_slot,
 
   input  logic                                  retire_valid,
   input  logic [3:0]                            retire_vault,
@@ -44,7 +44,6 @@ module vru_tracker
   endfunction
 
   logic [VAULTS-1:0][SLOT_BITS-1:0]     lowest_slot;
-  logic [VAULTS-1:0][SLOT_BITS-1:0]     head_slot;
   logic [VAULTS-1:0][TRACKER_DEPTH-1:0] retire_hit;
 
   for (genvar v = 0; v < VAULTS; v++) begin : gen_vault
@@ -85,8 +84,9 @@ module vru_tracker
         end
       end
 
+      // the lowest free entry takes the head's fields in every cycle, so only the valid bit waits for the grant
       always_ff @(posedge clk) begin
-        if (alloc && lowest_free[i]) begin
+        if (lowest_free[i]) begin
           region <= head_region[v];
           blocks <= head_blocks[v];
           owed <= owed_new;
@@ -99,15 +99,13 @@ module vru_tracker
       // match bits against the prefetch places, set as an entry is allocated or a packet arrives
       // The arriving packet's compare comes from the SRAM late in the cycle, so it is the last input of the update.
       logic arrive_match;
-      logic taken;
 
       assign arrive_match = region == arrive_region[v] && (blocks & arrive_blocks[v]) != 4'd0;
-      assign taken = alloc && lowest_free[i];
 
       always_ff @(posedge clk) begin
         for (int q = 0; q < PREFETCH_DEPTH; q++) begin
-          if (taken || arrive_place[v][q]) begin
-            place_match[q] <= taken ? alloc_match[v][q] : arrive_match;
+          if (lowest_free[i] || arrive_place[v][q]) begin
+            place_match[q] <= lowest_free[i] ? alloc_match[v][q] : arrive_match;
           end
         end
       end
@@ -123,16 +121,14 @@ module vru_tracker
       end
     end
 
-    // later requests of a write carry the slot taken by its first
-    logic [SLOT_BITS-1:0] owner_slot;
-
+    // slot of the packet at the head, which every request of that packet carries
+    // It is loaded while the head has not started, and the request side reads it in the cycle after the grant.
     always_ff @(posedge clk) begin
-      if (alloc) begin
-        owner_slot <= lowest_slot[v];
+      if (head_first[v]) begin
+        owner_slot[v] <= lowest_slot[v];
       end
     end
 
-    assign head_slot[v] = head_first[v] ? lowest_slot[v] : owner_slot;
     assign slot_free[v] = !(&live);
     assign alloc = grant[v] && head_first[v] && head_tracked[v];
     assign owed_new = 3'(head_blocks[v][0]) + 3'(head_blocks[v][1]) + 3'(head_blocks[v][2]) + 3'(head_blocks[v][3]);
@@ -154,14 +150,6 @@ module vru_tracker
     end
 
     assign hold[v] = hold_q;
-  end
-
-  // slot of the granted vault
-  always_comb begin
-    alloc_slot = '0;
-    for (int v = 0; v < VAULTS; v++) begin
-      alloc_slot = alloc_slot | (head_slot[v] & {SLOT_BITS{grant[v]}});
-    end
   end
 
   // a retire that finds no live entry of its vault, registered per vault before the vaults are joined

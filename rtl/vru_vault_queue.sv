@@ -16,24 +16,16 @@ module vru_vault_queue
   output logic                      queue_full,
 
   input  logic                      grant,
-  input  logic                      walk_en,
   input  logic [7:0]                walk_chunk,
 
   output logic                      head_valid,
   output logic                      head_busy,
-  output logic [DESC_BITS-1:0]      head_desc,
-  output logic [1:0]                head_index,
   output logic                      head_first,
   output logic                      head_last,
   output logic                      head_tracked,
   output logic                      head_atomic,
   output logic [REGION_BITS-1:0]    head_region,
   output logic [3:0]                head_blocks,
-  output logic [7:0]                head_chunk,
-  output logic [7:0]                head_prev_chunk,
-  output logic [7:0]                head_read_en,
-  output logic [6:0]                head_row_low,
-  output logic [6:0]                head_row_high,
 
   output logic                      next_valid,
   output logic [PREFETCH_DEPTH-1:0] head_place,
@@ -41,7 +33,18 @@ module vru_vault_queue
   output logic [PREFETCH_DEPTH-1:0] alloc_match,
   output logic [PREFETCH_DEPTH-1:0] arrive_place,
   output logic [REGION_BITS-1:0]    arrive_region,
-  output logic [3:0]                arrive_blocks
+  output logic [3:0]                arrive_blocks,
+
+  output logic [2:0]                issue_kind,
+  output logic [2:0]                issue_size16,
+  output logic [3:0]                issue_lng,
+  output logic [29:0]               issue_addr,
+  output logic [TAG_BITS-1:0]       issue_tag,
+  output logic [1:0]                issue_index,
+  output logic                      issue_last,
+  output logic [7:0]                issue_chunk,
+  output logic [7:0]                issue_prev_chunk,
+  output logic [7:0]                issue_read_en
 );
 
   function automatic logic [1:0] last_block(input logic [2:0] first_half, input logic [2:0] size16);
@@ -65,6 +68,7 @@ module vru_vault_queue
   logic [6:0]                               held;
   logic [COUNT_BITS-1:0]                    prefetch_count;
   logic [PREFETCH_DEPTH-1:0][DESC_BITS-1:0] prefetch;
+  logic [DESC_BITS-1:0]                     head_desc;
   logic [DESC_BITS-1:0]                     next_desc;
   logic [PREFETCH_DEPTH-1:0][3:0]           place_blocks;
   logic [PREFETCH_DEPTH-1:0][1:0]           place_last;
@@ -110,7 +114,6 @@ module vru_vault_queue
                        block_mask(enq_desc[DESC_ADDR_LSB +: 3], enq_desc[DESC_SIZE_LSB +: 3])};
     end
   end
-
 
   assign stage_desc = {stage_bits[DESC_BITS-2:3], 1'b0, stage_bits[2:0]};
 
@@ -311,7 +314,6 @@ module vru_vault_queue
   logic [1:0] head_last_index;
 
   assign head_valid = prefetch_count != 0;
-  assign head_index = index;
   assign head_first = index == 2'd0;
   assign head_kind = head_desc[DESC_KIND_LSB +: 4];
   assign head_size16 = head_desc[DESC_SIZE_LSB +: 3];
@@ -332,14 +334,18 @@ module vru_vault_queue
   assign next_valid = prefetch_count > COUNT_BITS'(1);
 
   // chunk walk of a write over several requests
-  // The next chunk comes from the link table in the cycle after the grant,
-  // so the head waits that one cycle before its following request.
+  // The link table is read at the chunk of the granted request two cycles after the grant, so the head waits those
+  // two cycles and takes the next chunk in the second.
+  logic busy_second;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      busy_second <= 1'b0;
     end
     else begin
       busy <= grant && !head_last && head_kind == KIND_WRITE;
+      busy_second <= busy;
     end
   end
 
@@ -352,13 +358,16 @@ module vru_vault_queue
       if (grant && !head_last) begin
         walk_prev <= head_chunk;
       end
-      if (walk_en) begin
+      if (busy_second) begin
         walk_cur <= walk_chunk;
       end
     end
   end
 
-  assign head_busy = busy;
+  logic [7:0] head_chunk;
+  logic [7:0] head_prev_chunk;
+
+  assign head_busy = busy || busy_second;
   assign head_chunk = head_first ? head_desc[DESC_CHUNK_LSB +: 8] : walk_cur;
   assign head_prev_chunk = head_kind == KIND_MASKED_WRITE ? head_chunk : walk_prev;
 
@@ -366,6 +375,7 @@ module vru_vault_queue
   logic       offset;
   logic [4:0] word_limit;
   logic [3:0] read_lane;
+  logic [7:0] head_read_en;
 
   assign offset = head_desc[DESC_ADDR_LSB];
   assign word_limit = {1'b0, head_size16, 1'b0} + 5'd2 + {3'd0, offset, 1'b0};
@@ -386,7 +396,20 @@ module vru_vault_queue
     end
   end
 
-  assign head_row_low = head_chunk[7:1];
-  assign head_row_high = offset ? head_prev_chunk[7:1] : head_chunk[7:1];
+  // the head's request, copied every cycle
+  // The request side selects the granted vault's copy in the cycle after the grant, so the late grant and the
+  // select over all vaults are not in series.
+  always_ff @(posedge clk) begin
+    issue_kind <= head_kind[2:0];
+    issue_size16 <= head_size16;
+    issue_lng <= head_desc[DESC_LNG_LSB +: 4];
+    issue_addr <= head_desc[DESC_ADDR_LSB +: 30];
+    issue_tag <= head_desc[DESC_TAG_LSB +: TAG_BITS];
+    issue_index <= index;
+    issue_last <= head_last;
+    issue_chunk <= head_chunk;
+    issue_prev_chunk <= head_prev_chunk;
+    issue_read_en <= head_read_en;
+  end
 
 endmodule
