@@ -39,6 +39,7 @@ module vru_cfg
   localparam int COUNTERS = 6 + VAULTS;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
 
   // the handshake also waits for the core side, because the registers behind the port are clk_core registers
   logic core_hold;
@@ -176,7 +177,7 @@ module vru_cfg
   end
 
   // responses, taken one clk_cfg cycle after the command
-  logic        response_error;
+  logic [1:0]  response;
   logic [31:0] response_data;
 
   always_ff @(posedge clk_cfg) begin
@@ -198,11 +199,11 @@ module vru_cfg
     end
     else begin
       if (cmd_valid && cmd_write) begin
-        axi_bresp <= response_error ? RESP_SLVERR : RESP_OKAY;
+        axi_bresp <= response;
       end
       if (cmd_valid && !cmd_write) begin
-        axi_rresp <= response_error ? RESP_SLVERR : RESP_OKAY;
-        axi_rdata <= response_error ? 32'd0 : response_data;
+        axi_rresp <= response;
+        axi_rdata <= response == RESP_OKAY ? response_data : 32'd0;
       end
     end
   end
@@ -233,7 +234,7 @@ module vru_cfg
 
   assign hit_any = hit_id || hit_map || hit_counter != '0;
   assign map_legal = cmd_data[31:5] == '0 && cmd_data[4:0] >= VAULT_SHIFT_MIN && cmd_data[4:0] <= VAULT_SHIFT_MAX;
-  assign refused = !hit_any || (cmd_write && (hit_id || cmd_strb != 4'hF || (hit_map && !map_legal)));
+  assign refused = cmd_write && (hit_id || cmd_strb != 4'hF || (hit_map && !map_legal));
 
   always_comb begin
     read_data = '0;
@@ -252,7 +253,7 @@ module vru_cfg
 
   always_ff @(posedge clk_core) begin
     if (!phase) begin
-      response_error <= !apply || refused;
+      response <= !apply || (hit_any && refused) ? RESP_SLVERR : !hit_any ? RESP_DECERR : RESP_OKAY;
       response_data <= read_data;
     end
   end
