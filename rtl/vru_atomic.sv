@@ -278,7 +278,7 @@ module vru_atomic
   assign wb_tag = ctx_tag[ready_head];
 
   // line read for the write-back, from registers
-  // The read starts two cycles after the grant, so the line arrives with the operand words in E3.
+  // The read starts two cycles after the grant, so the line arrives with the operand words in E4.
   logic                 wb_read;
   logic [LINE_BITS-1:0] wb_line;
 

@@ -59,7 +59,7 @@ module vru_req_path
   output logic [ID_BITS-1:0]                  req_id
 );
 
-  // E1 registers: the grant, the allocated line and the write-back's context
+  // E2 registers: the grant, the allocated line and the write-back's context
   logic [VAULTS-1:0]    s1_grant;
   logic                 s1_wb;
   logic [LINE_BITS-1:0] s1_line;
@@ -143,7 +143,7 @@ module vru_req_path
     end
   end
 
-  // E2 registers: buffer read address straight to the SRAMs
+  // E3 registers: buffer read address straight to the SRAMs
   logic [BANKS-1:0] read_en_d;
   logic [6:0]       row_low_d;
   logic [6:0]       row_high_d;
@@ -212,7 +212,7 @@ module vru_req_path
     link_rd_chunk <= pick_chunk;
   end
 
-  // E2: decode of the request
+  // E3: decode of the request
   logic       is_read;
   logic       is_write;
   logic       is_masked;
@@ -291,7 +291,7 @@ module vru_req_path
   assign ctx_wr_addr = s2_addr;
   assign ctx_wr_tag = s2_tag;
 
-  // E3 registers
+  // E4 registers
   logic                 s3_valid;
   logic [3:0]           s3_vault;
   logic [1:0]           s3_kind;
@@ -330,7 +330,7 @@ module vru_req_path
     s3_op <= s2_op;
   end
 
-  // E3: one-hot 4:1 bank select into lane order
+  // E4: one-hot 4:1 bank select into lane order
   logic [BANKS-1:0][63:0] bank_word;
   logic [3:0][63:0]       lane_data;
 
@@ -383,7 +383,7 @@ module vru_req_path
     s4_op <= s3_op;
   end
 
-  // E4: atomic ALU
+  // E5: atomic ALU
   logic [63:0]  operand_low;
   logic [63:0]  operand_high;
   logic [63:0]  line_low;
