@@ -21,17 +21,17 @@ PIN_LAYER = "M5"
 SCAN_CHAINS = 16
 MACROS = {"fakeregfile_128x64": 8, "fakeregfile_64x64": 18}
 
-# The routed design must land within one point of the target. The outline is locked at RTL
-# freeze while each repair round still moves the routed cell area by a few hundred um2.
+# the routed design must land within one point of the target, because the outline is locked at
+# RTL freeze while each repair round still moves the routed cell area by a few hundred um2
 ROUTED_BAND = (UTILIZATION_PCT - 1.0, UTILIZATION_PCT + 1.0)
 
-# Placement comes before the tree, hold and timing repair, which only add cells (8 to 24% of
-# area on this kit), so a placed design must sit below the routed band but not so far below
-# that the routed one could never reach it.
+# the tree, hold and timing repair come after placement and only add cells (8 to 24% of cell
+# area on this kit), so a placed design may sit below the routed band, but not so far below
+# that the routed one could never reach it
 PLACED_BAND = (ROUTED_BAND[0] / 1.24, ROUTED_BAND[1])
 
-# A pin edge needs room for bank select logic and about five hold buffers for each of some
-# 200 inputs along 33.6 um, which is about 4 um at placement density.
+# a pin edge needs room for bank select logic and about five hold buffers for each of some
+# 200 inputs along 33.6 um, which is about 4 um at placement density
 CHANNEL_UM = 5.0
 
 CLOCK_CENTRE_SHARE = 0.05

@@ -5,9 +5,9 @@ set insertion_limit [dict create clk_core 380.0 clk_lnk 380.0 clk_cfg 450.0]
 set skew_limit [dict create clk_lnk 60.0 clk_cfg 60.0]
 set offset_bound 100.0
 
-# A balanced tree may spread by the 60 ps of skew that the specification allows its clocks,
-# so a sink lies within 30 ps of the mean. The same band holds a listed offset and an
-# unlisted sink.
+# a balanced tree may spread by the 60 ps of skew that the specification allows its clocks,
+# so a sink lies within 30 ps of the mean; the same band holds a listed offset and an
+# unlisted sink
 set balance_band 30.0
 
 proc need {name} {

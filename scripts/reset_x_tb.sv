@@ -98,7 +98,7 @@ module reset_x_tb;
     .scan_out    (scan_out)
   );
 
-  // clocks: clk_core 709 ps, clk_lnk 800 ps
+  // clk_core 709 ps and clk_lnk 800 ps
   always begin
     #354 clk_core = 1'b1;
     #355 clk_core = 1'b0;
@@ -109,9 +109,9 @@ module reset_x_tb;
   end
 
   // x monitor on the control outputs
-  // A reset takes effect two cycles of its domain after the pin falls and ends two after it rises.
+  // a reset takes effect two cycles of its domain after the pin falls and ends two after it rises;
   // clk_cfg stands still while the divider is held at power-on, so the AXI4-Lite outputs are judged
-  // from the end of that first reset, and the clk_core outputs from the moment it takes effect.
+  // from the end of that first reset, and the clk_core outputs from the moment it takes effect
   logic [4:0] core_control;
   logic [4:0] cfg_control;
   assign core_control = {req_valid, tok_count, cfg_phase};
@@ -181,7 +181,7 @@ module reset_x_tb;
     crd_valid = 1'b0;
   endtask
 
-  // AXI4-Lite transfers on clk_cfg: a handshake completes at the clk_core edge that ends a cfg_phase cycle
+  // an AXI4-Lite handshake completes at the clk_core edge that ends a cfg_phase cycle
   task automatic axi_read(input logic [11:0] address);
     int waited = 0;
     @(negedge clk_core);
@@ -221,7 +221,7 @@ module reset_x_tb;
   endtask
 
   initial begin
-    // a four-state start: every reset asserted, the divider held, then all released together
+    // power-on from unknown state, every reset asserted and then all released together
     if ($test$plusargs("no_core_reset")) begin
       rst_core_n = 1'b1;
     end
