@@ -276,9 +276,9 @@ def read_def(path, want_nets=True, want_special=True):
             elif section == "PINS":
                 _port(design, text)
             elif section == "NETS" and want_nets:
-                _net(text, design.nets)
+                _net(text, design.nets, False)
             elif section == "SPECIALNETS":
-                _net(text, design.special_nets)
+                _net(text, design.special_nets, True)
             elif section == "VIAS":
                 _via(design, text)
     if design.dbu <= 0:
@@ -408,7 +408,7 @@ _net_options = re.compile(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD|USE|SOURCE|WEIGH
 _not_vias = {"NEW", "RECT", "MASK", "VIRTUAL", "DO", "BY", "STEP", "SHAPE", "STYLE", "POLYGON"}
 
 
-def _net(text, table):
+def _net(text, table, with_layers):
     words = text.split(None, 2)
     if len(words) < 2:
         raise LayoutError(f"cannot read the net: {text[:120]}")
@@ -422,7 +422,7 @@ def _net(text, table):
     use = re.search(r"\+\s*USE\s+(\w+)", routing)
     if use:
         net.use = use.group(1)
-    if routing:
+    if routing and with_layers:
         net.layers.update(_route_layer.findall(routing))
         for via in _via_name.findall(routing):
             if via not in _not_vias:
