@@ -58,7 +58,9 @@ module vru
   logic rst_lnk_sync_n;
   logic rst_cfg_sync_n;
   logic rst_cfg_core_n;
+  logic rst_div_cfg_n;
   logic rst_div_n;
+  logic cfg_hold;
   logic clk_cfg;
 
   vru_rst_sync u_rst_core (
@@ -79,35 +81,42 @@ module vru
     .rst_n     (rst_lnk_sync_n)
   );
 
+  // clk_cfg stands still while both resets are asserted, so its synchronizers are held in reset by the divider
+  // for a few clk_cfg edges after it restarts
   vru_rst_sync u_rst_cfg (
     .clk       (clk_cfg),
-    .rst_n_raw (rst_cfg_n),
+    .rst_n_raw (rst_cfg_n && !cfg_hold),
     .rst_n     (rst_cfg_sync_n)
   );
 
   vru_rst_sync u_rst_cfg_core (
     .clk       (clk_cfg),
-    .rst_n_raw (rst_core_n),
+    .rst_n_raw (rst_core_n && !cfg_hold),
     .rst_n     (rst_cfg_core_n)
   );
 
-  // the divider is reset only while both resets are asserted
-  vru_rst_sync u_rst_div (
+  // the divider is reset only while both resets are asserted, each synchronized on its own first
+  vru_rst_sync u_rst_div_cfg (
     .clk       (clk_core),
-    .rst_n_raw (rst_core_n || rst_cfg_n),
-    .rst_n     (rst_div_n)
+    .rst_n_raw (rst_cfg_n),
+    .rst_n     (rst_div_cfg_n)
   );
+
+  assign rst_div_n = rst_core_sync_n || rst_div_cfg_n;
 
   // clk_cfg
   logic cfg_restart;
+  logic div_phase;
 
   vru_clk_div u_clk_div (
-    .clk_core  (clk_core),
-    .rst_n     (rst_div_n),
-    .scan_mode (scan_mode),
-    .clk_cfg   (clk_cfg),
-    .phase     (cfg_phase),
-    .restart   (cfg_restart)
+    .clk_core   (clk_core),
+    .rst_n      (rst_div_n),
+    .scan_mode  (scan_mode),
+    .clk_cfg    (clk_cfg),
+    .phase      (div_phase),
+    .port_phase (cfg_phase),
+    .restart    (cfg_restart),
+    .cfg_hold   (cfg_hold)
   );
 
   // link FIFO
@@ -253,7 +262,7 @@ module vru
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_sync_n),
     .restart            (cfg_restart),
-    .phase              (cfg_phase),
+    .phase              (div_phase),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),
     .axi_awaddr         (axi_awaddr),
