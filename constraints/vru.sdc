@@ -27,7 +27,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # scan state of the mode
-if {$scan_state ne ""} {
+if {$scan_state eq ""} {
+  # scan_mode changes only while the clocks are stopped, so the divider's mux needs no clock gating
+  # check on it; only the flow's own mode, where scan_mode is free, would infer one
+  set_disable_inferred_clock_gating $clk_mux
+} else {
   # func holds scan_mode and scan_en at 0 (divider drives clk_cfg, flops capture D); shift holds both at 1
   # (clk_core bypasses the divider, flops shift, clock gates open through their test enable)
   set_case_analysis $scan_state [get_ports {scan_mode scan_en}]
@@ -65,10 +69,11 @@ set_input_delay {*}$cfg_clock -min 0 $axi_inputs
 set_output_delay {*}$cfg_clock -max 780 $axi_outputs
 set_output_delay {*}$cfg_clock -min 0 $axi_outputs
 
-# scan ports; scan_en and scan_mode are free in the flow's own mode, so shift paths get repaired too
-set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
-set_input_delay {*}$core_clock -max 355 $scan_inputs
-set_input_delay {*}$core_clock -min 0 $scan_inputs
+# scan ports; scan_en and scan_mode are free in the flow's own mode, so shift paths get repaired too.
+# The test access drives scan_en and scan_mode from registers at the pins, so they arrive with the edge.
+set_input_delay {*}$core_clock -max 355 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock 0 [get_ports {scan_en scan_mode}]
 set_output_delay {*}$core_clock -max 355 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
