@@ -37,7 +37,7 @@ export REMOVE_ABC_BUFFERS = 0
 
 # layers
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
 
 # placement

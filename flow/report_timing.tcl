@@ -4,7 +4,6 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(TIMING_DB)
-read_sdc $::env(TIMING_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set parasitics $::env(TIMING_PARASITICS)
 if {$parasitics in {placement global_routing}} {
@@ -12,7 +11,11 @@ if {$parasitics in {placement global_routing}} {
 } else {
   read_spef $parasitics
 }
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+
+# after the tree, port budgets count from the registers' mean arrival
+set ::clock_tree_built $::env(TIMING_PROPAGATED)
+read_sdc $::env(TIMING_SDC)
+if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
@@ -38,7 +41,8 @@ proc out {text} {
   puts $text
   puts $report $text
 }
-out "mode [file rootname [file tail $::env(TIMING_SDC)]], database [file tail $::env(TIMING_DB)], parasitics $parasitics"
+out "mode [file rootname [file tail $::env(TIMING_SDC)]], database [file tail $::env(TIMING_DB)], parasitics $parasitics,\
+  clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
 out [format "%-14s %10s %12s %8s" group wns_ps tns_ps failing]
 foreach group $groups {
   set paths [find_timing_paths -path_group $group -group_path_count 100000 -slack_max 0 -sort_by_slack]

@@ -1,0 +1,162 @@
+source [file join [file dirname [info script]] skew_groups.tcl]
+
+# port budgets and the reference pins follow the built tree
+set ::clock_tree_built 1
+source $::env(VRU_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set ::vru_slow [lindex [sta::scenes] 0]
+foreach scene [sta::scenes] {
+  if {[$scene name] eq "slow"} {
+    set ::vru_slow $scene
+  }
+}
+
+# clock arrival of a rising edge at a pin, midway between early and late, at the slow corner
+proc rise_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene [$::vru_slow name] -digits 3 $pin}
+  if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc sta_pin {iterm} {
+  get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+proc group_arrival {pins} {
+  set sum 0.0
+  foreach iterm $pins {
+    set sum [expr {$sum + [rise_arrival [sta_pin $iterm]]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+proc output_arrival {name} {
+  rise_arrival [sta_pin [[[ord::get_db_block] findInst $name] findITerm Y]]
+}
+
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set clock_port [$block findBTerm clk_core]
+set root [$clock_port getNet]
+set root_box [[lindex [$clock_port getBPins] 0] getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $unit}]
+set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2.0 / $unit}]
+
+# a chain of buffers from the clock pin to the group: the first beside the pin, the last beside the
+# group, none more than 40 um from the one before; the last drives the group's own leaf net
+proc build_chain {name pins stages from_x from_y to_x to_y} {
+  set loads [lmap iterm $pins {sta_pin $iterm}]
+  set chain {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {$stages > 1 ? double($stage - 1) / ($stages - 1) : 1.0}]
+    set x [expr {$from_x + $share * ($to_x - $from_x)}]
+    set y [expr {$from_y + $share * ($to_y - $from_y)}]
+    set master [expr {$stage == $stages ? "BUFx16f_ASAP7_75t_SL" : "BUFx6f_ASAP7_75t_SL"}]
+    set buffer [insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] \
+      -buffer_name skew_${name}_$stage -net_name skew_${name}_clk]
+    lappend chain [get_full_name $buffer]
+  }
+  estimate_parasitics -placement
+  return $chain
+}
+
+# each group starts as the shortest chain that reaches it, which gives its earliest arrival
+set groups {}
+foreach group $::vru_skew_groups {
+  lassign $group name pins offset
+  set x 0.0
+  set y 0.0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] ok px py
+    set x [expr {$x + $px / $unit / [llength $pins]}]
+    set y [expr {$y + $py / $unit / [llength $pins]}]
+    $iterm connect $root
+  }
+  set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+  set stages [expr {max(1, int(ceil($distance / 40.0)) + 1)}]
+  set chain [build_chain $name $pins $stages $root_x $root_y $x $y]
+  set earliest [group_arrival $pins]
+  lappend groups [dict create name $name pins $pins offset $offset x $x y $y distance $distance \
+    stages $stages chain $chain earliest $earliest]
+}
+
+# the register tree is delayed at its root until every group can reach its offset; delay there is
+# common to all registers, so it costs no skew between them
+set core_mean [mean_clock_arrival clk_core slow]
+set needed $core_mean
+foreach group $groups {
+  set needed [expr {max($needed, [dict get $group earliest] - [dict get $group offset] + 5.0)}]
+}
+set tree_roots {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal] && ![string match skew_* [[$iterm getInst] getName]]} {
+    lappend tree_roots [sta_pin $iterm]
+  }
+}
+set delay_stages 0
+set delay_buffers {}
+while {$core_mean < $needed - 10.0 && $delay_stages < 12} {
+  incr delay_stages
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $tree_roots -location [list $root_x [expr {$root_y + 2.0}]] \
+    -buffer_name clk_core_delay_$delay_stages -net_name clk_core_delay]
+  lappend delay_buffers [get_full_name $buffer]
+  set tree_roots [get_pins [get_full_name $buffer]/A]
+  estimate_parasitics -placement
+  set core_mean [mean_clock_arrival clk_core slow]
+}
+foreach buffer $delay_buffers {
+  set_dont_touch $buffer
+}
+utl::info FLW 950 [format "clk_core registers: mean arrival %.1f ps at the slow corner after %d delay buffers at the root, %.1f needed" \
+  $core_mean $delay_stages $needed]
+
+# then each chain gets as many stages as its target asks for, and the last buffer's cell trims it
+set last_masters {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                  BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L \
+                  BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L \
+                  BUFx2_ASAP7_75t_R}
+foreach group $groups {
+  dict with group {}
+  set target [expr {$core_mean + $offset}]
+  set start [output_arrival [lindex $chain 0]]
+  for {set round 0} {$round < 3} {incr round} {
+    set arrival [group_arrival $pins]
+    set step [expr {($arrival - $start) / max(1, $stages - 1)}]
+    set wanted [expr {max(int(ceil($distance / 40.0)) + 1, $stages + int(round(($target - $arrival) / $step)))}]
+    if {$wanted == $stages} {
+      break
+    }
+    remove_buffers $chain
+    set stages $wanted
+    set chain [build_chain $name $pins $stages $root_x $root_y $x $y]
+  }
+  set best {}
+  foreach master $last_masters {
+    replace_cell [lindex $chain end] $master
+    estimate_parasitics -placement
+    set error [expr {[group_arrival $pins] - $target}]
+    if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+      set best [list $error $master]
+    }
+  }
+  replace_cell [lindex $chain end] [lindex $best 1]
+  foreach buffer $chain {
+    set_dont_touch $buffer
+  }
+  estimate_parasitics -placement
+  set arrival [group_arrival $pins]
+  utl::info FLW 951 [format "clock group %s: %d buffers over %.0f um, arrival %.1f ps for %.1f (offset %+.0f, off by %+.1f)" \
+    $name [llength $chain] $distance $arrival $target $offset [expr {$arrival - $target}]]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# timing repair against the re-read constraints, setup and hold
+repair_timing_helper
+detailed_placement
+check_placement -verbose

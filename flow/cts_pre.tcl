@@ -1,0 +1,72 @@
+source [file join [file dirname [info script]] skew_groups.tcl]
+
+# clock wires are estimated on M5, where the router puts them
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins and the divider flop leave the tree; the tree is built for the registers, and
+# cts_post.tcl hangs each group back on a leaf net of its own at its scheduled offset
+set ::vru_skew_groups {}
+foreach group [read_skew_schedule $::env(VRU_SKEW_SCHEDULE)] {
+  lassign $group name members offset
+  set pins [skew_group_pins $members]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  lappend ::vru_skew_groups [list $name $pins $offset]
+  utl::info FLW 943 "clock group $name: [llength $pins] pins off the tree until after CTS"
+}
+
+# the divider flop, the inverter behind it and the clock mux sit together among the clk_cfg registers,
+# and the wire into the mux gets no repair buffer, because it is part of the clk_cfg clock path
+set block [ord::get_db_block]
+set mux ""
+foreach inst [$block getInsts] {
+  if {[string match *u_clk_mux [$inst getName]]} {
+    set mux $inst
+  }
+}
+set cfg_clock [[$mux findITerm Y] getNet]
+set x 0
+set y 0
+set sinks 0
+foreach iterm [$cfg_clock getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] px py
+    incr x $px
+    incr y $py
+    incr sinks
+  }
+}
+set x [expr {$x / $sinks}]
+set y [expr {$y / $sinks}]
+
+set cells [list $mux]
+set net [[$mux findITerm B1] getNet]
+while {$net ne "NULL"} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [string match SDF* [[$driver getMaster] getName]]} {
+    lappend cells $driver
+    break
+  }
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+    remove_buffers [string map {\\ {}} [$driver getName]]
+    continue
+  }
+  lappend cells $driver
+  set net [[$driver findITerm A] getNet]
+}
+set offset 0
+foreach inst $cells {
+  $inst setLocation [expr {$x + $offset}] $y
+  $inst setPlacementStatus PLACED
+  incr offset [[$inst getMaster] getWidth]
+}
+set_dont_touch [get_nets [string map {\\ {}} [[[$mux findITerm B1] getNet] getName]]]
+detailed_placement
+utl::info FLW 944 "clock divider: [join [lmap inst $cells {$inst getName}] {, }] placed at the clk_cfg registers"
