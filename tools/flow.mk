@@ -32,10 +32,17 @@ PNR = $(LAYPNR) -exit -no_init -threads $(THREADS)
 SAVE_DEF = ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def $(PNR) $(VRU_ROOT)/flow/write_def.tcl > $(LOGS)/$(1)_def.log 2>&1
 
 SDC = $(wildcard $(VRU_ROOT)/constraints/*.sdc)
+# libraries for the stages run outside the stock scripts
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+FAST_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
 COMMON = $(VRU_ROOT)/flow/config.mk $(VRU_ROOT)/flow/dont_use.txt $(SDC)
 FLOW = $(VRU_ROOT)/flow
 
-.PHONY: synth floorplan place cts grt route eco finish gds FORCE
+.PHONY: synth floorplan place cts grt route eco finish gds equiv equiv-synth equiv-final FORCE
 FORCE:
 
 # stage: name, stage before, input files, outputs, settings, recipe
@@ -54,7 +61,7 @@ endef
 SYNTH_RUN = mkdir -p $(RESULTS) $(LOGS) $(REPORTS) && cd $(RESULTS) && \
   FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=vru TRACKER_DEPTH=$(TRACKER_DEPTH) SYNTH_THREADS=$(THREADS) \
   SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_SOURCES='$(RTL)' SYNTH_SDC=$(VRU_ROOT)/constraints/vru_flow.sdc \
-  SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v \
+  SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v SYNTH_STAGES=$(RESULTS)/1_2_stages \
   $(GATESYN) $(VRU_ROOT)/tools/synth.tcl > $(LOGS)/1_2_gatesyn.log 2>&1 || { tail -20 $(LOGS)/1_2_gatesyn.log; false; } && \
   echo 'source $(VRU_ROOT)/constraints/vru_flow.sdc' > $(RESULTS)/1_2_yosys.sdc && \
   cd $(VRU_ROOT) && $(ORFS) do-1_synth && \
@@ -81,7 +88,9 @@ $(eval $(call stage,route,grt,$(COMMON),$(RESULTS)/5_2_route_base.odb,,\
   $(ORFS) do-5_2_route && mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_base.odb))
 
 $(eval $(call stage,eco,route,$(FLOW)/eco.tcl $(COMMON),$(RESULTS)/5_2_route.odb,,\
-  cd $(RESULTS) && RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) VRU_SDC=$(VRU_ROOT)/constraints/vru_flow.sdc \
+  ECO_INPUT=$(RESULTS)/5_2_route_base.odb ECO_OUTPUT=$(RESULTS)/5_2_route.odb REPORTS_DIR=$(REPORTS) \
+  VRU_SDC=$(VRU_ROOT)/constraints/vru_flow.sdc SLOW_LIB_FILES='$(SLOW_LIBS)' FAST_LIB_FILES='$(FAST_LIBS)' \
+  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   $(PNR) $(FLOW)/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 && $(call SAVE_DEF,5_2_route)))
 
 $(eval $(call stage,finish,eco,$(COMMON),$(RESULTS)/6_final.odb $(RESULTS)/6_final.def,,\
@@ -93,17 +102,15 @@ $(eval $(call stage,gds,finish,$(COMMON),$(RESULTS)/6_final.gds,,\
 # reports on a saved stage: make -f tools/flow.mk timing picture STAGE=3_place MODE=func
 STAGE ?= 3_place
 MODE ?= func
-PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*))) \
-  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 PICTURE ?= $(REPORTS)/$(STAGE).jpg
+PROPAGATED = $(if $(filter 4_% 5_% 6_%,$(STAGE)),1,0)
 PARASITICS ?= $(if $(filter 5_% 6_%,$(STAGE)),global_routing,placement)
 
 .PHONY: timing picture
 timing:
 	TIMING_DB=$(RESULTS)/$(STAGE).odb TIMING_SDC=$(VRU_ROOT)/constraints/vru_$(MODE).sdc \
 	TIMING_REPORT=$(REPORTS)/$(STAGE)_$(MODE)_timing.txt TIMING_PATHS=$(REPORTS)/$(STAGE)_$(MODE)_paths.txt SLOW_LIB_FILES='$(SLOW_LIBS)' \
-	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_PARASITICS=$(PARASITICS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_PARASITICS=$(PARASITICS) TIMING_PROPAGATED=$(PROPAGATED) \
 	$(PNR) $(FLOW)/report_timing.tcl > $(LOGS)/$(STAGE)_$(MODE)_timing.log 2>&1 || { tail -20 $(LOGS)/$(STAGE)_$(MODE)_timing.log; false; }
 	cat $(REPORTS)/$(STAGE)_$(MODE)_timing.txt
 
@@ -112,3 +119,42 @@ picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/$(STAGE).def \
 	PICTURE_FILE=$(PICTURE) openroad -exit -no_init $(FLOW)/picture.tcl > $(LOGS)/$(STAGE)_picture.log 2>&1
 	@echo $(PICTURE)
+
+# equivalence of the synthesized and the final netlist with the RTL; the checker refuses paths through
+# links and inputs in its own folder, so each job runs in its real folder with the inputs one below it
+EQUIV = $(VRU_BUILD)/equiv
+PHYSICAL = TAPCELL $(foreach vt,R L SL,$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+comma = ,
+define equiv_job
+equiv-$(1):
+	rm -rf $(EQUIV)/$(1) && mkdir -p $(EQUIV)/$(1)/in
+	cd $(EQUIV)/$(1) && cd "$$$$(pwd -P)" && \
+	$(GATESYN) ref --top vru $(addprefix --lib ,$(SLOW_LIBS)) $(if $(TRACKER_DEPTH),-G TRACKER_DEPTH=$(TRACKER_DEPTH)) \
+	  $(3) -o in/ref.v --findings in/ref.findings $(RTL) > ref.log 2>&1 && \
+	$(4) && cp -r $(RESULTS)/1_2_stages in/st && \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'vru'"; \
+	  echo "verilog_design2_top: 'vru'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core', 'clk_lnk']"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/st']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  $(5) \
+	} > job.yaml && \
+	$(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$$$?; tail -5 equiv.log; exit $$$$status
+endef
+
+$(eval $(call equiv_job,synth,,,cp $(RESULTS)/1_2_yosys.v in/net.v,))
+
+# scan is compared in the functional mode, with the chains' outputs taken off both designs
+$(eval $(call equiv_job,final,,--remove-port scan_out,python3 $(FLOW)/strip_ports.py $(RESULTS)/6_final.v in/net.v scan_out,\
+  echo "constants: {scan_en: 0}"; echo "ignored_cells: [$(subst $(eval) ,$(comma) ,$(PHYSICAL))]";))
+
+equiv: equiv-synth equiv-final
