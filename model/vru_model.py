@@ -195,8 +195,15 @@ class Vru:
         self.lines_waiting = set()
 
     # configuration
-    def write_register(self, offset, value, strobe=0xF):
-        if strobe != 0xF:
+    def mapped(self, offset):
+        return offset in (REG_ID, REG_VAULT_MAP) or offset in self.counters
+
+    def write_register(self, offset, value, strobe=0xF, core_in_reset=False):
+        if core_in_reset:
+            return "SLVERR"
+        if not self.mapped(offset):
+            return "DECERR"
+        if strobe != 0xF or offset == REG_ID:
             return "SLVERR"
         if offset == REG_VAULT_MAP:
             shift = value & 0x1F
@@ -204,19 +211,19 @@ class Vru:
                 return "SLVERR"
             self.vault_shift = shift
             return "OKAY"
-        if offset in self.counters:
-            self.counters[offset] = 0
-            return "OKAY"
-        return "SLVERR"
+        self.counters[offset] = 0
+        return "OKAY"
 
-    def read_register(self, offset):
+    def read_register(self, offset, core_in_reset=False):
+        if core_in_reset:
+            return 0, "SLVERR"
+        if not self.mapped(offset):
+            return 0, "DECERR"
         if offset == REG_ID:
             return ID_VALUE, "OKAY"
         if offset == REG_VAULT_MAP:
             return self.vault_shift, "OKAY"
-        if offset in self.counters:
-            return self.counters[offset], "OKAY"
-        return 0, "SLVERR"
+        return self.counters[offset], "OKAY"
 
     def count(self, reg):
         self.counters[reg] = min(self.counters[reg] + 1, (1 << 32) - 1)
