@@ -10,6 +10,10 @@ module vru_tb;
   localparam int VAULTS = 16;
   localparam int COUNTERS = 22;
   localparam int TOKEN_BOUND = 4;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+  localparam int AXI_LIMIT = 400;
 
   logic clk_core;
   logic clk_lnk;
@@ -265,6 +269,20 @@ module vru_tb;
   bit predict_to_scratch;
   logic [127:0] memory[longint];
 
+  // issue times for the pipeline checks
+  typedef struct {
+    longint at;
+    int packet;
+    logic [1:0] kind;
+    int live_before;
+  } issue_t;
+  issue_t issue_log[$];
+  int watch_vault;
+  longint freed_at[int];
+  longint credit_at[VAULTS];
+  int credit_stream_vault;
+  bit release_cfg_with_core;
+
   // token bound
   bit bound_enable;
   bit bound_armed;
@@ -300,6 +318,7 @@ module vru_tb;
   localparam int AXI_READ_PAIR = 4;
   localparam int AXI_WRITE_PAIR = 5;
   logic [31:0] axi_second_data;
+  bit axi_read_free;
   bit axi_quiet_check;
   bit axi_busy;
   int axi_request_kind;
@@ -724,6 +743,7 @@ module vru_tb;
     int vault;
     vault = int'(info[packet].vault);
     info[packet].live = 1'b0;
+    freed_at[packet] = cycle;
     for (int i = 0; i < live[vault].size(); i++)
       if (live[vault][i] == packet) begin
         live[vault].delete(i);
@@ -800,6 +820,7 @@ module vru_tb;
       return;
     end
     state = info[packet];
+    if (vault == watch_vault) issue_log.push_back('{cycle, packet, req_kind, live[vault].size()});
 
     if (req_kind !== record.kind || req_addr !== record.addr || req_tag !== record.tag)
       fail($sformatf("request differs: %s, expected kind %0d addr %h tag %h", where, record.kind, record.addr, record.tag));
@@ -912,6 +933,7 @@ module vru_tb;
     crd_retire = entry.retire;
     crd_id = entry.id;
     last_credit_cycle = cycle;
+    credit_at[vault] = cycle;
     unexpected = 1'b0;
     if (credits[vault] >= CREDIT_MAX) unexpected = 1'b1;
     else credits[vault]++;
@@ -1019,6 +1041,10 @@ module vru_tb;
 
     if (in_core_reset && release_at >= 0 && cycle >= release_at) begin
       rst_core_n = 1'b1;
+      if (release_cfg_with_core) begin
+        rst_cfg_n = 1'b1;
+        release_cfg_with_core = 1'b0;
+      end
       in_core_reset = 1'b0;
       core_release_cycle = cycle;
       release_at = -1;
@@ -1062,7 +1088,13 @@ module vru_tb;
       end
 
       // credits and lines
-      if (injected_credits.size() > 0 && injected_credits[0].due <= 64'(cycle)) begin
+      if (credit_stream_vault >= 0) begin
+        return_t entry;
+        entry = '0;
+        entry.packet = 32'hFFFF_FFFF;
+        entry.vault = 4'(credit_stream_vault);
+        deliver_credit(entry);
+      end else if (injected_credits.size() > 0 && injected_credits[0].due <= 64'(cycle)) begin
         deliver_credit(injected_credits.pop_front());
       end else begin
         int index;
@@ -1121,13 +1153,15 @@ module vru_tb;
     // axi monitor
     if (axi_quiet_check && cfg_phase === 1'b1 &&
         (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
-      fail("AXI port ready or responding while its logic is in reset");
+      fail($sformatf("AXI port ready or responding while its logic is in reset: ready %b%b%b valid %b%b, rst_core_n %b rst_cfg_n %b",
+                     axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, rst_core_n, rst_cfg_n));
   end
 
   // resets
-  task automatic assert_core_reset();
+  task automatic assert_core_reset(input bit with_cfg = 1'b0);
     @(negedge clk_core);
     rst_core_n = 1'b0;
+    if (with_cfg) rst_cfg_n = 1'b0;
     in_core_reset = 1'b1;
     judge = 1'b0;
     core_assert_cycle = cycle;
@@ -1269,7 +1303,10 @@ module vru_tb;
 
   // axi4-lite master on clk_cfg; inputs change at a clk_core falling edge, never on a clk_cfg edge
   task automatic cfg_sample_point();
-    while (cfg_phase !== 1'b1) @(negedge clk_core);
+    for (int waited = 0; cfg_phase !== 1'b1; waited++) begin
+      if (waited == AXI_LIMIT) fail($sformatf("cfg_phase stayed %b for %0d core cycles", cfg_phase, AXI_LIMIT));
+      @(negedge clk_core);
+    end
   endtask
 
   // address and data valid may each start some clk_cfg cycles late
@@ -1294,7 +1331,7 @@ module vru_tb;
     data_done = 1'b0;
     address_wait = address_delay;
     data_wait = data_delay;
-    while (!done) begin
+    for (int waited = 0; !done && waited < AXI_LIMIT; waited++) begin
       cfg_sample_point();
       if (rst_cfg_n !== 1'b1) break;
       if (axi_bvalid === 1'b1) begin
@@ -1333,7 +1370,7 @@ module vru_tb;
     axi_araddr = addr;
     axi_rready = 1'b1;
     address_done = 1'b0;
-    while (!done) begin
+    for (int waited = 0; !done && waited < AXI_LIMIT; waited++) begin
       cfg_sample_point();
       if (rst_cfg_n !== 1'b1) break;
       if (axi_rvalid === 1'b1) begin
@@ -1361,7 +1398,7 @@ module vru_tb;
     axi_rready = 1'b1;
     sent = 0;
     answered = 0;
-    while (answered < 2) begin
+    for (int waited = 0; answered < 2 && waited < AXI_LIMIT; waited++) begin
       cfg_sample_point();
       if (rst_cfg_n !== 1'b1) break;
       if (axi_rvalid === 1'b1) begin
@@ -1399,7 +1436,7 @@ module vru_tb;
     addresses = 0;
     datas = 0;
     answered = 0;
-    while (answered < 2) begin
+    for (int waited = 0; answered < 2 && waited < AXI_LIMIT; waited++) begin
       cfg_sample_point();
       if (rst_cfg_n !== 1'b1) break;
       if (axi_bvalid === 1'b1) begin
@@ -1436,7 +1473,7 @@ module vru_tb;
                           axi_answer, axi_done);
           axi_read_cycle(axi_read_addr, axi_answer_data, axi_read_answer, axi_read_done);
         join
-        if (!axi_read_done || axi_read_answer !== 2'b00 || axi_answer_data !== axi_expected_data)
+        if (!axi_read_done || axi_read_answer !== OKAY || (!axi_read_free && axi_answer_data !== axi_expected_data))
           fail($sformatf("AXI read of %h beside a write gave %h (response %0d), expected %h", axi_read_addr,
                          axi_answer_data, axi_read_answer, axi_expected_data));
       end else if (axi_request_kind == AXI_WRITE_PAIR) begin
@@ -1686,6 +1723,8 @@ module vru_tb;
 
     default_switch();
     credit_init[6] = 40;
+    credit_init[11] = 0;
+    credit_init[13] = CREDIT_MAX;
     bound_enable = 1'b1;
     power_up();
 
@@ -1773,6 +1812,108 @@ module vru_tb;
     read_id_cycle = 1'b0;
     wait_quiet(6000);
     check_counters();
+
+    independent_stream();
+    check_counters();
+  endtask
+
+  // independent packets of one vault must not be held. the requests of one write leave one every three core
+  // cycles, and every other request follows the previous one in the next cycle, because the next packet was
+  // compared a cycle ahead. a packet whose only overlap is an entry that retired earlier may cost one more cycle,
+  // and the read behind the blocking write may follow that write's retire one cycle later than a read follows
+  // the credit that releases it.
+  task automatic independent_stream();
+    localparam int STREAM = 40;
+    int probe;
+    int blocker;
+    int held;
+    int stream[STREAM];
+    bit stream_write[STREAM];
+    logic [33:0] stream_addr[STREAM];
+    bit revisit[int];
+    logic [7:0] commands[7];
+    logic [7:0] cmd;
+    longint credit_delay;
+    longint retire_delay;
+    longint gap;
+    longint allowed;
+    longint idle;
+    int requests;
+
+    // a read released by a credit gives the reference delay
+    probe = send(8'h11, address(11, 20, 0));
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(100);
+    if (issued_of(probe) != 0) fail("vault 11 issued a read without credits");
+    inject(4'd11, 1'b0, 6'd0, 1);
+    wait_issued(probe, 1, 200, "read released by a credit");
+    credit_delay = first_issue[probe] - credit_at[11];
+
+    // the stream queues in vault 13 behind a read that overlaps a write whose credit is held
+    commands = '{8'h11, 8'h13, 8'h17, 8'h21, 8'h23, 8'h27, 8'h30};
+    credit_latency_min = 8;
+    credit_latency_max = 8;
+    watch_vault = 13;
+    issue_log.delete();
+    blocker = send(8'h21, address(13, 400, 0));
+    hold_packet_credits[blocker] = 1'b1;
+    held = send(8'h11, address(13, 400, 0));
+    revisit[held] = 1'b0;
+    for (int i = 0; i < STREAM; i++) begin
+      cmd = commands[urand(7)];
+      if (i >= 16 && i % 8 == 0 && stream_write[i - 16]) begin
+        cmd = 8'h10;
+        stream_addr[i] = stream_addr[i - 16];
+      end else begin
+        stream_addr[i] = address(13, 401 + i, random_offset(cmd));
+      end
+      stream[i] = build_packet(cmd, stream_addr[i], 0, '0, 1'b0, 16'(urand64()), 1'b0, 1'b1);
+      stream_write[i] = cmd >= 8'h20;
+      revisit[stream[i]] = cmd == 8'h10;
+    end
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(200);
+    if (issued_of(held) != 0) fail("a read overlapping a live write left before the write's credit");
+    release_credits(blocker);
+    wait_issued(stream[STREAM - 1], 1, 2000, "end of the independent stream");
+    wait_cycles(20);
+    watch_vault = -1;
+
+    // the held read against the retire, then every gap of the stream
+    if (!freed_at.exists(blocker) || !issued_count.exists(held)) begin
+      fail("the blocking write did not retire or its read did not issue");
+      return;
+    end
+    retire_delay = first_issue[held] - freed_at[blocker];
+    $display("retire to overlapping read %0d cycles, credit to read %0d cycles", retire_delay, credit_delay);
+    if (retire_delay > credit_delay + 1)
+      fail($sformatf("a read behind a retired write left %0d cycles after the retire, more than %0d", retire_delay,
+                     credit_delay + 1));
+    idle = 0;
+    requests = 0;
+    while (issue_log.size() > 0 && issue_log[0].packet != held) void'(issue_log.pop_front());
+    for (int i = 1; i < issue_log.size(); i++) begin
+      gap = issue_log[i].at - issue_log[i - 1].at;
+      allowed = (issue_log[i - 1].kind == REQ_WRITE && issue_log[i].packet == issue_log[i - 1].packet) ? 3 : 1;
+      if (issue_log[i].packet != issue_log[i - 1].packet && revisit.exists(issue_log[i].packet) &&
+          revisit[issue_log[i].packet])
+        allowed++;
+      idle += gap - 1;
+      requests++;
+      if (issue_log[i].kind == REQ_WRITE && issue_log[i].packet != issue_log[i - 1].packet &&
+          issue_log[i].live_before > TRACKER_DEPTH - 2)
+        fail($sformatf("the stream had %0d writes live when packet %0d left, so the tracker could be full",
+                       issue_log[i].live_before, issue_log[i].packet));
+      if (gap > allowed)
+        fail($sformatf("independent request of packet %0d left %0d cycles after the previous one, bound %0d",
+                       issue_log[i].packet, gap, allowed));
+    end
+    $display("independent stream: %0d requests after the held read, %0d idle cycles, all within the bound", requests,
+             idle);
+    if (requests == 0) fail("the independent stream was not seen");
+    credit_latency_min = 12;
+    credit_latency_max = 12;
+    wait_quiet(6000);
   endtask
 
   task automatic test_drops();
@@ -2058,12 +2199,62 @@ module vru_tb;
     read_register(12'h018, 32'(expected_count[DROP_CUT]), 2'b00);
     wait_quiet(6000);
     check_counters();
+
+    // rst_lnk_n cuts a packet and the link then stays idle; the cut packet's tokens come back with the next flit
+    cut = send(8'h27, address(6, 80, 0));
+    link_reset_packet = cut;
+    link_reset_after = 3;
+    link_reset_length = 6;
+    link_reset_armed = 1'b1;
+    while (link_reset_armed || link_reset_count > 0) @(negedge clk_core);
+    wait_cycles(600);
+    $display("cut packet with a long gap: the link holds %0d of %0d tokens before its next flit", pool, TOKENS);
+    after = send(8'h10, address(6, 81, 0));
+    wait_issued(after, 1, 3000, "read sent after a long gap behind rst_lnk_n");
+    wait_quiet(2000);
+    if (pool != TOKENS) fail($sformatf("the link holds %0d tokens after a cut and a long gap", pool));
+    check_counters();
+
+    // rst_core_n and rst_cfg_n together, rst_core_n released first
+    random_traffic(20, 8, 40, 40, 10, 10);
+    wait_cycles(40);
+    assert_core_reset(1'b1);
+    wait_cycles(10);
+    release_core_reset();
+    axi_quiet_check = 1'b1;
+    wait_cycles(24);
+    axi_quiet_check = 1'b0;
+    @(negedge clk_core);
+    rst_cfg_n = 1'b1;
+    write_register(12'h004, 32'd10, OKAY);
+    read_register(12'h004, 32'd10, OKAY);
+    write_register(12'h004, 32'd7, OKAY);
+    wait_pool_full(400);
+    random_traffic(20, 8, 40, 40, 10, 10);
+    wait_quiet(6000);
+    check_counters();
+
+    // rst_core_n and rst_cfg_n together, released in the same cycle
+    random_traffic(20, 8, 40, 40, 10, 10);
+    wait_cycles(40);
+    assert_core_reset(1'b1);
+    wait_cycles(10);
+    release_cfg_with_core = 1'b1;
+    release_core_reset();
+    write_register(12'h004, 32'd9, OKAY);
+    read_register(12'h004, 32'd9, OKAY);
+    write_register(12'h004, 32'd7, OKAY);
+    wait_pool_full(400);
+    random_traffic(20, 8, 40, 40, 10, 10);
+    wait_quiet(6000);
+    check_counters();
   endtask
 
   task automatic test_cfg();
     logic [1:0] response;
     bit done;
     default_switch();
+    credit_init[14] = CREDIT_MAX;
     bound_enable = 1'b1;
     power_up();
     read_register(12'h000, 32'h5652_5501, 2'b00);
@@ -2090,7 +2281,7 @@ module vru_tb;
     axi_data_delay = 1;
     axi_access(AXI_WRITE_READ, 12'h014, 32'h0, 4'hF, 1'b1, 32'd13, 2'b00);
     axi_address_delay = 1;
-    axi_access(AXI_WRITE, 12'h004, 32'd12, 4'h7, 1'b1, 32'h0, 2'b10);
+    axi_access(AXI_WRITE, 12'h004, 32'd12, 4'h7, 1'b1, 32'h0, SLVERR);
     write_register(12'h004, 32'd12, 2'b00);
     read_register(12'h004, 32'd12, 2'b00);
     vault_shift = 12;
@@ -2113,13 +2304,44 @@ module vru_tb;
     random_traffic(20, 8, 50, 30, 10, 10);
     wait_quiet(6000);
 
-    write_register(12'h000, 32'h0, 2'b10);
-    read_register(12'h000, 32'h5652_5501, 2'b00);
-    read_register(12'h005, 32'h0, 2'b10);
-    read_register(12'h008, 32'h0, 2'b10);
-    read_register(12'h0FC, 32'h0, 2'b10);
-    read_register(12'h800, 32'h0, 2'b10);
-    write_register(12'h100, 32'h1, 2'b10);
+    // refused writes to mapped registers, and offsets outside the map
+    write_register(12'h000, 32'h0, SLVERR);
+    read_register(12'h000, 32'h5652_5501, OKAY);
+    read_register(12'h005, 32'h0, DECERR);
+    read_register(12'h008, 32'h0, DECERR);
+    read_register(12'h012, 32'h0, DECERR);
+    read_register(12'h028, 32'h0, DECERR);
+    read_register(12'h080, 32'h0, DECERR);
+    read_register(12'h0FC, 32'h0, DECERR);
+    read_register(12'h800, 32'h0, DECERR);
+    write_register(12'h100, 32'h1, DECERR);
+    write_register(12'h006, 32'd9, DECERR);
+    write_register(12'h011, 32'h0, DECERR);
+    axi_access(AXI_WRITE, 12'h0F0, 32'h0, 4'h3, 1'b1, 32'h0, DECERR);
+    axi_access(AXI_WRITE, 12'h000, 32'h0, 4'h1, 1'b1, 32'h0, SLVERR);
+    axi_access(AXI_WRITE, 12'h014, 32'h0, 4'hE, 1'b1, 32'h0, SLVERR);
+    read_register(12'h004, 32'd7, OKAY);
+    check_counters();
+
+    // a clearing write meets an event in the same core cycle
+    // vault 14 sits at 63 credits and gets one more in every core cycle, so CRD_UNEXPECTED counts every cycle.
+    // the read goes one clk_cfg cycle after the clear and both are applied in the same phase of clk_cfg, so it
+    // returns an even count when the event of the clearing cycle was kept and an odd one when it was lost.
+    if (credits[14] != CREDIT_MAX) fail($sformatf("vault 14 holds %0d credits before the clear test", credits[14]));
+    credit_stream_vault = 14;
+    wait_cycles(40);
+    axi_read_addr = 12'h020;
+    axi_read_free = 1'b1;
+    axi_access(AXI_WRITE_READ, 12'h020, 32'h0, 4'hF, 1'b1, 32'h0, OKAY);
+    axi_read_free = 1'b0;
+    credit_stream_vault = -1;
+    $display("clear beside an event: CRD_UNEXPECTED reads %0d one clk_cfg cycle after the clear", axi_answer_data);
+    if (axi_answer_data > 32'd16 || axi_answer_data == 32'd0 || axi_answer_data[0])
+      fail($sformatf("CRD_UNEXPECTED reads %0d after a clear with an event in every core cycle; an even count from 2 was expected",
+                     axi_answer_data));
+    wait_cycles(12);
+    write_register(12'h020, 32'h0, OKAY);
+    expected_count[4] = 0;
     check_counters();
   endtask
 
@@ -2328,7 +2550,12 @@ module vru_tb;
     axi_address_delay = 0;
     axi_data_delay = 0;
     axi_read_addr = 12'h0;
+    axi_read_free = 1'b0;
     last_credit_cycle = 0;
+    watch_vault = -1;
+    credit_stream_vault = -1;
+    release_cfg_with_core = 1'b0;
+    for (int v = 0; v < VAULTS; v++) credit_at[v] = 0;
     quiet_waiting = 1'b0;
     purge_request = 1'b1;
     started = STARTED;
