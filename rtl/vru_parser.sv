@@ -394,9 +394,23 @@ module vru_parser
   // a queue-full drop only meets an open-packet drop when its packet is a read, so the chunk slots never collide
   assign full_drop = desc_valid && queue_hit;
 
-  for (genvar i = 0; i < 4; i++) begin : gen_drop
-    assign drop_free_en[i] = drop_en_q[i] || (full_drop && desc_chunk_held[i]);
-    assign drop_free_chunk[8*i+7:8*i] = (full_drop && desc_chunk_held[i]) ? desc_chunks[8*i+7:8*i] : drop_chunk_q[8*i+7:8*i];
+  // The frees take a register of their own, so queue_full does not reach the free list in the same cycle. They still
+  // land long before the tokens returned with them can bring a new packet in.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_free_en <= '0;
+    end
+    else begin
+      for (int i = 0; i < 4; i++) begin
+        drop_free_en[i] <= drop_en_q[i] || (full_drop && desc_chunk_held[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      drop_free_chunk[8*i +: 8] <= (full_drop && desc_chunk_held[i]) ? desc_chunks[8*i +: 8] : drop_chunk_q[8*i +: 8];
+    end
   end
 
   assign drop_tok_count = drop_tokens_q + (full_drop ? desc_lng : 4'd0);
