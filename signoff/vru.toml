@@ -1,0 +1,47 @@
+include = "signoff/vru.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/orfs/results/asap7/vru/base/1_2_yosys.v"
+def = "build/flow/orfs/results/asap7/vru/base/6_final.def"
+gds = "build/flow/orfs/results/asap7/vru/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vru_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vru_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_lnk_n", "rst_cfg_n"]
+modes = ["func"]
+gated_by = ["u_clk_div.cfg_hold"]
+reason = "asynchronous reset inputs, each sampled by a two-flop synchronizer in every domain that uses it; the clk_cfg synchronizers also see the divider's restart hold, a clk_core register that changes only between clk_cfg edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.write_gray", "u_link_fifo.read_gray"]
+reason = "Gray-coded pointers of the link FIFO, one bit changes per step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.entry*"]
+reason = "link FIFO words, read only behind the synchronized write pointer"
