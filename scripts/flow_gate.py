@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+"""Landing gate on the routed design: unconstrained endpoints, constraints that match nothing,
+illegal macros, unconnected supplies, unrouted nets, router DRC and negative slack that
+signoff/pending does not list."""
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+
+
+def pending_keys(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def unrouted_nets(def_path):
+    """Signal nets with two or more connections and no routed wire."""
+    missing = []
+    in_nets = False
+    name = None
+    connections = 0
+    routed = False
+    with open(def_path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("NETS "):
+                in_nets = True
+                continue
+            if not in_nets:
+                continue
+            if stripped.startswith("END NETS"):
+                break
+            if stripped.startswith("- "):
+                name = stripped.split()[1]
+                connections = 0
+                routed = False
+            connections += len(re.findall(r"\(\s*\S+\s+\S+\s*\)", stripped.split("+")[0] if stripped.startswith("+") else stripped))
+            if "+ ROUTED" in stripped or "+ FIXED" in stripped or "+ COVER" in stripped:
+                routed = True
+            if stripped.endswith(";"):
+                if name is not None and connections >= 2 and not routed:
+                    missing.append(name)
+                name = None
+    if not in_nets:
+        raise RuntimeError(f"{def_path}: no NETS section")
+    return missing
+
+
+def router_violations(report):
+    with open(report) as handle:
+        text = handle.read()
+    return len(re.findall(r"^\s*violation type:", text, re.MULTILINE))
+
+
+def run_corner(args, corner):
+    env = dict(os.environ, GATE_CORNER=corner, GATE_DEF=args.def_file, GATE_SDC=args.sdc,
+               FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    log = os.path.join(args.out, f"gate_{corner}.log")
+    with open(log, "w") as handle:
+        status = subprocess.run(["openroad", "-exit", "-no_init", "-threads", str(args.threads), args.tcl],
+                                env=env, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+    with open(log) as handle:
+        return status, handle.read(), log
+
+
+def section(text, name):
+    match = re.search(rf"gate: {re.escape(name)}\n(.*?)gate: end {re.escape(name)}\n", text, re.DOTALL)
+    if match is None:
+        raise RuntimeError(f"section '{name}' missing")
+    return match.group(1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--drc", required=True, help="the router's DRC report")
+    parser.add_argument("--pending", required=True)
+    parser.add_argument("--tcl", default=os.path.join(os.path.dirname(__file__), "..", "flow", "route_checks.tcl"))
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    listed = pending_keys(args.pending)
+    failures = []
+    notes = []
+
+    def judge(key, ok, figure):
+        if ok:
+            print(f"pass  {key}: {figure}")
+        elif key in listed:
+            print(f"open  {key}: {figure} (listed in signoff/pending)")
+            notes.append(key)
+        else:
+            print(f"FAIL  {key}: {figure}")
+            failures.append(key)
+
+    missing = unrouted_nets(args.def_file)
+    judge("flow_unrouted_nets", not missing, f"{len(missing)} unrouted {' '.join(missing[:5])}")
+
+    violations = router_violations(args.drc)
+    judge("flow_router_drc", violations == 0, f"{violations} violations")
+
+    for corner in ("SS", "FF"):
+        status, text, log = run_corner(args, corner)
+        if status != 0 or "gate: done" not in text:
+            judge(f"flow_session_{corner.lower()}", False, f"the timing session stopped (exit {status}), see {log}")
+            continue
+        if re.search(r"\[ERROR", text):
+            judge(f"flow_session_{corner.lower()}", False, f"errors in {log}")
+        unmatched = re.findall(r"\[WARNING STA-\d+\][^\n]*not found[^\n]*", text)
+        judge("flow_sdc_matches", not unmatched, f"{len(unmatched)} names match nothing {unmatched[:3]}")
+        setup_check = section(text, "check_setup").strip()
+        judge("flow_constrained", setup_check == "", setup_check.splitlines()[:5] if setup_check else "clean")
+        placement = section(text, "check_placement")
+        judge("flow_placement", "violation" not in placement.lower() and "error" not in placement.lower(),
+              placement.strip().splitlines()[:3] or "clean")
+        for net in ("VDD", "VSS"):
+            grid = section(text, f"check_power_grid {net}")
+            judge(f"flow_supply_{net.lower()}", not re.search(r"unconnected|not connected|\[ERROR|\[WARNING PSM", grid, re.I),
+                  grid.strip().splitlines()[:3] or "connected")
+        figures = dict(re.findall(r"gate: (\w+) (-?[\d.]+|INF|-INF)", text))
+        for kind in ("setup", "hold"):
+            value = figures.get(f"worst_{kind}_ps")
+            if value is None:
+                judge(f"flow_{kind}_slack_{corner.lower()}", False, "no figure")
+                continue
+            slack = float(value)
+            judge(f"flow_{kind}_slack_{corner.lower()}", slack >= 0.0, f"{slack:.1f} ps")
+
+    print(f"flow gate: {len(failures)} failed, {len(notes)} open and listed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"FAIL  flow gate could not run: {error}")
+        sys.exit(2)
