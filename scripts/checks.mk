@@ -24,7 +24,9 @@ CHECK_SDC ?= $(CHECK_RESULTS)/6_final.sdc
 CHECK_LEFS ?= $(ASAP7)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeregfile_64x64.lef
-check_libs = $(filter-out %FAKE.lib,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*VT_$(1)_nldm_*.lib*)) \
+check_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) \
   $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib $(ASAP7)/lib/NLDM/fakeregfile_64x64.lib
 
 # the four-state simulator
@@ -37,14 +39,10 @@ FLOORPLAN = $(PYTHON) $(CHECKS_ROOT)/scripts/check_floorplan.py
 EXPECT_FAIL = $(CHECKS_ROOT)/scripts/expect_fail.sh
 BAD = $(CHECKS_BUILD)/bad
 
-# clock tree at one corner: corner, Liberty corner, SPEF, schedule, log
-define clock_tree
-	@mkdir -p $(CHECKS_BUILD)
-	@LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,$(2))" DEF=$(CHECK_ROUTED_DEF) SDC=$(CHECK_SDC) \
-	  SPEF=$(3) SCHEDULE=$(4) CORNER=$(1) \
-	  $(OPENROAD) $(CHECKS_ROOT)/scripts/clock_tree.tcl > $(5) 2>&1; status=$$?; \
-	  grep -E '^(clock_tree|  |PASS|FAIL)' $(5); exit $$status
-endef
+# clock tree at one corner, in a session of its own: corner, Liberty corner, SPEF, schedule, log
+clock_tree = LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,$(2))" DEF=$(CHECK_ROUTED_DEF) SDC=$(CHECK_SDC) \
+  SPEF=$(3) SCHEDULE=$(4) CORNER=$(1) $(OPENROAD) $(CHECKS_ROOT)/scripts/clock_tree.tcl > $(5) 2>&1; \
+  status=$$(( status | $$? )); grep -E '^(clock_tree|  ok|  MISS|  balanced|PASS|FAIL)' $(5)
 
 .PHONY: checks check-floorplan check-floorplan-routed check-clock-tree check-hold-buffers check-vt-mix \
   check-scan-shift check-reset-x check-bad-inputs
@@ -58,8 +56,10 @@ check-floorplan-routed:
 	$(FLOORPLAN) --def $(CHECK_ROUTED_DEF) --settings $(CHECK_SETTINGS) --pin-order $(CHECK_PIN_ORDER) --stage routed
 
 check-clock-tree:
-	$(call clock_tree,slow,SS,$(CHECK_SPEF_SLOW),$(CHECK_SCHEDULE),$(CHECKS_BUILD)/clock_tree_slow.log)
-	$(call clock_tree,fast,FF,$(CHECK_SPEF_FAST),$(CHECK_SCHEDULE),$(CHECKS_BUILD)/clock_tree_fast.log)
+	@mkdir -p $(CHECKS_BUILD); status=0; \
+	$(call clock_tree,slow,SS,$(CHECK_SPEF_SLOW),$(CHECK_SCHEDULE),$(CHECKS_BUILD)/clock_tree_slow.log); \
+	$(call clock_tree,fast,FF,$(CHECK_SPEF_FAST),$(CHECK_SCHEDULE),$(CHECKS_BUILD)/clock_tree_fast.log); \
+	exit $$status
 
 check-hold-buffers:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/hold_buffers.py --def $(CHECK_ROUTED_DEF)
@@ -107,4 +107,6 @@ check-bad-inputs:
 
 .PHONY: check-clock-tree-bad
 check-clock-tree-bad:
-	$(call clock_tree,slow,SS,$(CHECK_SPEF_SLOW),$(CHECKS_ROOT)/tests/cases/skew_schedule_bad.csv,$(BAD)/clock_tree_slow.log)
+	@mkdir -p $(BAD); status=0; \
+	$(call clock_tree,slow,SS,$(CHECK_SPEF_SLOW),$(CHECKS_ROOT)/tests/cases/skew_schedule_bad.csv,$(BAD)/clock_tree_slow.log); \
+	exit $$status

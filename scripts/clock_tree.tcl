@@ -75,8 +75,17 @@ if {[catch {
     read_liberty [need_file $lib]
   }
   read_def [need_file [need DEF]]
+  # the flow writes its driving cells with the slow library's name, which a fast session lacks,
+  # so the name is dropped and each cell is found in the corner's own library
+  set handle [open [need_file [need SDC]]]
+  set constraints [regsub -all -- {-library \S+ } [read $handle] ""]
+  close $handle
+  set copy [file tempfile sdc_copy]
+  puts $copy $constraints
+  close $copy
   set ::clock_tree_built 1
-  read_sdc [need_file [need SDC]]
+  read_sdc $sdc_copy
+  file delete $sdc_copy
 
   # the functional mode: the divider drives clk_cfg, and flops capture D
   set_case_analysis 0 [get_ports {scan_mode scan_en}]
