@@ -169,11 +169,11 @@ Counters are 32 bits and saturate at 0xFFFFFFFF. Any write to a counter clears
 it, whatever the data. A clearing write and an event in the same core cycle
 leave the counter at 1, so no event is lost. Reads have no side effects.
 
-A write completes with SLVERR and changes nothing when its offset is not in the
-table (unaligned offsets included), when it writes ID, when its strobes are not
-all set, or when it writes VAULT_MAP with a value outside 7 to 30 (upper bits
-included). A read of an offset not in the table completes with SLVERR and data
-0. Every other access completes with OKAY.
+An access to an offset that is not in the table, unaligned offsets included,
+completes with DECERR, changes nothing and reads 0. A write to a register of
+the table completes with SLVERR and changes nothing when it writes ID, when its
+strobes are not all set, or when it writes VAULT_MAP with a value outside 7 to
+30 (upper bits included). Every other access completes with OKAY.
 
 Descriptors
 ===========
@@ -378,7 +378,7 @@ increments AMO_UNEXPECTED.
 A write-back is granted ahead of every vault head whenever a returned line is
 ready, one per core cycle, oldest return first. Because its credit was reserved
 at the atomic read, it never waits. Its request reads the line and the operand
-from the buffer, and the ALU combines them in E4. The line is freed when the
+from the buffer, and the ALU combines them in E5. The line is freed when the
 write-back is granted, and the chunk when its operand has been read. Lines return in any order, and
 several atomics of one vault may wait for lines at once, each with its own
 line and slot.
@@ -389,33 +389,45 @@ free one and check only that ids are consistent.
 Request pipeline
 ================
 
-The request side is a pipeline of four core cycles.
+The request side is a pipeline of five core cycles.
 
 =====  ============================================================================
 stage  work
 =====  ============================================================================
 E1     The arbiter grants one request: a ready write-back if there is one, else a
-       round robin over vaults whose head is eligible. A head that has not yet
-       started is eligible when its hold bit is clear, its vault has a credit (two
-       for an atomic read), a free slot for a write or atomic, and a free line for
-       an atomic. A started packet needs only a credit. The granted packet's entry
-       is allocated in the same cycle.
-E2     The read addresses and bank selects of four buffer words are registered.
-E3     The SRAMs are read, and the words are bank-selected and aligned into a
-       register.
-E4     The ALU forms the new line of a write-back, and the output register drives
+       round robin over vaults whose head is eligible. No head is eligible while
+       a write-back is ready. A head that has not yet started is eligible when
+       its hold bit is clear, its vault has a credit (two for an atomic read), a
+       free slot for a write or atomic, and a free line for an atomic. A started
+       packet needs only a credit. The granted packet's entry is allocated in
+       the same cycle.
+E2     The granted vault's request is selected from the copies that every vault
+       keeps of its head, by the registered one-hot grant.
+E3     The read addresses of four buffer words go to the SRAMs from registers,
+       and the request is decoded.
+E4     The SRAM words pass the one-hot 4:1 bank select into lane order.
+E5     The ALU forms the new line of a write-back, and the output register drives
        ``req_*``.
 =====  ============================================================================
 
-The hold bits are registered one cycle ahead, one for the head and one for the
-next packet of each vault, and the grant selects between them, so the compare
-and the arbiter are not in series. In cycle t the tracker compares the packets
-that can be head or next in cycle t+1 against the entries live in cycle t and
-against the entry allocated in cycle t. Back-to-back packets of one vault
-therefore see each other. An entry that retires in cycle t still counts in that
-compare, which costs at most one held cycle. A packet that enters the head or
-next place without having been compared is held for its first cycle there.
-This happens only when the prefetch has run empty, so it costs no throughput.
+The select of the granted request has a stage of its own because it would
+otherwise follow the round robin in E1. The chunk link table is read two
+cycles after the grant, so a vault waits two cycles between the requests of
+one write, while other vaults can be granted.
+
+The hold bit of each vault is registered one cycle ahead, so the compare and
+the arbiter are not in series. Every tracker entry keeps one match bit per
+prefetch place. The bits are set when the entry is allocated, from the overlaps
+that the queue keeps among its prefetched packets, and when a packet arrives
+in a place, from a compare with the arriving packet. In cycle t the hold bit
+for cycle t+1 is selected by the grant: the match bits of the next packet if
+the head leaves in cycle t, else those of the head. The entry allocated in
+cycle t counts as well, so back-to-back packets of one vault see each other. An
+entry that retires in cycle t still counts, which costs at most one held cycle.
+A packet that reaches the head without having been compared, because it
+arrived in the cycle in which its predecessor left or the queue was empty, is
+held for that first cycle. This happens only when the prefetch has run empty,
+so it costs no throughput.
 
 The vault queue keeps at least four packets in its prefetch and starts SRAM
 reads ahead, counting the reads in flight, so a single vault fed with 32-byte
@@ -588,7 +600,7 @@ tracker loop, E1               about 650 ps for the hold-bit select, 16-way roun
                                slot enables; the compare (about 823 ps with them in series)
                                is moved a cycle ahead, because skew cannot shorten a loop
                                that starts and ends in the same registers
-packet buffer read, E3         687.7 ps + 80 ps early SRAM clock - 240 ps access (218 ps
+packet buffer read, E3 to E4   687.7 ps + 80 ps early SRAM clock - 240 ps access (218 ps
                                + 10% derate) = about 528 ps for the macro-to-band wires, the
                                one-hot 4:1 select, alignment and setup (estimate)
 vault queue read               the same access into the head prefetch, without the select
@@ -621,3 +633,101 @@ pins of all 26 SRAMs are therefore clocked about 80 ps early, which turns that
 deficit into a margin of about 50 ps at FF, and the write and address paths are
 timed with the loss (see above). The per-group offsets are in the skew
 schedule, and no offset is put on a port register.
+
+Model checks of the ordering protocol
+=====================================
+
+The ordering protocol was model-checked in Murphi before the tracker RTL was
+written, at the smallest size at which requests collide. ``make -C formal``
+runs both models with rumur, each well within five minutes, and fails unless
+every run gives the result listed below.
+
+Messages between the block and the switch
+-----------------------------------------
+
+The message model (``formal/ordering_messages.m``) has two links, each with its
+own block, sharing one vault of the switch, and two blocks of one 128-byte
+region. Each link has 2 credits, 2 tracker slots, 1 line and a vault queue of
+one packet. Packets are reads, writes and atomics of one block. The switch
+executes the vault's requests in arrival order from a queue of 4 places, and a
+request to a block locked by the other link's atomic waits at its head. Credits
+and lines return to the block in any order. A message that its receiver does
+not expect is an error: a retire of a free slot, a line return for a line that
+awaits none, a credit beyond the advertisement, an overflow of the switch's
+queue, a write-back without its lock or with another atomic's line, and a
+request that reaches the switch while a write or atomic of its own link to the
+same block is unfinished there. The invariants are that every credit is held
+exactly once (counter, reserve, switch or return), that each owed count equals
+the retires still to come, and that a lock belongs to a live atomic. A state
+from which no move changes anything is a deadlock.
+
+Two constants select the rule: ``RESERVE_CREDIT`` (an atomic read takes two
+credits and keeps one for its write-back) and ``WRITE_BACK_PASSES`` (the switch
+lets a write-back pass a request blocked by a lock).
+
+========================  ===============  ==================  ==========================
+run                       reserve credit   write-back passes   result
+========================  ===============  ==================  ==========================
+messages_plan             no               no                  deadlock in 10 steps
+messages_reserve_only     yes              no                  deadlock in 10 steps
+messages_pass_only        no               yes                 deadlock in 13 steps
+messages                  yes              yes                 no error, 1,268,407 states
+========================  ===============  ==================  ==========================
+
+The first rule deadlocks as follows. Link B sends a write of block X and link A
+an atomic on X. A's atomic read reaches the switch first and locks X, and B's
+write then waits at the head of the switch's queue. A's line and credit return,
+and A's write-back takes the credit and queues behind B's write, so neither
+moves. Reserving the credit alone leaves the same trace. With passing alone, A
+spends its credits on reads that queue behind B's blocked write before its line
+returns, and the write-back then has no credit. Both halves of the rule are
+therefore needed: the block grants an atomic read only with two credits, and
+the switch lets write-backs pass requests blocked by its lock, as the interface
+specification requires of it.
+
+The request pipeline
+--------------------
+
+The pipeline model (``formal/ordering_pipeline.m``) follows one vault cycle by
+cycle: a prefetch of 3 packets, the hold bit registered one cycle ahead and
+selected by the grant, the allocation in the cycle of the grant, 2 tracker
+slots, 2 lines with their free list and ready list, 3 credits, write-backs
+first, and one stage that stands for E2 to E5. In every cycle a packet can
+arrive, one credit (plain or retiring) can return and one line can return, so
+a credit and a line can meet in one cycle. Packets are reads of one block,
+writes of one or two blocks and atomics of one block. It checks that no packet
+is granted over a live entry of an earlier packet, that no request reaches the
+switch while a write or an atomic of its vault to the same block is unfinished,
+that a write-back carries the line returned for its own atomic, that slots and
+lines have one owner, that credits are conserved, and that from every state
+all work can drain. Two constants remove parts of the hold rule to show that
+each is needed.
+
+=============================  ============================================  ========================
+run                            change                                        result
+=============================  ============================================  ========================
+pipeline                       none                                          no error, 64,338 states
+pipeline_one_slot              one tracker slot, so grants wait for a slot   no error, 11,360 states
+pipeline_no_same_cycle         entry allocated in a cycle not compared       overlap in 4 cycles
+pipeline_uncompared_granted    uncompared packet at the head not held        overlap in 3 cycles
+=============================  ============================================  ========================
+
+Without the same-cycle compare, an atomic of block X is granted and a read of X
+that was next in its queue is granted in the following cycle. Without the held
+cycle, a read of X that arrives in the cycle in which an atomic of X is
+granted, with nothing else queued, is granted in the next cycle.
+
+Both models leave out the packet buffer, chunks and tokens, resets, packets of
+more than two blocks, and 16-byte lines within a block (they work at block
+granularity). The message model keeps one packet per link queue and one line
+per link. The pipeline model has one vault, so the round robin and a
+write-back of one vault passing another vault's head are not covered, and it
+stands for E2 to E5 and the credit and line port registers by one stage, which
+delays all returns alike.
+
+The models fixed these points of the specification: an atomic read takes two
+credits and its write-back none, the switch lets write-backs pass requests
+blocked by its lock, an uncompared packet at the head is held for one cycle,
+the entry allocated in a cycle counts in that cycle's compare, credits and line
+returns may come in any order and in the same cycle, and the block never
+relies on the switch keeping the order of its requests to one block.
