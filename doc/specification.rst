@@ -637,8 +637,8 @@ schedule, and no offset is put on a port register.
 Model checks of the ordering protocol
 =====================================
 
-The ordering protocol was model-checked in Murphi before the tracker RTL was
-written, at the smallest size at which requests collide. ``make -C formal``
+The ordering protocol is model-checked in Murphi at the smallest size at which
+requests collide. ``make -C formal``
 runs both models with rumur, each well within five minutes, and fails unless
 every run gives the result listed below.
 

@@ -1,0 +1,257 @@
+======================================
+Palmarosa-VRU interface specification
+======================================
+
+Palmarosa-VRU connects to three neighbours. The link layer sends it flits on
+clk_lnk and takes tokens back on clk_core. The vault switch takes its requests
+and returns credits and atomic lines on clk_core. The configuration master
+reaches the registers over AXI4-Lite on clk_cfg. Every port is registered next
+to its pin, with nothing but a buffer between, and every budget below is an
+external delay counted from the mean clock arrival at the port registers.
+What the block does with the packets and registers is given in the
+specification.
+
+Pin order
+=========
+
+All wide interfaces are on the north edge, in the order of the neighbours'
+pins, so that no wire crosses another between the block and its neighbours.
+The pin order is generated from the port lists of the link layer and of the
+vault switch's port for this link, which are kept with the pin placement
+script. Buses run from bit 0 in the west to the highest bit in the east.
+
+====================  ====================================================================  =====
+group, west to east   ports                                                                 bits
+====================  ====================================================================  =====
+link                  ``clk_lnk``, ``rst_lnk_n``, ``lnk_valid``, ``lnk_sop``, ``lnk_eop``,  133
+                      ``lnk_data``
+tokens                ``tok_count``                                                         3
+requests              ``req_valid``, ``req_vault``, ``req_kind``, ``req_tag``, ``req_id``,  339
+                      ``req_addr``, then for each byte i ``req_be[i]`` and
+                      ``req_data[8i+7:8i]``
+credits               ``crd_valid``, ``crd_vault``, ``crd_retire``, ``crd_id``              12
+atomic lines          ``amo_valid``, ``amo_line``, ``amo_data``                             135
+====================  ====================================================================  =====
+
+The south edge carries, from the centre eastward: ``clk_core``,
+``rst_core_n``, ``rst_cfg_n``, the AXI4-Lite channels (write address, write
+data, write response, read address, read data), ``cfg_phase``, ``scan_en``,
+``scan_mode``, ``scan_in`` and ``scan_out``, 144 pins in all. The north edge
+has 622.
+
+Link interface
+==============
+
+=============  ===  =====  =========  ======  ==================================================
+port           dir  bits   clock      budget  meaning
+=============  ===  =====  =========  ======  ==================================================
+clk_lnk        in   1                         forwarded clock, 800 ps, asynchronous to clk_core
+rst_lnk_n      in   1      async              reset of the link's forwarded-clock domain, low
+lnk_valid      in   1      clk_lnk    320 ps  a flit is present
+lnk_sop        in   1      clk_lnk    320 ps  first flit of a packet
+lnk_eop        in   1      clk_lnk    320 ps  last flit of a packet
+lnk_data       in   128    clk_lnk    320 ps  flit
+tok_count      out  3      clk_core   285 ps  tokens returned in this cycle, 0 to 7
+=============  ===  =====  =========  ======  ==================================================
+
+A flit is taken in every clk_lnk cycle in which ``lnk_valid`` is high. The
+port has no backpressure. The link must keep to these rules:
+
+* It sends a flit only against a token, and spends the whole packet's tokens
+  (one per flit) when it starts the packet.
+* Its pool holds 512 tokens and is empty after rst_core_n, which resets the
+  link's transmit side together with the block. It adds the value of
+  ``tok_count`` to the pool in every clk_core cycle.
+* Its forwarded path drains within 32 clk_lnk cycles.
+* It sends no flit while rst_lnk_n is asserted, holds rst_lnk_n low for at
+  least 3 clk_lnk cycles with clk_lnk running, starts with a sop after the
+  release, and never sends the rest of a packet that the reset cut.
+
+``tok_count`` is 0 while rst_core_n is asserted and for 64 core cycles after
+the block leaves reset. It then carries 7 tokens in each of 73 cycles and 1 in
+the 74th, 512 in all, and from then on the tokens of freed space, within 4
+core cycles of the buffer read or drop that frees them.
+
+Request interface
+=================
+
+============  ===  ====  ========  ======  =========================================================
+port          dir  bits  clock     budget  meaning
+============  ===  ====  ========  ======  =========================================================
+req_valid     out  1     clk_core  355 ps  a request is present
+req_vault     out  4     clk_core  355 ps  vault
+req_kind      out  2     clk_core  355 ps  0 read, 1 write, 2 atomic read, 3 atomic write-back
+req_tag       out  9     clk_core  355 ps  host tag of the packet
+req_id        out  6     clk_core  355 ps  tracker slot of a write or write-back, line of an atomic
+                                           read, 0 for a read
+req_addr      out  29    clk_core  355 ps  byte address bits 33:5 of the 32-byte block
+req_be        out  32    clk_core  355 ps  byte enables, bit i for byte i of the block
+req_data      out  256   clk_core  355 ps  byte i of the block in bits 8i+7:8i, zero for reads and
+                                           atomic reads
+crd_valid     in   1     clk_core  355 ps  a credit is returned
+crd_vault     in   4     clk_core  355 ps  its vault
+crd_retire    in   1     clk_core  355 ps  the credit of a write or write-back
+crd_id        in   6     clk_core  355 ps  tracker slot that the credit retires
+amo_valid     in   1     clk_core  355 ps  an atomic read's line is returned
+amo_line      in   6     clk_core  355 ps  line named by the atomic read's ``req_id``
+amo_data      in   128   clk_core  355 ps  the 16 bytes of the line, byte i in bits 8i+7:8i
+============  ===  ====  ========  ======  =========================================================
+
+One request leaves in every cycle in which ``req_valid`` is high, and the
+switch must take it, because the block sends it only against a credit. Every
+field is zero while ``req_valid`` is low. The switch returns at most one credit
+and one line per cycle, on separate ports. The content of every request, and
+which credit each kind returns, is given in the specification.
+
+The switch must keep to these rules:
+
+* It returns exactly one credit for every request, on ``crd_*`` with the
+  request's vault. The credit of a write or write-back has ``crd_retire`` set
+  and ``crd_id`` equal to the request's ``req_id``. The credit of a read or
+  atomic read has ``crd_retire`` low.
+* It returns the line of every atomic read once on ``amo_*``, with
+  ``amo_line`` equal to the atomic read's ``req_id``. The line and the credit
+  of one atomic read may come in either order, or in the same cycle.
+* It holds the block of an atomic read against the other links of the cube
+  from the atomic read until that atomic's write-back, so that an atomic is
+  atomic across links.
+* It lets a write-back pass requests that wait for its lock. Without this, two
+  links can deadlock (see the specification's model checks).
+* Its port for this link is reset by rst_core_n, so it returns nothing after
+  a reset for a request issued before it.
+* After rst_core_n it advertises between 2 and 63 credits per vault by
+  returning them with ``crd_retire`` low.
+* It may serve the requests of one vault in any order. The block sends no
+  request that depends on an earlier write or atomic of the same block before
+  that write's last credit has returned.
+
+The host must keep no more than 64 packets outstanding to any one vault, and
+may change ``VAULT_MAP`` only while no packet is in flight.
+
+Configuration interface
+=======================
+
+====================  ===  ====  ========  ======  ============================================
+port                  dir  bits  clock     budget  meaning
+====================  ===  ====  ========  ======  ============================================
+axi_awvalid           in   1     clk_cfg   780 ps  write address channel
+axi_awready           out  1     clk_cfg   780 ps
+axi_awaddr            in   12    clk_cfg   780 ps
+axi_wvalid            in   1     clk_cfg   780 ps  write data channel
+axi_wready            out  1     clk_cfg   780 ps
+axi_wdata             in   32    clk_cfg   780 ps
+axi_wstrb             in   4     clk_cfg   780 ps
+axi_bvalid            out  1     clk_cfg   780 ps  write response channel
+axi_bready            in   1     clk_cfg   780 ps
+axi_bresp             out  2     clk_cfg   780 ps  OKAY, SLVERR or DECERR
+axi_arvalid           in   1     clk_cfg   780 ps  read address channel
+axi_arready           out  1     clk_cfg   780 ps
+axi_araddr            in   12    clk_cfg   780 ps
+axi_rvalid            out  1     clk_cfg   780 ps  read data channel
+axi_rready            in   1     clk_cfg   780 ps
+axi_rdata             out  32    clk_cfg   780 ps
+axi_rresp             out  2     clk_cfg   780 ps  OKAY, SLVERR or DECERR
+cfg_phase             out  1     clk_core  355 ps  high in the clk_core cycle that ends on a
+                                                   rising edge of clk_cfg
+====================  ===  ====  ========  ======  ============================================
+
+clk_cfg is made inside the block by dividing clk_core by two, so the master is
+clocked by clk_core and uses ``cfg_phase`` to find the clk_cfg edges. The port
+follows AXI4-Lite. The ready signals may be high for single cycles, and the
+master must hold valid and its payload until the handshake. The block handles
+one write and one read at a time. Write address and write data can arrive in
+either order. When a write and a read are both ready, the write is taken
+first, so a read of the register being written returns the new value. A
+write takes effect before its response is given.
+
+Clocks, resets and scan
+=======================
+
+==========  ===  ====  ========================================================
+port        dir  bits  meaning
+==========  ===  ====  ========================================================
+clk_core    in   1     core clock, 709 ps, from the base-die PLL
+rst_core_n  in   1     reset of all clk_core logic, asynchronous, low
+rst_cfg_n   in   1     reset of the AXI4-Lite handshake, asynchronous, low
+scan_en     in   1     scan shift enable, 0 in func
+scan_mode   in   1     scan mode, 0 in func, 1 for every clock to shift at 10 ns
+scan_in     in   16    scan chain inputs
+scan_out    out  16    scan chain outputs, 0 until the chains are stitched
+==========  ===  ====  ========================================================
+
+Each reset pin may be asserted at any time. It is taken by two flops in every
+clock domain that uses it, so a reset takes effect two cycles after the pin
+falls and ends at the second rising edge of the domain's clock at which the
+pin is high. Each reset must be held for at least 3 cycles of every domain
+that uses it, with those clocks running: 3 clk_cfg cycles (4.3 ns) for
+rst_core_n and rst_cfg_n, and 3 clk_lnk cycles for rst_lnk_n.
+
+Port behaviour in reset
+-----------------------
+
+No port accepts a transfer while the logic behind it is in reset. A transfer
+sampled at the first edge after the reset ends is taken.
+
+=============  ======================================  ======================================  =======================
+port           during rst_core_n                       first cycles after rst_core_n           during rst_lnk_n or
+                                                                                               rst_cfg_n alone
+=============  ======================================  ======================================  =======================
+lnk_*          ignored                                 discarded for 64 core cycles            taken as usual
+tok_count      0                                       0, then the advertisement               as usual
+req_*          0                                       0 until credits arrive                  as usual
+crd_*          ignored                                 taken; a retire finds no slot in use    taken as usual
+                                                       and counts as unexpected
+amo_*          ignored                                 taken; no line awaits one, so it        taken as usual
+                                                       counts as unexpected
+axi_*          not ready, no response                  not ready until the clk_cfg copy of     not ready during
+                                                       the reset ends                          rst_cfg_n
+cfg_phase      runs on (stops only while rst_cfg_n     runs on                                 runs on
+               is asserted too)
+=============  ======================================  ======================================  =======================
+
+A write accepted on AXI while rst_core_n alone is asserted cannot happen,
+because the port is not ready. A master that holds its write through the reset
+has it accepted afterwards, and it lands on the reset values. A write whose
+response has not been given when rst_cfg_n takes effect may or may not have
+been applied, and its response is lost.
+
+Where requests meet
+===================
+
+These are the cases in which two requests or events reach one address or one
+resource, with the outcome or the statement that the order is free.
+
+==========================================  ==================================================================
+case                                        outcome
+==========================================  ==================================================================
+two packets of one vault touch one 32-byte  the later packet is not sent before the last retiring credit of
+block, the earlier a write, masked write    the earlier one has returned
+or atomic
+a read, then a later write to its block     both are sent in queue order, and the order in which the switch
+                                            serves them is free
+two reads of one block                      sent in queue order, order of service free
+two atomics of one block, one link          the second atomic read waits for the credit of the first
+                                            write-back
+two atomics of one block, two links         the switch serves them one after the other through its lock
+two atomics of one vault on other blocks    both may be in flight, each with its own line and slot; their
+                                            lines may return in any order
+a write-back and a waiting head             the write-back is granted first
+a credit and a line return in one cycle     both are taken; they touch different state, also when they
+                                            belong to the same atomic read
+a retire of a slot that is not in use       the credit counts, no entry changes, CRD_UNEXPECTED counts 1
+a credit that finds its counter at 63       the credit is lost, CRD_UNEXPECTED counts 1
+a credit or line return in the first        as in the two lines above and for an unexpected line, because
+cycle after rst_core_n                      nothing issued before the reset is awaited
+a line return for a line that awaits none   discarded, AMO_UNEXPECTED counts 1
+a counter clear and an event in one cycle   the counter reads 1
+events in consecutive core cycles           each one counts
+a write and a read of one register          the write is taken first
+a ``VAULT_MAP`` write and a header in one   the header takes the old or the new map; the order is free
+cycle
+a tail for a queue that frees a place in    the packet is kept or dropped as full; the order is free
+the same cycle
+an AXI write during rst_core_n or           not accepted until the reset ends
+rst_cfg_n
+flits across rst_lnk_n                      the packet open at the cut is dropped as cut and its tokens
+                                            returned; a header in the first cycle after the release is taken
+==========================================  ==================================================================
