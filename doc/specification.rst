@@ -507,13 +507,19 @@ rst_lnk_n alone
 rst_lnk_n resets the link's forwarded-clock domain, so the link sends no flit
 while it is asserted, and abandons the packet it was sending. It does not gate
 acceptance: the flit port registers and the FIFO write side run on. It sets a
-sticky cut flag, and the next flit written to the FIFO carries the cut mark,
-which clears the flag. The parser drops a packet open at the cut mark as
+cut flag once per assertion, in the first clk_lnk cycle in which the
+synchronized reset is asserted, and the next flit written to the FIFO carries
+the cut mark and clears the flag. Setting the flag only once matters because
+the first flits after the release can be written while the synchronized reset
+still shows. The parser drops a packet open at the cut mark as
 DROP_CUT, frees its chunks and returns its header's length in tokens, and then
 takes the marked flit as usual. A header sent in the first clk_lnk cycle after
 the release is therefore accepted, and a packet whose header was already in the
 port register when the reset was asserted is dropped as cut. The link must not
-send the rest of a cut packet after the release.
+send the rest of a cut packet after the release. Because the cut is seen only
+on the next flit, the cut packet's tokens return when that flit arrives. The
+link always has tokens to send it, because a cut packet holds at most 9 of the
+512.
 
 rst_cfg_n alone
 ---------------
