@@ -69,9 +69,8 @@ The north edge carries, from west to east, the link's ``clk_lnk``,
 ``rst_lnk_n`` and flit pins, ``tok_count``, the request pins in the vault
 switch's order, the credit pins and the atomic line-return pins. The order is
 generated from the port lists of the link layer and of the switch's port for
-this link, so that the wires between the blocks run straight. The pin order
-file is written by the flow with the generator's note that it is generated,
-and it is part of the hand-off. If a neighbour's port list changes, the list is
+this link, so that the wires between the blocks run straight. The generated
+pin order is part of the hand-off. If a neighbour's port list changes, the list is
 edited and the pin order generated again, and the block's layout must be
 rebuilt. The south edge carries clk_core at the centre, the resets, AXI4-Lite,
 ``cfg_phase`` and scan.
@@ -79,7 +78,7 @@ rebuilt. The south edge carries clk_core at the centre, the resets, AXI4-Lite,
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the final routed database:
+``make handoff`` writes these views of the final routed database:
 
 ===========  ===================================================================
 view         content
@@ -90,9 +89,10 @@ Liberty      timing views at SS 0.63 V 100 C and at FF
 netlist      the final Verilog netlist with scan chains stitched
 SPEF         extracted parasitics of the routed block
 SDC          the constraints of the func and shift modes
-pin order    the generated north and south pin lists
-skew         the skew schedule
 ===========  ===================================================================
+
+The generated pin order and the skew schedule are kept with the flow's
+scripts and go with these views.
 
 The SRAMs have only typical timing views, so their timing in every view is an
 estimate. They are black boxes in LVS.
