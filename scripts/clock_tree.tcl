@@ -113,6 +113,11 @@ if {[catch {
     error "[llength $bare] loaded drivers have no parasitics, [lindex $bare 0] first"
   }
 
+  # arrivals are read from a timed graph; a pin query before the first update crashes the timer
+  sta::redirect_string_begin
+  report_worst_slack -max
+  sta::redirect_string_end
+
   set blocks {}
   foreach instance [[ord::get_db_block] getInsts] {
     if {[[$instance getMaster] isBlock]} {
