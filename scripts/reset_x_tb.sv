@@ -282,6 +282,19 @@ module reset_x_tb;
     core_cycles(40);
     traffic();
 
+    // both resets again, which stops the divider, released in the other order
+    phase = "rst_core_n and rst_cfg_n";
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    core_cycles(12);
+    rst_cfg_n = 1'b1;
+    core_cycles(6);
+    rst_core_n = 1'b1;
+    phase = "run after rst_core_n and rst_cfg_n";
+    axi_write(12'h004, 32'd8);
+    core_cycles(120);
+    traffic();
+
     if (early_cfg_unknown > 0) begin
       $display("note: the AXI4-Lite outputs were unknown in %0d core cycles of the power-on reset, while clk_cfg stood still",
                early_cfg_unknown);
