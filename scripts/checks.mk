@@ -4,7 +4,7 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
 export FLOW_HOME ?= /opt/orfs/flow
-ASAP7 = $(FLOW_HOME)/platforms/asap7
+CHECK_ASAP7 = $(FLOW_HOME)/platforms/asap7
 
 # layouts and netlists of the flow
 CHECK_RESULTS ?= $(CHECKS_ROOT)/build/flow/orfs/results/asap7/vru/base
@@ -21,27 +21,27 @@ CHECK_SCHEDULE ?= $(CHECKS_ROOT)/flow/skew_schedule.csv
 CHECK_SDC ?= $(CHECK_RESULTS)/6_final.sdc
 
 # kit views, read in place
-CHECK_LEFS ?= $(ASAP7)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeregfile_64x64.lef
-check_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7)/lib/NLDM/asap7sc7p5t_, \
+CHECK_LEFS ?= $(CHECK_ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECK_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(CHECK_ASAP7)/lef/fakeregfile_128x64.lef $(CHECK_ASAP7)/lef/fakeregfile_64x64.lef
+check_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(CHECK_ASAP7)/lib/NLDM/asap7sc7p5t_, \
   AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) \
-  $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib $(ASAP7)/lib/NLDM/fakeregfile_64x64.lib
+  $(CHECK_ASAP7)/lib/NLDM/fakeregfile_128x64.lib $(CHECK_ASAP7)/lib/NLDM/fakeregfile_64x64.lib
 
 # the four-state simulator
 -include $(CHECKS_ROOT)/tools/checks_sim.mk
 export SIM_FOUR_STATE
 
-PYTHON ?= python3
-OPENROAD ?= openroad -exit -no_init -threads 4
-FLOORPLAN = $(PYTHON) $(CHECKS_ROOT)/scripts/check_floorplan.py
-EXPECT_FAIL = $(CHECKS_ROOT)/scripts/expect_fail.sh
-BAD = $(CHECKS_BUILD)/bad
+CHECK_PYTHON ?= python3
+CHECK_OPENROAD ?= openroad -exit -no_init -threads 4
+CHECK_FLOORPLAN = $(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/check_floorplan.py
+CHECK_EXPECT_FAIL = $(CHECKS_ROOT)/scripts/expect_fail.sh
+CHECK_BAD = $(CHECKS_BUILD)/bad
 
 # clock tree at one corner, in a session of its own: corner, Liberty corner, SPEF, schedule, log
-clock_tree = LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,$(2))" DEF=$(CHECK_ROUTED_DEF) SDC=$(CHECK_SDC) \
-  SPEF=$(3) SCHEDULE=$(4) CORNER=$(1) $(OPENROAD) $(CHECKS_ROOT)/scripts/clock_tree.tcl > $(5) 2>&1; \
+check_clock_tree = LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,$(2))" DEF=$(CHECK_ROUTED_DEF) SDC=$(CHECK_SDC) \
+  SPEF=$(3) SCHEDULE=$(4) CORNER=$(1) $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/clock_tree.tcl > $(5) 2>&1; \
   status=$$(( status | $$? )); grep -E '^(clock_tree|  ok|  MISS|  balanced|PASS|FAIL)' $(5)
 
 .PHONY: checks check-floorplan check-floorplan-routed check-clock-tree check-hold-buffers check-vt-mix \
@@ -50,22 +50,22 @@ clock_tree = LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,$(2))" DEF=$(CHECK_ROU
 checks: check-floorplan-routed check-clock-tree check-hold-buffers check-vt-mix check-scan-shift check-reset-x
 
 check-floorplan:
-	$(FLOORPLAN) --def $(CHECK_PLACED_DEF) --settings $(CHECK_SETTINGS) --pin-order $(CHECK_PIN_ORDER) --stage placed
+	$(CHECK_FLOORPLAN) --def $(CHECK_PLACED_DEF) --settings $(CHECK_SETTINGS) --pin-order $(CHECK_PIN_ORDER) --stage placed
 
 check-floorplan-routed:
-	$(FLOORPLAN) --def $(CHECK_ROUTED_DEF) --settings $(CHECK_SETTINGS) --pin-order $(CHECK_PIN_ORDER) --stage routed
+	$(CHECK_FLOORPLAN) --def $(CHECK_ROUTED_DEF) --settings $(CHECK_SETTINGS) --pin-order $(CHECK_PIN_ORDER) --stage routed
 
 check-clock-tree:
 	@mkdir -p $(CHECKS_BUILD); status=0; \
-	$(call clock_tree,slow,SS,$(CHECK_SPEF_SLOW),$(CHECK_SCHEDULE),$(CHECKS_BUILD)/clock_tree_slow.log); \
-	$(call clock_tree,fast,FF,$(CHECK_SPEF_FAST),$(CHECK_SCHEDULE),$(CHECKS_BUILD)/clock_tree_fast.log); \
+	$(call check_clock_tree,slow,SS,$(CHECK_SPEF_SLOW),$(CHECK_SCHEDULE),$(CHECKS_BUILD)/clock_tree_slow.log); \
+	$(call check_clock_tree,fast,FF,$(CHECK_SPEF_FAST),$(CHECK_SCHEDULE),$(CHECKS_BUILD)/clock_tree_fast.log); \
 	exit $$status
 
 check-hold-buffers:
-	$(PYTHON) $(CHECKS_ROOT)/scripts/hold_buffers.py --def $(CHECK_ROUTED_DEF)
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/hold_buffers.py --def $(CHECK_ROUTED_DEF)
 
 check-vt-mix:
-	$(PYTHON) $(CHECKS_ROOT)/scripts/vt_mix.py --def $(CHECK_ROUTED_DEF)
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/vt_mix.py --def $(CHECK_ROUTED_DEF)
 
 check-scan-shift:
 	$(CHECKS_ROOT)/scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/scan_shift
@@ -75,38 +75,38 @@ check-reset-x:
 	$(CHECKS_ROOT)/scripts/reset_x.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/reset_x_netlist
 
 # every check on an input that it must refuse; passes only if each of them fails
-DAMAGES = pin-side:pin_sides macro-flip:macro_orientation keep-out:keep-outs scan-chain:scan_chains \
+CHECK_DAMAGES = pin-side:pin_sides macro-flip:macro_orientation keep-out:keep-outs scan-chain:scan_chains \
   utilization:utilization outline:outline
 
 check-bad-inputs:
-	@mkdir -p $(BAD); status=0; \
-	for case in $(DAMAGES); do \
+	@mkdir -p $(CHECK_BAD); status=0; \
+	for case in $(CHECK_DAMAGES); do \
 	  damage=$${case%%:*}; item=$$(echo $${case#*:} | tr _ ' '); \
-	  $(PYTHON) $(CHECKS_ROOT)/tests/cases/damage_def.py $$damage $(CHECK_PLACED_DEF) $(BAD)/$$damage.def || { status=1; continue; }; \
+	  $(CHECK_PYTHON) $(CHECKS_ROOT)/tests/cases/damage_def.py $$damage $(CHECK_PLACED_DEF) $(CHECK_BAD)/$$damage.def || { status=1; continue; }; \
 	  settings="--settings $(CHECK_SETTINGS)"; \
 	  if [ $$damage = outline ]; then settings="$$settings --settings $(CHECKS_ROOT)/tests/cases/outline_bad.mk"; fi; \
-	  $(EXPECT_FAIL) floorplan-$$damage $(BAD)/floorplan_$$damage.log "MISS $$item" \
-	    $(FLOORPLAN) --def $(BAD)/$$damage.def $$settings --pin-order $(CHECK_PIN_ORDER) --stage placed || status=1; \
-	  rm -f $(BAD)/$$damage.def; \
+	  $(CHECK_EXPECT_FAIL) floorplan-$$damage $(CHECK_BAD)/floorplan_$$damage.log "MISS $$item" \
+	    $(CHECK_FLOORPLAN) --def $(CHECK_BAD)/$$damage.def $$settings --pin-order $(CHECK_PIN_ORDER) --stage placed || status=1; \
+	  rm -f $(CHECK_BAD)/$$damage.def; \
 	done; \
-	$(EXPECT_FAIL) floorplan-layers $(BAD)/floorplan_layers.log "MISS routing layers" \
-	  $(FLOORPLAN) --def $(CHECK_PLACED_DEF) --settings $(CHECK_SETTINGS) \
+	$(CHECK_EXPECT_FAIL) floorplan-layers $(CHECK_BAD)/floorplan_layers.log "MISS routing layers" \
+	  $(CHECK_FLOORPLAN) --def $(CHECK_PLACED_DEF) --settings $(CHECK_SETTINGS) \
 	  --settings $(CHECKS_ROOT)/tests/cases/routing_layers_bad.mk --stage placed || status=1; \
-	$(EXPECT_FAIL) hold-buffers $(BAD)/hold_buffers.log "FAIL hold_buffers: [0-9]" \
-	  $(PYTHON) $(CHECKS_ROOT)/scripts/hold_buffers.py --def $(CHECKS_ROOT)/tests/cases/hold_buffers_bad.def || status=1; \
-	$(EXPECT_FAIL) vt-mix $(BAD)/vt_mix.log "FAIL vt_mix: SLVT" \
-	  $(PYTHON) $(CHECKS_ROOT)/scripts/vt_mix.py --def $(CHECKS_ROOT)/tests/cases/vt_mix_bad.def || status=1; \
-	$(EXPECT_FAIL) clock-tree $(BAD)/clock_tree.log "MISS schedule members" \
+	$(CHECK_EXPECT_FAIL) hold-buffers $(CHECK_BAD)/hold_buffers.log "FAIL hold_buffers: [0-9]" \
+	  $(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/hold_buffers.py --def $(CHECKS_ROOT)/tests/cases/hold_buffers_bad.def || status=1; \
+	$(CHECK_EXPECT_FAIL) vt-mix $(CHECK_BAD)/vt_mix.log "FAIL vt_mix: SLVT" \
+	  $(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/vt_mix.py --def $(CHECKS_ROOT)/tests/cases/vt_mix_bad.def || status=1; \
+	$(CHECK_EXPECT_FAIL) clock-tree $(CHECK_BAD)/clock_tree.log "MISS schedule members" \
 	  $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/scripts/checks.mk check-clock-tree-bad || status=1; \
-	sed -f $(CHECKS_ROOT)/tests/cases/break_scan_chain.sed $(CHECK_NETLIST) > $(BAD)/broken_chain.v || status=1; \
-	$(EXPECT_FAIL) scan-shift $(BAD)/scan_shift.log "BROKEN" \
-	  $(CHECKS_ROOT)/scripts/scan_shift.sh $(BAD)/broken_chain.v $(BAD)/scan_shift || status=1; \
-	$(EXPECT_FAIL) reset-x $(BAD)/reset_x.log "RESET X FAIL" \
-	  $(CHECKS_ROOT)/scripts/reset_x.sh rtl $(BAD)/reset_x +no_core_reset || status=1; \
+	sed -f $(CHECKS_ROOT)/tests/cases/break_scan_chain.sed $(CHECK_NETLIST) > $(CHECK_BAD)/broken_chain.v || status=1; \
+	$(CHECK_EXPECT_FAIL) scan-shift $(CHECK_BAD)/scan_shift.log "BROKEN" \
+	  $(CHECKS_ROOT)/scripts/scan_shift.sh $(CHECK_BAD)/broken_chain.v $(CHECK_BAD)/scan_shift || status=1; \
+	$(CHECK_EXPECT_FAIL) reset-x $(CHECK_BAD)/reset_x.log "RESET X FAIL" \
+	  $(CHECKS_ROOT)/scripts/reset_x.sh rtl $(CHECK_BAD)/reset_x +no_core_reset || status=1; \
 	exit $$status
 
 .PHONY: check-clock-tree-bad
 check-clock-tree-bad:
-	@mkdir -p $(BAD); status=0; \
-	$(call clock_tree,slow,SS,$(CHECK_SPEF_SLOW),$(CHECKS_ROOT)/tests/cases/skew_schedule_bad.csv,$(BAD)/clock_tree_slow.log); \
+	@mkdir -p $(CHECK_BAD); status=0; \
+	$(call check_clock_tree,slow,SS,$(CHECK_SPEF_SLOW),$(CHECKS_ROOT)/tests/cases/skew_schedule_bad.csv,$(CHECK_BAD)/clock_tree_slow.log); \
 	exit $$status
