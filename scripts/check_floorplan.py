@@ -297,7 +297,7 @@ def check_layers(report, design, library, settings):
 
     supply_layers = defaultdict(set)
     for net in design.special_nets.values():
-        metal = {layer for layer in net.layers if not layer.startswith("via:")}
+        metal = set(net.layers)
         if net.use not in ("POWER", "GROUND") and metal & set(SUPPLY_ONLY_LAYERS):
             faults.append(f"special net {net.name} ({net.use}) on {sorted(metal & set(SUPPLY_ONLY_LAYERS))}")
         if net.use in ("POWER", "GROUND"):

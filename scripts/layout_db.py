@@ -202,7 +202,6 @@ class Design:
     pins: dict = field(default_factory=dict)
     nets: dict = field(default_factory=dict)
     special_nets: dict = field(default_factory=dict)
-    vias: dict = field(default_factory=dict)
     sections: set = field(default_factory=set)
 
     def core_box(self):
@@ -279,8 +278,6 @@ def read_def(path, want_nets=True, want_special=True):
                 _net(text, design.nets, False)
             elif section == "SPECIALNETS":
                 _net(text, design.special_nets, True)
-            elif section == "VIAS":
-                _via(design, text)
     if design.dbu <= 0:
         raise LayoutError(f"{path} has no UNITS DISTANCE MICRONS")
     if design.die is None:
@@ -401,11 +398,9 @@ def _port(design, text):
 
 
 _route_layer = re.compile(r"(?:ROUTED|FIXED|COVER|NEW)\s+(\w+)")
-_via_name = re.compile(r"\)\s+([A-Za-z_][\w\[\]\.\-]*)")
 _net_options = re.compile(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD|USE|SOURCE|WEIGHT|PROPERTY|SHAPE|"
                           r"ORIGINAL|PATTERN|NONDEFAULTRULE|ESTCAP|FIXEDBUMP|FREQUENCY|XTALK|"
                           r"SHIELDNET|VPIN|SUBNET|VOLTAGE|WIDTH)\b")
-_not_vias = {"NEW", "RECT", "MASK", "VIRTUAL", "DO", "BY", "STEP", "SHAPE", "STYLE", "POLYGON"}
 
 
 def _net(text, table, with_layers):
@@ -424,19 +419,7 @@ def _net(text, table, with_layers):
         net.use = use.group(1)
     if routing and with_layers:
         net.layers.update(_route_layer.findall(routing))
-        for via in _via_name.findall(routing):
-            if via not in _not_vias:
-                net.layers.add("via:" + via)
     table[net.name] = net
-
-
-def _via(design, text):
-    words = text.rstrip(";").split()
-    layers = set(re.findall(r"\+\s*(?:RECT|POLYGON)\s+(\S+)", text))
-    cut_layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", text)
-    if cut_layers:
-        layers.update(cut_layers.groups())
-    design.vias[plain_name(words[1])] = layers
 
 
 _orient_maps = {
