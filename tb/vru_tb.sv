@@ -10,6 +10,8 @@ module vru_tb;
   localparam int VAULTS = 16;
   localparam int COUNTERS = 22;
   localparam int TOKEN_BOUND = 4;
+  localparam int DRAIN_CYCLES = 64;
+  localparam int ADVERTISE_DELAY = RESET_SYNC + DRAIN_CYCLES + 1;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
@@ -221,6 +223,7 @@ module vru_tb;
   bit in_core_reset;
   longint core_assert_cycle;
   longint core_release_cycle;
+  longint advertise_start;
   longint release_at;
   bit judge;
 
@@ -243,6 +246,7 @@ module vru_tb;
   int link_reset_after;
   int link_reset_length;
   int link_reset_count;
+  bit link_reset_resend;
   bit drain_after_core_reset;
 
   // scoreboard
@@ -646,14 +650,36 @@ module vru_tb;
     int vault;
     int packet;
     int removed;
+    link_flit_t stray[$];
     removed = 0;
     while (link_queue.size() > 0 && !link_queue[0].first) begin
-      void'(link_queue.pop_front());
+      stray.push_back(link_queue.pop_front());
       removed++;
     end
     if (removed == 0 || open_packet < 0) return;
     packet = open_packet;
     expected_count[DROP_CUT]++;
+    if (link_reset_resend) begin
+      record_t record;
+      link_reset_resend = 1'b0;
+      record = '0;
+      record.kind_of_record = REC_DROP;
+      record.reason = 4'(DROP_MALFORMED);
+      record.tokens = 4'(removed);
+      record.packet = 16'(next_packet);
+      pending.push_front(record);
+      for (int i = removed - 1; i >= 0; i--) begin
+        link_flit_t flit;
+        flit = stray[i];
+        flit.first = (i == 0);
+        flit.spend = (i == 0) ? 4'(removed) : 4'h0;
+        flit.gap = '0;
+        flit.packet = 32'(next_packet);
+        flit.host_rule = 1'b0;
+        link_queue.push_front(flit);
+      end
+      next_packet++;
+    end
     if (info.exists(packet)) begin
       vault = int'(info[packet].vault);
       for (int i = expect_queue[vault].size() - 1; i >= 0; i--)
@@ -1047,6 +1073,7 @@ module vru_tb;
       end
       in_core_reset = 1'b0;
       core_release_cycle = cycle;
+      advertise_start = -1;
       release_at = -1;
       advertise_credits();
     end
@@ -1063,11 +1090,23 @@ module vru_tb;
         fail($sformatf("a control output is unknown after reset: req_valid %b tok_count %b cfg_phase %b ready %b%b%b valid %b%b",
                        req_valid, tok_count, cfg_phase, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
 
-      // tokens
+      // tokens; the advertisement starts a fixed time after the release and runs at 7 a cycle
+      if (tok_count !== 3'd0 && advertise_start < 0) begin
+        advertise_start = cycle;
+        if (cycle - core_release_cycle != ADVERTISE_DELAY)
+          fail($sformatf("the token advertisement started %0d cycles after rst_core_n rose, expected %0d",
+                         cycle - core_release_cycle, ADVERTISE_DELAY));
+      end
+      if (advertise_start >= 0 && !pool_full_seen && pool + int'(tok_count) < TOKENS && tok_count !== 3'd7)
+        fail($sformatf("the token advertisement gave %0d tokens in one cycle with %0d of %0d advertised", tok_count,
+                       pool, TOKENS));
       pool += int'(tok_count);
       if (pool > TOKENS) fail($sformatf("the link holds %0d tokens, more than %0d", pool, TOKENS));
       if (pool == TOKENS && !pool_full_seen) begin
         pool_full_seen = 1'b1;
+        if (cycle - advertise_start != (TOKENS + 6) / 7 - 1)
+          fail($sformatf("the token advertisement took %0d cycles, expected %0d", cycle - advertise_start + 1,
+                         (TOKENS + 6) / 7));
         bound_armed = bound_enable;
         bound_returned = 0;
         bound_due = 0;
@@ -1291,6 +1330,17 @@ module vru_tb;
     foreach (credit_queue[i]) if (int'(credit_queue[i].packet) == packet) credit_queue[i].hold = 1'b0;
   endfunction
 
+  // one held credit of a packet, so its entry retires one step at a time
+  function automatic bit release_one_credit(input int packet);
+    foreach (credit_queue[i])
+      if (int'(credit_queue[i].packet) == packet && credit_queue[i].hold) begin
+        credit_queue[i].hold = 1'b0;
+        credit_queue[i].due = 64'(cycle);
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
   function automatic void release_all_credits();
     hold_packet_credits.delete();
     foreach (credit_queue[i]) credit_queue[i].hold = 1'b0;
@@ -1456,6 +1506,98 @@ module vru_tb;
     axi_wvalid = 1'b0;
     axi_bready = 1'b0;
     axi_done = (answered == 2);
+  endtask
+
+  // a response offered and not taken must stay as it is until taken
+  logic axi_b_waiting;
+  logic [1:0] axi_b_held;
+  logic axi_r_waiting;
+  logic [1:0] axi_r_held;
+  logic [31:0] axi_r_held_data;
+
+  always @(negedge clk_core) if (started == STARTED) begin
+    if (!judge || rst_cfg_n !== 1'b1) begin
+      axi_b_waiting = 1'b0;
+      axi_r_waiting = 1'b0;
+    end else if (cfg_phase === 1'b1) begin
+      if (axi_b_waiting && (axi_bvalid !== 1'b1 || axi_bresp !== axi_b_held))
+        fail($sformatf("write response changed before it was taken: bvalid %b bresp %0d, held %0d", axi_bvalid,
+                       axi_bresp, axi_b_held));
+      if (axi_r_waiting && (axi_rvalid !== 1'b1 || axi_rresp !== axi_r_held || axi_rdata !== axi_r_held_data))
+        fail($sformatf("read response changed before it was taken: rvalid %b rresp %0d rdata %h, held %0d %h",
+                       axi_rvalid, axi_rresp, axi_rdata, axi_r_held, axi_r_held_data));
+      axi_b_waiting = axi_bvalid === 1'b1 && axi_bready !== 1'b1;
+      axi_b_held = axi_bresp;
+      axi_r_waiting = axi_rvalid === 1'b1 && axi_rready !== 1'b1;
+      axi_r_held = axi_rresp;
+      axi_r_held_data = axi_rdata;
+    end
+  end
+
+  // responses held back by a master that is not ready: every write and every read gets its own response
+  task automatic axi_held_responses(input logic [31:0] first_map, input logic [1:0] first_answer,
+                                    input logic [31:0] second_map, input int hold_points);
+    int addresses;
+    int datas;
+    int reads;
+    int write_answers;
+    int read_answers;
+    logic [1:0] answers[2];
+    logic [31:0] read_data;
+
+    @(negedge clk_core);
+    axi_awvalid = 1'b1;
+    axi_awaddr = 12'h004;
+    axi_wvalid = 1'b1;
+    axi_wdata = first_map;
+    axi_wstrb = 4'hF;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b1;
+    axi_araddr = 12'h000;
+    axi_rready = 1'b0;
+    addresses = 0;
+    datas = 0;
+    reads = 0;
+    write_answers = 0;
+    read_answers = 0;
+    read_data = '0;
+    for (int point = 0; (write_answers < 2 || read_answers < 1) && point < AXI_LIMIT; point++) begin
+      cfg_sample_point();
+      if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
+        if (write_answers >= addresses || write_answers >= datas) fail("AXI write response before its address and data");
+        else if (write_answers < 2) answers[write_answers] = axi_bresp;
+        write_answers++;
+      end
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+        read_data = axi_rdata;
+        read_answers++;
+      end
+      if (axi_awvalid && axi_awready === 1'b1) addresses++;
+      if (axi_wvalid && axi_wready === 1'b1) datas++;
+      if (axi_arvalid && axi_arready === 1'b1) reads++;
+      if (addresses - write_answers > 1 || datas - write_answers > 1)
+        fail("a second write was taken while the first one's response was pending");
+      @(negedge clk_core);
+      if (addresses == 1) axi_awaddr = 12'h004;
+      if (datas == 1) axi_wdata = second_map;
+      axi_awvalid = addresses < 2;
+      axi_wvalid = datas < 2;
+      axi_arvalid = reads < 1;
+      axi_bready = point >= hold_points;
+      axi_rready = point >= 2 * hold_points;
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    if (write_answers != 2 || read_answers != 1)
+      fail($sformatf("two writes and a read behind held responses gave %0d write and %0d read responses",
+                     write_answers, read_answers));
+    else if (answers[0] !== first_answer || answers[1] !== OKAY || read_data !== 32'h5652_5501)
+      fail($sformatf("held responses: writes answered %0d and %0d, expected %0d and %0d, read gave %h", answers[0],
+                     answers[1], first_answer, OKAY, read_data));
+    @(negedge clk_core);
   endtask
 
   // one master process serves every access; the tasks below only post a request
@@ -1699,6 +1841,28 @@ module vru_tb;
     check_case_counters("basic");
   endtask
 
+  // the buffer filled to 248 of its 256 chunks before any request leaves, so every group of the free list runs
+  // full in turn, and the offset writes at the end take the last chunks, in rows apart from their previous chunk's
+  task automatic buffer_fill();
+    longint seen;
+    seen = requests_seen;
+    for (int i = 0; i < 216; i++) void'(send(8'h20, address(i % VAULTS, 700 + i / VAULTS, 16 * int'(urand(8)))));
+    for (int v = 0; v < VAULTS; v++) void'(send(8'h22, address(v, 720, 16 * (1 + 2 * int'(urand(3))))));
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(50);
+    if (requests_seen != seen) fail("requests left before their vaults had credits");
+    for (int v = 0; v < VAULTS; v++)
+      for (int i = 0; i < 24; i++) begin
+        return_t entry;
+        entry = '0;
+        entry.packet = 32'hFFFF_FFFF;
+        entry.vault = 4'(v);
+        entry.due = 64'(cycle);
+        credit_queue.push_back(entry);
+      end
+    wait_quiet(6000);
+  endtask
+
   task automatic test_mix();
     default_switch();
     credit_latency_min = 2;
@@ -1706,7 +1870,9 @@ module vru_tb;
     line_latency_min = 4;
     line_latency_max = 80;
     bound_enable = 1'b1;
+    for (int v = 0; v < VAULTS; v++) credit_init[v] = 0;
     power_up();
+    buffer_fill();
     random_traffic(1000, 3, 40, 30, 10, 20);
     wait_quiet(20000);
     check_counters();
@@ -1815,6 +1981,168 @@ module vru_tb;
 
     independent_stream();
     check_counters();
+
+    // vault 11 started without credits for the probe above
+    for (int i = 0; i < 23; i++) begin
+      return_t entry;
+      entry = '0;
+      entry.packet = 32'hFFFF_FFFF;
+      entry.vault = 4'd11;
+      entry.due = 64'(cycle);
+      credit_queue.push_back(entry);
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      tracker_sweep(phase, 0);
+      tracker_sweep(phase, 8);
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      tracker_chains(phase, 0);
+      tracker_chains(phase, 8);
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      tracker_pairs(phase, 0);
+      tracker_pairs(phase, 8);
+    end
+    check_counters();
+  endtask
+
+  // eight vaults fill their trackers behind a gate, a read held by a write whose credit is held. the
+  // reads queued behind the writes must pass them, and the reads of each write wait for its last retire while the
+  // credits come back one at a time, out of order and across vaults. the pad reads move the queue places.
+  task automatic tracker_sweep(input int phase, input int first_vault);
+    localparam int GROUP = 8;
+    localparam int PASSING = 3;
+    int gate[GROUP];
+    int opener[GROUP];
+    int writes[GROUP][TRACKER_DEPTH];
+    logic [33:0] write_addr[GROUP][TRACKER_DEPTH];
+    int passing[GROUP][PASSING];
+    int order[GROUP][TRACKER_DEPTH];
+    int next_release[GROUP];
+    int left;
+    int vault;
+    int pick;
+    int swap;
+    logic [7:0] cmd;
+    logic [33:0] addr;
+
+    for (int slot = 0; slot < GROUP; slot++) begin
+      vault = first_vault + slot;
+      gate[slot] = send(8'h20, address(vault, 500, 0));
+      hold_packet_credits[gate[slot]] = 1'b1;
+      opener[slot] = send(8'h10, address(vault, 500, 0));
+      for (int pad = 0; pad < (phase + slot) % 4; pad++) void'(send(8'h10, address(vault, 510 + pad, 64)));
+    end
+    for (int k = 0; k < TRACKER_DEPTH; k++)
+      for (int slot = 0; slot < GROUP; slot++) begin
+        vault = first_vault + slot;
+        cmd = (k == (phase + slot) % TRACKER_DEPTH) ? 8'h27 : 8'h21;
+        write_addr[slot][k] = address(vault, 520 + k, (cmd == 8'h27) ? 0 : 16);
+        writes[slot][k] = send(cmd, write_addr[slot][k]);
+        hold_packet_credits[writes[slot][k]] = 1'b1;
+      end
+    for (int i = 0; i < PASSING; i++)
+      for (int slot = 0; slot < GROUP; slot++) passing[slot][i] = send(8'h10, address(first_vault + slot, 540 + i, 0));
+
+    // dependent reads in the order their writes will retire
+    for (int slot = 0; slot < GROUP; slot++) begin
+      for (int k = 0; k < TRACKER_DEPTH; k++) order[slot][k] = k;
+      for (int k = TRACKER_DEPTH - 1; k > 0; k--) begin
+        pick = int'(urand(k + 1));
+        swap = order[slot][k];
+        order[slot][k] = order[slot][pick];
+        order[slot][pick] = swap;
+      end
+      next_release[slot] = 0;
+    end
+    for (int k = 0; k < TRACKER_DEPTH; k++)
+      for (int slot = 0; slot < GROUP; slot++) begin
+        addr = write_addr[slot][order[slot][k]];
+        addr[6:0] = (addr[6:0] == 7'h0) ? 7'(32 * urand(4)) : 7'(32 * urand(2));
+        void'(send(8'h10, addr));
+      end
+
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(60);
+    for (int slot = 0; slot < GROUP; slot++) begin
+      if (issued_of(opener[slot]) != 0) fail($sformatf("vault %0d: a read overlapping a held write left", first_vault + slot));
+      release_credits(gate[slot]);
+    end
+    wait_cycles(300);
+    for (int slot = 0; slot < GROUP; slot++)
+      for (int i = 0; i < PASSING; i++)
+        if (issued_of(passing[slot][i]) != 1)
+          fail($sformatf("vault %0d: independent read %0d was held behind %0d live writes", first_vault + slot, i,
+                         live[first_vault + slot].size()));
+
+    left = GROUP * TRACKER_DEPTH;
+    while (left > 0) begin
+      pick = int'(urand(GROUP));
+      while (next_release[pick] == TRACKER_DEPTH) pick = (pick + 1) % GROUP;
+      if (release_one_credit(writes[pick][order[pick][next_release[pick]]])) begin
+        wait_cycles(14);
+      end else begin
+        hold_packet_credits.delete(writes[pick][order[pick][next_release[pick]]]);
+        next_release[pick]++;
+        left--;
+      end
+    end
+    wait_quiet(6000);
+  endtask
+
+  // dependent chains queued behind a gate in eight vaults, so each packet is in the prefetch when the one ahead
+  // of it is granted
+  task automatic tracker_chains(input int phase, input int first_vault);
+    localparam int GROUP = 8;
+    int gate[GROUP];
+    logic [33:0] base;
+    for (int slot = 0; slot < GROUP; slot++) begin
+      base = address(first_vault + slot, 600, 0);
+      gate[slot] = send(8'h20, base);
+      hold_packet_credits[gate[slot]] = 1'b1;
+      void'(send(8'h10, base));
+      for (int pad = 0; pad < (phase + slot) % 4; pad++) void'(send(8'h10, address(first_vault + slot, 610 + pad, 64)));
+    end
+    for (int i = 0; i < 10; i++)
+      for (int slot = 0; slot < GROUP; slot++) begin
+        base = address(first_vault + slot, 600, 0);
+        case ((i + slot) % 5)
+          0: void'(send(8'h21, {base[33:7], 7'h10}));
+          1: void'(send(8'h10, {base[33:7], 7'h20}));
+          2: void'(send_atomic(8'h40 + 8'(urand(4)), {base[33:7], 7'(16 * urand(4))}, {urand64(), urand64()}));
+          3: void'(build_packet(8'h30, {base[33:7], 7'h00}, 0, '0, 1'b0, 16'(urand64()), 1'b0, 1'b1));
+          default: void'(send(8'h13, base));
+        endcase
+      end
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(40);
+    for (int slot = 0; slot < GROUP; slot++) release_credits(gate[slot]);
+    wait_quiet(6000);
+  endtask
+
+  // writes in new regions, each followed by a read of its block, queued behind a gate in eight vaults, so every
+  // read is in the prefetch when its write is granted and every place holds readers and writers in turn
+  task automatic tracker_pairs(input int phase, input int first_vault);
+    localparam int GROUP = 8;
+    int gate[GROUP];
+    logic [33:0] addr;
+    for (int slot = 0; slot < GROUP; slot++) begin
+      addr = address(first_vault + slot, 650, 0);
+      gate[slot] = send(8'h20, addr);
+      hold_packet_credits[gate[slot]] = 1'b1;
+      void'(send(8'h10, addr));
+      for (int pad = 0; pad < (phase + slot) % 4; pad++) void'(send(8'h10, address(first_vault + slot, 651, 64)));
+    end
+    for (int i = 0; i < 8; i++)
+      for (int slot = 0; slot < GROUP; slot++) begin
+        addr = address(first_vault + slot, 660 + i, 32 * int'(urand(4)));
+        void'(send(8'h20, addr));
+        void'(send(8'h10, addr));
+      end
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(40);
+    for (int slot = 0; slot < GROUP; slot++) release_credits(gate[slot]);
+    wait_quiet(6000);
   endtask
 
   // independent packets of one vault must not be held. the requests of one write leave one every three core
@@ -1916,6 +2244,24 @@ module vru_tb;
     wait_quiet(6000);
   endtask
 
+  // queues filled to 64 behind a read held by a write whose credit is held, then one packet more each
+  task automatic queue_fill(input int first_vault, input int count);
+    int gate[$];
+    for (int v = first_vault; v < first_vault + count; v++) begin
+      gate.push_back(send(8'h20, address(v, 800, 0)));
+      hold_packet_credits[gate[v - first_vault]] = 1'b1;
+    end
+    foreach (gate[i]) wait_issued(gate[i], 1, 600, "write ahead of a queue fill");
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      for (int v = first_vault; v < first_vault + count; v++) void'(send(8'h10, address(v, 800, 0)));
+    for (int v = first_vault; v < first_vault + count; v++)
+      void'(build_packet(8'h10, address(v, 801, 0), 0, '0, 1'b0, 16'hFFFF, 1'b1, 1'b0));
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(40);
+    foreach (gate[i]) release_credits(gate[i]);
+    wait_quiet(6000);
+  endtask
+
   task automatic test_drops();
     int full_packets[$];
     default_switch();
@@ -1944,6 +2290,11 @@ module vru_tb;
     wait_quiet(4000);
     if (requests_vault[15] != QUEUE_DEPTH) fail($sformatf("vault 15 issued %0d of %0d queued reads",
                                                            requests_vault[15], QUEUE_DEPTH));
+    check_counters();
+
+    queue_fill(0, 7);
+    queue_fill(7, 7);
+    queue_fill(14, 1);
     check_counters();
 
     // counters clear on write
@@ -2174,6 +2525,18 @@ module vru_tb;
     wait_quiet(6000);
     check_counters();
 
+    // rst_lnk_n in mid-packet, then the link breaks its rule and sends the rest, which the cut mark makes strays
+    cut = send(8'h27, address(7, 74, 0));
+    after = send(8'h11, address(7, 75, 0));
+    link_reset_packet = cut;
+    link_reset_after = 4;
+    link_reset_length = 3;
+    link_reset_resend = 1'b1;
+    link_reset_armed = 1'b1;
+    wait_issued(after, 1, 3000, "read sent after the strays of a cut packet");
+    wait_quiet(6000);
+    check_counters();
+
     // rst_cfg_n alone in mid-traffic; the registers keep their values
     random_traffic(30, 8, 40, 40, 10, 10);
     fork
@@ -2263,6 +2626,10 @@ module vru_tb;
     axi_access(AXI_READ_PAIR, 12'h000, 32'h0, 4'h0, 1'b0, 32'h0, 2'b00);
     if (!axi_done || axi_answer_data !== 32'h5652_5501 || axi_second_data !== 32'd7)
       fail($sformatf("back-to-back reads of ID and VAULT_MAP gave %h and %h", axi_answer_data, axi_second_data));
+    axi_held_responses(32'd5, SLVERR, 32'd11, 6);
+    read_register(12'h004, 32'd11, OKAY);
+    axi_held_responses(32'd9, OKAY, 32'd8, 2);
+    read_register(12'h004, 32'd8, OKAY);
 
     axi_read_addr = 12'h004;
     axi_access(AXI_WRITE_PAIR, 12'h004, 32'd9, 4'hF, 1'b0, 32'd14, 2'b00);
@@ -2510,6 +2877,7 @@ module vru_tb;
     in_core_reset = 1'b1;
     core_assert_cycle = 0;
     core_release_cycle = 0;
+    advertise_start = -1;
     release_at = -1;
     pool = 0;
     pool_full_seen = 1'b0;
@@ -2527,6 +2895,7 @@ module vru_tb;
     link_reset_after = 0;
     link_reset_length = 0;
     link_reset_count = 0;
+    link_reset_resend = 1'b0;
     drain_after_core_reset = 1'b1;
     requests_seen = 0;
     atomic_reads_seen = 0;
