@@ -32,7 +32,7 @@ ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
 
 ci-flow: finish
-	python3 scripts/flow_gate.py --def $(RESULTS)/6_final.def --sdc constraints/vru_flow.sdc \
+	python3 scripts/flow_gate.py --def $(RESULTS)/6_final.def --sdc func=constraints/vru_func.sdc --sdc shift=constraints/vru_shift.sdc \
 	  --drc $(REPORTS)/5_route_drc.rpt --pending signoff/pending --out build/ci/flow_gate
 
 ci-early: place
@@ -50,3 +50,19 @@ signoff-whole:
 
 model:
 	$(MAKE) -C formal
+
+# views for chip integration, from the final routed database
+handoff: gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/vru.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/vru.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/vru.spef
+	cp constraints/vru.sdc constraints/vru_func.sdc constraints/vru_shift.sdc $(HANDOFF)/
+	cp flow/pin_order.txt flow/skew_schedule.csv $(HANDOFF)/
+	VIEW_DB=$(RESULTS)/6_final.odb VIEW_LIBS='$(SLOW_LIBS)' VIEW_SDC=constraints/vru_func.sdc \
+	  VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=slow VIEW_LIB=$(HANDOFF)/vru_slow.lib VIEW_LEF=$(HANDOFF)/vru.lef \
+	  $(PNR) flow/views.tcl > $(HANDOFF)/views_slow.log 2>&1
+	VIEW_DB=$(RESULTS)/6_final.odb VIEW_LIBS='$(FAST_LIBS)' VIEW_SDC=constraints/vru_func.sdc \
+	  VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=fast VIEW_LIB=$(HANDOFF)/vru_fast.lib \
+	  $(PNR) flow/views.tcl > $(HANDOFF)/views_fast.log 2>&1
+	ls -l $(HANDOFF)

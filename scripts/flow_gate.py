@@ -59,15 +59,26 @@ def router_violations(report):
     return len(re.findall(r"^\s*violation type:", text, re.MULTILINE))
 
 
-def run_corner(args, corner):
-    env = dict(os.environ, GATE_CORNER=corner, GATE_DEF=args.def_file, GATE_SDC=args.sdc,
+def start_session(args, mode, sdc, corner):
+    env = dict(os.environ, GATE_CORNER=corner, GATE_DEF=args.def_file, GATE_SDC=sdc,
                FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-    log = os.path.join(args.out, f"gate_{corner}.log")
-    with open(log, "w") as handle:
-        status = subprocess.run(["openroad", "-exit", "-no_init", "-threads", str(args.threads), args.tcl],
-                                env=env, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
-    with open(log) as handle:
-        return status, handle.read(), log
+    log = os.path.join(args.out, f"gate_{mode}_{corner}.log")
+    handle = open(log, "w")
+    process = subprocess.Popen(["openroad", "-exit", "-no_init", "-threads", str(args.threads), args.tcl],
+                               env=env, stdout=handle, stderr=subprocess.STDOUT)
+    return process, handle, log
+
+
+def finish_session(args, session):
+    process, handle, log = session
+    try:
+        status = process.wait(timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        process.kill()
+        status = "time-out"
+    handle.close()
+    with open(log) as text:
+        return status, text.read(), log
 
 
 def section(text, name):
@@ -80,7 +91,8 @@ def section(text, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--sdc", action="append", required=True, metavar="MODE=FILE",
+                        help="a mode's constraints, once for each mode")
     parser.add_argument("--drc", required=True, help="the router's DRC report")
     parser.add_argument("--pending", required=True)
     parser.add_argument("--tcl", default=os.path.join(os.path.dirname(__file__), "..", "flow", "route_checks.tcl"))
@@ -110,17 +122,24 @@ def main():
     violations = router_violations(args.drc)
     judge("flow_router_drc", violations == 0, f"{violations} violations")
 
-    for corner in ("SS", "FF"):
-        status, text, log = run_corner(args, corner)
+    sessions = {}
+    for entry in args.sdc:
+        mode, sdc = entry.split("=", 1)
+        for corner in ("SS", "FF"):
+            sessions[(mode, corner)] = start_session(args, mode, sdc, corner)
+
+    for (mode, corner), session in sessions.items():
+        status, text, log = finish_session(args, session)
+        where = f"{mode}_{corner.lower()}"
         if status != 0 or "gate: done" not in text:
-            judge(f"flow_session_{corner.lower()}", False, f"the timing session stopped (exit {status}), see {log}")
+            judge(f"flow_session_{where}", False, f"the timing session stopped (exit {status}), see {log}")
             continue
         if re.search(r"\[ERROR", text):
-            judge(f"flow_session_{corner.lower()}", False, f"errors in {log}")
+            judge(f"flow_session_{where}", False, f"errors in {log}")
         unmatched = re.findall(r"\[WARNING STA-\d+\][^\n]*not found[^\n]*", text)
-        judge("flow_sdc_matches", not unmatched, f"{len(unmatched)} names match nothing {unmatched[:3]}")
+        judge(f"flow_sdc_matches_{mode}", not unmatched, f"{len(unmatched)} names match nothing {unmatched[:3]}")
         setup_check = section(text, "check_setup").strip()
-        judge("flow_constrained", setup_check == "", setup_check.splitlines()[:5] if setup_check else "clean")
+        judge(f"flow_constrained_{mode}", setup_check == "", setup_check.splitlines()[:5] if setup_check else "clean")
         placement = section(text, "check_placement")
         judge("flow_placement", "violation" not in placement.lower() and "error" not in placement.lower(),
               placement.strip().splitlines()[:3] or "clean")
@@ -132,10 +151,10 @@ def main():
         for kind in ("setup", "hold"):
             value = figures.get(f"worst_{kind}_ps")
             if value is None:
-                judge(f"flow_{kind}_slack_{corner.lower()}", False, "no figure")
+                judge(f"flow_{kind}_slack_{where}", False, "no figure")
                 continue
             slack = float(value)
-            judge(f"flow_{kind}_slack_{corner.lower()}", slack >= 0.0, f"{slack:.1f} ps")
+            judge(f"flow_{kind}_slack_{where}", slack >= 0.0, f"{slack:.1f} ps")
 
     print(f"flow gate: {len(failures)} failed, {len(notes)} open and listed")
     return 1 if failures else 0

@@ -1,0 +1,21 @@
+# timing view of one corner, and the abstract once; one corner a session, so the fast view keeps its own delays
+read_db $::env(VIEW_DB)
+
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# the integrator's drivers replace ours, so no driving cell is counted into the arcs
+set_drive 0 [all_inputs]
+
+read_spef $::env(VIEW_SPEF)
+
+write_timing_model -library_name vru_$::env(VIEW_CORNER) $::env(VIEW_LIB)
+
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
