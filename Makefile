@@ -14,7 +14,7 @@ SIGNOFF_CORES ?= 4
 PLACED_DEF = $(RESULTS)/3_place.def
 HANDOFF = $(ROOT)/build/handoff
 
-.PHONY: help ci ci-function ci-flow ci-early ci-floorplan ci-equiv signoff signoff-whole model handoff
+.PHONY: help ci gate-bad-input ci-function ci-flow ci-early ci-floorplan ci-equiv signoff signoff-whole model handoff
 
 help:
 	@echo "make ci          the landing checks (bench and mutants, flow through detailed routing, early sign-off,"
@@ -26,7 +26,7 @@ help:
 
 # landing checks, each run even when an earlier one failed; the last line counts them
 ci:
-	@bash scripts/ci_steps.sh ci-function ci-flow ci-early ci-floorplan check-bad-inputs ci-equiv
+	@bash scripts/ci_steps.sh ci-function ci-flow gate-bad-input ci-early ci-floorplan check-bad-inputs ci-equiv
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
@@ -34,6 +34,15 @@ ci-function:
 ci-flow: finish
 	python3 scripts/flow_gate.py --def $(RESULTS)/6_final.def --sdc func=constraints/vru_func.sdc --sdc shift=constraints/vru_shift.sdc \
 	  --drc $(REPORTS)/5_route_drc.rpt --pending signoff/pending --out build/ci/flow_gate
+
+# the gate is seen to fail on a copy of the routed design with one net's wiring taken out
+gate-bad-input: finish
+	mkdir -p build/ci/gate_bad
+	python3 tests/cases/unroute_net.py $(RESULTS)/6_final.def build/ci/gate_bad/unrouted.def
+	scripts/expect_fail.sh gate-unrouted build/ci/gate_bad/gate.log "FAIL  flow_unrouted_nets" \
+	  python3 scripts/flow_gate.py --def build/ci/gate_bad/unrouted.def --sdc func=constraints/vru_func.sdc \
+	  --drc $(REPORTS)/5_route_drc.rpt --pending signoff/pending --out build/ci/gate_bad --skip-timing
+	rm -f build/ci/gate_bad/unrouted.def
 
 ci-early: place
 	$(SIGNOFF) --early $(PLACED_DEF) -j $(SIGNOFF_CORES)

@@ -99,6 +99,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--skip-timing", action="store_true",
+                        help="judge the DEF and the DRC report only (for the gate's own bad input)")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -123,7 +125,7 @@ def main():
     judge("flow_router_drc", violations == 0, f"{violations} violations")
 
     sessions = {}
-    for entry in args.sdc:
+    for entry in [] if args.skip_timing else args.sdc:
         mode, sdc = entry.split("=", 1)
         for corner in ("SS", "FF"):
             sessions[(mode, corner)] = start_session(args, mode, sdc, corner)
