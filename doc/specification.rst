@@ -20,8 +20,10 @@ The block is one flat level, module ``vru``, with one parameter:
 ========================  =======  =====  ====================================
 parameter                 default  range  meaning
 ========================  =======  =====  ====================================
-``TRACKER_DEPTH``         16       6..20  tracker entries per vault
+``TRACKER_DEPTH``         6        6..20  tracker entries per vault
 ========================  =======  =====  ====================================
+
+The default of 6 is set by the cell count (see `Tracker depth`_).
 
 The ports are specified in the interface specification. This document
 describes what the block does with them.
@@ -33,7 +35,7 @@ Units
 unit                     module           content
 =======================  ===============  =====================================
 link FIFO                vru_link_fifo    flit port registers on clk_lnk, cut
-                                          flag, 8 entries of 132 bits in flops,
+                                          flag, 8 entries of 131 bits in flops,
                                           Gray pointers, read side on clk_core
 parser                   vru_parser       framing, header and tail split,
                                           decode, error checks, vault map,
@@ -43,10 +45,12 @@ packet buffer            vru_pkt_buf      8 SRAMs of 128 x 64, chunk free list,
                                           chunk link table
 token return             vru_token        token counter, drain wait,
                                           advertisement, ``tok_count`` register
-vault queue (16)         vru_vault_queue  one SRAM of 64 x 64, head prefetch,
-                                          request split counter
+vault queue (16)         vru_vault_queue  one SRAM of 64 x 64, staging register,
+                                          head prefetch of four packets, head
+                                          request copy, request split counter
 ordering tracker         vru_tracker      ``TRACKER_DEPTH`` entries per vault in
-                                          flops, hold bits, allocate, retire
+                                          flops, match bits, hold bits,
+                                          allocate, retire
 arbiter                  vru_arbiter      credit counters, write-backs first,
                                           16-way round robin
 request path             vru_req_path     buffer read, bank select and
@@ -165,15 +169,29 @@ offset         name              access           reset         content
 0x040 + 4v     DROP_FULL[v]      clear on write   0             queue-full drops of vault v, v 0..15
 =============  ================  ===============  ============  ==================================
 
-Counters are 32 bits and saturate at 0xFFFFFFFF. Any write to a counter clears
-it, whatever the data. A clearing write and an event in the same core cycle
-leave the counter at 1, so no event is lost. Reads have no side effects.
+Counters are 32 bits and saturate at 0xFFFFFFFF. Each byte of a counter keeps
+a flag that is set when the byte reaches all ones, so the increment is eight
+bits deep, and the value read is whole in every cycle. Every event counts, also
+in consecutive core cycles. CRD_UNEXPECTED counts its events one core cycle
+later than the other counters, because the retire check is registered per
+vault. Any write to a counter clears it, whatever the data. A clearing write
+and an event in the same core cycle leave the counter at 1, so no event is
+lost. Reads have no side effects.
 
-An access to an offset that is not in the table, unaligned offsets included,
-completes with DECERR, changes nothing and reads 0. A write to a register of
-the table completes with SLVERR and changes nothing when it writes ID, when its
-strobes are not all set, or when it writes VAULT_MAP with a value outside 7 to
-30 (upper bits included). Every other access completes with OKAY.
+Each access is applied in the first core cycle after the clk_cfg edge that
+launches it, reads and writes alike, and completes with one of these codes:
+
+=======  ===================================================================
+code     access
+=======  ===================================================================
+DECERR   An offset that is not in the table, unaligned offsets included,
+         whatever the strobes. Nothing changes and a read returns 0.
+SLVERR   A write to ID, a write whose strobes are not all set, a write of
+         VAULT_MAP with a value outside 7 to 30 (upper bits included), and
+         every access applied while the core side is in reset or the clock
+         divider is restarting. Nothing changes and a read returns 0.
+OKAY     Every other access.
+=======  ===================================================================
 
 Descriptors
 ===========
@@ -192,6 +210,10 @@ bits   field     content
 57:54  LNG       packet length in flits
 63:58            zero
 =====  ========  ==============================================================
+
+The vault queue stores the 32-byte block mask of the packet and the index of
+its last request in bits 63:58 of its SRAM word, decoded on the way in, so a
+packet read from the SRAM goes straight into the tracker's compares.
 
 Packet buffer
 =============
@@ -212,10 +234,12 @@ Request lane L (bytes 8L to 8L+7 of the block) takes its word from position L
 when the packet is 32-byte aligned and position (L+2) mod 4 when it is 16 bytes
 off, in either bank half, so each lane is a one-hot 4:1 select.
 
-A chunk is freed when its last word has been read for a request, and at most
-two chunks are freed per core cycle. An atomic keeps its chunk, which holds the
-operand, until its write-back has been read out. A dropped packet frees its
-chunks when it is dropped.
+A chunk is freed by the request that reads its last word. A request 16 bytes
+off reads the end of one chunk and the start of the next, so it can free two.
+An atomic keeps its chunk, which holds the operand, until its write-back has
+been read out. The chunks of a dropped packet are freed one core cycle after
+the drop is decided. The free list takes up to six chunks per core cycle, two
+from the request path and four from drops.
 
 Tokens
 ======
@@ -230,29 +254,48 @@ event                                  tokens returned
 a chunk freed, not the packet's last   2
 the last chunk of a packet freed       n - 2(chunks - 1), that is 2 or 3
 the last request of a read issued      1
+the write-back of an atomic issued     2, when its chunk is freed
 a packet dropped                       see `Vault queues and drops`_
 =====================================  =========================================
 
-``tok_count`` carries 0 to 7 tokens per core cycle. Tokens freed in a cycle
-reach ``tok_count`` within 4 core cycles of the buffer read or drop that frees
-them, while the returns average no more than 7 a cycle, which every sequence of
-well-framed packets respects (at most 3 tokens per request, and a drop returns
-the flits it received). Tokens are never lost. A link that breaks the framing
-rules can delay its tokens beyond that bound.
+One request returns at most 4 tokens. That many come from the last request of
+a write 16 bytes off whose payload ends in the first half of a chunk (48, 80
+or 112 bytes), which frees the chunk before it and its own. A drop returns at
+most 10 tokens in one cycle.
 
-After rst_core_n is released the block waits 64 core cycles (DRAIN_CYCLES),
-then advertises 512 tokens, 7 per cycle over 74 cycles. Until the
-advertisement starts, every flit that reaches the parser is discarded,
-uncounted and without a token, because it belongs to a packet sent before the
-reset. See `Resets`_.
+The request path returns the tokens of a request in the cycle after its buffer
+read, and they reach ``tok_count`` two core cycles later, by the time the
+request shows on ``req_*``. The tokens of a drop reach ``tok_count`` two core
+cycles after the drop is decided. ``tok_count`` carries 0 to 7 tokens per core
+cycle, and tokens beyond 7 wait for the next cycle, so tokens reach
+``tok_count`` within 4 core cycles of the buffer read or drop that frees them
+while the returns average no more than 7 a cycle. Every sequence of
+well-framed packets keeps to that average, because a drop returns only the
+flits it received. Tokens are never lost. A link that breaks the framing rules
+can delay its tokens beyond that bound.
+
+After rst_core_n is released the block waits 64 core cycles (DRAIN_CYCLES)
+and then advertises 512 tokens, 7 per cycle over 74 cycles. The parser starts
+to accept flits in the cycle in which the advertisement starts. Until then
+every flit that reaches the parser is discarded, uncounted and without a
+token, because it belongs to a packet sent before the reset. See `Resets`_.
 
 Vault queues and drops
 ======================
 
-Each vault queue holds 64 descriptors in one SRAM. A descriptor holds its place
-from its enqueue until the last request of its packet has been granted. The
-head prefetch reads ahead so that one vault alone can be granted a
-single-request packet in every core cycle.
+Each vault queue holds 64 descriptors in one SRAM. The parser offers every
+descriptor to its vault's queue, which copies it into a staging register beside
+its SRAM and writes it from there one core cycle later, into the SRAM or, when
+there is room, straight into the head prefetch. A queue refuses a descriptor
+while it holds 64, the staged one included, so it never takes a 65th. A
+descriptor holds its place from the cycle it is offered until the last request
+of its packet has been granted.
+
+The head prefetch is a ring of four places. A queue starts an SRAM read
+whenever the packets in the prefetch and the reads in flight number fewer than
+four, so one vault alone can be granted a single-request packet in every core
+cycle. A packet whose descriptor the parser offers in cycle t can be granted
+at the earliest in cycle t+3.
 
 The parser never stalls, because the link cannot be held. A packet that cannot
 be taken is dropped whole. Its chunks are freed, its tokens returned and its
@@ -260,29 +303,35 @@ counter incremented. Each dropped packet is counted once, under the first
 reason found in flit order, and a header that is both malformed and across a
 boundary counts as malformed.
 
-==============  ==============================================================  =============================
-counter         reason                                                          tokens returned
-==============  ==============================================================  =============================
-DROP_MALFORMED  unknown CMD, LNG not as the command table, reserved bits set,   flits received, sop to eop
-                ADDR[3:0] not zero, eop before LNG flits, no eop at LNG flits,
-                flits without sop outside a packet
-DROP_BOUNDARY   ADDR[6:0] + size > 128                                          flits received, sop to eop
-DROP_CUT        packet open when the cut mark arrives, or sop while a packet    LNG of its header, or the
-                is open                                                         flits received if more
-DROP_OVERFLOW   no free chunk when one is needed                                flits received, sop to eop
-DROP_FULL[v]    vault v holds 64 descriptors when the tail arrives              LNG
-==============  ==============================================================  =============================
+==============  ==============================================================  ================================
+counter         reason                                                          tokens returned at the drop
+==============  ==============================================================  ================================
+DROP_MALFORMED  header: unknown CMD, LNG not as the command table, reserved     1 for the header
+                bits set, ADDR[3:0] not zero, eop on the header not matching
+                LNG
+DROP_MALFORMED  body: eop before LNG flits, no eop at LNG flits                 the flits received
+DROP_MALFORMED  flits without sop outside a packet                              1 for the first flit
+DROP_BOUNDARY   ADDR[6:0] + size > 128                                          1 for the header
+DROP_OVERFLOW   no free chunk when one is needed                                the flits received
+DROP_CUT        packet open when the cut mark arrives, or sop while a packet    LNG of its header
+                is open
+DROP_FULL[v]    the queue of vault v refuses the descriptor                     LNG
+==============  ==============================================================  ================================
 
-A packet found malformed before its eop is discarded up to its eop, or up to
-the next sop or cut mark, as one drop. A run of flits without sop outside a
-packet, up to and including its eop, is one malformed drop. A cut packet
-returns the whole of its header's length because the link debited the whole
-packet. A link that keeps its tokens never causes DROP_OVERFLOW, as derived in
-`Sizes and margins`_.
+Every drop but a cut or a queue-full drop leaves the parser discarding the rest
+of the packet. Each discarded flit returns 1 token as it arrives, up to and
+including the eop, or up to the next sop or cut mark, so the packet returns
+exactly the flits that the link sent of it, and it is counted once. A run of
+flits without sop outside a packet is one malformed drop. A cut packet returns
+the whole of its header's length because the link debited the whole packet.
+A queue-full drop is decided one core cycle after the tail arrives. A link that
+keeps its tokens never causes DROP_OVERFLOW, as derived in `Sizes and
+margins`_.
 
 The link may send up to 512 packets to one vault, against 64 places in its
 queue. To avoid queue-full drops, the host must keep no more than 64 packets
-outstanding to any one vault.
+outstanding to any one vault. A packet counts as outstanding from its header
+until its last request, an atomic's write-back included, is on ``req_*``.
 
 Requests
 ========
@@ -306,10 +355,11 @@ req_id      tracker slot for a write and a write-back, line for an atomic read,
 ==========  ======================================================================
 
 Write data lane L of block b is payload word i = 4(b - b0) + L - 2 ADDR[4]
-when 0 <= i < size/8, and zero with its byte enables clear otherwise. A write-
-back carries the new line in its 16 bytes and zero elsewhere. A masked write
-whose mask is zero is still sent, with no byte enabled, so that its credit and
-retire follow the same rule as any write.
+when 0 <= i < size/8, and zero with its byte enables clear otherwise. Bytes
+that a masked write's mask disables still carry their payload on ``req_data``.
+A write-back carries the new line in its 16 bytes and zero elsewhere. A
+masked write whose mask is zero is still sent, with no byte enabled, so that
+its credit and retire follow the same rule as any write.
 
 All requests leave through one output register at a fixed latency from their
 grant, so ``req_*`` shows them in grant order.
@@ -336,8 +386,8 @@ entry, so a read already issued does not hold a later write to its block. The
 order of such a read and write is left to the switch and is free.
 
 Each vault has ``TRACKER_DEPTH`` slots. A write or atomic is granted only with
-a free slot, so a vault with that many writes and atomics in flight waits for
-a retire.
+a free slot, and takes the lowest free one, so a vault with that many writes
+and atomics in flight waits for a retire.
 
 Credits
 =======
@@ -360,36 +410,39 @@ write-back          1            its slot
 
 A credit with ``crd_retire`` set also decrements the owed count of slot
 ``crd_id`` of the vault. A credit that finds its counter at 63 is not counted
-and increments CRD_UNEXPECTED. A retire of a slot that is not in use (or a
-``crd_id`` at or above ``TRACKER_DEPTH``) changes no entry and increments
-CRD_UNEXPECTED, while its credit still counts. One credit increments
-CRD_UNEXPECTED at most once.
+and increments CRD_UNEXPECTED, also when the vault is granted in the same
+cycle. A retire of a slot that is not in use (or a ``crd_id`` at or above
+``TRACKER_DEPTH``) changes no entry and increments CRD_UNEXPECTED, while its
+credit still counts. When such a retire arrives in the cycle in which the slot
+is allocated, the new entry keeps its owed count and the event is counted. One
+credit increments CRD_UNEXPECTED at most once.
 
 Atomics and the line store
 ==========================
 
 The line store holds 64 lines of 16 bytes in two SRAMs of 64 x 64 (low and
-high words). An atomic read is granted only with a free line, and ``req_id``
-names that line. The switch returns the line on ``amo_*`` with its index. The
+high words). An atomic read is granted only with a free line, takes the lowest
+free one, and ``req_id`` names that line. The switch returns the line on
+``amo_*`` with its index. The
 line is written to the store and joins the ready list, in order of return. A
-return for a line that awaits none (free, or already returned) is discarded and
-increments AMO_UNEXPECTED.
+return for a line that awaits none (free, or already returned) is neither
+written to the store nor queued, and increments AMO_UNEXPECTED.
 
 A write-back is granted ahead of every vault head whenever a returned line is
 ready, one per core cycle, oldest return first. Because its credit was reserved
-at the atomic read, it never waits. Its request reads the line and the operand
+at the atomic read, it takes none and never waits, and it does not move the
+round robin. Its request reads the line and the operand
 from the buffer, and the ALU combines them in E5. The line is freed when the
-write-back is granted, and the chunk when its operand has been read. Lines return in any order, and
-several atomics of one vault may wait for lines at once, each with its own
+write-back is granted, and the chunk in the cycle after the write-back's buffer
+read. Lines return in any order, and several atomics of one vault may wait
+for lines at once, each with its own
 line and slot.
-
-Which free slot or line is taken is not specified. A testbench must accept any
-free one and check only that ids are consistent.
 
 Request pipeline
 ================
 
-The request side is a pipeline of five core cycles.
+The request side is a pipeline of five core cycles. A request granted in
+cycle t shows on ``req_*`` in cycle t+5.
 
 =====  ============================================================================
 stage  work
@@ -399,8 +452,9 @@ E1     The arbiter grants one request: a ready write-back if there is one, else 
        a write-back is ready. A head that has not yet started is eligible when
        its hold bit is clear, its vault has a credit (two for an atomic read), a
        free slot for a write or atomic, and a free line for an atomic. A started
-       packet needs only a credit. The granted packet's entry is allocated in
-       the same cycle.
+       packet needs only a credit, and a write's later request waits as
+       described below. The granted packet's entry is allocated in the same
+       cycle.
 E2     The granted vault's request is selected from the copies that every vault
        keeps of its head, by the registered one-hot grant.
 E3     The read addresses of four buffer words go to the SRAMs from registers,
@@ -411,9 +465,20 @@ E5     The ALU forms the new line of a write-back, and the output register drive
 =====  ============================================================================
 
 The select of the granted request has a stage of its own because it would
-otherwise follow the round robin in E1. The chunk link table is read two
-cycles after the grant, so a vault waits two cycles between the requests of
-one write, while other vaults can be granted.
+otherwise follow the round robin in E1. Reads, and the first request after
+the last request of a write, go back to back from one vault.
+
+The requests of one write leave its vault at most once every three core
+cycles, which is a known limit. The chunk link table is read two cycles after
+the grant, in E3, so after a write's request that is not its last, the head
+waits two cycles for the next chunk. A write of 128 bytes therefore takes 10
+core cycles to issue, and other vaults can be granted in the gaps, so the
+output still reaches one request per cycle across vaults. A write of r
+requests holds its vault for 3r - 2 cycles, while the link brings a flit every
+1.13 core cycles. One vault fed only with writes at the link's full rate
+therefore falls behind for writes of 80 and 112 bytes and for writes 16 bytes
+off of 32, 64, 80, 96 and 112 bytes. For example, the three flits of a write of
+32 bytes 16 off arrive in 3.4 core cycles, and its two requests take 4.
 
 The hold bit of each vault is registered one cycle ahead, so the compare and
 the arbiter are not in series. Every tracker entry keeps one match bit per
@@ -423,15 +488,13 @@ in a place, from a compare with the arriving packet. In cycle t the hold bit
 for cycle t+1 is selected by the grant: the match bits of the next packet if
 the head leaves in cycle t, else those of the head. The entry allocated in
 cycle t counts as well, so back-to-back packets of one vault see each other. An
-entry that retires in cycle t still counts, which costs at most one held cycle.
+entry that retires in cycle t still counts, so a packet held by an entry is
+granted at most one cycle later after the entry's last retire than a packet
+that waits for a credit after that credit.
 A packet that reaches the head without having been compared, because it
 arrived in the cycle in which its predecessor left or the queue was empty, is
 held for that first cycle. This happens only when the prefetch has run empty,
 so it costs no throughput.
-
-The vault queue keeps at least four packets in its prefetch and starts SRAM
-reads ahead, counting the reads in flight, so a single vault fed with 32-byte
-reads is granted one packet in every core cycle while it has credits.
 
 Clocks and modes
 ================
@@ -448,7 +511,9 @@ clk_core and clk_cfg are synchronous, and paths between them are timed both
 ways. ``cfg_phase`` is high in the clk_core cycle that ends on a rising edge of
 clk_cfg. clk_lnk is asynchronous to both and crosses only in the link FIFO,
 through Gray pointers. With clk_lnk at the clk_core period the FIFO never
-overflows, because its read side takes one entry in every core cycle.
+overflows, because its read side takes one entry in every core cycle. A flit
+that arrives at a full FIFO is lost and not counted, which legal clocks cannot
+cause.
 
 The modes are func and shift. In shift, ``scan_mode`` and ``scan_en`` are
 high, every clock runs at 10 ns, and the divider's clock mux passes clk_core to
@@ -464,22 +529,34 @@ takes the synchronizer output as a synchronous reset. Assertion and release
 are therefore both synchronous to the domain, and logic that must keep its
 state through another domain's reset never sees an asynchronous edge. A reset
 takes effect two cycles of its domain after the pin falls and ends two cycles
-after it rises, and the domain's clock must run meanwhile.
+after it rises. rst_core_n and rst_cfg_n must each be held for at least 8 core
+cycles with clk_core running, and rst_lnk_n for at least 3 clk_lnk cycles with
+clk_lnk running. Storage that is always written before it is read (the FIFO
+entries and the chunk link table) has no reset.
 
-==========================  ===========================  =============================================
-reset                       synchronized in              resets
-==========================  ===========================  =============================================
-rst_core_n                  clk_core, clk_lnk, clk_cfg   all clk_core logic, the flit port registers
-                                                         and the FIFO write side, token state, credit
-                                                         counters, map and counters, and through the
-                                                         clk_cfg copy the AXI4-Lite handshake
-rst_lnk_n                   clk_lnk                      the cut flag of the write-side framing only
-rst_cfg_n                   clk_cfg                      the AXI4-Lite handshake state only
-rst_core_n and rst_cfg_n    clk_core                     the clock divider and ``cfg_phase``, only
-both asserted                                            while both are asserted
-==========================  ===========================  =============================================
+================  ========  ==========================  ========================================
+synchronizer      clock     samples                     resets
+================  ========  ==========================  ========================================
+u_rst_core        clk_core  rst_core_n                  all clk_core logic: queues, tracker,
+                                                        lines, credit counters, chunks, token
+                                                        state, ``VAULT_MAP`` and the counters
+u_rst_lnk_core    clk_lnk   rst_core_n                  the flit port registers and the FIFO
+                                                        write side
+u_rst_lnk         clk_lnk   rst_lnk_n                   the cut flag only
+u_rst_cfg         clk_cfg   rst_cfg_n and the           the AXI4-Lite handshake
+                            divider's restart hold
+u_rst_cfg_core    clk_cfg   rst_core_n and the          the AXI4-Lite handshake
+                            divider's restart hold
+u_rst_div_cfg     clk_core  rst_cfg_n                   with u_rst_core, the clock divider and
+                                                        ``cfg_phase``, only while both are
+                                                        asserted
+================  ========  ==========================  ========================================
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
+handshake is held in reset while either clk_cfg synchronizer is asserted, while
+the clk_core copy of rst_core_n is asserted, and for 8 core cycles after the
+clock divider restarts, because the registers behind the port are clk_core
+registers.
 
 rst_core_n alone
 ----------------
@@ -497,9 +574,9 @@ reaches the parser, then advertises its 512 tokens. Flits already in the link's
 forwarded path when the reset was asserted are therefore lost without adding to
 the pool. A flit sent against an advertised token always reaches the parser
 after the discard has ended. The switch then advertises its credits. A credit
-or line return in the first cycle after release is handled as at any other
-time: a credit counts, and a line return, for which no line can be waiting,
-increments AMO_UNEXPECTED.
+or line return in the first cycle after the reset ends is handled as at any
+other time. A credit counts, and a line return, for which no line can be
+waiting, increments AMO_UNEXPECTED.
 
 rst_lnk_n alone
 ---------------
@@ -526,9 +603,32 @@ rst_cfg_n alone
 
 The AXI4-Lite handshake state is reset. ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` are low and no response is started, and a response pending at
-the assertion is abandoned. A write whose address and data were both accepted
-before the assertion is applied. The map and the counters keep their values,
-and clk_cfg and ``cfg_phase`` keep running.
+the assertion is abandoned. An access that was accepted but not answered may
+or may not have been applied. The map and the counters keep their values, and
+clk_cfg and ``cfg_phase`` keep running.
+
+rst_core_n and rst_cfg_n together
+---------------------------------
+
+The clock divider is reset only while both resets are asserted. Its reset
+combines the clk_core synchronizers of the two pins (u_rst_core and
+u_rst_div_cfg), so no synchronizer samples two raw inputs. At power-up both pins must be asserted together for at
+least 8 core cycles, because the divider and ``cfg_phase`` start only from this
+joint reset. They may be released in any order, or in the same cycle.
+
+``cfg_phase`` goes low as soon as the joint reset takes effect. The divider
+runs on for 6 more core cycles, so that the AXI4-Lite registers see their own
+reset before clk_cfg stops, and clk_cfg then stays low. It stops about 9 core
+cycles after the later of the two pins falls. A joint reset shorter than that
+leaves the divider running.
+
+When the divider leaves reset it raises a restart flag for 8 core cycles. The
+clk_cfg synchronizers sample their reset pin together with a clk_core copy of
+this flag, which changes only between clk_cfg edges, so they assert for a few
+clk_cfg edges after every restart, although clk_cfg stood still during the
+reset. When both pins rise in the same cycle, the first clk_cfg edge comes 4
+core cycles later, and the AXI4-Lite outputs are known and low from that edge.
+``axi_arready`` is first offered 17 core cycles after the release.
 
 Sizes and margins
 =================
@@ -570,6 +670,29 @@ flit. The goal of one request per core cycle is therefore measured on a
 read-heavy mix at the link's full rate, and the input side separately with
 clk_lnk at the clk_core period, at one flit per core cycle.
 
+Tracker depth
+-------------
+
+Each tracker entry holds its region, block mask, owed count and one match bit
+per prefetch place, and is compared on every cycle, so the tracker grows with
+16 x ``TRACKER_DEPTH`` entries. The first synthesis of the whole block (run
+record "First synthesis and the tracker depth") gave these cell counts:
+
+==============  ============  ====================
+TRACKER_DEPTH   cells         registers
+==============  ============  ====================
+16              111,525       24,343
+12              102,042       22,167
+8               89,743        19,846
+6               83,348        18,726
+==============  ============  ====================
+
+Each entry per vault costs about 2,700 cells. At the planned depth of 16 the
+block is 36% above its planned 82,000 cells and beyond the 110,000 cells that
+one sign-off run can take. Depth 6, the bottom of the accepted range, comes
+nearest the plan and is the default. A vault with 6 writes and atomics in
+flight waits for a retire, which the throughput target allows for.
+
 Outline
 -------
 
@@ -578,16 +701,20 @@ item                                                   area (um2)
 =====================================================  ============
 8 x fakeregfile_128x64, 8.36 x 33.6 um                 2,247
 18 x fakeregfile_64x64, 8.36 x 28.0 um                 4,213
-standard cells, synthesized (82,000 cells)             about 10,250
-standard cells, routed (+20% scan, buffering, hold)    about 12,300
-cells and macros                                       about 18,760
-core at 62% utilization                                about 30,260
+standard cells, first synthesis at depth 6             11,640
+standard cells, routed (+20% scan, buffering, hold)    about 13,970
+cells and macros                                       about 20,430
+core at 62% utilization                                about 32,950
 =====================================================  ============
 
-A 2:1 rectangle of 30,260 um2 is 246 x 123 um. Utilization is measured on the
+A 2:1 rectangle of 32,950 um2 is about 257 x 128 um. The plan's estimate of
+82,000 cells gave 246 x 123 um, and the first placement on that estimate's die
+reached 67%. The die was widened so that the first placement of the full
+design placed at 60.5% on a core of 261.36 x 128.52 um, with 13,870 um2 of
+cells (run record "First placement at 709 ps"). Utilization is measured on the
 routed design as standard cells (fill and decap cells aside) plus macros over
-the core area. The cell figures are estimates until the first placed run sets
-the outline, which is then locked at RTL freeze.
+the core area. The outline is kept in the floorplan settings of the flow and is
+locked at RTL freeze.
 
 Timing budgets
 --------------
@@ -602,10 +729,13 @@ estimates.
 =============================  ============================================================
 path                           budget
 =============================  ============================================================
-tracker loop, E1               about 650 ps for the hold-bit select, 16-way round robin and
-                               slot enables; the compare (about 823 ps with them in series)
-                               is moved a cycle ahead, because skew cannot shorten a loop
-                               that starts and ends in the same registers
+tracker loop, E1               about 650 ps for the hold-bit select from registered match
+                               bits, the 16-way round robin and the slot enables. The
+                               compare (about 823 ps with them in series) is done as each
+                               entry or packet arrives, because skew cannot shorten a loop
+                               that starts and ends in the same registers.
+granted request select, E2     a full cycle for the 16-way select of the granted head copy,
+                               which follows the registered one-hot grant
 packet buffer read, E3 to E4   687.7 ps + 80 ps early SRAM clock - 240 ps access (218 ps
                                + 10% derate) = about 528 ps for the macro-to-band wires, the
                                one-hot 4:1 select, alignment and setup (estimate)
@@ -628,16 +758,16 @@ clk_cfg insertion              T_core - 100 ps (divider clocked early) + about 7
 Hold-buffer budget
 ------------------
 
-Hold buffers must stay under 7% of the standard-cell area. At the estimate that
-is about 720 um2 of the synthesized area, or about 860 um2 of the routed area,
-that is about 9,900 to 11,800 BUFx2 (0.0729 um2 each). The SRAM inputs are the
+Hold buffers must stay under 7% of the standard-cell area. At the first
+synthesis that is about 815 um2 of the synthesized area, or about 980 um2 of
+the routed area, that is about 11,200 to 13,400 BUFx2 (0.0729 um2 each). The SRAM inputs are the
 largest group of short paths: 8 x 80 and 18 x 78 timed inputs, about 2,040
 (the bit write masks are tied high in the wrappers). Against a hold time of 50
 ps plus 8 ps uncertainty and about 31 ps of clock-to-output, each would need
-about three buffers, about 6,100 BUFx2 or 60% of the budget. The rclk and wclk
-pins of all 26 SRAMs are therefore clocked about 80 ps early, which turns that
-deficit into a margin of about 50 ps at FF, and the write and address paths are
-timed with the loss (see above). The per-group offsets are in the skew
+about three buffers, about 6,100 BUFx2 or half of the budget. The rclk and wclk
+pins of all 26 SRAMs are therefore clocked 80 ps early, which turns that
+deficit into a margin of about 50 ps at FF, and the write and address paths are timed with the
+loss (see above). The per-group offsets are in the skew
 schedule, and no offset is put on a port register.
 
 Model checks of the ordering protocol
