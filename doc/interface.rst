@@ -67,10 +67,13 @@ port has no backpressure. The link must keep to these rules:
   least 3 clk_lnk cycles with clk_lnk running, starts with a sop after the
   release, and never sends the rest of a packet that the reset cut.
 
-``tok_count`` is 0 while rst_core_n is asserted and for 64 core cycles after
-the block leaves reset. It then carries 7 tokens in each of 73 cycles and 1 in
-the 74th, 512 in all, and from then on the tokens of freed space, within 4
-core cycles of the buffer read or drop that frees them.
+``tok_count`` is 0 while rst_core_n is asserted and up to the 67th rising edge
+of clk_core at which the pin is high (2 cycles of synchronizer, 64 of drain
+wait and 1 of register). From that edge it carries 7 tokens in each of 73
+cycles and 1 in the 74th, 512 in all, and from then on the tokens of freed
+space, within 4 core cycles of the buffer read or drop that frees them. A flit
+is accepted from the cycle before the first token, and every flit before it is
+discarded without a token.
 
 Request interface
 =================
@@ -125,8 +128,10 @@ The switch must keep to these rules:
   request that depends on an earlier write or atomic of the same block before
   that write's last credit has returned.
 
-The host must keep no more than 64 packets outstanding to any one vault, and
-may change ``VAULT_MAP`` only while no packet is in flight.
+The host must keep no more than 64 packets outstanding to any one vault,
+counting each packet from its header until its last request, an atomic's
+write-back included, is on ``req_*``. It may change ``VAULT_MAP`` only while no
+packet is in flight.
 
 Configuration interface
 =======================
@@ -157,12 +162,21 @@ cfg_phase             out  1     clk_core  355 ps  high in the clk_core cycle th
 
 clk_cfg is made inside the block by dividing clk_core by two, so the master is
 clocked by clk_core and uses ``cfg_phase`` to find the clk_cfg edges. The port
-follows AXI4-Lite. The ready signals may be high for single cycles, and the
-master must hold valid and its payload until the handshake. The block handles
-one write and one read at a time. Write address and write data can arrive in
-either order. When a write and a read are both ready, the write is taken
-first, so a read of the register being written returns the new value. A
-write takes effect before its response is given.
+follows AXI4-Lite, and the master must hold valid and its payload until the
+handshake. The block sees the valid inputs only through their port registers,
+so each of ``axi_awready``, ``axi_wready`` and ``axi_arready`` is high for one
+clk_cfg cycle at a time and at most in every other cycle. Write address and
+write data can arrive in either order. The block handles one write and one
+read at a time. When a write and a read are both ready, the write is taken
+first, so a read of the register being written returns the new value.
+
+An access is applied in the first core cycle after the clk_cfg edge at which
+its last handshake completes (``cfg_phase`` low), and ``axi_bvalid`` or
+``axi_rvalid`` rises at the second clk_cfg edge after that handshake. A write
+takes effect before its response is given. The response codes are given in the
+specification's register section. In a zero-delay simulation clk_cfg rises a
+delta cycle after clk_core, so a testbench must change the ``axi_*`` inputs
+away from the clk_cfg edges.
 
 Clocks, resets and scan
 =======================
@@ -182,38 +196,53 @@ scan_out    out  16    scan chain outputs, 0 until the chains are stitched
 Each reset pin may be asserted at any time. It is taken by two flops in every
 clock domain that uses it, so a reset takes effect two cycles after the pin
 falls and ends at the second rising edge of the domain's clock at which the
-pin is high. Each reset must be held for at least 3 cycles of every domain
-that uses it, with those clocks running: 3 clk_cfg cycles (4.3 ns) for
-rst_core_n and rst_cfg_n, and 3 clk_lnk cycles for rst_lnk_n.
+pin is high. rst_core_n and rst_cfg_n must each be held for at least 8 core
+cycles (5.7 ns) with clk_core running, and rst_lnk_n for at least 3 clk_lnk
+cycles with clk_lnk running. At power-up rst_core_n and rst_cfg_n must be
+asserted together for at least 8 core cycles, because the clock divider and
+``cfg_phase`` start only from their joint reset. They may be released in any
+order, or in the same cycle.
 
 Port behaviour in reset
 -----------------------
 
 No port accepts a transfer while the logic behind it is in reset. A transfer
-sampled at the first edge after the reset ends is taken.
+sampled at the first or second rising edge at which the pin is high is
+ignored, and one sampled at the third is taken.
 
 =============  ======================================  ======================================  =======================
 port           during rst_core_n                       first cycles after rst_core_n           during rst_lnk_n or
                                                                                                rst_cfg_n alone
 =============  ======================================  ======================================  =======================
-lnk_*          ignored                                 discarded for 64 core cycles            taken as usual
+lnk_*          ignored                                 discarded until the cycle before the    taken as usual
+                                                       first token
 tok_count      0                                       0, then the advertisement               as usual
 req_*          0                                       0 until credits arrive                  as usual
-crd_*          ignored                                 taken; a retire finds no slot in use    taken as usual
-                                                       and counts as unexpected
-amo_*          ignored                                 taken; no line awaits one, so it        taken as usual
+crd_*          ignored                                 taken, and a retire finds no slot in    taken as usual
+                                                       use and counts as unexpected
+amo_*          ignored                                 taken, and as no line awaits one, it    taken as usual
                                                        counts as unexpected
 axi_*          not ready, no response                  not ready until the clk_cfg copy of     not ready during
                                                        the reset ends                          rst_cfg_n
-cfg_phase      runs on (stops only while rst_cfg_n     runs on                                 runs on
-               is asserted too)
+cfg_phase      runs on                                 runs on                                 runs on
 =============  ======================================  ======================================  =======================
 
 A write accepted on AXI while rst_core_n alone is asserted cannot happen,
 because the port is not ready. A master that holds its write through the reset
-has it accepted afterwards, and it lands on the reset values. A write whose
-response has not been given when rst_cfg_n takes effect may or may not have
-been applied, and its response is lost.
+has it accepted afterwards, and it lands on the reset values. An access that
+was accepted before a reset took effect and is applied while the core side is
+in reset completes with SLVERR. A write whose response has not been given when
+rst_cfg_n takes effect may or may not have been applied, and its response is
+lost.
+
+When rst_core_n and rst_cfg_n are asserted together, ``cfg_phase`` goes low as
+soon as the joint reset takes effect, and clk_cfg runs on for about 9 core
+cycles after the later pin falls, so that the AXI4-Lite port is reset before
+clk_cfg stops. The AXI4-Lite outputs are then low. When both pins rise in the
+same cycle, the first clk_cfg edge comes 4 core cycles later, and
+``axi_arready`` is first offered 17 core cycles after the release. After every
+joint reset the port stays not ready for at least 8 core cycles after the
+reset ends.
 
 Where requests meet
 ===================
@@ -233,25 +262,32 @@ two reads of one block                      sent in queue order, order of servic
 two atomics of one block, one link          the second atomic read waits for the credit of the first
                                             write-back
 two atomics of one block, two links         the switch serves them one after the other through its lock
-two atomics of one vault on other blocks    both may be in flight, each with its own line and slot; their
-                                            lines may return in any order
-a write-back and a waiting head             the write-back is granted first
-a credit and a line return in one cycle     both are taken; they touch different state, also when they
-                                            belong to the same atomic read
+two atomics of one vault on other blocks    both may be in flight, each with its own line and slot, and
+                                            their lines may return in any order
+a write-back and a waiting head             the write-back is granted first, and the round robin among the
+                                            heads does not move
+a credit and a line return in one cycle     both are taken, because they touch different state, also when
+                                            they belong to the same atomic read
 a retire of a slot that is not in use       the credit counts, no entry changes, CRD_UNEXPECTED counts 1
-a credit that finds its counter at 63       the credit is lost, CRD_UNEXPECTED counts 1
-a credit or line return in the first        as in the two lines above and for an unexpected line, because
-cycle after rst_core_n                      nothing issued before the reset is awaited
+a credit that finds its counter at 63       the credit is lost and CRD_UNEXPECTED counts 1, also when the
+                                            vault is granted in the same cycle
+a retire of a free slot in the cycle in     the new entry keeps its owed count and CRD_UNEXPECTED counts 1
+which that slot is allocated
+a credit or line return in the first        the credit counts, a retire and a line return count as
+cycle after rst_core_n                      unexpected, because nothing issued before the reset is awaited
 a line return for a line that awaits none   discarded, AMO_UNEXPECTED counts 1
 a counter clear and an event in one cycle   the counter reads 1
 events in consecutive core cycles           each one counts
 a write and a read of one register          the write is taken first
-a ``VAULT_MAP`` write and a header in one   the header takes the old or the new map; the order is free
+a ``VAULT_MAP`` write and a header in one   the header takes the old or the new map, and the order is free
 cycle
-a tail for a queue that frees a place in    the packet is kept or dropped as full; the order is free
-the same cycle
+a descriptor for a full queue that frees a  the packet is dropped as full, because the queue's full flag
+place in the same cycle                     shows a freed place only from the next cycle
 an AXI write during rst_core_n or           not accepted until the reset ends
 rst_cfg_n
+an AXI access accepted before a reset and   SLVERR, and nothing changes
+applied while the core side is in reset
 flits across rst_lnk_n                      the packet open at the cut is dropped as cut and its tokens
-                                            returned; a header in the first cycle after the release is taken
+                                            returned with the next flit, and a header in the first clk_lnk
+                                            cycle after the release is taken
 ==========================================  ==================================================================
