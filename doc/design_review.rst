@@ -5,9 +5,11 @@ Design review
 The plan was reviewed twice against the requirements, by working concrete
 cases through it and recomputing its budgets. Each finding below has a failing
 case that was shown on the plan, its severity, the fix now in the design, and
-the test or run that covers it. Testbench runs are named by their plusarg
-(``+test=NAME``). The ordering models are the runs of ``make -C formal``
-described in the specification's model checks.
+the test or run that covers it. Faults in the plan that later work found, and
+that changed the architecture, are listed in the same form. Testbench runs are
+named by their plusarg (``+test=NAME``). The ordering models are the runs of
+``make model`` described in the specification's model checks. The project's
+own checks are named by their make targets, and run records by their titles.
 
 First review
 ============
@@ -75,27 +77,27 @@ First review
      - The tracker loop (about 823 ps of compare, round robin and allocation) could not close against about 680 ps, and skew cannot shorten a loop.
      - high
      - Hold bits registered one cycle ahead and selected by the grant, with the entry allocated in the same cycle. E1 is a bit select, the round robin and the slot enables.
-     - ``+test=ordering``: a write and a read of its block in consecutive cycles held, an independent one not. The ``pipeline`` model and the placed timing report of the E1 paths
+     - ``+test=ordering``: a write and a read of its block in consecutive cycles held, an independent one not. The ``pipeline`` and ``pipeline_no_same_cycle`` model runs. The E1 paths in the run record "First placement at 709 ps" (see L2)
    * - R12
      - clk_cfg could not reach 450 ps from a balanced divider: 600 to 650 ps.
      - medium
      - Insertion delays are maxima, the divider flop is clocked 100 ps early and listed in the skew schedule, and the clk_core tree is built well under 380 ps.
-     - the insertion delay and skew check after the clock tree, on the routed design
+     - ``make check-clock-tree`` on the routed design at SS and FF
    * - R13
      - An outline sized for the synthesized netlist (232 x 116 um) gave 65 to 71% after scan, buffering and hold.
      - medium
      - The outline is sized from the routed area, about 246 x 123 um at the estimate, and utilization is measured on the routed design.
-     - the floorplan check on the routed design
+     - ``make check-floorplan-routed``. The run record "First placement at 709 ps" (see L7)
    * - R14
      - SRAM write inputs alone needed about 7.5% of cell area in hold buffers.
      - medium
      - rclk and wclk of all SRAMs are clocked about 80 ps early, and the write and address paths are timed with the loss.
-     - the hold-buffer share check at FF after routing
+     - ``make check-hold-buffers`` on the routed design
    * - R15
      - An aligned and an offset request take lane 0 from banks 0, 4, 2 or 6, across four macro pairs.
      - medium
      - One-hot 4:1 select per bit in the request band, selects registered ahead of the SRAM read.
-     - ``+test=basic``: both alignments from every chunk parity. The placed timing report of the read path
+     - ``+test=basic``: every size at both 16-byte alignments. ``+test=mix`` with the buffer filled to 248 of its 256 chunks. The buffer read path group in the run record "First placement at 709 ps"
 
 Second review
 =============
@@ -120,7 +122,7 @@ All five cases held for the plan as first fixed.
      - An asynchronous reset assertion reached synchronous logic that must keep its state through another domain's reset.
      - medium
      - Reset synchronizers are two plain flops that sample the raw reset, so assertion is synchronous as well as release.
-     - ``+test=resets``: each reset alone in mid-traffic. The four-state reset simulation, in which no control output is unknown after any reset
+     - ``+test=resets``: each reset alone in mid-traffic. ``make check-reset-x``, in which no control output is unknown after any reset, on the RTL and the netlist
    * - S3
      - Packets in flight across rst_core_n alone added their tokens to the new pool and overflowed the buffer.
      - high
@@ -136,3 +138,51 @@ All five cases held for the plan as first fixed.
      - medium
      - The prefetch holds four packets and starts SRAM reads ahead, counting those in flight.
      - ``+test=single_vault`` (single_vault_req_per_kcycle)
+
+Later changes
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - At the planned tracker depth of 16 the first synthesis gave 111,525 cells, 36% above the planned 82,000 and beyond the 110,000 cells that one sign-off run can take.
+     - high
+     - ``TRACKER_DEPTH`` is 6, the bottom of the accepted range, which gave 83,348 cells. The derivation is in the specification's sizes.
+     - The run record "First synthesis and the tracker depth". ``+test=ordering``: 6 writes of 128 bytes in flight to one vault with no stall, and a seventh held until a retire
+   * - L2
+     - At the first placement the hold bit missed by 89 ps. The plan's registered hold bits still compared the head and the next packet, read out of the prefetch, with every live entry in one cycle.
+     - high
+     - Each tracker entry keeps one match bit per prefetch place, set when the entry is allocated or a packet arrives, and the queue keeps the overlaps among its prefetched packets for the entry allocated in the same cycle. The hold bit is a select of registered bits, under the same hold rule.
+     - The run record "First placement at 709 ps". ``+test=ordering``: full trackers in eight vaults and dependent packets in every prefetch place. The ``pipeline``, ``pipeline_no_same_cycle`` and ``pipeline_uncompared_granted`` model runs
+   * - L3
+     - At the first placement the select of the granted head's fields into the request path missed by 88 ps, because the 16-way select followed the round robin and the write-back priority in E1.
+     - high
+     - The request pipeline has five stages. Every vault copies its head request into registers, and E2 selects the granted vault's copy by the registered grant. A request shows on ``req_*`` five cycles after its grant.
+     - The run record "First placement at 709 ps". ``+test=basic`` and ``+test=mix`` check every request against the reference model. ``+test=single_vault``: one vault of 32-byte reads granted in every cycle of its window
+   * - L4
+     - With the link table read two cycles after the grant (L3), the requests of one write leave its vault at most once every three core cycles. One vault fed only with writes of 32 bytes 16 off at the link's full rate gets a packet every 3.4 core cycles and issues one every 4.
+     - medium
+     - None, kept as a known limit. Only a vault fed with writes that split into several requests is slowed, the output across vaults still reaches one request per cycle, reads go back to back, and the host's limit of 64 packets per vault keeps a slowed queue from dropping.
+     - ``+test=ordering``: the gaps of an independent stream in one vault, three cycles inside a write and one otherwise. ``+test=workload``
+   * - L5
+     - clk_cfg stands still while rst_core_n and rst_cfg_n are both asserted. After a joint release at power-up the clk_cfg reset synchronizers had never sampled a reset, so the AXI4-Lite handshake was unknown in a four-state simulation, and a joint reset in mid-run could stop clk_cfg before its registers saw the reset, with the ready signals left high.
+     - high
+     - The divider runs on for 6 core cycles into a joint reset. The clk_cfg synchronizers sample their pin together with the divider's restart hold, and rst_cfg_n has its own clk_core synchronizer (u_rst_div_cfg) for the divider. Any release order is allowed.
+     - ``+test=resets``: joint resets released in either order and in the same cycle, with AXI4-Lite checked after each. ``make check-reset-x``: a joint reset at power-up and another in mid-run, released with rst_cfg_n first, on the RTL and the netlist
+   * - L6
+     - The parser's descriptor register drove the write data of all sixteen queue SRAMs, 1,024 loads on a path that loses the early SRAM clock, and the queue-full decision looped from the queues through the parser.
+     - medium
+     - Each queue copies the offered descriptor into a staging register beside its SRAM and refuses it by its own full flag, which counts the staged descriptor. A packet can be granted three cycles after the parser offers it.
+     - ``+test=drops``: every queue filled to 64 and offered one more. ``+test=single_vault``
+   * - L7
+     - The die of the area estimate, 249.5 x 124.7 um, placed at 67% against the 62% target.
+     - medium
+     - The outline is set from the first synthesis and widened until the full design placed at 60.5% on a core of 261.36 x 128.52 um.
+     - The run record "First placement at 709 ps". ``make check-floorplan-routed``
