@@ -3,8 +3,9 @@ Chip integration of the VRU
 ===========================
 
 The base die carries four Palmarosa-VRU blocks, one per link, each a hard
-macro of about 246 x 123 um (the exact outline is in the LEF) with its wide
-interfaces on the north edge, facing the link layer and the vault switch. This
+macro with its wide interfaces on the north edge, facing the link layer and
+the vault switch. The outline is in the LEF. The first placement used a die
+of 265.68 x 132.84 um (run record "First placement at 709 ps"). This
 note gives what the chip needs to place, clock, reset and time the block. The
 ports are specified in the interface specification.
 
@@ -47,20 +48,27 @@ synchronized reset nor a particular release order from the chip.
 
 * rst_core_n must be shared by the block, the vault switch's port for this
   link and the link layer's transmit side, because the block's token and
-  credit state starts from zero with theirs. Hold it for at least 3 clk_cfg
-  cycles (4.3 ns) with clk_core running.
+  credit state starts from zero with theirs. Hold it for at least 8 core
+  cycles (5.7 ns) with clk_core running.
 * rst_lnk_n is the reset of the link's forwarded-clock domain. It may be
   asserted alone at any time, for at least 3 clk_lnk cycles with clk_lnk
   running.
-* rst_cfg_n resets the AXI4-Lite handshake only. Assert it together with
-  rst_core_n at power-up, because the clock divider and ``cfg_phase`` start
-  only from the reset of both.
+* rst_cfg_n resets the AXI4-Lite handshake only. Hold it for at least 8 core
+  cycles with clk_core running.
 
-At power-up, assert rst_core_n and rst_cfg_n with clk_core running, and
-release them in either order. The block then waits 64 core cycles before it
-advertises its 512 tokens to the link, and the switch advertises its credits.
-After the release of rst_core_n alone, the same holds. A reset of one domain
-alone leaves the others running, as the specification describes.
+At power-up, assert rst_core_n and rst_cfg_n together for at least 8 core
+cycles with clk_core running, because the clock divider and ``cfg_phase``
+start only from the reset of both. They may be released in any order, or in
+the same cycle. The block then waits 64 core cycles before it advertises its
+512 tokens to the link, and the switch advertises its credits. After the
+release of rst_core_n alone, the same holds. A reset of one domain alone
+leaves the others running, as the specification describes.
+
+While both resets are asserted clk_cfg stops and ``cfg_phase`` is low, so the
+configuration master must not expect clk_cfg edges then. When both are
+released in the same cycle, ``cfg_phase`` marks the first clk_cfg edge 4 core
+cycles later, and ``axi_arready`` is first offered 17 core cycles after the
+release.
 
 Pin order
 =========
