@@ -71,19 +71,29 @@ set_output_delay {*}$cfg_clock -min 0 $axi_outputs
 
 # scan ports; scan_en and scan_mode are free in the flow's own mode, so shift paths get repaired too.
 # The test access drives scan_en and scan_mode from registers at the pins, so they arrive with the edge.
-set_input_delay {*}$core_clock -max 355 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+# Chain 15 holds the clk_lnk flops and is timed on clk_lnk, the others on clk_core.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
+  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] \
+  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_clock -max 355 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 355 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$lnk_clock -max 355 [get_ports {scan_in[15]}]
+set_input_delay {*}$lnk_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$lnk_clock -max 355 [get_ports {scan_out[15]}]
+set_output_delay {*}$lnk_clock -min 0 [get_ports {scan_out[15]}]
 set_input_delay {*}$core_clock 0 [get_ports {scan_en scan_mode}]
-set_output_delay {*}$core_clock -max 355 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
 # asynchronous resets
 set reset_ports [get_ports {rst_core_n rst_cfg_n rst_lnk_n}]
-set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
-set_input_delay {*}$cfg_clock 0 [get_ports rst_cfg_n]
-set_input_delay {*}$lnk_clock 0 [get_ports rst_lnk_n]
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_cfg 0 [get_ports rst_cfg_n]
+set_input_delay -clock clk_lnk 0 [get_ports rst_lnk_n]
 # each reset meets a two-flop synchronizer in every domain that it resets, so only a bound of one
-# clk_core period applies, from the pin and without the latency of the synchronizer's clock
+# clk_core period applies, from the pin and without the latency of the synchronizer's clock; the
+# resets' input delays therefore count from the clock source, not from the registers' mean arrival
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 # the synchronizers' first stage may go metastable, so the resets have no hold check
 set_false_path -hold -from $reset_ports
