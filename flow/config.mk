@@ -23,8 +23,8 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # floorplan: 2:1 die; the core is 2.16 um (eight rows) inside it, so that its corner lies on the
 # rows, the sites and the M4 and M5 tracks at once
-export DIE_AREA = 0 0 265.68 132.84
-export CORE_AREA = 2.16 2.16 263.52 130.68
+export DIE_AREA = 0 0 274.86 137.43
+export CORE_AREA = 2.16 2.16 272.70 135.27
 export FOOTPRINT_TCL = $(VRU_FLOW)/pins.tcl
 export VRU_PIN_ORDER = $(VRU_FLOW)/pin_order.txt
 export POST_FLOORPLAN_TCL = $(VRU_FLOW)/scan_swap.tcl
@@ -43,12 +43,17 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VRU_FLOW)/scan_stitch.tcl
 export VRU_SCAN_CHAINS = 16
+export VRU_LINK_SCAN_CHAINS = 1
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
 
 # clock tree
+# the tree is built of LVT buffers, like the chains that hang the SRAMs at their offsets, so that both
+# change alike between corners; no wide-wire rule, so that both are priced alike before routing
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export PRE_CTS_TCL = $(VRU_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(VRU_FLOW)/cts_post.tcl
 export VRU_SKEW_SCHEDULE = $(VRU_FLOW)/skew_schedule.csv
@@ -58,3 +63,4 @@ export SETUP_SLACK_MARGIN = 0
 
 # reports
 export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(VRU_FLOW)/final_report_pre.tcl

@@ -47,7 +47,7 @@ set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $unit}]
 set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2.0 / $unit}]
 
 # a chain of buffers from the clock pin to the group: the first beside the pin, the last beside the
-# group, none more than 40 um from the one before; the last drives the group's own leaf net
+# group, none more than 60 um from the one before; the last drives the group's own leaf net
 proc build_chain {name pins stages from_x from_y to_x to_y} {
   set loads [lmap iterm $pins {sta_pin $iterm}]
   set chain {}
@@ -55,7 +55,7 @@ proc build_chain {name pins stages from_x from_y to_x to_y} {
     set share [expr {$stages > 1 ? double($stage - 1) / ($stages - 1) : 1.0}]
     set x [expr {$from_x + $share * ($to_x - $from_x)}]
     set y [expr {$from_y + $share * ($to_y - $from_y)}]
-    set master [expr {$stage == $stages ? "BUFx16f_ASAP7_75t_SL" : "BUFx6f_ASAP7_75t_SL"}]
+    set master [expr {$stage == $stages ? "BUFx16f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
     set buffer [insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] \
       -buffer_name skew_${name}_$stage -net_name skew_${name}_clk]
     lappend chain [get_full_name $buffer]
@@ -77,7 +77,7 @@ foreach group $::vru_skew_groups {
     $iterm connect $root
   }
   set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
-  set stages [expr {max(1, int(ceil($distance / 40.0)) + 1)}]
+  set stages [expr {max(1, int(ceil($distance / 60.0)) + 1)}]
   set chain [build_chain $name $pins $stages $root_x $root_y $x $y]
   set earliest [group_arrival $pins]
   lappend groups [dict create name $name pins $pins offset $offset x $x y $y distance $distance \
@@ -101,7 +101,7 @@ set delay_stages 0
 set delay_buffers {}
 while {$core_mean < $needed - 10.0 && $delay_stages < 12} {
   incr delay_stages
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $tree_roots -location [list $root_x [expr {$root_y + 2.0}]] \
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $tree_roots -location [list $root_x [expr {$root_y + 2.0}]] \
     -buffer_name clk_core_delay_$delay_stages -net_name clk_core_delay]
   lappend delay_buffers [get_full_name $buffer]
   set tree_roots [get_pins [get_full_name $buffer]/A]
@@ -115,10 +115,11 @@ utl::info FLW 950 [format "clk_core registers: mean arrival %.1f ps at the slow 
   $core_mean $delay_stages $needed]
 
 # then each chain gets as many stages as its target asks for, and the last buffer's cell trims it
-set last_masters {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
-                  BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L \
-                  BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L \
-                  BUFx2_ASAP7_75t_R}
+# the chains use the tree's own LVT cells, so that their delay moves with the tree's from corner to
+# corner and an offset set at the slow corner holds in proportion at the fast one
+set last_masters {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                  BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L \
+                  BUFx2_ASAP7_75t_L}
 foreach group $groups {
   dict with group {}
   set target [expr {$core_mean + $offset}]
@@ -126,7 +127,7 @@ foreach group $groups {
   for {set round 0} {$round < 3} {incr round} {
     set arrival [group_arrival $pins]
     set step [expr {($arrival - $start) / max(1, $stages - 1)}]
-    set wanted [expr {max(int(ceil($distance / 40.0)) + 1, $stages + int(round(($target - $arrival) / $step)))}]
+    set wanted [expr {max(int(ceil($distance / 60.0)) + 1, $stages + int(round(($target - $arrival) / $step)))}]
     if {$wanted == $stages} {
       break
     }

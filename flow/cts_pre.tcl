@@ -68,5 +68,15 @@ foreach inst $cells {
   incr offset [[$inst getMaster] getWidth]
 }
 set_dont_touch [get_nets [string map {\\ {}} [[[$mux findITerm B1] getNet] getName]]]
+
+# every cell of that path is a strong SLVT cell, since each picosecond of it lands on the clk_cfg insertion
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDFH|INV)x[0-9p]+_ASAP7_75t_(R|L|SL)$} $master -> kind]} {
+    replace_cell [string map {\\ {}} [$inst getName]] [expr {$kind eq "SDFH" ? "SDFHx4_ASAP7_75t_SL" : "INVx4_ASAP7_75t_SL"}]
+  } elseif {[regexp {^(AO22x[0-9])_ASAP7_75t_(R|L)$} $master -> kind]} {
+    replace_cell [string map {\\ {}} [$inst getName]] ${kind}_ASAP7_75t_SL
+  }
+}
 detailed_placement
 utl::info FLW 944 "clock divider: [join [lmap inst $cells {$inst getName}] {, }] placed at the clk_cfg registers"

@@ -8,12 +8,23 @@ set core_right [expr {[$core xMax] / double($unit)}]
 set core_top [expr {[$core yMax] / double($unit)}]
 set core_width [expr {$core_right - $core_left}]
 
-# macros sit on the site grid across and on a 2.16 um grid up, where rows (0.27) and M4 tracks (0.048) meet
+# macros sit on the site grid across and every 2.16 um up, where rows (0.27) and M4 tracks (0.048) meet.
+# The pins stay off the M5 tracks on purpose: the 128x64 macro's supply bars end 24 nm from its pins, and a
+# via landed on a pin reaches them, so pins are better entered along M4 than from above.
 set site 0.054
 set pitch 2.16
-proc on_site {x} {
+proc on_track {x orientation {steps {0 1 -1 2 -2 3 -3 4 -4}}} {
   global core_left site
-  expr {$core_left + round(($x - $core_left) / $site) * $site}
+  set base [expr {round(($x - $core_left) / $site)}]
+  foreach step $steps {
+    set candidate [expr {$core_left + ($base + $step) * $site}]
+    set pin [expr {$orientation eq "R0" ? $candidate : $candidate + 8.336}]
+    set track [expr {0.012 + ceil(($pin - 0.012) / 0.048 - 1e-9) * 0.048}]
+    if {$track > $pin + 0.024 + 1e-9} {
+      return $candidate
+    }
+  }
+  utl::error FLW 912 "no site near $x keeps the macro pins off the M5 tracks"
 }
 proc on_pitch {y} {
   global pitch
@@ -44,23 +55,26 @@ if {[dict size $banks] != 8 || [dict size $queues] != 16 || [dict size $lines] !
     [dict size $banks], [dict size $queues] and [dict size $lines]"
 }
 
-proc place {inst x y orientation} {
+proc place {inst x y orientation {steps {0 1 -1 2 -2 3 -3 4 -4}}} {
+  set x [on_track $x $orientation $steps]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus LOCKED
+  return $x
 }
 
-# back-to-back pair: pins of the left macro face west (R0), those of the right one east (MY)
+# back-to-back pair: pins of the left macro face west (R0), those of the right one east (MY); a site
+# at least between them keeps their M1 to M3 obstructions apart
 proc place_pair {left right x y} {
   set width [expr {[[$left getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  place $left $x $y R0
-  place $right [on_site [expr {$x + $width + 0.03}]] $y MY
+  set x [place $left $x $y R0]
+  place $right [expr {$x + $width + 0.081}] $y MY {0 1 2 3 4 5 6 7 8}
 }
-set pair_width [expr {2 * 8.36 + 0.05}]
+set pair_width [expr {2 * 8.36 + 0.1}]
 
 # vault queues: eight pairs along the south edge, flush with it, channels of equal width between them
 set channel [expr {($core_width - 8 * $pair_width) / 9.0}]
 for {set pair 0} {$pair < 8} {incr pair} {
-  set x [on_site [expr {$core_left + $channel + $pair * ($pair_width + $channel)}]]
+  set x [expr {$core_left + $channel + $pair * ($pair_width + $channel)}]
   place_pair [dict get $queues [expr {2 * $pair}]] [dict get $queues [expr {2 * $pair + 1}]] $x $core_bottom
 }
 
@@ -73,7 +87,7 @@ set buffer_left [expr {$core_left + 0.25 * $core_width}]
 set buffer_right [expr {$core_left + 0.84 * $core_width}]
 set slot [expr {($buffer_right - $buffer_left) / 4.0}]
 foreach position {0 2 1 3} index {0 1 2 3} {
-  set x [on_site [expr {$buffer_left + $index * $slot + ($slot - $pair_width) / 2.0}]]
+  set x [expr {$buffer_left + $index * $slot + ($slot - $pair_width) / 2.0}]
   place_pair [dict get $banks $position] [dict get $banks [expr {$position + 4}]] $x $buffer_y
 }
 

@@ -1,6 +1,7 @@
-# placed or routed timing in one mode at the slow corner, worst paths by group
-# env: TIMING_DB, TIMING_SDC, TIMING_REPORT, SLOW_LIB_FILES, PLATFORM_DIR, TIMING_PARASITICS (placement, global_routing or a SPEF)
-foreach lib $::env(SLOW_LIB_FILES) {
+# timing of one mode at one corner, worst setup and hold by path group
+# env: TIMING_DB, TIMING_SDC, TIMING_REPORT, TIMING_LIB_FILES, PLATFORM_DIR, TIMING_PARASITICS (placement,
+# global_routing, extracted or a SPEF file), TIMING_PROPAGATED
+foreach lib $::env(TIMING_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(TIMING_DB)
@@ -8,6 +9,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set parasitics $::env(TIMING_PARASITICS)
 if {$parasitics in {placement global_routing}} {
   estimate_parasitics -$parasitics
+} elseif {$parasitics eq "extracted"} {
+  # extraction reaches the timer through a SPEF
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(TIMING_DB)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   read_spef $parasitics
 }
@@ -43,19 +50,23 @@ proc out {text} {
 }
 out "mode [file rootname [file tail $::env(TIMING_SDC)]], database [file tail $::env(TIMING_DB)], parasitics $parasitics,\
   clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
-out [format "%-14s %10s %12s %8s" group wns_ps tns_ps failing]
+out [format "%-14s %10s %12s %8s %10s %12s %8s" group setup_ps setup_tns failing hold_ps hold_tns failing]
 foreach group $groups {
-  set paths [find_timing_paths -path_group $group -group_path_count 100000 -slack_max 0 -sort_by_slack]
-  set worst [find_timing_paths -path_group $group -group_path_count 1]
-  if {![llength $worst]} {
-    out [format "%-14s %10s" $group "no paths"]
-    continue
+  set row [list $group]
+  foreach side {max min} {
+    set worst [find_timing_paths -path_delay $side -path_group $group -group_path_count 1]
+    if {![llength $worst]} {
+      lappend row - - -
+      continue
+    }
+    set paths [find_timing_paths -path_delay $side -path_group $group -group_path_count 100000 -slack_max 0]
+    set tns 0.0
+    foreach path $paths {
+      set tns [expr {$tns + [get_property $path slack]}]
+    }
+    lappend row [format %.1f [get_property [lindex $worst 0] slack]] [format %.1f $tns] [llength $paths]
   }
-  set tns 0.0
-  foreach path $paths {
-    set tns [expr {$tns + [get_property $path slack]}]
-  }
-  out [format "%-14s %10.1f %12.1f %8d" $group [get_property [lindex $worst 0] slack] $tns [llength $paths]]
+  out [format "%-14s %10s %12s %8s %10s %12s %8s" {*}$row]
 }
 close $report
 

@@ -199,9 +199,8 @@ proc order_chains {units count} {
   return $orders
 }
 
-set core_flops [expr {[dict exists $flops clk_core] ? [llength [dict get $flops clk_core]] : 0}]
-set link_flops [expr {[dict exists $flops clk_lnk] ? [llength [dict get $flops clk_lnk]] : 0}]
-set link_chains [expr {max(1, round(double($chains) * $link_flops / ($core_flops + $link_flops)))}]
+# the clk_lnk flops fill the last chains, which the constraints time on clk_lnk
+set link_chains $::env(VRU_LINK_SCAN_CHAINS)
 set orders [concat \
   [order_chains [units_of [dict get $flops clk_core]] [expr {$chains - $link_chains}]] \
   [order_chains [units_of [dict get $flops clk_lnk]] $link_chains]]
@@ -246,6 +245,39 @@ proc drive_port {port net} {
   }
 }
 
+# a flop whose output also leads to a clock (the divider) has that net counted as a clock path, where
+# no hold buffer may go; its successor in the chain reads it through a buffer of its own instead
+proc feeds_clock {flop} {
+  set pending [list [[$flop findITerm QN] getNet]]
+  for {set depth 0} {$depth < 3 && [llength $pending]} {incr depth} {
+    set next {}
+    foreach net $pending {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [input_loads [$output getNet]] {
+            if {[[$load getMTerm] getName] eq "CLK"} {
+              return 1
+            }
+          }
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set pending $next
+  }
+  return 0
+}
+
 set index 0
 foreach order $orders {
   set bterm [$block findBTerm "scan_in\[$index\]"]
@@ -254,11 +286,18 @@ foreach order $orders {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     $bterm connect $net
   }
+  set buffered 0
   foreach flop $order {
     set si [$flop findITerm SI]
     $si disconnect
     $si connect $net
+    if {$buffered} {
+      # dont_touch keeps the placer's buffer removal off it; hold buffers may still follow it
+      set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R \
+        -load_pins [get_pins "[string map {\\ {}} [$flop getName]]/SI"] -buffer_name scan_from_clock -net_name scan_from_clock]
+    }
     set net [net_of_output [$flop findITerm QN]]
+    set buffered [feeds_clock $flop]
   }
   drive_port "scan_out\[$index\]" $net
   utl::info FLW 933 "scan chain $index: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
