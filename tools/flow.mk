@@ -87,32 +87,44 @@ $(eval $(call stage,grt,cts,$(COMMON),$(RESULTS)/5_1_grt.odb,,\
 $(eval $(call stage,route,grt,$(COMMON),$(RESULTS)/5_2_route_base.odb,,\
   $(ORFS) do-5_2_route && mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_base.odb))
 
-$(eval $(call stage,eco,route,$(FLOW)/eco.tcl $(COMMON),$(RESULTS)/5_2_route.odb,,\
-  ECO_INPUT=$(RESULTS)/5_2_route_base.odb ECO_OUTPUT=$(RESULTS)/5_2_route.odb REPORTS_DIR=$(REPORTS) \
-  VRU_SDC=$(VRU_ROOT)/constraints/vru_flow.sdc SLOW_LIB_FILES='$(SLOW_LIBS)' FAST_LIB_FILES='$(FAST_LIBS)' \
-  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-  $(PNR) $(FLOW)/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 && $(call SAVE_DEF,5_2_route)))
+ECO_RUN = ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_CORNER=$(3) ECO_CHECK=$(4) ECO_SPEF=$(RESULTS)/5_2_eco_$(3).spef \
+  ECO_LIB_FILES='$(if $(filter fast,$(3)),$(FAST_LIBS),$(SLOW_LIBS))' REPORTS_DIR=$(REPORTS) \
+  VRU_SDC=$(VRU_ROOT)/constraints/vru_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(PNR) $(FLOW)/eco.tcl > $(LOGS)/5_2_eco_$(3).log 2>&1
 
-$(eval $(call stage,finish,eco,$(COMMON),$(RESULTS)/6_final.odb $(RESULTS)/6_final.def,,\
+$(eval $(call stage,eco,route,$(FLOW)/eco.tcl $(COMMON),$(RESULTS)/5_2_route.odb,,\
+  $(call ECO_RUN,$(RESULTS)/5_2_route_base.odb,$(RESULTS)/5_2_route_hold.odb,fast,hold) && \
+  $(call ECO_RUN,$(RESULTS)/5_2_route_hold.odb,$(RESULTS)/5_2_route.odb,slow,setup) && $(call SAVE_DEF,5_2_route)))
+
+$(eval $(call stage,finish,eco,$(FLOW)/final_report_pre.tcl $(COMMON),$(RESULTS)/6_final.odb $(RESULTS)/6_final.def,,\
   $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish))
 
 $(eval $(call stage,gds,finish,$(COMMON),$(RESULTS)/6_final.gds,,\
   $(ORFS) do-gds))
 
-# reports on a saved stage: make -f tools/flow.mk timing picture STAGE=3_place MODE=func
+# reports on a saved stage: make -f tools/flow.mk timing picture STAGE=3_place MODE=func CORNER=slow
 STAGE ?= 3_place
 MODE ?= func
+CORNER ?= slow
 PICTURE ?= $(REPORTS)/$(STAGE).jpg
 PROPAGATED = $(if $(filter 4_% 5_% 6_%,$(STAGE)),1,0)
-PARASITICS ?= $(if $(filter 5_% 6_%,$(STAGE)),global_routing,placement)
+PARASITICS ?= $(if $(filter 5_2% 6_%,$(STAGE)),extracted,$(if $(filter 5_1%,$(STAGE)),global_routing,placement))
 
-.PHONY: timing picture
+.PHONY: timing clocks picture
+clocks:
+	TIMING_DB=$(RESULTS)/$(STAGE).odb TIMING_SDC=$(VRU_ROOT)/constraints/vru_$(MODE).sdc \
+	TIMING_LIB_FILES='$(if $(filter fast,$(CORNER)),$(FAST_LIBS),$(SLOW_LIBS))' PLATFORM_DIR=$(PLATFORM_DIR) \
+	TIMING_PARASITICS=$(PARASITICS) VRU_SKEW_SCHEDULE=$(FLOW)/skew_schedule.csv CLOCK_REPORT=$(REPORTS)/$(STAGE)_$(MODE)_$(CORNER)_clocks.txt \
+	$(PNR) $(FLOW)/report_clocks.tcl > $(LOGS)/$(STAGE)_$(MODE)_$(CORNER)_clocks.log 2>&1 || { tail -20 $(LOGS)/$(STAGE)_$(MODE)_$(CORNER)_clocks.log; false; }
+	cat $(REPORTS)/$(STAGE)_$(MODE)_$(CORNER)_clocks.txt
+
 timing:
 	TIMING_DB=$(RESULTS)/$(STAGE).odb TIMING_SDC=$(VRU_ROOT)/constraints/vru_$(MODE).sdc \
-	TIMING_REPORT=$(REPORTS)/$(STAGE)_$(MODE)_timing.txt TIMING_PATHS=$(REPORTS)/$(STAGE)_$(MODE)_paths.txt SLOW_LIB_FILES='$(SLOW_LIBS)' \
+	TIMING_REPORT=$(REPORTS)/$(STAGE)_$(MODE)_$(CORNER)_timing.txt TIMING_PATHS=$(REPORTS)/$(STAGE)_$(MODE)_$(CORNER)_paths.txt \
+	TIMING_LIB_FILES='$(if $(filter fast,$(CORNER)),$(FAST_LIBS),$(SLOW_LIBS))' \
 	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_PARASITICS=$(PARASITICS) TIMING_PROPAGATED=$(PROPAGATED) \
-	$(PNR) $(FLOW)/report_timing.tcl > $(LOGS)/$(STAGE)_$(MODE)_timing.log 2>&1 || { tail -20 $(LOGS)/$(STAGE)_$(MODE)_timing.log; false; }
-	cat $(REPORTS)/$(STAGE)_$(MODE)_timing.txt
+	$(PNR) $(FLOW)/report_timing.tcl > $(LOGS)/$(STAGE)_$(MODE)_$(CORNER)_timing.log 2>&1 || { tail -20 $(LOGS)/$(STAGE)_$(MODE)_$(CORNER)_timing.log; false; }
+	cat $(REPORTS)/$(STAGE)_$(MODE)_$(CORNER)_timing.txt
 
 picture:
 	test -f $(RESULTS)/$(STAGE).def || $(call SAVE_DEF,$(STAGE))
