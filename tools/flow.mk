@@ -69,7 +69,7 @@ SYNTH_RUN = mkdir -p $(RESULTS) $(LOGS) $(REPORTS) && cd $(RESULTS) && \
 
 $(eval $(call stage,synth,,$(RTL) $(VRU_ROOT)/tools/synth.tcl $(VRU_ROOT)/flow/dont_use.txt $(SDC),$(RESULTS)/1_synth.odb,TRACKER_DEPTH=$(TRACKER_DEPTH),$(SYNTH_RUN)))
 
-FLOORPLAN_FILES = $(addprefix $(FLOW)/,pins.tcl pin_order.txt scan_swap.tcl macros.tcl pdn.tcl)
+FLOORPLAN_FILES = $(addprefix $(FLOW)/,pins.tcl pin_order.txt scan_swap.tcl macros.tcl pdn.tcl fastroute.tcl)
 $(eval $(call stage,floorplan,synth,$(FLOORPLAN_FILES) $(COMMON),$(RESULTS)/2_floorplan.odb,,\
   $(ORFS) do-floorplan && $(call SAVE_DEF,2_floorplan)))
 
@@ -80,7 +80,7 @@ CTS_FILES = $(addprefix $(FLOW)/,cts_pre.tcl cts_post.tcl skew_schedule.csv)
 $(eval $(call stage,cts,place,$(CTS_FILES) $(COMMON),$(RESULTS)/4_cts.odb,,\
   $(ORFS) do-cts && $(call SAVE_DEF,4_cts)))
 
-$(eval $(call stage,grt,cts,$(COMMON),$(RESULTS)/5_1_grt.odb,,\
+$(eval $(call stage,grt,cts,$(FLOW)/fastroute.tcl $(COMMON),$(RESULTS)/5_1_grt.odb,,\
   $(ORFS) do-5_1_grt && $(call SAVE_DEF,5_1_grt)))
 
 # the router's database is kept apart, so the ECO script always starts from it
@@ -156,6 +156,8 @@ equiv-$(1):
 	  echo "clock: ['clk_core', 'clk_lnk']"; \
 	  echo "control_rule: off"; \
 	  echo "hints: ['in/st']"; \
+	  echo "reset: {rst_core_n: 0, rst_cfg_n: 0, rst_lnk_n: 0}"; \
+	  echo "reset_cycles: 16"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  $(5) \
@@ -163,10 +165,10 @@ equiv-$(1):
 	$(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$$$?; tail -5 equiv.log; exit $$$$status
 endef
 
-$(eval $(call equiv_job,synth,,,cp $(RESULTS)/1_2_yosys.v in/net.v,))
+$(eval $(call equiv_job,synth,,,cp $(RESULTS)/1_2_yosys.v in/net.v,echo "constants: {scan_en: 0, scan_mode: 0}";))
 
 # scan is compared in the functional mode, with the chains' outputs taken off both designs
 $(eval $(call equiv_job,final,,--remove-port scan_out,python3 $(FLOW)/strip_ports.py $(RESULTS)/6_final.v in/net.v scan_out,\
-  echo "constants: {scan_en: 0}"; echo "ignored_cells: [$(subst $(eval) ,$(comma) ,$(PHYSICAL))]";))
+  echo "constants: {scan_en: 0, scan_mode: 0}"; echo "ignored_cells: [$(subst $(eval) ,$(comma) ,$(PHYSICAL))]";))
 
 equiv: equiv-synth equiv-final
