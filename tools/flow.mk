@@ -165,10 +165,10 @@ equiv-$(1):
 	$(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$$$?; tail -5 equiv.log; exit $$$$status
 endef
 
-$(eval $(call equiv_job,synth,,,cp $(RESULTS)/1_2_yosys.v in/net.v,echo "constants: {scan_en: 0, scan_mode: 0}";))
+$(eval $(call equiv_job,synth,,,cp $(RESULTS)/1_2_yosys.v in/net.v,echo "constants: {scan_en: 0$(comma) scan_mode: 0}";))
 
 # scan is compared in the functional mode, with the chains' outputs taken off both designs
 $(eval $(call equiv_job,final,,--remove-port scan_out,python3 $(FLOW)/strip_ports.py $(RESULTS)/6_final.v in/net.v scan_out,\
-  echo "constants: {scan_en: 0, scan_mode: 0}"; echo "ignored_cells: [$(subst $(eval) ,$(comma) ,$(PHYSICAL))]";))
+  echo "constants: {scan_en: 0$(comma) scan_mode: 0}"; echo "ignored_cells: [$(subst $(eval) ,$(comma) ,$(PHYSICAL))]";))
 
 equiv: equiv-synth equiv-final
