@@ -1,0 +1,41 @@
+Runs
+====
+
+One line per run that decided something; each has its record beside this table. Timing is the
+functional mode at SS for setup and the worse of SS and FF for hold, from the flow's own analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - router violations
+     - cell area (um2)
+   * - first_synthesis (depth 16, 12, 8, 6)
+     - synthesis
+     - -95, +4, 0, +2 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 15,485 at depth 16, 11,640 at depth 6
+   * - first_placement (depth 6)
+     - placement
+     - -89.1
+     - -14,064
+     - not timed
+     - --
+     - --
+     - 13,870
+   * - first_route (depth 6)
+     - GDS
+     - +3.0
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 15,570
