@@ -52,8 +52,9 @@ export DONT_BUFFER_PORTS = 0
 
 # clock tree
 # the tree is built of LVT buffers, like the chains that hang the SRAMs at their offsets, so that both
-# change alike between corners; no wide-wire rule, so that both are priced alike before routing
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+# change alike between corners; no wide-wire rule, so that both are priced alike before routing; the
+# skew bound keeps the tree balanced, since the offsets are set by script and not by the tree
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_skew 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export PRE_CTS_TCL = $(VRU_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(VRU_FLOW)/cts_post.tcl

@@ -114,9 +114,9 @@ foreach buffer $delay_buffers {
 utl::info FLW 950 [format "clk_core registers: mean arrival %.1f ps at the slow corner after %d delay buffers at the root, %.1f needed" \
   $core_mean $delay_stages $needed]
 
-# then each chain gets as many stages as its target asks for, and the last buffer's cell trims it
-# the chains use the tree's own LVT cells, so that their delay moves with the tree's from corner to
-# corner and an offset set at the slow corner holds in proportion at the fast one
+# then each chain gets as many stages as its target asks for, and the last buffer's cell trims it; the
+# chains use the tree's own LVT cells, so that their delay moves with the tree's from corner to corner
+# and an offset set at the slow corner holds in proportion at the fast one
 set last_masters {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                   BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L \
                   BUFx2_ASAP7_75t_L}
