@@ -43,5 +43,5 @@ reason = "Gray-coded pointers of the link FIFO, one bit changes per step"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_link_fifo.entry*"]
+from = ["u_link_fifo.gen_entry[*].word"]
 reason = "link FIFO words, read only behind the synchronized write pointer"
