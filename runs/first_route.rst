@@ -17,17 +17,17 @@ sign-off command's.
    * - figure
      - value
    * - cells (fill and taps aside), of them scan flops
-     - 101,711, 22,232
+     - 102,005, 22,232
    * - standard-cell area, SRAM area, utilization
-     - 15,570 um2, 6,461 um2, 61.2%
-   * - Vt mix
-     - SLVT 6.1%, LVT 12.2%
+     - 15,668 um2, 6,461 um2, 61.4%
+   * - Vt mix of the cells
+     - SLVT 8.7%, LVT 13.8%
    * - hold buffers
-     - 3,840, 316 um2 (2.0% of cell area), 28 of them on SRAM inputs
+     - 4,444, 363 um2 (2.3% of cell area), 41 of them on SRAM inputs
    * - global route overflow, router violations
-     - 0, 0
+     - 0, 0 (4 after the first detailed route, closed by the ECO's reroute)
    * - run time, synthesis to GDS on 8 threads
-     - about 6 minutes
+     - 6 to 14 minutes
 
 .. list-table:: timing by mode and corner (ps; worst slack of any path group)
    :header-rows: 1
@@ -37,21 +37,21 @@ sign-off command's.
      - setup TNS
      - hold WNS
    * - func, SS
-     - +3.0 (queue read into the tracker)
+     - +4.3 (request outputs)
      - 0
-     - +10.9
+     - +14.6
    * - func, FF
-     - +183.6
+     - +159.6
      - 0
-     - +1.8
+     - +6.7
    * - shift, SS
-     - +8,579
+     - +8,527
      - 0
-     - +10.9
+     - +14.6
    * - shift, FF
-     - +8,749
+     - +8,738
      - 0
-     - +1.8
+     - +6.7
 
 .. list-table:: clocks at SS (FF)
    :header-rows: 1
@@ -60,17 +60,18 @@ sign-off command's.
      - mean insertion (ps)
      - skew (ps)
    * - clk_core
-     - 364.4 (213.0)
-     - 17.8 (19.2)
+     - 342.2 (200.3)
+     - 15.3 (12.3)
    * - clk_cfg
-     - 424.0 (248.3)
-     - 15.1 (9.3)
+     - 434.6 (243.0)
+     - 9.4 (6.6)
    * - clk_lnk
-     - 185.3 (110.1)
-     - 9.2 (9.6)
+     - 252.2 (148.9)
+     - 6.4 (7.5)
 
-Every SRAM group sits 78 to 90 ps ahead of the clk_core registers at SS (listed -90) and 47 to 54 ps
-ahead at FF; the divider flop is 92.7 ps ahead at SS (listed -100).
+The SRAM groups sit 70 to 92 ps ahead of the clk_core registers at SS (listed -85) and about 50 ps
+ahead at FF; the divider flop is 90 ps ahead at SS (listed -100). The project's own clock-tree,
+floorplan, hold-buffer and Vt checks pass on this layout.
 
 Causes and fixes on the way
 ---------------------------
@@ -84,9 +85,8 @@ their M1 to M3 obstructions (36 spacing markers). Result: 0 violations.
 
 SRAM offsets lost at FF. With SLVT offset chains against an RVT tree, an offset of -72 ps at SS
 became -24 ps at FF, too little for the SRAMs' 50 ps hold: the flow put 430 hold buffers on SRAM
-inputs. The tree and the chains are now both LVT, so the offset scales with the tree: -80 to -90
-at SS and -47 to -54 at FF. 28 hold buffers remain on SRAM inputs, placed by the repair after the
-tree; the final per-corner analysis shows 19 ps of hold margin on SRAM inputs at FF.
+inputs. The tree and the chains are now both LVT, so the offset scales with the tree: about -80 ps
+at SS and -50 ps at FF.
 
 clk_cfg insertion of 530 ps at SS. The divider flop (SDFHx1) drove its inverter, the flop's own
 logic and a scan successor with a 150 ps edge. The divider flop, the inverter and the clock mux are
@@ -101,6 +101,9 @@ ECO timing. In a session with both corners the latency of the generated clk_cfg 
 the repair reported -70 ps on AXI inputs that do not fail at either corner alone. The ECO now
 repairs hold in a session of the fast corner and setup in one of the slow corner.
 
+An SRAM group past the schedule's bound. Listed at -90 ps, the line store, farthest from the clock
+pin, came out at -101 ps after routing; the SRAM groups are now listed at -85 ps.
+
 Global route overflow of 28 edges, all on M6 over the packet buffer, where M1 to M4 are blocked by
 the macros and M6 also carries the supply straps; detailed routing closed without violations. M6
 keeps a reserve of 10% instead of the platform's 25%: 0 overflow.
@@ -112,5 +115,6 @@ Open
 - The static IR drop of the flow's final report is 42 mV on VDD (6.7%), against 2% per rail, with
   the flow's default feed; the sign-off command's analysis with the block's feed points is the
   binding one and has not been run.
-- 28 hold buffers on SRAM inputs against the aim of none.
+- 41 hold buffers on SRAM inputs against the aim of none, put there by the multi-corner repair after
+  the tree; the per-corner analysis shows 19 ps of hold margin on SRAM inputs at FF.
 - Equivalence of the netlists with the RTL has not yet been proved.

@@ -33,9 +33,9 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - 13,870
    * - first_route (depth 6)
      - GDS
-     - +3.0
+     - +4.3
      - 0
-     - +1.8
+     - +6.7
      - 0
      - 0
-     - 15,570
+     - 15,668
