@@ -53,7 +53,7 @@ sign-off command's.
      - 0
      - +6.7
 
-.. list-table:: clocks at SS (FF)
+.. list-table:: clocks at SS (FF), registers only, midway between early and late
    :header-rows: 1
 
    * - clock
@@ -61,13 +61,13 @@ sign-off command's.
      - skew (ps)
    * - clk_core
      - 342.2 (200.3)
-     - 15.3 (12.3)
+     - 16.2 (12.3)
    * - clk_cfg
-     - 434.6 (243.0)
-     - 9.4 (6.6)
+     - 416.2 (243.0)
+     - 8.3 (6.6)
    * - clk_lnk
-     - 252.2 (148.9)
-     - 6.4 (7.5)
+     - 243.0 (148.9)
+     - 5.7 (7.5)
 
 The SRAM groups sit 70 to 92 ps ahead of the clk_core registers at SS (listed -85) and about 50 ps
 ahead at FF; the divider flop is 90 ps ahead at SS (listed -100). The project's own clock-tree,
