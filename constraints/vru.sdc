@@ -1,12 +1,12 @@
-# shared by every mode; the mode files set the periods, the clk_cfg divide and scan_state first
+# the mode files set the periods, the clk_cfg divide and the scan state before they read this file
 
 # clocks
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_lnk -period $lnk_period [get_ports clk_lnk]
 
+set clk_mux [get_cells -hierarchical *u_clk_mux]
 # clk_cfg is defined on the output of the divider's clock mux, never on the divider flop, so that
 # the same definition serves the divided clock in func and the bypass in shift
-set clk_mux [get_cells -hierarchical *u_clk_mux]
 create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by $cfg_divide \
   [get_pins -of_objects $clk_mux -filter "direction == output"]
 
@@ -69,9 +69,9 @@ set_input_delay {*}$cfg_clock -min 0 $axi_inputs
 set_output_delay {*}$cfg_clock -max 780 $axi_outputs
 set_output_delay {*}$cfg_clock -min 0 $axi_outputs
 
-# scan ports; scan_en and scan_mode are free in the flow's own mode, so shift paths get repaired too.
-# The test access drives scan_en and scan_mode from registers at the pins, so they arrive with the edge.
-# Chain 15 holds the clk_lnk flops and is timed on clk_lnk, the others on clk_core.
+# scan ports
+# The test access drives scan_en and scan_mode from registers at the pins, so they arrive with the
+# edge. Chain 15 holds the clk_lnk flops and is timed on clk_lnk, the other chains on clk_core.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
   scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] \
@@ -99,11 +99,13 @@ set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # clk_lnk crossings
-# the link FIFO is the only crossing between clk_lnk and clk_core: its Gray pointers are synchronized
+# The link FIFO is the only crossing between clk_lnk and clk_core. Its Gray pointers are synchronized
 # and its entries are read only after their pointer has crossed, so each direction is bounded by one
-# period of the destination clock, without clock latency, to keep pointer bits apart by less than a cycle
+# period of the destination clock, without clock latency, to keep pointer bits apart by less than a cycle.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_lnk] -to [get_clocks clk_core]
+# the same bound for the read pointer into clk_lnk
 set_max_delay $lnk_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_lnk]
 # the two clocks have no phase relation, so a hold check between them means nothing
 set_false_path -hold -from [get_clocks clk_lnk] -to [get_clocks clk_core]
+# nor in the other direction
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_lnk]
