@@ -132,13 +132,15 @@ picture:
 	PICTURE_FILE=$(PICTURE) openroad -exit -no_init $(FLOW)/picture.tcl > $(LOGS)/$(STAGE)_picture.log 2>&1
 	@echo $(PICTURE)
 
-# equivalence of the synthesized and the final netlist with the RTL; the checker refuses paths through
-# links and inputs in its own folder, so each job runs in its real folder with the inputs one below it
+# equivalence of the synthesized and the final netlist with the RTL, after the stage that wrote the
+# netlist is brought up to date, so that netlist, hints and reference come from one RTL; the checker
+# refuses paths through links and inputs in its own folder, so each job runs in its real folder with
+# the inputs one below it
 EQUIV = $(VRU_BUILD)/equiv
 PHYSICAL = TAPCELL $(foreach vt,R L SL,$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 comma = ,
 define equiv_job
-equiv-$(1):
+equiv-$(1): $(2)
 	rm -rf $(EQUIV)/$(1) && mkdir -p $(EQUIV)/$(1)/in
 	cd $(EQUIV)/$(1) && cd "$$$$(pwd -P)" && \
 	$(GATESYN) ref --top vru $(addprefix --lib ,$(SLOW_LIBS)) $(if $(TRACKER_DEPTH),-G TRACKER_DEPTH=$(TRACKER_DEPTH)) \
@@ -165,10 +167,10 @@ equiv-$(1):
 	$(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$$$?; tail -5 equiv.log; exit $$$$status
 endef
 
-$(eval $(call equiv_job,synth,,,cp $(RESULTS)/1_2_yosys.v in/net.v,echo "constants: {scan_en: 0$(comma) scan_mode: 0}";))
+$(eval $(call equiv_job,synth,synth,,cp $(RESULTS)/1_2_yosys.v in/net.v,echo "constants: {scan_en: 0$(comma) scan_mode: 0}";))
 
 # scan is compared in the functional mode, with the chains' outputs taken off both designs
-$(eval $(call equiv_job,final,,--remove-port scan_out,python3 $(FLOW)/strip_ports.py $(RESULTS)/6_final.v in/net.v scan_out,\
+$(eval $(call equiv_job,final,finish,--remove-port scan_out,python3 $(FLOW)/strip_ports.py $(RESULTS)/6_final.v in/net.v scan_out,\
   echo "constants: {scan_en: 0$(comma) scan_mode: 0}"; echo "ignored_cells: [$(subst $(eval) ,$(comma) ,$(PHYSICAL))]";))
 
 equiv: equiv-synth equiv-final
