@@ -45,3 +45,48 @@ reason = "Gray-coded pointers of the link FIFO, one bit changes per step"
 scheme = "qualified"
 from = ["u_link_fifo.gen_entry[*].word"]
 reason = "link FIFO words, read only behind the synchronized write pointer"
+
+# budgets for the ports that a mode keeps timed although the specification gives them only in the
+# other mode: the scan ports in func (the chains' ends toggle with the functional flops) and the
+# functional ports in shift (the constraints are shared by both modes); each is the figure of its
+# interface or, for scan, of the other clk_core ports
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "lnk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "tok_*"
+modes = ["shift"]
+output_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "cfg_phase"
+modes = ["shift"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "crd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "amo_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.780]
+output_ns = [0.0, 0.780]
