@@ -86,8 +86,11 @@ set buffer_y [on_pitch [expr {$buffer_top - 33.6}]]
 set buffer_left [expr {$core_left + 0.25 * $core_width}]
 set buffer_right [expr {$core_left + 0.84 * $core_width}]
 set slot [expr {($buffer_right - $buffer_left) / 4.0}]
-foreach position {0 2 1 3} index {0 1 2 3} {
-  set x [expr {$buffer_left + $index * $slot + ($slot - $pair_width) / 2.0}]
+
+# the middle channel, under the centre of the request pins, is 6 um wider than the others, because the
+# global route found it the fullest
+foreach position {0 2 1 3} index {0 1 2 3} shift {-3.0 -3.0 3.0 3.0} {
+  set x [expr {$buffer_left + $index * $slot + ($slot - $pair_width) / 2.0 + $shift}]
   place_pair [dict get $banks $position] [dict get $banks [expr {$position + 4}]] $x $buffer_y
 }
 
