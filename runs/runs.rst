@@ -39,3 +39,11 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - 0
      - 0
      - 15,668
+   * - power_grid (depth 6)
+     - GDS
+     - +15.4
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 15,617
