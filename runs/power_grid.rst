@@ -18,6 +18,8 @@ repeat every 10.8 um instead of 21.6, and M5 every 2.16 um instead of 4.32, whic
 of each net over every SRAM and halves the rail length. The global route then overflowed on one M6
 edge beside the packet buffer's middle channel, which was widened by 6 um.
 
+.. image:: power_grid.jpg
+
 .. list-table::
    :header-rows: 1
 
