@@ -49,7 +49,11 @@ ci-early: place
 
 ci-floorplan: place check-floorplan
 
-ci-equiv: finish equiv-final
+# the equivalence checker of tools/ ended without an answer on this design (see signoff/pending), so the
+# landing run proves the final netlist against the synthesized one and against the RTL with the sign-off
+# command's own equivalence checks until it does
+ci-equiv: finish
+	$(SIGNOFF) --only equiv,rtl -j $(SIGNOFF_CORES) --out build/signoff/ci_equiv
 
 # a clean checkout to GDS, then the whole sign-off run and the own checks
 signoff: gds signoff-whole checks
