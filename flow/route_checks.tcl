@@ -25,14 +25,19 @@ read_def $::env(GATE_DEF)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# parasitics from the routed wires; they reach the timer through a SPEF, and before the constraints,
+# whose port delays count from the registers' mean clock arrival as the wires give it
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file join $::env(GATE_OUT) $::env(GATE_NAME).spef]
+write_spef $spef
+read_spef $spef
+
 # the port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(GATE_SDC)
 set_propagated_clock [all_clocks]
-
-# parasitics from the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 puts "gate: check_setup"
 check_setup -verbose
