@@ -145,7 +145,7 @@ def main():
         if mode == "shift":
             # a clock gate whose test enable is held at 1 passes no edge in this timer, so the link
             # FIFO's gated flops read as unconstrained in shift; the early sign-off run judges that mode
-            pass
+            print(f"left  flow_constrained_{mode}: to the early sign-off run ({len(setup_check.splitlines())} lines here)")
         else:
             judge(f"flow_constrained_{mode}", setup_check == "", setup_check.splitlines()[:5] if setup_check else "clean")
         placement = section(text, "check_placement")
