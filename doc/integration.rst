@@ -121,9 +121,13 @@ The achieved arrival of every group is in the run records.
 Power
 =====
 
-The block is fed at its M9 straps. The power grid is designed for a static IR
-drop of at most 2% per rail inside the block, with each SRAM taken at 1.8 mW,
-and the chip's share of the drop must be budgeted on top of it, because the
-drops of the two levels add. The power figures come from the run records, from
+The block is fed at its M9 straps, which run north to south every 10.8 um for
+each net and are the block's supply pins. The power grid is designed for a
+static IR drop of at most 2% per rail inside the block, and the chip's share of
+the drop must be budgeted on top of it, because the drops of the two levels
+add. The sign-off analysis takes each SRAM at the power of its Liberty view
+(about 7.7 mW at 1.41 GHz, from the energy of its two clock pins) plus the
+1.8 mW of the specification, about 9.5 mW in all, so the grid is sized for
+more than the specified load. The power figures come from the run records, from
 the activity of the testbench's workload run, and they are estimates, because
 the SRAMs have only typical views.

@@ -47,3 +47,19 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - 0
      - 0
      - 15,617
+   * - signoff_first (whole sign-off run, depth 6)
+     - GDS
+     - +19.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 15,544
+   * - signoff_grid (power, ir and drc on the rebuilt grid)
+     - GDS
+     - +17.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - --
