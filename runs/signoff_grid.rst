@@ -7,6 +7,10 @@ checks alone, with ``signoff run signoff/vru.toml --only power,ir,drc``. The res
 not repeated on this layout: they passed in the first whole run, on the layout before the grid was
 rebuilt, and the landing run's gate, early run and equivalence checks passed on this one.
 
+.. image:: signoff_grid.jpg
+
+The picture is the routed layout judged here, drawn by ``make -f tools/flow.mk picture STAGE=6_final``.
+
 Lines from the report::
 
     PASS  power        4 of 4 items passed, 818 s
