@@ -63,7 +63,7 @@ no hierarchy is timed apart.
 Equivalence: the equivalence checker of `tools/` ended without an answer on the final and the
 synthesized netlists against the RTL in every mode tried, so the landing run proves the final
 netlist with the sign-off command's own `equiv` and `rtl` checks (both passed in the whole run);
-`signoff/pending` keeps the miss as `eqcheck_final`.
+`signoff/pending` keeps the miss as `equivalence_final`.
 
 The RTL was frozen at commit `00d6731` (Register the parser's drop frees ahead of the free list),
 after the first routed runs; later RTL changes need a reason from a report, a review or a failing
