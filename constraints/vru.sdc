@@ -38,7 +38,10 @@ if {$scan_state eq ""} {
 }
 
 # port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the hand-off timing views leave the drivers to the integrator, whose own drivers replace these
+if {![info exists ::vru_views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [all_outputs]
 
 # budgets count from the mean clock arrival at the port registers

@@ -5,12 +5,11 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 
+# no driving cell is counted into the arcs, or the clock port's would add to every one of them
+set ::vru_views_without_drivers 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-
-# the integrator's drivers replace ours, so no driving cell is counted into the arcs
-set_drive 0 [all_inputs]
 
 read_spef $::env(VIEW_SPEF)
 
