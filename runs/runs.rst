@@ -63,3 +63,11 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - 0
      - 0
      - --
+   * - signoff_final (whole sign-off run, depth 6)
+     - GDS
+     - +17.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 15,559

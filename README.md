@@ -10,7 +10,7 @@ read, modified in the block and written back. Freed buffer space returns to the 
 an AXI4-Lite port carries the address map and error counters. The block is one flat level, module
 `vru`, on ASAP7 at 1.41 GHz (SS, 0.63 V, 100 C), with 26 two-port SRAMs and `TRACKER_DEPTH` 6.
 
-<img src="runs/signoff_grid.jpg" width="480" alt="routed layout of the landing commit">
+<img src="runs/signoff_grid.jpg" width="480" alt="routed layout">
 
 The design is described in `doc/specification.rst` (the block), `doc/interface.rst` (ports, pin order
 and outcomes where requests meet), `doc/integration.rst` (clocks, resets, hand-off views) and
@@ -19,43 +19,40 @@ and outcomes where requests meet), `doc/integration.rst` (clocks, resets, hand-o
 
 ## Targets and results
 
-Figures marked *sign-off* come from the whole sign-off run in `runs/signoff_first.rst`; those
-marked *routed* come from the flow's own reports and the project's check scripts on the layout of
-`runs/first_route.rst`, a later build of the same RTL with the SRAM offsets listed at -85 ps; those
-marked *grid* come from the sign-off command's power, ir and drc checks on the rebuilt power grid of
-this commit (`runs/signoff_grid.rst`). SS is
-0.63 V 100 C, FF 0.77 V 25 C.
+Figures come from the whole sign-off run on the final layout (`runs/signoff_final.rst`, layout of
+this commit's flow from a clean checkout) unless the source says *own*: those come from the
+project's check scripts and the flow's own reports on the layout of `runs/power_grid.rst`, a build
+of the same RTL and grid scripts. SS is 0.63 V 100 C, FF 0.77 V 25 C.
 
 | target (specification) | measured | source |
 |---|---|---|
-| clk_core 709 ps (1.41 GHz) at SS, setup | +19.7 ps worst slack, func SS | sign-off |
-| clk_cfg 1,418 ps, clk_lnk 800 ps, scan shift 10 ns | met in both modes; shift +8,628 ps | sign-off |
-| hold at SS and FF | +17.2 ps SS, +7.8 ps FF (func and shift) | sign-off |
+| clk_core 709 ps (1.41 GHz) at SS, setup | +17.4 ps worst slack, func SS | sign-off |
+| clk_cfg 1,418 ps, clk_lnk 800 ps, scan shift 10 ns | met in both modes; shift +8,564 ps | sign-off |
+| hold at SS and FF | +20.0 ps SS, +7.5 ps FF (func and shift) | sign-off |
 | uncertainty 3% setup and 8 ps hold; 5% OCV, 10% on the SRAMs | set in `constraints/` and accepted | sign-off |
-| port budgets 320, 285, 355 and 780 ps | met; port registers within 8.6 ps of their mean arrival | sign-off |
-| insertion at most 380 ps (clk_core, clk_lnk) and 450 ps (clk_cfg) | 367, 188 and 425 ps mean arrival at SS | sign-off |
-| skew at most 60 ps on clk_lnk and clk_cfg | 5.7 and 8.3 ps at SS | routed |
-| scheduled offsets within +/-100 ps, per SRAM group and the divider | SRAM groups 70 to 92 ps early, divider 90 ps early at SS (`flow/skew_schedule.csv`) | routed |
-| hold buffers under 7% of cell area | 2.3% (363 um2) | routed |
-| SLVT at most 32% of instances | 8.7% (LVT 13.8%) | routed |
-| 2:1 outline at 62% utilization | die 274.86 x 137.43 um, 61.5% | sign-off |
-| wide interfaces north in the neighbours' order, clk_lnk by the flits, clk_core and AXI south | 622 north and 144 south pins in the generated order | routed |
+| port budgets 320, 285, 355 and 780 ps | met; port registers within 5.3 ps of their mean arrival | sign-off |
+| insertion at most 380 ps (clk_core, clk_lnk) and 450 ps (clk_cfg) | 342, 247 and 405 ps mean arrival at SS | sign-off |
+| skew at most 60 ps on clk_lnk and clk_cfg | 8 and 9 ps at SS | own |
+| scheduled offsets within +/-100 ps, per SRAM group and the divider | SRAM groups 73 to 87 ps early, divider 90.5 ps early at SS (`flow/skew_schedule.csv`) | own |
+| hold buffers under 7% of cell area | 2.4% | own |
+| SLVT at most 32% of instances | 7.5% | own |
+| 2:1 outline at 62% utilization | die 274.86 x 137.43 um, 61.6% | sign-off |
+| wide interfaces north in the neighbours' order, clk_lnk by the flits, clk_core and AXI south | 622 north and 144 south pins in the generated order | own |
 | M1 to M7 signal, M8 and M9 power | no signal wire above M7 | sign-off |
-| static IR drop within 2% per rail, SRAMs at 1.8 mW | 1.48% VDD, 1.08% VSS, with each SRAM taken at 9.5 mW | grid |
-| DRC as a stock block, LVS | no marker beyond the stock blocks' rules; LVS passes (on the first grid) | grid, sign-off |
+| static IR drop within 2% per rail, SRAMs at 1.8 mW | 1.48% on the worse rail, with each SRAM taken at 9.5 mW | sign-off |
+| DRC as a stock block, LVS | no marker beyond the stock blocks' rules; LVS passes | sign-off |
 | one request per core cycle (at least 1,000 per 1,000 cycles) | 1,000 in the workload run, 1,000 from one vault | sign-off |
 | about 82,000 cells, `TRACKER_DEPTH` 6 to 20 | 88,911 synthesized cells at depth 6 | sign-off, `runs/first_synthesis.rst` |
 | testbench coverage and mutants | 98.8% lines, 98.0% branches; 93% and 90% of mutants caught | sign-off |
 
 ## Status
 
-The design is **not signed off**. The one whole sign-off run (`runs/signoff_first.rst`) failed the
-static IR drop and two via rules of the power grid, two configuration items and the record. The
-grid was rebuilt and passes the sign-off command's ir and drc checks (`runs/signoff_grid.rst`), and
-the configuration items pass in runs of those checks alone, but no whole run has been made on the
-final layout, so `signoff/pending` keeps the record open. Timing, hold, clocks, electrical rules,
-routing, LVS, equivalence with the RTL and the gate-level benches passed in the whole run; the
-landing run's gate times the final layout in both modes at SS and FF with positive slack.
+The design is **not signed off**. The whole sign-off run on the final layout (`runs/signoff_final.rst`)
+passed 28 checks and failed only the pending row that it made obsolete by writing the record; the
+row is removed, but no run has printed SIGNOFF PASS since. The earlier whole run
+(`runs/signoff_first.rst`) failed the static drop and two via rules of the first power grid, which
+the rebuilt grid cleared (`runs/power_grid.rst`, `runs/signoff_grid.rst`). `signoff/pending` lists
+what stays open.
 
 The block is one flat level, so the sign-off timing is already the flat timing of the whole design;
 no hierarchy is timed apart.
