@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 82,000 synthesized cells; this is the ceiling, twice the estimate
+# twice the planned 82,000 synthesized cells, because synthesis settings alone move the count by half
 cells = 164000
 
 [limits]
@@ -122,3 +122,13 @@ load_ff = 3
 [[goal]]
 figure = "bench_req_per_kcycle"
 min = 1000
+
+# one flit per core cycle taken in, from the testbench's run with clk_lnk at the clk_core period
+[[goal]]
+figure = "bench_input_flit_per_kcycle"
+min = 1000
+
+# outline of the frozen design: 2:1 at 62% utilization of the routed cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 37800
