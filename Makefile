@@ -58,8 +58,11 @@ ci-equiv: finish
 # a clean checkout to GDS, then the whole sign-off run and the own checks
 signoff: gds signoff-whole checks
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_ARGS ?=
+SIGNOFF_WHOLE_CORES ?= 8
 signoff-whole:
-	$(SIGNOFF) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_ARGS)
 
 model:
 	$(MAKE) -C formal
