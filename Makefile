@@ -7,12 +7,12 @@ ROOT := $(abspath .)
 include tools/flow.mk
 include tools/sim.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 SIGNOFF_CONFIG = signoff/vru.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 SIGNOFF_CORES ?= 4
 PLACED_DEF = $(RESULTS)/3_place.def
-HANDOFF = $(ROOT)/build/handoff
 
 .PHONY: help ci gate-bad-input ci-function ci-flow ci-early ci-floorplan ci-equiv signoff signoff-whole model handoff
 
@@ -66,19 +66,3 @@ signoff-whole:
 
 model:
 	$(MAKE) -C formal
-
-# views for chip integration, from the final routed database
-handoff: gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/vru.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/vru.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/vru.spef
-	cp constraints/vru.sdc constraints/vru_func.sdc constraints/vru_shift.sdc $(HANDOFF)/
-	cp flow/pin_order.txt flow/skew_schedule.csv $(HANDOFF)/
-	VIEW_DB=$(RESULTS)/6_final.odb VIEW_LIBS='$(SLOW_LIBS)' VIEW_SDC=constraints/vru_func.sdc \
-	  VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=slow VIEW_LIB=$(HANDOFF)/vru_slow.lib VIEW_LEF=$(HANDOFF)/vru.lef \
-	  $(PNR) flow/views.tcl > $(HANDOFF)/views_slow.log 2>&1
-	VIEW_DB=$(RESULTS)/6_final.odb VIEW_LIBS='$(FAST_LIBS)' VIEW_SDC=constraints/vru_func.sdc \
-	  VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=fast VIEW_LIB=$(HANDOFF)/vru_fast.lib \
-	  $(PNR) flow/views.tcl > $(HANDOFF)/views_fast.log 2>&1
-	ls -l $(HANDOFF)
