@@ -133,18 +133,27 @@ picture:
 	@echo $(PICTURE)
 
 # equivalence of the synthesized and the final netlist with the RTL, after the stage that wrote the
-# netlist is brought up to date, so that netlist, hints and reference come from one RTL; the checker
-# refuses paths through links and inputs in its own folder, so each job runs in its real folder with
-# the inputs one below it
+# netlist is brought up to date, so that netlist, hints and reference come from one synthesis run; the
+# checker refuses paths through links and inputs in its own folder, so each job runs in its real folder
+# with the inputs one below it
 EQUIV = $(VRU_BUILD)/equiv
-PHYSICAL = TAPCELL $(foreach vt,R L SL,$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+EQUIV_BUDGET ?= 900
 comma = ,
+
+# The reference holds x, so the job takes golden_x: dont_care as the reference's help asks. An x of a
+# new kind would then pass unseen, so the job stops when the findings name any other.
+EQUIV_OPEN = x Const in vru|x Index in vru
+
+# No reset is named: with two clocks the checker counts no reset ticks, and mode replace proves the
+# netlist from any power-up without one.
 define equiv_job
 equiv-$(1): $(2)
 	rm -rf $(EQUIV)/$(1) && mkdir -p $(EQUIV)/$(1)/in
-	cd $(EQUIV)/$(1) && cd "$$$$(pwd -P)" && \
+	cd $(EQUIV)/$(1) && cd "$$$$(pwd -P)" && start=$$$$(date +%s) && \
 	$(GATESYN) ref --top vru $(addprefix --lib ,$(SLOW_LIBS)) $(if $(TRACKER_DEPTH),-G TRACKER_DEPTH=$(TRACKER_DEPTH)) \
 	  $(3) -o in/ref.v --findings in/ref.findings $(RTL) > ref.log 2>&1 && \
+	open=$$$$(grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' in/ref.findings | sort | paste -sd '|') && \
+	{ test "$$$$open" = "$(EQUIV_OPEN)" || { echo "equiv-$(1): open values of the reference changed: $$$$open"; false; }; } && \
 	$(4) && cp -r $(RESULTS)/1_2_stages in/st && \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -153,24 +162,29 @@ equiv-$(1): $(2)
 	  echo "verilog_design2_top: 'vru'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk_core', 'clk_lnk']"; \
 	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
 	  echo "hints: ['in/st']"; \
-	  echo "reset: {rst_core_n: 0, rst_cfg_n: 0, rst_lnk_n: 0}"; \
-	  echo "reset_cycles: 16"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 3600"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
+	  echo "budget_rss_gb: 8"; \
 	  $(5) \
 	} > job.yaml && \
-	$(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$$$?; tail -5 equiv.log; exit $$$$status
+	{ $(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$$$?; \
+	  grep -F 'Verdict:' equiv.log || tail -5 equiv.log; \
+	  echo "equiv-$(1): exit $$$$status in $$$$(( $$$$(date +%s) - start )) s"; exit $$$$status; }
 endef
 
-$(eval $(call equiv_job,synth,synth,,cp $(RESULTS)/1_2_yosys.v in/net.v,echo "constants: {scan_en: 0$(comma) scan_mode: 0}";))
+$(eval $(call equiv_job,synth,synth,,cp $(RESULTS)/1_2_yosys.v in/net.v,))
 
-# scan is compared in the functional mode, with the chains' outputs taken off both designs
+# scan is compared in the functional mode, with the chains' outputs taken off both designs; tap and
+# decap cells are dropped where the netlist holds them
+PHYSICAL = TAPCELL_ASAP7_75t_[A-Z]+|DECAPx[0-9]+_ASAP7_75t_[A-Z]+
 $(eval $(call equiv_job,final,finish,--remove-port scan_out,python3 $(FLOW)/strip_ports.py $(RESULTS)/6_final.v in/net.v scan_out,\
-  echo "constants: {scan_en: 0$(comma) scan_mode: 0}"; echo "ignored_cells: [$(subst $(eval) ,$(comma) ,$(PHYSICAL))]";))
+  physical=$$$$(grep -owE '$(PHYSICAL)' in/net.v | sort -u | paste -sd ,); \
+  if test -n "$$$$physical"; then echo "ignored_cells: [$$$$physical]"; fi;))
 
 equiv: equiv-synth equiv-final
