@@ -11,10 +11,9 @@ include scripts/handoff.mk
 
 SIGNOFF_CONFIG = signoff/vru.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG)
-SIGNOFF_CORES ?= 4
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: help ci gate-bad-input ci-function ci-flow ci-early ci-floorplan ci-equiv signoff signoff-whole model handoff
+.PHONY: help ci gate-bad-input ci-function ci-place ci-flow ci-early ci-floorplan ci-equiv signoff signoff-whole model handoff
 
 help:
 	@echo "make ci          the landing checks (bench and mutants, flow through detailed routing, early sign-off,"
@@ -25,11 +24,14 @@ help:
 	@echo "make sim-verilator | sim    the testbench runs"
 
 # landing checks, each run even when an earlier one failed; the last line counts them
+# cores: the flow takes THREADS (8), the function checks 4 and the early run 2 beside it
 ci:
-	@bash scripts/ci_steps.sh ci-function ci-flow gate-bad-input ci-early ci-floorplan check-bad-inputs ci-equiv
+	@bash scripts/ci_steps.sh
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_function
+
+ci-place: place
 
 ci-flow: finish
 	python3 scripts/flow_gate.py --def $(RESULTS)/6_final.def --sdc func=constraints/vru_func.sdc --sdc shift=constraints/vru_shift.sdc \
@@ -45,15 +47,12 @@ gate-bad-input: finish
 	rm -f build/ci/gate_bad/unrouted.def
 
 ci-early: place
-	$(SIGNOFF) --early $(PLACED_DEF) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) --early $(PLACED_DEF) -j 2 --out build/signoff/ci_early
 
 ci-floorplan: place check-floorplan
 
-# the equivalence checker of tools/ ended without an answer on this design (see signoff/pending), so the
-# landing run proves the final netlist against the synthesized one and against the RTL with the sign-off
-# command's own equivalence checks until it does
-ci-equiv: finish
-	$(SIGNOFF) --only equiv,rtl -j $(SIGNOFF_CORES) --out build/signoff/ci_equiv
+# the equivalence checker proves the final netlist, scan chains stitched, equal to the RTL
+ci-equiv: equiv-final
 
 # a clean checkout to GDS, then the whole sign-off run and the own checks
 signoff: gds signoff-whole checks

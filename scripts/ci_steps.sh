@@ -1,27 +1,57 @@
 #!/bin/bash
-# runs each make target of the landing checks in turn, so one failure does not hide the others
+# landing checks in three lanes: the function checks need no layout and run beside the flow; the checks of
+# the placed design start once placement is done, those of the routed design once the flow has finished;
+# every step runs even when an earlier one failed, and the last line counts them
 set -u
-passed=0
-failed=0
-failed_names=""
 mkdir -p build/ci
+rm -f build/ci/*.result
 
-for target in "$@"; do
+step() {
+  local target=$1
+  local start
   start=$(date +%s)
-  echo "=== $target"
+  echo "=== $target started"
   if make --no-print-directory "$target" > "build/ci/$target.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "passed $(( $(date +%s) - start ))" > "build/ci/$target.result"
     echo "=== $target passed in $(( $(date +%s) - start )) s"
   else
-    failed=$((failed + 1))
-    failed_names="$failed_names $target"
-    tail -n 40 "build/ci/$target.log"
+    echo "FAILED $(( $(date +%s) - start ))" > "build/ci/$target.result"
     echo "=== $target FAILED in $(( $(date +%s) - start )) s (log build/ci/$target.log)"
   fi
-done
+}
 
-if [ $failed -gt 0 ]; then
-  echo "failed:$failed_names"
-fi
+lane() {
+  for target in "$@"; do
+    step "$target"
+  done
+}
+
+# function checks beside the flow
+lane ci-function &
+function_lane=$!
+
+# the flow, with the placed checks beside its later stages and the routed checks beside the gate
+step ci-place
+lane ci-early ci-floorplan &
+placed_lane=$!
+step ci-flow
+lane check-bad-inputs gate-bad-input &
+routed_lane=$!
+step ci-equiv
+
+wait $function_lane $placed_lane $routed_lane
+
+passed=0
+failed=0
+for target in ci-function ci-place ci-early ci-floorplan ci-flow check-bad-inputs gate-bad-input ci-equiv; do
+  result=$(cut -d' ' -f1 "build/ci/$target.result" 2>/dev/null || echo missing)
+  if [ "$result" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "--- $target: ${result}, last lines of build/ci/$target.log"
+    tail -n 40 "build/ci/$target.log" 2>/dev/null
+  fi
+done
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
