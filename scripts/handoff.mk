@@ -1,17 +1,114 @@
 HANDOFF = $(ROOT)/build/handoff
+HANDOFF_WORK = $(ROOT)/build/handoff_work/make
+HANDOFF_SIGNOFF = $(HANDOFF)/signoff
+HANDOFF_JOBS ?= 3
+HANDOFF_SIGNOFF_JOBS ?= 2
+# the load script and sign-off time the same layout, parasitics and constraints with the same timer,
+# so only rounding separates them
+HANDOFF_TOLERANCE_PS ?= 2
 
-# views for chip integration, from the final routed database
+# one thread a session, so that HANDOFF_JOBS sessions side by side stay within the machine's share
+HANDOFF_PNR = $(subst -threads $(THREADS),-threads 1,$(PNR))
+HANDOFF_OPENROAD = openroad -exit -no_init -threads 1
+HANDOFF_STA = sta -no_init -no_splash -exit -threads 1
+HANDOFF_DEF = $(RESULTS)/6_final.def
+HANDOFF_LEFS = $(CHECK_LEFS)
+corner_libs = $(if $(filter ff,$(1)),$(FAST_LIBS),$(SLOW_LIBS))
+
+.PHONY: handoff handoff-signoff handoff-views handoff-checks handoff-bad-input
+
+# views for chip integration, from the final routed database and the parasitics that sign-off timed
 handoff: gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/vru.gds
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory handoff-signoff
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-checks
+
+# sign-off's own timing run, which extracts the parasitics of both corners; a run that fails still gives
+# the figures that the views are held to, and its verdict goes into the index
+handoff-signoff:
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(SIGNOFF) --only slack -j $(HANDOFF_SIGNOFF_JOBS) --out $(HANDOFF_SIGNOFF) > $(HANDOFF_WORK)/signoff.log 2>&1 || true
+	tail -3 $(HANDOFF_WORK)/signoff.log
+	grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\|FAIL\)" $(HANDOFF_WORK)/signoff.log
+	test -s $(HANDOFF_SIGNOFF)/report.json
+	cp $(HANDOFF_SIGNOFF)/parasitics/SS.spef $(HANDOFF)/vru_ss.spef
+	cp $(HANDOFF_SIGNOFF)/parasitics/FF.spef $(HANDOFF)/vru_ff.spef
+
+# resolved constraints of each mode and corner, in func with the clock arrivals of the skew table
+define handoff_sdc
+$(HANDOFF)/vru_$(1)_$(2).sdc:
+	HANDOFF_LEFS='$(HANDOFF_LEFS)' HANDOFF_LIBS='$(call corner_libs,$(2))' HANDOFF_DEF=$(HANDOFF_DEF) \
+	HANDOFF_SPEF=$(HANDOFF)/vru_$(2).spef HANDOFF_MODE_SDC=$(ROOT)/constraints/vru_$(1).sdc \
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(shell echo $(2) | tr a-z A-Z) HANDOFF_SDC_OUT=$$@ \
+	$(if $(filter func,$(1)),HANDOFF_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(2).csv) \
+	$(HANDOFF_OPENROAD) $(ROOT)/flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; false; }
+	! grep -n "/opt/\|reference_pin" $$@
+endef
+$(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# Liberty of each corner in a session of its own, and the abstract with the slow one
+define handoff_lib
+$(HANDOFF)/vru_$(1).lib:
+	VIEW_DB=$(RESULTS)/6_final.odb VIEW_LIBS='$(call corner_libs,$(1))' VIEW_SDC=$(ROOT)/constraints/vru_func.sdc \
+	VIEW_SPEF=$(HANDOFF)/vru_$(1).spef VIEW_CORNER=$(1) VIEW_LIB=$$@ $(2) \
+	$(HANDOFF_PNR) $(ROOT)/flow/views.tcl > $(HANDOFF_WORK)/views_$(1).log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/views_$(1).log; false; }
+endef
+$(eval $(call handoff_lib,ss,VIEW_LEF=$(HANDOFF)/vru.lef))
+$(eval $(call handoff_lib,ff,))
+
+HANDOFF_VIEWS = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF)/vru_$(mode)_$(corner).sdc)) \
+  $(HANDOFF)/vru_ss.lib $(HANDOFF)/vru_ff.lib
+
+handoff-views:
+	rm -f $(HANDOFF_VIEWS) $(HANDOFF)/vru.lef
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_VIEWS)
 	cp $(RESULTS)/6_final.v $(HANDOFF)/vru.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/vru.spef
-	cp constraints/vru.sdc constraints/vru_func.sdc constraints/vru_shift.sdc $(HANDOFF)/
-	cp flow/pin_order.txt flow/skew_schedule.csv $(HANDOFF)/
-	VIEW_DB=$(RESULTS)/6_final.odb VIEW_LIBS='$(SLOW_LIBS)' VIEW_SDC=constraints/vru_func.sdc \
-	  VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=slow VIEW_LIB=$(HANDOFF)/vru_slow.lib VIEW_LEF=$(HANDOFF)/vru.lef \
-	  $(PNR) flow/views.tcl > $(HANDOFF)/views_slow.log 2>&1
-	VIEW_DB=$(RESULTS)/6_final.odb VIEW_LIBS='$(FAST_LIBS)' VIEW_SDC=constraints/vru_func.sdc \
-	  VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=fast VIEW_LIB=$(HANDOFF)/vru_fast.lib \
-	  $(PNR) flow/views.tcl > $(HANDOFF)/views_fast.log 2>&1
-	ls -l $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/vru.gds
+
+# the integrator's reading of the views: one timing run for each mode and corner
+define handoff_load
+$(HANDOFF_WORK)/load_$(1)_$(2).txt:
+	LOAD_LIBS='$(call corner_libs,$(2))' LOAD_NETLIST=$(HANDOFF)/vru.v LOAD_SPEF=$(HANDOFF)/vru_$(2).spef \
+	LOAD_SDC=$(HANDOFF)/vru_$(1)_$(2).sdc LOAD_VIEW_LIB=$(HANDOFF)/vru_$(2).lib LOAD_RESULT=$$@ \
+	$(HANDOFF_STA) $(ROOT)/scripts/load_views.tcl > $(HANDOFF_WORK)/load_$(1)_$(2).log 2>&1 \
+	  || { grep -v "^Warning" $(HANDOFF_WORK)/load_$(1)_$(2).log | tail -5; false; }
+endef
+$(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call handoff_load,$(mode),$(corner)))))
+HANDOFF_LOADS = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF_WORK)/load_$(mode)_$(corner).txt))
+
+handoff-checks:
+	python3 scripts/skew_table.py --schedule flow/skew_schedule.csv --slow $(HANDOFF_WORK)/arrivals_ss.csv \
+	  --fast $(HANDOFF_WORK)/arrivals_ff.csv --out $(HANDOFF)/skew_schedule.csv
+	python3 scripts/pin_order_check.py --def $(HANDOFF_DEF) --order flow/pin_order.txt --out $(HANDOFF)/pin_order.csv
+	rm -f $(HANDOFF_LOADS)
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_LOADS)
+	python3 scripts/check_views.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/report.json \
+	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) $(foreach load,$(HANDOFF_LOADS),--load $(load))
+	python3 scripts/handoff_index.py $(HANDOFF)
+
+# each check of the hand-off is seen to fail on a damaged input: the load script on constraints whose
+# clk_core period is cut by 100 ps, the skew table on arrivals with one SRAM clocked 200 ps late, and the
+# pin order check on an order with two neighbouring pins swapped; it reads the views of make handoff
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+handoff-bad-input:
+	mkdir -p $(HANDOFF_BAD)
+	sed 's/^\(create_clock -name clk_core -period \)709\.0000/\1609.0000/' $(HANDOFF)/vru_func_ss.sdc \
+	  > $(HANDOFF_BAD)/vru_func_ss.sdc
+	grep -q "clk_core -period 609" $(HANDOFF_BAD)/vru_func_ss.sdc
+	LOAD_LIBS='$(SLOW_LIBS)' LOAD_NETLIST=$(HANDOFF)/vru.v LOAD_SPEF=$(HANDOFF)/vru_ss.spef \
+	  LOAD_SDC=$(HANDOFF_BAD)/vru_func_ss.sdc LOAD_VIEW_LIB=$(HANDOFF)/vru_ss.lib LOAD_RESULT=$(HANDOFF_BAD)/load_func_ss.txt \
+	  $(HANDOFF_STA) $(ROOT)/scripts/load_views.tcl > $(HANDOFF_BAD)/load_func_ss.log 2>&1
+	scripts/expect_fail.sh handoff-period $(HANDOFF_BAD)/check_views.log "MISS setup func SS" \
+	  python3 scripts/check_views.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/report.json \
+	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) --load $(HANDOFF_BAD)/load_func_ss.txt
+	python3 tests/cases/late_sram.py $(HANDOFF_WORK)/arrivals_ss.csv $(HANDOFF_BAD)/arrivals_ss.csv 200
+	scripts/expect_fail.sh handoff-skew $(HANDOFF_BAD)/skew_table.log "MISS .* more than 100 ps" \
+	  python3 scripts/skew_table.py --schedule flow/skew_schedule.csv --slow $(HANDOFF_BAD)/arrivals_ss.csv \
+	  --fast $(HANDOFF_WORK)/arrivals_ff.csv --out $(HANDOFF_BAD)/skew_schedule.csv
+	awk 'NR == 10 { held = $$0; next } { print } NR == 11 { print held }' flow/pin_order.txt > $(HANDOFF_BAD)/pin_order.txt
+	scripts/expect_fail.sh handoff-pin-order $(HANDOFF_BAD)/pin_order.log "MISS north edge" \
+	  python3 scripts/pin_order_check.py --def $(HANDOFF_DEF) --order $(HANDOFF_BAD)/pin_order.txt \
+	  --out $(HANDOFF_BAD)/pin_order.csv

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Writes the index of the hand-off views, README.rst in the hand-off folder."""
+import json
+import os
+import sys
+
+ESTIMATE = "estimate: the SRAMs have a typical view only"
+VIEWS = [
+    ("vru.gds", "layout of the routed block, cells and wires (the SRAMs have no GDS and stay black boxes)", "all", ""),
+    ("vru.lef", "abstract: pins on M5, obstructions on M1 to M7", "all", ""),
+    ("vru.v", "routed netlist, flat, with the scan chains stitched", "all", ""),
+    ("vru_ss.lib", "timing view of the functional mode, without port drivers", "SS, 0.63 V, 100 C", ESTIMATE),
+    ("vru_ff.lib", "timing view of the functional mode, without port drivers", "FF", ESTIMATE),
+    ("vru_ss.spef", "parasitics that sign-off extracted and timed", "SS", ""),
+    ("vru_ff.spef", "parasitics that sign-off extracted and timed", "FF", ""),
+    ("vru_func_ss.sdc", "functional mode, port delays as plain numbers", "SS", ""),
+    ("vru_func_ff.sdc", "functional mode, port delays as plain numbers", "FF", ""),
+    ("vru_shift_ss.sdc", "scan shift mode, port delays as plain numbers", "SS", ""),
+    ("vru_shift_ff.sdc", "scan shift mode, port delays as plain numbers", "FF", ""),
+    ("skew_schedule.csv", "clk_core offsets of the 26 SRAMs and the divider flop as measured, and the tracker loop",
+     "SS and FF", "the SRAM clock pins load the tree as their typical view gives"),
+    ("pin_order.csv", "every pin as placed: edge, order, layer and position", "all", ""),
+    ("signoff/report.json", "the sign-off command's timing run on this layout, with its slack figures", "SS, TT, FF",
+     ESTIMATE),
+]
+
+
+def main(folder):
+    missing = [name for name, *_ in VIEWS if not os.path.isfile(os.path.join(folder, name))]
+    if missing:
+        print(f"FAIL handoff_index: missing {', '.join(missing)}")
+        return 1
+    with open(os.path.join(folder, "signoff", "report.json")) as handle:
+        report = json.load(handle)
+    figures = report.get("figures", {})
+
+    lines = [
+        "Palmarosa-VRU hand-off views",
+        "============================",
+        "",
+        "Written by make handoff (scripts/handoff_index.py) from the routed layout of build/flow. The",
+        "constraints are the project's mode files read on this layout, so each port delay is a plain",
+        "number counted from the mean clock arrival at the port registers of its corner, given in a",
+        "comment at the top of each file. Paths through the SRAMs rest on their typical-only view, so",
+        "the figures marked below are estimates.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - file",
+        "     - contents",
+        "     - corner",
+        "     - note",
+    ]
+    for name, text, corner, note in VIEWS:
+        lines += [f"   * - {name}", f"     - {text}", f"     - {corner}", f"     - {note}"]
+    lines += ["", f"Sign-off verdict of the timing run: {report.get('verdict', 'none')}.", ""]
+    shown = sorted(key for key in figures if key.startswith(("setup_slack_", "hold_slack_")))
+    if shown:
+        lines += [".. list-table:: sign-off slack (estimates)", "   :header-rows: 1", "", "   * - figure",
+                  "     - ps"]
+        for key in shown:
+            lines += [f"   * - {key[:-3]}", f"     - {figures[key] * 1000:+.1f}"]
+    with open(os.path.join(folder, "README.rst"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"handoff_index: {len(VIEWS)} views listed in {os.path.join(folder, 'README.rst')}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1]))
