@@ -46,8 +46,8 @@ set root_box [[lindex [$clock_port getBPins] 0] getBBox]
 set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $unit}]
 set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2.0 / $unit}]
 
-# a chain of buffers from the clock pin to the group: the first beside the pin, the last beside the
-# group, none more than 60 um from the one before; the last drives the group's own leaf net
+# a chain of buffers from a point of the tree to the group: the first beside that point, the last
+# beside the group, none more than 60 um from the one before; the last drives the group's own leaf net
 proc build_chain {name pins stages from_x from_y to_x to_y} {
   set loads [lmap iterm $pins {sta_pin $iterm}]
   set chain {}
@@ -64,7 +64,36 @@ proc build_chain {name pins stages from_x from_y to_x to_y} {
   return $chain
 }
 
-# each group starts as the shortest chain that reaches it, which gives its earliest arrival
+proc least_stages {distance} {
+  expr {max(1, int(ceil($distance / 60.0)) + 1)}
+}
+
+# the trunk: from the clock pin down through the tree's single buffers to the first net that branches
+set trunk $root
+set trunk_x $root_x
+set trunk_y $root_y
+set trunk_master BUFx4_ASAP7_75t_L
+while 1 {
+  set loads {}
+  foreach iterm [$trunk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set next [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match clkbuf_* [$next getName]]} {
+    break
+  }
+  set trunk [[$next findITerm Y] getNet]
+  set trunk_master [[$next getMaster] getName]
+  lassign [$next getLocation] trunk_x trunk_y
+  set trunk_x [expr {$trunk_x / $unit}]
+  set trunk_y [expr {$trunk_y / $unit}]
+}
+
+# each group hangs from the trunk by the shortest chain that reaches it, which gives its earliest
+# arrival; its clock then shares the path down to the trunk with the registers, and the derates on
+# that path, the clock pin's own edge included, are credited back
 set groups {}
 foreach group $::vru_skew_groups {
   lassign $group name pins offset
@@ -74,17 +103,17 @@ foreach group $::vru_skew_groups {
     lassign [$iterm getAvgXY] ok px py
     set x [expr {$x + $px / $unit / [llength $pins]}]
     set y [expr {$y + $py / $unit / [llength $pins]}]
-    $iterm connect $root
+    $iterm connect $trunk
   }
-  set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
-  set stages [expr {max(1, int(ceil($distance / 60.0)) + 1)}]
-  set chain [build_chain $name $pins $stages $root_x $root_y $x $y]
+  set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
+  set stages [least_stages $distance]
+  set chain [build_chain $name $pins $stages $trunk_x $trunk_y $x $y]
   set earliest [group_arrival $pins]
   lappend groups [dict create name $name pins $pins offset $offset x $x y $y distance $distance \
     stages $stages chain $chain earliest $earliest]
 }
 
-# the register tree is delayed at its root until every group can reach its offset; delay there is
+# the register tree is delayed below the trunk until every group can reach its offset; delay there is
 # common to all registers, so it costs no skew between them
 set core_mean [mean_clock_arrival clk_core slow]
 set needed $core_mean
@@ -92,16 +121,18 @@ foreach group $groups {
   set needed [expr {max($needed, [dict get $group earliest] - [dict get $group offset] + 5.0)}]
 }
 set tree_roots {}
-foreach iterm [$root getITerms] {
+foreach iterm [$trunk getITerms] {
   if {[$iterm isInputSignal] && ![string match skew_* [[$iterm getInst] getName]]} {
     lappend tree_roots [sta_pin $iterm]
   }
 }
 set delay_stages 0
 set delay_buffers {}
+# the stage next to the branches has the trunk buffer's own cell, because it drives the same long wires
 while {$core_mean < $needed - 10.0 && $delay_stages < 12} {
   incr delay_stages
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $tree_roots -location [list $root_x [expr {$root_y + 2.0}]] \
+  set master [expr {$delay_stages == 1 ? $trunk_master : "BUFx4_ASAP7_75t_L"}]
+  set buffer [insert_buffer -buffer_cell $master -load_pins $tree_roots -location [list $trunk_x [expr {$trunk_y + 2.0}]] \
     -buffer_name clk_core_delay_$delay_stages -net_name clk_core_delay]
   lappend delay_buffers [get_full_name $buffer]
   set tree_roots [get_pins [get_full_name $buffer]/A]
@@ -111,8 +142,8 @@ while {$core_mean < $needed - 10.0 && $delay_stages < 12} {
 foreach buffer $delay_buffers {
   set_dont_touch $buffer
 }
-utl::info FLW 950 [format "clk_core registers: mean arrival %.1f ps at the slow corner after %d delay buffers at the root, %.1f needed" \
-  $core_mean $delay_stages $needed]
+utl::info FLW 950 [format "clk_core registers: mean arrival %.1f ps at the slow corner after %d delay buffers below the trunk %s, %.1f needed" \
+  $core_mean $delay_stages [$trunk getName] $needed]
 
 # then each chain gets as many stages as its target asks for, and the last buffer's cell trims it; the
 # chains use the tree's own LVT cells, so that their delay moves with the tree's from corner to corner
@@ -127,13 +158,13 @@ foreach group $groups {
   for {set round 0} {$round < 3} {incr round} {
     set arrival [group_arrival $pins]
     set step [expr {($arrival - $start) / max(1, $stages - 1)}]
-    set wanted [expr {max(int(ceil($distance / 60.0)) + 1, $stages + int(round(($target - $arrival) / $step)))}]
+    set wanted [expr {max([least_stages $distance], $stages + int(round(($target - $arrival) / $step)))}]
     if {$wanted == $stages} {
       break
     }
-    remove_buffers $chain
+    remove_buffers {*}$chain
     set stages $wanted
-    set chain [build_chain $name $pins $stages $root_x $root_y $x $y]
+    set chain [build_chain $name $pins $stages $trunk_x $trunk_y $x $y]
   }
   set best {}
   foreach master $last_masters {
