@@ -2262,6 +2262,36 @@ module vru_tb;
     wait_quiet(6000);
   endtask
 
+  // queue-full drops of one vault carried from byte 0 through byte 1 into byte 2 of its counter
+  // Its queue is held full behind a write whose credit is held, as in queue_fill. The count is read just past
+  // 0xFF00, where byte 1 turns full, and again at the end, past the carry out of byte 1.
+  task automatic full_count_carry(input int vault, input int drops);
+    int gate;
+    watchdog_cycles = cycle + 2 * drops + 20000;
+    write_register(counter_offset(6 + vault), 32'h0, OKAY);
+    expected_count[6 + vault] = 0;
+    gate = send(8'h20, address(vault, 800, 0));
+    hold_packet_credits[gate] = 1'b1;
+    wait_issued(gate, 1, 600, "write ahead of the long queue fill");
+    for (int i = 0; i < QUEUE_DEPTH; i++) void'(send(8'h10, address(vault, 800, 0)));
+    for (int i = 0; i < drops; i++) begin
+      void'(build_packet(8'h10, address(vault, 801, 0), 0, '0, 1'b0, 16'hFFFF, 1'b1, 1'b0));
+      while (build_requests.size() > 20) @(negedge clk_core);
+      if (i == 'hFF08) begin
+        while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+        wait_cycles(8);
+        read_register(counter_offset(6 + vault), 32'(expected_count[6 + vault]), OKAY);
+      end
+    end
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(8);
+    read_register(counter_offset(6 + vault), 32'(drops), OKAY);
+    $display("DROP_FULL[%0d] reads %h after %0d queue-full drops", vault, axi_answer_data, drops);
+    release_credits(gate);
+    wait_quiet(6000);
+    check_counters();
+  endtask
+
   task automatic test_drops();
     int full_packets[$];
     default_switch();
@@ -2303,6 +2333,8 @@ module vru_tb;
     write_register(12'h07C, 32'h0, 2'b00);
     expected_count[6 + 15] = 0;
     check_counters();
+
+    full_count_carry(10, 32'h1_0002);
   endtask
 
   task automatic test_credits();
