@@ -35,30 +35,45 @@ report_worst_slack -min
 
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
+# early and late arrival of a clock's rising edge at a pin
+proc rise_arrival {pin clock} {
+  sta::redirect_string_begin
+  report_arrival -digits 4 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising $clock arrival at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
 
 # mean arrival of each clock and the register whose arrival the budgets count from
-set clocks {}
-foreach clock [all_clocks] {
-  lappend clocks [get_name $clock]
-}
 foreach name [array names ::clock_arrival::chosen] {
   lassign [split $name ,] clock label
   set reference($clock) $::clock_arrival::chosen($name)
 }
 set notes {}
-foreach clock [lsort $clocks] {
-  set mean [mean_clock_arrival $clock]
-  if {[info exists reference($clock)]} {
-    set pin $reference($clock)
-    lappend notes [format "# %s: budgets counted from the mean clock arrival at its registers, %.1f ps at %s, as the\
-      arrival at %s (late %.1f ps, early %.1f ps)" $clock $mean $corner [get_full_name $pin] \
-      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+foreach clock [lsort [array names reference]] {
+  set pin $reference($clock)
+  lassign [rise_arrival $pin $clock] early late
+  set arrival($clock,min) $early
+  set arrival($clock,max) $late
+  set insertion($clock,min) 0.0
+  set insertion($clock,max) 0.0
+  set generated [get_property [get_clocks $clock] is_generated]
+  if {$generated} {
+    lassign [rise_arrival [lindex [get_property [get_clocks $clock] sources] 0] $clock] \
+      insertion($clock,min) insertion($clock,max)
   }
+  lappend notes [format "# %s: budgets counted from the mean clock arrival at its registers, %.1f ps at %s, as the\
+    arrival at %s (late %.1f ps, early %.1f ps)" $clock [mean_clock_arrival $clock] $corner \
+    [get_full_name $pin] $late $early]
 }
 
-# port delays against a reference pin become plain numbers: the pin's late arrival for -max and its
-# early arrival for -min, added to an input delay and taken from an output delay; that arrival holds
-# the source latency of clk_cfg already, which would otherwise be added a second time
+# Port delays against a reference pin become plain numbers, from the pin's late arrival for -max and its
+# early one for -min. An input delay is exact. An output delay credits the whole clock path to the
+# reference where sign-off credits only the part shared with the launching register, so an output path
+# can read better than at sign-off by the on-chip variation of the rest. The timer adds the source
+# latency of clk_cfg to its output delays, and the credit for it, so that latency is taken out first.
 set raw_sdc $::env(HANDOFF_SDC_OUT).raw
 write_sdc -no_timestamp -digits 4 $raw_sdc
 set stream [open $raw_sdc]
@@ -89,14 +104,21 @@ foreach line $lines {
   if {![llength $sides]} {
     set sides {max min}
   }
+  if {![regexp {get_clocks \{?([^\]\}]+)\}?\]} $before -> clock] || ![info exists arrival($clock,max)]} {
+    error "cannot tell the clock of: $line"
+  }
   foreach side $sides {
-    set arrival [get_property $reference_pin arrival_${side}_rise]
-    if {![string is double -strict $arrival]} {
-      error "no clock arrival at $pin"
+    set flag "-source_latency_included"
+    if {$kind eq "input"} {
+      set value [expr {$delay + $arrival($clock,$side)}]
+    } elseif {$insertion($clock,min) == 0.0 && $insertion($clock,max) == 0.0} {
+      set value [expr {$delay - $arrival($clock,$side)}]
+    } else {
+      set value [expr {$delay - ($arrival($clock,$side) - $insertion($clock,$side))}]
+      set flag ""
     }
-    set value [expr {$kind eq "input" ? $delay + $arrival : $delay - $arrival}]
     set tail [regsub -all {\s*-m(ax|in)\M} "$before $after" ""]
-    lappend resolved [format "%s %.4f %s -source_latency_included -%s" $command $value [string trim $tail] $side]
+    lappend resolved [format "%s %.4f %s %s -%s" $command $value [string trim $tail] $flag $side]
     incr count
   }
 }

@@ -126,7 +126,7 @@ def main():
     missing = [layer for layer in SIGNAL_LAYERS if layer not in obstructions]
     report.item(not missing, "abstract obstructions",
                 f"on {', '.join(sorted(obstructions)) or 'no layer'}" + (f"; none on {', '.join(missing)}" if missing else ""))
-    for load in loads:
+    for load in {load["corner"]: load for load in loads}.values():
         pins = load["view_pins"]
         report.item(pins == ports, f"timing view pins {load['corner']}",
                     f"{len(pins)} pins in vru_{load['corner'].lower()}.lib against {len(ports)} ports" +

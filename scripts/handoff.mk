@@ -13,7 +13,8 @@ HANDOFF_OPENROAD = openroad -exit -no_init -threads 1
 HANDOFF_STA = sta -no_init -no_splash -exit -threads 1
 HANDOFF_DEF = $(RESULTS)/6_final.def
 HANDOFF_LEFS = $(CHECK_LEFS)
-corner_libs = $(if $(filter ff,$(1)),$(FAST_LIBS),$(SLOW_LIBS))
+# the kit's Liberty as sign-off reads it, one file for each cell group
+corner_libs = $(call check_libs,$(if $(filter ff,$(1)),FF,SS))
 
 .PHONY: handoff handoff-signoff handoff-views handoff-checks handoff-bad-input
 
@@ -98,7 +99,7 @@ handoff-bad-input:
 	sed 's/^\(create_clock -name clk_core -period \)709\.0000/\1609.0000/' $(HANDOFF)/vru_func_ss.sdc \
 	  > $(HANDOFF_BAD)/vru_func_ss.sdc
 	grep -q "clk_core -period 609" $(HANDOFF_BAD)/vru_func_ss.sdc
-	LOAD_LIBS='$(SLOW_LIBS)' LOAD_NETLIST=$(HANDOFF)/vru.v LOAD_SPEF=$(HANDOFF)/vru_ss.spef \
+	LOAD_LIBS='$(call corner_libs,ss)' LOAD_NETLIST=$(HANDOFF)/vru.v LOAD_SPEF=$(HANDOFF)/vru_ss.spef \
 	  LOAD_SDC=$(HANDOFF_BAD)/vru_func_ss.sdc LOAD_VIEW_LIB=$(HANDOFF)/vru_ss.lib LOAD_RESULT=$(HANDOFF_BAD)/load_func_ss.txt \
 	  $(HANDOFF_STA) $(ROOT)/scripts/load_views.tcl > $(HANDOFF_BAD)/load_func_ss.log 2>&1
 	scripts/expect_fail.sh handoff-period $(HANDOFF_BAD)/check_views.log "MISS setup func SS" \

@@ -7,7 +7,7 @@ import sys
 ESTIMATE = "estimate: the SRAMs have a typical view only"
 VIEWS = [
     ("vru.gds", "layout of the routed block, cells and wires (the SRAMs have no GDS and stay black boxes)", "all", ""),
-    ("vru.lef", "abstract: pins on M5, obstructions on M1 to M7", "all", ""),
+    ("vru.lef", "abstract: signal pins on M5, supply pins on M9, obstructions on M1 to M9", "all", ""),
     ("vru.v", "routed netlist, flat, with the scan chains stitched", "all", ""),
     ("vru_ss.lib", "timing view of the functional mode, without port drivers", "SS, 0.63 V, 100 C", ESTIMATE),
     ("vru_ff.lib", "timing view of the functional mode, without port drivers", "FF", ESTIMATE),
