@@ -71,3 +71,19 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - 0
      - 0
      - 15,559
+   * - signoff_locked_goals (whole sign-off run with the outline and input-rate goals, depth 6)
+     - GDS
+     - +17.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 15,559
+   * - clock_tree (SRAM chains from the trunk, own analysis of the final database)
+     - GDS
+     - +11.1
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - --
