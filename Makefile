@@ -19,7 +19,8 @@ help:
 	@echo "make ci          the landing checks (bench and mutants, flow through detailed routing, early sign-off,"
 	@echo "                 floorplan and scan targets, bad inputs of the own checks, equivalence)"
 	@echo "make signoff     every stage from a clean checkout to GDS, the whole sign-off run and the own checks"
-	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, and their checks"
+	@echo "make handoff-bad-input   the hand-off checks on damaged views (after make handoff)"
 	@echo "make model       the ordering-protocol models (outside CI)"
 	@echo "make sim-verilator | sim    the testbench runs"
 

@@ -63,9 +63,12 @@ $(eval $(call handoff_lib,ff,))
 HANDOFF_VIEWS = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF)/vru_$(mode)_$(corner).sdc)) \
   $(HANDOFF)/vru_ss.lib $(HANDOFF)/vru_ff.lib
 
+# the abstract obstructs every layer that the block occupies; signal routing above the block ends at M7
+# and the block's own straps fill M8, so M1 to M8 stay obstructed and M9 carries only the supply pins
 handoff-views:
 	rm -f $(HANDOFF_VIEWS) $(HANDOFF)/vru.lef
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_VIEWS)
+	python3 scripts/lef_obstructions.py $(HANDOFF)/vru.lef --keep M1 M2 M3 M4 M5 M6 M7 M8
 	cp $(RESULTS)/6_final.v $(HANDOFF)/vru.v
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/vru.gds
 
@@ -113,3 +116,6 @@ handoff-bad-input:
 	scripts/expect_fail.sh handoff-pin-order $(HANDOFF_BAD)/pin_order.log "MISS north edge" \
 	  python3 scripts/pin_order_check.py --def $(HANDOFF_DEF) --order $(HANDOFF_BAD)/pin_order.txt \
 	  --out $(HANDOFF_BAD)/pin_order.csv
+	cp $(HANDOFF)/vru.lef $(HANDOFF_BAD)/vru.lef
+	scripts/expect_fail.sh handoff-lef $(HANDOFF_BAD)/lef_obstructions.log "FAIL lef_obstructions: no obstruction on M10" \
+	  python3 scripts/lef_obstructions.py $(HANDOFF_BAD)/vru.lef --keep M1 M10
