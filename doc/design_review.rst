@@ -186,3 +186,44 @@ Later changes
      - medium
      - The outline is set from the first synthesis and widened until the full design placed at 60.5% on a core of 261.36 x 128.52 um.
      - The run record "First placement at 709 ps". ``make check-floorplan-routed``
+
+Implementation findings
+=======================
+
+These were found on the routed layouts and in the landing checks after the RTL freeze. None changed the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The skew schedule gave every SRAM group the reason that no SRAM input needs hold buffers at FF, yet the routed layouts carried 41 to 72 of them on SRAM write and address inputs. None of those inputs failed hold. The repair after the tree also pads ends that meet the 5 ps margin narrowly, and the SRAM write inputs stood at +16 to +23 ps at FF.
+     - low
+     - The SRAM chains start at the trunk of the tree (I2), which raises the worst SRAM input hold at FF to +24.7 ps before the repair, out of the range that it pads. No hold buffer sits on an SRAM input, and the schedule's reason states what the layout shows.
+     - The run record "SRAM clock groups hung from the trunk of the tree". ``make check-hold-buffers``. The hand-off skew table
+   * - I2
+     - The SRAM clock chains started at the clk_core pin, and the register tree was delayed at its root until they could arrive 85 ps early. The chains then shared no clock path with the registers that launch into and capture from the SRAMs, so both ends of every SRAM path paid the 5% derate on their whole insertion at SS, and the SRAM reads were the block's critical paths.
+     - medium
+     - The chains start at the first branching net of the tree, and the register tree is delayed just below it. The common path is credited back (11.4 ps on the worst SRAM read), and the SRAM reads gained 26 ps at SS before the repair.
+     - The run record "SRAM clock groups hung from the trunk of the tree". The sign-off slack check
+   * - I3
+     - With the chains from the trunk the divider flop, listed 95 ps early, came out 99.9 ps early at SS after routing, 0.1 ps inside the 100 ps bound of the skew schedule.
+     - low
+     - The divider is listed 85 ps early and comes out 85.6 ps early. The latest clk_cfg insertion is 420.4 ps against 450.
+     - ``make check-clock-tree``. The hand-off skew table
+   * - I4
+     - The equivalence job of the flow never ended in an answer on the design. The reference holds unknown values (the prefetch ring's index read past its end in counts that the queue never reaches), which the job let the netlist match in any way, and the job's reset sequence set nothing, since every reset acts through a two-flop synchronizer.
+     - medium
+     - The job takes the reference's listed unknown values as free, names no reset and proves the netlist from any power-up. It stops when the reference shows an unknown value that is not listed.
+     - ``make ci-equiv`` on the final netlist of the landing run, and the equivalence record in ``tools/``
+   * - I5
+     - The landing checks ran one after another and took about 55 minutes on a clean clone, against an aim of 30, and left the coverage check to the whole sign-off run.
+     - low
+     - The function checks, coverage included, run beside the flow with pinned core counts, the placed checks beside routing and the routed checks beside equivalence.
+     - ``make ci``

@@ -157,3 +157,44 @@ Open
   sign-off, +4.6 ps in the flow's analysis) was not compared with a sign-off run of the other
   layout from the same placement, and is below the +7.5 ps of the last whole sign-off run.
 - The shift mode was not compared at the clock tree stage.
+
+Divider offset
+--------------
+
+With the chains from the trunk the divider flop, listed 95 ps early, came out 99.9 ps early at SS
+after routing, 0.1 ps inside the schedule's bound of 100 ps. The clk_cfg insertion had room
+(403.9 ps against 450), so the divider is now listed 85 ps early. The layout was rebuilt from the
+clock tree stage with that change alone and checked with the project's own checks and with the
+sign-off command's slack and electrical checks::
+
+    [INFO FLW-0951] clock group clk_divider: 10 buffers over 106 um, arrival 251.1 ps for 251.3 (offset -85, off by -0.2)
+      ok   clk_cfg insertion: 420.4 ps over 224 sinks, least 411.4 (limit 450)
+      ok   offset clk_divider: 1 sinks at -85.6 to -85.6 ps, listed -85.0 (within 30.0, and 100.0 of the tree)
+    PASS  slack        36 of 36 items passed, 853 s
+    figures: period_ns=0.709 setup_slack_ns=0.044734 hold_slack_ns=0.006747
+
+.. list-table:: final database, trunk chains, divider listed at -95 and at -85 ps
+   :header-rows: 1
+
+   * - figure
+     - divider at -95 ps
+     - divider at -85 ps
+   * - divider offset at SS after routing (ps)
+     - -99.9
+     - -85.6
+   * - clk_cfg latest insertion at SS (ps)
+     - 403.9
+     - 420.4
+   * - sign-off setup slack, func SS (ps)
+     - +20.3
+     - +44.7
+   * - sign-off hold slack, FF (ps)
+     - +6.4
+     - +6.7
+   * - hold buffers (share of cell area), of them on SRAM inputs
+     - 3,376 (1.83%), 0
+     - 3,825 (2.05%), 0
+
+The setup figure moved by more than the divider's 10 ps because the repairs after the tree and after
+routing start from different slacks and end on different paths; the worst setup path of this layout
+is reported by the whole sign-off run that follows.
