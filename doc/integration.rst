@@ -2,42 +2,69 @@
 Chip integration of the VRU
 ===========================
 
-The base die carries four Palmarosa-VRU blocks, one per link, each a hard
-macro with its wide interfaces on the north edge, facing the link layer and
-the vault switch. The outline is in the LEF. The first placement used a die
-of 265.68 x 132.84 um (run record "First placement at 709 ps"). This
-note gives what the chip needs to place, clock, reset and time the block. The
-ports are specified in the interface specification.
+The base die carries four Palmarosa-VRU blocks, one per link. Each is a hard
+macro of 274.86 x 137.43 um with its wide interfaces on the north edge, facing
+the link layer and the vault switch, and its clock, resets, AXI4-Lite and scan
+on the south edge. The ports and their protocols are specified in the
+interface specification. This note gives what the chip needs to place, clock,
+reset, power and time the block, and what each hand-off view holds.
+
+Figures marked *SS* are at 0.63 V and 100 C, *FF* at 0.77 V and 0 C, both from
+the release run listed in the README unless a run record is named.
 
 Clocks
 ======
 
-===========  ===========  ===========================================================
-clock        period       source and arrival
-===========  ===========  ===========================================================
-clk_core     709 ps       base-die PLL, enters at the south centre; insertion at most
-                          380 ps, with scheduled offsets within 100 ps of the balanced
-                          tree at the SRAMs and the divider
-clk_lnk      800 ps       forwarded by the link layer with the flits, enters at the
-                          north-west beside the flit pins; insertion at most 380 ps,
-                          skew 60 ps; asynchronous to clk_core
-clk_cfg      1,418 ps     made inside the block from clk_core; insertion at most 450 ps,
-                          skew 60 ps
-===========  ===========  ===========================================================
+===========  ========  ==================================  =====================  =====================
+clock        period    source                              insertion at SS        insertion at FF
+===========  ========  ==================================  =====================  =====================
+clk_core     709 ps    base-die PLL, south centre          mean 342.9 ps,         mean 207.6 ps,
+                                                           latest 352.9 ps        latest 215.7 ps
+clk_lnk      800 ps    forwarded by the link layer with    latest 248.1 ps,       latest 154.4 ps
+                       the flits, north-west corner        skew 6.1 ps
+clk_cfg      1,418 ps  clk_core divided by two inside      latest 420.4 ps,       latest 254.8 ps
+                       the block                           skew 9.0 ps
+===========  ========  ==================================  =====================  =====================
+
+The limits are 380 ps of insertion for clk_core and clk_lnk, 450 ps for
+clk_cfg, and 60 ps of skew on clk_lnk and clk_cfg. The chip balances its
+clk_core tree to the block's clk_core pin with the block's insertion as read
+from its Liberty or SPEF, and must not add its own skew budget on top of the
+block's offsets below.
 
 clk_cfg never leaves the block. The configuration master runs on clk_core and
 uses ``cfg_phase``, which is high in the clk_core cycle that ends on a rising
 edge of clk_cfg, to launch and sample the AXI4-Lite signals on those edges.
 Its paths are timed at one clk_cfg period against the 780 ps budget of the
-port. The block's clk_core and clk_cfg trees are built together, so the
-master's clk_core arrival must be within the block's budget of the mean
-arrival at the port registers. In scan shift every clock runs at 10 ns and the
-divider is bypassed.
+port. In scan shift every clock runs at 10 ns and the divider is bypassed.
 
 The four blocks do not share clk_lnk, and the crossing from clk_lnk to
 clk_core is inside the block's FIFO, so no chip-level path between the two
-clocks is timed. The chip's constraints set the ports' external delays to the
-budgets of the interface specification.
+clocks is timed.
+
+Skew schedule
+-------------
+
+The 26 SRAMs and the clock divider flop are clocked early on purpose. They
+are taken off the balanced clk_core tree before it is built and hung back on
+buffer chains from the trunk of the tree, one chain for each group of the skew
+schedule (``flow/skew_schedule.csv``): the packet buffer in four pairs, the
+vault queues in eight pairs, the line store, and the divider. Each group is
+listed 85 ps early at SS. The SRAM reads gain that time, and the SRAM inputs
+still meet their 50 ps hold at FF without hold buffers. The divider is early
+so that the clock mux and the clk_cfg tree that follow it stay within 450 ps.
+
+``make handoff`` measures the schedule on the released layout and writes one
+row for each SRAM and each scheduled register, with its planned offset, its
+clock arrival and its offset from the balanced tree's mean at SS and at FF.
+Every offset is within 100 ps of that mean. No register of the tracker loop
+has an offset, because the loop starts and ends in the same registers, and
+the table gives the loop's worst slack at SS instead. No port register has an
+offset, so the port budgets hold as written.
+
+The offsets are inside the block. The chip sees them only as the clock
+arrivals that the block's Liberty, SPEF and resolved constraints carry, and
+must time the block with those views rather than with an ideal clock.
 
 Resets and their sequencing
 ===========================
@@ -73,61 +100,91 @@ release.
 Pin order
 =========
 
-The north edge carries, from west to east, the link's ``clk_lnk``,
-``rst_lnk_n`` and flit pins, ``tok_count``, the request pins in the vault
-switch's order, the credit pins and the atomic line-return pins. The order is
-generated from the port lists of the link layer and of the switch's port for
-this link, so that the wires between the blocks run straight. The generated
-pin order is part of the hand-off. If a neighbour's port list changes, the list is
-edited and the pin order generated again, and the block's layout must be
-rebuilt. The south edge carries clk_core at the centre, the resets, AXI4-Lite,
+The north edge carries 622 pins on M5, from west to east: ``clk_lnk``,
+``rst_lnk_n`` and the flit pins, ``tok_count``, the request pins in the vault
+switch's order, the credit pins and the atomic line-return pins. The south
+edge carries 144 pins, clk_core at the centre, then the resets, AXI4-Lite,
 ``cfg_phase`` and scan.
 
-Hand-off views
-==============
-
-``make handoff`` writes these views of the final routed database:
-
-===========  ===================================================================
-view         content
-===========  ===================================================================
-GDS          layout with the SRAM macros as abstracts (no GDS exists for them)
-LEF          abstract with pins on M5, obstructions, and the power pins on M9
-Liberty      timing views at SS 0.63 V 100 C and at FF
-netlist      the final Verilog netlist with scan chains stitched
-SPEF         extracted parasitics of the routed block
-SDC          the constraints of the func and shift modes
-===========  ===================================================================
-
-The generated pin order and the skew schedule are kept with the flow's
-scripts and go with these views.
-
-The SRAMs have only typical timing views, so their timing in every view is an
-estimate. They are black boxes in LVS.
-
-Skew schedule
-=============
-
-The skew schedule is a deliverable. It lists each group of clock pins that is
-taken off the balanced clk_core tree after clock tree synthesis and driven at
-an offset, with its members, its offset in ps and its reason. The SRAM clock
-pins (the packet buffer in four pairs, the vault queues in eight pairs and the
-line store) run 80 ps early so that no SRAM input needs hold buffers, and the
-divider flop runs 100 ps early so that clk_cfg reaches its flops within 450
-ps. No port register has an offset, so the port budgets hold as written. The
-chip's timing must use the block's Liberty or SPEF, which carry these offsets.
-The achieved arrival of every group is in the run records.
+The order is generated by ``flow/pin_order.py`` from port lists of the link
+layer and of the switch's port for this link (``flow/neighbours/``). No
+released port list of either neighbour was available, so these lists were
+written for this project from the interface specification. They must be
+confirmed against the real link layer and vault switch. If a list changes,
+it is edited, the pin order is generated again and the block's layout is
+rebuilt. ``make handoff`` reads the side, layer and position of every pin from
+the released DEF and compares them with the generated order.
 
 Power
 =====
 
 The block is fed at its M9 straps, which run north to south every 10.8 um for
-each net and are the block's supply pins. The power grid is designed for a
-static IR drop of at most 2% per rail inside the block, and the chip's share of
-the drop must be budgeted on top of it, because the drops of the two levels
-add. The sign-off analysis takes each SRAM at the power of its Liberty view
-(about 7.7 mW at 1.41 GHz, from the energy of its two clock pins) plus the
-1.8 mW of the specification, about 9.5 mW in all, so the grid is sized for
-more than the specified load. The power figures come from the run records, from
-the activity of the testbench's workload run, and they are estimates, because
-the SRAMs have only typical views.
+each net and are its supply pins in the LEF. Inside the block the grid runs
+down through M8, M7, M6 and M5 to the cell rails and the SRAMs' M4 pins.
+
+The specification allows 2% static drop per rail for the whole supply path.
+The block's own drop, from its M9 pins to the cells with ideal supplies at
+every M9 pin, is 1.48% (10.4 mV) on the worse rail, so the chip's grid and
+bumps may take at most the remaining 0.52% (3.6 mV) up to the block's M9
+pins, because the drops of the two levels add. The analysis takes each SRAM
+at the power of its Liberty view (about 7.7 mW at 1.41 GHz) plus the 1.8 mW
+of the specification, about 9.5 mW in all, so the block's share is sized for
+more than the specified load.
+
+The power at the testbench's workload is 303.6 mW at the typical corner, of
+which 247.5 mW is in the SRAMs, 16.4 mW in the clock tree and 3.5 mW
+leakage. The activity comes from the workload run, one request per core
+cycle.
+
+Hand-off views
+==============
+
+``make handoff`` builds every view from a clean checkout into
+``build/handoff``, from the final routed layout and from the parasitics that
+the sign-off command extracted for its timing check of that layout. Its index
+(``README.rst`` in that folder) lists each file with its corner.
+
+=====================  =======================================================================
+view                   content
+=====================  =======================================================================
+GDS                    layout; the SRAMs are abstracts, since no GDS exists for them
+LEF                    abstract with the signal pins on M5, the supply pins on M9 and
+                       obstructions over the whole block on M1 to M8
+Liberty, SS and FF     timing views of the functional mode on the extracted layout, each
+                       corner written in a session of its own, without the ports' drivers
+netlist                final Verilog netlist, scan chains stitched
+SPEF, SS and FF        the parasitics that sign-off timed; the kit has one set of extraction
+                       rules, so the two files are equal
+SDC, func and shift    one file for each mode and corner, resolved on the layout, with every
+                       port delay a number counted from the block's mean clock arrival at that
+                       corner (given in a comment), and nothing read from outside the file
+skew schedule          the measured table of the skew schedule section
+pin order              every pin's side, layer and position, against the generated order
+=====================  =======================================================================
+
+M8 is obstructed because the block's own straps fill it, and the chip routes
+no signal above M7. The block's M9 holds only its supply straps, which are the
+supply pins.
+
+The resolved output delays credit each output with the whole clock path of
+its corner, where sign-off credits only the part that the launching register
+shares with the reference registers. A single output path can therefore read
+slightly better in the resolved file than in sign-off. The worst slack of
+each mode and corner is the same.
+
+``make handoff`` also times the block from these views as an integrator reads
+them (netlist, SPEF and resolved constraints with the kit's Liberty, and the
+block's own Liberty) at both corners and in both modes, and fails if the
+worst setup or hold slack differs from the sign-off run's by more than 2 ps.
+``make handoff-bad-input`` shows that check, the skew table, the pin order
+check and the abstract's layer check failing on damaged inputs.
+
+Estimates
+=========
+
+The SRAMs have only typical timing and power views. Every figure that passes
+through an SRAM is therefore an estimate: the SRAM read and write paths at SS
+and FF (with a 10% derate instead of a corner view), the offsets of the skew
+schedule, the SRAMs' share of the power and the static drop, and the timing
+arcs of the block's Liberty that start or end at an SRAM. The SRAMs are black
+boxes to LVS.
