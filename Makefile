@@ -36,7 +36,7 @@ ci-place: place
 
 ci-flow: finish
 	python3 scripts/flow_gate.py --def $(RESULTS)/6_final.def --sdc func=constraints/vru_func.sdc --sdc shift=constraints/vru_shift.sdc \
-	  --drc $(REPORTS)/5_route_drc.rpt --pending signoff/pending --out build/ci/flow_gate
+	  --drc $(REPORTS)/5_2_route_drc.rpt --pending signoff/pending --out build/ci/flow_gate
 
 # the gate is seen to fail on a copy of the routed design with one net's wiring taken out
 gate-bad-input: finish
@@ -44,7 +44,7 @@ gate-bad-input: finish
 	python3 tests/cases/unroute_net.py $(RESULTS)/6_final.def build/ci/gate_bad/unrouted.def
 	scripts/expect_fail.sh gate-unrouted build/ci/gate_bad/gate.log "FAIL  flow_unrouted_nets" \
 	  python3 scripts/flow_gate.py --def build/ci/gate_bad/unrouted.def --sdc func=constraints/vru_func.sdc \
-	  --drc $(REPORTS)/5_route_drc.rpt --pending signoff/pending --out build/ci/gate_bad --skip-timing
+	  --drc $(REPORTS)/5_2_route_drc.rpt --pending signoff/pending --out build/ci/gate_bad --skip-timing
 	rm -f build/ci/gate_bad/unrouted.def
 
 ci-early: place
