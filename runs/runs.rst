@@ -87,3 +87,19 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - 0
      - 0
      - --
+   * - clock_tree, divider at -85 ps (sign-off slack and electrical checks, own checks)
+     - GDS
+     - +44.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 15,569
+   * - route_repair (whole sign-off run on the trunk tree, stopped at the routing check)
+     - GDS
+     - +44.7
+     - 0
+     - +6.7
+     - 0
+     - 3 markers (sign-off), 2 (router)
+     - 15,569
