@@ -9,11 +9,11 @@ vru,core_area_um2,36011.6
 vru,die_area_um2,37774
 vru,excepted_endpoints,584
 vru,exceptions,7
-vru,hold_slack_ns,0.007491
+vru,hold_slack_ns,0.0067
 vru,max_delays_ns,11.509
 vru,period_ns,0.709
 vru,power_mw,303.598
-vru,setup_slack_ns,0.017432
+vru,setup_slack_ns,0.044734
 vru,synth_cells,88911
 vru,timed_endpoints,93800
 vru,wire_length_um,671616
