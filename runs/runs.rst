@@ -103,3 +103,11 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - 0
      - 3 markers (sign-off), 2 (router)
      - 15,569
+   * - signoff_release (release 1.0, whole sign-off run with the release bars)
+     - GDS
+     - +44.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 15,569
