@@ -26,8 +26,13 @@ clk_cfg      1,418 ps  clk_core divided by two inside      latest 420.4 ps,     
                        the block                           skew 9.0 ps
 ===========  ========  ==================================  =====================  =====================
 
-The limits are 380 ps of insertion for clk_core and clk_lnk, 450 ps for
-clk_cfg, and 60 ps of skew on clk_lnk and clk_cfg. The chip balances its
+The insertion figures come from the project's clock tree check on the
+released layout, over every sink. The limits are 380 ps of insertion for
+clk_core and clk_lnk, 450 ps for clk_cfg, and 60 ps of skew on clk_lnk and
+clk_cfg. The port budgets count from the mean arrival at the port registers,
+which sign-off measured at 333.7 ps (clk_core), 403.7 ps (clk_cfg) and
+245.7 ps (clk_lnk) at SS, and the resolved constraints give the figure of
+each corner. The chip balances its
 clk_core tree to the block's clk_core pin with the block's insertion as read
 from its Liberty or SPEF, and must not add its own skew budget on top of the
 block's offsets below.
@@ -131,8 +136,8 @@ at the power of its Liberty view (about 7.7 mW at 1.41 GHz) plus the 1.8 mW
 of the specification, about 9.5 mW in all, so the block's share is sized for
 more than the specified load.
 
-The power at the testbench's workload is 303.6 mW at the typical corner, of
-which 247.5 mW is in the SRAMs, 16.4 mW in the clock tree and 3.5 mW
+The power at the testbench's workload is 303.5 mW at the typical corner, of
+which 247.5 mW is in the SRAMs, 16.3 mW in the clock tree and 3.5 mW
 leakage. The activity comes from the workload run, one request per core
 cycle.
 

@@ -736,12 +736,12 @@ tracker loop, E1               about 650 ps for the hold-bit select from registe
                                that starts and ends in the same registers.
 granted request select, E2     a full cycle for the 16-way select of the granted head copy,
                                which follows the registered one-hot grant
-packet buffer read, E3 to E4   687.7 ps + 80 ps early SRAM clock - 240 ps access (218 ps
-                               + 10% derate) = about 528 ps for the macro-to-band wires, the
+packet buffer read, E3 to E4   687.7 ps + 85 ps early SRAM clock - 240 ps access (218 ps
+                               + 10% derate) = about 533 ps for the macro-to-band wires, the
                                one-hot 4:1 select, alignment and setup (estimate)
 vault queue read               the same access into the head prefetch, without the select
                                (estimate)
-SRAM write and address inputs  687.7 - 80 ps early capture - 50 ps setup = about 558 ps
+SRAM write and address inputs  687.7 - 85 ps early capture - 50 ps setup = about 553 ps
                                (estimate)
 token return                   4 core cycles, 2,836 ps, pipelined
 flit input                     800 - 320 - 24.0 = 456 ps from pin to port register
@@ -749,10 +749,10 @@ request output                 709 - 355 - 21.3 = 332.7 ps from port register to
 credit and line-return input   709 - 355 - 21.3 = 332.7 ps from pin to port register
 token output                   709 - 285 - 21.3 = 402.7 ps
 AXI4-Lite                      1,418 - 780 - 42.6 = 595.4 ps
-clk_cfg insertion              T_core - 100 ps (divider clocked early) + about 78 ps
+clk_cfg insertion              T_core - 85 ps (divider clocked early) + about 78 ps
                                clock-to-output + about 48 ps mux + the clk_cfg tree must
-                               stay within 450 ps, so the clk_cfg tree gets 424 ps - T_core
-                               (about 120 ps for a clk_core tree of 300 ps)
+                               stay within 450 ps, so the clk_cfg tree gets 409 ps - T_core
+                               (about 66 ps for the clk_core tree of 343 ps)
 =============================  ============================================================
 
 Hold-buffer budget
@@ -765,9 +765,12 @@ largest group of short paths: 8 x 80 and 18 x 78 timed inputs, about 2,040
 (the bit write masks are tied high in the wrappers). Against a hold time of 50
 ps plus 8 ps uncertainty and about 31 ps of clock-to-output, each would need
 about three buffers, about 6,100 BUFx2 or half of the budget. The rclk and wclk
-pins of all 26 SRAMs are therefore clocked 80 ps early, which turns that
-deficit into a margin of about 50 ps at FF, and the write and address paths are timed with the
-loss (see above). The per-group offsets are in the skew
+pins of all 26 SRAMs are therefore clocked 85 ps early at SS (about 50 ps at
+FF), which turns that deficit into a margin, and the write and address paths
+are timed with the loss (see above). The chains that clock them early start
+at the trunk of the clk_core tree, so that an SRAM path shares the clock path
+down to the trunk with its registers and the derate on that part is credited
+back. The per-group offsets are in the skew
 schedule, and no offset is put on a port register.
 
 Model checks of the ordering protocol
