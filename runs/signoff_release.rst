@@ -88,3 +88,28 @@ sign-off run" shows to have no effect on any output.
 Nothing is open in ``signoff/pending``. Not judged by this run: the neighbours' port lists, which
 were written for the project and must be confirmed; the SRAM figures, which rest on typical-only
 views and are estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` and then ``make handoff-bad-input`` ran in the same checkout on the release layout
+(26 and 1.5 minutes). The views were read back as an integrator would and timed at both corners in
+both modes::
+
+    ok   setup func SS: +44.7 ps read from the views, +44.7 ps at sign-off (-0.0)
+    ok   hold func FF: +6.7 ps read from the views, +6.7 ps at sign-off (+0.0)
+    ok   hold shift FF: +6.8 ps read from the views, +6.9 ps at sign-off (-0.0)
+    ok   abstract obstructions: on M1, M2, M3, M4, M5, M6, M7, M8
+    ok   corner delays: first clock-to-output value 677.75 at SS, 370.5 at FF
+    PASS check_views
+    PASS skew_table: 27 scheduled rows within 100 ps of the balanced tree at SS and FF
+    tracker loop: no offset scheduled, because the loop starts and ends in these registers; worst loop setup slack at SS +82.9 ps
+    PASS pin_order: every pin on its listed edge, in the listed order
+
+Each check failed on its damaged input (a clk_core period cut by 100 ps, one SRAM clocked 200 ps
+late, two neighbouring pins swapped, and an abstract without a required layer)::
+
+    caught handoff-period: MISS setup func SS: -55.3 ps read from the views, +44.7 ps at sign-off (-100.0)
+    caught handoff-skew: MISS gen_queue[0].u_queue.u_sram.u_macro lies more than 100 ps off the balanced tree
+    caught handoff-pin-order: MISS north edge, position 8: lnk_data[3] is placed where lnk_data[4] is listed
+    caught handoff-lef: FAIL lef_obstructions: no obstruction on M10 in .../bad/vru.lef
