@@ -226,4 +226,4 @@ RTL.
      - The landing checks ran one after another and took about 55 minutes on a clean clone, against an aim of 30, and left the coverage check to the whole sign-off run.
      - low
      - The function checks, coverage included, run beside the flow with pinned core counts, the placed checks beside routing and the routed checks beside equivalence, which the equivalence checker now proves in under a minute. The critical path is the flow, whose ECO stage now also mends router markers (about eight minutes).
-     - ``make ci``, which took 2,310 s on a clean clone of commit ``308f99a`` with a whole sign-off run sharing the machine
+     - ``make ci``, which took 1,748 s (8 passed) on a clean clone of commit ``6010364`` with nothing else running, and 2,310 s on commit ``308f99a`` with a whole sign-off run sharing the machine
