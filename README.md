@@ -126,7 +126,8 @@ minutes.
 | `make sim-verilator`, `make sim` | the testbench runs in Verilator and, in four states, in the simulator |
 | `make model` | the two ordering-protocol models (outside CI; needs the Debian package rumur) |
 
-The test command is `make ci`, run by `.ci/run`. Stages keep a stamp of their inputs' content and run
+The test command is `make ci`, run by `.ci/run`. It took 1,748 s on a clean clone of commit `6010364`
+on 15 cores with nothing else running. Stages keep a stamp of their inputs' content and run
 again only when it changes; `build/` may be a link to a cache folder.
 
 The project needs these installed tools: the `signoff` command (the project's sign-off), the
