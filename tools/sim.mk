@@ -37,7 +37,7 @@ sim-build-verilator: $(VERILATOR_BIN)
 # every run of design.json; a run passes only when its last line, before Verilator's own report, is BENCH PASS
 sim-verilator: $(VERILATOR_BIN)
 	@mkdir -p $(VERILATOR_DIR)/runs
-	@cd $(VRU_ROOT) && $(PYTHON) -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	@cd $(VRU_ROOT) && $(PYTHON) -c 'import json; [print(p) for p in json.load(open("$(DESIGN)"))["bench"]["plusargs"]]' | \
 	{ failed=0; total_start=$$(date +%s.%N); \
 	  while read -r args; do \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); log=$(VERILATOR_DIR)/runs/$$name.log; \
@@ -62,7 +62,7 @@ $(POPPY_DIR)/files.f: $(DESIGN) FORCE
 
 sim: $(POPPY_DIR)/files.f
 	@mkdir -p $(POPPY_DIR)/runs
-	@cd $(VRU_ROOT) && $(PYTHON) -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	@cd $(VRU_ROOT) && $(PYTHON) -c 'import json; [print(p) for p in json.load(open("$(DESIGN)"))["bench"]["plusargs"]]' | \
 	{ failed=0; \
 	  while read -r args; do \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); log=$(POPPY_DIR)/runs/$$name.log; \
