@@ -8,6 +8,7 @@ include tools/flow.mk
 include tools/sim.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/eco.mk
 
 SIGNOFF_CONFIG = signoff/vru.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG)

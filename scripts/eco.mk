@@ -1,0 +1,20 @@
+# ECO 1 on release 1.0: the patched copy of the RTL, reference model and testbench
+# use: make eco1-src; the layout stage is in tools/
+
+ECO1 = $(ROOT)/build/eco1
+ECO1_SRC = $(ECO1)/src
+ECO1_PATCHES = $(sort $(wildcard $(ROOT)/eco/*.patch))
+
+.PHONY: eco1-src
+
+# The copy is written beside the old one and only files whose content changed are replaced, so that the
+# simulator and the synthesis stamps see the same dates for unchanged files.
+eco1-src:
+	rm -rf $(ECO1)/src.new && mkdir -p $(ECO1)/src.new $(ECO1_SRC)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(ECO1)/src.new/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO1)/src.new < $$patch || exit 1; \
+	done
+	! find $(ECO1)/src.new -name '*.rej' -o -name '*.orig' | grep .
+	rsync -rc --delete $(ECO1)/src.new/ $(ECO1_SRC)/
+	rm -rf $(ECO1)/src.new
