@@ -159,10 +159,10 @@ equiv-$(1): $(2)
 	rm -rf $(EQUIV)/$(1) && mkdir -p $(EQUIV)/$(1)/in
 	cd $(EQUIV)/$(1) && cd "$$$$(pwd -P)" && start=$$$$(date +%s) && \
 	$(GATESYN) ref --top vru $(addprefix --lib ,$(SLOW_LIBS)) $(if $(TRACKER_DEPTH),-G TRACKER_DEPTH=$(TRACKER_DEPTH)) \
-	  $(3) -o in/ref.v --findings in/ref.findings $(RTL) > ref.log 2>&1 && \
+	  $(3) -o in/ref.v --findings in/ref.findings $(if $(6),$(6),$(RTL)) > ref.log 2>&1 && \
 	open=$$$$(grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' in/ref.findings | sort | paste -sd '|') && \
 	{ test "$$$$open" = "$(EQUIV_OPEN)" || { echo "equiv-$(1): open values of the reference changed: $$$$open"; false; }; } && \
-	$(4) && cp -r $(RESULTS)/1_2_stages in/st && \
+	$(4) && cp -r $(if $(7),$(7),$(RESULTS)/1_2_stages) in/st && \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
