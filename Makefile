@@ -9,6 +9,7 @@ include tools/sim.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/eco.mk
+include tools/eco.mk
 
 SIGNOFF_CONFIG = signoff/vru.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG)
@@ -56,8 +57,14 @@ ci-floorplan: place check-floorplan
 # the equivalence checker proves the final netlist, scan chains stitched, equal to the RTL
 ci-equiv: equiv-final
 
-# a clean checkout to GDS, then the whole sign-off run and the own checks
-signoff: gds signoff-whole checks
+# a clean checkout to GDS, then the whole sign-off run and the own checks, for release 1.0's layout and
+# for ECO 1's; every part runs even when one before it failed, and the last line names those that failed
+SIGNOFF_PARTS = gds signoff-whole checks eco1-gds equiv-eco1 signoff-whole-eco1 checks-eco1
+signoff:
+	@failed=""; for part in $(SIGNOFF_PARTS); do \
+	  echo "=== $$part"; $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every part passed"
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_ARGS ?=

@@ -18,3 +18,16 @@ eco1-src:
 	! find $(ECO1)/src.new -name '*.rej' -o -name '*.orig' | grep .
 	rsync -rc --delete $(ECO1)/src.new/ $(ECO1_SRC)/
 	rm -rf $(ECO1)/src.new
+
+# the ECO's layout, its whole sign-off run and the own checks on it
+ECO1_LAYOUT = $(ROOT)/build/flow/orfs/results/asap7/vru/eco1
+SIGNOFF_ECO1 = signoff run signoff/vru_eco1.toml
+
+.PHONY: signoff-whole-eco1 checks-eco1
+
+signoff-whole-eco1:
+	$(SIGNOFF_ECO1) -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_ARGS)
+
+checks-eco1:
+	$(MAKE) --no-print-directory -f $(ROOT)/scripts/checks.mk checks CHECK_RESULTS=$(ECO1_LAYOUT) \
+	  CHECKS_BUILD=$(ROOT)/build/checks_eco1 RESET_X_RTL=$(ECO1_SRC)/rtl

@@ -7,6 +7,8 @@ shift 2
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$here")
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+# RESET_X_RTL names another copy of the RTL, such as an ECO's patched one
+rtl=${RESET_X_RTL:-$root/rtl}
 
 fail() {
   echo "FAIL reset_x: $*"
@@ -20,8 +22,8 @@ mkdir -p "$workdir" || fail "cannot make $workdir"
 {
   echo "$here/reset_x_tb.sv"
   if [ "$design" = rtl ]; then
-    echo "$root/rtl/vru_pkg.sv"
-    ls "$root"/rtl/*.sv | grep -v '/vru_pkg\.sv$'
+    echo "$rtl/vru_pkg.sv"
+    ls "$rtl"/*.sv | grep -v '/vru_pkg\.sv$'
     echo "$root/models/asap7_cells.v"
   else
     [ -r "$design" ] || fail "cannot read the netlist $design"
