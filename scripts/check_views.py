@@ -10,7 +10,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_db import LayoutError, read_lef  # noqa: E402
 
-SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
+# the chip routes signals over the block up to M7 and the block's own straps fill M8
+OBSTRUCTED_LAYERS = [f"M{index}" for index in range(1, 9)]
 
 
 class Report:
@@ -57,18 +58,47 @@ def lef_pins(path):
         raise SystemExit(f"check_views: {path} has no macro vru")
     macro = library.macros["vru"]
     pins = {name: pin.direction for name, pin in macro.pins.items() if pin.use not in ("POWER", "GROUND")}
-    obstructions = set()
+    return pins, macro, obstruction_rects(path)
+
+
+def obstruction_rects(path):
+    """Rectangles of the OBS section by layer, in um."""
+    obstructions = {}
+    layer = None
+    inside = False
     with open(path) as handle:
-        inside = False
-        for line in handle:
-            words = line.split()
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].replace(";", " ").split()
             if words[:1] == ["OBS"]:
                 inside = True
             elif inside and words[:1] == ["END"]:
                 inside = False
             elif inside and words[:1] == ["LAYER"]:
-                obstructions.add(words[1])
-    return pins, obstructions
+                layer = words[1]
+                obstructions.setdefault(layer, [])
+            elif inside and words[:1] == ["RECT"]:
+                numbers = words[3:7] if words[1:2] == ["MASK"] else words[1:5]
+                try:
+                    obstructions[layer].append(tuple(float(value) for value in numbers))
+                except (KeyError, ValueError):
+                    raise SystemExit(f"check_views: {path}:{number}: cannot read '{line.strip()}'")
+            elif inside and words:
+                raise SystemExit(f"check_views: {path}:{number}: cannot read '{line.strip()}'")
+    return obstructions
+
+
+def covered_area(rects, width, height):
+    """Area of the union of the rectangles inside the outline, by a grid of their edges."""
+    clipped = [(max(0.0, x1), max(0.0, y1), min(width, x2), min(height, y2)) for x1, y1, x2, y2 in rects]
+    clipped = [rect for rect in clipped if rect[0] < rect[2] and rect[1] < rect[3]]
+    xs = sorted({x for rect in clipped for x in (rect[0], rect[2])})
+    ys = sorted({y for rect in clipped for y in (rect[1], rect[3])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if any(x1 <= left and right <= x2 and y1 <= bottom and top <= y2 for x1, y1, x2, y2 in clipped):
+                area += (right - left) * (top - bottom)
+    return area
 
 
 def first_delay(path):
@@ -88,6 +118,7 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--tolerance-ps", type=float, required=True)
     parser.add_argument("--load", action="append", default=[])
+    parser.add_argument("--lef", help="the abstract, if not vru.lef of the views")
     args = parser.parse_args()
 
     try:
@@ -117,15 +148,27 @@ def main():
 
     # one set of ports in the netlist, the abstract and both timing views
     ports = loads[0]["ports"]
-    lef, obstructions = lef_pins(os.path.join(args.views, "vru.lef"))
+    lef_path = args.lef or os.path.join(args.views, "vru.lef")
+    lef, macro, obstructions = lef_pins(lef_path)
     lef_directions = {name: direction.lower() for name, direction in lef.items()}
     report.item(lef_directions == ports, "abstract pins",
-                f"{len(lef)} pins in vru.lef against {len(ports)} ports of the netlist" +
+                f"{len(lef)} pins in {os.path.basename(lef_path)} against {len(ports)} ports of the netlist" +
                 ("" if lef_directions == ports else
                  f"; first difference {sorted(set(lef_directions.items()) ^ set(ports.items()))[0]}"))
-    missing = [layer for layer in SIGNAL_LAYERS if layer not in obstructions]
-    report.item(not missing, "abstract obstructions",
-                f"on {', '.join(sorted(obstructions)) or 'no layer'}" + (f"; none on {', '.join(missing)}" if missing else ""))
+
+    # obstructions over the whole outline on every layer up to M8
+    outline = macro.width * macro.height
+    gaps = [] if outline > 0 else ["the abstract gives the block no size"]
+    for layer in OBSTRUCTED_LAYERS:
+        if not obstructions.get(layer):
+            gaps.append(f"none on {layer}")
+        elif outline > 0:
+            share = covered_area(obstructions[layer], macro.width, macro.height) / outline
+            if share < 1.0 - 1e-9:
+                gaps.append(f"{layer} covers {100 * share:.2f}% of the block")
+    report.item(not gaps, "abstract obstructions", "; ".join(gaps) or
+                f"{OBSTRUCTED_LAYERS[0]} to {OBSTRUCTED_LAYERS[-1]} each cover the whole block, "
+                f"{macro.width:g} x {macro.height:g} um")
     for load in {load["corner"]: load for load in loads}.values():
         pins = load["view_pins"]
         report.item(pins == ports, f"timing view pins {load['corner']}",

@@ -1,5 +1,21 @@
+# release 1.1 is ECO 1 on release 1.0's routed database; HANDOFF_RELEASE=1.0 builds release 1.0's views
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_LAYOUT = eco1
+HANDOFF_CONFIG = signoff/vru_eco1.toml
+HANDOFF_LAYOUT_TARGET = eco1-gds
 HANDOFF = $(ROOT)/build/handoff
-HANDOFF_WORK = $(ROOT)/build/handoff_work/make
+else ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_LAYOUT = base
+HANDOFF_CONFIG = signoff/vru.toml
+HANDOFF_LAYOUT_TARGET = gds
+HANDOFF = $(ROOT)/build/handoff_1.0
+else
+$(error HANDOFF_RELEASE must be 1.1 or 1.0, not $(HANDOFF_RELEASE))
+endif
+
+HANDOFF_RESULTS = $(WORK_HOME)/results/asap7/vru/$(HANDOFF_LAYOUT)
+HANDOFF_WORK = $(ROOT)/build/handoff_work/$(HANDOFF_RELEASE)
 HANDOFF_SIGNOFF = $(HANDOFF)/signoff
 HANDOFF_JOBS ?= 3
 HANDOFF_SIGNOFF_JOBS ?= 2
@@ -11,7 +27,7 @@ HANDOFF_TOLERANCE_PS ?= 2
 HANDOFF_PNR = $(subst -threads $(THREADS),-threads 1,$(PNR))
 HANDOFF_OPENROAD = openroad -exit -no_init -threads 1
 HANDOFF_STA = sta -no_init -no_splash -exit -threads 1
-HANDOFF_DEF = $(RESULTS)/6_final.def
+HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_LEFS = $(CHECK_LEFS)
 # the kit's Liberty as sign-off reads it, one file for each cell group
 corner_libs = $(call check_libs,$(if $(filter ff,$(1)),FF,SS))
@@ -19,7 +35,7 @@ corner_libs = $(call check_libs,$(if $(filter ff,$(1)),FF,SS))
 .PHONY: handoff handoff-signoff handoff-views handoff-checks handoff-bad-input
 
 # views for chip integration, from the final routed database and the parasitics that sign-off timed
-handoff: gds
+handoff: $(HANDOFF_LAYOUT_TARGET)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory handoff-signoff
 	$(MAKE) --no-print-directory handoff-views
@@ -29,7 +45,7 @@ handoff: gds
 # the figures that the views are held to, and its verdict goes into the index
 handoff-signoff:
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	$(SIGNOFF) --only slack -j $(HANDOFF_SIGNOFF_JOBS) --out $(HANDOFF_SIGNOFF) > $(HANDOFF_WORK)/signoff.log 2>&1 || true
+	signoff run $(HANDOFF_CONFIG) --only slack -j $(HANDOFF_SIGNOFF_JOBS) --out $(HANDOFF_SIGNOFF) > $(HANDOFF_WORK)/signoff.log 2>&1 || true
 	tail -3 $(HANDOFF_WORK)/signoff.log
 	grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\|FAIL\)" $(HANDOFF_WORK)/signoff.log
 	test -s $(HANDOFF_SIGNOFF)/report.json
@@ -52,7 +68,7 @@ $(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call handoff_sdc,$(mod
 # Liberty of each corner in a session of its own, and the abstract with the slow one
 define handoff_lib
 $(HANDOFF)/vru_$(1).lib:
-	VIEW_DB=$(RESULTS)/6_final.odb VIEW_LIBS='$(call corner_libs,$(1))' VIEW_SDC=$(ROOT)/constraints/vru_func.sdc \
+	VIEW_DB=$(HANDOFF_RESULTS)/6_final.odb VIEW_LIBS='$(call corner_libs,$(1))' VIEW_SDC=$(ROOT)/constraints/vru_func.sdc \
 	VIEW_SPEF=$(HANDOFF)/vru_$(1).spef VIEW_CORNER=$(1) VIEW_LIB=$$@ $(2) \
 	$(HANDOFF_PNR) $(ROOT)/flow/views.tcl > $(HANDOFF_WORK)/views_$(1).log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/views_$(1).log; false; }
@@ -69,8 +85,8 @@ handoff-views:
 	rm -f $(HANDOFF_VIEWS) $(HANDOFF)/vru.lef
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_VIEWS)
 	python3 scripts/lef_obstructions.py $(HANDOFF)/vru.lef --keep M1 M2 M3 M4 M5 M6 M7 M8
-	cp $(RESULTS)/6_final.v $(HANDOFF)/vru.v
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/vru.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/vru.v
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/vru.gds
 
 # the integrator's reading of the views: one timing run for each mode and corner
 define handoff_load
@@ -91,13 +107,17 @@ handoff-checks:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_LOADS)
 	python3 scripts/check_views.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/report.json \
 	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) $(foreach load,$(HANDOFF_LOADS),--load $(load))
-	python3 scripts/handoff_index.py $(HANDOFF)
+	python3 scripts/handoff_index.py $(HANDOFF) --release $(HANDOFF_RELEASE) \
+	  --layout $(patsubst $(ROOT)/%,%,$(HANDOFF_RESULTS)) --config $(HANDOFF_CONFIG)
 
 # each check of the hand-off is seen to fail on a damaged input: the load script on constraints whose
-# clk_core period is cut by 100 ps, the skew table on arrivals with one SRAM clocked 200 ps late, and the
-# pin order check on an order with two neighbouring pins swapped; it reads the views of make handoff
+# clk_core period is cut by 100 ps, the skew table on arrivals with one SRAM clocked 200 ps late, the
+# pin order check on an order with two neighbouring pins swapped, and the view check on an abstract
+# without its M3 obstructions; it reads the views of make handoff for the same release
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 handoff-bad-input:
+	head -1 $(HANDOFF)/README.rst | grep -qF "release $(HANDOFF_RELEASE)," \
+	  || { echo "handoff-bad-input: $(HANDOFF) holds no views of release $(HANDOFF_RELEASE); run make handoff first"; false; }
 	mkdir -p $(HANDOFF_BAD)
 	sed 's/^\(create_clock -name clk_core -period \)709\.0000/\1609.0000/' $(HANDOFF)/vru_func_ss.sdc \
 	  > $(HANDOFF_BAD)/vru_func_ss.sdc
@@ -116,6 +136,7 @@ handoff-bad-input:
 	scripts/expect_fail.sh handoff-pin-order $(HANDOFF_BAD)/pin_order.log "MISS north edge" \
 	  python3 scripts/pin_order_check.py --def $(HANDOFF_DEF) --order $(HANDOFF_BAD)/pin_order.txt \
 	  --out $(HANDOFF_BAD)/pin_order.csv
-	cp $(HANDOFF)/vru.lef $(HANDOFF_BAD)/vru.lef
-	scripts/expect_fail.sh handoff-lef $(HANDOFF_BAD)/lef_obstructions.log "FAIL lef_obstructions: no obstruction on M10" \
-	  python3 scripts/lef_obstructions.py $(HANDOFF_BAD)/vru.lef --keep M1 M10
+	python3 tests/cases/drop_obstruction.py $(HANDOFF)/vru.lef $(HANDOFF_BAD)/vru.lef M3
+	scripts/expect_fail.sh handoff-lef $(HANDOFF_BAD)/check_views_lef.log "MISS abstract obstructions: none on M3" \
+	  python3 scripts/check_views.py --views $(HANDOFF) --lef $(HANDOFF_BAD)/vru.lef --signoff $(HANDOFF_SIGNOFF)/report.json \
+	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) $(foreach load,$(HANDOFF_LOADS),--load $(load))

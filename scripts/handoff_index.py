@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Writes the index of the hand-off views, README.rst in the hand-off folder."""
+import argparse
 import json
 import os
 import sys
@@ -26,7 +27,15 @@ VIEWS = [
 ]
 
 
-def main(folder):
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder")
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--layout", required=True, help="folder of the routed layout")
+    parser.add_argument("--config", required=True, help="sign-off configuration of the timing run")
+    args = parser.parse_args()
+    folder = args.folder
+
     missing = [name for name, *_ in VIEWS if not os.path.isfile(os.path.join(folder, name))]
     if missing:
         print(f"FAIL handoff_index: missing {', '.join(missing)}")
@@ -35,11 +44,13 @@ def main(folder):
         report = json.load(handle)
     figures = report.get("figures", {})
 
+    title = f"Palmarosa-VRU release {args.release}, hand-off views"
     lines = [
-        "Palmarosa-VRU hand-off views",
-        "============================",
+        title,
+        "=" * len(title),
         "",
-        "Written by make handoff (scripts/handoff_index.py) from the routed layout of build/flow. The",
+        f"Written by make handoff (scripts/handoff_index.py) from the routed layout of release {args.release}",
+        f"({args.layout}), which sign-off timed with {args.config}. The",
         "constraints are the project's mode files read on this layout, so each port delay is a plain",
         "number counted from the mean clock arrival at the port registers of its corner, given in a",
         "comment at the top of each file. Paths through the SRAMs rest on their typical-only view, so",
@@ -64,9 +75,9 @@ def main(folder):
             lines += [f"   * - {key[:-3]}", f"     - {figures[key] * 1000:+.1f}"]
     with open(os.path.join(folder, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"handoff_index: {len(VIEWS)} views listed in {os.path.join(folder, 'README.rst')}")
+    print(f"handoff_index: release {args.release}, {len(VIEWS)} views listed in {os.path.join(folder, 'README.rst')}")
     return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1]))
+    sys.exit(main())
