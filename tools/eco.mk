@@ -28,19 +28,20 @@ eco1-synth: eco1_synth
 
 # registers whose next state changed, and their new cones
 ECO1_CONES_RUN = mkdir -p $(ECO1_REPORTS) && python3 $(FLOW)/eco_cones.py --base $(RESULTS)/1_2_yosys.v \
-  --new $(ECO1_SYNTH)/1_2_yosys.v $(addprefix --lib ,$(SLOW_LIBS)) --work $(ECO1_REPORTS)/eco1_cones.smt2 \
+  --new $(ECO1_SYNTH)/1_2_yosys.v --layout $(RESULTS)/6_final.v $(addprefix --lib ,$(SLOW_LIBS)) --work $(ECO1_REPORTS)/eco1_cones.smt2 \
   --plan $(ECO1_PLAN) > $(ECO1_REPORTS)/eco1_cones.txt; status=$$$$?; cat $(ECO1_REPORTS)/eco1_cones.txt; test $$$$status -eq 0
 
-$(STAMPS)/eco1_cones.key: $(STAMPS)/synth.key
-$(eval $(call stage,eco1_cones,eco1_synth,$(FLOW)/eco_cones.py $(RESULTS)/1_2_yosys.v,$(ECO1_PLAN),,$(ECO1_CONES_RUN)))
+$(STAMPS)/eco1_cones.key: $(STAMPS)/finish.key
+$(eval $(call stage,eco1_cones,eco1_synth,$(FLOW)/eco_cones.py $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v,$(ECO1_PLAN),,$(ECO1_CONES_RUN)))
 eco1-cones: eco1_cones
 
 # the cones copied into release 1.0's final database, then the router's repair of what it left
 ECO1_LAYOUT_RUN = mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS) && rm -f $(ECO1_REPORTS)/5_route_drc.rpt && \
   ECO_INPUT=$(RESULTS)/6_final.odb ECO_PLAN=$(ECO1_PLAN) ECO_PREFIX=eco1_ ECO_OUTPUT=$(ECO1_RESULTS)/5_2_route_eco1.odb \
   ECO_REPORT=$(ECO1_REPORTS)/eco1_changes.txt ECO_DRC=$(ECO1_REPORTS)/5_2_eco1_drc.rpt ECO_FILL_CELLS='$(ECO1_FILL)' \
-  ECO_LIB_FILES='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-  MIN_CLK_ROUTING_LAYER=M5 $(PNR) $(FLOW)/eco1.tcl > $(ECO1_LOGS)/5_2_eco1.log 2>&1 || { tail -5 $(ECO1_LOGS)/5_2_eco1.log; false; } && \
+  ECO_LIB_FILES='$(SLOW_LIBS)' ECO_SDC=$(VRU_ROOT)/constraints/vru_flow.sdc ECO_SPEF=$(ECO1_RESULTS)/5_2_eco1.spef \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE_CELLS='$(FLOW_DONT_USE)' PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW) \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5 $(PNR) $(FLOW)/eco1.tcl > $(ECO1_LOGS)/5_2_eco1.log 2>&1 || { tail -5 $(ECO1_LOGS)/5_2_eco1.log; false; } && \
   grep FLW-0985 $(ECO1_LOGS)/5_2_eco1.log && \
   REPAIR_INPUT=$(ECO1_RESULTS)/5_2_route_eco1.odb REPAIR_OUTPUT=$(ECO1_RESULTS)/5_route.odb \
   REPAIR_REPORTS=$(ECO1_REPORTS)/5_2_eco1_drc.rpt REPAIR_REPORT=$(ECO1_REPORTS)/5_route_drc.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
