@@ -29,6 +29,11 @@ proc is_output {iterm} {
   return [expr {[[$iterm getMTerm] getIoType] eq "OUTPUT"}]
 }
 
+proc pin_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc load_count {net} {
   set count [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -43,13 +48,14 @@ proc load_count {net} {
 source $::env(FLOW_DIR)/fastroute.tcl
 global_route -start_incremental
 
-# leaves of the new cones: register outputs, ports and constants
+# leaves of the new cones: register outputs, released gates whose cones match, ports and constants
 set leaf_net {}
 set ties {}
 foreach leaf $eco_leaves {
   lassign $leaf name kind first second
   switch $kind {
-    reg {
+    reg -
+    gate {
       set iterm [[find_inst $first] findITerm $second]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
@@ -121,10 +127,16 @@ foreach tie [dict values $ties] {
 
 # the changed registers take their inputs from the new cones
 set swept {}
+set anchors {}
 foreach sink $eco_sinks {
   lassign $sink inst_name pin net_name
   set iterm [[find_inst $inst_name] findITerm $pin]
   lappend swept [$iterm getNet]
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[is_output $driver]} {
+      dict set anchors $net_name [pin_centre [$driver getInst]]
+    }
+  }
   $iterm disconnect
   $iterm connect [dict get $new_net $net_name]
   puts $report "changed $inst_name/$pin"
@@ -173,24 +185,38 @@ foreach entry $removed {
   puts $report "removed [join $entry { }]"
 }
 
-# each new cell starts at the mean of the cells it connects to, new ones by a few rounds of averaging
-proc pin_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+# A cell that feeds a changed register starts where the register's released driver stood. Every other
+# new cell starts at the weighted mean of the cells it connects to, new ones by a few rounds of
+# averaging; the cells that it drives weigh three times as much as its inputs, which pulls each cone
+# toward the register that it feeds.
 set position {}
+set anchored {}
 foreach inst $added {
   dict set position [$inst getName] {}
+  foreach iterm [$inst getITerms] {
+    if {[is_output $iterm] && [$iterm getNet] ne "NULL"} {
+      set name [string range [[$iterm getNet] getName] [string length $prefix] end]
+      if {[dict exists $anchors $name]} {
+        dict set position [$inst getName] [dict get $anchors $name]
+        dict set anchored [$inst getName] 1
+      }
+    }
+  }
 }
-for {set round 0} {$round < 10} {incr round} {
+for {set round 0} {$round < 20} {incr round} {
   foreach inst $added {
-    set xs {}
-    set ys {}
+    if {[dict exists $anchored [$inst getName]]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set total 0.0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} {
         continue
       }
+      set weight [expr {[is_output $iterm] ? 3.0 : 1.0}]
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} {
@@ -204,13 +230,13 @@ for {set round 0} {$round < 10} {incr round} {
         } else {
           set place [pin_centre $neighbour]
         }
-        lappend xs [lindex $place 0]
-        lappend ys [lindex $place 1]
+        set sum_x [expr {$sum_x + $weight * [lindex $place 0]}]
+        set sum_y [expr {$sum_y + $weight * [lindex $place 1]}]
+        set total [expr {$total + $weight}]
       }
     }
-    if {[llength $xs] > 0} {
-      dict set position [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    if {$total > 0} {
+      dict set position [$inst getName] [list [expr {round($sum_x / $total)}] [expr {round($sum_y / $total)}]]
     }
   }
 }
@@ -269,10 +295,89 @@ foreach name [dict keys $touched] {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts $report "rerouted $name"
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+
+# The new cells come from synthesis unsized, so setup is repaired on the extracted wires. Every cell of
+# the released layout is marked dont_touch, so only the new cells are resized and only their nets are
+# buffered; the released cells stay locked while the placer legalizes.
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_SPEF)
+  read_spef $::env(ECO_SPEF)
+}
+extract
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set added_names {}
+foreach inst $added {
+  dict set added_names [$inst getName] 1
+}
+utl::info FLW 986 [format "after routing the new cones: setup slack %.1f ps" [worst_slack -max]]
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
+for {set round 1} {$round <= 3 && [worst_slack -max] < 0} {incr round} {
+  set before {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $added_names [$inst getName]]} {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    } else {
+      $inst setDoNotTouch 1
+    }
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  set released {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend released $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $released {
+    $inst setPlacementStatus PLACED
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      dict set added_names $name 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          dict set changed [[$iterm getNet] getName] 1
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+  extract
+  utl::info FLW 987 [format "repair round %d on %d nets: setup slack %.1f ps" $round [dict size $changed] [worst_slack -max]]
+}
+set added {}
+foreach name [dict keys $added_names] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend added $inst
+  }
+}
+foreach name [dict keys $touched] {
+  puts $report "rerouted $name"
+}
 
 # fill and supply connections for the new cells
 filler_placement $::env(ECO_FILL_CELLS)

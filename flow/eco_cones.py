@@ -8,6 +8,7 @@ a change in shared logic alters the structure of many cones whose function stays
 
 import argparse
 import gzip
+import hashlib
 import re
 import subprocess
 import sys
@@ -193,8 +194,10 @@ def pin_of(cell, pin):
 
 
 class Netlist:
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, skip_empty=False):
         self.inputs, self.outputs, self.instances = parse_netlist(path)
+        if skip_empty:
+            self.instances = {name: entry for name, entry in self.instances.items() if entry[1]}
         self.cells = cells
         self.driver = {}
         for name in self.inputs:
@@ -206,7 +209,8 @@ class Netlist:
                         fail(f"{path}: net {net} has two drivers")
                     self.driver[net] = ("inst", name, pin)
         self.key_of = {}
-        self.keys = {}
+        self.values = {}
+        self.support = {}
 
     def boundary(self, master):
         cell = self.cells[master]
@@ -266,22 +270,40 @@ class Netlist:
             stack.pop()
         return self.key_of[net]
 
-    def cone(self, net):
-        """Combinational instances and leaf nets of a net's fan-in cone."""
-        gates, leaves, seen, stack = set(), set(), set(), [net]
+    def cone(self, net, reuse=None):
+        """Combinational instances and leaves of a net's fan-in cone. A net found in the released layout
+        (reuse: net to the layout's driver) is taken from there and ends the cone."""
+        gates, leaves, seen, stack = set(), {}, set(), [net]
         while stack:
             current = stack.pop()
             if current in seen:
                 continue
             seen.add(current)
-            if self.leaf(current) is not None:
-                leaves.add(current)
+            leaf = self.leaf(current)
+            if leaf is None and reuse and current != net and current in reuse:
+                leaf = ("gate",) + reuse[current]
+            if leaf is not None:
+                leaves[current] = leaf
                 continue
             name = self.driver[current][1]
             gates.add(name)
             master, connections = self.instances[name]
             stack += [n for p, n in connections.items() if pin_of(self.cells[master], p)[0] == "input"]
         return gates, leaves
+
+
+def cone_nets(netlist, net):
+    """Every net of a fan-in cone, leaves included."""
+    nets, stack = set(), [net]
+    while stack:
+        current = stack.pop()
+        if current in nets:
+            continue
+        nets.add(current)
+        if netlist.leaf(current) is None:
+            master, connections = netlist.instances[netlist.driver[current][1]]
+            stack += [n for p, n in connections.items() if pin_of(netlist.cells[master], p)[0] == "input"]
+    return nets
 
 
 # solver
@@ -338,6 +360,105 @@ def smt_definitions(netlist, prefix, nets, lines, declared, functions):
             order.append(current)
 
 
+def evaluate(tree, pins, mask):
+    kind = tree[0]
+    if kind == "pin":
+        return pins[tree[1]]
+    if kind == "const":
+        return mask if tree[1] else 0
+    if kind == "not":
+        return ~evaluate(tree[1], pins, mask) & mask
+    left, right = evaluate(tree[1], pins, mask), evaluate(tree[2], pins, mask)
+    return left & right if kind == "and" else left | right if kind == "or" else left ^ right
+
+
+SIGNATURE_BITS = 256
+
+
+def leaf_value(leaf):
+    if leaf[0] == "const":
+        return (1 << SIGNATURE_BITS) - 1 if leaf[1] else 0
+    return int.from_bytes(hashlib.sha256(repr(leaf).encode()).digest(), "big")
+
+
+def signatures(netlist, nets, functions):
+    """Values of nets under the same random leaf values in every netlist."""
+    mask = (1 << SIGNATURE_BITS) - 1
+    values = netlist.values
+    for net in nets:
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            leaf = netlist.leaf(current)
+            if leaf is not None:
+                values[current] = leaf_value(leaf)
+                stack.pop()
+                continue
+            _, name, pin = netlist.driver[current]
+            master, connections = netlist.instances[name]
+            inputs = {p: n for p, n in connections.items() if pin_of(netlist.cells[master], p)[0] == "input"}
+            waiting = [n for n in inputs.values() if n not in values]
+            if waiting:
+                stack += waiting
+                continue
+            function = netlist.cells[master]["pins"][pin][1]
+            if function not in functions:
+                functions[function] = parse_function(function)
+            values[current] = evaluate(functions[function], {p: values[n] for p, n in inputs.items()}, mask)
+            stack.pop()
+    return values
+
+
+SUPPORT_LIMIT = 64
+
+
+def supports(netlist, nets):
+    """Leaves of each net's cone, or None past SUPPORT_LIMIT leaves."""
+    found = netlist.support
+    for net in nets:
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in found:
+                stack.pop()
+                continue
+            leaf = netlist.leaf(current)
+            if leaf is not None:
+                found[current] = frozenset() if leaf[0] == "const" else frozenset([leaf])
+                stack.pop()
+                continue
+            master, connections = netlist.instances[netlist.driver[current][1]]
+            inputs = [n for p, n in connections.items() if pin_of(netlist.cells[master], p)[0] == "input"]
+            waiting = [n for n in inputs if n not in found]
+            if waiting:
+                stack += waiting
+                continue
+            union = set()
+            for n in inputs:
+                if found[n] is None:
+                    union = None
+                    break
+                union |= found[n]
+            found[current] = None if union is None or len(union) > SUPPORT_LIMIT else frozenset(union)
+            stack.pop()
+    return found
+
+
+def solve(solver, work, lines, count):
+    with open(work, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    if count == 0:
+        return []
+    result = subprocess.run([solver, work], capture_output=True, text=True)
+    answers = result.stdout.split()
+    if len(answers) != count or any(answer not in ("sat", "unsat") for answer in answers):
+        fail(f"the solver answered {len(answers)} of {count} points: {' '.join(answers[:5])} {result.stderr[:200]}")
+    return answers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="synthesized netlist of the released RTL")
@@ -346,6 +467,7 @@ def main():
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--work", required=True, help="file for the solver's input")
     parser.add_argument("--plan", required=True, help="Tcl plan for the layout ECO")
+    parser.add_argument("--layout", required=True, help="final netlist of the released layout")
     parser.add_argument("--prefix", default="eco1_")
     arguments = parser.parse_args()
 
@@ -365,7 +487,7 @@ def main():
     for netlist, sinks in ((base, base_sinks), (new, new_sinks)):
         for sink in different:
             _, leaves = netlist.cone(sinks[sink])
-            undriven = [leaf for leaf in leaves if netlist.leaf(leaf)[0] == "undriven"]
+            undriven = [net for net, leaf in leaves.items() if leaf[0] == "undriven"]
             if undriven:
                 fail(f"undriven net {undriven[0]} in the cone of {sink}")
 
@@ -378,14 +500,7 @@ def main():
         lines.append(f"(assert (not (= {smt_symbol('b ' + base_sinks[sink])} {smt_symbol('n ' + new_sinks[sink])})))")
         lines.append("(check-sat)")
         lines.append("(pop 1)")
-    with open(arguments.work, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    answers = []
-    if different:
-        result = subprocess.run([arguments.solver, arguments.work], capture_output=True, text=True)
-        answers = result.stdout.split()
-    if len(answers) != len(different) or any(answer not in ("sat", "unsat") for answer in answers):
-        fail(f"the solver answered {len(answers)} of {len(different)} points: {' '.join(answers[:5])} {result.stderr[:200]}")
+    answers = solve(arguments.solver, arguments.work, lines, len(different))
     changed = [sink for sink, answer in zip(different, answers) if answer == "sat"]
     print(f"eco_cones: {len(new_sinks)} sinks, {len(different)} with another structure, {len(changed)} changed")
     for sink in changed:
@@ -396,17 +511,53 @@ def main():
         fail("no register changed")
 
     # the new cones, with their leaves named as the layout names them
-    gates, leaves = set(), set()
+    # Nets of the released layout that compute a net of the new cones are read where they stand, so
+    # the copy holds only the logic that the change needs and the layout's sized and buffered logic
+    # serves the rest. Candidates share a random-simulation signature and are proved by the solver.
+    layout_masters = {master for master, connections in parse_netlist(arguments.layout)[2].values() if connections}
+    cells.update(read_cells(arguments.lib, layout_masters - set(cells)))
+    layout = Netlist(arguments.layout, cells, skip_empty=True)
+    functions = {}
+    new_nets = set()
     for sink in changed:
-        cone_gates, cone_leaves = new.cone(new_sinks[sink])
+        new_nets |= cone_nets(new, new_sinks[sink])
+    signatures(new, new_nets, functions)
+    supports(new, new_nets)
+    driven = [net for net in layout.driver if layout.driver[net][0] == "inst"]
+    signatures(layout, driven, functions)
+    supports(layout, driven)
+    by_value = defaultdict(list)
+    for net in driven:
+        if layout.support[net] is not None:
+            by_value[(layout.values[net], layout.support[net])].append(net)
+    roots = {new_sinks[sink] for sink in changed}
+    pairs = []
+    for net in sorted(new_nets - roots):
+        if new.leaf(net) is None and new.support[net] is not None:
+            pairs += [(net, candidate) for candidate in sorted(by_value.get((new.values[net], new.support[net]), []))[:64]]
+    lines, declared = ["(set-option :produce-models false)"], set()
+    smt_definitions(new, "n ", sorted({net for net, _ in pairs}), lines, declared, functions)
+    smt_definitions(layout, "l ", sorted({candidate for _, candidate in pairs}), lines, declared, functions)
+    for net, candidate in pairs:
+        lines += ["(push 1)", f"(assert (not (= {smt_symbol('n ' + net)} {smt_symbol('l ' + candidate)})))", "(check-sat)", "(pop 1)"]
+    answers = solve(arguments.solver, arguments.work + ".layout", lines, len(pairs))
+    reuse = {}
+    for (net, candidate), answer in zip(pairs, answers):
+        if answer == "unsat" and net not in reuse:
+            reuse[net] = layout.driver[candidate][1:]
+    print(f"eco_cones: {len(pairs)} candidate nets of the layout tried, {len(reuse)} nets of the new cones found there")
+
+    gates, leaves = set(), {}
+    for sink in changed:
+        cone_gates, cone_leaves = new.cone(new_sinks[sink], reuse)
         gates |= cone_gates
-        leaves |= cone_leaves
+        leaves.update(cone_leaves)
     prefix = arguments.prefix
     with open(arguments.plan, "w") as handle:
         handle.write(f"# written by flow/eco_cones.py from {arguments.new}\n")
         handle.write("set eco_leaves {\n")
         for net in sorted(leaves):
-            handle.write("  {" + " ".join("{" + str(part) + "}" for part in (net,) + new.leaf(net)) + "}\n")
+            handle.write("  {" + " ".join("{" + str(part) + "}" for part in (net,) + leaves[net]) + "}\n")
         handle.write("}\nset eco_cells {\n")
         for name in sorted(gates):
             master, connections = new.instances[name]
@@ -416,7 +567,8 @@ def main():
         for sink in changed:
             handle.write(f"  {{{{{sink[0]}}} {sink[1]} {{{new_sinks[sink]}}}}}\n")
         handle.write("}\n")
-    print(f"eco_cones: {len(gates)} cells in the new cones, {len(leaves)} leaves")
+    reused = sum(1 for leaf in leaves.values() if leaf[0] == "gate")
+    print(f"eco_cones: {len(gates)} cells in the new cones, {len(leaves)} leaves, {reused} of them released gates")
 
 
 if __name__ == "__main__":
