@@ -227,3 +227,25 @@ RTL.
      - low
      - The function checks, coverage included, run beside the flow with pinned core counts, the placed checks beside routing and the routed checks beside equivalence, which the equivalence checker now proves in under a minute. The critical path is the flow, whose ECO stage now also mends router markers (about eight minutes).
      - ``make ci``, which took 1,748 s (8 passed) on a clean clone of commit ``6010364`` with nothing else running, and 2,310 s on commit ``308f99a`` with a whole sign-off run sharing the machine
+
+ECO 1
+=====
+
+This change was asked for after release 1.0 and is made as an ECO on its
+routed layout, which gives release 1.1. It changes only the write rule of the
+configuration registers and the value of ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The configuration master writes a register one byte at a time when its value fits in a byte. In release 1.0 a ``VAULT_MAP`` write with strobes 0001 returned SLVERR and left the map at its reset value, so the chip could not set its vault interleave.
+     - high
+     - A ``VAULT_MAP`` write is taken when its strobes include byte 0, and bytes that are not strobed count as zero in the range check. Writes of the other registers still need all four strobes. ID reads 0x56525502, whose low byte is the revision.
+     - ``+test=cfg_bytes``

@@ -184,6 +184,28 @@ worst setup or hold slack differs from the sign-off run's by more than 2 ps.
 ``make handoff-bad-input`` shows that check, the skew table, the pin order
 check and the abstract's layer check failing on damaged inputs.
 
+Release 1.1
+===========
+
+Release 1.1 is ECO 1 on release 1.0's routed layout, and changes only the
+logic behind the configuration port. Nothing changes at the pins. The ports,
+the pin order, the outline, the clocks, the modes and the skew schedule are
+those of release 1.0, so the block's place in the chip, its clock and reset
+wiring and its power connection stay as they are. The figures in the sections
+above were measured on release 1.0's layout.
+
+The netlist and the layout have changed, so every hand-off view must be taken
+again (GDS, LEF, Liberty, netlist, SPEF and constraints), and the chip's
+checks that read them run again. ``make handoff`` now builds release 1.1's
+views from the ECO layout, and ``make handoff HANDOFF_RELEASE=1.0`` still
+builds release 1.0's.
+
+Software may now write ``VAULT_MAP`` a byte at a time, with byte 0 strobed, as
+the specification's register section describes. Release 1.0 refuses such a
+write, so software that must run on both releases reads the revision from bits
+7:0 of ID (1 in release 1.0, 2 in release 1.1) or writes ``VAULT_MAP`` with
+all four strobes set.
+
 Estimates
 =========
 

@@ -173,10 +173,10 @@ first, so a read of the register being written returns the new value.
 An access is applied in the first core cycle after the clk_cfg edge at which
 its last handshake completes (``cfg_phase`` low), and ``axi_bvalid`` or
 ``axi_rvalid`` rises at the second clk_cfg edge after that handshake. A write
-takes effect before its response is given. The response codes are given in the
-specification's register section. In a zero-delay simulation clk_cfg rises a
-delta cycle after clk_core, so a testbench must change the ``axi_*`` inputs
-away from the clk_cfg edges.
+takes effect before its response is given. The response codes, and the strobes
+that a write of each register needs, are given in the specification's register
+section. In a zero-delay simulation clk_cfg rises a delta cycle after clk_core,
+so a testbench must change the ``axi_*`` inputs away from the clk_cfg edges.
 
 Clocks, resets and scan
 =======================

@@ -158,7 +158,7 @@ data). They are clk_core registers, reset by rst_core_n.
 =============  ================  ===============  ============  ==================================
 offset         name              access           reset         content
 =============  ================  ===============  ============  ==================================
-0x000          ID                read only        0x56525501    identification
+0x000          ID                read only        0x56525502    identification, bits 7:0 revision
 0x004          VAULT_MAP         read/write       0x00000007    bits 4:0 VAULT_SHIFT, 7 to 30
 0x010          DROP_MALFORMED    clear on write   0             malformed packets dropped
 0x014          DROP_BOUNDARY     clear on write   0             packets across a 128-byte boundary
@@ -174,9 +174,9 @@ a flag that is set when the byte reaches all ones, so the increment is eight
 bits deep, and the value read is whole in every cycle. Every event counts, also
 in consecutive core cycles. CRD_UNEXPECTED counts its events one core cycle
 later than the other counters, because the retire check is registered per
-vault. Any write to a counter clears it, whatever the data. A clearing write
-and an event in the same core cycle leave the counter at 1, so no event is
-lost. Reads have no side effects.
+vault. A write to a counter with all four strobes set clears it, whatever the
+data. A clearing write and an event in the same core cycle leave the counter
+at 1, so no event is lost. Reads have no side effects.
 
 Each access is applied in the first core cycle after the clk_cfg edge that
 launches it, reads and writes alike, and completes with one of these codes:
@@ -186,12 +186,20 @@ code     access
 =======  ===================================================================
 DECERR   An offset that is not in the table, unaligned offsets included,
          whatever the strobes. Nothing changes and a read returns 0.
-SLVERR   A write to ID, a write whose strobes are not all set, a write of
-         VAULT_MAP with a value outside 7 to 30 (upper bits included), and
-         every access applied while the core side is in reset or the clock
-         divider is restarting. Nothing changes and a read returns 0.
+SLVERR   A write to ID, a write of a counter whose strobes are not all set,
+         a write of VAULT_MAP without byte 0 strobed or with a value outside
+         7 to 30, and every access applied while the core side is in reset or
+         the clock divider is restarting. Nothing changes and a read returns
+         0.
 OKAY     Every other access.
 =======  ===================================================================
+
+A write of VAULT_MAP needs only byte 0 strobed, so the map can be written a
+byte at a time. Bytes that are not strobed count as zero in the range check,
+which covers the upper bits as well. A byte write of 0x0C therefore sets
+VAULT_SHIFT to 12, a byte write of 0x05 or 0x1F is refused, and a write with
+all four strobes is checked on its whole value. Release 1.0 refuses every
+VAULT_MAP write whose strobes are not all set, and its ID reads 0x56525501.
 
 Descriptors
 ===========
@@ -870,3 +878,28 @@ blocked by its lock, an uncompared packet at the head is held for one cycle,
 the entry allocated in a cycle counts in that cycle's compare, credits and line
 returns may come in any order and in the same cycle, and the block never
 relies on the switch keeping the order of its requests to one block.
+
+Releases
+========
+
+This specification describes release 1.1, which differs from release 1.0 only
+in the configuration registers. VAULT_MAP can be written a byte at a time, and
+ID reads revision 2 (see `Registers`_). Ports, pin order, outline, clocks,
+modes, the skew schedule and the other registers are as in release 1.0.
+
+Release 1.1 is made as ECO 1 on release 1.0's routed layout. The RTL and the
+testbench stay as released, so the flow still rebuilds release 1.0's layout
+exactly, and the changes to the RTL, the reference model and the testbench are
+patches in ``eco/`` that are applied to a copy of the sources. The ECO stage
+synthesizes the patched copy with release 1.0's settings and copies the fan-in
+cones of the registers whose next state changed into the routed layout. Where
+the layout already computes a net of a new cone, the cone reads it there, and
+the gates left dead are removed. The new cells are placed with every other
+cell held in place and sized for setup, only the touched nets are rerouted,
+and the router repair and the fill are run before the DEF, GDS and netlist are
+written. The
+equivalence checker proves the final netlist equal to the patched RTL.
+Release 1.1 has its own sign-off configuration with the same limits, which
+also holds its ports, pins, pin order, outline, placement and clock tree to
+release 1.0's final layout. The testbench run ``+test=cfg_bytes`` covers the
+byte writes.
