@@ -15,7 +15,7 @@ SIGNOFF_CONFIG = signoff/vru.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: help ci gate-bad-input ci-function ci-place ci-flow ci-early ci-floorplan ci-equiv signoff signoff-whole model handoff
+.PHONY: help ci gate-bad-input ci-function ci-place ci-flow ci-early ci-floorplan ci-equiv ci-finish ci-function-eco1 ci-eco1 ci-eco1-equiv signoff signoff-whole model handoff
 
 help:
 	@echo "make ci          the landing checks (bench and mutants, flow through detailed routing, early sign-off,"
@@ -33,6 +33,12 @@ ci:
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_function
+
+# the same on ECO 1's patched copy of the RTL and testbench
+ci-function-eco1: eco1-src
+	$(SIGNOFF_ECO1) --only design,bench,mutants,coverage -j 4 --out build/signoff/ci_function_eco1
+
+ci-finish: finish
 
 ci-place: place
 
@@ -56,6 +62,14 @@ ci-floorplan: place check-floorplan
 
 # the equivalence checker proves the final netlist, scan chains stitched, equal to the RTL
 ci-equiv: equiv-final
+
+# ECO 1 on the routed design, its gate, and the proof of its final netlist against the patched RTL
+ci-eco1: eco1-finish
+	python3 scripts/flow_gate.py --def $(ECO1_RESULTS)/6_final.def --sdc func=constraints/vru_func.sdc \
+	  --sdc shift=constraints/vru_shift.sdc --drc $(ECO1_REPORTS)/5_route_drc.rpt --pending signoff/pending \
+	  --out build/ci/flow_gate_eco1
+
+ci-eco1-equiv: equiv-eco1
 
 # a clean checkout to GDS, then the whole sign-off run and the own checks, for release 1.0's layout and
 # for ECO 1's; every part runs even when one before it failed, and the last line names those that failed

@@ -1,6 +1,6 @@
 #!/bin/bash
-# landing checks in three lanes: the function checks need no layout and run beside the flow; the checks of
-# the placed design start once placement is done, those of the routed design once the flow has finished;
+# landing checks in lanes: the function checks need no layout and run beside the flow; the checks of the
+# placed design start once placement is done, those of the routed design and ECO 1 once the flow has finished;
 # every step runs even when an earlier one failed, and the last line counts them
 set -u
 mkdir -p build/ci
@@ -27,23 +27,29 @@ lane() {
 }
 
 # function checks beside the flow
-lane ci-function &
+lane ci-function ci-function-eco1 &
 function_lane=$!
 
-# the flow, with the placed checks beside its later stages and the routed checks beside the gate
+# the flow, with the placed checks beside its later stages; once it has finished, the gate on the routed
+# design, the bad inputs, the equivalence proof and ECO 1 run side by side
 step ci-place
 lane ci-early ci-floorplan &
 placed_lane=$!
-step ci-flow
+step ci-finish
+lane ci-flow &
+gate_lane=$!
 lane check-bad-inputs gate-bad-input &
 routed_lane=$!
+lane ci-eco1 ci-eco1-equiv &
+eco_lane=$!
 step ci-equiv
 
-wait $function_lane $placed_lane $routed_lane
+wait $function_lane $placed_lane $gate_lane $routed_lane $eco_lane
 
 passed=0
 failed=0
-for target in ci-function ci-place ci-early ci-floorplan ci-flow check-bad-inputs gate-bad-input ci-equiv; do
+for target in ci-function ci-function-eco1 ci-place ci-early ci-floorplan ci-finish ci-flow check-bad-inputs gate-bad-input \
+  ci-equiv ci-eco1 ci-eco1-equiv; do
   result=$(cut -d' ' -f1 "build/ci/$target.result" 2>/dev/null || echo missing)
   if [ "$result" = passed ]; then
     passed=$((passed + 1))

@@ -99,21 +99,20 @@ output_ns = [0.0, 0.780]
 start = "build/flow/orfs/results/asap7/vru/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_093078_", "_125455_", "_125701_", "_125702_", "_126013_", "_126014_",
-  "_126015_", "_126016_", "_126017_", "_126018_", "_126123_", "_126124_",
-  "_126125_", "_126480_", "_126481_", "_126825_", "_126826_", "_126827_",
-  "_137356_", "_137377_", "_137378_", "_137379_", "_137380_", "_137449_",
-  "_137579_", "_137580_", "_137581_", "_137582_", "_137767_", "_137870_",
-  "_137873_", "_138061_", "_138062_", "_138063_", "rebuffer14673", "rebuffer14674",
-  "rebuffer3656", "rebuffer3659", "rebuffer3663", "rebuffer4956", "rebuffer7764",
+  "_125455_", "_125702_", "_126013_", "_126014_", "_126016_", "_126017_",
+  "_126018_", "_126124_", "_126125_", "_126480_", "_126481_", "_126825_",
+  "_126826_", "_137356_", "_137377_", "_137378_", "_137379_", "_137380_",
+  "_137449_", "_137579_", "_137580_", "_137581_", "_137582_", "_137767_",
+  "_137870_", "_137873_", "_138061_", "_138062_", "_138063_", "rebuffer14673",
+  "rebuffer14674", "rebuffer3656", "rebuffer3659", "rebuffer3663", "rebuffer4956", "rebuffer7764",
 ]
-reason = "ECO 1 replaces the fan-in cones of VAULT_SHIFT, the response code and the ID's low read bits; the 41 excepted cells are the old cones' gates and repair inverters that nothing reads after the change"
+reason = "ECO 1 replaces the fan-in cones of VAULT_SHIFT, the response code and the ID's low read bits; the 36 excepted cells are the old cones' gates and repair buffers that nothing reads after the change"
 
-# the ECO's own targets: the new cones hold 146 cells, with a tenth more for repair buffers; no start cell
-# is moved or resized; the router may touch 1.5 times the 300 nets whose pins change
+# the ECO's own targets: the new cones hold 55 cells, with a tenth more for repair buffers; no start cell
+# is moved or resized; the router may touch 1.5 times the 223 nets whose pins change
 [[goal]]
 figure = "cells_added"
-max = 160
+max = 60
 
 [[goal]]
 figure = "cells_resized"
@@ -125,4 +124,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 450
+max = 335
