@@ -40,7 +40,7 @@ lane ci-flow &
 gate_lane=$!
 lane check-bad-inputs gate-bad-input &
 routed_lane=$!
-lane ci-eco1 ci-eco1-equiv &
+lane ci-eco1 ci-eco1-equiv eco1-bad-input &
 eco_lane=$!
 step ci-equiv
 
@@ -49,7 +49,7 @@ wait $function_lane $placed_lane $gate_lane $routed_lane $eco_lane
 passed=0
 failed=0
 for target in ci-function ci-function-eco1 ci-place ci-early ci-floorplan ci-finish ci-flow check-bad-inputs gate-bad-input \
-  ci-equiv ci-eco1 ci-eco1-equiv; do
+  ci-equiv ci-eco1 ci-eco1-equiv eco1-bad-input; do
   result=$(cut -d' ' -f1 "build/ci/$target.result" 2>/dev/null || echo missing)
   if [ "$result" = passed ]; then
     passed=$((passed + 1))

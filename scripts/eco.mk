@@ -31,3 +31,11 @@ signoff-whole-eco1:
 checks-eco1:
 	$(MAKE) --no-print-directory -f $(ROOT)/scripts/checks.mk checks CHECK_RESULTS=$(ECO1_LAYOUT) \
 	  CHECKS_BUILD=$(ROOT)/build/checks_eco1 RESET_X_RTL=$(ECO1_SRC)/rtl
+
+# the cone search is seen to fail on a patched netlist that changes nothing: the released one given twice
+.PHONY: eco1-bad-input
+eco1-bad-input: synth finish
+	mkdir -p $(ROOT)/build/eco1/bad
+	@scripts/expect_fail.sh eco1-cones $(ROOT)/build/eco1/bad/eco_cones.log "FAIL eco_cones: no register changed" \
+	  python3 flow/eco_cones.py --base $(RESULTS)/1_2_yosys.v --new $(RESULTS)/1_2_yosys.v --layout $(RESULTS)/6_final.v \
+	  $(addprefix --lib ,$(SLOW_LIBS)) --work $(ROOT)/build/eco1/bad/cones.smt2 --plan $(ROOT)/build/eco1/bad/plan.tcl
