@@ -111,3 +111,19 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - 0
      - 0
      - 15,569
+   * - eco1, whole cones from the patched netlist (landing gate)
+     - GDS
+     - -214.8
+     - -666.7
+     - +6.6
+     - 0
+     - 0
+     - --
+   * - eco1, cones read from the layout, repaired new cells (sign-off, every group but function)
+     - GDS
+     - +29.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 15,571
