@@ -244,8 +244,8 @@ configuration registers and the value of ID.
      - severity
      - fix
      - covered by
-   * - E1
+   * - C1
      - The configuration master writes a register one byte at a time when its value fits in a byte. In release 1.0 a ``VAULT_MAP`` write with strobes 0001 returned SLVERR and left the map at its reset value, so the chip could not set its vault interleave.
      - high
      - A ``VAULT_MAP`` write is taken when its strobes include byte 0, and bytes that are not strobed count as zero in the range check. Writes of the other registers still need all four strobes. ID reads 0x56525502, whose low byte is the revision.
-     - ``+test=cfg_bytes``
+     - ``+test=cfg_bytes``, which fails on release 1.0's RTL; ``make equiv-eco1``; the run record "ECO 1: VAULT_MAP byte writes and ID revision 2"
