@@ -10,7 +10,7 @@ interface specification. This note gives what the chip needs to place, clock,
 reset, power and time the block, and what each hand-off view holds.
 
 Figures marked *SS* are at 0.63 V and 100 C, *FF* at 0.77 V and 0 C, both from
-the release run listed in the README unless a run record is named.
+release 1.0's run listed in the README unless a run record is named.
 
 Clocks
 ======
@@ -144,10 +144,14 @@ cycle.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff``, from the final routed layout and from the parasitics that
-the sign-off command extracted for its timing check of that layout. Its index
-(``README.rst`` in that folder) lists each file with its corner.
+``make handoff`` builds every view of release 1.1 from a clean checkout into
+``build/handoff``, from the final routed layout of ECO 1 and from the
+parasitics that the sign-off command extracted for its timing check of that
+layout with the ECO's own configuration. ``make handoff HANDOFF_RELEASE=1.0``
+builds release 1.0's views in the same way from its own layout into
+``build/handoff_1.0``. The index (``README.rst`` in each folder) names the
+release, its layout and its configuration, and lists each file with its
+corner.
 
 =====================  =======================================================================
 view                   content
@@ -180,9 +184,12 @@ each mode and corner is the same.
 ``make handoff`` also times the block from these views as an integrator reads
 them (netlist, SPEF and resolved constraints with the kit's Liberty, and the
 block's own Liberty) at both corners and in both modes, and fails if the
-worst setup or hold slack differs from the sign-off run's by more than 2 ps.
-``make handoff-bad-input`` shows that check, the skew table, the pin order
-check and the abstract's layer check failing on damaged inputs.
+worst setup or hold slack differs from the sign-off run's by more than 2 ps,
+or if the abstract leaves any part of the block unobstructed on a layer from
+M1 to M8. ``make handoff-bad-input`` shows that check, the skew table and the
+pin order check failing on damaged inputs, the abstract's on a copy of the
+built LEF without its M3 obstructions. It reads the views of ``make handoff``
+for the same release.
 
 Release 1.1
 ===========
