@@ -249,3 +249,8 @@ configuration registers and the value of ID.
      - high
      - A ``VAULT_MAP`` write is taken when its strobes include byte 0, and bytes that are not strobed count as zero in the range check. Writes of the other registers still need all four strobes. ID reads 0x56525502, whose low byte is the revision.
      - ``+test=cfg_bytes``, which fails on release 1.0's RTL; ``make equiv-eco1``; the run record "ECO 1: VAULT_MAP byte writes and ID revision 2"
+   * - C2
+     - Found by release 1.1's testbench after the release run, and present in release 1.0 too. When a vault queue refuses the descriptor of a 48, 80 or 112-byte write, the drop frees the chunk that slot 1, 2 or 3 held before the packet and leaks the one that its last flit took, because only the first chunk number bypasses the chunk list in the tail's cycle.
+     - high
+     - Open. A same-cycle bypass for slots 1 to 3 passed every run on a copy of the RTL; it is left to the next ECO. A host that keeps no more than 64 packets outstanding to each vault never causes a queue-full drop.
+     - ``+test=drops``, which fails and is listed in ``signoff/pending``; the run record "Queue-full drops of multi-chunk writes free the wrong chunk"

@@ -213,6 +213,14 @@ write, so software that must run on both releases reads the revision from bits
 7:0 of ID (1 in release 1.0, 2 in release 1.1) or writes ``VAULT_MAP`` with
 all four strobes set.
 
+Both releases share one known defect. When a vault's queue refuses the
+descriptor of a 48, 80 or 112-byte write, the block frees a chunk that may
+belong to a live packet and never frees the chunk that the write took. The
+buffer can then lose chunks, and a later write can overwrite a queued payload.
+The defect needs a queue-full drop, which a host never causes while it keeps
+no more than 64 packets outstanding to each vault, as the specification's
+section "Vault queues and drops" requires. The fix is planned for the next ECO.
+
 Estimates
 =========
 

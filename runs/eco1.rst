@@ -151,7 +151,10 @@ changed logic (``map_data[23]`` stuck at 0) and ``cfg_bytes`` caught it. Every o
 missed the bar of 85% for all mutants (73.3 to 83.3%; control 70 to 95%). Their survivors lie in
 logic that the ECO leaves as released: the counters' byte-full flags and clear value, the counter
 read index, ``core_hold``, the clk_cfg reset synchronizers and divider reset, and the vault queues.
-They were not analysed and have no better test yet; the same draws were not run on release 1.0.
+The same draws were not run on release 1.0. Checks aimed at these survivors were added to the
+testbench after the release run, and one of them fails on a parser defect that release 1.0 shares
+(run record "Queue-full drops of multi-chunk writes free the wrong chunk"). The figures above are
+those of the testbench at the release commit.
 
 The equivalence checker proved the ECO's final netlist equal to the patched RTL in 36 s
 (``equiv-eco1``, as ``equiv-final`` for release 1.0).
