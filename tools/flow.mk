@@ -90,7 +90,7 @@ $(eval $(call stage,route,grt,$(COMMON),$(RESULTS)/5_2_route_base.odb,,\
 ECO_RUN = ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_CORNER=$(3) ECO_CHECK=$(4) ECO_SPEF=$(RESULTS)/5_2_eco_$(3).spef \
   ECO_LIB_FILES='$(if $(filter fast,$(3)),$(FAST_LIBS),$(SLOW_LIBS))' REPORTS_DIR=$(REPORTS) \
   VRU_SDC=$(VRU_ROOT)/constraints/vru_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(PNR) $(FLOW)/eco.tcl > $(LOGS)/5_2_eco_$(3).log 2>&1
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_DIR=$(FLOW) $(PNR) $(FLOW)/eco.tcl > $(LOGS)/5_2_eco_$(3).log 2>&1
 
 # router violations left by the last routing are mended in the same stage; 5_2_route_drc.rpt is the final state
 ROUTE_REPORTS = $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_2_eco_fast_drc.rpt $(REPORTS)/5_2_eco_slow_drc.rpt
@@ -98,7 +98,7 @@ REPAIR_RUN = REPAIR_INPUT=$(RESULTS)/5_2_route_eco.odb REPAIR_OUTPUT=$(RESULTS)/
   REPAIR_REPORTS='$(ROUTE_REPORTS)' REPAIR_REPORT=$(REPORTS)/5_2_route_drc.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR) $(FLOW)/route_repair.tcl > $(LOGS)/5_2_route_repair.log 2>&1 || { tail -5 $(LOGS)/5_2_route_repair.log; false; }
 
-$(eval $(call stage,eco,route,$(FLOW)/eco.tcl $(FLOW)/route_repair.tcl $(COMMON),$(RESULTS)/5_2_route.odb,,\
+$(eval $(call stage,eco,route,$(FLOW)/eco.tcl $(FLOW)/extract.tcl $(FLOW)/route_repair.tcl $(COMMON),$(RESULTS)/5_2_route.odb,,\
   rm -f $(REPORTS)/5_2_eco_fast_drc.rpt $(REPORTS)/5_2_eco_slow_drc.rpt $(REPORTS)/5_2_route_drc.rpt && \
   $(call ECO_RUN,$(RESULTS)/5_2_route_base.odb,$(RESULTS)/5_2_route_hold.odb,fast,hold) && \
   $(call ECO_RUN,$(RESULTS)/5_2_route_hold.odb,$(RESULTS)/5_2_route_eco.odb,slow,setup) && \
