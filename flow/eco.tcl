@@ -8,12 +8,7 @@ read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# extraction reaches the timer through a SPEF
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(ECO_SPEF)
-  read_spef $::env(ECO_SPEF)
-}
+source $::env(FLOW_DIR)/extract.tcl
 extract
 set ::clock_tree_built 1
 read_sdc $::env(VRU_SDC)

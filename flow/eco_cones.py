@@ -381,43 +381,8 @@ def leaf_value(leaf):
     return int.from_bytes(hashlib.sha256(repr(leaf).encode()).digest(), "big")
 
 
-def signatures(netlist, nets, functions):
-    """Values of nets under the same random leaf values in every netlist."""
-    mask = (1 << SIGNATURE_BITS) - 1
-    values = netlist.values
-    for net in nets:
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in values:
-                stack.pop()
-                continue
-            leaf = netlist.leaf(current)
-            if leaf is not None:
-                values[current] = leaf_value(leaf)
-                stack.pop()
-                continue
-            _, name, pin = netlist.driver[current]
-            master, connections = netlist.instances[name]
-            inputs = {p: n for p, n in connections.items() if pin_of(netlist.cells[master], p)[0] == "input"}
-            waiting = [n for n in inputs.values() if n not in values]
-            if waiting:
-                stack += waiting
-                continue
-            function = netlist.cells[master]["pins"][pin][1]
-            if function not in functions:
-                functions[function] = parse_function(function)
-            values[current] = evaluate(functions[function], {p: values[n] for p, n in inputs.items()}, mask)
-            stack.pop()
-    return values
-
-
-SUPPORT_LIMIT = 64
-
-
-def supports(netlist, nets):
-    """Leaves of each net's cone, or None past SUPPORT_LIMIT leaves."""
-    found = netlist.support
+def fold(netlist, nets, found, at_leaf, at_gate):
+    """Walk each net's fan-in cone from its leaves, keeping a result for every net in found."""
     for net in nets:
         stack = [net]
         while stack:
@@ -427,24 +392,54 @@ def supports(netlist, nets):
                 continue
             leaf = netlist.leaf(current)
             if leaf is not None:
-                found[current] = frozenset() if leaf[0] == "const" else frozenset([leaf])
+                found[current] = at_leaf(leaf)
                 stack.pop()
                 continue
-            master, connections = netlist.instances[netlist.driver[current][1]]
-            inputs = [n for p, n in connections.items() if pin_of(netlist.cells[master], p)[0] == "input"]
-            waiting = [n for n in inputs if n not in found]
+            _, name, pin = netlist.driver[current]
+            master, connections = netlist.instances[name]
+            inputs = {p: n for p, n in connections.items() if pin_of(netlist.cells[master], p)[0] == "input"}
+            waiting = [n for n in inputs.values() if n not in found]
             if waiting:
                 stack += waiting
                 continue
-            union = set()
-            for n in inputs:
-                if found[n] is None:
-                    union = None
-                    break
-                union |= found[n]
-            found[current] = None if union is None or len(union) > SUPPORT_LIMIT else frozenset(union)
+            found[current] = at_gate(master, pin, inputs)
             stack.pop()
     return found
+
+
+def signatures(netlist, nets, functions):
+    """Values of nets under the same random leaf values in every netlist."""
+    mask = (1 << SIGNATURE_BITS) - 1
+    values = netlist.values
+
+    def at_gate(master, pin, inputs):
+        function = netlist.cells[master]["pins"][pin][1]
+        if function not in functions:
+            functions[function] = parse_function(function)
+        return evaluate(functions[function], {p: values[n] for p, n in inputs.items()}, mask)
+
+    return fold(netlist, nets, values, leaf_value, at_gate)
+
+
+SUPPORT_LIMIT = 64
+
+
+def supports(netlist, nets):
+    """Leaves of each net's cone, or None past SUPPORT_LIMIT leaves."""
+    found = netlist.support
+
+    def at_leaf(leaf):
+        return frozenset() if leaf[0] == "const" else frozenset([leaf])
+
+    def at_gate(master, pin, inputs):
+        union = set()
+        for n in inputs.values():
+            if found[n] is None:
+                return None
+            union |= found[n]
+        return None if len(union) > SUPPORT_LIMIT else frozenset(union)
+
+    return fold(netlist, nets, found, at_leaf, at_gate)
 
 
 def solve(solver, work, lines, count):
@@ -468,7 +463,7 @@ def main():
     parser.add_argument("--work", required=True, help="file for the solver's input")
     parser.add_argument("--plan", required=True, help="Tcl plan for the layout ECO")
     parser.add_argument("--layout", required=True, help="final netlist of the released layout")
-    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--prefix", required=True)
     arguments = parser.parse_args()
 
     masters = set()

@@ -1,6 +1,3 @@
-# functional ECO on the routed database of release 1.0: the new fan-in cones of the changed registers
-# (flow/eco_cones.py) are copied in, the gates that they leave without a load are removed, the new
-# cells are placed with every other cell held in place, and only the touched nets are routed again
 foreach lib $::env(ECO_LIB_FILES) {
   read_liberty $lib
 }
@@ -42,6 +39,19 @@ proc load_count {net} {
     }
   }
   return $count
+}
+
+# the wiring of the given nets is taken out and routed again
+proc reroute {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_DRC) -verbose 1
 }
 
 # routing state is kept from the routed layout, so that only the nets changed below are routed again
@@ -290,23 +300,12 @@ foreach sink $eco_sinks {
   set net [[[find_inst [lindex $sink 0]] findITerm [lindex $sink 1]] getNet]
   dict set touched [$net getName] 1
 }
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+reroute [dict keys $touched]
 
 # The new cells come from synthesis unsized, so setup is repaired on the extracted wires. Every cell of
 # the released layout is marked dont_touch, so only the new cells are resized and only their nets are
 # buffered; the released cells stay locked while the placer legalizes.
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(ECO_SPEF)
-  read_spef $::env(ECO_SPEF)
-}
+source $::env(FLOW_DIR)/extract.tcl
 extract
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -357,14 +356,7 @@ for {set round 1} {$round <= 3 && [worst_slack -max] < 0} {incr round} {
       }
     }
   }
-  foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+  reroute [dict keys $changed]
   extract
   utl::info FLW 987 [format "repair round %d on %d nets: setup slack %.1f ps" $round [dict size $changed] [worst_slack -max]]
 }
