@@ -15,12 +15,12 @@ SIGNOFF_CONFIG = signoff/vru.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: help ci gate-bad-input ci-function ci-place ci-flow ci-early ci-floorplan ci-equiv ci-finish ci-function-eco1 ci-eco1 ci-eco1-equiv signoff signoff-whole model handoff
+.PHONY: help ci gate-bad-input ci-function ci-place ci-flow ci-early ci-floorplan ci-equiv ci-finish signoff signoff-whole model handoff
 
 help:
 	@echo "make ci          the landing checks (bench and mutants, flow through detailed routing, early sign-off,"
 	@echo "                 floorplan and scan targets, bad inputs of the own checks, equivalence)"
-	@echo "make signoff     every stage from a clean checkout to GDS, the whole sign-off run and the own checks"
+	@echo "make signoff     every stage from a clean checkout to GDS, ECOs included, the whole sign-off runs and the own checks"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, and their checks"
 	@echo "make handoff-bad-input   the hand-off checks on damaged views (after make handoff)"
 	@echo "make model       the ordering-protocol models (outside CI)"
@@ -34,9 +34,9 @@ ci:
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_function
 
-# the same on ECO 1's patched copy of the RTL and testbench
-ci-function-eco1: eco1-src
-	$(SIGNOFF_ECO1) --only design,bench,mutants,coverage -j 4 --out build/signoff/ci_function_eco1
+# the same on each ECO's patched copy of the RTL and testbench
+ci-function-eco%: eco%-src
+	$(SIGNOFF_eco$*) --only design,bench,mutants,coverage -j 4 --out build/signoff/ci_function_eco$*
 
 ci-finish: finish
 
@@ -63,22 +63,16 @@ ci-floorplan: place check-floorplan
 # the equivalence checker proves the final netlist, scan chains stitched, equal to the RTL
 ci-equiv: equiv-final
 
-# ECO 1 on the routed design, its gate, and the proof of its final netlist against the patched RTL
-ci-eco1: eco1-finish
-	python3 scripts/flow_gate.py --def $(ECO1_RESULTS)/6_final.def --sdc func=constraints/vru_func.sdc \
-	  --sdc shift=constraints/vru_shift.sdc --drc $(ECO1_REPORTS)/5_route_drc.rpt --pending signoff/pending \
-	  --out build/ci/flow_gate_eco1
+# each ECO on the routed design before it, its gate, and the proof of its final netlist against the patched RTL
+ci-eco%: eco%-finish
+	python3 scripts/flow_gate.py --def $(call eco_results,eco$*)/6_final.def --sdc func=constraints/vru_func.sdc \
+	  --sdc shift=constraints/vru_shift.sdc --drc $(call eco_reports,eco$*)/5_route_drc.rpt --pending signoff/pending \
+	  --out build/ci/flow_gate_eco$*
 
-ci-eco1-equiv: equiv-eco1
-
-# a clean checkout to GDS, then the whole sign-off run and the own checks, for release 1.0's layout and
-# for ECO 1's; every part runs even when one before it failed, and the last line names those that failed
-SIGNOFF_PARTS = gds signoff-whole checks eco1-gds equiv-eco1 signoff-whole-eco1 checks-eco1
+# a clean checkout to GDS, then release 1.0's whole sign-off run and own checks beside ECO 1, ECO 2 and
+# ECO 2's proof, whole sign-off run and own checks; every part runs even when one before it failed
 signoff:
-	@failed=""; for part in $(SIGNOFF_PARTS); do \
-	  echo "=== $$part"; $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every part passed"
+	@bash scripts/signoff_steps.sh
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_ARGS ?=

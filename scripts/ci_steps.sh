@@ -1,6 +1,6 @@
 #!/bin/bash
-# landing checks in lanes: the function checks need no layout and run beside the flow; the checks of the
-# placed design start once placement is done, those of the routed design and ECO 1 once the flow has finished;
+# landing checks in lanes: the function checks need no layout and start at once; the checks of the placed design
+# start once placement is done, those of the routed design once the flow has finished, and ECO 2 follows ECO 1;
 # every step runs even when an earlier one failed, and the last line counts them
 set -u
 mkdir -p build/ci
@@ -27,29 +27,36 @@ lane() {
 }
 
 # function checks beside the flow
-lane ci-function ci-function-eco1 &
+lane ci-function &
 function_lane=$!
+lane ci-function-eco1 ci-function-eco2 &
+function_eco_lane=$!
 
 # the flow, with the placed checks beside its later stages; once it has finished, the gate on the routed
-# design, the bad inputs, the equivalence proof and ECO 1 run side by side
+# design, the bad inputs and the equivalence proof run beside the ECOs, and each ECO's proof beside the next
+# step
 step ci-place
 lane ci-early ci-floorplan &
 placed_lane=$!
 step ci-finish
 lane ci-flow &
 gate_lane=$!
-lane check-bad-inputs gate-bad-input &
+lane check-bad-inputs gate-bad-input eco-bad-input &
 routed_lane=$!
-lane ci-eco1 ci-eco1-equiv eco1-bad-input &
-eco_lane=$!
-step ci-equiv
+lane ci-equiv &
+equiv_lane=$!
+step ci-eco1
+lane equiv-eco1 &
+eco1_lane=$!
+step ci-eco2
+step equiv-eco2
 
-wait $function_lane $placed_lane $gate_lane $routed_lane $eco_lane
+wait $function_lane $function_eco_lane $placed_lane $gate_lane $routed_lane $equiv_lane $eco1_lane
 
 passed=0
 failed=0
-for target in ci-function ci-function-eco1 ci-place ci-early ci-floorplan ci-finish ci-flow check-bad-inputs gate-bad-input \
-  ci-equiv ci-eco1 ci-eco1-equiv eco1-bad-input; do
+for target in ci-function ci-function-eco1 ci-function-eco2 ci-place ci-early ci-floorplan ci-finish ci-flow \
+  check-bad-inputs gate-bad-input eco-bad-input ci-equiv ci-eco1 equiv-eco1 ci-eco2 equiv-eco2; do
   result=$(cut -d' ' -f1 "build/ci/$target.result" 2>/dev/null || echo missing)
   if [ "$result" = passed ]; then
     passed=$((passed + 1))
