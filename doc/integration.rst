@@ -144,11 +144,12 @@ cycle.
 Hand-off views
 ==============
 
-``make handoff`` builds every view of release 1.1 from a clean checkout into
-``build/handoff``, from the final routed layout of ECO 1 and from the
+``make handoff`` builds every view of release 1.2 from a clean checkout into
+``build/handoff``, from the final routed layout of ECO 2 and from the
 parasitics that the sign-off command extracted for its timing check of that
-layout with the ECO's own configuration. ``make handoff HANDOFF_RELEASE=1.0``
-builds release 1.0's views in the same way from its own layout into
+layout with the ECO's own configuration. ``make handoff HANDOFF_RELEASE=1.1``
+and ``HANDOFF_RELEASE=1.0`` build the views of the earlier releases in the same
+way from their own layouts into ``build/handoff_1.1`` and
 ``build/handoff_1.0``. The index (``README.rst`` in each folder) names the
 release, its layout and its configuration, and lists each file with its
 corner.
@@ -219,7 +220,23 @@ belong to a live packet and never frees the chunk that the write took. The
 buffer can then lose chunks, and a later write can overwrite a queued payload.
 The defect needs a queue-full drop, which a host never causes while it keeps
 no more than 64 packets outstanding to each vault, as the specification's
-section "Vault queues and drops" requires. The fix is planned for the next ECO.
+section "Vault queues and drops" requires. Release 1.2 fixes it.
+
+Release 1.2
+===========
+
+Release 1.2 is ECO 2 on release 1.1's routed layout. A queue-full drop now
+frees exactly the chunks that its packet took, as the specification's section
+"Vault queues and drops" lists for each packet size. Nothing else changes. The
+ports, the pin order, the outline, the clocks, the modes, the skew schedule
+and the registers are those of release 1.1, and ID still reads revision 2, so
+software cannot tell release 1.2 from release 1.1 and needs no change.
+
+As for release 1.1, the netlist and the layout have changed, so every
+hand-off view must be taken again (GDS, LEF, Liberty, netlist, SPEF and
+constraints) and the chip's checks that read them run again. The block's
+place, its clock and reset wiring and its power connection stay as they are.
+``make handoff`` builds release 1.2's views from ECO 2's layout.
 
 Estimates
 =========

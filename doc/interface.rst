@@ -75,6 +75,17 @@ space, within 4 core cycles of the buffer read or drop that frees them. A flit
 is accepted from the cycle before the first token, and every flit before it is
 discarded without a token.
 
+A packet that its vault's queue refuses (a queue-full drop, counted in
+DROP_FULL) returns its LNG tokens on ``tok_count`` as any drop does, and the
+32-byte chunks that its payload took are free again, each once.
+A 16(k+1)-byte write (k = 0 to 7) therefore returns k+2 tokens and frees
+ceil((k+1)/2) chunks, the last of them the chunk taken on the tail flit of a
+48, 80 or 112-byte write. A read returns 1 token and frees none, a masked write
+or an atomic returns 2 and frees one. Releases 1.0 and 1.1 returned the same
+tokens but, for a write of 48, 80 or 112 bytes, freed a stale chunk in place of
+the one taken on the tail flit, so that the pool could run ahead of the
+buffer's free space.
+
 Request interface
 =================
 

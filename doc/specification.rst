@@ -336,6 +336,34 @@ A queue-full drop is decided one core cycle after the tail arrives. A link that
 keeps its tokens never causes DROP_OVERFLOW, as derived in `Sizes and
 margins`_.
 
+A queue-full drop frees exactly the chunks that its packet took, each once,
+and returns LNG tokens. They are the chunks of the descriptor's list, in the
+order the payload filled them, including a chunk taken on the tail flit itself,
+which a write of 48, 80 or 112 bytes does. The tokens reach ``tok_count`` two
+core cycles after the drop is decided, and the chunks return to the free list
+one core cycle after it, so the link's pool again matches the buffer's free
+space.
+
+=================  =====  =================================  ==============
+packet             LNG    chunks freed (list entries)        tokens returned
+=================  =====  =================================  ==============
+read               1      none                               1
+write of 16 bytes  2      1 (entry 0)                        2
+write of 32 bytes  3      1 (entry 0)                        3
+write of 48 bytes  4      2 (entries 0 and 1)                4
+write of 64 bytes  5      2 (entries 0 and 1)                5
+write of 80 bytes  6      3 (entries 0 to 2)                 6
+write of 96 bytes  7      3 (entries 0 to 2)                 7
+write of 112 bytes 8      4 (entries 0 to 3)                 8
+write of 128 bytes 9      4 (entries 0 to 3)                 9
+masked write       2      1 (entry 0)                        2
+atomic             2      1 (entry 0)                        2
+=================  =====  =================================  ==============
+
+Releases 1.0 and 1.1 freed, for a write of 48, 80 or 112 bytes, the entry that
+the list held before the packet in place of the chunk taken on the tail flit.
+Release 1.2 frees the packet's own chunk.
+
 The link may send up to 512 packets to one vault, against 64 places in its
 queue. To avoid queue-full drops, the host must keep no more than 64 packets
 outstanding to any one vault. A packet counts as outstanding from its header
@@ -882,9 +910,11 @@ relies on the switch keeping the order of its requests to one block.
 Releases
 ========
 
-This specification describes release 1.1, which differs from release 1.0 only
-in the configuration registers. VAULT_MAP can be written a byte at a time, and
-ID reads revision 2 (see `Registers`_). Ports, pin order, outline, clocks,
+This specification describes release 1.2. Release 1.1 differs from release
+1.0 only in the configuration registers. VAULT_MAP can be written a byte at a
+time, and ID reads revision 2 (see `Registers`_). Release 1.2 differs from
+release 1.1 only in the chunks that a queue-full drop frees (see `Vault queues
+and drops`_), and ID still reads revision 2. Ports, pin order, outline, clocks,
 modes, the skew schedule and the other registers are as in release 1.0.
 
 Release 1.1 is made as ECO 1 on release 1.0's routed layout. The RTL and the
@@ -903,3 +933,9 @@ Release 1.1 has its own sign-off configuration with the same limits, which
 also holds its ports, pins, pin order, outline, placement and clock tree to
 release 1.0's final layout. The testbench run ``+test=cfg_bytes`` covers the
 byte writes.
+
+Release 1.2 is made as ECO 2 on release 1.1's routed layout in the same way,
+by the same stage, with its own patches applied after ECO 1's. Its sign-off
+configuration holds the ports, pins, pin order, outline, placement and clock
+tree to release 1.1's final layout. The testbench run ``+test=drops`` covers
+the queue-full drops of every write size.

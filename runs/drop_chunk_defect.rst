@@ -3,7 +3,7 @@ Queue-full drops of multi-chunk writes free the wrong chunk
 
 Further mutant draws on ECO 1's patched copy (seeds 2 to 6) caught 73 to 83% of all mutants, under
 the bar of 85% that the sign-off draw meets. Their survivors lie in logic that ECO 1 leaves as
-released, so release 1.1's testbench (``eco/tb.patch``) gained runs aimed at them after the release
+released, so release 1.1's testbench (``eco/eco1/tb.patch``) gained runs aimed at them after the release
 run. One of the new checks fails on the patched RTL and shows a parser defect that release 1.0 has
 too.
 

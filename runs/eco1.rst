@@ -4,8 +4,8 @@ ECO 1: VAULT_MAP byte writes and ID revision 2
 Release 1.0 refused a ``VAULT_MAP`` write whose strobes were not all set, so a configuration master
 that writes a byte at a time could not set the vault interleave. ECO 1 accepts a ``VAULT_MAP`` write
 when byte 0 is strobed, counts the bytes that are not strobed as zero in the range check, and makes
-ID read 0x56525502. The change is ``eco/rtl.patch``; the testbench and reference model follow in
-``eco/tb.patch`` and ``eco/model.patch``. The ECO stage (``make eco1-gds``, the targets are listed in
+ID read 0x56525502. The change is ``eco/eco1/rtl.patch``; the testbench and reference model follow in
+``eco/eco1/tb.patch`` and ``eco/eco1/model.patch``. The ECO stage (``make eco1-gds``, the targets are listed in
 ``tools/README.rst``) starts from release 1.0's final database, which the base flow rebuilds byte for
 byte (its final DEF equals the release run's).
 
@@ -28,7 +28,7 @@ restructures shared logic). Eight registers changed::
 The equivalence checker found the same count but named only the first two points (``tools/README.rst``).
 Each net of the new cones that the released layout already computes, with the same random-simulation
 signature and the same leaves and proved equal by the solver, is read where it stands, so the copy
-holds only the logic that the change needs. ``flow/eco1.tcl`` then copies the 55 cells in,
+holds only the logic that the change needs. ``flow/functional_eco.tcl`` (then named ``flow/eco1.tcl``) copies the 55 cells in,
 reconnects the eight registers, removes the 36 gates that nothing reads any more, places the new
 cells with every released cell locked, routes the touched nets and repairs setup on the new cells
 alone (every released cell is dont_touch). The router's repair and the fill follow, and the stock
