@@ -69,8 +69,8 @@ ci-eco%: eco%-finish
 	  --sdc shift=constraints/vru_shift.sdc --drc $(call eco_reports,eco$*)/5_route_drc.rpt --pending signoff/pending \
 	  --out build/ci/flow_gate_eco$*
 
-# a clean checkout to GDS, then release 1.0's whole sign-off run and own checks beside ECO 1, ECO 2 and
-# ECO 2's proof, whole sign-off run and own checks; every part runs even when one before it failed
+# a clean checkout to GDS, ECO 1, ECO 2 and ECO 2's proof, then the whole sign-off run and own checks of
+# release 1.0's layout and of ECO 2's; every part runs even when one before it failed
 signoff:
 	@bash scripts/signoff_steps.sh
 

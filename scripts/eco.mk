@@ -40,3 +40,8 @@ eco-bad-input: synth finish
 	@scripts/expect_fail.sh eco-cones $(ROOT)/build/eco_bad/eco_cones.log "FAIL eco_cones: no register changed" \
 	  python3 flow/eco_cones.py --base $(RESULTS)/1_2_yosys.v --new $(RESULTS)/1_2_yosys.v --layout $(RESULTS)/6_final.v \
 	  $(addprefix --lib ,$(SLOW_LIBS)) --prefix eco_ --work $(ROOT)/build/eco_bad/cones.smt2 --plan $(ROOT)/build/eco_bad/plan.tcl
+
+# ECO 2's generated cases, written by the reference model's generator of the twice-patched copy
+.PHONY: eco2-cases
+eco2-cases: eco2-src
+	python3 $(ROOT)/build/eco2/src/model/gen_cases.py --out $(ROOT)/tests/cases --case eco2_full_drops --case eco2_map_bytes

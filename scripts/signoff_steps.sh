@@ -1,7 +1,8 @@
 #!/bin/bash
-# Release 1.0's layout is signed off beside the ECO lane, since nothing in that lane reads its sign-off run.
-# Release 1.1's configuration is left out: release 1.2 replaces it, and ECO 1's layout is rebuilt here only
-# as ECO 2's start.
+# Release 1.1's configuration is left out: release 1.2 replaces it, and ECO 1's layout is rebuilt here only as
+# ECO 2's start. The two whole sign-off runs go one after the other: one run's own process holds about 13 GB,
+# and two of them side by side, with the tools they start and a mutant draw, ran the machine (47 GB) out of
+# memory. Release 1.0's own checks run beside ECO 2's whole run.
 set -u
 mkdir -p build/signoff_parts
 rm -f build/signoff_parts/*.result
@@ -28,14 +29,18 @@ lane() {
 }
 
 part gds
-lane signoff-whole checks &
-base_lane=$!
-lane eco1-gds eco2-gds equiv-eco2 signoff-whole-eco2 checks-eco2 &
-eco_lane=$!
-wait $base_lane $eco_lane
+part eco1-gds
+part eco2-gds
+part equiv-eco2
+part signoff-whole
+lane checks &
+checks_lane=$!
+part signoff-whole-eco2
+part checks-eco2
+wait $checks_lane
 
 failed=""
-for target in gds signoff-whole checks eco1-gds eco2-gds equiv-eco2 signoff-whole-eco2 checks-eco2; do
+for target in gds eco1-gds eco2-gds equiv-eco2 signoff-whole checks signoff-whole-eco2 checks-eco2; do
   if [ "$(cat "build/signoff_parts/$target.result" 2>/dev/null)" != passed ]; then
     failed="$failed $target"
   fi
