@@ -252,5 +252,5 @@ configuration registers and the value of ID.
    * - C2
      - Found by release 1.1's testbench after the release run, and present in release 1.0 too. When a vault queue refuses the descriptor of a 48, 80 or 112-byte write, the drop frees the chunk that slot 1, 2 or 3 held before the packet and leaks the one that its last flit took, because only the first chunk number bypasses the chunk list in the tail's cycle.
      - high
-     - Open. A same-cycle bypass for slots 1 to 3 passed every run on a copy of the RTL; it is left to the next ECO. A host that keeps no more than 64 packets outstanding to each vault never causes a queue-full drop.
-     - ``+test=drops``, which fails and is listed in ``signoff/pending``; the run record "Queue-full drops of multi-chunk writes free the wrong chunk"
+     - Fixed in release 1.2 by ECO 2. Every slot of the descriptor's chunk list takes the chunk number granted in the tail's cycle, as slot 0 does, so a queue-full drop frees exactly the chunks that its write took. A host that keeps no more than 64 packets outstanding to each vault never causes a queue-full drop, so releases 1.0 and 1.1 are exposed only to a host that breaks that rule.
+     - ``+test=drops``, which fails on release 1.1's RTL and passes on release 1.2's RTL and netlists (listed in ``signoff/pending`` for release 1.1's configuration only); ``make equiv-eco2``; the run records "Queue-full drops of multi-chunk writes free the wrong chunk" and "ECO 2: a queue-full drop frees the chunks that its write took"

@@ -35,3 +35,21 @@ vru_eco1,setup_slack_ns,0.028963
 vru_eco1,synth_cells,89100
 vru_eco1,timed_endpoints,93800
 vru_eco1,wire_length_um,671304
+vru_eco2,bench_cycles,5148
+vru_eco2,bench_flit_per_kcycle,606
+vru_eco2,bench_input_flit_per_kcycle,1000
+vru_eco2,bench_req_per_kcycle,1000
+vru_eco2,bench_single_vault_req_per_kcycle,1000
+vru_eco2,cell_area_um2,15571.4
+vru_eco2,core_area_um2,36011.6
+vru_eco2,die_area_um2,37774
+vru_eco2,excepted_endpoints,584
+vru_eco2,exceptions,7
+vru_eco2,hold_slack_ns,0.006527
+vru_eco2,max_delays_ns,11.509
+vru_eco2,period_ns,0.709
+vru_eco2,power_mw,303.523
+vru_eco2,setup_slack_ns,0.028963
+vru_eco2,synth_cells,89190
+vru_eco2,timed_endpoints,93800
+vru_eco2,wire_length_um,671507
