@@ -135,3 +135,11 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - 0
      - 0
      - 15,571
+   * - eco2, ECO 2 on release 1.1's layout (whole sign-off run with --record on a clean clone, ECO 1's testbench)
+     - GDS
+     - +29.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 15,571

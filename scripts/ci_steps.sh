@@ -6,25 +6,8 @@ set -u
 mkdir -p build/ci
 rm -f build/ci/*.result
 
-step() {
-  local target=$1
-  local start
-  start=$(date +%s)
-  echo "=== $target started"
-  if make --no-print-directory "$target" > "build/ci/$target.log" 2>&1; then
-    echo "passed $(( $(date +%s) - start ))" > "build/ci/$target.result"
-    echo "=== $target passed in $(( $(date +%s) - start )) s"
-  else
-    echo "FAILED $(( $(date +%s) - start ))" > "build/ci/$target.result"
-    echo "=== $target FAILED in $(( $(date +%s) - start )) s (log build/ci/$target.log)"
-  fi
-}
-
-lane() {
-  for target in "$@"; do
-    step "$target"
-  done
-}
+STEP_FOLDER=build/ci
+source scripts/steps.sh
 
 # function checks beside the flow
 lane ci-function &

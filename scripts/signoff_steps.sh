@@ -7,25 +7,13 @@ set -u
 mkdir -p build/signoff_parts
 rm -f build/signoff_parts/*.result
 
-part() {
-  local target=$1
-  local start
-  start=$(date +%s)
-  echo "=== $target started"
-  if make --no-print-directory "$target" > "build/signoff_parts/$target.log" 2>&1; then
-    echo passed > "build/signoff_parts/$target.result"
-    echo "=== $target passed in $(( $(date +%s) - start )) s"
-  else
-    echo FAILED > "build/signoff_parts/$target.result"
-    echo "=== $target FAILED in $(( $(date +%s) - start )) s (log build/signoff_parts/$target.log)"
-  fi
-  grep -E '^SIGNOFF ' "build/signoff_parts/$target.log" || tail -n 3 "build/signoff_parts/$target.log"
-}
+STEP_FOLDER=build/signoff_parts
+source scripts/steps.sh
 
-lane() {
-  for target in "$@"; do
-    part "$target"
-  done
+# each part's verdict, or the end of its log
+part() {
+  step "$1"
+  grep -E '^SIGNOFF ' "$STEP_FOLDER/$1.log" || tail -n 3 "$STEP_FOLDER/$1.log"
 }
 
 part gds
@@ -33,7 +21,7 @@ part eco1-gds
 part eco2-gds
 part equiv-eco2
 part signoff-whole
-lane checks &
+{ part checks; } &
 checks_lane=$!
 part signoff-whole-eco2
 part checks-eco2
@@ -41,7 +29,7 @@ wait $checks_lane
 
 failed=""
 for target in gds eco1-gds eco2-gds equiv-eco2 signoff-whole checks signoff-whole-eco2 checks-eco2; do
-  if [ "$(cat "build/signoff_parts/$target.result" 2>/dev/null)" != passed ]; then
+  if ! step_passed "$target"; then
     failed="$failed $target"
   fi
 done
