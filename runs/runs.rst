@@ -143,3 +143,11 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - 0
      - 0
      - 15,571
+   * - signoff_release_1_2 (release 1.2, make signoff from a clean checkout with the release bars, ECO 2's layout; release 1.0's as in signoff_release)
+     - GDS
+     - +29.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 15,571
