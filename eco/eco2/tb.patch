@@ -1,6 +1,14 @@
 --- a/tb/vru_tb.sv
 +++ b/tb/vru_tb.sv
-@@ -283,6 +283,10 @@
+@@ -265,6 +265,7 @@
+   longint slot_free[VAULTS][64];
+   int line_owner[64];
+   int credits[VAULTS];
++  int queued[VAULTS];
+   int expected_count[COUNTERS];
+   longint requests_vault[VAULTS];
+   longint atomic_reads_seen;
+@@ -283,6 +284,10 @@
    } issue_t;
    issue_t issue_log[$];
    int watch_vault;
@@ -11,7 +19,7 @@
    longint freed_at[int];
    longint credit_at[VAULTS];
    int credit_stream_vault;
-@@ -351,6 +355,11 @@
+@@ -351,6 +356,11 @@
  
    // stimulus of the generated cases
    logic [143:0] stim_mem[0:8191];
@@ -23,7 +31,15 @@
    logic [367:0] expect_mem[0:8191];
    logic [31:0] count_mem[0:COUNTERS-1];
  
-@@ -819,6 +828,14 @@
+@@ -555,6 +565,7 @@
+     request.host_rule = obey_host_rule;
+     request.packet = 32'(next_packet);
+     next_packet++;
++    if (!expect_full) queued[int'((addr >> vault_shift) & 34'hF)]++;
+     build_requests.push_back(request);
+     return int'(request.packet);
+   endfunction
+@@ -819,6 +830,14 @@
      if (trace) $display("%0d request %s be %h", cycle, where, req_be);
      requests_seen++;
      requests_vault[vault]++;
@@ -38,7 +54,58 @@
  
      if (write_back) begin
        found = -1;
-@@ -1700,6 +1717,10 @@
+@@ -1025,6 +1044,7 @@
+       live[v].delete();
+       outstanding[v] = 0;
+       credits[v] = 0;
++      queued[v] = 0;
+       for (int s = 0; s < 64; s++) begin
+         slot_owner[v][s] = -1;
+         slot_alloc[v][s] = 0;
+@@ -1554,6 +1574,42 @@
+     phase_before = cfg_phase;
+   end
+ 
++  // after a joint reset whose pins rise in one cycle, the first clk_cfg edge is the 4th rising edge of clk_core and
++  // axi_arready is first offered at the 17th, counting the first edge at which both pins are high as the 1st
++  localparam int JOINT_FIRST_EDGE = 4;
++  localparam int JOINT_FIRST_READY = 17;
++  longint joint_release_cycle;
++  bit joint_pins_low;
++  bit joint_edge_seen;
++  bit joint_watch;
++
++  always @(posedge clk_core) if (started == STARTED) begin
++    if (rst_core_n === 1'b1 && rst_cfg_n === 1'b1 && joint_pins_low) begin
++      joint_release_cycle = cycle;
++      joint_watch = 1'b1;
++      joint_edge_seen = 1'b0;
++    end else if (rst_core_n !== 1'b1 || rst_cfg_n !== 1'b1) begin
++      joint_watch = 1'b0;
++    end
++    joint_pins_low = rst_core_n !== 1'b1 && rst_cfg_n !== 1'b1;
++
++    // cfg_phase and axi_arready as they stood in the cycle that this edge ends
++    if (joint_watch) begin
++      if (!joint_edge_seen && cfg_phase === 1'b1) begin
++        joint_edge_seen = 1'b1;
++        if (cycle - joint_release_cycle + 1 != JOINT_FIRST_EDGE)
++          fail($sformatf("the first clk_cfg edge after a joint reset came at core edge %0d, expected %0d",
++                         cycle - joint_release_cycle + 1, JOINT_FIRST_EDGE));
++      end
++      if (axi_arready === 1'b1) begin
++        joint_watch = 1'b0;
++        if (cycle - joint_release_cycle + 1 != JOINT_FIRST_READY)
++          fail($sformatf("axi_arready was first offered at core edge %0d after a joint reset, expected %0d",
++                         cycle - joint_release_cycle + 1, JOINT_FIRST_READY));
++      end
++    end
++  end
++
+   // responses held back by a master that is not ready: every write and every read gets its own response
+   task automatic axi_held_responses(input logic [31:0] first_map, input logic [1:0] first_answer,
+                                     input logic [31:0] second_map, input int hold_points);
+@@ -1700,6 +1756,10 @@
      int reason;
      int open_number;
      int open_lng;
@@ -49,7 +116,7 @@
      link_flit_t flit;
      link_flit_t staged[$];
      record_t record;
-@@ -1737,7 +1758,27 @@
+@@ -1737,7 +1797,27 @@
      open_number = 0;
      open_lng = 0;
      packet = next_packet;
@@ -77,7 +144,7 @@
        flit = '0;
        flit.gap = stim_mem[i][143:136];
        flit.spend = stim_mem[i][135:132];
-@@ -1763,8 +1804,15 @@
+@@ -1763,8 +1843,18 @@
        build_flit[build_count] = flit.data;
        build_count++;
        if (flit.eop) begin
@@ -87,7 +154,10 @@
 +          // a vault without credits keeps every descriptor, so its queue refuses the 65th
 +          vault = int'((build_flit[0][54:21] >> vault_shift) & 34'hF);
 +          full = case_stalled[vault] && case_fill[vault] >= QUEUE_DEPTH;
-+          if (!full) case_fill[vault]++;
++          if (!full) begin
++            case_fill[vault]++;
++            queued[vault]++;
++          end
 +          predict(open_number, full);
 +        end else begin
 +          emit_drop(open_number, (state == 1) ? DROP_MALFORMED : reason, build_count, 0);
@@ -95,7 +165,7 @@
          state = 0;
        end else if (state == 1 && build_count == open_lng) begin
          state = 2;
-@@ -1787,6 +1835,8 @@
+@@ -1787,6 +1877,8 @@
        pending.push_back(record);
      end
  
@@ -104,7 +174,7 @@
      foreach (staged[i]) begin
        flit = staged[i];
        flit.packet = 32'(int'(flit.packet) + next_packet);
-@@ -1794,9 +1844,41 @@
+@@ -1794,9 +1886,41 @@
          flit.host_rule = info[int'(flit.packet)].cls != 2'(CLS_DROPPED);
          flit.vault = info[int'(flit.packet)].vault;
        end
@@ -147,7 +217,150 @@
    endtask
  
    task automatic check_case_counters(input string name);
-@@ -2617,6 +2699,44 @@
+@@ -2100,9 +2224,142 @@
+       tracker_neighbours(phase, 0);
+       tracker_neighbours(phase, 8);
+     end
++    watchdog_cycles = cycle + 60000;
++    for (int entry = 0; entry < TRACKER_DEPTH; entry++)
++      for (int place = 0; place < 4; place++) tracker_places(entry, place);
++    for (int distance = 1; distance < 4; distance++)
++      for (int place = 0; place < 4; place++) tracker_distance(distance, place);
++    arrival_pairs();
+     check_counters();
+   endtask
+ 
++  // In every vault a write in the given prefetch place and a read of its block one to three places behind it, all
++  // queued behind a gate, so the read is in the prefetch when the write is granted and its hold comes from the overlaps
++  // that the queue keeps among its places.
++  task automatic tracker_distance(input int distance, input int place);
++    int gate[VAULTS];
++    int writer[VAULTS];
++    int reader[VAULTS];
++    int pads;
++    logic [33:0] addr;
++    for (int v = 0; v < VAULTS; v++) begin
++      addr = address(v, 1150, 0);
++      gate[v] = send(8'h20, addr);
++      hold_packet_credits[gate[v]] = 1'b1;
++      void'(send(8'h10, addr));
++      pads = (place - queued[v]) & 3;
++      for (int k = 0; k < pads; k++) void'(send(8'h10, address(v, 1160 + k, 0)));
++      addr = address(v, 1170, 32 * int'(urand(4)));
++      writer[v] = send(8'h20, addr);
++      hold_packet_credits[writer[v]] = 1'b1;
++      for (int k = 1; k < distance; k++) void'(send(8'h10, address(v, 1180 + k, 64)));
++      reader[v] = send(8'h10, addr);
++    end
++    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
++    wait_cycles(40);
++    foreach (gate[v]) release_credits(gate[v]);
++    wait_cycles(160);
++    for (int v = 0; v < VAULTS; v++) begin
++      if (issued_of(writer[v]) == 0) fail($sformatf("vault %0d: the write in prefetch place %0d was not issued", v, place));
++      if (issued_of(reader[v]) != 0)
++        fail($sformatf("vault %0d: a read %0d places behind a live write of its block left before the write retired", v,
++                       distance));
++    end
++    foreach (writer[v]) release_credits(writer[v]);
++    foreach (reader[v]) wait_issued(reader[v], 1, 200, "read after the write of its block retired");
++    release_all_credits();
++    wait_quiet(6000);
++  endtask
++
++  // a write and a read of its block sent to an idle vault, the read zero to three link cycles behind, so it reaches
++  // the prefetch before, in or after the cycle in which the write is granted, with the write in each place of the ring;
++  // each case twice, because the link clock's phase moves the arrival by a core cycle
++  task automatic arrival_pairs();
++    logic [33:0] addr;
++    int pads;
++    for (int v = 0; v < VAULTS; v++)
++      for (int place = 0; place < 4; place++)
++        for (int gap = 0; gap < 8; gap++) begin
++          pads = (place - queued[v]) & 3;
++          for (int k = 0; k < pads; k++) void'(send(8'h10, address(v, 1410 + k, 64)));
++          while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
++          wait_cycles(12);
++          addr = address(v, 1400, 32 * int'(urand(4)));
++          void'(send(8'h20, addr));
++          void'(build_packet(8'h10, addr, gap / 2, '0, 1'b0, 16'hFFFF, 1'b0, 1'b1));
++          while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
++          wait_cycles(8 + gap % 2);
++        end
++    wait_quiet(4000);
++  endtask
++
++  // In every vault a write takes the given tracker entry, the lower ones held by writes of other regions. Reads of the
++  // other three blocks of its region follow, twice, so the second three arrive after the entry is allocated, and
++  // must pass it. A read of its own block then waits at the head in the given prefetch place; the n-th packet of a
++  // vault since rst_core_n takes place n mod 4 of the ring. All are queued behind a gate, and at least one pad read
++  // goes ahead of it, so the read also comes up as the next packet when the one ahead of it leaves. A read of another
++  // region follows it, so the packets that arrive while it waits do not all overlap the write.
++  function automatic bit places_passed(input int writer, input int neighbours[$]);
++    if (issued_of(writer) == 0) return 1'b0;
++    foreach (neighbours[k]) if (issued_of(neighbours[k]) == 0) return 1'b0;
++    return 1'b1;
++  endfunction
++
++  task automatic tracker_places(input int entry, input int place);
++    int gate[VAULTS];
++    int writer[VAULTS];
++    int reader[VAULTS];
++    int lower[VAULTS][$];
++    int neighbours[VAULTS][$];
++    int block;
++    int pads;
++    logic [33:0] addr;
++    for (int v = 0; v < VAULTS; v++) begin
++      addr = address(v, 1100, 0);
++      gate[v] = send(8'h20, addr);
++      hold_packet_credits[gate[v]] = 1'b1;
++      void'(send(8'h10, addr));
++      for (int k = 0; k < entry; k++) begin
++        lower[v].push_back(send(8'h20, address(v, 1110 + k, 0)));
++        hold_packet_credits[lower[v][k]] = 1'b1;
++      end
++      block = int'(urand(4));
++      addr = address(v, 1120, 32 * block);
++      writer[v] = send(8'h20, addr);
++      hold_packet_credits[writer[v]] = 1'b1;
++      for (int k = 0; k < 6; k++)
++        neighbours[v].push_back(send(8'h10, {addr[33:7], 7'(32 * ((block + 1 + k % 3) % 4) + 16 * int'(urand(2)))}));
++      pads = (place - queued[v] - 1) & 3;
++      if (pads == 0) pads = 4;
++      for (int k = 0; k < pads; k++) void'(send(8'h10, address(v, 1130 + k, 0)));
++      reader[v] = send(8'h10, addr);
++      void'(send(8'h10, address(v, 1140, 0)));
++    end
++    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
++    wait_cycles(40);
++    // the vaults go one at a time, so the read could be granted in the cycle after the one ahead of it leaves
++    for (int v = 0; v < VAULTS; v++) begin
++      release_credits(gate[v]);
++      for (int waited = 0; waited < 400 && !places_passed(writer[v], neighbours[v]); waited++) @(negedge clk_core);
++      wait_cycles(12);
++    end
++    wait_cycles(24);
++    for (int v = 0; v < VAULTS; v++) begin
++      if (issued_of(writer[v]) == 0) fail($sformatf("vault %0d: the write of tracker entry %0d was not issued", v, entry));
++      foreach (neighbours[v][k])
++        if (issued_of(neighbours[v][k]) == 0)
++          fail($sformatf("vault %0d: a read of another block of its region was held by the write of tracker entry %0d",
++                         v, entry));
++      if (issued_of(reader[v]) != 0)
++        fail($sformatf("vault %0d: a read in prefetch place %0d left past the live write of tracker entry %0d", v, place,
++                       entry));
++    end
++    foreach (writer[v]) release_credits(writer[v]);
++    foreach (reader[v]) wait_issued(reader[v], 1, 200, "read after the write of its block retired");
++    release_all_credits();
++    wait_quiet(6000);
++  endtask
++
+   // eight vaults fill their trackers behind a gate, a read held by a write whose credit is held. the
+   // reads queued behind the writes must pass them, and the reads of each write wait for its last retire while the
+   // credits come back one at a time, out of order and across vaults. the pad reads move the queue places.
+@@ -2617,6 +2874,44 @@
  
      counter_sweep();
      full_count_carry(10, 32'h1_0002);
@@ -192,7 +405,56 @@
    endtask
  
    // every vault's credit counter against the bench's count after mixed traffic: with returns and lines held, each
-@@ -3245,6 +3365,16 @@
+@@ -2711,6 +3006,29 @@
+ 
+     credit_audit();
+     check_counters();
++    credit_ceiling();
++  endtask
++
++  // every vault's counter brought to 63 and given one credit more, which is lost and counted; the vault then still
++  // holds 63 credits, so its reads leave
++  task automatic credit_ceiling();
++    int delay;
++    delay = 1;
++    for (int v = 0; v < VAULTS; v++)
++      for (int i = credits[v]; i <= CREDIT_MAX; i++) begin
++        inject(4'(v), 1'b0, 6'd0, delay);
++        delay++;
++      end
++    wait_cycles(delay + 10);
++    for (int v = 0; v < VAULTS; v++)
++      if (credits[v] != CREDIT_MAX) fail($sformatf("vault %0d holds %0d credits in the bench, expected %0d", v, credits[v],
++                                                   CREDIT_MAX));
++    for (int v = 0; v < VAULTS; v++) begin
++      void'(send(8'h10, address(v, 980, 0)));
++      void'(send(8'h11, address(v, 981, 32)));
++    end
++    wait_quiet(4000);
++    check_counters();
+   endtask
+ 
+   task automatic test_atomics();
+@@ -2985,6 +3303,18 @@
+     random_traffic(20, 8, 40, 40, 10, 10);
+     wait_quiet(6000);
+     check_counters();
++
++    // two more, asserted in one clk_cfg phase and held 10 and 11 core cycles, so the release falls in both phases of a
++    // divider that failed to stop
++    for (int hold = 10; hold < 12; hold++) begin
++      while (cfg_phase !== 1'b1) @(negedge clk_core);
++      assert_core_reset(1'b1);
++      wait_cycles(hold);
++      release_cfg_with_core = 1'b1;
++      release_core_reset();
++      wait_pool_full(400);
++    end
++    check_counters();
+   endtask
+ 
+   task automatic test_cfg();
+@@ -3245,6 +3575,16 @@
      map_write_after_reset(1'b1, 1'b1, 32'h0000_0405, 4'h3, SLVERR, 7);
      map_traffic(14);
      check_counters();
@@ -209,7 +471,26 @@
    endtask
  
    task automatic test_workload();
-@@ -3384,6 +3514,84 @@
+@@ -3366,13 +3706,14 @@
+     wait_quiet(20000);
+     check_counters();
+ 
+-    // each other vault drains a short backlog while its packets keep arriving, so descriptors reach its queue while
+-    // the last stored one is being read
++    // each other vault drains a full queue while its packets keep arriving, as vault 4 does above. Once the queue has
++    // run down, descriptors reach it while the last stored one is being read, which a shorter backlog does not bring.
+     for (int v = 0; v < VAULTS; v++) begin
+       if (v == 4) continue;
+       start_flits = flits_sent;
+-      for (int i = 0; i < 100; i++) void'(send(8'h11, address(v, int'(urand(1 << 20)), 32 * int'(urand(4)))));
+-      while (flits_sent < start_flits + 8) @(negedge clk_core);
++      for (int i = 0; i < 600; i++) void'(send(8'h11, address(v, int'(urand(1 << 20)), 32 * int'(urand(4)))));
++      while (flits_sent < start_flits + QUEUE_DEPTH) @(negedge clk_core);
++      wait_cycles(100);
+       for (int i = 0; i < 48; i++) begin
+         return_t entry;
+         entry = '0;
+@@ -3384,6 +3725,84 @@
        wait_quiet(4000);
      end
      check_counters();
@@ -294,7 +575,7 @@
    endtask
  
    // run selection
-@@ -3459,6 +3667,7 @@
+@@ -3459,6 +3878,7 @@
        requests_vault[v] = 0;
        vault_credit_hold[v] = 1'b0;
        vault_line_hold[v] = 1'b0;
@@ -302,7 +583,7 @@
      end
      file_mode = 1'b0;
      next_packet = 0;
-@@ -3477,6 +3686,7 @@
+@@ -3477,12 +3897,15 @@
      axi_read_free = 1'b0;
      last_credit_cycle = 0;
      watch_vault = -1;
@@ -310,3 +591,11 @@
      credit_stream_vault = -1;
      release_cfg_with_core = 1'b0;
      for (int v = 0; v < VAULTS; v++) credit_at[v] = 0;
+     quiet_waiting = 1'b0;
+     joint_reset_cycle = 0;
+     joint_reset_length = 0;
++    joint_pins_low = 1'b0;
++    joint_watch = 1'b0;
+     purge_request = 1'b1;
+     started = STARTED;
+ 
