@@ -314,8 +314,9 @@ against release 1.1's 98.8% and 98.0%. The points not reached are in the parser:
 does not match an LNG that is right for its command, and an overflow drop in a flit that is not the
 eop.
 
-What was not run: the testbench of ``95cfcbc`` passed the sign-off command's bench check on the RTL
-in each of these draws, but it was not run on ECO 2's netlists, since the release run (commit
-``1569104``) took the testbench before these checks; the simulator build of the flow's make include
+The release run (commit ``1569104``) took the testbench before these checks. The testbench of
+``95cfcbc`` passed the sign-off command's bench check on the RTL in each of these draws, and its
+gate-level check on ECO 2's synthesized and final netlists (``signoff run signoff/vru_eco2.toml --only
+gatesim``, 24 of 24 items in 315 s) outside a whole run. The simulator build of the flow's make include
 (``make -f tools/sim.mk sim-verilator``) was run on ECO 2's RTL only with ECO 1's testbench (12 of 12
 runs passed), and takes over 40 minutes to compile the bench on this machine.

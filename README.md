@@ -99,6 +99,9 @@ Closed at release 1.2:
   their survivors (commit `95cfcbc`); seed 5's draw put a mutant in ECO 2's changed line, which the
   drops run caught. Coverage on that testbench is 99.6% of lines and 99.0% of branches. Every
   survivor but two (listed below as open) has a test or a reason from the RTL in `runs/eco2.rst`.
+  The release run took the testbench of the release commit; the one with these checks passed the
+  bench check on the RTL in each draw and the gate-level check on ECO 2's synthesized and final
+  netlists (`signoff run signoff/vru_eco2.toml --only gatesim`, 24 of 24), outside a whole run.
 
 Closed at release 1.1 and 1.0, and unchanged: ECO 1's change and its tests (`runs/eco1.rst`); sign-off
 of release 1.0's layout with nothing pending; the SRAM and divider clock chains from the trunk of the
@@ -114,9 +117,6 @@ Open, and not judged by the sign-off command:
   `core_hold` stuck at 0. Each moves by one core cycle, within a clk_cfg cycle, the point at which the
   configuration port applies a command or leaves reset, which the specification does not state at
   that resolution (`runs/eco2.rst`).
-- The checks added after the release run were run on the RTL (the bench check of five mutant draws
-  and a coverage run, 16 of 16 each), not on ECO 2's netlists; the release run's gate-level runs
-  used the testbench of the release commit.
 - Neither specification gives the direction of the round robin across vaults, so its check asks only
   that the vaults with an eligible head are granted in one fixed order that write-backs do not move.
 - The search for the defect's siblings rests on reading the RTL; the clock divider, the synchronizers
