@@ -16,6 +16,7 @@ module vru_tb;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
   localparam int AXI_LIMIT = 400;
+  localparam logic [31:0] ID_VALUE = 32'h5652_5502;
 
   logic clk_core;
   logic clk_lnk;
@@ -264,6 +265,7 @@ module vru_tb;
   longint slot_free[VAULTS][64];
   int line_owner[64];
   int credits[VAULTS];
+  int queued[VAULTS];
   int expected_count[COUNTERS];
   longint requests_vault[VAULTS];
   longint atomic_reads_seen;
@@ -282,6 +284,10 @@ module vru_tb;
   } issue_t;
   issue_t issue_log[$];
   int watch_vault;
+  bit order_watch;
+  int order_vault[$];
+  bit order_write_back[$];
+  int order_backlog[$];
   longint freed_at[int];
   longint credit_at[VAULTS];
   int credit_stream_vault;
@@ -350,6 +356,11 @@ module vru_tb;
 
   // stimulus of the generated cases
   logic [143:0] stim_mem[0:8191];
+  bit case_stalled[VAULTS];
+  int vault_shift_after;
+  link_flit_t case_flits[$];
+  logic [143:0] case_writes[$];
+  int case_write_at[$];
   logic [367:0] expect_mem[0:8191];
   logic [31:0] count_mem[0:COUNTERS-1];
 
@@ -554,6 +565,7 @@ module vru_tb;
     request.host_rule = obey_host_rule;
     request.packet = 32'(next_packet);
     next_packet++;
+    if (!expect_full) queued[int'((addr >> vault_shift) & 34'hF)]++;
     build_requests.push_back(request);
     return int'(request.packet);
   endfunction
@@ -818,6 +830,14 @@ module vru_tb;
     if (trace) $display("%0d request %s be %h", cycle, where, req_be);
     requests_seen++;
     requests_vault[vault]++;
+    if (order_watch) begin
+      int backlog;
+      backlog = QUEUE_DEPTH;
+      for (int v = 0; v < VAULTS; v++) if (expect_queue[v].size() < backlog) backlog = expect_queue[v].size();
+      order_vault.push_back(vault);
+      order_write_back.push_back(write_back);
+      order_backlog.push_back(backlog);
+    end
 
     if (write_back) begin
       found = -1;
@@ -1024,6 +1044,7 @@ module vru_tb;
       live[v].delete();
       outstanding[v] = 0;
       credits[v] = 0;
+      queued[v] = 0;
       for (int s = 0; s < 64; s++) begin
         slot_owner[v][s] = -1;
         slot_alloc[v][s] = 0;
@@ -1534,6 +1555,61 @@ module vru_tb;
     end
   end
 
+  // cfg_phase runs on through every reset but a joint one of rst_core_n and rst_cfg_n, and is low in that one
+  // The divider needs a few core cycles to restart after a joint reset, so the check resumes 8 cycles later.
+  localparam int PHASE_RESTART = 8;
+  longint joint_reset_cycle;
+  int joint_reset_length;
+  logic phase_before;
+
+  always @(negedge clk_core) if (started == STARTED) begin
+    joint_reset_length = (rst_core_n !== 1'b1 && rst_cfg_n !== 1'b1) ? joint_reset_length + 1 : 0;
+    if (joint_reset_length > RESET_SYNC + 2 && cfg_phase !== 1'b0)
+      fail($sformatf("cfg_phase is %b %0d core cycles into a joint reset", cfg_phase, joint_reset_length));
+    if (joint_reset_length > 0)
+      joint_reset_cycle = cycle;
+    else if (cycle > joint_reset_cycle + PHASE_RESTART && cfg_phase === phase_before)
+      fail($sformatf("cfg_phase stayed %b for two core cycles outside a joint reset, rst_core_n %b rst_cfg_n %b",
+                     cfg_phase, rst_core_n, rst_cfg_n));
+    phase_before = cfg_phase;
+  end
+
+  // after a joint reset whose pins rise in one cycle, the first clk_cfg edge is the 4th rising edge of clk_core and
+  // axi_arready is first offered at the 17th, counting the first edge at which both pins are high as the 1st
+  localparam int JOINT_FIRST_EDGE = 4;
+  localparam int JOINT_FIRST_READY = 17;
+  longint joint_release_cycle;
+  bit joint_pins_low;
+  bit joint_edge_seen;
+  bit joint_watch;
+
+  always @(posedge clk_core) if (started == STARTED) begin
+    if (rst_core_n === 1'b1 && rst_cfg_n === 1'b1 && joint_pins_low) begin
+      joint_release_cycle = cycle;
+      joint_watch = 1'b1;
+      joint_edge_seen = 1'b0;
+    end else if (rst_core_n !== 1'b1 || rst_cfg_n !== 1'b1) begin
+      joint_watch = 1'b0;
+    end
+    joint_pins_low = rst_core_n !== 1'b1 && rst_cfg_n !== 1'b1;
+
+    // cfg_phase and axi_arready as they stood in the cycle that this edge ends
+    if (joint_watch) begin
+      if (!joint_edge_seen && cfg_phase === 1'b1) begin
+        joint_edge_seen = 1'b1;
+        if (cycle - joint_release_cycle + 1 != JOINT_FIRST_EDGE)
+          fail($sformatf("the first clk_cfg edge after a joint reset came at core edge %0d, expected %0d",
+                         cycle - joint_release_cycle + 1, JOINT_FIRST_EDGE));
+      end
+      if (axi_arready === 1'b1) begin
+        joint_watch = 1'b0;
+        if (cycle - joint_release_cycle + 1 != JOINT_FIRST_READY)
+          fail($sformatf("axi_arready was first offered at core edge %0d after a joint reset, expected %0d",
+                         cycle - joint_release_cycle + 1, JOINT_FIRST_READY));
+      end
+    end
+  end
+
   // responses held back by a master that is not ready: every write and every read gets its own response
   task automatic axi_held_responses(input logic [31:0] first_map, input logic [1:0] first_answer,
                                     input logic [31:0] second_map, input int hold_points);
@@ -1594,7 +1670,7 @@ module vru_tb;
     if (write_answers != 2 || read_answers != 1)
       fail($sformatf("two writes and a read behind held responses gave %0d write and %0d read responses",
                      write_answers, read_answers));
-    else if (answers[0] !== first_answer || answers[1] !== OKAY || read_data !== 32'h5652_5501)
+    else if (answers[0] !== first_answer || answers[1] !== OKAY || read_data !== ID_VALUE)
       fail($sformatf("held responses: writes answered %0d and %0d, expected %0d and %0d, read gave %h", answers[0],
                      answers[1], first_answer, OKAY, read_data));
     @(negedge clk_core);
@@ -1680,6 +1756,10 @@ module vru_tb;
     int reason;
     int open_number;
     int open_lng;
+    int vault;
+    bit full;
+    int shift_before;
+    int case_fill[VAULTS];
     link_flit_t flit;
     link_flit_t staged[$];
     record_t record;
@@ -1717,7 +1797,27 @@ module vru_tb;
     open_number = 0;
     open_lng = 0;
     packet = next_packet;
+    shift_before = vault_shift;
+    for (int v = 0; v < VAULTS; v++) case_fill[v] = 0;
+    case_writes.delete();
+    case_write_at.delete();
     for (int i = 0; i < flit_count; i++) begin
+      // a register write between packets: the bench's own rule against the model's response
+      if (stim_mem[i][131]) begin
+        logic [1:0] answer;
+        answer = register_answer(stim_mem[i][11:0], stim_mem[i][47:16], stim_mem[i][15:12]);
+        if (state != 0) fail($sformatf("case %s: register write inside a packet", name));
+        if (answer !== stim_mem[i][49:48])
+          fail($sformatf("case %s: the model answers %0d to the write of %h to %h with strobes %b, the bench %0d",
+                         name, stim_mem[i][49:48], stim_mem[i][47:16], stim_mem[i][11:0], stim_mem[i][15:12], answer));
+        if (answer == OKAY && stim_mem[i][11:0] == 12'h004) vault_shift = int'(stim_mem[i][20:16]);
+        if (stim_mem[i][11:0] == 12'h004 && stim_mem[i][95:64] !== 32'(vault_shift))
+          fail($sformatf("case %s: the model reads VAULT_MAP as %0d after a write, the bench %0d", name,
+                         stim_mem[i][95:64], vault_shift));
+        case_writes.push_back(stim_mem[i]);
+        case_write_at.push_back(staged.size());
+        continue;
+      end
       flit = '0;
       flit.gap = stim_mem[i][143:136];
       flit.spend = stim_mem[i][135:132];
@@ -1743,8 +1843,18 @@ module vru_tb;
       build_flit[build_count] = flit.data;
       build_count++;
       if (flit.eop) begin
-        if (state == 1 && build_count == open_lng) predict(open_number, 1'b0);
-        else emit_drop(open_number, (state == 1) ? DROP_MALFORMED : reason, build_count, 0);
+        if (state == 1 && build_count == open_lng) begin
+          // a vault without credits keeps every descriptor, so its queue refuses the 65th
+          vault = int'((build_flit[0][54:21] >> vault_shift) & 34'hF);
+          full = case_stalled[vault] && case_fill[vault] >= QUEUE_DEPTH;
+          if (!full) begin
+            case_fill[vault]++;
+            queued[vault]++;
+          end
+          predict(open_number, full);
+        end else begin
+          emit_drop(open_number, (state == 1) ? DROP_MALFORMED : reason, build_count, 0);
+        end
         state = 0;
       end else if (state == 1 && build_count == open_lng) begin
         state = 2;
@@ -1767,6 +1877,8 @@ module vru_tb;
       pending.push_back(record);
     end
 
+    // the flits after a register write wait in case_flits until play_case has made the write
+    case_flits.delete();
     foreach (staged[i]) begin
       flit = staged[i];
       flit.packet = 32'(int'(flit.packet) + next_packet);
@@ -1774,9 +1886,41 @@ module vru_tb;
         flit.host_rule = info[int'(flit.packet)].cls != 2'(CLS_DROPPED);
         flit.vault = info[int'(flit.packet)].vault;
       end
-      link_queue.push_back(flit);
+      if (case_write_at.size() == 0 || i < case_write_at[0]) link_queue.push_back(flit);
+      else case_flits.push_back(flit);
     end
     next_packet = packet;
+    vault_shift_after = vault_shift;
+    vault_shift = shift_before;
+  endtask
+
+  // response of a register write by the specification's rules, for the registers that the cases write
+  function automatic logic [1:0] register_answer(input logic [11:0] offset, input logic [31:0] data,
+                                                  input logic [3:0] strobe);
+    logic [31:0] value;
+    if (offset != 12'h004) return DECERR;
+    for (int b = 0; b < 4; b++) value[8*b +: 8] = strobe[b] ? data[8*b +: 8] : 8'h0;
+    if (!strobe[0] || value[31:5] != 27'h0 || value[4:0] < 5'd7 || value[4:0] > 5'd30) return SLVERR;
+    return OKAY;
+  endfunction
+
+  // each register write of a case once the traffic before it has drained, then the flits behind it
+  task automatic play_case(input string name);
+    int sent;
+    sent = case_write_at.size() > 0 ? case_write_at[0] : 0;
+    for (int w = 0; w < case_writes.size(); w++) begin
+      while (link_queue.size() != 0) @(negedge clk_core);
+      wait_quiet(6000);
+      axi_access(AXI_WRITE, case_writes[w][11:0], case_writes[w][47:16], case_writes[w][15:12], 1'b1, 32'h0,
+                 case_writes[w][49:48]);
+      read_register(case_writes[w][11:0], case_writes[w][95:64], OKAY);
+      if (case_writes[w][11:0] == 12'h004) vault_shift = int'(case_writes[w][68:64]);
+      for (int i = case_write_at[w]; i < ((w + 1 < case_writes.size()) ? case_write_at[w + 1] : sent + case_flits.size());
+           i++)
+        link_queue.push_back(case_flits[i - sent]);
+    end
+    if (vault_shift != vault_shift_after) fail($sformatf("case %s: VAULT_MAP ends at %0d, the bench predicted %0d", name,
+                                                         vault_shift, vault_shift_after));
   endtask
 
   task automatic check_case_counters(input string name);
@@ -1863,6 +2007,77 @@ module vru_tb;
     wait_quiet(6000);
   endtask
 
+  // packets cut while the chunks below theirs are held by queued writes, and writes that take the freed chunks at
+  // once, so a wrong chunk freed by the cut overwrites a queued write's payload before it leaves
+  task automatic chunk_cuts();
+    int gate[2];
+    int sizes[6];
+    int fillers[6];
+    int vault;
+    sizes = '{2, 2, 4, 8, 16, 16};
+    fillers = '{1, 2, 3, 1, 2, 3};
+    for (int g = 0; g < 2; g++) begin
+      gate[g] = send(8'h20, address(1 + g, 820, 0));
+      hold_packet_credits[gate[g]] = 1'b1;
+      void'(send(8'h10, address(1 + g, 820, 0)));
+    end
+    foreach (gate[g]) wait_issued(gate[g], 1, 600, "write ahead of the cut packets");
+    vault = 0;
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < sizes[round]; i++) begin
+        void'(send(8'h27, address(1 + vault, 830 + 8 * round + i, 0)));
+        vault = 1 - vault;
+      end
+      send_cut(8'h27, 3, 821, 8);
+      for (int i = 0; i < fillers[round]; i++) begin
+        void'(send(8'h20, address(1 + vault, 880 + 4 * round + i, 16 * int'(urand(8)))));
+        vault = 1 - vault;
+      end
+    end
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(40);
+    foreach (gate[g]) release_credits(gate[g]);
+    wait_quiet(8000);
+  endtask
+
+  // the link's whole pool spent on writes of one chunk each, all queued, so every chunk of the buffer is in use
+  // The link then breaks its token rule with writes that find no chunk. Their tokens are debited here once they are
+  // sent, because the block returns the flits it drops.
+  task automatic buffer_full(input int overflows);
+    int gate[VAULTS];
+    int packet;
+    longint seen;
+    for (int v = 0; v < VAULTS; v++) begin
+      gate[v] = send(8'h20, address(v, 840, 0));
+      hold_packet_credits[gate[v]] = 1'b1;
+    end
+    foreach (gate[v]) wait_issued(gate[v], 1, 600, "write ahead of the buffer fill");
+    for (int waited = 0; pool != TOKENS; waited++) begin
+      if (waited == 400) fail($sformatf("the link holds %0d tokens before the buffer fill", pool));
+      @(negedge clk_core);
+    end
+    seen = requests_seen;
+    for (int i = 0; i < TOKENS / 2; i++) void'(send(8'h20, address(i % VAULTS, 840, 16 * int'(urand(2)))));
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(60);
+    if (pool != 0) fail($sformatf("the link holds %0d tokens with the buffer full", pool));
+    if (requests_seen != seen) fail("a write left past a live write of its block");
+    for (int i = 0; i < overflows; i++) begin
+      packet = next_packet;
+      next_packet++;
+      build_flit[0] = {payload64(), make_header(8'h20, 4'd2, 9'(packet), address(i % VAULTS, 841, 0), 9'h0)};
+      build_flit[1] = {payload64(), payload64()};
+      emit_drop(packet, DROP_OVERFLOW, 2, 0);
+      send_flits(packet, 2, 0, 1'b1);
+      while (link_queue.size() != 0) @(negedge clk_core);
+      pool -= 2;
+    end
+    while (link_queue.size() != 0) @(negedge clk_core);
+    wait_cycles(20);
+    foreach (gate[v]) release_credits(gate[v]);
+    wait_quiet(8000);
+  endtask
+
   task automatic test_mix();
     default_switch();
     credit_latency_min = 2;
@@ -1873,6 +2088,8 @@ module vru_tb;
     for (int v = 0; v < VAULTS; v++) credit_init[v] = 0;
     power_up();
     buffer_fill();
+    chunk_cuts();
+    buffer_full(4);
     random_traffic(1000, 3, 40, 30, 10, 20);
     wait_quiet(20000);
     check_counters();
@@ -2003,7 +2220,144 @@ module vru_tb;
       tracker_pairs(phase, 0);
       tracker_pairs(phase, 8);
     end
+    for (int phase = 0; phase < 4; phase++) begin
+      tracker_neighbours(phase, 0);
+      tracker_neighbours(phase, 8);
+    end
+    watchdog_cycles = cycle + 60000;
+    for (int entry = 0; entry < TRACKER_DEPTH; entry++)
+      for (int place = 0; place < 4; place++) tracker_places(entry, place);
+    for (int distance = 1; distance < 4; distance++)
+      for (int place = 0; place < 4; place++) tracker_distance(distance, place);
+    arrival_pairs();
     check_counters();
+  endtask
+
+  // In every vault a write in the given prefetch place and a read of its block one to three places behind it, all
+  // queued behind a gate, so the read is in the prefetch when the write is granted and its hold comes from the overlaps
+  // that the queue keeps among its places.
+  task automatic tracker_distance(input int distance, input int place);
+    int gate[VAULTS];
+    int writer[VAULTS];
+    int reader[VAULTS];
+    int pads;
+    logic [33:0] addr;
+    for (int v = 0; v < VAULTS; v++) begin
+      addr = address(v, 1150, 0);
+      gate[v] = send(8'h20, addr);
+      hold_packet_credits[gate[v]] = 1'b1;
+      void'(send(8'h10, addr));
+      pads = (place - queued[v]) & 3;
+      for (int k = 0; k < pads; k++) void'(send(8'h10, address(v, 1160 + k, 0)));
+      addr = address(v, 1170, 32 * int'(urand(4)));
+      writer[v] = send(8'h20, addr);
+      hold_packet_credits[writer[v]] = 1'b1;
+      for (int k = 1; k < distance; k++) void'(send(8'h10, address(v, 1180 + k, 64)));
+      reader[v] = send(8'h10, addr);
+    end
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(40);
+    foreach (gate[v]) release_credits(gate[v]);
+    wait_cycles(160);
+    for (int v = 0; v < VAULTS; v++) begin
+      if (issued_of(writer[v]) == 0) fail($sformatf("vault %0d: the write in prefetch place %0d was not issued", v, place));
+      if (issued_of(reader[v]) != 0)
+        fail($sformatf("vault %0d: a read %0d places behind a live write of its block left before the write retired", v,
+                       distance));
+    end
+    foreach (writer[v]) release_credits(writer[v]);
+    foreach (reader[v]) wait_issued(reader[v], 1, 200, "read after the write of its block retired");
+    release_all_credits();
+    wait_quiet(6000);
+  endtask
+
+  // a write and a read of its block sent to an idle vault, the read zero to three link cycles behind, so it reaches
+  // the prefetch before, in or after the cycle in which the write is granted, with the write in each place of the ring;
+  // each case twice, because the link clock's phase moves the arrival by a core cycle
+  task automatic arrival_pairs();
+    logic [33:0] addr;
+    int pads;
+    for (int v = 0; v < VAULTS; v++)
+      for (int place = 0; place < 4; place++)
+        for (int gap = 0; gap < 8; gap++) begin
+          pads = (place - queued[v]) & 3;
+          for (int k = 0; k < pads; k++) void'(send(8'h10, address(v, 1410 + k, 64)));
+          while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+          wait_cycles(12);
+          addr = address(v, 1400, 32 * int'(urand(4)));
+          void'(send(8'h20, addr));
+          void'(build_packet(8'h10, addr, gap / 2, '0, 1'b0, 16'hFFFF, 1'b0, 1'b1));
+          while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+          wait_cycles(8 + gap % 2);
+        end
+    wait_quiet(4000);
+  endtask
+
+  // In every vault a write takes the given tracker entry, the lower ones held by writes of other regions. Reads of the
+  // other three blocks of its region follow, twice, so the second three arrive after the entry is allocated, and
+  // must pass it. A read of its own block then waits at the head in the given prefetch place; the n-th packet of a
+  // vault since rst_core_n takes place n mod 4 of the ring. All are queued behind a gate, and at least one pad read
+  // goes ahead of it, so the read also comes up as the next packet when the one ahead of it leaves. A read of another
+  // region follows it, so the packets that arrive while it waits do not all overlap the write.
+  function automatic bit places_passed(input int writer, input int neighbours[$]);
+    if (issued_of(writer) == 0) return 1'b0;
+    foreach (neighbours[k]) if (issued_of(neighbours[k]) == 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic tracker_places(input int entry, input int place);
+    int gate[VAULTS];
+    int writer[VAULTS];
+    int reader[VAULTS];
+    int lower[VAULTS][$];
+    int neighbours[VAULTS][$];
+    int block;
+    int pads;
+    logic [33:0] addr;
+    for (int v = 0; v < VAULTS; v++) begin
+      addr = address(v, 1100, 0);
+      gate[v] = send(8'h20, addr);
+      hold_packet_credits[gate[v]] = 1'b1;
+      void'(send(8'h10, addr));
+      for (int k = 0; k < entry; k++) begin
+        lower[v].push_back(send(8'h20, address(v, 1110 + k, 0)));
+        hold_packet_credits[lower[v][k]] = 1'b1;
+      end
+      block = int'(urand(4));
+      addr = address(v, 1120, 32 * block);
+      writer[v] = send(8'h20, addr);
+      hold_packet_credits[writer[v]] = 1'b1;
+      for (int k = 0; k < 6; k++)
+        neighbours[v].push_back(send(8'h10, {addr[33:7], 7'(32 * ((block + 1 + k % 3) % 4) + 16 * int'(urand(2)))}));
+      pads = (place - queued[v] - 1) & 3;
+      if (pads == 0) pads = 4;
+      for (int k = 0; k < pads; k++) void'(send(8'h10, address(v, 1130 + k, 0)));
+      reader[v] = send(8'h10, addr);
+      void'(send(8'h10, address(v, 1140, 0)));
+    end
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(40);
+    // the vaults go one at a time, so the read could be granted in the cycle after the one ahead of it leaves
+    for (int v = 0; v < VAULTS; v++) begin
+      release_credits(gate[v]);
+      for (int waited = 0; waited < 400 && !places_passed(writer[v], neighbours[v]); waited++) @(negedge clk_core);
+      wait_cycles(12);
+    end
+    wait_cycles(24);
+    for (int v = 0; v < VAULTS; v++) begin
+      if (issued_of(writer[v]) == 0) fail($sformatf("vault %0d: the write of tracker entry %0d was not issued", v, entry));
+      foreach (neighbours[v][k])
+        if (issued_of(neighbours[v][k]) == 0)
+          fail($sformatf("vault %0d: a read of another block of its region was held by the write of tracker entry %0d",
+                         v, entry));
+      if (issued_of(reader[v]) != 0)
+        fail($sformatf("vault %0d: a read in prefetch place %0d left past the live write of tracker entry %0d", v, place,
+                       entry));
+    end
+    foreach (writer[v]) release_credits(writer[v]);
+    foreach (reader[v]) wait_issued(reader[v], 1, 200, "read after the write of its block retired");
+    release_all_credits();
+    wait_quiet(6000);
   endtask
 
   // eight vaults fill their trackers behind a gate, a read held by a write whose credit is held. the
@@ -2142,6 +2496,54 @@ module vru_tb;
     while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
     wait_cycles(40);
     for (int slot = 0; slot < GROUP; slot++) release_credits(gate[slot]);
+    wait_quiet(6000);
+  endtask
+
+  // writes each followed by reads of the other blocks of their region, queued behind a gate in eight vaults. a read
+  // that shares only the region of a live write is not held, and a read of the write's own block waits for it. with
+  // the gate, the writes take every tracker entry
+  task automatic tracker_neighbours(input int phase, input int first_vault);
+    localparam int GROUP = 8;
+    localparam int WRITES = TRACKER_DEPTH - 1;
+    int gate[GROUP];
+    int writes[GROUP][WRITES];
+    int others[GROUP][3 * WRITES];
+    int own[GROUP][WRITES];
+    logic [33:0] write_addr[GROUP][WRITES];
+    logic [33:0] addr;
+    int block;
+    for (int slot = 0; slot < GROUP; slot++) begin
+      addr = address(first_vault + slot, 750, 0);
+      gate[slot] = send(8'h20, addr);
+      hold_packet_credits[gate[slot]] = 1'b1;
+      void'(send(8'h10, addr));
+      for (int pad = 0; pad < (phase + slot) % 4; pad++) void'(send(8'h10, address(first_vault + slot, 751, 64)));
+    end
+    for (int w = 0; w < WRITES; w++)
+      for (int slot = 0; slot < GROUP; slot++) begin
+        block = (w + phase) % 4;
+        write_addr[slot][w] = address(first_vault + slot, 760 + w, 32 * block);
+        writes[slot][w] = send(8'h20, write_addr[slot][w]);
+        hold_packet_credits[writes[slot][w]] = 1'b1;
+        for (int k = 1; k < 4; k++)
+          others[slot][3 * w + k - 1] = send(8'h10, {write_addr[slot][w][33:7], 7'(32 * ((block + k) % 4))});
+      end
+    for (int w = 0; w < WRITES; w++)
+      for (int slot = 0; slot < GROUP; slot++) own[slot][w] = send(8'h10, write_addr[slot][w]);
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(40);
+    for (int slot = 0; slot < GROUP; slot++) release_credits(gate[slot]);
+    wait_cycles(400);
+    for (int slot = 0; slot < GROUP; slot++) begin
+      for (int i = 0; i < 3 * WRITES; i++)
+        if (issued_of(others[slot][i]) != 1)
+          fail($sformatf("vault %0d: a read was held by the live write %0d of another block of its region",
+                         first_vault + slot, i / 3));
+      for (int w = 0; w < WRITES; w++)
+        if (issued_of(own[slot][w]) != 0)
+          fail($sformatf("vault %0d: a read left before the live write of its block", first_vault + slot));
+    end
+    release_all_credits();
     wait_quiet(6000);
   endtask
 
@@ -2292,6 +2694,142 @@ module vru_tb;
     check_counters();
   endtask
 
+  // packets that the parser drops at once, framed here, because the builder only makes packets that keep the rules
+  // They are queued only while the builder is idle, so their records stay in link order.
+  function automatic void send_flits(input int packet, input int count, input int spend, input bit last_eop);
+    link_flit_t flit;
+    for (int k = 0; k < count; k++) begin
+      flit = '0;
+      flit.spend = (k == 0) ? 4'(spend) : 4'h0;
+      flit.sop = (k == 0);
+      flit.eop = last_eop && (k == count - 1);
+      flit.data = build_flit[k];
+      flit.first = (k == 0);
+      flit.packet = 32'(packet);
+      link_queue.push_back(flit);
+    end
+  endfunction
+
+  task automatic wait_builder();
+    while (build_requests.size() != 0 || link_queue.size() > 20) @(negedge clk_core);
+  endtask
+
+  // a read header with a reserved bit set
+  task automatic send_malformed(input int vault);
+    int packet;
+    wait_builder();
+    packet = next_packet;
+    next_packet++;
+    build_flit[0] = {payload64(), make_header(8'h10, 4'd1, 9'(packet), address(vault, 900, 0), 9'h100)};
+    build_count = 1;
+    predict(packet, 1'b0);
+    send_flits(packet, 1, 1, 1'b1);
+  endtask
+
+  // the first flits of a write without its eop, cut by the next sop
+  task automatic send_cut(input logic [7:0] cmd, input int vault, input int region, input int flits);
+    int packet;
+    int size;
+    int lng;
+    int cls;
+    logic [1:0] operation;
+    wait_builder();
+    decode(cmd, size, lng, cls, operation);
+    packet = next_packet;
+    next_packet++;
+    build_flit[0] = {payload64(), make_header(cmd, 4'(lng), 9'(packet), address(vault, region, 0), 9'h0)};
+    for (int k = 1; k < flits; k++) build_flit[k] = {payload64(), payload64()};
+    emit_drop(packet, DROP_CUT, lng, vault);
+    send_flits(packet, flits, lng, 1'b0);
+  endtask
+
+  // queue-full drops of each vault, behind queues filled as in queue_fill
+  task automatic full_drops(input int first_vault, input int count, input int drops[COUNTERS]);
+    int gate[$];
+    int most;
+    logic [7:0] cmd;
+    for (int v = first_vault; v < first_vault + count; v++) begin
+      gate.push_back(send(8'h20, address(v, 810, 0)));
+      hold_packet_credits[gate[v - first_vault]] = 1'b1;
+    end
+    foreach (gate[i]) wait_issued(gate[i], 1, 600, "write ahead of the queue-full drops");
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      for (int v = first_vault; v < first_vault + count; v++) void'(send(8'h10, address(v, 810, 0)));
+    most = 0;
+    for (int v = first_vault; v < first_vault + count; v++) if (drops[6 + v] > most) most = drops[6 + v];
+    for (int i = 0; i < most; i++)
+      for (int v = first_vault; v < first_vault + count; v++)
+        if (i < drops[6 + v]) begin
+          cmd = (i % 8 == 7) ? random_command(0, 6, 1, 1) : 8'h10;
+          void'(build_packet(cmd, address(v, 811, random_offset(cmd)), 0, '0, 1'b0, 16'(urand64()), 1'b1, 1'b0));
+          while (build_requests.size() > 20) @(negedge clk_core);
+        end
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(40);
+    foreach (gate[i]) release_credits(gate[i]);
+    wait_quiet(6000);
+  endtask
+
+  // the given number of events for every counter
+  task automatic counter_events(input int events[COUNTERS]);
+    for (int i = 0; i < events[DROP_MALFORMED]; i++) send_malformed(i % VAULTS);
+    for (int i = 0; i < events[DROP_BOUNDARY]; i++) void'(send(8'h11, address(i % VAULTS, 902, 'h70)));
+    for (int i = 0; i < events[DROP_CUT]; i++) send_cut(8'h20, i % VAULTS, 903, 1);
+    void'(send(8'h10, address(0, 904, 0)));
+    wait_quiet(6000);
+    for (int i = 0; i < events[4]; i++) inject(4'(i % VAULTS), 1'b1, 6'd5, 1);
+    for (int i = 0; i < events[5]; i++) inject_line(6'(i), 1);
+    wait_cycles(events[4] + events[5] + 20);
+    full_drops(0, 7, events);
+    full_drops(7, 7, events);
+    full_drops(14, 2, events);
+    buffer_full(events[DROP_OVERFLOW]);
+  endtask
+
+  // every counter carried out of its first byte, and cleared with its first byte full, in two passes so that each
+  // counter takes both; each ends at a value of its own, so a read of the wrong counter shows
+  task automatic counter_sweep();
+    int events[COUNTERS];
+    logic [31:0] cleared;
+    watchdog_cycles = cycle + 120000;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        write_register(counter_offset(i), 32'h0, OKAY);
+        expected_count[i] = 0;
+      end
+      check_counters();
+      for (int i = 0; i < COUNTERS; i++) events[i] = 255;
+      counter_events(events);
+      check_counters();
+      for (int i = parity; i < COUNTERS; i += 2) begin
+        write_register(counter_offset(i), 32'hFFFF_FFFF, OKAY);
+        expected_count[i] = 0;
+      end
+      for (int i = 0; i < COUNTERS; i++) events[i] = 1 + i;
+      counter_events(events);
+      check_counters();
+    end
+
+    // a clear of AMO_UNEXPECTED with a line return in every core cycle, read one clk_cfg cycle later as in the cfg run
+    for (int i = 0; i < 100; i++) inject_line(6'(i), 1);
+    wait_cycles(8);
+    axi_read_addr = 12'h024;
+    axi_read_free = 1'b1;
+    axi_access(AXI_WRITE_READ, 12'h024, 32'h0, 4'hF, 1'b1, 32'h0, OKAY);
+    axi_read_free = 1'b0;
+    cleared = axi_answer_data;
+    wait_cycles(120);
+    if (cleared > 32'd16 || cleared == 32'd0 || cleared[0])
+      fail($sformatf("AMO_UNEXPECTED reads %0d after a clear with an event in every core cycle; an even count from 2 was expected",
+                     cleared));
+
+    for (int i = 0; i < COUNTERS; i++) begin
+      write_register(counter_offset(i), 32'(i), OKAY);
+      expected_count[i] = 0;
+    end
+    check_counters();
+  endtask
+
   task automatic test_drops();
     int full_packets[$];
     default_switch();
@@ -2334,7 +2872,85 @@ module vru_tb;
     expected_count[6 + 15] = 0;
     check_counters();
 
+    counter_sweep();
     full_count_carry(10, 32'h1_0002);
+    full_drop_chunks();
+  endtask
+
+  // the model's queue-full drops of writes whose last flit takes chunk slot 1, 2 or 3, from a reset in which vaults
+  // 13 to 15 get no credits, so their queues fill; the credits follow once the whole case is sent
+  task automatic full_drop_chunks();
+    for (int v = 13; v < VAULTS; v++) begin
+      credit_init[v] = 0;
+      case_stalled[v] = 1'b1;
+    end
+    assert_core_reset();
+    wait_cycles(10);
+    release_core_reset();
+    wait_pool_full(400);
+
+    // packet numbers start again, because the records carry 16 bits of them and the carry run passes 65,535
+    next_packet = 0;
+    info.delete();
+    issued_count.delete();
+    first_issue.delete();
+    last_issue.delete();
+    freed_at.delete();
+    load_case("eco2_full_drops");
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(40);
+    for (int v = 13; v < VAULTS; v++) begin
+      case_stalled[v] = 1'b0;
+      for (int i = 0; i < 24; i++) begin
+        return_t entry;
+        entry = '0;
+        entry.packet = 32'hFFFF_FFFF;
+        entry.vault = 4'(v);
+        entry.due = 64'(cycle);
+        credit_queue.push_back(entry);
+      end
+    end
+    wait_quiet(8000);
+    check_case_counters("eco2_full_drops");
+  endtask
+
+  // every vault's credit counter against the bench's count after mixed traffic: with returns and lines held, each
+  // vault takes an atomic read (two credits) and then reads until its credits run out
+  task automatic credit_audit();
+    int expected[VAULTS];
+    int reads[VAULTS];
+    longint issued_before[VAULTS];
+    int left;
+    random_traffic(240, 8, 50, 20, 5, 25);
+    wait_quiet(8000);
+    for (int v = 0; v < VAULTS; v++) begin
+      vault_credit_hold[v] = 1'b1;
+      vault_line_hold[v] = 1'b1;
+      issued_before[v] = requests_vault[v];
+      left = credits[v];
+      expected[v] = 0;
+      if (left >= 2) begin
+        expected[v] = 1;
+        left -= 2;
+      end
+      expected[v] += left;
+      reads[v] = credits[v] + 2;
+    end
+    for (int v = 0; v < VAULTS; v++) void'(send_atomic(8'h40, address(v, 960, 0), {64'd1, 64'd1}));
+    for (int i = 0; i < QUEUE_DEPTH - 2; i++)
+      for (int v = 0; v < VAULTS; v++)
+        if (i < reads[v]) void'(send(8'h10, address(v, 961 + i, 0)));
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(200);
+    for (int v = 0; v < VAULTS; v++)
+      if (requests_vault[v] - issued_before[v] != expected[v])
+        fail($sformatf("vault %0d issued %0d requests with its returns held, expected %0d from its credits",
+                       v, requests_vault[v] - issued_before[v], expected[v]));
+    for (int v = 0; v < VAULTS; v++) begin
+      vault_credit_hold[v] = 1'b0;
+      vault_line_hold[v] = 1'b0;
+    end
+    wait_quiet(8000);
   endtask
 
   task automatic test_credits();
@@ -2387,6 +3003,32 @@ module vru_tb;
     write_register(12'h020, 32'h0, 2'b00);
     expected_count[4] = 0;
     check_counters();
+
+    credit_audit();
+    check_counters();
+    credit_ceiling();
+  endtask
+
+  // every vault's counter brought to 63 and given one credit more, which is lost and counted; the vault then still
+  // holds 63 credits, so its reads leave
+  task automatic credit_ceiling();
+    int delay;
+    delay = 1;
+    for (int v = 0; v < VAULTS; v++)
+      for (int i = credits[v]; i <= CREDIT_MAX; i++) begin
+        inject(4'(v), 1'b0, 6'd0, delay);
+        delay++;
+      end
+    wait_cycles(delay + 10);
+    for (int v = 0; v < VAULTS; v++)
+      if (credits[v] != CREDIT_MAX) fail($sformatf("vault %0d holds %0d credits in the bench, expected %0d", v, credits[v],
+                                                   CREDIT_MAX));
+    for (int v = 0; v < VAULTS; v++) begin
+      void'(send(8'h10, address(v, 980, 0)));
+      void'(send(8'h11, address(v, 981, 32)));
+    end
+    wait_quiet(4000);
+    check_counters();
   endtask
 
   task automatic test_atomics();
@@ -2396,6 +3038,7 @@ module vru_tb;
     logic [33:0] addr;
     logic [127:0] line;
     longint reads_before;
+    int probe[VAULTS];
     default_switch();
     credit_latency_max = 30;
     line_latency_min = 4;
@@ -2459,6 +3102,23 @@ module vru_tb;
     inject_line(6'd17, 2);
     wait_cycles(20);
     check_counters();
+
+    // reads of every vault pass while every line waits for its return
+    hold_all_lines = 1'b1;
+    reads_before = atomic_reads_seen;
+    for (int i = 0; i < 64; i++) void'(send_atomic(8'h40, address(i % VAULTS, 320 + i, 0), {64'd3, 64'd4}));
+    for (int waited = 0; atomic_reads_seen - reads_before < 64; waited++) begin
+      @(negedge clk_core);
+      if (waited > 3000) begin
+        fail($sformatf("only %0d atomic reads issued with 64 lines free", atomic_reads_seen - reads_before));
+        break;
+      end
+    end
+    for (int v = 0; v < VAULTS; v++) probe[v] = send(8'h11, address(v, 400, 32));
+    for (int v = 0; v < VAULTS; v++) wait_issued(probe[v], 1, 400, "read while every line is taken");
+    hold_all_lines = 1'b0;
+    foreach (line_queue[i]) line_queue[i].hold = 1'b0;
+    wait_quiet(6000);
   endtask
 
   task automatic test_resets();
@@ -2576,7 +3236,7 @@ module vru_tb;
         for (int i = 0; i < 6; i++) begin
           axi_access(AXI_READ, 12'h000, 32'h0, 4'h0, 1'b0, 32'h0, 2'b00);
           if (!axi_done) break;
-          if (axi_answer_data !== 32'h5652_5501) fail("ID register read wrong around rst_cfg_n");
+          if (axi_answer_data !== ID_VALUE) fail("ID register read wrong around rst_cfg_n");
         end
       end
       begin
@@ -2643,6 +3303,18 @@ module vru_tb;
     random_traffic(20, 8, 40, 40, 10, 10);
     wait_quiet(6000);
     check_counters();
+
+    // two more, asserted in one clk_cfg phase and held 10 and 11 core cycles, so the release falls in both phases of a
+    // divider that failed to stop
+    for (int hold = 10; hold < 12; hold++) begin
+      while (cfg_phase !== 1'b1) @(negedge clk_core);
+      assert_core_reset(1'b1);
+      wait_cycles(hold);
+      release_cfg_with_core = 1'b1;
+      release_core_reset();
+      wait_pool_full(400);
+    end
+    check_counters();
   endtask
 
   task automatic test_cfg();
@@ -2652,11 +3324,11 @@ module vru_tb;
     credit_init[14] = CREDIT_MAX;
     bound_enable = 1'b1;
     power_up();
-    read_register(12'h000, 32'h5652_5501, 2'b00);
+    read_register(12'h000, ID_VALUE, 2'b00);
     read_register(12'h004, 32'd7, 2'b00);
     axi_read_addr = 12'h004;
     axi_access(AXI_READ_PAIR, 12'h000, 32'h0, 4'h0, 1'b0, 32'h0, 2'b00);
-    if (!axi_done || axi_answer_data !== 32'h5652_5501 || axi_second_data !== 32'd7)
+    if (!axi_done || axi_answer_data !== ID_VALUE || axi_second_data !== 32'd7)
       fail($sformatf("back-to-back reads of ID and VAULT_MAP gave %h and %h", axi_answer_data, axi_second_data));
     axi_held_responses(32'd5, SLVERR, 32'd11, 6);
     read_register(12'h004, 32'd11, OKAY);
@@ -2674,13 +3346,13 @@ module vru_tb;
     write_register(12'h004, 32'd10, 2'b00);
     read_register(12'h004, 32'd10, 2'b00);
     axi_read_addr = 12'h000;
-    axi_access(AXI_WRITE_READ, 12'h004, 32'd13, 4'hF, 1'b1, 32'h5652_5501, 2'b00);
+    axi_access(AXI_WRITE_READ, 12'h004, 32'd13, 4'hF, 1'b1, ID_VALUE, 2'b00);
     read_register(12'h004, 32'd13, 2'b00);
     axi_read_addr = 12'h004;
     axi_data_delay = 1;
     axi_access(AXI_WRITE_READ, 12'h014, 32'h0, 4'hF, 1'b1, 32'd13, 2'b00);
     axi_address_delay = 1;
-    axi_access(AXI_WRITE, 12'h004, 32'd12, 4'h7, 1'b1, 32'h0, SLVERR);
+    axi_access(AXI_WRITE, 12'h004, 32'd12, 4'h7, 1'b1, 32'h0, OKAY);
     write_register(12'h004, 32'd12, 2'b00);
     read_register(12'h004, 32'd12, 2'b00);
     vault_shift = 12;
@@ -2691,8 +3363,8 @@ module vru_tb;
     write_register(12'h004, 32'd31, 2'b10);
     write_register(12'h004, 32'h2C, 2'b10);
     read_register(12'h004, 32'd12, 2'b00);
-    axi_access(AXI_WRITE, 12'h004, 32'd8, 4'h3, 1'b1, 32'h0, 2'b10);
-    read_register(12'h004, 32'd12, 2'b00);
+    axi_access(AXI_WRITE, 12'h004, 32'd8, 4'h3, 1'b1, 32'h0, 2'b00);
+    read_register(12'h004, 32'd8, 2'b00);
 
     write_register(12'h004, 32'd30, 2'b00);
     vault_shift = 30;
@@ -2705,7 +3377,7 @@ module vru_tb;
 
     // refused writes to mapped registers, and offsets outside the map
     write_register(12'h000, 32'h0, SLVERR);
-    read_register(12'h000, 32'h5652_5501, OKAY);
+    read_register(12'h000, ID_VALUE, OKAY);
     read_register(12'h005, 32'h0, DECERR);
     read_register(12'h008, 32'h0, DECERR);
     read_register(12'h012, 32'h0, DECERR);
@@ -2742,6 +3414,177 @@ module vru_tb;
     write_register(12'h020, 32'h0, OKAY);
     expected_count[4] = 0;
     check_counters();
+  endtask
+
+  function automatic int next_shift(input int shift);
+    return (shift >= 30) ? 7 : shift + 1;
+  endfunction
+
+  task automatic map_write(input logic [31:0] data, input logic [3:0] strobe, input logic [1:0] expected,
+                           input int map);
+    axi_access(AXI_WRITE, 12'h004, data, strobe, 1'b1, 32'h0, expected);
+    read_register(12'h004, 32'(map), OKAY);
+  endtask
+
+  // a read and a write to every vault, each at an address that the previous map gives to another vault
+  task automatic map_traffic(input int previous);
+    logic [33:0] addr;
+    for (int v = 0; v < VAULTS; v++)
+      for (int kind = 0; kind < 2; kind++) begin
+        addr = address(v, int'(urand(1 << 20)), 32 * int'(urand(4)));
+        for (int attempt = 0; attempt < 64 && addr[previous +: 4] == 4'(v); attempt++)
+          addr = address(v, int'(urand(1 << 20)), 32 * int'(urand(4)));
+        if (addr[previous +: 4] == 4'(v))
+          fail($sformatf("no address of vault %0d moves away from shift %0d", v, previous));
+        void'(send((kind == 0) ? 8'h11 : 8'h21, addr));
+      end
+    wait_quiet(6000);
+  endtask
+
+  // The master offers the write from the moment rst_cfg_n is high, through rst_core_n, so the port takes it
+  // in its first ready clk_cfg cycle after the reset.
+  task automatic map_write_after_reset(input bit core, input bit cfg, input logic [31:0] data, input logic [3:0] strobe,
+                                       input logic [1:0] expected, input int map);
+    if (core) begin
+      assert_core_reset(cfg);
+    end else begin
+      @(negedge clk_core);
+      rst_cfg_n = 1'b0;
+    end
+    wait_cycles(8);
+    axi_quiet_check = 1'b1;
+    fork
+      begin
+        wait (rst_cfg_n === 1'b1);
+        axi_access(AXI_WRITE, 12'h004, data, strobe, 1'b1, 32'h0, expected);
+      end
+      begin
+        wait_cycles(16);
+        axi_quiet_check = 1'b0;
+        if (core) begin
+          release_cfg_with_core = cfg;
+          release_core_reset();
+        end else begin
+          @(negedge clk_core);
+          rst_cfg_n = 1'b1;
+        end
+      end
+    join
+    read_register(12'h004, 32'(map), OKAY);
+    if (core) wait_pool_full(400);
+  endtask
+
+  task automatic test_cfg_bytes();
+    logic [31:0] keep;
+    logic [31:0] data;
+    int shift;
+    default_switch();
+    bound_enable = 1'b1;
+    power_up();
+    read_register(12'h000, ID_VALUE, OKAY);
+    read_register(12'h004, 32'd7, OKAY);
+
+    // byte 0 alone
+    map_write(32'h0000_000C, 4'h1, OKAY, 12);
+    vault_shift = 12;
+    map_traffic(7);
+    map_write(32'h0000_0005, 4'h1, SLVERR, 12);
+    map_write(32'h0000_001F, 4'h1, SLVERR, 12);
+    shift = 12;
+    for (int value = 0; value < 32; value++) begin
+      if (value >= 7 && value <= 30) begin
+        shift = value;
+        map_write(32'hA5C3_7E00 | 32'(value), 4'h1, OKAY, shift);
+      end else begin
+        map_write(32'hA5C3_7E00 | 32'(value), 4'h1, SLVERR, shift);
+      end
+    end
+
+    // every strobe pattern with byte 0: a set bit above bit 4 refuses the write only when its byte is strobed
+    for (int strobe = 1; strobe < 16; strobe += 2) begin
+      for (int index = 0; index < 4; index++) keep[8*index +: 8] = {8{strobe[index]}};
+      shift = next_shift(shift);
+      map_write((32'hDEAD_BE00 & ~keep) | 32'(shift), 4'(strobe), OKAY, shift);
+      for (int index = 5; index < 32; index++) begin
+        data = 32'(next_shift(shift)) | (32'd1 << index);
+        if (keep[index]) begin
+          map_write(data, 4'(strobe), SLVERR, shift);
+        end else begin
+          shift = next_shift(shift);
+          map_write(data, 4'(strobe), OKAY, shift);
+        end
+      end
+    end
+
+    // without byte 0 nothing is written
+    for (int strobe = 0; strobe < 16; strobe += 2) begin
+      map_write(32'(next_shift(shift)), 4'(strobe), SLVERR, shift);
+      map_write(32'hDEAD_BE00 | 32'(next_shift(shift)), 4'(strobe), SLVERR, shift);
+    end
+
+    // the next packets take the map of a partial write
+    map_write(32'd9, 4'hF, OKAY, 9);
+    map_write(32'hBEEF_0017, 4'h3, OKAY, 23);
+    vault_shift = 23;
+    map_traffic(9);
+    map_write(32'hFF00_0010, 4'h7, OKAY, 16);
+    vault_shift = 16;
+    map_traffic(23);
+    map_write(32'h0000_0105, 4'h1, SLVERR, 16);
+    map_write(32'h6900_001B, 4'h9, SLVERR, 16);
+    map_write(32'h00C3_C31B, 4'h9, OKAY, 27);
+    vault_shift = 27;
+    map_traffic(16);
+
+    // the other registers keep the rule of four strobes
+    inject(4'd3, 1'b1, 6'd2, 1);
+    inject(4'd3, 1'b1, 6'd4, 2);
+    inject_line(6'd5, 1);
+    void'(send(8'h11, address(2, 9, 'h70)));
+    wait_quiet(2000);
+    check_counters();
+    for (int strobe = 0; strobe < 15; strobe++) begin
+      axi_access(AXI_WRITE, 12'h000, 32'h0, 4'(strobe), 1'b1, 32'h0, SLVERR);
+      axi_access(AXI_WRITE, 12'h014, 32'h0, 4'(strobe), 1'b1, 32'h0, SLVERR);
+      axi_access(AXI_WRITE, 12'h020, 32'h0, 4'(strobe), 1'b1, 32'h0, SLVERR);
+      axi_access(AXI_WRITE, 12'h024, 32'h0, 4'(strobe), 1'b1, 32'h0, SLVERR);
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      axi_access(AXI_WRITE, counter_offset(i), 32'h0, 4'h7, 1'b1, 32'h0, SLVERR);
+      axi_access(AXI_WRITE, counter_offset(i), 32'h0, 4'hE, 1'b1, 32'h0, SLVERR);
+    end
+    write_register(12'h000, 32'h0, SLVERR);
+    read_register(12'h000, ID_VALUE, OKAY);
+    read_register(12'h004, 32'd27, OKAY);
+    check_counters();
+    write_register(12'h020, 32'h0, OKAY);
+    expected_count[4] = 0;
+    check_counters();
+
+    // a byte write in the first clk_cfg cycle after each reset
+    map_write_after_reset(1'b1, 1'b0, 32'h7E7E_7E0B, 4'h1, OKAY, 11);
+    vault_shift = 11;
+    map_traffic(7);
+    map_write_after_reset(1'b1, 1'b0, 32'h0000_001F, 4'h1, SLVERR, 7);
+    map_write(32'd20, 4'hF, OKAY, 20);
+    map_write_after_reset(1'b0, 1'b1, 32'h5500_000D, 4'h5, OKAY, 13);
+    map_write_after_reset(1'b0, 1'b1, 32'h0000_0006, 4'h1, SLVERR, 13);
+    map_write_after_reset(1'b1, 1'b1, 32'h00FF_FF0E, 4'h9, OKAY, 14);
+    vault_shift = 14;
+    map_traffic(7);
+    map_write_after_reset(1'b1, 1'b1, 32'h0000_0405, 4'h3, SLVERR, 7);
+    map_traffic(14);
+    check_counters();
+
+    // the model's byte writes between packets, from a reset
+    assert_core_reset();
+    wait_cycles(10);
+    release_core_reset();
+    wait_pool_full(400);
+    load_case("eco2_map_bytes");
+    play_case("eco2_map_bytes");
+    wait_quiet(6000);
+    check_case_counters("eco2_map_bytes");
   endtask
 
   task automatic test_workload();
@@ -2831,6 +3674,7 @@ module vru_tb;
     longint start_requests;
     longint window;
     longint first_request;
+    longint start_flits;
     default_switch();
     credit_latency_min = 8;
     credit_latency_max = 8;
@@ -2860,6 +3704,104 @@ module vru_tb;
     $display("FIGURE single_vault_req_per_kcycle %0d", (requests_seen - start_requests) * 1000 / window);
     if (requests_seen - start_requests != window) fail("a single vault of 32-byte reads missed a grant in the window");
     wait_quiet(20000);
+    check_counters();
+
+    // each other vault drains a full queue while its packets keep arriving, as vault 4 does above. Once the queue has
+    // run down, descriptors reach it while the last stored one is being read, which a shorter backlog does not bring.
+    for (int v = 0; v < VAULTS; v++) begin
+      if (v == 4) continue;
+      start_flits = flits_sent;
+      for (int i = 0; i < 600; i++) void'(send(8'h11, address(v, int'(urand(1 << 20)), 32 * int'(urand(4)))));
+      while (flits_sent < start_flits + QUEUE_DEPTH) @(negedge clk_core);
+      wait_cycles(100);
+      for (int i = 0; i < 48; i++) begin
+        return_t entry;
+        entry = '0;
+        entry.packet = 32'hFFFF_FFFF;
+        entry.vault = 4'(v);
+        entry.due = 64'(cycle);
+        credit_queue.push_back(entry);
+      end
+      wait_quiet(4000);
+    end
+    check_counters();
+
+    round_robin_order();
+  endtask
+
+  // Every vault holds a backlog of one-request reads with atomics among them, queued behind a read held by a write
+  // whose credit is held. The sixteen retires come one a cycle. While every vault has an eligible head, the heads
+  // must then be granted in one fixed order of all 16 vaults, repeated, and the write-backs granted between them
+  // must not move it.
+  task automatic round_robin_order();
+    localparam int BACKLOG = 22;
+    localparam int RAMP = 2 * VAULTS;
+    int gate[VAULTS];
+    int window_end;
+    int heads[$];
+    int backs;
+    int backs_in_window;
+    longint seen;
+    for (int v = 0; v < VAULTS; v++) credit_init[v] = 8;
+    assert_core_reset();
+    wait_cycles(10);
+    release_core_reset();
+    wait_pool_full(400);
+    line_latency_min = 20;
+    line_latency_max = 60;
+    for (int v = 0; v < VAULTS; v++) begin
+      gate[v] = send(8'h20, address(v, 1190, 0));
+      hold_packet_credits[gate[v]] = 1'b1;
+      void'(send(8'h10, address(v, 1190, 0)));
+    end
+    foreach (gate[v]) wait_issued(gate[v], 1, 600, "write ahead of the round-robin backlog");
+    seen = requests_seen;
+    for (int i = 0; i < BACKLOG; i++)
+      for (int v = 0; v < VAULTS; v++)
+        if ((i + v) % 7 == 3) void'(send_atomic(8'h40 + 8'(urand(4)), address(v, 1200 + i, 16 * int'(urand(8))),
+                                                {urand64(), urand64()}));
+        else void'(send(8'h11, address(v, 1200 + i, 32 * int'(urand(4)))));
+    while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
+    wait_cycles(40);
+    if (requests_seen != seen) fail("a packet left past a read held by a live write of its block");
+    order_watch = 1'b1;
+    order_vault.delete();
+    order_write_back.delete();
+    order_backlog.delete();
+    foreach (gate[v]) release_credits(gate[v]);
+    wait_quiet(6000);
+    order_watch = 1'b0;
+
+    // the window starts once every gate has retired and ends when a vault runs short of queued requests
+    backs = 0;
+    backs_in_window = 0;
+    window_end = -1;
+    foreach (order_vault[i]) begin
+      if (order_write_back[i]) begin
+        backs++;
+        if (heads.size() > RAMP && window_end < 0) backs_in_window++;
+        continue;
+      end
+      if (window_end < 0 && order_backlog[i] < 2) window_end = heads.size();
+      heads.push_back(order_vault[i]);
+    end
+    if (window_end < 0) window_end = heads.size();
+    $display("round robin: %0d head grants, %0d in the window, %0d write-backs, %0d of them in the window", heads.size(),
+             window_end - RAMP, backs, backs_in_window);
+    for (int i = RAMP; i < RAMP + VAULTS && i < heads.size(); i++)
+      for (int j = RAMP; j < i; j++)
+        if (heads[i] == heads[j]) begin
+          fail($sformatf("round robin: vault %0d granted twice among 16 head grants from grant %0d", heads[i], RAMP));
+          break;
+        end
+    for (int i = RAMP + VAULTS; i < window_end; i++)
+      if (heads[i] != heads[i - VAULTS]) begin
+        fail($sformatf("round robin: head grant %0d went to vault %0d, the order before gives vault %0d", i, heads[i],
+                       heads[i - VAULTS]));
+        break;
+      end
+    if (window_end < RAMP + 4 * VAULTS) fail($sformatf("the round-robin window holds only %0d head grants", window_end - RAMP));
+    if (backs_in_window == 0) fail("no write-back was granted inside the round-robin window");
     check_counters();
   endtask
 
@@ -2936,6 +3878,7 @@ module vru_tb;
       requests_vault[v] = 0;
       vault_credit_hold[v] = 1'b0;
       vault_line_hold[v] = 1'b0;
+      case_stalled[v] = 1'b0;
     end
     file_mode = 1'b0;
     next_packet = 0;
@@ -2954,10 +3897,15 @@ module vru_tb;
     axi_read_free = 1'b0;
     last_credit_cycle = 0;
     watch_vault = -1;
+    order_watch = 1'b0;
     credit_stream_vault = -1;
     release_cfg_with_core = 1'b0;
     for (int v = 0; v < VAULTS; v++) credit_at[v] = 0;
     quiet_waiting = 1'b0;
+    joint_reset_cycle = 0;
+    joint_reset_length = 0;
+    joint_pins_low = 1'b0;
+    joint_watch = 1'b0;
     purge_request = 1'b1;
     started = STARTED;
 
@@ -2970,6 +3918,7 @@ module vru_tb;
       "atomics": test_atomics();
       "resets": test_resets();
       "cfg": test_cfg();
+      "cfg_bytes": test_cfg_bytes();
       "workload": test_workload();
       "input_rate": test_input_rate();
       "single_vault": test_single_vault();
