@@ -195,4 +195,11 @@ $(eval $(call equiv_job,final,finish,--remove-port scan_out,python3 $(FLOW)/stri
   physical=$$$$(grep -owE '$(PHYSICAL)' in/net.v | sort -u | paste -sd ,); \
   if test -n "$$$$physical"; then echo "ignored_cells: [$$$$physical]"; fi;))
 
+# a final netlist built elsewhere, such as an earlier release's, against this RTL, with the hints of the
+# synthesis run that made it: make equiv-release RELEASE_NETLIST=... RELEASE_STAGES=...
+$(eval $(call equiv_job,release,,--remove-port scan_out,test -f "$(RELEASE_NETLIST)" && test -d "$(RELEASE_STAGES)" && \
+  python3 $(FLOW)/strip_ports.py $(RELEASE_NETLIST) in/net.v scan_out,\
+  physical=$$$$(grep -owE '$(PHYSICAL)' in/net.v | sort -u | paste -sd ,); \
+  if test -n "$$$$physical"; then echo "ignored_cells: [$$$$physical]"; fi;,,$(RELEASE_STAGES)))
+
 equiv: equiv-synth equiv-final
