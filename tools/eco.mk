@@ -1,7 +1,7 @@
 # ECO stages on a released layout: gatesyn on the patched copy, laypnr for the layout ECO and for the finish
 # and GDS of the OpenROAD-flow-scripts stages as a flow variant named after the ECO, eqcheck on its final
 # netlist; included by the Makefile after tools/flow.mk and scripts/eco.mk
-# use: make eco1-gds equiv-eco1 eco2-gds equiv-eco2
+# use, once an ECO NAME is declared below and in scripts/eco.mk: make NAME-gds equiv-NAME
 
 eco_rtl = $(patsubst $(VRU_ROOT)/rtl/%,$(VRU_ROOT)/build/$(1)/src/rtl/%,$(RTL))
 eco_synth = $(VRU_ROOT)/build/$(1)/synth
@@ -82,6 +82,6 @@ $(1): $(1)-gds
 $$(eval $$(call eco_equiv,$(1)))
 endef
 
-# ECO 1 on release 1.0's layout, ECO 2 on ECO 1's (release 1.1)
-$(eval $(call eco_stages,eco1,synth,finish,$(RESULTS)/1_2_yosys.v,$(RESULTS)))
-$(eval $(call eco_stages,eco2,eco1_synth,eco1_finish,$(call eco_synth,eco1)/1_2_yosys.v,$(call eco_results,eco1)))
+# An ECO on the head's routed layout is declared as
+#   $(eval $(call eco_stages,NAME,synth,finish,$(RESULTS)/1_2_yosys.v,$(RESULTS)))
+# and one on another ECO's layout names that ECO's synthesis, finish stage, netlist and results instead.
