@@ -15,15 +15,16 @@ SIGNOFF_CONFIG = signoff/vru.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: help ci gate-bad-input ci-function ci-place ci-flow ci-early ci-floorplan ci-equiv ci-finish signoff signoff-whole model handoff
+.PHONY: help cases ci gate-bad-input ci-function ci-place ci-flow ci-early ci-floorplan ci-equiv ci-finish signoff signoff-whole model handoff
 
 help:
 	@echo "make ci          the landing checks (bench and mutants, flow through detailed routing, early sign-off,"
 	@echo "                 floorplan and scan targets, bad inputs of the own checks, equivalence)"
-	@echo "make signoff     every stage from a clean checkout to GDS, ECOs included, the whole sign-off runs and the own checks"
+	@echo "make signoff     every stage from a clean checkout to GDS, the whole sign-off run and the own checks"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, and their checks"
 	@echo "make handoff-bad-input   the hand-off checks on damaged views (after make handoff)"
 	@echo "make model       the ordering-protocol models (outside CI)"
+	@echo "make cases       the testbench's generated cases, written again by the reference model"
 	@echo "make sim-verilator | sim    the testbench runs"
 
 # landing checks, each run even when an earlier one failed; the last line counts them
@@ -33,10 +34,6 @@ ci:
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_function
-
-# the same on each ECO's patched copy of the RTL and testbench
-ci-function-eco%: eco%-src
-	$(SIGNOFF_eco$*) --only design,bench,mutants,coverage -j 4 --out build/signoff/ci_function_eco$*
 
 ci-finish: finish
 
@@ -63,14 +60,8 @@ ci-floorplan: place check-floorplan
 # the equivalence checker proves the final netlist, scan chains stitched, equal to the RTL
 ci-equiv: equiv-final
 
-# each ECO on the routed design before it, its gate, and the proof of its final netlist against the patched RTL
-ci-eco%: eco%-finish
-	python3 scripts/flow_gate.py --def $(call eco_results,eco$*)/6_final.def --sdc func=constraints/vru_func.sdc \
-	  --sdc shift=constraints/vru_shift.sdc --drc $(call eco_reports,eco$*)/5_route_drc.rpt --pending signoff/pending \
-	  --out build/ci/flow_gate_eco$*
-
-# a clean checkout to GDS, ECO 1, ECO 2 and ECO 2's proof, then the whole sign-off run and own checks of
-# release 1.0's layout and of ECO 2's; every part runs even when one before it failed
+# a clean checkout to GDS and the proof of the final netlist, then the whole sign-off run and the own checks;
+# every part runs even when one before it failed
 signoff:
 	@bash scripts/signoff_steps.sh
 
@@ -82,3 +73,7 @@ signoff-whole:
 
 model:
 	$(MAKE) -C formal
+
+# the testbench's generated cases, written again by the reference model's generator
+cases:
+	python3 model/gen_cases.py --out tests/cases

@@ -1,7 +1,7 @@
 #!/bin/bash
 # landing checks in lanes: the function checks need no layout and start at once; the checks of the placed design
-# start once placement is done, those of the routed design once the flow has finished, and ECO 2 follows ECO 1;
-# every step runs even when an earlier one failed, and the last line counts them
+# start once placement is done, those of the routed design once the flow has finished; every step runs even when
+# an earlier one failed, and the last line counts them
 set -u
 mkdir -p build/ci
 rm -f build/ci/*.result
@@ -12,34 +12,27 @@ source scripts/steps.sh
 # function checks beside the flow
 lane ci-function &
 function_lane=$!
-lane ci-function-eco1 ci-function-eco2 &
-function_eco_lane=$!
 
 # the flow, with the placed checks beside its later stages; once it has finished, the gate on the routed
-# design, the bad inputs and the equivalence proof run beside the ECOs, and each ECO's proof beside the next
-# step
+# design, the bad inputs and the equivalence proof run side by side
 step ci-place
 lane ci-early ci-floorplan &
 placed_lane=$!
 step ci-finish
 lane ci-flow &
 gate_lane=$!
-lane check-bad-inputs gate-bad-input eco-bad-input &
+lane check-bad-inputs gate-bad-input &
 routed_lane=$!
-lane ci-equiv &
-equiv_lane=$!
-step ci-eco1
-lane equiv-eco1 &
-eco1_lane=$!
-step ci-eco2
-step equiv-eco2
+lane eco-bad-input &
+eco_lane=$!
+step ci-equiv
 
-wait $function_lane $function_eco_lane $placed_lane $gate_lane $routed_lane $equiv_lane $eco1_lane
+wait $function_lane $placed_lane $gate_lane $routed_lane $eco_lane
 
 passed=0
 failed=0
-for target in ci-function ci-function-eco1 ci-function-eco2 ci-place ci-early ci-floorplan ci-finish ci-flow \
-  check-bad-inputs gate-bad-input eco-bad-input ci-equiv ci-eco1 equiv-eco1 ci-eco2 equiv-eco2; do
+for target in ci-function ci-place ci-early ci-floorplan ci-finish ci-flow check-bad-inputs gate-bad-input \
+  eco-bad-input ci-equiv; do
   result=$(cut -d' ' -f1 "build/ci/$target.result" 2>/dev/null || echo missing)
   if [ "$result" = passed ]; then
     passed=$((passed + 1))

@@ -1,10 +1,7 @@
-# ECOs on the released layouts: the patched copies of the RTL, reference model and testbench, the whole
-# sign-off run and the own checks of each ECO's layout; the layout stages are in tools/
-# use: make eco1-src eco2-src
-
-# ECO 1 patches release 1.0, ECO 2 patches ECO 1's copy
-ECO_PATCHES.eco1 = $(sort $(wildcard $(ROOT)/eco/eco1/*.patch))
-ECO_PATCHES.eco2 = $(ECO_PATCHES.eco1) $(sort $(wildcard $(ROOT)/eco/eco2/*.patch))
+# ECOs on a released layout: the patched copy of the RTL, reference model and testbench, the whole sign-off
+# run and the own checks of the ECO's layout; the layout stages are in tools/. The head has no open ECO.
+# An ECO named NAME keeps its patches in eco/NAME/, sets ECO_PATCHES.NAME (those of an ECO before it first),
+# adds signoff/vru_NAME.toml, and is declared here by $(eval $(call eco_source,NAME)) and in tools/eco.mk.
 
 # The copy is written beside the old one and only files whose content changed are replaced, so that the
 # simulator and the synthesis stamps see the same dates for unchanged files.
@@ -30,9 +27,6 @@ checks-$(1):
 	  CHECKS_BUILD=$(ROOT)/build/checks_$(1) RESET_X_RTL=$(ROOT)/build/$(1)/src/rtl
 endef
 
-$(eval $(call eco_source,eco1))
-$(eval $(call eco_source,eco2))
-
 # the cone search is seen to fail on a patched netlist that changes nothing: the released one given twice
 .PHONY: eco-bad-input
 eco-bad-input: synth finish
@@ -40,8 +34,3 @@ eco-bad-input: synth finish
 	@scripts/expect_fail.sh eco-cones $(ROOT)/build/eco_bad/eco_cones.log "FAIL eco_cones: no register changed" \
 	  python3 flow/eco_cones.py --base $(RESULTS)/1_2_yosys.v --new $(RESULTS)/1_2_yosys.v --layout $(RESULTS)/6_final.v \
 	  $(addprefix --lib ,$(SLOW_LIBS)) --prefix eco_ --work $(ROOT)/build/eco_bad/cones.smt2 --plan $(ROOT)/build/eco_bad/plan.tcl
-
-# ECO 2's generated cases, written by the reference model's generator of the twice-patched copy
-.PHONY: eco2-cases
-eco2-cases: eco2-src
-	python3 $(ROOT)/build/eco2/src/model/gen_cases.py --out $(ROOT)/tests/cases --case eco2_full_drops --case eco2_map_bytes

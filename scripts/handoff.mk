@@ -1,23 +1,9 @@
-# release 1.2 is ECO 2 on release 1.1's routed database, and release 1.1 is ECO 1 on release 1.0's
-HANDOFF_RELEASE ?= 1.2
-ifeq ($(HANDOFF_RELEASE),1.2)
-HANDOFF_LAYOUT = eco2
-HANDOFF_CONFIG = signoff/vru_eco2.toml
-HANDOFF_LAYOUT_TARGET = eco2-gds
-HANDOFF = $(ROOT)/build/handoff
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_LAYOUT = eco1
-HANDOFF_CONFIG = signoff/vru_eco1.toml
-HANDOFF_LAYOUT_TARGET = eco1-gds
-HANDOFF = $(ROOT)/build/handoff_1.1
-else ifeq ($(HANDOFF_RELEASE),1.0)
+# the views of the release that the head builds; an earlier release's come from its own commit
+HANDOFF_RELEASE = 2.0
 HANDOFF_LAYOUT = base
 HANDOFF_CONFIG = signoff/vru.toml
 HANDOFF_LAYOUT_TARGET = gds
-HANDOFF = $(ROOT)/build/handoff_1.0
-else
-$(error HANDOFF_RELEASE must be 1.2, 1.1 or 1.0, not $(HANDOFF_RELEASE))
-endif
+HANDOFF = $(ROOT)/build/handoff
 
 HANDOFF_RESULTS = $(WORK_HOME)/results/asap7/vru/$(HANDOFF_LAYOUT)
 HANDOFF_WORK = $(ROOT)/build/handoff_work/$(HANDOFF_RELEASE)

@@ -1,8 +1,6 @@
 #!/bin/bash
-# Release 1.1's configuration is left out: release 1.2 replaces it, and ECO 1's layout is rebuilt here only as
-# ECO 2's start. The two whole sign-off runs go one after the other: one run's own process holds about 13 GB,
-# and two of them side by side, with the tools they start and a mutant draw, ran the machine (47 GB) out of
-# memory. Release 1.0's own checks run beside ECO 2's whole run.
+# a clean checkout to GDS, the equivalence proof of the final netlist, then the whole sign-off run and the own
+# checks; every part runs even when one before it failed
 set -u
 mkdir -p build/signoff_parts
 rm -f build/signoff_parts/*.result
@@ -17,18 +15,12 @@ part() {
 }
 
 part gds
-part eco1-gds
-part eco2-gds
-part equiv-eco2
+part equiv-final
 part signoff-whole
-{ part checks; } &
-checks_lane=$!
-part signoff-whole-eco2
-part checks-eco2
-wait $checks_lane
+part checks
 
 failed=""
-for target in gds eco1-gds eco2-gds equiv-eco2 signoff-whole checks signoff-whole-eco2 checks-eco2; do
+for target in gds equiv-final signoff-whole checks; do
   if ! step_passed "$target"; then
     failed="$failed $target"
   fi
