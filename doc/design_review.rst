@@ -233,7 +233,9 @@ ECO 1
 
 This change was asked for after release 1.0 and is made as an ECO on its
 routed layout, which gives release 1.1. It changes only the write rule of the
-configuration registers and the value of ID.
+configuration registers and the value of ID. The make targets named in this
+section are those of the commits of releases 1.1 and 1.2, since release 2.0
+holds both ECOs in its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +256,41 @@ configuration registers and the value of ID.
      - high
      - Fixed in release 1.2 by ECO 2. Every slot of the descriptor's chunk list takes the chunk number granted in the tail's cycle, as slot 0 does, so a queue-full drop frees exactly the chunks that its write took. A host that keeps no more than 64 packets outstanding to each vault never causes a queue-full drop, so releases 1.0 and 1.1 are exposed only to a host that breaks that rule.
      - ``+test=drops``, which fails on release 1.1's RTL and passes on release 1.2's RTL and netlists (listed in ``signoff/pending`` for release 1.1's configuration only); ``make equiv-eco2``; the run records "Queue-full drops of multi-chunk writes free the wrong chunk" and "ECO 2: a queue-full drop frees the chunks that its write took"
+
+Release 2.0
+===========
+
+Release 2.0 keeps release 1.2's function and gates the SRAM clocks and some
+register banks for power. This change to the architecture was reviewed in the
+same way, from the requirements and the plan, before the RTL was changed. The
+runs named below are release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - An SRAM gate built from ICGx1_ASAP7_75t_R, the cell of ``vru_icg``, drives the macro's 25 fF clock pin and its wire, about 30 fF, with 216 ps of delay and a 427 ps rise at SS, past the macro's 227 ps maximum transition, so all 52 gated pins fail slew. Its delay would also put each gate's clock pin about 300 ps ahead of the balanced leaves and come out of every enable path.
+     - high
+     - The SRAM gates are ICGx5_ASAP7_75t_SL (50 ps, 67 ps rise at SS) in a wrapper of their own, ``vru_sram_gate``, placed beside the clock pins. The slew, insertion and enable budgets are derived with its delay in the specification's clock gating section, and the skew schedule is derived again with the gates in place.
+     - The slew check at every SRAM clock pin and the setup and hold checks of every gate's enable in the sign-off run at SS. The gate table of the flow's clock report. ``make check-clock-tree`` for the insertion and the offsets
+   * - G2
+     - At one request per cycle the request staging loads in every cycle, so a gate on it saves nothing, and its enable is the OR of the grants, the E1 loop's own result. The gate's setup and delay would come out of a loop that skew cannot shorten. A head prefetch place that takes the next packet on the last grant of its predecessor has the same fault.
+     - high
+     - No gate on the tracker entries, the request staging or any bank that loads on the E1 grant. The register-bank gates are on the head prefetch places, which only refills write, the enqueue staging of each queue and the 64 atomic contexts, all enabled from registers.
+     - The E1 paths in the placed timing report of release 2.0, against release 1.2's
+   * - G3
+     - An enable that cannot use the grant must be a superset. For the packet buffer reads it keeps about 0.9 of the eight read gates open (about 27 mW, against 4 to 5 mW when exact), and a queue read gate opened whenever its head is on its last request costs 15 to 22 mW against about 1 mW. The total came to about 155 to 160 mW, over the goal of 150 mW.
+     - medium
+     - Every SRAM gate takes its macro's own read or write enable, which is a register or a decode of registers. The packet buffer's read enables are a register loaded from the granted request's bits, and a queue's read starts from its own counters, so no superset is used. The 1.8 mW that the power check adds to each SRAM, 46.8 mW in all, is not changed by gating.
+     - The sign-off power check at the workload against 150 mW, by class against release 1.2's 303.5 mW, with the clock activity of each SRAM port
+   * - G4
+     - The testbench is fixed for this release, and a gate enable tied open changes no port value, so its mutant survives and the activity that the power goal rests on is checked by no test.
+     - medium
+     - Assertions in both SRAM wrappers stop the simulation when, with ``scan_mode`` at 0, an access meets a closed gate or a gate opens without an access, so every run of the testbench checks the gating.
+     - Every testbench run on the RTL. A run with one enable broken, which the assertions must stop. The mutant draws of release 2.0

@@ -238,6 +238,38 @@ constraints) and the chip's checks that read them run again. The block's
 place, its clock and reset wiring and its power connection stay as they are.
 ``make handoff`` builds release 1.2's views from ECO 2's layout.
 
+Release 2.0: power and clock gating
+===================================
+
+Release 2.0 has release 1.2's function, rebuilt from the RTL to save power. The
+read and write clocks of the 26 SRAMs are gated at each macro, so that a port's
+clock runs only in the cycles in which that port is accessed. Three kinds of
+register bank are gated by their load enables: the head prefetch places and the
+enqueue staging of the vault queues, and the 64 atomic contexts. The
+specification's clock gating section describes the gates. Nothing changes at
+the ports. The pins, the pin order, the outline, the clocks, the modes, the
+resets and the registers are those of release 1.2, and ID still reads
+0x56525502, so software cannot tell release 2.0 from release 1.2 and needs no
+change.
+
+The layout is new rather than an ECO, so every hand-off view must be taken
+again (GDS, LEF, Liberty, netlist, SPEF, constraints, skew table and pin
+order), and the chip's checks that read them run again. ``make handoff`` builds
+release 2.0's views from its own layout, and the views of releases 1.0, 1.1 and
+1.2 are built from their own commits. The clock figures of the sections above
+are release 1.0's. Those of release 2.0, with the offsets of its skew schedule,
+come from its routed layout and its views, and the chip must take them from
+there.
+
+The SRAMs' clock power now follows their accesses, so the block's power
+depends on the workload more than before. Release 2.0's power at the
+testbench's workload, with its parts in the SRAMs, the clock tree, the
+registers, the logic and leakage, and its static drop are taken from its
+sign-off run against a goal of 150 mW, and are not yet measured. The 1.8 mW per
+SRAM of the specification stays in the power check. While ``scan_mode`` is 1,
+every SRAM gate is open, so in test the SRAMs draw their clock power as in
+release 1.2.
+
 Estimates
 =========
 

@@ -117,6 +117,16 @@ field is zero while ``req_valid`` is low. The switch returns at most one credit
 and one line per cycle, on separate ports. The content of every request, and
 which credit each kind returns, is given in the specification.
 
+When the heads of several vaults are eligible in one cycle (as the
+specification's request pipeline defines it), the block grants them in
+ascending vault order, from the vault after the last one granted, and vault 0
+follows vault 15. After a grant to vault v the next grant goes to the lowest
+eligible vault above v, or, when there is none, to the lowest eligible vault,
+which can be v again. After rst_core_n the order starts at vault 0. The order
+moves with every request granted to a head, not with every packet, so the
+requests of a packet of several requests take turns with those of other vaults.
+A write-back is granted ahead of every head and does not move the order.
+
 The switch must keep to these rules:
 
 * It returns exactly one credit for every request, on ``crd_*`` with the
@@ -181,13 +191,16 @@ write data can arrive in either order. The block handles one write and one
 read at a time. When a write and a read are both ready, the write is taken
 first, so a read of the register being written returns the new value.
 
-An access is applied in the first core cycle after the clk_cfg edge at which
-its last handshake completes (``cfg_phase`` low), and ``axi_bvalid`` or
-``axi_rvalid`` rises at the second clk_cfg edge after that handshake. A write
-takes effect before its response is given. The response codes, and the strobes
-that a write of each register needs, are given in the specification's register
-section. In a zero-delay simulation clk_cfg rises a delta cycle after clk_core,
-so a testbench must change the ``axi_*`` inputs away from the clk_cfg edges.
+An access is applied in the core cycle that begins at the first clk_cfg edge
+after its last handshake completes (``cfg_phase`` low), so that a write takes
+effect at the third clk_core edge after that handshake. ``axi_bvalid`` or
+``axi_rvalid`` rises at the second clk_cfg edge after the handshake. A read
+whose handshake completes at the same edge as a write's goes one clk_cfg cycle
+later. A write takes effect before its response is given. The response codes,
+and the strobes that a write of each register needs, are given in the
+specification's register section. In a zero-delay simulation clk_cfg rises a
+delta cycle after clk_core, so a testbench must change the ``axi_*`` inputs
+away from the clk_cfg edges.
 
 Clocks, resets and scan
 =======================
@@ -250,10 +263,11 @@ When rst_core_n and rst_cfg_n are asserted together, ``cfg_phase`` goes low as
 soon as the joint reset takes effect, and clk_cfg runs on for about 9 core
 cycles after the later pin falls, so that the AXI4-Lite port is reset before
 clk_cfg stops. The AXI4-Lite outputs are then low. When both pins rise in the
-same cycle, the first clk_cfg edge comes 4 core cycles later, and
-``axi_arready`` is first offered 17 core cycles after the release. After every
-joint reset the port stays not ready for at least 8 core cycles after the
-reset ends.
+same cycle, counting the first clk_core edge at which both are high as edge 1,
+clk_cfg first rises at edge 4 and ``axi_arready`` at edge 16, so a read
+address can first be taken at edge 18. After every joint reset the port stays
+not ready for at least 8 core cycles after the reset ends. The edges for each
+reset and release order are given in the specification's release timing.
 
 Where requests meet
 ===================
@@ -277,6 +291,8 @@ two atomics of one vault on other blocks    both may be in flight, each with its
                                             their lines may return in any order
 a write-back and a waiting head             the write-back is granted first, and the round robin among the
                                             heads does not move
+heads of several vaults eligible in one     the first eligible vault above the last one granted, in
+cycle                                       ascending order with vault 0 after vault 15, is granted
 a credit and a line return in one cycle     both are taken, because they touch different state, also when
                                             they belong to the same atomic read
 a retire of a slot that is not in use       the credit counts, no entry changes, CRD_UNEXPECTED counts 1

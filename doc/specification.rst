@@ -63,8 +63,9 @@ configuration            vru_cfg          AXI4-Lite slave on clk_cfg, map and
 =======================  ===============  =====================================
 
 SRAMs, clock gates, synchronizers and the clock divider are instantiated only
-in the wrappers ``vru_sram_2p_128x64``, ``vru_sram_2p_64x64``, ``vru_icg``,
-``vru_sync``, ``vru_rst_sync`` and ``vru_clk_div``.
+in the wrappers ``vru_sram_2p_128x64``, ``vru_sram_2p_64x64``,
+``vru_sram_gate``, ``vru_icg``, ``vru_sync``, ``vru_rst_sync`` and
+``vru_clk_div``.
 
 Packets
 =======
@@ -178,8 +179,17 @@ vault. A write to a counter with all four strobes set clears it, whatever the
 data. A clearing write and an event in the same core cycle leave the counter
 at 1, so no event is lost. Reads have no side effects.
 
-Each access is applied in the first core cycle after the clk_cfg edge that
-launches it, reads and writes alike, and completes with one of these codes:
+An access is launched at the first rising edge of clk_cfg after its last
+handshake (the later of write address and write data for a write). A read
+whose handshake completes at the same edge as a write's is launched one clk_cfg
+cycle later, because the write goes first. The access is applied in the
+clk_core cycle that begins at the launching edge, in which ``cfg_phase`` is
+low, reads and writes alike. A write changes its register at the clk_core edge
+that ends that cycle, and a read returns the value that its register holds
+during that cycle. Counting the clk_cfg edge of the last handshake as clk_core
+edge 0, a write changes its register at edge 3 and ``axi_bvalid`` rises at edge
+4. A read that does not wait is applied in the cycle that edge 3 ends, and
+``axi_rvalid`` rises at edge 4. Every access completes with one of these codes:
 
 =======  ===================================================================
 code     access
@@ -344,21 +354,21 @@ core cycles after the drop is decided, and the chunks return to the free list
 one core cycle after it, so the link's pool again matches the buffer's free
 space.
 
-=================  =====  =================================  ==============
-packet             LNG    chunks freed (list entries)        tokens returned
-=================  =====  =================================  ==============
-read               1      none                               1
-write of 16 bytes  2      1 (entry 0)                        2
-write of 32 bytes  3      1 (entry 0)                        3
-write of 48 bytes  4      2 (entries 0 and 1)                4
-write of 64 bytes  5      2 (entries 0 and 1)                5
-write of 80 bytes  6      3 (entries 0 to 2)                 6
-write of 96 bytes  7      3 (entries 0 to 2)                 7
-write of 112 bytes 8      4 (entries 0 to 3)                 8
-write of 128 bytes 9      4 (entries 0 to 3)                 9
-masked write       2      1 (entry 0)                        2
-atomic             2      1 (entry 0)                        2
-=================  =====  =================================  ==============
+==================  =====  =================================  ==============
+packet              LNG    chunks freed (list entries)        tokens returned
+==================  =====  =================================  ==============
+read                1      none                               1
+write of 16 bytes   2      1 (entry 0)                        2
+write of 32 bytes   3      1 (entry 0)                        3
+write of 48 bytes   4      2 (entries 0 and 1)                4
+write of 64 bytes   5      2 (entries 0 and 1)                5
+write of 80 bytes   6      3 (entries 0 to 2)                 6
+write of 96 bytes   7      3 (entries 0 to 2)                 7
+write of 112 bytes  8      4 (entries 0 to 3)                 8
+write of 128 bytes  9      4 (entries 0 to 3)                 9
+masked write        2      1 (entry 0)                        2
+atomic              2      1 (entry 0)                        2
+==================  =====  =================================  ==============
 
 Releases 1.0 and 1.1 freed, for a write of 48, 80 or 112 bytes, the entry that
 the list held before the packet in place of the chunk taken on the tail flit.
@@ -484,7 +494,8 @@ cycle t shows on ``req_*`` in cycle t+5.
 stage  work
 =====  ============================================================================
 E1     The arbiter grants one request: a ready write-back if there is one, else a
-       round robin over vaults whose head is eligible. No head is eligible while
+       round robin over vaults whose head is eligible, in the order that the
+       interface specification gives. No head is eligible while
        a write-back is ready. A head that has not yet started is eligible when
        its hold bit is clear, its vault has a credit (two for an atomic read), a
        free slot for a write or atomic, and a free line for an atomic. A started
@@ -554,21 +565,183 @@ cause.
 The modes are func and shift. In shift, ``scan_mode`` and ``scan_en`` are
 high, every clock runs at 10 ns, and the divider's clock mux passes clk_core to
 the clk_cfg tree, so every flop shifts at 100 MHz. Every flop is a mux-D scan
-flop on one of 16 chains, and clock gates are open through their test enable.
+flop on one of 16 chains, and every clock gate is open (see `Clock gating`_).
+
+Clock gating
+============
+
+Each SRAM port has a clock gate of its own, so that a macro's ``rclk`` or
+``wclk`` rises only in a cycle in which that port is accessed. The macro views
+charge 1.345 pJ on every edge of a running clock, whatever the enables, so an
+ungated port costs 3.79 mW at 1.41 GHz whether it is used or not (typical view,
+estimate). Register banks whose load enable is idle in most cycles are gated as
+well.
+
+SRAM gates
+----------
+
+Each SRAM wrapper holds two gates of module ``vru_sram_gate``:
+``u_read_gate`` on ``rclk`` and ``u_write_gate`` on ``wclk``. Each is an
+ICGx5_ASAP7_75t_SL placed beside the macro's clock pins. The enable of the read
+gate is the macro's ``ren_in`` and that of the write gate its ``wen_in``, so a
+gate opens exactly in the cycles in which its port is accessed, and the macro
+sees the same enables as in release 1.2. Every enable is a register or a decode
+of registers, and none depends on the grant of the same cycle.
+
+=================================================  =====  ==========================================================
+gates                                              count  enable
+=================================================  =====  ==========================================================
+``u_pkt_buf.gen_bank[b].u_sram.u_read_gate``,      8      ``buf_rd_en[b]``, a request path register loaded at the
+b = 0..7                                                  end of E2 with the read-enable bits of the granted
+                                                          request, which its vault queue decodes from the kind, the
+                                                          request index, the chunk parity and the 16-byte offset
+                                                          of its head. A write-back reads banks 0 and 1, or 4 and
+                                                          5, by its chunk's parity.
+``u_pkt_buf.gen_bank[b].u_sram.u_write_gate``,     8      ``buf_wr_en``, ``buf_wr_word_en[b % 4]`` and
+b = 0..7                                                  ``buf_wr_chunk[0] == b / 4`` together, all parser
+                                                          registers
+``gen_queue[v].u_queue.u_sram.u_read_gate``,       16     ``read_start``: the SRAM holds a descriptor (``stored``
+v = 0..15                                                 not 0) and the packets in the prefetch and the read in
+                                                          flight number fewer than four
+``gen_queue[v].u_queue.u_sram.u_write_gate``,      16     ``to_sram``: the staging register holds a descriptor that
+v = 0..15                                                 is not bypassed into the prefetch
+``u_atomic.u_line_lo.u_read_gate``,                2      ``read_en``, a register set two cycles after a write-back
+``u_atomic.u_line_hi.u_read_gate``                        is granted
+``u_atomic.u_line_lo.u_write_gate``,               2      ``accept``: the registered line return names a line that
+``u_atomic.u_line_hi.u_write_gate``                       awaits one (``amo_valid_q`` and
+                                                          ``line_waiting[amo_line_q]``)
+=================================================  =====  ==========================================================
+
+The test enable of every SRAM gate is ``scan_mode``. While ``scan_mode`` is 1,
+every SRAM gate is open and the macros are clocked in every cycle, whatever
+their enables, as in release 1.2. The scan shift simulation runs in this state.
+In func ``scan_mode`` is 0 and the gates follow their enables alone.
+
+Register-bank gates
+-------------------
+
+A register bank is gated where it holds at least 16 flops with one load enable
+that comes from registers and is idle in most cycles of the workload. These
+gates are of module ``vru_icg`` (ICGx1_ASAP7_75t_R), with ``scan_en`` as their
+test enable, so every one is open in shift.
+
+==============================================  =====  ======================================================
+gates                                           count  bank and enable
+==============================================  =====  ======================================================
+``gen_queue[v].u_queue.gen_place[i].u_icg``,    64     descriptor of head prefetch place i of queue v, loaded
+v = 0..15, i = 0..3                                    when a refill arrives in that place: an SRAM read
+                                                       returns, or the staged descriptor is bypassed
+``gen_queue[v].u_queue.u_stage_icg``,           16     enqueue staging of queue v, loaded when the queue
+v = 0..15                                              takes a descriptor for its vault (``enq_here``)
+``u_atomic.gen_context[l].u_icg``, l = 0..63    64     context of line l, loaded by the context write for
+                                                       that line in the E3 cycle of the atomic read that took
+                                                       it
+==============================================  =====  ======================================================
+
+Each of these banks holds at least 56 flops at the default depth. A prefetch
+place is written only while it is empty, so its refill never depends on the
+grant. No gate is put on the tracker entries, the hold and match bits, the
+request staging of E2 to E5, the credit counters or any other bank that loads
+on the E1 grant. At one request per cycle these banks load in nearly every
+cycle, so a gate would save nothing, and their enable is the grant, the result
+of the E1 loop. A gate's setup and delay would come out of that loop, which
+skew cannot shorten. The copy that each vault keeps of its head request loads
+in every cycle and has no enable to gate.
+
+Assertions
+----------
+
+Each SRAM wrapper holds assertions for simulation, which synthesis does not
+read. At every rising edge of clk_core they record whether each port is
+accessed and whether its gated clock rises. At the following falling edge they
+stop the run with an error when, with ``scan_mode`` at 0, an access met a
+closed gate or a gate opened without an access. An unknown enable or
+``scan_mode`` is not checked. Every run of the testbench on the RTL therefore
+checks the gates of all 52 ports.
+
+Gate budgets
+------------
+
+The macro's clock pins are 25 fF each, and its view allows at most 227 ps of
+transition. A gate beside the pins drives about 30 fF with its wire. The kit's
+SS Liberty gives these figures at 40 ps of input slew and 30 fF, for the rising
+output and for a rising enable at 20 ps of slew, the larger of the two setups:
+
+=====================  ==========  ===============  ===============  ==========
+cell                   delay (ps)  transition (ps)  ENA setup (ps)   area (um2)
+=====================  ==========  ===============  ===============  ==========
+ICGx1_ASAP7_75t_R      216         427              67               0.262
+ICGx4_ASAP7_75t_SL     53          80               45               0.306
+ICGx5_ASAP7_75t_SL     50          67               44               0.321
+=====================  ==========  ===============  ===============  ==========
+
+ICGx1_ASAP7_75t_R, the cell of the register-bank gates, misses the macro's
+maximum transition by 200 ps. The SRAM gates are ICGx5_ASAP7_75t_SL, which
+leaves 160 ps of margin on the transition. Its 52 instances add less than 0.1%
+to the SLVT share of the instances.
+
+The skew schedule holds each SRAM's early clock at its macro pins, 85 ps ahead
+of the balanced leaves at SS in release 1.2. The gate's delay lies between the
+chain and the pins, so a chain must reach its gates' clock pins 85 + 50 = 135
+ps ahead of the leaves. For a clk_core tree of about 343 ps that is about 208
+ps after the clk_core pin, within which the trunk of the tree and a chain from
+it must reach the farthest gates, at the line store in the north-east corner.
+With ICGx1_ASAP7_75t_R the lead would be 85 + 216 = 301 ps, and the gates would
+have to be reached about 42 ps after the clk_core pin, which no route from the
+south centre can do. The 380 ps limit would allow the balanced tree to be
+raised, but the clk_cfg tree gets 409 ps less the clk_core insertion (see
+`Timing budgets`_), so every picosecond gained there is lost on clk_cfg.
+
+The enable is checked at the gate's clock pin, 135 ps ahead of the balanced
+leaves that clock the register launching it:
+
+=================================================  ===========
+item                                               ps
+=================================================  ===========
+clk_core period less setup uncertainty             687.7
+SRAM offset at the macro pins                      -85
+gate delay                                         -50
+gate setup of a rising enable                      -44
+available                                          508.7
+after the 5% late derate                           about 485
+clock-to-output of the launching flop              about -50
+decode and wire to the gate's enable               about 435
+=================================================  ===========
+
+Against a register-to-register path the enable loses the SRAM's offset, the
+gate's delay and the gate's setup, 179 ps in all. Against the macro's own
+``ren_in`` and ``wen_in``, which already lose the offset and the macro's 50 ps
+setup, it loses 44 ps. Because the gate's clock pin is earlier than the macro's,
+an enable's hold check at FF has more margin than the macro's own inputs.
+
+Offsets and insertion of release 2.0
+------------------------------------
+
+The flow derives the skew schedule again with the gates in place. Each group's
+chain is hung on the clock pins of its gates and sized so that the clock
+reaches the macro pins behind them at the group's offset. The final offset of
+each group at the macro pins and the clk_core insertion at SS and FF are stated
+in this section from release 2.0's routed layout, which has not yet been
+measured. Until then the budgets above rest on release 1.2's tree and offsets.
+The offsets at FF, on which the hold of the SRAM inputs rests, are measured on
+the same layout.
 
 Resets
 ======
 
 Each reset input is active low and asynchronous at the pin. It is sampled by a
 synchronizer of two plain flops in each domain that uses it, and every register
-takes the synchronizer output as a synchronous reset. Assertion and release
-are therefore both synchronous to the domain, and logic that must keep its
-state through another domain's reset never sees an asynchronous edge. A reset
-takes effect two cycles of its domain after the pin falls and ends two cycles
-after it rises. rst_core_n and rst_cfg_n must each be held for at least 8 core
-cycles with clk_core running, and rst_lnk_n for at least 3 clk_lnk cycles with
-clk_lnk running. Storage that is always written before it is read (the FIFO
-entries and the chunk link table) has no reset.
+takes the synchronizer output as a synchronous reset. Assertion and release are
+therefore both synchronous to the domain, and logic that must keep its state
+through another domain's reset never sees an asynchronous edge. The
+synchronizer output falls at the second rising edge of its clock at which the
+pin is low and rises at the second at which the pin is high. Registers
+therefore first take their reset values at the third rising edge at which the
+pin is low, take them for the last time at the second at which it is high, and
+take their first new values at the third. rst_core_n and rst_cfg_n must each be
+held for at least 8 core cycles with clk_core running, and rst_lnk_n for at
+least 3 clk_lnk cycles with clk_lnk running. Storage that is always written
+before it is read (the FIFO entries and the chunk link table) has no reset.
 
 ================  ========  ==========================  ========================================
 synchronizer      clock     samples                     resets
@@ -662,9 +835,39 @@ When the divider leaves reset it raises a restart flag for 8 core cycles. The
 clk_cfg synchronizers sample their reset pin together with a clk_core copy of
 this flag, which changes only between clk_cfg edges, so they assert for a few
 clk_cfg edges after every restart, although clk_cfg stood still during the
-reset. When both pins rise in the same cycle, the first clk_cfg edge comes 4
-core cycles later, and the AXI4-Lite outputs are known and low from that edge.
-``axi_arready`` is first offered 17 core cycles after the release.
+reset. The AXI4-Lite outputs are known and low from the first clk_cfg edge
+after the restart. The edges at which clk_cfg restarts and the port becomes
+ready are given in `Release timing`_.
+
+Release timing
+--------------
+
+The clk_core logic leaves reset at the same edge whatever the phase of
+clk_cfg, while the AXI4-Lite port leaves it on clk_cfg edges. In this table the
+edges are rising edges of clk_core, counted from the first at which the
+released pin is high (edge 1). Edge 1 is a clk_cfg edge when ``cfg_phase`` is
+high in the cycle that edge 1 ends. The port is ready at an edge when
+``axi_awready``, ``axi_wready`` and ``axi_arready`` rise there, so its first
+handshake can complete at the next clk_cfg edge, two core cycles later.
+
+=========================  ==============================  =====================================================
+release                    clk_core logic                  AXI4-Lite port
+=========================  ==============================  =====================================================
+rst_core_n alone           first new values at edge 3      ready at the third clk_cfg edge at which the pin is
+                                                           high: edge 5 when edge 1 is a clk_cfg edge, else
+                                                           edge 6
+rst_cfg_n alone            not reset                       as for rst_core_n alone
+both pins in one cycle     first new values at edge 3      clk_cfg first rises at edge 4, so ``cfg_phase`` is
+                                                           first high in the cycle that edge 4 ends. Ready at
+                                                           edge 16, the seventh clk_cfg edge
+both pins, rst_cfg_n or    first new values at the third   clk_cfg first rises at the fourth edge at which the
+rst_core_n first           edge at which rst_core_n is     first pin released is high. Ready at the later of the
+                           high                            16th edge at which the first pin is high and the
+                                                           third clk_cfg edge at which the second pin is high
+=========================  ==============================  =====================================================
+
+Because clk_cfg restarts from the joint reset in a fixed phase, a power-up
+whose pins rise together always gives the edges of the third row.
 
 Sizes and margins
 =================
@@ -779,6 +982,13 @@ vault queue read               the same access into the head prefetch, without t
                                (estimate)
 SRAM write and address inputs  687.7 - 85 ps early capture - 50 ps setup = about 553 ps
                                (estimate)
+SRAM gate enable               about 435 ps from the launching flop's output to the gate's
+                               enable, after 135 ps of early gate clock and 44 ps of setup
+                               (see `Gate budgets`_)
+SRAM gate clock pin            reached 135 ps ahead of the balanced leaves, about 208 ps
+                               after the clk_core pin at SS
+SRAM clock pin transition      67 ps from ICGx5_ASAP7_75t_SL into about 30 fF, against 227
+                               ps
 token return                   4 core cycles, 2,836 ps, pipelined
 flit input                     800 - 320 - 24.0 = 456 ps from pin to port register
 request output                 709 - 355 - 21.3 = 332.7 ps from port register to pin
@@ -790,6 +1000,10 @@ clk_cfg insertion              T_core - 85 ps (divider clocked early) + about 78
                                stay within 450 ps, so the clk_cfg tree gets 409 ps - T_core
                                (about 66 ps for the clk_core tree of 343 ps)
 =============================  ============================================================
+
+The 85 ps of SRAM offset in these rows is release 1.2's. Release 2.0 keeps the
+offsets at the macro pins, and the flow derives them again (see `Offsets and
+insertion of release 2.0`_).
 
 Hold-buffer budget
 ------------------
@@ -803,7 +1017,8 @@ ps plus 8 ps uncertainty and about 31 ps of clock-to-output, each would need
 about three buffers, about 6,100 BUFx2 or half of the budget. The rclk and wclk
 pins of all 26 SRAMs are therefore clocked 85 ps early at SS (about 50 ps at
 FF), which turns that deficit into a margin, and the write and address paths
-are timed with the loss (see above). The chains that clock them early start
+are timed with the loss (see above). In release 2.0 these offsets hold at the
+macro pins, behind the SRAM gates. The chains that clock them early start
 at the trunk of the clk_core tree, so that an SRAM path shares the clock path
 down to the trunk with its registers and the derate on that part is credited
 back. The per-group offsets are in the skew
@@ -910,17 +1125,24 @@ relies on the switch keeping the order of its requests to one block.
 Releases
 ========
 
-This specification describes release 1.2. Release 1.1 differs from release
-1.0 only in the configuration registers. VAULT_MAP can be written a byte at a
-time, and ID reads revision 2 (see `Registers`_). Release 1.2 differs from
-release 1.1 only in the chunks that a queue-full drop frees (see `Vault queues
-and drops`_), and ID still reads revision 2. Ports, pin order, outline, clocks,
-modes, the skew schedule and the other registers are as in release 1.0.
+This specification describes release 2.0, whose function is release 1.2's.
+Release 1.1 differs from release 1.0 only in the configuration registers.
+VAULT_MAP can be written a byte at a time, and ID reads revision 2 (see
+`Registers`_). Release 1.2 differs from release 1.1 only in the chunks that a
+queue-full drop frees (see `Vault queues and drops`_), and ID still reads
+revision 2. Ports, pin order, outline, clocks, modes, the skew schedule and the
+other registers of releases 1.1 and 1.2 are as in release 1.0.
 
-Release 1.1 is made as ECO 1 on release 1.0's routed layout. The RTL and the
-testbench stay as released, so the flow still rebuilds release 1.0's layout
-exactly, and the changes to the RTL, the reference model and the testbench are
-patches in ``eco/`` that are applied to a copy of the sources. The ECO stage
+Release 2.0 is rebuilt from its RTL, with the SRAM clocks and some register
+banks gated (see `Clock gating`_). Its ports, pin order, outline, clocks,
+modes and registers are those of release 1.2, and ID still reads revision 2.
+The RTL, the reference model and the testbench hold the changes of ECO 1 and
+ECO 2, and releases 1.0, 1.1 and 1.2 are rebuilt from their own commits.
+
+Release 1.1 was made as ECO 1 on release 1.0's routed layout. The RTL and the
+testbench stayed as released, so that the flow still rebuilt release 1.0's
+layout exactly, and the changes to the RTL, the reference model and the
+testbench were patches applied to a copy of the sources. The ECO stage
 synthesizes the patched copy with release 1.0's settings and copies the fan-in
 cones of the registers whose next state changed into the routed layout. Where
 the layout already computes a net of a new cone, the cone reads it there, and
@@ -934,7 +1156,7 @@ also holds its ports, pins, pin order, outline, placement and clock tree to
 release 1.0's final layout. The testbench run ``+test=cfg_bytes`` covers the
 byte writes.
 
-Release 1.2 is made as ECO 2 on release 1.1's routed layout in the same way,
+Release 1.2 was made as ECO 2 on release 1.1's routed layout in the same way,
 by the same stage, with its own patches applied after ECO 1's. Its sign-off
 configuration holds the ports, pins, pin order, outline, placement and clock
 tree to release 1.1's final layout. The testbench run ``+test=drops`` covers
