@@ -17,6 +17,25 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
+module ICGx5_ASAP7_75t_SL (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
 module AO22x2_ASAP7_75t_R (
   input  wire A1,
   input  wire A2,

@@ -218,6 +218,7 @@ module vru
   vru_pkt_buf u_pkt_buf (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
+    .scan_mode       (scan_mode),
     .buf_wr_en       (buf_wr_en),
     .buf_wr_chunk    (buf_wr_chunk),
     .buf_wr_word_en  (buf_wr_word_en),
@@ -354,6 +355,8 @@ module vru
     ) u_queue (
       .clk              (clk_core),
       .rst_n            (rst_core_sync_n),
+      .scan_en          (scan_en),
+      .scan_mode        (scan_mode),
       .enq_valid        (enq_valid),
       .enq_vault        (enq_vault),
       .enq_desc         (enq_desc),
@@ -447,6 +450,8 @@ module vru
   ) u_atomic (
     .clk                (clk_core),
     .rst_n              (rst_core_sync_n),
+    .scan_en            (scan_en),
+    .scan_mode          (scan_mode),
     .amo_valid          (amo_valid),
     .amo_line           (amo_line),
     .amo_data           (amo_data),

@@ -3,6 +3,7 @@ module vru_pkt_buf
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         buf_wr_en,
   input  logic [7:0]   buf_wr_chunk,
   input  logic [3:0]   buf_wr_word_en,
@@ -29,13 +30,14 @@ module vru_pkt_buf
   // banks
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     vru_sram_2p_128x64 u_sram (
-      .clk     (clk),
-      .wr_en   (buf_wr_en && buf_wr_word_en[b % 4] && buf_wr_chunk[0] == 1'(b / 4)),
-      .wr_addr (buf_wr_chunk[7:1]),
-      .wr_data (buf_wr_data[64*(b%4)+63:64*(b%4)]),
-      .rd_en   (buf_rd_en[b]),
-      .rd_addr (buf_rd_row[7*b+6:7*b]),
-      .rd_data (buf_rd_data[64*b+63:64*b])
+      .clk         (clk),
+      .test_enable (scan_mode),
+      .wr_en       (buf_wr_en && buf_wr_word_en[b % 4] && buf_wr_chunk[0] == 1'(b / 4)),
+      .wr_addr     (buf_wr_chunk[7:1]),
+      .wr_data     (buf_wr_data[64*(b%4)+63:64*(b%4)]),
+      .rd_en       (buf_rd_en[b]),
+      .rd_addr     (buf_rd_row[7*b+6:7*b]),
+      .rd_data     (buf_rd_data[64*b+63:64*b])
     );
   end
 
