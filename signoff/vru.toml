@@ -7,6 +7,11 @@ synth = "build/flow/orfs/results/asap7/vru/base/1_2_yosys.v"
 def = "build/flow/orfs/results/asap7/vru/base/6_final.def"
 gds = "build/flow/orfs/results/asap7/vru/base/6_final.gds"
 
+# power at the testbench's workload with the SRAM clocks gated, against 303.5 mW ungated in release 1.2
+[[goal]]
+figure = "power_mw"
+max = 150
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
@@ -90,3 +95,11 @@ name = "axi_*"
 modes = ["shift"]
 input_ns = [0.0, 0.780]
 output_ns = [0.0, 0.780]
+
+[[fault]]
+patch = "tests/faults/sram_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_gate_closed.patch"
+fails = "bench"
