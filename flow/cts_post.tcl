@@ -96,7 +96,7 @@ while 1 {
 # that path, the clock pin's own edge included, are credited back
 set groups {}
 foreach group $::vru_skew_groups {
-  lassign $group name pins offset
+  lassign $group name pins offset sinks
   set x 0.0
   set y 0.0
   foreach iterm $pins {
@@ -108,8 +108,8 @@ foreach group $::vru_skew_groups {
   set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
   set stages [least_stages $distance]
   set chain [build_chain $name $pins $stages $trunk_x $trunk_y $x $y]
-  set earliest [group_arrival $pins]
-  lappend groups [dict create name $name pins $pins offset $offset x $x y $y distance $distance \
+  set earliest [group_arrival $sinks]
+  lappend groups [dict create name $name pins $pins sinks $sinks offset $offset x $x y $y distance $distance \
     stages $stages chain $chain earliest $earliest]
 }
 
@@ -156,7 +156,7 @@ foreach group $groups {
   set target [expr {$core_mean + $offset}]
   set start [output_arrival [lindex $chain 0]]
   for {set round 0} {$round < 3} {incr round} {
-    set arrival [group_arrival $pins]
+    set arrival [group_arrival $sinks]
     set step [expr {($arrival - $start) / max(1, $stages - 1)}]
     set wanted [expr {max([least_stages $distance], $stages + int(round(($target - $arrival) / $step)))}]
     if {$wanted == $stages} {
@@ -170,7 +170,7 @@ foreach group $groups {
   foreach master $last_masters {
     replace_cell [lindex $chain end] $master
     estimate_parasitics -placement
-    set error [expr {[group_arrival $pins] - $target}]
+    set error [expr {[group_arrival $sinks] - $target}]
     if {$best eq "" || abs($error) < abs([lindex $best 0])} {
       set best [list $error $master]
     }
@@ -180,7 +180,7 @@ foreach group $groups {
     set_dont_touch $buffer
   }
   estimate_parasitics -placement
-  set arrival [group_arrival $pins]
+  set arrival [group_arrival $sinks]
   utl::info FLW 951 [format "clock group %s: %d buffers over %.0f um, arrival %.1f ps for %.1f (offset %+.0f, off by %+.1f)" \
     $name [llength $chain] $distance $arrival $target $offset [expr {$arrival - $target}]]
 }

@@ -3,22 +3,52 @@ source [file join [file dirname [info script]] skew_groups.tcl]
 # clock wires are estimated on M5, where the router puts them
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins and the divider flop leave the tree; the tree is built for the registers, and
-# cts_post.tcl hangs each group back on a leaf net of its own at its scheduled offset
+# SRAM gates beside their macro's clock pins, each gate's clock output at the pin it drives
+set block [ord::get_db_block]
+set gates 0
+foreach group [read_skew_schedule $::env(VRU_SKEW_SCHEDULE)] {
+  foreach iterm [skew_group_pins [lindex $group 1]] {
+    set gate [gate_of $iterm]
+    if {$gate eq ""} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set macro [[$iterm getInst] getBBox]
+    set width [[$gate getMaster] getWidth]
+    set height [[$gate getMaster] getHeight]
+    if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
+      set gate_x [expr {[$macro xMin] - $width}]
+    } else {
+      set gate_x [$macro xMax]
+    }
+    $gate setLocation $gate_x [expr {$pin_y - $height / 2}]
+    $gate setPlacementStatus PLACED
+    incr gates
+  }
+}
+detailed_placement
+utl::info FLW 945 "SRAM gates: $gates placed beside their macro's clock pins"
+
+# the SRAM gates' clock inputs and the divider flop leave the tree; the tree is built for the registers,
+# and cts_post.tcl hangs each group back on a leaf net of its own, timed at the macro pins behind the gates
 set ::vru_skew_groups {}
 foreach group [read_skew_schedule $::env(VRU_SKEW_SCHEDULE)] {
   lassign $group name members offset
-  set pins [skew_group_pins $members]
+  set sinks [skew_group_pins $members]
+  set pins {}
+  foreach iterm $sinks {
+    set gate [gate_of $iterm]
+    lappend pins [expr {$gate eq "" ? $iterm : [$gate findITerm CLK]}]
+  }
   foreach iterm $pins {
     $iterm disconnect
   }
-  lappend ::vru_skew_groups [list $name $pins $offset]
+  lappend ::vru_skew_groups [list $name $pins $offset $sinks]
   utl::info FLW 943 "clock group $name: [llength $pins] pins off the tree until after CTS"
 }
 
 # the divider flop, the inverter behind it and the clock mux sit together among the clk_cfg registers,
 # and the wire into the mux gets no repair buffer, because it is part of the clk_cfg clock path
-set block [ord::get_db_block]
 set mux ""
 foreach inst [$block getInsts] {
   if {[string match *u_clk_mux [$inst getName]]} {

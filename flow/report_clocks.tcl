@@ -74,4 +74,24 @@ foreach group $schedule {
   set arrival [expr {$sum / [llength $pins]}]
   out [format "%-18s %10.1f %+10.1f %+10.1f" $name $arrival [expr {$arrival - $means(clk_core)}] $listed]
 }
+
+# SRAM gates: the slew that each drives into its macro pin, and the gating checks of its enable
+out ""
+out [format "%-52s %10s %10s %10s" gate pin_slew_ps setup_ps hold_ps]
+foreach group $schedule {
+  foreach iterm [skew_group_pins [lindex $group 1]] {
+    set gate [gate_of $iterm]
+    if {$gate eq ""} {
+      continue
+    }
+    set name [string map {\\ {}} [$gate getName]]
+    set slew [get_property [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] slew_max]
+    set row [list $name [format %.1f $slew]]
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -to [get_pins $name/ENA]] 0]
+      lappend row [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    }
+    out [format "%-52s %10s %10s %10s" {*}$row]
+  }
+}
 close $report

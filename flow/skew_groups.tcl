@@ -37,3 +37,17 @@ proc skew_group_pins {members} {
   }
   return $pins
 }
+
+# the clock gate that drives a macro clock pin, or nothing where the pin takes the clock itself
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return [$driver getInst]
+    }
+  }
+  return ""
+}
