@@ -101,6 +101,10 @@ check-bad-inputs:
 	sed -f $(CHECKS_ROOT)/tests/cases/break_scan_chain.sed $(CHECK_NETLIST) > $(CHECK_BAD)/broken_chain.v || status=1; \
 	$(CHECK_EXPECT_FAIL) scan-shift $(CHECK_BAD)/scan_shift.log "BROKEN" \
 	  $(CHECKS_ROOT)/scripts/scan_shift.sh $(CHECK_BAD)/broken_chain.v $(CHECK_BAD)/scan_shift || status=1; \
+	sed -f $(CHECKS_ROOT)/tests/cases/close_sram_gates.sed $(CHECK_NETLIST) > $(CHECK_BAD)/closed_gates.v || status=1; \
+	grep -q "SE(1'b0)" $(CHECK_BAD)/closed_gates.v || { echo "check-bad-inputs: no SRAM gate's test enable was tied low"; status=1; }; \
+	$(CHECK_EXPECT_FAIL) scan-shift-gates $(CHECK_BAD)/scan_shift_gates.log "SCAN SRAM CLOCKS GATED" \
+	  $(CHECKS_ROOT)/scripts/scan_shift.sh $(CHECK_BAD)/closed_gates.v $(CHECK_BAD)/scan_shift_gates || status=1; \
 	$(CHECK_EXPECT_FAIL) reset-x $(CHECK_BAD)/reset_x.log "RESET X FAIL" \
 	  $(CHECKS_ROOT)/scripts/reset_x.sh rtl $(CHECK_BAD)/reset_x +no_core_reset || status=1; \
 	exit $$status

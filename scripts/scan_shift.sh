@@ -24,11 +24,18 @@ sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' "$netlist" > "$workdir/netlist.v" || fail
 flops=$(grep -cE '^[[:space:]]*SDF[HL]x[0-9]+_ASAP7_75t_R[[:space:]]' "$workdir/netlist.v")
 [ "$flops" -gt 0 ] || fail "the netlist holds no scan flop"
 
+# the macro models count their clock edges into the testbench
+for macro in fakeregfile_128x64 fakeregfile_64x64; do
+  sed 's/^endmodule/  always @(posedge rclk) scan_shift_tb.macro_read_edges += 1;\n  always @(posedge wclk) scan_shift_tb.macro_write_edges += 1;\nendmodule/' \
+    "$root/models/$macro.v" > "$workdir/$macro.v" || fail "cannot copy the model of $macro"
+  grep -q 'scan_shift_tb.macro_write_edges' "$workdir/$macro.v" || fail "cannot add the edge count to $macro"
+done
+
 {
   echo "$here/scan_shift_tb.sv"
   echo "$workdir/netlist.v"
-  echo "$root/models/fakeregfile_128x64.v"
-  echo "$root/models/fakeregfile_64x64.v"
+  echo "$workdir/fakeregfile_128x64.v"
+  echo "$workdir/fakeregfile_64x64.v"
   ls "$cells"/asap7sc7p5t_*_RVT_TT_*.v "$cells"/empty.v
 } > "$workdir/files.f"
 
@@ -46,4 +53,5 @@ if [ "$shifted" != "$flops" ]; then
   echo "FAIL scan_shift: the chains hold ${shifted:-no} flops, the netlist $flops"
   exit 1
 fi
-echo "PASS scan_shift: 16 chains shift a random pattern through all $flops scan flops"
+grep -q '^SCAN SRAM CLOCKS [0-9]' "$workdir/sim.log" || fail "the simulation counted no SRAM clock edges"
+echo "PASS scan_shift: 16 chains shift a random pattern through all $flops scan flops, and every SRAM clock gate passes every shift edge"

@@ -65,6 +65,17 @@ module scan_shift_tb;
     #5000 clock = ~clock;
   end
 
+  // SRAM clock edges, counted by the macro models; while scan_mode is 1 every SRAM gate must pass every edge
+  localparam int MACROS = 26;
+
+  int clock_edges = 0;
+  int macro_read_edges = 0;
+  int macro_write_edges = 0;
+
+  always @(posedge clock) begin
+    clock_edges++;
+  end
+
   // sent and seen bits of every chain, one a shift cycle
   bit   sent [CHAINS][$];
   logic seen [CHAINS][$];
@@ -153,11 +164,17 @@ module scan_shift_tb;
       $display("SCAN CHAIN %0d LENGTH %0d %s", chain, length[chain], inverted[chain] ? "INVERTING" : "TRUE");
     end
     $display("SCAN SHIFT FLOPS %0d", total);
+    $display("SCAN SRAM CLOCKS %0d read and %0d write edges in %0d shift cycles of %0d macros", macro_read_edges,
+             macro_write_edges, clock_edges, MACROS);
+    if (macro_read_edges != MACROS * clock_edges || macro_write_edges != MACROS * clock_edges) begin
+      $display("SCAN SRAM CLOCKS GATED: a macro missed a shift edge");
+      failures++;
+    end
     if (failures == 0) begin
       $display("SCAN SHIFT PASS: %0d chains shifted %0d cycles", CHAINS, cycles);
     end
     else begin
-      $error("SCAN SHIFT FAIL: %0d chains broken", failures);
+      $error("SCAN SHIFT FAIL: %0d chains broken or SRAM clocks gated", failures);
     end
     $finish;
   end
