@@ -47,11 +47,18 @@ if {$plain > 0} {
   utl::error FLW 903 "$plain flops have no scan twin"
 }
 
-# clock gates open in shift through their test enable
+# clock gates open in shift through their test enable; the SRAM gates keep scan_mode, which holds them open
+# through capture too
+set scan_mode [$block findNet scan_mode]
 set gates 0
+set sram_gates 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set enable [$inst findITerm SE]
+    if {[$enable getNet] eq $scan_mode} {
+      incr sram_gates
+      continue
+    }
     if {[$enable getNet] ne $scan_enable} {
       $enable disconnect
       $enable connect $scan_enable
@@ -59,4 +66,4 @@ foreach inst [$block getInsts] {
     incr gates
   }
 }
-utl::info FLW 904 "scan: $swapped flops swapped, $gates clock gates on scan_en"
+utl::info FLW 904 "scan: $swapped flops swapped, $gates clock gates on scan_en, $sram_gates SRAM gates on scan_mode"

@@ -496,15 +496,24 @@ def check_scan(report, design, library):
                 (f"; chains {mixed} mix clk_lnk with clk_core" if mixed else "") +
                 (f"; {len(unknown)} flops reach no single clock port ({unknown[0]})" if unknown else ""))
 
+    # an SRAM gate, whose clock output drives a macro, takes scan_mode; every other gate and flop scan_en
+    def drives_macro(gate):
+        clock = netlist.pin_net.get((gate, "GCLK"))
+        return any(instance != "PIN" and netlist.cell(instance).is_block()
+                   for instance, pin in netlist.loads.get(clock, []))
+
+    sram_gates = [name for name in clock_gates if drives_macro(name)]
     wrong = []
     for instance in scan_flops + clock_gates:
         net = netlist.pin_net.get((instance, "SE"))
-        inversions = netlist.driven_from(net, "scan_en") if net is not None else None
+        port = "scan_mode" if instance in sram_gates else "scan_en"
+        inversions = netlist.driven_from(net, port) if net is not None else None
         if inversions is None or inversions % 2:
             wrong.append(instance)
     report.item(scan_flops and not wrong, "scan enable",
-                f"{len(scan_flops) + len(clock_gates) - len(wrong)} of {len(scan_flops) + len(clock_gates)} "
-                f"scan flops and clock gates take SE from scan_en through buffers" +
+                f"{len(scan_flops) + len(clock_gates) - len(sram_gates) - len(wrong)} of "
+                f"{len(scan_flops) + len(clock_gates) - len(sram_gates)} scan flops and clock gates take SE from "
+                f"scan_en and the {len(sram_gates)} SRAM gates from scan_mode, through buffers" +
                 (f"; not {', '.join(wrong[:3])}" if wrong else ""))
 
 
