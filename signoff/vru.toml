@@ -96,10 +96,19 @@ modes = ["shift"]
 input_ns = [0.0, 0.780]
 output_ns = [0.0, 0.780]
 
+# each of the four gate checks in the SRAM wrappers, seen to stop the testbench
 [[fault]]
-patch = "tests/faults/sram_gate_open.patch"
+patch = "tests/faults/sram_read_gate_open.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/sram_gate_closed.patch"
+patch = "tests/faults/sram_read_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_write_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_write_gate_closed.patch"
 fails = "bench"
