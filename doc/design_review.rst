@@ -282,7 +282,7 @@ runs named below are release 2.0's.
    * - G2
      - At one request per cycle the request staging loads in every cycle, so a gate on it saves nothing, and its enable is the OR of the grants, the E1 loop's own result. The gate's setup and delay would come out of a loop that skew cannot shorten. A head prefetch place that takes the next packet on the last grant of its predecessor has the same fault.
      - high
-     - No gate on the tracker entries, the request staging or any bank that loads on the E1 grant. The register-bank gates are on the head prefetch places, which only refills write, the enqueue staging of each queue and the 64 atomic contexts, all enabled from registers.
+     - No gate on the tracker entries, the request staging or any bank that loads on the E1 grant. The banks that would qualify (the head prefetch places, which only refills write, the enqueue staging and the 64 atomic contexts) are not gated either, because removing their load-enable multiplexers took the routed utilization of the kept outline below its target.
      - The E1 paths in the placed timing report of release 2.0, against release 1.2's
    * - G3
      - An enable that cannot use the grant must be a superset. For the packet buffer reads it keeps about 0.9 of the eight read gates open (about 27 mW, against 4 to 5 mW when exact), and a queue read gate opened whenever its head is on its last request costs 15 to 22 mW against about 1 mW. The total came to about 155 to 160 mW, over the goal of 150 mW.

@@ -243,9 +243,7 @@ Release 2.0: power and clock gating
 
 Release 2.0 has release 1.2's function, rebuilt from the RTL to save power. The
 read and write clocks of the 26 SRAMs are gated at each macro, so that a port's
-clock runs only in the cycles in which that port is accessed. Three kinds of
-register bank are gated by their load enables: the head prefetch places and the
-enqueue staging of the vault queues, and the 64 atomic contexts. The
+clock runs only in the cycles in which that port is accessed. The
 specification's clock gating section describes the gates. Nothing changes at
 the ports. The pins, the pin order, the outline, the clocks, the modes, the
 resets and the registers are those of release 1.2, and ID still reads

@@ -574,8 +574,7 @@ Each SRAM port has a clock gate of its own, so that a macro's ``rclk`` or
 ``wclk`` rises only in a cycle in which that port is accessed. The macro views
 charge 1.345 pJ on every edge of a running clock, whatever the enables, so an
 ungated port costs 3.79 mW at 1.41 GHz whether it is used or not (typical view,
-estimate). Register banks whose load enable is idle in most cycles are gated as
-well.
+estimate).
 
 SRAM gates
 ----------
@@ -617,36 +616,26 @@ every SRAM gate is open and the macros are clocked in every cycle, whatever
 their enables, as in release 1.2. The scan shift simulation runs in this state.
 In func ``scan_mode`` is 0 and the gates follow their enables alone.
 
-Register-bank gates
--------------------
+Register banks
+--------------
 
-A register bank is gated where it holds at least 16 flops with one load enable
-that comes from registers and is idle in most cycles of the workload. These
-gates are of module ``vru_icg`` (ICGx1_ASAP7_75t_R), with ``scan_en`` as their
-test enable, so every one is open in shift.
+No register bank is gated. The candidates were the banks of at least 16 flops
+with one load enable that comes from registers and is idle in most cycles of
+the workload: each vault queue's four head prefetch places and its enqueue
+staging, and the 64 atomic contexts, about 8,300 flops with an estimated 13.6
+mW of clock power to save. Gating them removes their load-enable multiplexers,
+and with the outline kept at 274.86 x 137.43 um the routed utilization then
+falls from 61.2% to 58.9%, below the 62% (plus or minus one point) to which
+the outline was sized. The SRAM gates alone meet the power target, so the
+banks keep their multiplexers. The power record lists each candidate with its
+flops, its idle share and its clock power.
 
-==============================================  =====  ======================================================
-gates                                           count  bank and enable
-==============================================  =====  ======================================================
-``gen_queue[v].u_queue.gen_place[i].u_icg``,    64     descriptor of head prefetch place i of queue v, loaded
-v = 0..15, i = 0..3                                    when a refill arrives in that place: an SRAM read
-                                                       returns, or the staged descriptor is bypassed
-``gen_queue[v].u_queue.u_stage_icg``,           16     enqueue staging of queue v, loaded when the queue
-v = 0..15                                              takes a descriptor for its vault (``enq_here``)
-``u_atomic.gen_context[l].u_icg``, l = 0..63    64     context of line l, loaded by the context write for
-                                                       that line in the E3 cycle of the atomic read that took
-                                                       it
-==============================================  =====  ======================================================
-
-Each of these banks holds at least 56 flops at the default depth. A prefetch
-place is written only while it is empty, so its refill never depends on the
-grant. No gate is put on the tracker entries, the hold and match bits, the
-request staging of E2 to E5, the credit counters or any other bank that loads
-on the E1 grant. At one request per cycle these banks load in nearly every
-cycle, so a gate would save nothing, and their enable is the grant, the result
-of the E1 loop. A gate's setup and delay would come out of that loop, which
-skew cannot shorten. The copy that each vault keeps of its head request loads
-in every cycle and has no enable to gate.
+No gate could go on the tracker entries, the hold and match bits, the request
+staging of E2 to E5, the credit counters or any other bank that loads on the
+E1 grant in any case. At one request per cycle these banks load in nearly
+every cycle, so a gate would save nothing, and their enable is the grant, the
+result of the E1 loop. A gate's setup and delay would come out of that loop,
+which skew cannot shorten.
 
 Assertions
 ----------
@@ -675,7 +664,7 @@ ICGx4_ASAP7_75t_SL     53          80               45               0.306
 ICGx5_ASAP7_75t_SL     50          67               44               0.321
 =====================  ==========  ===============  ===============  ==========
 
-ICGx1_ASAP7_75t_R, the cell of the register-bank gates, misses the macro's
+ICGx1_ASAP7_75t_R, the cell of the link FIFO's entry gates, misses the macro's
 maximum transition by 200 ps. The SRAM gates are ICGx5_ASAP7_75t_SL, which
 leaves 160 ps of margin on the transition. Its 52 instances add less than 0.1%
 to the SLVT share of the instances.
@@ -1133,8 +1122,8 @@ queue-full drop frees (see `Vault queues and drops`_), and ID still reads
 revision 2. Ports, pin order, outline, clocks, modes, the skew schedule and the
 other registers of releases 1.1 and 1.2 are as in release 1.0.
 
-Release 2.0 is rebuilt from its RTL, with the SRAM clocks and some register
-banks gated (see `Clock gating`_). Its ports, pin order, outline, clocks,
+Release 2.0 is rebuilt from its RTL, with the SRAM clocks gated (see
+`Clock gating`_). Its ports, pin order, outline, clocks,
 modes and registers are those of release 1.2, and ID still reads revision 2.
 The RTL, the reference model and the testbench hold the changes of ECO 1 and
 ECO 2, and releases 1.0, 1.1 and 1.2 are rebuilt from their own commits.
