@@ -92,17 +92,23 @@ ECO_RUN = ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_CORNER=$(3) ECO_CHECK=$(4) ECO_SPEF
   VRU_SDC=$(VRU_ROOT)/constraints/vru_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_DIR=$(FLOW) $(PNR) $(FLOW)/eco.tcl > $(LOGS)/5_2_eco_$(3).log 2>&1
 
-# router violations left by the last routing are mended in the same stage; 5_2_route_drc.rpt is the final state
-ROUTE_REPORTS = $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_2_eco_fast_drc.rpt $(REPORTS)/5_2_eco_slow_drc.rpt
-REPAIR_RUN = REPAIR_INPUT=$(RESULTS)/5_2_route_eco.odb REPAIR_OUTPUT=$(RESULTS)/5_2_route.odb \
-  REPAIR_REPORTS='$(ROUTE_REPORTS)' REPAIR_REPORT=$(REPORTS)/5_2_route_drc.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
-  $(PNR) $(FLOW)/route_repair.tcl > $(LOGS)/5_2_route_repair.log 2>&1 || { tail -5 $(LOGS)/5_2_route_repair.log; false; }
+# router violations are mended before the ECO rounds, since extraction refuses a layout with shorts, and
+# again after them; 5_2_route_drc.rpt is the final state
+ROUTE_REPORTS = $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_2_route_clean_drc.rpt $(REPORTS)/5_2_eco_fast_drc.rpt \
+  $(REPORTS)/5_2_eco_slow_drc.rpt
+REPAIR_RUN = REPAIR_INPUT=$(1) REPAIR_OUTPUT=$(2) REPAIR_REPORTS='$(3)' REPAIR_REPORT=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(PNR) $(FLOW)/route_repair.tcl > $(5) 2>&1 || { tail -5 $(5); false; }
 
 $(eval $(call stage,eco,route,$(FLOW)/eco.tcl $(FLOW)/extract.tcl $(FLOW)/route_repair.tcl $(COMMON),$(RESULTS)/5_2_route.odb,,\
-  rm -f $(REPORTS)/5_2_eco_fast_drc.rpt $(REPORTS)/5_2_eco_slow_drc.rpt $(REPORTS)/5_2_route_drc.rpt && \
-  $(call ECO_RUN,$(RESULTS)/5_2_route_base.odb,$(RESULTS)/5_2_route_hold.odb,fast,hold) && \
+  rm -f $(REPORTS)/5_2_route_clean_drc.rpt $(REPORTS)/5_2_eco_fast_drc.rpt $(REPORTS)/5_2_eco_slow_drc.rpt \
+    $(REPORTS)/5_2_route_drc.rpt && \
+  $(call REPAIR_RUN,$(RESULTS)/5_2_route_base.odb,$(RESULTS)/5_2_route_clean.odb,$(REPORTS)/5_route_drc.rpt,\
+    $(REPORTS)/5_2_route_clean_drc.rpt,$(LOGS)/5_2_route_clean.log) && grep FLW-097 $(LOGS)/5_2_route_clean.log && \
+  $(call ECO_RUN,$(RESULTS)/5_2_route_clean.odb,$(RESULTS)/5_2_route_hold.odb,fast,hold) && \
   $(call ECO_RUN,$(RESULTS)/5_2_route_hold.odb,$(RESULTS)/5_2_route_eco.odb,slow,setup) && \
-  $(REPAIR_RUN) && grep FLW-097 $(LOGS)/5_2_route_repair.log && $(call SAVE_DEF,5_2_route)))
+  $(call REPAIR_RUN,$(RESULTS)/5_2_route_eco.odb,$(RESULTS)/5_2_route.odb,$(ROUTE_REPORTS),\
+    $(REPORTS)/5_2_route_drc.rpt,$(LOGS)/5_2_route_repair.log) && grep FLW-097 $(LOGS)/5_2_route_repair.log && \
+  $(call SAVE_DEF,5_2_route)))
 
 $(eval $(call stage,finish,eco,$(FLOW)/final_report_pre.tcl $(COMMON),$(RESULTS)/6_final.odb $(RESULTS)/6_final.def,,\
   $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish))
