@@ -41,10 +41,20 @@ if {$report eq ""} {
 lassign [violation_nets $report] count names
 utl::info FLW 970 "$count router violations in $report"
 
+# the first round routes on from the wires as they are, which closes knots that the router's own run left
+# open; later rounds take out the named nets' wires first
 set round 0
 while {$count > 0 && $round < 3} {
   incr round
   set block [ord::get_db_block]
+  if {$round == 1} {
+    set report $::env(REPAIR_REPORT)
+    close [open $report w]
+    detailed_route -output_drc $report -verbose 1
+    lassign [violation_nets $report] count names
+    utl::info FLW 971 "round $round: routed on from the wires, $count router violations left"
+    continue
+  }
   global_route -start_incremental
   foreach name $names {
     set net [$block findNet $name]
