@@ -98,17 +98,16 @@ ROUTE_REPORTS = $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_2_route_clean_drc.rpt $(
   $(REPORTS)/5_2_eco_slow_drc.rpt
 REPAIR_RUN = REPAIR_INPUT=$(1) REPAIR_OUTPUT=$(2) REPAIR_REPORTS='$(3)' REPAIR_REPORT=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR) $(FLOW)/route_repair.tcl > $(5) 2>&1 || { tail -5 $(5); false; }
+REPAIR_BEFORE = $(call REPAIR_RUN,$(RESULTS)/5_2_route_base.odb,$(RESULTS)/5_2_route_clean.odb,$(REPORTS)/5_route_drc.rpt,$(REPORTS)/5_2_route_clean_drc.rpt,$(LOGS)/5_2_route_clean.log)
+REPAIR_AFTER = $(call REPAIR_RUN,$(RESULTS)/5_2_route_eco.odb,$(RESULTS)/5_2_route.odb,$(ROUTE_REPORTS),$(REPORTS)/5_2_route_drc.rpt,$(LOGS)/5_2_route_repair.log)
 
 $(eval $(call stage,eco,route,$(FLOW)/eco.tcl $(FLOW)/extract.tcl $(FLOW)/route_repair.tcl $(COMMON),$(RESULTS)/5_2_route.odb,,\
   rm -f $(REPORTS)/5_2_route_clean_drc.rpt $(REPORTS)/5_2_eco_fast_drc.rpt $(REPORTS)/5_2_eco_slow_drc.rpt \
     $(REPORTS)/5_2_route_drc.rpt && \
-  $(call REPAIR_RUN,$(RESULTS)/5_2_route_base.odb,$(RESULTS)/5_2_route_clean.odb,$(REPORTS)/5_route_drc.rpt,\
-    $(REPORTS)/5_2_route_clean_drc.rpt,$(LOGS)/5_2_route_clean.log) && grep FLW-097 $(LOGS)/5_2_route_clean.log && \
+  $(REPAIR_BEFORE) && grep FLW-097 $(LOGS)/5_2_route_clean.log && \
   $(call ECO_RUN,$(RESULTS)/5_2_route_clean.odb,$(RESULTS)/5_2_route_hold.odb,fast,hold) && \
   $(call ECO_RUN,$(RESULTS)/5_2_route_hold.odb,$(RESULTS)/5_2_route_eco.odb,slow,setup) && \
-  $(call REPAIR_RUN,$(RESULTS)/5_2_route_eco.odb,$(RESULTS)/5_2_route.odb,$(ROUTE_REPORTS),\
-    $(REPORTS)/5_2_route_drc.rpt,$(LOGS)/5_2_route_repair.log) && grep FLW-097 $(LOGS)/5_2_route_repair.log && \
-  $(call SAVE_DEF,5_2_route)))
+  $(REPAIR_AFTER) && grep FLW-097 $(LOGS)/5_2_route_repair.log && $(call SAVE_DEF,5_2_route)))
 
 $(eval $(call stage,finish,eco,$(FLOW)/final_report_pre.tcl $(COMMON),$(RESULTS)/6_final.odb $(RESULTS)/6_final.def,,\
   $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish))
