@@ -8,9 +8,9 @@ set scan_state ""
 source [file join [file dirname [info script]] vru.sdc]
 
 # scan input hold with margin
-# Sign-off takes one reference register for every corner, and with the gated banks in the tree its arrival
-# at FF sits up to about 15 ps before the mean that the flow's one-corner repair counts from. A chain may
-# start on a clk_cfg flop, whose clock comes about 90 ps after clk_core's at FF, so the flow repairs the
-# scan inputs' hold against 25 ps less input delay than sign-off gives them.
+# Sign-off takes one reference register for every corner, and its arrival at FF has sat 14 ps before the
+# mean that the flow's one-corner repair counts from. A chain may start on a clk_cfg flop, whose clock comes
+# about 40 to 90 ps after clk_core's at FF, so the flow repairs the scan inputs' hold against 25 ps less
+# input delay than sign-off gives them.
 set_input_delay {*}$core_clock -min -25 $core_scan_in
 set_input_delay {*}$lnk_clock -min -25 [get_ports {scan_in[15]}]
