@@ -94,6 +94,8 @@ check-bad-inputs:
 	  --settings $(CHECKS_ROOT)/tests/cases/routing_layers_bad.mk --stage placed || status=1; \
 	$(CHECK_EXPECT_FAIL) hold-buffers $(CHECK_BAD)/hold_buffers.log "FAIL hold_buffers: [0-9]" \
 	  $(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/hold_buffers.py --def $(CHECKS_ROOT)/tests/cases/hold_buffers_bad.def || status=1; \
+	$(CHECK_EXPECT_FAIL) hold-buffer-sram $(CHECK_BAD)/hold_buffer_sram.log "1 SRAM inputs behind a hold buffer" \
+	  $(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/hold_buffers.py --def $(CHECKS_ROOT)/tests/cases/hold_buffer_sram_bad.def || status=1; \
 	$(CHECK_EXPECT_FAIL) vt-mix $(CHECK_BAD)/vt_mix.log "FAIL vt_mix: SLVT" \
 	  $(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/vt_mix.py --def $(CHECKS_ROOT)/tests/cases/vt_mix_bad.def || status=1; \
 	$(CHECK_EXPECT_FAIL) clock-tree $(CHECK_BAD)/clock_tree.log "MISS schedule members" \

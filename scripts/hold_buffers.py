@@ -26,7 +26,7 @@ def main():
 
     try:
         library = read_lef(args.lef or default_lefs())
-        design = read_def(args.def_file, want_nets=False, want_special=False)
+        design = read_def(args.def_file, want_nets=True, want_special=False)
         cell_area = 0.0
         hold_area = 0.0
         hold_count = 0
@@ -49,6 +49,16 @@ def main():
             raise LayoutError("the DEF holds no standard cell")
         if hold_count == 0:
             raise LayoutError("no instance carries a hold-buffer name, so the repair's naming is not what this check reads")
+
+        # hold buffers that drive an SRAM pin
+        holds = {name for name in design.components if any(pattern.match(name) for pattern in patterns)}
+        blocks = {name for name, component in design.components.items()
+                  if library.macros[component.master].is_block()}
+        if not blocks:
+            raise LayoutError("the DEF holds no SRAM, so no SRAM input can be checked")
+        on_sram = sorted(f"{instance}/{pin}" for net in design.nets.values()
+                         for instance, pin in net.connections if instance in blocks
+                         and any(other in holds and other_pin == "Y" for other, other_pin in net.connections))
     except (LayoutError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL hold_buffers: cannot check: {error}")
         return 2
@@ -57,8 +67,10 @@ def main():
     common = ", ".join(f"{master} {count}" for master, count in sorted(by_master.items(), key=lambda item: -item[1])[:4])
     print(f"hold_buffers: {args.def_file}: {hold_count} hold buffers ({common}), "
           f"{hold_area:.1f} of {cell_area:.1f} um2 of standard cells (fill, decap and taps aside)")
-    verdict = "PASS" if share < SHARE_LIMIT_PCT else "FAIL"
-    print(f"{verdict} hold_buffers: {share:.2f}% of cell area (limit under {SHARE_LIMIT_PCT}%)")
+    verdict = "PASS" if share < SHARE_LIMIT_PCT and not on_sram else "FAIL"
+    print(f"{verdict} hold_buffers: {share:.2f}% of cell area (limit under {SHARE_LIMIT_PCT}%), "
+          f"{len(on_sram)} SRAM inputs behind a hold buffer (none allowed)" +
+          (f": {', '.join(on_sram[:3])}" if on_sram else ""))
     return 0 if verdict == "PASS" else 1
 
 

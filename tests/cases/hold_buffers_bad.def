@@ -5,7 +5,8 @@ BUSBITCHARS "[]" ;
 DESIGN vru ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 21600 10800 ) ;
-COMPONENTS 16 ;
+COMPONENTS 17 ;
+    - u_atomic.u_line_lo.u_macro fakeregfile_64x64 + FIXED ( 0 1080 ) N ;
     - u_tracker/hold_head_reg\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;
     - u_tracker/hold_head_reg\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 1350 0 ) N ;
     - u_arbiter/grant_reg\[0\] SDFHx1_ASAP7_75t_L + PLACED ( 2700 0 ) N ;
@@ -25,4 +26,6 @@ COMPONENTS 16 ;
 END COMPONENTS
 PINS 0 ;
 END PINS
+NETS 0 ;
+END NETS
 END DESIGN
