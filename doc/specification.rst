@@ -707,13 +707,30 @@ Offsets and insertion of release 2.0
 ------------------------------------
 
 The flow derives the skew schedule again with the gates in place. Each group's
-chain is hung on the clock pins of its gates and sized so that the clock
-reaches the macro pins behind them at the group's offset. The final offset of
-each group at the macro pins and the clk_core insertion at SS and FF are stated
-in this section from release 2.0's routed layout, which has not yet been
-measured. Until then the budgets above rest on release 1.2's tree and offsets.
-The offsets at FF, on which the hold of the SRAM inputs rests, are measured on
-the same layout.
+chain from the trunk of the clk_core tree is hung on the clock pins of its
+gates and sized so that the clock reaches the macro pins behind them at the
+group's offset. The offsets stay as in release 1.2 (-85 ps at SS for every
+SRAM group and for the divider flop), because their reasons hold: the SRAM
+reads gain the time, and the SRAM inputs meet the 50 ps hold at FF without
+hold buffers. The gate's 50 ps replaces chain stages rather than adding to the
+tree, so the arrival that the farthest group needs from the register tree fell
+from 341.1 to 327.2 ps. On the routed layout, measured with sign-off's
+parasitics:
+
+==================================  ==================  ==================
+figure                              SS                  FF
+==================================  ==================  ==================
+clk_core insertion, latest          351.3 ps            216.2 ps
+clk_cfg insertion, latest           415.2 ps            249.7 ps
+SRAM groups at their macro pins     -91.6 to -80.8 ps   -55.6 to -51.8 ps
+divider flop                        -89.0 ps            -52.9 ps
+SRAM clock pin transition           44.6 to 46.4 ps     23.3 to 25.0 ps
+worst gate enable setup             +70.4 ps            +335.8 ps
+worst gate enable hold              +244.2 ps           +127.4 ps
+==================================  ==================  ==================
+
+Offsets are from the mean arrival at the registers of the balanced tree. All
+figures through the SRAMs rest on their typical-only view and are estimates.
 
 Resets
 ======
