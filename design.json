@@ -16,6 +16,7 @@
     "rtl/vru_sram_2p_128x64.sv",
     "rtl/vru_sram_2p_64x64.sv",
     "rtl/vru_sram_gate.sv",
+    "rtl/vru_gate_check.sv",
     "rtl/vru_sync.sv",
     "rtl/vru_token.sv",
     "rtl/vru_tracker.sv",

@@ -640,13 +640,15 @@ which skew cannot shorten.
 Assertions
 ----------
 
-Each SRAM wrapper holds assertions for simulation, which synthesis does not
-read. At every rising edge of clk_core they record whether each port is
-accessed and whether its gated clock rises. At the following falling edge they
-stop the run with an error when, with ``scan_mode`` at 0, an access met a
-closed gate or a gate opened without an access. An unknown enable or
-``scan_mode`` is not checked. Every run of the testbench on the RTL therefore
-checks the gates of all 52 ports.
+Each SRAM wrapper holds two gate checks of module ``vru_gate_check``, one for
+each port, whose logic only simulation reads. At every rising edge of clk_core
+a check records whether its port is accessed, and it counts the rising edges
+of the port's gated clock. At the following falling edge it stops the run with
+an error when, with ``scan_mode`` at 0, an access met a closed gate ("access
+with its clock gate closed") or a gate opened without an access ("clock gate
+open with no access"). An unknown enable or ``scan_mode`` is not checked.
+Every run of the testbench on the RTL therefore checks the gates of all 52
+ports.
 
 Gate budgets
 ------------

@@ -24,15 +24,12 @@ module ICGx5_ASAP7_75t_SL (
   output wire GCLK
 );
 
-  reg enable_latch;
-
-  always @(CLK or ENA or SE) begin
-    if (!CLK) begin
-      enable_latch <= ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
+  ICGx1_ASAP7_75t_R u_gate (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
 
 endmodule
 
