@@ -151,3 +151,27 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - 0
      - 0
      - 15,571
+   * - release_2_0, first layout with the SRAM gates and 144 register-bank gates (dropped: utilization 58.94%, SRAM gates on scan_en, sign-off hold -14.1 ps at FF)
+     - GDS
+     - +2.6
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 14,755
+   * - release_2_0, SRAM gates alone, before the repair ahead of the ECO rounds (dropped: extraction refused 16 shorts)
+     - detailed routing
+     - --
+     - --
+     - --
+     - 0
+     - 27
+     - --
+   * - release_2_0, the released layout (SRAM gates alone, repair before and after the ECO rounds)
+     - GDS
+     - +9.6
+     - 0
+     - +7.9
+     - 0
+     - 0 (27 before the repair)
+     - 15,542
