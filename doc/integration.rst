@@ -260,11 +260,15 @@ come from its routed layout and its views, and the chip must take them from
 there.
 
 The SRAMs' clock power now follows their accesses, so the block's power
-depends on the workload more than before. Release 2.0's power at the
-testbench's workload, with its parts in the SRAMs, the clock tree, the
-registers, the logic and leakage, and its static drop are taken from its
-sign-off run against a goal of 150 mW, and are not yet measured. The 1.8 mW per
-SRAM of the specification stays in the power check. While ``scan_mode`` is 1,
+depends on the workload more than before. At the testbench's workload release
+2.0 draws 109.6 mW at the typical corner against 303.5 mW, with 54.5 mW in the
+SRAMs (46.8 mW of it the specified 1.8 mW per SRAM), 15.5 mW in the clock tree,
+36.3 mW in the registers, 3.3 mW in the logic and 3.5 mW leakage (the run
+record of the power). A workload that accesses the SRAMs more often draws more,
+up to release 1.2's figure when every port is accessed in every cycle. The
+block's own static drop is 0.43% (3.0 mV) on the worse rail, against 1.48% in
+release 1.2, with each SRAM taken at its view's power plus 1.8 mW. The 1.8 mW
+per SRAM of the specification stays in the power check. While ``scan_mode`` is 1,
 every SRAM gate is open, so in test the SRAMs draw their clock power as in
 release 1.2.
 
