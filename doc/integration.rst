@@ -129,28 +129,28 @@ down through M8, M7, M6 and M5 to the cell rails and the SRAMs' M4 pins.
 
 The specification allows 2% static drop per rail for the whole supply path.
 The block's own drop, from its M9 pins to the cells with ideal supplies at
-every M9 pin, is 1.48% (10.4 mV) on the worse rail, so the chip's grid and
-bumps may take at most the remaining 0.52% (3.6 mV) up to the block's M9
-pins, because the drops of the two levels add. The analysis takes each SRAM
+every M9 pin, is 0.43% (3.0 mV) on the worse rail in release 2.0 (1.48%,
+10.4 mV, in releases 1.0 to 1.2), so the chip's grid and bumps may take at
+most the remaining 1.57% (11.0 mV) up to the block's M9 pins, because the
+drops of the two levels add. The analysis takes each SRAM
 at the power of its Liberty view (about 7.7 mW at 1.41 GHz) plus the 1.8 mW
 of the specification, about 9.5 mW in all, so the block's share is sized for
 more than the specified load.
 
-The power at the testbench's workload is 303.5 mW at the typical corner, of
-which 247.5 mW is in the SRAMs, 16.3 mW in the clock tree and 3.5 mW
-leakage. The activity comes from the workload run, one request per core
-cycle.
+The power at the testbench's workload is 109.6 mW at the typical corner in
+release 2.0 (section "Release 2.0: power and clock gating" below) and 303.5 mW
+in releases 1.0 to 1.2, of which 247.5 mW is in the SRAMs, 16.3 mW in the
+clock tree and 3.5 mW leakage. The activity comes from the workload run, one
+request per core cycle.
 
 Hand-off views
 ==============
 
-``make handoff`` builds every view of release 1.2 from a clean checkout into
-``build/handoff``, from the final routed layout of ECO 2 and from the
-parasitics that the sign-off command extracted for its timing check of that
-layout with the ECO's own configuration. ``make handoff HANDOFF_RELEASE=1.1``
-and ``HANDOFF_RELEASE=1.0`` build the views of the earlier releases in the same
-way from their own layouts into ``build/handoff_1.1`` and
-``build/handoff_1.0``. The index (``README.rst`` in each folder) names the
+``make handoff`` builds every view of release 2.0 from a clean checkout into
+``build/handoff``, from the final routed layout and from the parasitics that
+the sign-off command extracted for its timing check of that layout. The views
+of releases 1.2, 1.1 and 1.0 are built by ``make handoff`` at their own
+commits, which the README lists. The index (``README.rst`` in each folder) names the
 release, its layout and its configuration, and lists each file with its
 corner.
 
@@ -204,9 +204,8 @@ above were measured on release 1.0's layout.
 
 The netlist and the layout have changed, so every hand-off view must be taken
 again (GDS, LEF, Liberty, netlist, SPEF and constraints), and the chip's
-checks that read them run again. ``make handoff`` now builds release 1.1's
-views from the ECO layout, and ``make handoff HANDOFF_RELEASE=1.0`` still
-builds release 1.0's.
+checks that read them run again. At release 1.1's commit ``make handoff``
+builds release 1.1's views from the ECO layout.
 
 Software may now write ``VAULT_MAP`` a byte at a time, with byte 0 strobed, as
 the specification's register section describes. Release 1.0 refuses such a
@@ -236,7 +235,8 @@ As for release 1.1, the netlist and the layout have changed, so every
 hand-off view must be taken again (GDS, LEF, Liberty, netlist, SPEF and
 constraints) and the chip's checks that read them run again. The block's
 place, its clock and reset wiring and its power connection stay as they are.
-``make handoff`` builds release 1.2's views from ECO 2's layout.
+At release 1.2's commit ``make handoff`` builds release 1.2's views from ECO 2's
+layout.
 
 Release 2.0: power and clock gating
 ===================================
