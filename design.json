@@ -73,6 +73,7 @@
       "+test=atomics",
       "+test=resets",
       "+test=cfg",
+      "+test=cfg_bytes",
       "+test=workload",
       "+test=input_rate",
       "+test=single_vault"
