@@ -175,3 +175,11 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - 0
      - 0 (27 before the repair)
      - 15,542
+   * - signoff_release_2_0 (release 2.0, make signoff from a clean checkout with the release bars; sign-off's own figures)
+     - GDS
+     - +1.1
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 15,542
