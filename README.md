@@ -22,7 +22,7 @@ are in `runs/`, the tools and the steps that each one runs in `tools/README.rst`
 Releases are named by commit; the repository carries no tags.
 
 Release 2.0 is commit `17422a7`. It keeps release 1.2's function exactly and gates the clocks of the
-26 SRAMs, which drew two thirds of the block's power at the testbench's workload while each is
+26 SRAMs, whose clock pins drew two thirds of the block's power at the testbench's workload while each is
 accessed in a few percent of cycles. Every SRAM wrapper holds a clock gate on `rclk` and one on
 `wclk` (ICGx5_ASAP7_75t_SL, placed beside the macro's clock pins), each enabled by the macro's own
 read or write enable, and open while `scan_mode` is 1. Assertions in the wrappers stop a simulation
@@ -78,7 +78,7 @@ typical-only views and are estimates.
 | one request per core cycle (at least 1,000 per 1,000 cycles) | 1,000 in the workload run, 1,000 from one vault | sign-off |
 | one flit per core cycle taken in (at least 1,000 per 1,000 cycles) | 1,000 with clk_lnk at the clk_core period | sign-off |
 | about 82,000 cells, `TRACKER_DEPTH` 6 to 20 | 89,039 synthesized cells at depth 6 (89,190) | sign-off |
-| testbench coverage and mutants | 99.6% lines, 99.0% branches; 93.3% of mutants and 95.0% of control mutants caught in the release run; draws with seeds 2 to 6 at SEEDS (`runs/mutants_2_0.rst`) | sign-off |
+| testbench coverage and mutants | 99.6% lines, 99.0% branches; 93.3% of mutants and 95.0% of control mutants caught in the release run; draws with seeds 2 to 6 at 86.7 to 96.7% of all and 90 to 100% of control mutants (`runs/mutants_2_0.rst`) | sign-off |
 | equivalence of the final netlist with the RTL | proved, in the landing run and in the release run; release 1.2's final netlist proved equal to the folded RTL | own, `tools/equivalence.rst` |
 
 ## Status
@@ -125,7 +125,8 @@ Open, and not judged by the sign-off command:
 - Two mutant survivors of release 1.2's draws still have neither a test nor a proof: the clock
   divider's phase held low and `core_hold` stuck at 0. The specification now states the timing that
   they move, but the testbench is fixed for this release. The gating survivors of release 2.0's
-  draws change only power and are listed with their reasons in `runs/mutants_2_0.rst`.
+  draws change only power or timing and are listed with their reasons in `runs/mutants_2_0.rst`;
+  the draws mutate a model without the gate checks, so they cannot exercise them.
 - Release 1.2's move of hold at FF from +6.6 to +6.5 ps was not traced; release 2.0's layout is new.
 - The neighbours' port lists in `flow/neighbours/` were written for this project from the interface
   specification, since no released list exists. The pin order must be confirmed against the real
@@ -169,7 +170,12 @@ again. The views of releases 1.2, 1.1 and 1.0 are built by `make handoff` at the
 
 The same target times the block from these views at both corners and in both modes, compares the
 slack with the sign-off run's, and checks that the abstract obstructs the whole block on every layer
-from M1 to M8. HANDOFF_SENTENCE
+from M1 to M8. In the working tree at the release commit's layout, every worst slack read from the
+views equalled sign-off's within 0.1 ps (setup +1.1 ps at SS, hold +7.9 ps at FF, in func and in
+shift), the skew table held all 27 scheduled rows within 100 ps of the balanced tree at SS and FF,
+the pin order matched and the abstract covered M1 to M8; `make handoff` took 1,622 s beside mutant
+draws. `make handoff-bad-input` then showed each of these checks failing on a damaged view (76 s),
+the abstract's on a copy of the built LEF without its M3 obstructions.
 
 ## Building and checking
 
