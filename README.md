@@ -92,8 +92,10 @@ Closed at release 2.0:
   derived again with the gates in place; its offsets and the insertion stay within their targets,
   and the gate's delay took the place of chain stages rather than raising the tree
   (`runs/release_2_0.rst`).
-- The gate checks (row G4): four assertions in the SRAM wrappers, each seen to stop every testbench
-  run on a fault patch of its own (`tests/faults/`, run by the sign-off command's fault check).
+- The gate checks (row G4): each SRAM port's check stops a simulation when an access meets a closed
+  gate or the gate opens with no access. Each of the four cases (read or write, open or closed) is
+  seen to stop every testbench run on a fault patch of its own (`tests/faults/`, run by the sign-off
+  command's fault check).
 - No gate on any bank that loads on the E1 grant (row G2). The E1 paths read worse than release 1.2's
   at placement and meet timing after the tree and on the routed layout (`runs/release_2_0.rst`).
 - Scan: the SRAM gates take `scan_mode` and are open in test, which the scan shift simulation
@@ -148,7 +150,8 @@ buffers, the Vt mix, the floorplan and scan targets, a scan shift simulation thr
 with the SRAM clock edges counted, a four-state reset simulation, the landing run's gate on the
 routed design, the ECO scripts' cone search, the power tables (`scripts/power_table.py`) and the
 hand-off checks. Each is seen to fail on a bad input (`make check-bad-inputs`, `make
-gate-bad-input`, `make eco-bad-input`, `make handoff-bad-input`).
+gate-bad-input`, `make eco-bad-input`, `make handoff-bad-input`; the power tables' in
+`runs/power.rst`).
 
 ## Hand-off
 
