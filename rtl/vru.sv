@@ -355,6 +355,7 @@ module vru
     ) u_queue (
       .clk              (clk_core),
       .rst_n            (rst_core_sync_n),
+      .scan_en          (scan_en),
       .scan_mode        (scan_mode),
       .enq_valid        (enq_valid),
       .enq_vault        (enq_vault),
@@ -449,6 +450,7 @@ module vru
   ) u_atomic (
     .clk                (clk_core),
     .rst_n              (rst_core_sync_n),
+    .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .amo_valid          (amo_valid),
     .amo_line           (amo_line),

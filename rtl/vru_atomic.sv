@@ -7,6 +7,7 @@ module vru_atomic
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 scan_mode,
 
   input  logic                 amo_valid,
@@ -262,15 +263,37 @@ module vru_atomic
   logic [LINES-1:0][29:0]          ctx_addr;
   logic [LINES-1:0][TAG_BITS-1:0]  ctx_tag;
 
-  always_ff @(posedge clk) begin
-    if (ctx_wr_en) begin
-      ctx_vault[ctx_wr_line] <= ctx_wr_vault;
-      ctx_slot[ctx_wr_line] <= ctx_wr_slot;
-      ctx_chunk[ctx_wr_line] <= ctx_wr_chunk;
-      ctx_op[ctx_wr_line] <= ctx_wr_op;
-      ctx_addr[ctx_wr_line] <= ctx_wr_addr;
-      ctx_tag[ctx_wr_line] <= ctx_wr_tag;
+  for (genvar i = 0; i < LINES; i++) begin : gen_context
+    logic                 context_clk;
+    logic [3:0]           vault;
+    logic [SLOT_BITS-1:0] slot;
+    logic [7:0]           chunk;
+    logic [1:0]           op;
+    logic [29:0]          addr;
+    logic [TAG_BITS-1:0]  tag;
+
+    vru_icg u_icg (
+      .clk         (clk),
+      .enable      (ctx_wr_en && ctx_wr_line == LINE_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      vault <= ctx_wr_vault;
+      slot <= ctx_wr_slot;
+      chunk <= ctx_wr_chunk;
+      op <= ctx_wr_op;
+      addr <= ctx_wr_addr;
+      tag <= ctx_wr_tag;
     end
+
+    assign ctx_vault[i] = vault;
+    assign ctx_slot[i] = slot;
+    assign ctx_chunk[i] = chunk;
+    assign ctx_op[i] = op;
+    assign ctx_addr[i] = addr;
+    assign ctx_tag[i] = tag;
   end
 
   assign wb_vault = ctx_vault[ready_head];

@@ -9,6 +9,7 @@ module vru_vault_queue
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      scan_mode,
 
   input  logic                      enq_valid,
@@ -107,13 +108,19 @@ module vru_vault_queue
   // the block mask and the last request's index ride in the descriptor's spare SRAM bits
   // They are decoded on the way in, so a descriptor from the SRAM or the bypass goes straight into the compares.
   logic [5:0] stage_decode;
+  logic       stage_clk;
 
-  always_ff @(posedge clk) begin
-    if (enq_here) begin
-      stage_bits <= {enq_desc[DESC_BITS-1:4], enq_desc[2:0]};
-      stage_decode <= {last_block(enq_desc[DESC_ADDR_LSB +: 3], enq_desc[DESC_SIZE_LSB +: 3]) - enq_desc[DESC_ADDR_LSB + 1 +: 2],
-                       block_mask(enq_desc[DESC_ADDR_LSB +: 3], enq_desc[DESC_SIZE_LSB +: 3])};
-    end
+  vru_icg u_stage_icg (
+    .clk         (clk),
+    .enable      (enq_here),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_bits <= {enq_desc[DESC_BITS-1:4], enq_desc[2:0]};
+    stage_decode <= {last_block(enq_desc[DESC_ADDR_LSB +: 3], enq_desc[DESC_SIZE_LSB +: 3]) - enq_desc[DESC_ADDR_LSB + 1 +: 2],
+                     block_mask(enq_desc[DESC_ADDR_LSB +: 3], enq_desc[DESC_SIZE_LSB +: 3])};
   end
 
   assign stage_desc = {stage_bits[DESC_BITS-2:3], 1'b0, stage_bits[2:0]};
@@ -188,12 +195,22 @@ module vru_vault_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < PREFETCH_DEPTH; i++) begin
-      if (arrive && fill_slot[i]) begin
-        prefetch[i] <= arrive_desc;
-      end
+  for (genvar i = 0; i < PREFETCH_DEPTH; i++) begin : gen_place
+    logic                 place_clk;
+    logic [DESC_BITS-1:0] desc;
+
+    vru_icg u_icg (
+      .clk         (clk),
+      .enable      (arrive && fill_slot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      desc <= arrive_desc;
     end
+
+    assign prefetch[i] = desc;
   end
 
   always_ff @(posedge clk) begin
