@@ -12,6 +12,11 @@ gds = "build/flow/orfs/results/asap7/vru/base/6_final.gds"
 figure = "power_mw"
 max = 150
 
+# power at the workload with the register banks gated as well, against 92.9 mW measured on the first layout with those gates
+[[goal]]
+figure = "power_mw"
+max = 100
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
