@@ -112,8 +112,10 @@ $(eval $(call stage,eco,route,$(FLOW)/eco.tcl $(FLOW)/extract.tcl $(FLOW)/route_
 $(eval $(call stage,finish,eco,$(FLOW)/final_report_pre.tcl $(COMMON),$(RESULTS)/6_final.odb $(RESULTS)/6_final.def,,\
   $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish))
 
-$(eval $(call stage,gds,finish,$(COMMON),$(RESULTS)/6_final.gds,,\
-  $(ORFS) do-gds))
+# KLayout dates the library and every structure at the time of writing; the dates are set to zero, so
+# that one layout gives one GDS byte for byte
+$(eval $(call stage,gds,finish,$(FLOW)/gds_dates.py $(COMMON),$(RESULTS)/6_final.gds,,\
+  $(ORFS) do-gds && python3 $(FLOW)/gds_dates.py $(RESULTS)/6_final.gds))
 
 # reports on a saved stage: make -f tools/flow.mk timing picture STAGE=3_place MODE=func CORNER=slow
 STAGE ?= 3_place
@@ -123,13 +125,21 @@ PICTURE ?= $(REPORTS)/$(STAGE).jpg
 PROPAGATED = $(if $(filter 4_% 5_% 6_%,$(STAGE)),1,0)
 PARASITICS ?= $(if $(filter 5_2% 6_%,$(STAGE)),extracted,$(if $(filter 5_1%,$(STAGE)),global_routing,placement))
 
-.PHONY: timing clocks picture
+.PHONY: timing clocks gates picture
 clocks:
 	TIMING_DB=$(RESULTS)/$(STAGE).odb TIMING_SDC=$(VRU_ROOT)/constraints/vru_$(MODE).sdc \
 	TIMING_LIB_FILES='$(if $(filter fast,$(CORNER)),$(FAST_LIBS),$(SLOW_LIBS))' PLATFORM_DIR=$(PLATFORM_DIR) \
 	TIMING_PARASITICS=$(PARASITICS) VRU_SKEW_SCHEDULE=$(FLOW)/skew_schedule.csv CLOCK_REPORT=$(REPORTS)/$(STAGE)_$(MODE)_$(CORNER)_clocks.txt \
 	$(PNR) $(FLOW)/report_clocks.tcl > $(LOGS)/$(STAGE)_$(MODE)_$(CORNER)_clocks.log 2>&1 || { tail -20 $(LOGS)/$(STAGE)_$(MODE)_$(CORNER)_clocks.log; false; }
 	cat $(REPORTS)/$(STAGE)_$(MODE)_$(CORNER)_clocks.txt
+
+# register-bank gates: the flops behind each and its enable's setup and hold slack
+gates:
+	TIMING_DB=$(RESULTS)/$(STAGE).odb TIMING_SDC=$(VRU_ROOT)/constraints/vru_$(MODE).sdc \
+	TIMING_LIB_FILES='$(if $(filter fast,$(CORNER)),$(FAST_LIBS),$(SLOW_LIBS))' PLATFORM_DIR=$(PLATFORM_DIR) \
+	TIMING_PARASITICS=$(PARASITICS) TIMING_PROPAGATED=$(PROPAGATED) GATE_REPORT=$(REPORTS)/$(STAGE)_$(MODE)_$(CORNER)_gates.txt \
+	$(PNR) $(FLOW)/report_gates.tcl > $(LOGS)/$(STAGE)_$(MODE)_$(CORNER)_gates.log 2>&1 || { tail -20 $(LOGS)/$(STAGE)_$(MODE)_$(CORNER)_gates.log; false; }
+	tail -1 $(REPORTS)/$(STAGE)_$(MODE)_$(CORNER)_gates.txt
 
 timing:
 	TIMING_DB=$(RESULTS)/$(STAGE).odb TIMING_SDC=$(VRU_ROOT)/constraints/vru_$(MODE).sdc \
