@@ -74,7 +74,8 @@ $$(eval $$(call stage,$(1)_finish,$(1)_layout,$(FLOW)/final_report_pre.tcl $(COM
   $(call eco_results,$(1))/6_final.odb $(call eco_results,$(1))/6_final.def,,$(ORFS) FLOW_VARIANT=$(1) do-finish))
 $(1)-finish: $(1)_finish
 
-$$(eval $$(call stage,$(1)_gds,$(1)_finish,$(COMMON),$(call eco_results,$(1))/6_final.gds,,$(ORFS) FLOW_VARIANT=$(1) do-gds))
+$$(eval $$(call stage,$(1)_gds,$(1)_finish,$(FLOW)/gds_dates.py $(COMMON),$(call eco_results,$(1))/6_final.gds,,\
+  $(ORFS) FLOW_VARIANT=$(1) do-gds && python3 $(FLOW)/gds_dates.py $(call eco_results,$(1))/6_final.gds))
 $(1)-gds: $(1)_gds
 
 $(1): $(1)-gds
