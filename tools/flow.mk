@@ -117,6 +117,11 @@ $(eval $(call stage,finish,eco,$(FLOW)/final_report_pre.tcl $(COMMON),$(RESULTS)
 $(eval $(call stage,gds,finish,$(FLOW)/gds_dates.py $(COMMON),$(RESULTS)/6_final.gds,,\
   $(ORFS) do-gds && python3 $(FLOW)/gds_dates.py $(RESULTS)/6_final.gds))
 
+# each step's version as the first line of a build's logs gives it, for the base-layer digest: logs folder
+tool_versions = --version 'synthesis=$(shell sed -n '1s/^generated-by: gatesyn //p' $(1)/1_2_gatesyn.log 2>/dev/null)' \
+  --version 'layout=$(shell head -qn1 $(1)/1_synth.log $(1)/[2-6]_[0-9]_*.log 2>/dev/null | \
+    sed -n 's/^generated-by: laypnr //p' | sort -u | paste -sd ';')'
+
 # reports on a saved stage: make -f tools/flow.mk timing picture STAGE=3_place MODE=func CORNER=slow
 STAGE ?= 3_place
 MODE ?= func
