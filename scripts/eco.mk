@@ -34,3 +34,36 @@ eco-bad-input: synth finish
 	@scripts/expect_fail.sh eco-cones $(ROOT)/build/eco_bad/eco_cones.log "FAIL eco_cones: no register changed" \
 	  python3 flow/eco_cones.py --base $(RESULTS)/1_2_yosys.v --new $(RESULTS)/1_2_yosys.v --layout $(RESULTS)/6_final.v \
 	  $(addprefix --lib ,$(SLOW_LIBS)) --prefix eco_ --work $(ROOT)/build/eco_bad/cones.smt2 --plan $(ROOT)/build/eco_bad/plan.tcl
+
+# base layers: the digest of a release's final layout, which a rebuilt layout and every ECO's start must match
+BASE_DIGEST ?= $(ROOT)/runs/base_layers_2_1.digest
+BASE_DIGEST_DEF ?= $(RESULTS)/6_final.def
+BASE_DIGEST_LOGS ?= $(LOGS)
+BASE_DIGEST_BUILD ?= $(ROOT)/build/digest
+
+# a final DEF against a digest: DEF, digest, logs folder of the build that wrote the DEF
+base_digest_check = python3 $(ROOT)/scripts/base_digest.py check --def $(1) --digest $(2) $(call tool_versions,$(3))
+
+.PHONY: base-digest base-digest-check base-digest-bad-input
+base-digest:
+	python3 $(ROOT)/scripts/base_digest.py write --def $(BASE_DIGEST_DEF) --out $(BASE_DIGEST) \
+	  $(call tool_versions,$(BASE_DIGEST_LOGS))
+
+base-digest-check:
+	$(call base_digest_check,$(BASE_DIGEST_DEF),$(BASE_DIGEST),$(BASE_DIGEST_LOGS))
+
+# the check against the final layout's own digest, on a copy with one cell moved one site and on a DEF
+# that is not there
+base-digest-bad-input:
+	@mkdir -p $(BASE_DIGEST_BUILD); status=0; \
+	python3 $(ROOT)/scripts/base_digest.py write --def $(BASE_DIGEST_DEF) --out $(BASE_DIGEST_BUILD)/layout.digest \
+	  $(call tool_versions,$(BASE_DIGEST_LOGS)) || exit 1; \
+	$(call base_digest_check,$(BASE_DIGEST_DEF),$(BASE_DIGEST_BUILD)/layout.digest,$(BASE_DIGEST_LOGS)) || exit 1; \
+	cell=$$(python3 $(ROOT)/tests/cases/move_cell.py $(BASE_DIGEST_DEF) $(BASE_DIGEST_BUILD)/moved.def) || exit 1; \
+	$(ROOT)/scripts/expect_fail.sh base-digest $(BASE_DIGEST_BUILD)/moved.log "1 instance differs" \
+	  $(call base_digest_check,$(BASE_DIGEST_BUILD)/moved.def,$(BASE_DIGEST_BUILD)/layout.digest,$(BASE_DIGEST_LOGS)) || status=1; \
+	grep -F "  $$cell: digest" $(BASE_DIGEST_BUILD)/moved.log || { echo "base-digest: the moved cell $$cell is not named"; status=1; }; \
+	rm -f $(BASE_DIGEST_BUILD)/moved.def; \
+	$(ROOT)/scripts/expect_fail.sh base-digest-unreadable $(BASE_DIGEST_BUILD)/unreadable.log "cannot read" \
+	  $(call base_digest_check,$(BASE_DIGEST_BUILD)/absent.def,$(BASE_DIGEST_BUILD)/layout.digest,$(BASE_DIGEST_LOGS)) || status=1; \
+	exit $$status
