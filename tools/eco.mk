@@ -51,9 +51,15 @@ eco_equiv = $(call equiv_job,$(1),$(1)-finish,--remove-port scan_out,\
   if test -n "$$$$physical"; then echo "ignored_cells: [$$$$physical]"; fi;,$(call eco_rtl,$(1)),$(call eco_synth,$(1))/1_2_stages)
 
 # stages of one ECO: name, stage that wrote the start's synthesized netlist, stage that wrote the start's final
-# database, start's synthesized netlist, start's results
+# database, start's synthesized netlist, start's results, digest of the start's base layers
 define eco_stages
-.PHONY: $(1) $(1)-synth $(1)-cones $(1)-layout $(1)-finish $(1)-gds equiv-$(1)
+.PHONY: $(1) $(1)-base $(1)-synth $(1)-cones $(1)-layout $(1)-finish $(1)-gds equiv-$(1)
+
+# The start is rebuilt from the commit and held to the digest before the patched copy is even written,
+# because the metal masks of the ECO are drawn for the cells on the wafer, not for those of the rebuild.
+$(1)-base: $(STAMPS)/$(3).key
+	$$(call base_digest_check,$(5)/6_final.def,$(6),$(subst /results/,/logs/,$(5)))
+$(1)-src: $(1)-base
 
 $(STAMPS)/$(1)_synth.key: $(1)-src
 $$(eval $$(call stage,$(1)_synth,,$(call eco_rtl,$(1)) $(VRU_ROOT)/tools/synth.tcl $(VRU_ROOT)/flow/dont_use.txt $(SDC),\
@@ -84,5 +90,6 @@ $$(eval $$(call eco_equiv,$(1)))
 endef
 
 # An ECO on the head's routed layout is declared as
-#   $(eval $(call eco_stages,NAME,synth,finish,$(RESULTS)/1_2_yosys.v,$(RESULTS)))
-# and one on another ECO's layout names that ECO's synthesis, finish stage, netlist and results instead.
+#   $(eval $(call eco_stages,NAME,synth,finish,$(RESULTS)/1_2_yosys.v,$(RESULTS),$(BASE_DIGEST)))
+# and one on another ECO's layout names that ECO's synthesis, finish stage, netlist, results and the digest
+# of that ECO's layout instead.
