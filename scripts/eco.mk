@@ -67,3 +67,20 @@ base-digest-bad-input:
 	$(ROOT)/scripts/expect_fail.sh base-digest-unreadable $(BASE_DIGEST_BUILD)/unreadable.log "cannot read" \
 	  $(call base_digest_check,$(BASE_DIGEST_BUILD)/absent.def,$(BASE_DIGEST_BUILD)/layout.digest,$(BASE_DIGEST_LOGS)) || status=1; \
 	exit $$status
+
+# an ECO's first step on a start layout with one cell moved, without a rebuild: the ECO declared in
+# tests/cases must stop there, before its patched copy is written
+ECO_DIGEST_BAD = $(BASE_DIGEST_BUILD)/eco_bad
+
+.PHONY: eco-digest-bad-input
+eco-digest-bad-input:
+	@rm -rf $(ECO_DIGEST_BAD) $(ROOT)/build/digest_bad; mkdir -p $(ECO_DIGEST_BAD)/results/base $(ECO_DIGEST_BAD)/logs; \
+	ln -s $(BASE_DIGEST_LOGS) $(ECO_DIGEST_BAD)/logs/base; status=0; \
+	$(call base_digest_check,$(BASE_DIGEST_DEF),$(BASE_DIGEST),$(BASE_DIGEST_LOGS)) || exit 1; \
+	cell=$$(python3 $(ROOT)/tests/cases/move_cell.py $(BASE_DIGEST_DEF) $(ECO_DIGEST_BAD)/results/base/6_final.def) || exit 1; \
+	$(ROOT)/scripts/expect_fail.sh eco-digest $(ECO_DIGEST_BAD)/eco.log "1 instance differs" \
+	  $(MAKE) --no-print-directory -C $(ROOT) -f tests/cases/eco_digest_bad.mk -o $(STAMPS)/finish.key \
+	  ECO_DIGEST_START=$(ECO_DIGEST_BAD)/results/base digest_bad-src || status=1; \
+	grep -F "  $$cell: digest" $(ECO_DIGEST_BAD)/eco.log || { echo "eco-digest: the moved cell $$cell is not named"; status=1; }; \
+	test ! -e $(ROOT)/build/digest_bad || { echo "eco-digest: the ECO went on past its first step"; status=1; }; \
+	rm -f $(ECO_DIGEST_BAD)/results/base/6_final.def; exit $$status
