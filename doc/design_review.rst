@@ -294,3 +294,46 @@ runs named below are release 2.0's.
      - medium
      - Assertions in both SRAM wrappers stop the simulation when, with ``scan_mode`` at 0, an access meets a closed gate or a gate opens without an access, so every run of the testbench checks the gating.
      - Every testbench run on the RTL. A run with one enable broken, which the assertions must stop. The mutant draws of release 2.0
+
+Release 2.1
+===========
+
+Release 2.1 is a new set of base layers with release 1.2's function. It gates
+the register banks that release 2.0 left ungated, adds spare cells and a
+revision field that a metal-only change can set, and takes an outline derived
+again at 62% utilization. The next release is planned as a metal-only change on
+this layout through the spare cells. The change was reviewed from the
+requirements and the plan before the RTL was changed, by working cases through
+it. The power estimate, the bank gates' enable budget, the outline arithmetic
+and the room for the north edge's pins were found sound. The runs named below
+are release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A metal-only change runs on the database that make rebuilds from the release commit, and the sign-off's base-layer comparison compares the result with that rebuild only. If a tool update, another thread count or a changed default places one cell differently, every check passes and the metal masks are drawn for cells that are not where the wafer has them.
+     - high
+     - The release commits a digest of its base layers, with every instance's name, master, location and orientation, fill included, together with its generator and the tools' versions. The ECO template's first step rebuilds the start database and stops before any edit when it does not match the digest.
+     - ``make base-digest-check`` on the release run's rebuilt layout. ``make base-digest-bad-input`` and ``make eco-digest-bad-input``, which must stop on a layout with one cell moved
+   * - P2
+     - One spare NAND2 in series with a grant or hold term of the E1 loop costs 24 to 35 ps at SS by Vt, and a detour to a cluster 15 um away adds about 5 fF and 9 to 13 ps, 33 to 47 ps in all. Release 2.0 met the loop by +12.5 ps, so a fix there would not fit.
+     - medium
+     - SLVT clusters at about 10 um pitch among the tracker groups and the arbiter. The loop's margin is aimed at +40 ps at SS on the final layout. The specification states that a fix in the E1 loop that needs more than one spare stage needs new base layers.
+     - The E1 paths on the final layout against releases 1.2 and 2.0 (run record "Release 2.1 layout"). The distance from each tracker and arbiter register to its nearest cluster in the flow's spare report
+   * - P3
+     - A fix in the link's write-side framing that needs one more state bit would take a clk_core spare flop, cut its clock pin from its leaf and join it to a clk_lnk leaf. Both trees' sinks change, the frozen clock tree comparison fails, a clk_lnk leaf held to 60 ps of skew gains an unbalanced sink, and a clk_lnk flop is left in a clk_core chain. A fix in the AXI4-Lite handshake does the same to clk_cfg.
+     - medium
+     - Each cluster's flops take the clock domain around them (clk_lnk beside the link FIFO and the flit port registers, clk_cfg beside the configuration block, clk_core elsewhere) and are stitched into that domain's chains.
+     - The scan shift simulation through every chain (``make check-scan-shift``). The flow's listing of the spare flops by clock with their chains
+   * - P4
+     - A spare ICG with its clock tied low cannot be used without unbalancing the tree. A fix through it adds a new clock sink and moves flops onto its output. An ICGx1 takes about 98 ps at SS into a 16-flop bank, so the moved bank arrives that much late and its short input paths miss hold at FF by up to about 10 ps.
+     - low
+     - Each cluster's ICG is clocked from its domain's leaf before the tree is built, with its enable tied high and its output driving the cluster's spare flops, so that the tree balances it and a fix can gate those flops.
+     - The clock-tree report's arrival at the spare flops against their leaf's mean, at SS and FF
