@@ -8,9 +8,9 @@ set scan_state ""
 source [file join [file dirname [info script]] vru.sdc]
 
 # scan input hold with margin
-# Sign-off takes one reference register for every corner, and its arrival at FF has sat 14 ps before the
-# mean that the flow's one-corner repair counts from. A chain may start on a clk_cfg flop, whose clock comes
-# about 40 to 90 ps after clk_core's at FF, so the flow repairs the scan inputs' hold against 25 ps less
-# input delay than sign-off gives them.
-set_input_delay {*}$core_clock -min -25 $core_scan_in
-set_input_delay {*}$lnk_clock -min -25 [get_ports {scan_in[15]}]
+# Sign-off counts each corner's port budgets from the register nearest that corner's mean arrival, and on
+# release 2.0 the flow's reference sat up to 2.8 ps (clk_core) and 0.8 ps (clk_lnk) later than it at FF.
+# With 2 ps for the flow's own extraction, hold is repaired against 5 and 3 ps less input delay than
+# sign-off gives; scripts/port_reference.py measures the spread again on a sign-off run.
+set_input_delay {*}$core_clock -min -5 $core_scan_in
+set_input_delay {*}$lnk_clock -min -3 [get_ports {scan_in[15]}]
