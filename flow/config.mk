@@ -27,6 +27,7 @@ export DIE_AREA = 0 0 268.38 134.19
 export CORE_AREA = 2.16 2.16 266.22 132.03
 export FOOTPRINT_TCL = $(VRU_FLOW)/pins.tcl
 export VRU_PIN_ORDER = $(VRU_FLOW)/pin_order.txt
+export PRE_FLOORPLAN_TCL = $(VRU_FLOW)/spare_keep.tcl
 export POST_FLOORPLAN_TCL = $(VRU_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(VRU_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 1.5 1.5
