@@ -13,6 +13,9 @@ if {$unplaced > 0} {
   global_placement -skip_io -density $::env(PLACE_DENSITY)
 }
 
+# the spare clusters take their sites before the chains are stitched by location
+source [file join [file dirname [info script]] spares.tcl]
+
 proc is_flop {inst} {
   string match SDFH* [[$inst getMaster] getName]
 }
@@ -278,6 +281,17 @@ proc feeds_clock {flop} {
   return 0
 }
 
+# the spare flops are kept, so they are opened while their scan pins are joined
+set kept {}
+foreach order $orders {
+  foreach flop $order {
+    if {[$flop isDoNotTouch]} {
+      lappend kept $flop
+      $flop setDoNotTouch 0
+    }
+  }
+}
+
 set index 0
 foreach order $orders {
   set bterm [$block findBTerm "scan_in\[$index\]"]
@@ -302,4 +316,8 @@ foreach order $orders {
   drive_port "scan_out\[$index\]" $net
   utl::info FLW 933 "scan chain $index: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
   incr index
+}
+
+foreach flop $kept {
+  $flop setDoNotTouch 1
 }
