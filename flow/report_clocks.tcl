@@ -19,6 +19,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] skew_groups.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 proc rise_arrival {pin clock} {
   with_output_to_variable text {report_arrival -digits 3 $pin}
@@ -93,5 +94,96 @@ foreach group $schedule {
     }
     out [format "%-52s %10s %10s %10s" {*}$row]
   }
+}
+
+# spare clusters: each gate hangs on a leaf of its domain's tree, and its flops should arrive with the
+# registers of that leaf; a leaf that holds only gates is judged by the registers of its sibling leaves,
+# and one whose siblings hold none by the domain's mean
+proc sta_name {iterm} {
+  return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set block [ord::get_db_block]
+set spare_rows {}
+dict for {cluster cells} [spare_clusters $block] {
+  set clock [dict get {core clk_core loop clk_core lnk clk_lnk cfg clk_cfg} [spare_kind $cluster]]
+  set gate ""
+  set flops {}
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate $inst
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      lappend flops $inst
+    }
+  }
+  set leaf [[$gate findITerm CLK] getNet]
+  set driver [driver_of $leaf]
+  set pins [register_clock_pins $leaf]
+  set level leaf
+  if {![llength $pins] && $driver ne ""} {
+    set level siblings
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set sibling [[$iterm getInst] findITerm Y]
+        if {$sibling ne "NULL" && [$sibling getNet] ne "NULL"} {
+          lappend pins {*}[register_clock_pins [$sibling getNet]]
+        }
+      }
+    }
+  }
+  set times {}
+  foreach iterm $pins {
+    lappend times [rise_arrival [get_pins [sta_name $iterm]] $clock]
+  }
+  set spare {}
+  foreach flop $flops {
+    set time [rise_arrival [get_pins [sta_name [$flop findITerm CLK]]] $clock]
+    if {$time eq ""} {
+      error "no rising edge of $clock reaches [spare_name [$flop getName]]"
+    }
+    lappend spare $time
+  }
+  set spare_mean [expr {[tcl::mathop::+ {*}$spare] / [llength $spare]}]
+  if {[llength $times]} {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  } else {
+    set level domain
+    set leaf_mean $means($clock)
+    set times [list $leaf_mean]
+  }
+  lappend spare_rows [list [spare_name $cluster] $clock [expr {$driver eq "" ? "none" : [spare_name [$driver getName]]}] \
+    [expr {$level eq "domain" ? $level : "$level [llength $times]"}] [format %.1f $leaf_mean] [format %.1f $spare_mean] \
+    [format %+.1f [expr {$spare_mean - $leaf_mean}]] [format %+.1f [expr {$spare_mean - $means($clock)}]]]
+}
+if {[llength $spare_rows]} {
+  out ""
+  out [format "%-28s %-9s %-40s %-12s %9s %9s %9s %10s" cluster clock leaf_driver leaf_registers leaf_ps spare_ps \
+    diff_ps domain_ps]
+  foreach row [lsort -index 0 -dictionary $spare_rows] {
+    out [format "%-28s %-9s %-40s %-12s %9s %9s %9s %10s" {*}$row]
+  }
+  set spread [lmap row $spare_rows {expr {abs([lindex $row 6])}}]
+  out [format "spare flops: %d clusters, largest difference from their leaf's registers %.1f ps" [llength $spare_rows] \
+    [tcl::mathfunc::max {*}$spread]]
 }
 close $report
