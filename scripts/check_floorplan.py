@@ -41,6 +41,7 @@ SOUTH_GROUPS = [("clk_core",), ("rst_core_n", "rst_cfg_n"), ("axi_*",), ("cfg_ph
 
 BUFFER_CELL = re.compile(r"^(BUF|INV|HB\d|CKINVDC|CKBUF)")
 CLOCK_GATE_CELL = re.compile(r"^ICG")
+SPARE_CELL = re.compile(r"^gen_spare_(core|loop|lnk|cfg)\[\d+\]\.u_spare[./]")
 
 
 class Report:
@@ -496,24 +497,36 @@ def check_scan(report, design, library):
                 (f"; chains {mixed} mix clk_lnk with clk_core" if mixed else "") +
                 (f"; {len(unknown)} flops reach no single clock port ({unknown[0]})" if unknown else ""))
 
-    # an SRAM gate, whose clock output drives a macro, takes scan_mode; every other gate and flop scan_en
+    # an SRAM gate, whose clock output drives a macro, takes scan_mode; a spare cluster's gate is held open by
+    # its own ties (enable high, test enable low); every other gate and flop takes scan_en
     def drives_macro(gate):
         clock = netlist.pin_net.get((gate, "GCLK"))
         return any(instance != "PIN" and netlist.cell(instance).is_block()
                    for instance, pin in netlist.loads.get(clock, []))
 
+    def tied(instance, pin, cell):
+        drivers = netlist.drivers.get(netlist.pin_net.get((instance, pin)), [])
+        return len(drivers) == 1 and drivers[0][0] != "PIN" and netlist.master(drivers[0][0]).startswith(cell)
+
     sram_gates = [name for name in clock_gates if drives_macro(name)]
+    spare_gates = [name for name in clock_gates if SPARE_CELL.match(name)]
     wrong = []
     for instance in scan_flops + clock_gates:
+        if instance in spare_gates:
+            if not (tied(instance, "ENA", "TIEHI") and tied(instance, "SE", "TIELO")):
+                wrong.append(instance)
+            continue
         net = netlist.pin_net.get((instance, "SE"))
         port = "scan_mode" if instance in sram_gates else "scan_en"
         inversions = netlist.driven_from(net, port) if net is not None else None
         if inversions is None or inversions % 2:
             wrong.append(instance)
+    checked = len(scan_flops) + len(clock_gates) - len(sram_gates) - len(spare_gates)
     report.item(scan_flops and not wrong, "scan enable",
-                f"{len(scan_flops) + len(clock_gates) - len(sram_gates) - len(wrong)} of "
-                f"{len(scan_flops) + len(clock_gates) - len(sram_gates)} scan flops and clock gates take SE from "
-                f"scan_en and the {len(sram_gates)} SRAM gates from scan_mode, through buffers" +
+                f"{checked - len([name for name in wrong if name not in spare_gates])} of {checked} scan flops and "
+                f"clock gates take SE from scan_en and the {len(sram_gates)} SRAM gates from scan_mode, through "
+                f"buffers; {len(spare_gates) - len([name for name in wrong if name in spare_gates])} of "
+                f"{len(spare_gates)} spare gates are tied open" +
                 (f"; not {', '.join(wrong[:3])}" if wrong else ""))
 
 
