@@ -47,7 +47,7 @@ def read_sites(path):
             elif key == "cluster":
                 sites.clusters[values[0]] = values[1]
             elif key == "pair":
-                sites.pairs[values[0]] = (int(values[1]), int(values[2]))
+                sites.pairs[values[0]] = (int(values[1]), int(values[2]), values[3])
             elif key == "cell":
                 sites.cells[values[0]].append((values[1], int(values[2])))
             elif key == "region":
@@ -435,14 +435,15 @@ def main():
                          + " ".join(f"{v / unit:8.2f}" for v in box)
                          + f" {distance / unit:7.2f} {sum(p[2] for p in part) / unit / unit:10.1f}\n")
 
-    report.write(f"\n{'revision bit':28s} {'target_x':>9s} {'target_y':>9s} {'x1':>8s} {'y1':>8s} {'x2':>8s} {'y2':>8s} {'off_um':>7s}\n")
+    report.write(f"\n{'revision bit':28s} {'target_x':>9s} {'target_y':>9s} {'x1':>8s} {'y1':>8s} {'x2':>8s} {'y2':>8s} "
+                 f"{'off_um':>7s}  register\n")
     for name in sorted(sites.pairs, key=int):
-        target = sites.pairs[name]
-        placed, box, distance = place(grid, [sites.cells[name]], sum(w for _, w in sites.cells[name]), target)
+        x, y, register = sites.pairs[name]
+        placed, box, distance = place(grid, [sites.cells[name]], sum(w for _, w in sites.cells[name]), (x, y))
         for cell in placed:
             places.write("place {} {} {} {}\n".format(*cell))
-        report.write(f"{name:28s} {target[0] / unit:9.2f} {target[1] / unit:9.2f} "
-                     + " ".join(f"{v / unit:8.2f}" for v in box) + f" {distance / unit:7.2f}\n")
+        report.write(f"{name:28s} {x / unit:9.2f} {y / unit:9.2f} "
+                     + " ".join(f"{v / unit:8.2f}" for v in box) + f" {distance / unit:7.2f}  {register.replace(chr(92), '')}\n")
     report.close()
     places.close()
     return 0

@@ -182,7 +182,7 @@ dict for {bit pair} [revision_pairs $block] {
   if {$register eq ""} {
     utl::error FLW 1005 "revision bit $bit reaches no register"
   }
-  puts $stream "pair $bit [join [spare_centre $register]]"
+  puts $stream "pair $bit [join [spare_centre $register]] [$register getName]"
   foreach inst $pair {
     puts $stream "cell $bit [$inst getName] [expr {[[$inst getMaster] getWidth] / $site_width}]"
   }
