@@ -75,6 +75,13 @@ if {[catch {
     read_liberty [need_file $lib]
   }
   read_def [need_file [need DEF]]
+  # A spare cluster's gate has its enable on a tie cell, and this timer then passes no rising edge through
+  # it. The enable is cut in this session only, so that the spare flops' arrivals are measured.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^gen_spare_.*u_icg$} [string map {\\ {}} [$inst getName]]]} {
+      [$inst findITerm ENA] disconnect
+    }
+  }
   # the flow writes its driving cells with the slow library's name, which a fast session lacks,
   # so the name is dropped and each cell is found in the corner's own library
   set handle [open [need_file [need SDC]]]
