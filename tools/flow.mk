@@ -69,11 +69,12 @@ SYNTH_RUN = mkdir -p $(RESULTS) $(LOGS) $(REPORTS) && cd $(RESULTS) && \
 
 $(eval $(call stage,synth,,$(RTL) $(VRU_ROOT)/tools/synth.tcl $(VRU_ROOT)/flow/dont_use.txt $(SDC),$(RESULTS)/1_synth.odb,TRACKER_DEPTH=$(TRACKER_DEPTH),$(SYNTH_RUN)))
 
-FLOORPLAN_FILES = $(addprefix $(FLOW)/,pins.tcl pin_order.txt scan_swap.tcl macros.tcl pdn.tcl fastroute.tcl)
+FLOORPLAN_FILES = $(addprefix $(FLOW)/,pins.tcl pin_order.txt scan_swap.tcl spare_keep.tcl spare_cells.tcl macros.tcl pdn.tcl fastroute.tcl)
 $(eval $(call stage,floorplan,synth,$(FLOORPLAN_FILES) $(COMMON),$(RESULTS)/2_floorplan.odb,,\
   $(ORFS) do-floorplan && $(call SAVE_DEF,2_floorplan)))
 
-$(eval $(call stage,place,floorplan,$(FLOW)/scan_stitch.tcl $(COMMON),$(RESULTS)/3_place.odb,,\
+PLACE_FILES = $(addprefix $(FLOW)/,scan_stitch.tcl spares.tcl spare_regions.py spare_cells.tcl)
+$(eval $(call stage,place,floorplan,$(PLACE_FILES) $(COMMON),$(RESULTS)/3_place.odb,,\
   $(ORFS) do-place && $(call SAVE_DEF,3_place)))
 
 CTS_FILES = $(addprefix $(FLOW)/,cts_pre.tcl cts_post.tcl skew_schedule.csv)
@@ -130,13 +131,28 @@ PICTURE ?= $(REPORTS)/$(STAGE).jpg
 PROPAGATED = $(if $(filter 4_% 5_% 6_%,$(STAGE)),1,0)
 PARASITICS ?= $(if $(filter 5_2% 6_%,$(STAGE)),extracted,$(if $(filter 5_1%,$(STAGE)),global_routing,placement))
 
-.PHONY: timing clocks gates picture
+.PHONY: timing clocks gates spare-timing spare-picture picture
 clocks:
 	TIMING_DB=$(RESULTS)/$(STAGE).odb TIMING_SDC=$(VRU_ROOT)/constraints/vru_$(MODE).sdc \
 	TIMING_LIB_FILES='$(if $(filter fast,$(CORNER)),$(FAST_LIBS),$(SLOW_LIBS))' PLATFORM_DIR=$(PLATFORM_DIR) \
 	TIMING_PARASITICS=$(PARASITICS) VRU_SKEW_SCHEDULE=$(FLOW)/skew_schedule.csv CLOCK_REPORT=$(REPORTS)/$(STAGE)_$(MODE)_$(CORNER)_clocks.txt \
 	$(PNR) $(FLOW)/report_clocks.tcl > $(LOGS)/$(STAGE)_$(MODE)_$(CORNER)_clocks.log 2>&1 || { tail -20 $(LOGS)/$(STAGE)_$(MODE)_$(CORNER)_clocks.log; false; }
 	cat $(REPORTS)/$(STAGE)_$(MODE)_$(CORNER)_clocks.txt
+
+# the spare flops' scan and functional paths at one mode and corner
+spare-timing:
+	TIMING_DB=$(RESULTS)/$(STAGE).odb TIMING_SDC=$(VRU_ROOT)/constraints/vru_$(MODE).sdc \
+	TIMING_LIB_FILES='$(if $(filter fast,$(CORNER)),$(FAST_LIBS),$(SLOW_LIBS))' PLATFORM_DIR=$(PLATFORM_DIR) \
+	TIMING_PARASITICS=$(PARASITICS) SPARE_TIMING_REPORT=$(REPORTS)/$(STAGE)_$(MODE)_$(CORNER)_spare_timing.txt \
+	$(PNR) $(FLOW)/report_spare_timing.tcl > $(LOGS)/$(STAGE)_$(MODE)_$(CORNER)_spare_timing.log 2>&1 || { tail -20 $(LOGS)/$(STAGE)_$(MODE)_$(CORNER)_spare_timing.log; false; }
+	tail -3 $(REPORTS)/$(STAGE)_$(MODE)_$(CORNER)_spare_timing.txt
+
+# the spare clusters highlighted on a saved stage
+spare-picture:
+	test -f $(RESULTS)/$(STAGE).def || $(call SAVE_DEF,$(STAGE))
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/$(STAGE).def \
+	PICTURE_FILE=$(REPORTS)/$(STAGE)_spares.png openroad -exit -no_init $(FLOW)/spare_picture.tcl > $(LOGS)/$(STAGE)_spare_picture.log 2>&1
+	@echo $(REPORTS)/$(STAGE)_spares.png
 
 # register-bank gates: the flops behind each and its enable's setup and hold slack
 gates:
