@@ -23,8 +23,8 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # floorplan: 2:1 die; the core is 2.16 um (eight rows) inside it, so that its corner lies on the
 # rows, the sites and the M4 and M5 tracks at once
-export DIE_AREA = 0 0 268.38 134.19
-export CORE_AREA = 2.16 2.16 266.22 132.03
+export DIE_AREA = 0 0 270.54 135.27
+export CORE_AREA = 2.16 2.16 268.38 133.11
 export FOOTPRINT_TCL = $(VRU_FLOW)/pins.tcl
 export VRU_PIN_ORDER = $(VRU_FLOW)/pin_order.txt
 export PRE_FLOORPLAN_TCL = $(VRU_FLOW)/spare_keep.tcl
