@@ -17,6 +17,11 @@ max = 150
 figure = "power_mw"
 max = 100
 
+# the derived outline, 270.54 x 135.27 um
+[[goal]]
+figure = "die_area_um2"
+max = 36596
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
