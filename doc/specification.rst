@@ -211,6 +211,13 @@ VAULT_SHIFT to 12, a byte write of 0x05 or 0x1F is refused, and a write with
 all four strobes is checked on its whole value. Release 1.0 refuses every
 VAULT_MAP write whose strobes are not all set, and its ID reads 0x56525501.
 
+The revision byte of ID comes from eight pairs of tie cells in
+``u_cfg.u_revision`` (module ``vru_revision``), one TIEHIx1_ASAP7_75t_R and
+one TIELOx1_ASAP7_75t_R for each bit, placed beside the read registers that
+the bits reach. Each bit is wired to one cell of its pair, and the other
+cell's output is left open. A metal-only change can therefore set any revision
+by moving one via per bit. Release 2.1 wires them to revision 2.
+
 Descriptors
 ===========
 
@@ -619,23 +626,43 @@ In func ``scan_mode`` is 0 and the gates follow their enables alone.
 Register banks
 --------------
 
-No register bank is gated. The candidates were the banks of at least 16 flops
-with one load enable that comes from registers and is idle in most cycles of
-the workload: each vault queue's four head prefetch places and its enqueue
-staging, and the 64 atomic contexts, about 8,300 flops with an estimated 13.6
-mW of clock power to save. Gating them removes their load-enable multiplexers,
-and with the outline kept at 274.86 x 137.43 um the routed utilization then
-falls from 61.2% to 58.9%, below the 62% (plus or minus one point) to which
-the outline was sized. The SRAM gates alone meet the power target, so the
-banks keep their multiplexers. The power record lists each candidate with its
-flops, its idle share and its clock power.
+Release 2.1 gates the register banks of at least 16 flops that load on one
+enable, idle in most cycles of the workload, from registers and not from the
+grant of the same cycle. Each gate is a ``vru_icg`` (ICGx1_ASAP7_75t_R) whose
+test enable is ``scan_en``, so every bank is clocked in shift. The gate takes
+the place of the bank's load-enable multiplexers.
 
-No gate could go on the tracker entries, the hold and match bits, the request
+=================================================  =====  ==========================================================
+gates                                              count  enable
+=================================================  =====  ==========================================================
+``gen_queue[v].u_queue.gen_place[p].u_icg``,       64     ``arrive && fill_slot[p]``: a descriptor arrives from the
+v = 0..15, p = 0..3                                       queue SRAM or the bypass (``in_flight``, or the staging
+                                                          register holding a descriptor that the SRAM does not),
+                                                          into the place that ``head_slot`` and
+                                                          ``prefetch_count`` select
+``gen_queue[v].u_queue.u_stage_icg``,              16     ``enq_here``: the parser's registered descriptor is for
+v = 0..15                                                 this vault and the queue is not full
+``u_atomic.gen_context[i].u_icg``, i = 0..63       64     ``ctx_wr_en`` and ``ctx_wr_line == i``, a context
+                                                          written when its atomic is accepted
+=================================================  =====  ==========================================================
+
+The link FIFO's eight entry gates are release 1.0's. The enable of a bank gate
+is checked at the gate's clock pin, which sits at the leaves of the balanced
+tree, so it has the register-to-register budget less the gate's setup (about
+67 ps at SS, see `Gate budgets`_). The flow's gate report
+(``make -f tools/flow.mk gates``) gives every gate's flops and enable slack at
+a saved stage.
+
+No gate may go on the tracker entries, the hold and match bits, the request
 staging of E2 to E5, the credit counters or any other bank that loads on the
-E1 grant in any case. At one request per cycle these banks load in nearly
-every cycle, so a gate would save nothing, and their enable is the grant, the
-result of the E1 loop. A gate's setup and delay would come out of that loop,
-which skew cannot shorten.
+E1 grant. At one request per cycle these banks load in nearly every cycle, so
+a gate would save nothing, and their enable is the grant, the result of the
+E1 loop. A gate's setup and delay would come out of that loop, which skew
+cannot shorten.
+
+Release 2.0 kept these banks on their multiplexers, because its outline was
+kept at 274.86 x 137.43 um and the gates took the routed utilization to 58.9%.
+Release 2.1 derives its outline again (see `Outline`_).
 
 Assertions
 ----------
@@ -733,6 +760,107 @@ worst gate enable hold              +244.2 ps           +127.4 ps
 
 Offsets are from the mean arrival at the registers of the balanced tree. All
 figures through the SRAMs rest on their typical-only view and are estimates.
+
+Spare cells
+===========
+
+The block carries spare cells so that a late functional fix can be made in
+the metal layers alone, on the base layers of release 2.1. The spare cells
+are kit cells instantiated in the RTL, so synthesis, both equivalence proofs
+and the gate-level runs hold them like any other cell.
+
+Clusters
+--------
+
+A cluster is one instance of ``vru_spare``. Its cells are the kinds that a
+fix in this design would use, taken from the cell statistics of the
+synthesized netlist: two-input logic, AOI and OAI, XOR, inverters and buffers
+of two drive strengths, and two flip-flops behind a clock gate.
+
+=====================  =====  ==========  ====================================
+cell                   count  area (um2)  connection
+=====================  =====  ==========  ====================================
+TIELOx1                1      0.044       drives every logic input, the flops'
+                                          D and the gate's SE
+TIEHIx1                1      0.044       drives the gate's ENA
+NAND2x1, NOR2x1        1 each 0.175
+AND2x2, OR2x2          1 each 0.175
+AOI21x1, OAI21x1       1 each 0.233
+XOR2x2                 1      0.160
+INVx1, INVx2           1 each 0.102
+BUFx2, BUFx4           1 each 0.175
+ICGx1                  1      0.262       CLK on the domain's clock, GCLK to
+                                          the two flops
+DFFHQNx1               2      0.583       D low, QN open; SDFHx1 (0.729) after
+                                          scan insertion
+=====================  =====  ==========  ====================================
+
+A cluster is 1.954 um2 as synthesized and 2.100 um2 with its flops replaced
+by scan flops. Every output but the gate's is left open. The clusters of
+``gen_spare_loop`` are SLVT, the others RVT.
+
+================  =====  ====  ========  ==================================================
+generate loop     count  Vt    clock     region
+================  =====  ====  ========  ==================================================
+gen_spare_core    37     RVT   clk_core  one per about 20 x 20 um of standard-cell rows
+gen_spare_loop    94     SLVT  clk_core  one per about 10 x 10 um among the tracker groups and
+                                         the arbiter
+gen_spare_lnk     3      RVT   clk_lnk   beside the link FIFO and the flit port registers
+gen_spare_cfg     1      RVT   clk_cfg   beside the configuration block
+================  =====  ====  ========  ==================================================
+
+The counts are localparams of ``vru_pkg`` and follow the regions that the
+placement finds. The 135 clusters take 283.5 um2 after scan insertion, about
+1.9% of the routed standard-cell area against the planned 1%. The difference
+is the tracker band. The tracker and arbiter registers spread over about
+9,300 um2 of rows across the die, and one SLVT cluster per 10 um there takes
+94 clusters, because a fix in the E1 loop can afford only a short detour (see
+`Metal-only fixes`_).
+
+Placement
+---------
+
+The clusters are placed after the first rough placement, from which the scan
+chains are stitched, and before the main global placement. The rows left free
+by the macros, their halos, a 5 um channel in front of each macro's pin edge
+and a 5 um channel along each die edge under the pins are cut into regions. A
+region of 10 um is cut within 5 um of a tracker or arbiter register, and one
+of 20 um elsewhere. Each region takes the clock domain that holds most of its
+registers. A cluster is placed on a compact block of free sites near its
+region's centre and fixed, so the placer fills around it and no later step
+moves it. The placement step stops with the counts that it needs when the
+netlist's counts per kind differ from its regions.
+
+Clock and scan
+--------------
+
+The clock gate of a cluster is clocked by the clock of its domain before the
+tree is built, with its enable tied high, so the tree builder balances it like
+any other sink and its flops arrive near their leaf's mean. A fix that needs a
+gated bank rewires the enable alone. The spare flops are replaced by scan
+flops and stitched by location into the chains of their own clock (clk_lnk
+flops into the clk_lnk chain, clk_cfg flops into the clk_core chains as every
+clk_cfg flop). Their D input stays on the tie, so a fix that uses a spare flop
+changes neither a tree's sinks nor a chain. The spare gate's test enable stays
+on the tie, because its enable is already high.
+
+Metal-only fixes
+----------------
+
+A fix is made on release 2.1's layout by rewiring spare cells in the metal
+layers. Its first step rebuilds the release's layout from the release commit
+and compares every instance's name, master, location and orientation, fill
+included, with the digest committed with the release; it stops before any edit
+when they differ. The spare cells, their tie nets and the revision cells are
+kept by the flow (dont_touch), and a fix clears that on the cells and nets it
+rewires.
+
+One SLVT spare NAND2 in series with a grant or hold term of the E1 loop costs
+24 to 35 ps at SS, and a detour to a cluster 15 um away adds about 5 fF and 9
+to 13 ps. The
+flow times the loop's registers with 40 ps more setup uncertainty than
+sign-off, to leave that room on the final layout. A fix in the E1 loop that
+needs more than one spare stage needs new base layers.
 
 Resets
 ======
@@ -943,25 +1071,34 @@ flight waits for a retire, which the throughput target allows for.
 Outline
 -------
 
+The outline is a 2:1 rectangle whose core is held at 62% utilization, measured
+on the routed design as standard cells (fill, decap and tap cells aside) plus
+macros over the core area. Release 2.1 derives it again from a trial
+synthesis and layout of its RTL, with the register banks gated, the spare
+clusters and the E1 loop margin in place:
+
 =====================================================  ============
 item                                                   area (um2)
 =====================================================  ============
 8 x fakeregfile_128x64, 8.36 x 33.6 um                 2,247
 18 x fakeregfile_64x64, 8.36 x 28.0 um                 4,213
-standard cells, first synthesis at depth 6             11,640
-standard cells, routed (+20% scan, buffering, hold)    about 13,970
-cells and macros                                       about 20,430
-core at 62% utilization                                about 32,950
+standard cells, routed, 135 spare clusters included    15,123
+cells and macros                                       21,583
+core at 62% utilization                                34,811
 =====================================================  ============
 
-A 2:1 rectangle of 32,950 um2 is about 257 x 128 um. The plan's estimate of
-82,000 cells gave 246 x 123 um, and the first placement on that estimate's die
-reached 67%. The die was widened so that the first placement of the full
-design placed at 60.5% on a core of 261.36 x 128.52 um, with 13,870 um2 of
-cells (run record "First placement at 709 ps"). Utilization is measured on the
-routed design as standard cells (fill and decap cells aside) plus macros over
-the core area. The outline is kept in the floorplan settings of the flow and is
-locked at RTL freeze.
+The core sits 2.16 um (eight rows) inside the die, so that its corner lies on
+the rows, the sites and the M4 and M5 tracks. A die of n rows of 0.27 um and
+twice that width has a core of (0.54 n - 4.32) x (0.27 n - 4.32) um. The
+fewest rows that give a core of at least 34,811 um2 are 501: a die of 270.54 x
+135.27 um (36,596 um2) and a core of 266.22 x 130.95 um (34,862 um2), where the
+trial reached 61.9% (run record "Release 2.1 layout"). The same RTL on a die of
+497 rows (268.38 x 134.19 um) reached 63.1%.
+
+Releases 1.0 to 2.0 kept a die of 274.86 x 137.43 um (37,774 um2), sized for
+release 1.0 with the load-enable multiplexers of the banks that release 2.1
+gates. The macro placement, the pins (same edges and order), the power grid
+and the skew schedule are derived by the flow's scripts from the outline.
 
 Timing budgets
 --------------
