@@ -45,9 +45,10 @@ check_clock_tree = LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,$(2))" DEF=$(CHE
   status=$$(( status | $$? )); grep -E '^(clock_tree|  ok|  MISS|  balanced|PASS|FAIL)' $(5)
 
 .PHONY: checks check-floorplan check-floorplan-routed check-clock-tree check-hold-buffers check-vt-mix \
-  check-scan-shift check-reset-x check-bad-inputs
+  check-scan-shift check-reset-x check-spares check-bad-inputs
 
-checks: check-floorplan-routed check-clock-tree check-hold-buffers check-vt-mix check-scan-shift check-reset-x
+checks: check-floorplan-routed check-clock-tree check-hold-buffers check-vt-mix check-scan-shift check-reset-x \
+  check-spares
 
 check-floorplan:
 	$(CHECK_FLOORPLAN) --def $(CHECK_PLACED_DEF) --settings $(CHECK_SETTINGS) --pin-order $(CHECK_PIN_ORDER) --stage placed
@@ -66,6 +67,13 @@ check-hold-buffers:
 
 check-vt-mix:
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/vt_mix.py --def $(CHECK_ROUTED_DEF)
+
+# spare and revision cells as synthesized and fixed, tied open, in their own clock's chains; the distances
+# from the registers to their nearest cluster are reported
+check-spares:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/spare_report.py --def $(CHECK_ROUTED_DEF) --netlist $(CHECK_RESULTS)/1_2_yosys.v \
+	  --report $(CHECKS_BUILD)/spare_cells.txt
 
 check-scan-shift:
 	$(CHECKS_ROOT)/scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/scan_shift
@@ -107,6 +115,11 @@ check-bad-inputs:
 	grep -q "SE(1'b0)" $(CHECK_BAD)/closed_gates.v || { echo "check-bad-inputs: no SRAM gate's test enable was tied low"; status=1; }; \
 	$(CHECK_EXPECT_FAIL) scan-shift-gates $(CHECK_BAD)/scan_shift_gates.log "SCAN SRAM CLOCKS GATED" \
 	  $(CHECKS_ROOT)/scripts/scan_shift.sh $(CHECK_BAD)/closed_gates.v $(CHECK_BAD)/scan_shift_gates || status=1; \
+	sed -f $(CHECKS_ROOT)/tests/cases/resize_spare.sed $(CHECK_ROUTED_DEF) > $(CHECK_BAD)/resized_spare.def || status=1; \
+	$(CHECK_EXPECT_FAIL) spares $(CHECK_BAD)/spares.log "FAIL spare_report: 1 misses: spare cells" \
+	  $(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/spare_report.py --def $(CHECK_BAD)/resized_spare.def \
+	  --netlist $(CHECK_RESULTS)/1_2_yosys.v --report $(CHECK_BAD)/spare_cells.txt || status=1; \
+	rm -f $(CHECK_BAD)/resized_spare.def; \
 	$(CHECK_EXPECT_FAIL) reset-x $(CHECK_BAD)/reset_x.log "RESET X FAIL" \
 	  $(CHECKS_ROOT)/scripts/reset_x.sh rtl $(CHECK_BAD)/reset_x +no_core_reset || status=1; \
 	exit $$status
