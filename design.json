@@ -13,6 +13,7 @@
     "rtl/vru_pkt_buf.sv",
     "rtl/vru_req_path.sv",
     "rtl/vru_rst_sync.sv",
+    "rtl/vru_spare.sv",
     "rtl/vru_sram_2p_128x64.sv",
     "rtl/vru_sram_2p_64x64.sv",
     "rtl/vru_sram_gate.sv",

@@ -529,6 +529,42 @@ module vru
     .req_id           (req_id)
   );
 
+  // spare clusters
+  for (genvar i = 0; i < SPARE_CORE; i++) begin : gen_spare_core
+    vru_spare #(
+      .SLVT (1'b0)
+    ) u_spare (
+      .clk (clk_core)
+    );
+  end
+
+  // SLVT among the tracker groups and the arbiter, so that one spare stage fits in the E1 loop's margin
+  for (genvar i = 0; i < SPARE_LOOP; i++) begin : gen_spare_loop
+    vru_spare #(
+      .SLVT (1'b1)
+    ) u_spare (
+      .clk (clk_core)
+    );
+  end
+
+  // The link and configuration clusters take the clock of the logic around them, so that a fix there needs no
+  // flop moved to another tree or chain.
+  for (genvar i = 0; i < SPARE_LNK; i++) begin : gen_spare_lnk
+    vru_spare #(
+      .SLVT (1'b0)
+    ) u_spare (
+      .clk (clk_lnk)
+    );
+  end
+
+  for (genvar i = 0; i < SPARE_CFG; i++) begin : gen_spare_cfg
+    vru_spare #(
+      .SLVT (1'b0)
+    ) u_spare (
+      .clk (clk_cfg)
+    );
+  end
+
   // scan chains are stitched after placement
   assign scan_out = '0;
 

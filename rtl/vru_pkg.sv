@@ -14,6 +14,12 @@ package vru_pkg;
   localparam int CREDIT_BITS = 6;
   localparam int ID_BITS = 6;
 
+  // spare clusters by region
+  localparam int SPARE_CORE = 60;
+  localparam int SPARE_LOOP = 12;
+  localparam int SPARE_LNK = 3;
+  localparam int SPARE_CFG = 2;
+
   // header fields
   localparam int HDR_CMD_LSB = 0;
   localparam int HDR_LNG_LSB = 8;
