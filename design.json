@@ -12,6 +12,7 @@
     "rtl/vru_parser.sv",
     "rtl/vru_pkt_buf.sv",
     "rtl/vru_req_path.sv",
+    "rtl/vru_revision.sv",
     "rtl/vru_rst_sync.sv",
     "rtl/vru_spare.sv",
     "rtl/vru_sram_2p_128x64.sv",

@@ -243,10 +243,19 @@ module vru_cfg
   assign map_legal = cmd_strb[0] && map_data[31:5] == '0 && map_data[4:0] >= VAULT_SHIFT_MIN && map_data[4:0] <= VAULT_SHIFT_MAX;
   assign refused = cmd_write && (hit_id || (hit_map ? !map_legal : cmd_strb != 4'hF));
 
+  // revision byte of ID from tie cells
+  logic [7:0] revision;
+
+  vru_revision #(
+    .REVISION (ID_VALUE[7:0])
+  ) u_revision (
+    .revision (revision)
+  );
+
   always_comb begin
     read_data = '0;
     if (hit_id) begin
-      read_data = ID_VALUE;
+      read_data = {ID_VALUE[31:8], revision};
     end
     if (hit_map) begin
       read_data = {27'd0, vault_shift};
