@@ -30,6 +30,17 @@ if {[info exists ::env(TRACKER_DEPTH)] && $::env(TRACKER_DEPTH) ne ""} {
 read_rtl -top $::env(DESIGN_NAME) {*}$parameters {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Spare cells stay although nothing reads them and their clock gates are always enabled, and so do the
+# revision ties with their nets into the ID read, although they are constant.
+set spare_cells [get_cells {gen_spare_*.u_spare.*}]
+set revision_cells [get_cells {u_cfg.u_revision.*}]
+set revision_nets [get_nets {u_cfg.u_revision.revision[*]}]
+if {[llength $spare_cells] == 0 || [llength $revision_cells] != 16 || [llength $revision_nets] != 8} {
+  error "[llength $spare_cells] spare cells, [llength $revision_cells] revision cells and [llength $revision_nets] revision nets found"
+}
+set_dont_touch [concat $spare_cells $revision_cells]
+set_dont_touch $revision_nets
+
 if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
   synthesize -stages $::env(SYNTH_STAGES)
 } else {
