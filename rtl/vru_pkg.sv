@@ -15,10 +15,10 @@ package vru_pkg;
   localparam int ID_BITS = 6;
 
   // spare clusters by region
-  localparam int SPARE_CORE = 60;
-  localparam int SPARE_LOOP = 12;
+  localparam int SPARE_CORE = 37;
+  localparam int SPARE_LOOP = 94;
   localparam int SPARE_LNK = 3;
-  localparam int SPARE_CFG = 2;
+  localparam int SPARE_CFG = 1;
 
   // header fields
   localparam int HDR_CMD_LSB = 0;
