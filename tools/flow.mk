@@ -131,7 +131,7 @@ PICTURE ?= $(REPORTS)/$(STAGE).jpg
 PROPAGATED = $(if $(filter 4_% 5_% 6_%,$(STAGE)),1,0)
 PARASITICS ?= $(if $(filter 5_2% 6_%,$(STAGE)),extracted,$(if $(filter 5_1%,$(STAGE)),global_routing,placement))
 
-.PHONY: timing clocks gates spare-timing spare-picture picture
+.PHONY: timing clocks gates e1 spare-timing spare-picture picture
 clocks:
 	TIMING_DB=$(RESULTS)/$(STAGE).odb TIMING_SDC=$(VRU_ROOT)/constraints/vru_$(MODE).sdc \
 	TIMING_LIB_FILES='$(if $(filter fast,$(CORNER)),$(FAST_LIBS),$(SLOW_LIBS))' PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -153,6 +153,14 @@ spare-picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/$(STAGE).def \
 	PICTURE_FILE=$(REPORTS)/$(STAGE)_spares.png openroad -exit -no_init $(FLOW)/spare_picture.tcl > $(LOGS)/$(STAGE)_spare_picture.log 2>&1
 	@echo $(REPORTS)/$(STAGE)_spares.png
+
+# the E1 loop's worst paths from registers and from the queue SRAMs
+e1:
+	TIMING_DB=$(RESULTS)/$(STAGE).odb TIMING_SDC=$(VRU_ROOT)/constraints/vru_$(MODE).sdc \
+	TIMING_LIB_FILES='$(if $(filter fast,$(CORNER)),$(FAST_LIBS),$(SLOW_LIBS))' PLATFORM_DIR=$(PLATFORM_DIR) \
+	TIMING_PARASITICS=$(PARASITICS) TIMING_PROPAGATED=$(PROPAGATED) E1_REPORT=$(REPORTS)/$(STAGE)_$(MODE)_$(CORNER)_e1.txt \
+	$(PNR) $(FLOW)/report_e1.tcl > $(LOGS)/$(STAGE)_$(MODE)_$(CORNER)_e1.log 2>&1 || { tail -20 $(LOGS)/$(STAGE)_$(MODE)_$(CORNER)_e1.log; false; }
+	cat $(REPORTS)/$(STAGE)_$(MODE)_$(CORNER)_e1.txt
 
 # register-bank gates: the flops behind each and its enable's setup and hold slack
 gates:
