@@ -1,5 +1,5 @@
 # the views of the release that the head builds; an earlier release's come from its own commit
-HANDOFF_RELEASE = 2.0
+HANDOFF_RELEASE = 2.1
 HANDOFF_LAYOUT = base
 HANDOFF_CONFIG = signoff/vru.toml
 HANDOFF_LAYOUT_TARGET = gds
@@ -94,6 +94,7 @@ handoff-checks:
 	python3 scripts/skew_table.py --schedule flow/skew_schedule.csv --slow $(HANDOFF_WORK)/arrivals_ss.csv \
 	  --fast $(HANDOFF_WORK)/arrivals_ff.csv --out $(HANDOFF)/skew_schedule.csv
 	python3 scripts/pin_order_check.py --def $(HANDOFF_DEF) --order flow/pin_order.txt --out $(HANDOFF)/pin_order.csv
+	python3 scripts/spare_positions.py --def $(HANDOFF_DEF) --netlist $(HANDOFF)/vru.v --out $(HANDOFF)/spares.csv
 	rm -f $(HANDOFF_LOADS)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_LOADS)
 	python3 scripts/check_views.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/report.json \
@@ -103,8 +104,8 @@ handoff-checks:
 
 # each check of the hand-off is seen to fail on a damaged input: the load script on constraints whose
 # clk_core period is cut by 100 ps, the skew table on arrivals with one SRAM clocked 200 ps late, the
-# pin order check on an order with two neighbouring pins swapped, and the view check on an abstract
-# without its M3 obstructions; it reads the views of make handoff for the same release
+# pin order check on an order with two neighbouring pins swapped, the spare list on a layout without one revision
+# cell, and the view check on an abstract without its M3 obstructions; it reads the views of make handoff for the same release
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 handoff-bad-input:
 	head -1 $(HANDOFF)/README.rst | grep -qF "release $(HANDOFF_RELEASE)," \
@@ -127,6 +128,11 @@ handoff-bad-input:
 	scripts/expect_fail.sh handoff-pin-order $(HANDOFF_BAD)/pin_order.log "MISS north edge" \
 	  python3 scripts/pin_order_check.py --def $(HANDOFF_DEF) --order $(HANDOFF_BAD)/pin_order.txt \
 	  --out $(HANDOFF_BAD)/pin_order.csv
+	grep -vF 'u_revision.gen_bit\[3\].u_tie_hi' $(HANDOFF_DEF) > $(HANDOFF_BAD)/no_revision_cell.def
+	scripts/expect_fail.sh handoff-spares $(HANDOFF_BAD)/spares.log "15 of 16 revision cells" \
+	  python3 scripts/spare_positions.py --def $(HANDOFF_BAD)/no_revision_cell.def --netlist $(HANDOFF)/vru.v \
+	  --out $(HANDOFF_BAD)/spares.csv
+	rm -f $(HANDOFF_BAD)/no_revision_cell.def
 	python3 tests/cases/drop_obstruction.py $(HANDOFF)/vru.lef $(HANDOFF_BAD)/vru.lef M3
 	scripts/expect_fail.sh handoff-lef $(HANDOFF_BAD)/check_views_lef.log "MISS abstract obstructions: none on M3" \
 	  python3 scripts/check_views.py --views $(HANDOFF) --lef $(HANDOFF_BAD)/vru.lef --signoff $(HANDOFF_SIGNOFF)/report.json \
