@@ -188,6 +188,21 @@ foreach group $groups {
 detailed_placement
 estimate_parasitics -placement
 
+# The SRAM inputs meet their hold through the early macro clock, and the hold budget allows no buffer on
+# them. With both corners loaded the repair here still buffered some, so the nets into the macros' input
+# pins are kept from buffering from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 # timing repair against the re-read constraints, setup and hold
 repair_timing_helper
 detailed_placement
