@@ -112,6 +112,7 @@ def write(args):
     sha = digest_of(header, instances)
     with open(args.out, "w") as stream:
         stream.write(f"{TITLE}\n")
+        stream.write("generator scripts/base_digest.py (make base-digest), from the final DEF\n")
         for key in HASHED:
             stream.write(f"{key} {header[key]}\n")
         for role in sorted(versions):
