@@ -23,7 +23,7 @@ lane ci-flow &
 gate_lane=$!
 lane check-bad-inputs gate-bad-input base-digest-bad-input &
 routed_lane=$!
-lane eco-bad-input &
+lane eco-bad-input eco-digest-bad-input &
 eco_lane=$!
 step ci-equiv
 
@@ -32,7 +32,7 @@ wait $function_lane $placed_lane $gate_lane $routed_lane $eco_lane
 passed=0
 failed=0
 for target in ci-function ci-place ci-early ci-floorplan ci-finish ci-flow check-bad-inputs gate-bad-input \
-  base-digest-bad-input eco-bad-input ci-equiv; do
+  base-digest-bad-input eco-bad-input eco-digest-bad-input ci-equiv; do
   result=$(cut -d' ' -f1 "build/ci/$target.result" 2>/dev/null || echo missing)
   if [ "$result" = passed ]; then
     passed=$((passed + 1))

@@ -1,6 +1,7 @@
 #!/bin/bash
-# a clean checkout to GDS, the equivalence proof of the final netlist, then the whole sign-off run and the own
-# checks; every part runs even when one before it failed
+# a clean checkout to GDS, the equivalence proof of the final netlist, then the whole sign-off run, the own
+# checks and the comparison of the rebuilt base layers with the committed digest; every part runs even when
+# one before it failed
 set -u
 mkdir -p build/signoff_parts
 rm -f build/signoff_parts/*.result
@@ -18,9 +19,10 @@ part gds
 part equiv-final
 part signoff-whole
 part checks
+part base-digest-check
 
 failed=""
-for target in gds equiv-final signoff-whole checks; do
+for target in gds equiv-final signoff-whole checks base-digest-check; do
   if ! step_passed "$target"; then
     failed="$failed $target"
   fi
