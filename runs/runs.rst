@@ -183,3 +183,19 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - 0
      - 0
      - 15,542
+   * - release_2_1, layout E (banks gated, 135 spare clusters, E1 loop margin, 270.54 x 135.27 um)
+     - GDS
+     - +41.6
+     - 0
+     - +7.2
+     - --
+     - 0
+     - 15,123
+   * - release_2_1, layout F (as E, SRAM input nets kept from hold buffers; released)
+     - GDS
+     - +45.7
+     - 0
+     - +8.0
+     - 1
+     - 0
+     - 15,047
