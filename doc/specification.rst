@@ -761,6 +761,34 @@ worst gate enable hold              +244.2 ps           +127.4 ps
 Offsets are from the mean arrival at the registers of the balanced tree. All
 figures through the SRAMs rest on their typical-only view and are estimates.
 
+Offsets and insertion of release 2.1
+------------------------------------
+
+Release 2.1 keeps the same groups and offsets on its new outline, and the flow
+derives the chains again. The register-bank gates and the spare clusters'
+gates hang on the leaves of the balanced tree. The spare flops arrive up to
+23.1 ps after the registers of their leaf at SS and 10.3 ps at FF, and they
+give the latest arrivals of clk_core and clk_cfg. On the routed layout,
+measured by the project's clock-tree check and the flow's clock report on the
+flow's extraction:
+
+==================================  ==================  ==================
+figure                              SS                  FF
+==================================  ==================  ==================
+clk_core insertion, latest          378.8 ps            224.4 ps
+clk_lnk insertion, latest           264.7 ps            159.4 ps
+clk_cfg insertion, latest           436.1 ps            260.7 ps
+SRAM groups at their macro pins     -92.0 to -83.0 ps   -55.0 to -50.2 ps
+divider flop                        -86.3 ps            -48.1 ps
+SRAM clock pin transition           44.6 to 46.5 ps     23.3 to 25.1 ps
+worst SRAM gate enable setup        +73.9 ps            +345.0 ps
+worst SRAM gate enable hold         +216.6 ps           +120.6 ps
+==================================  ==================  ==================
+
+The clk_core insertion lies 1.2 ps within its 380 ps limit, set by the spare
+flops. A metal-only fix that gates spare flops through their cluster's gate
+does not move them.
+
 Spare cells
 ===========
 
@@ -777,27 +805,28 @@ fix in this design would use, taken from the cell statistics of the
 synthesized netlist: two-input logic, AOI and OAI, XOR, inverters and buffers
 of two drive strengths, and two flip-flops behind a clock gate.
 
-=====================  =====  ==========  ====================================
-cell                   count  area (um2)  connection
-=====================  =====  ==========  ====================================
-TIELOx1                1      0.044       drives every logic input, the flops'
-                                          D and the gate's SE
-TIEHIx1                1      0.044       drives the gate's ENA
-NAND2x1, NOR2x1        1 each 0.175
-AND2x2, OR2x2          1 each 0.175
-AOI21x1, OAI21x1       1 each 0.233
-XOR2x2                 1      0.160
-INVx1, INVx2           1 each 0.102
-BUFx2, BUFx4           1 each 0.175
-ICGx1                  1      0.262       CLK on the domain's clock, GCLK to
-                                          the two flops
-DFFHQNx1               2      0.583       D low, QN open; SDFHx1 (0.729) after
-                                          scan insertion
-=====================  =====  ==========  ====================================
+======================  ======  ==========  ====================================
+cell                    count   area (um2)  connection
+======================  ======  ==========  ====================================
+TIELOx1                 1       0.044       drives every logic input, the flops'
+                                            D and the gate's SE
+TIEHIx1                 1       0.044       drives the gate's ENA
+NAND2x1, NOR2x1         1 each  0.175
+AND2x2, OR2x2           1 each  0.175
+AOI21x1, OAI21x1        1 each  0.233
+XOR2x2                  1       0.160
+INVx1, INVx2            1 each  0.102
+BUFx2, BUFx4            1 each  0.175
+ICGx1                   1       0.262       CLK on the domain's clock, GCLK to
+                                            the two flops
+DFFHQNx1                2       0.583       D low, QN open; SDFHx1 (0.729) after
+                                            scan insertion
+======================  ======  ==========  ====================================
 
-A cluster is 1.954 um2 as synthesized and 2.100 um2 with its flops replaced
-by scan flops. Every output but the gate's is left open. The clusters of
-``gen_spare_loop`` are SLVT, the others RVT.
+The area column gives the row's cells together. A cluster is 1.954 um2 as
+synthesized and 2.100 um2 with its flops replaced by scan flops. Every output
+but the gate's is left open. The clusters of ``gen_spare_loop`` are SLVT, the
+others RVT.
 
 ================  =====  ====  ========  ==================================================
 generate loop     count  Vt    clock     region
@@ -1092,8 +1121,8 @@ the rows, the sites and the M4 and M5 tracks. A die of n rows of 0.27 um and
 twice that width has a core of (0.54 n - 4.32) x (0.27 n - 4.32) um. The
 fewest rows that give a core of at least 34,811 um2 are 501: a die of 270.54 x
 135.27 um (36,596 um2) and a core of 266.22 x 130.95 um (34,862 um2), where the
-trial reached 61.9% (run record "Release 2.1 layout"). The same RTL on a die of
-497 rows (268.38 x 134.19 um) reached 63.1%.
+trial reached 61.9% and the released layout 61.7% (run record "Release 2.1
+layout"). The same RTL on a die of 497 rows (268.38 x 134.19 um) reached 63.1%.
 
 Releases 1.0 to 2.0 kept a die of 274.86 x 137.43 um (37,774 um2), sized for
 release 1.0 with the load-enable multiplexers of the banks that release 2.1
@@ -1117,7 +1146,10 @@ tracker loop, E1               about 650 ps for the hold-bit select from registe
                                bits, the 16-way round robin and the slot enables. The
                                compare (about 823 ps with them in series) is done as each
                                entry or packet arrives, because skew cannot shorten a loop
-                               that starts and ends in the same registers.
+                               that starts and ends in the same registers. From release 2.1
+                               the flow times the loop's registers with 40 ps more setup
+                               uncertainty, the room for one spare stage (see `Metal-only
+                               fixes`_).
 granted request select, E2     a full cycle for the 16-way select of the granted head copy,
                                which follows the registered one-hot grant
 packet buffer read, E3 to E4   687.7 ps + 85 ps early SRAM clock - 240 ps access (218 ps
@@ -1270,7 +1302,7 @@ relies on the switch keeping the order of its requests to one block.
 Releases
 ========
 
-This specification describes release 2.0, whose function is release 1.2's.
+This specification describes release 2.1, whose function is release 1.2's.
 Release 1.1 differs from release 1.0 only in the configuration registers.
 VAULT_MAP can be written a byte at a time, and ID reads revision 2 (see
 `Registers`_). Release 1.2 differs from release 1.1 only in the chunks that a
@@ -1283,6 +1315,16 @@ Release 2.0 is rebuilt from its RTL, with the SRAM clocks gated (see
 modes and registers are those of release 1.2, and ID still reads revision 2.
 The RTL, the reference model and the testbench hold the changes of ECO 1 and
 ECO 2, and releases 1.0, 1.1 and 1.2 are rebuilt from their own commits.
+
+Release 2.1 is a new set of base layers with release 1.2's function. It gates
+the register banks that release 2.0 left on their multiplexers (see `Register
+banks`_), adds the spare clusters and the revision tie cells (see `Spare
+cells`_ and `Registers`_), and takes an outline of 270.54 x 135.27 um derived
+again at 62% utilization (see `Outline`_). The macro placement, the pins, the
+power grid and the skew chains are derived again on that outline, with the
+same edges, pin order, groups and offsets. ID still reads 0x56525502, so
+software cannot tell release 2.1 from releases 1.2 and 2.0. The next release is
+planned as a metal-only change on release 2.1's base layers.
 
 Release 1.1 was made as ECO 1 on release 1.0's routed layout. The RTL and the
 testbench stayed as released, so that the flow still rebuilt release 1.0's
