@@ -3,7 +3,8 @@ Chip integration of the VRU
 ===========================
 
 The base die carries four Palmarosa-VRU blocks, one per link. Each is a hard
-macro of 274.86 x 137.43 um with its wide interfaces on the north edge, facing
+macro of 270.54 x 135.27 um (274.86 x 137.43 um up to release 2.0) with its
+wide interfaces on the north edge, facing
 the link layer and the vault switch, and its clock, resets, AXI4-Lite and scan
 on the south edge. The ports and their protocols are specified in the
 interface specification. This note gives what the chip needs to place, clock,
@@ -146,10 +147,10 @@ request per core cycle.
 Hand-off views
 ==============
 
-``make handoff`` builds every view of release 2.0 from a clean checkout into
+``make handoff`` builds every view of release 2.1 from a clean checkout into
 ``build/handoff``, from the final routed layout and from the parasitics that
 the sign-off command extracted for its timing check of that layout. The views
-of releases 1.2, 1.1 and 1.0 are built by ``make handoff`` at their own
+of releases 2.0, 1.2, 1.1 and 1.0 are built by ``make handoff`` at their own
 commits, which the README lists. The index (``README.rst`` in each folder) names the
 release, its layout and its configuration, and lists each file with its
 corner.
@@ -170,6 +171,8 @@ SDC, func and shift    one file for each mode and corner, resolved on the layout
                        corner (given in a comment), and nothing read from outside the file
 skew schedule          the measured table of the skew schedule section
 pin order              every pin's side, layer and position, against the generated order
+spares                 every spare cluster's kind, clock, Vt and place, and every revision tie
+                       cell's bit, place and wiring (release 2.1 on)
 =====================  =======================================================================
 
 M8 is obstructed because the block's own straps fill it, and the chip routes
@@ -271,6 +274,69 @@ release 1.2, with each SRAM taken at its view's power plus 1.8 mW. The 1.8 mW
 per SRAM of the specification stays in the power check. While ``scan_mode`` is 1,
 every SRAM gate is open, so in test the SRAMs draw their clock power as in
 release 1.2.
+
+Release 2.1: new base layers with spare cells
+=============================================
+
+Release 2.1 has release 1.2's function on new base layers. The register banks
+that release 2.0 left on their multiplexers are clock-gated, 135 spare
+clusters and a revision field of tie cells are added for metal-only fixes, and
+the outline is derived again at 62% utilization: 270.54 x 135.27 um (36,596
+um2) against 274.86 x 137.43 um. The ports, the pin edges and the pin order,
+the clocks, the modes, the resets, the skew schedule's groups and offsets and
+the registers are those of release 1.2, and ID still reads 0x56525502.
+
+The block is smaller and its pins have moved along their edges, so the chip
+takes every view again: the LEF with its new size, pin positions and
+obstructions, the GDS, the Liberty of both corners, the netlist, the SPEF, the
+resolved constraints, the skew table and the pin table. The block's place in
+the floorplan, the chip's routes to its pins and its power connection to the
+M9 straps are made again, and the chip's checks run again. ``make handoff``
+builds release 2.1's views, and those of earlier releases come from their own
+commits.
+
+Spare cells and revision
+------------------------
+
+The hand-off's ``spares.csv`` lists every spare cluster with its kind, clock,
+Vt and the lower left corner of its cells, and each of the 16 revision tie
+cells with its bit and whether it is wired. In summary:
+
+=================  =====  ==================  ======================================
+kind               count  clock, Vt           place
+=================  =====  ==================  ======================================
+gen_spare_core     37     clk_core, RVT       one per about 20 x 20 um of rows
+gen_spare_loop     94     clk_core, SLVT      one per about 10 x 10 um among the
+                                              tracker and the arbiter, across the
+                                              middle of the block
+gen_spare_lnk      3      clk_lnk, RVT        along the north edge by the flit ports
+gen_spare_cfg      1      clk_cfg, RVT        near the south edge by the AXI4-Lite
+                                              ports
+u_cfg.u_revision   16     tie cells           beside the configuration block's read
+                                              registers, at about (219, 62) um
+=================  =====  ==================  ======================================
+
+A later release that uses them changes only the metal layers, and the chip
+then takes the GDS, the netlist, the SPEF, the Liberty and the constraints
+again, while the LEF's size, pins and obstructions stay. The base layers of
+release 2.1 are recorded in ``runs/base_layers_2_1.digest``. A metal-only
+change first rebuilds this layout from the release commit and stops unless
+every instance's name, master, place and orientation, fill included, matches
+the digest.
+
+GDS
+---
+
+The GDS is reproducible from the commit. KLayout's stream writer dates the
+library and every structure with the time of writing, so release 2.0's GDS
+from its release run and a working-tree build of the same layout differed in
+md5 while their final DEFs were equal. A record-by-record comparison found the
+two files equal in length and in every record but those dates, and KLayout's
+layout comparison found no difference in cells, instances or shapes. The gds
+stage now sets the dates to zero after the merge (``flow/gds_dates.py``), as
+the writer does with its timestamps turned off. Two runs of the stage on one
+final database in two build folders gave one md5, which is also the md5 of
+release 2.0's GDS with its dates set to zero.
 
 Estimates
 =========
