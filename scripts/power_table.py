@@ -77,11 +77,13 @@ def read_instances(run):
                 fields = line.rstrip("\n").split("\t")
                 if len(fields) != 6:
                     raise TableError(f"{path} line {number} has {len(fields)} fields, not 6")
-                instances.append((fields[0], fields[1], float(fields[2]), float(fields[5])))
+                try:
+                    powers = [float(field) for field in fields[2:]]
+                except ValueError:
+                    raise TableError(f"{path} line {number} holds a power that is not a number: {' '.join(fields)}")
+                instances.append((fields[0], fields[1], *powers))
     except OSError as error:
         raise TableError(f"cannot read {path}: {error}")
-    except ValueError as error:
-        raise TableError(f"{path} holds a power that is not a number: {error}")
     return instances
 
 
@@ -134,7 +136,7 @@ def class_table(figures, before=None):
 
 def sram_table(instances, activity):
     clock_rate = activity[CLOCK][0]
-    macros = sorted(((name, cell, internal) for name, cell, internal, _ in instances if MACRO_CELL.match(cell)),
+    macros = sorted(((name, cell, internal) for name, cell, internal, *_ in instances if MACRO_CELL.match(cell)),
                     key=lambda macro: natural(macro[0]))
     if not macros:
         raise TableError("the instance table holds no SRAM macro")
@@ -176,7 +178,7 @@ def sram_table(instances, activity):
 
 def bank_table(instances, activity, banks, enables):
     cycle_rate = activity[CLOCK][0] / 2
-    flops = [(name, cell, total) for name, cell, _, total in instances if FLOP_CELL.match(cell)]
+    flops = [(name, cell, total) for name, cell, *_, total in instances if FLOP_CELL.match(cell)]
 
     rows = []
     for bank, pattern in banks.items():
@@ -207,7 +209,7 @@ def bank_table(instances, activity, banks, enables):
 
 def gate_table(instances, activity, gates):
     clock_rate = activity[CLOCK][0]
-    cells = [(name, total) for name, cell, _, total in instances if GATE_CELL.match(cell)]
+    cells = [(name, total) for name, cell, *_, total in instances if GATE_CELL.match(cell)]
 
     rows = []
     sums = {"gates": 0, "uw": 0.0, "open": 0.0}
@@ -227,9 +229,22 @@ def gate_table(instances, activity, gates):
     return table(header, rows)
 
 
+def sum_table(instances, groups):
+    rows = []
+    for group, pattern in groups.items():
+        members = [powers for name, _, *powers in instances if pattern.search(name)]
+        if not members:
+            raise TableError(f"--sum {group}={pattern.pattern} matches no instance")
+        internal, switching, leakage, total = (sum(column) for column in zip(*members))
+        rows.append((group, len(members), f"{1e6 * internal:.2f}", f"{1e6 * switching:.2f}",
+                     f"{1e9 * leakage:.2f}", f"{1e6 * total:.2f}"))
+    header = ["instances", "count", "internal uW", "switching uW", "leakage nW", "total uW"]
+    return table(header, rows)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="power by class, SRAM clock activity, register banks and clock "
-                                                 "gates of a sign-off run")
+    parser = argparse.ArgumentParser(description="power by class, SRAM clock activity, register banks, clock "
+                                                 "gates and named instances of a sign-off run")
     parser.add_argument("--run", required=True, help="the sign-off run's folder")
     parser.add_argument("--before", help="an earlier run's folder, whose power by class is set beside this run's")
     parser.add_argument("--bank", action="append", metavar="NAME=REGEX",
@@ -238,6 +253,8 @@ def main():
                         help="the load enable pins of bank NAME, whose mean duty is its load share")
     parser.add_argument("--gate", action="append", metavar="NAME=REGEX",
                         help="clock gates whose instance names match REGEX")
+    parser.add_argument("--sum", action="append", metavar="NAME=REGEX",
+                        help="instances of any cell whose names match REGEX, with their power summed")
     args = parser.parse_args()
 
     try:
@@ -247,6 +264,7 @@ def main():
             if name not in banks:
                 raise TableError(f"--enable {name} names no --bank")
         gates = parse_named(args.gate, "--gate")
+        groups = parse_named(args.sum, "--sum")
         figures = read_figures(args.run)
         before = read_figures(args.before) if args.before else None
         activity = read_activity(args.run)
@@ -256,6 +274,8 @@ def main():
             tables.append(bank_table(instances, activity, banks, enables))
         if gates:
             tables.append(gate_table(instances, activity, gates))
+        if groups:
+            tables.append(sum_table(instances, groups))
     except TableError as error:
         print(f"power_table: {error}", file=sys.stderr)
         return 1
