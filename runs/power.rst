@@ -401,3 +401,173 @@ Not checked
 
 The enable slack of the register-bank gates was not read on the first layout, so whether their
 enables would have met timing is not known. The first layout's power was not split by class.
+
+Release 2.1
+-----------
+
+Release 2.1 gates the 144 register banks that release 2.0 left ungated (each vault queue's four
+head prefetch places and its enqueue staging, and the 64 atomic contexts), keeps the 52 SRAM gates,
+and adds 135 spare clusters and the 16 revision tie cells. The figures of this section come from
+release 2.1's whole sign-off run with ``--record`` on the released layout (layout F of
+``runs/release_2_1.rst``). It printed SIGNOFF PASS with 29 checks passed, and its power check read
+93.66 mW at the workload against the goals of 100 and 150 mW, in the corner, test and period given
+above. Release 2.0's figures come from its release run (section "After"). The tables were printed
+with release 2.1's run folder as ``$RUN`` and release 2.0's as ``$BEFORE``::
+
+    python3 scripts/power_table.py --run $RUN --before $BEFORE \
+      --bank 'head prefetch places=^gen_queue\[\d+\]\.u_queue\.gen_place\[\d\]\.desc\[' \
+      --enable 'head prefetch places=^gen_queue\[\d+\]\.u_queue\.gen_place\[\d\]\.u_icg\.u_cell\.ENA$' \
+      --bank 'enqueue staging=^gen_queue\[\d+\]\.u_queue\.stage_(bits|decode)\[' \
+      --enable 'enqueue staging=^gen_queue\[\d+\]\.u_queue\.u_stage_icg\.u_cell\.ENA$' \
+      --bank 'atomic contexts=^u_atomic\.gen_context\[\d+\]\.' \
+      --enable 'atomic contexts=^u_atomic\.gen_context\[\d+\]\.u_icg\.u_cell\.ENA$' \
+      --gate 'head prefetch places=^gen_queue\[\d+\]\.u_queue\.gen_place\[\d\]\.u_icg\.' \
+      --gate 'enqueue staging=^gen_queue\[\d+\]\.u_queue\.u_stage_icg\.' \
+      --gate 'atomic contexts=^u_atomic\.gen_context\[\d+\]\.u_icg\.' \
+      --sum 'RVT spare clusters=^gen_spare_(core|lnk|cfg)\[' \
+      --sum 'SLVT spare clusters=^gen_spare_loop\[' \
+      --sum 'revision cells=^u_cfg\.u_revision\.' \
+      --sum 'clock tree buffers=^clkbuf'
+
+The ``--sum`` option adds up the instance table's internal, switching and leakage power over the
+instances whose names match, whatever their cells. Release 2.0's clock tree buffers were summed in
+the same way on ``$BEFORE``.
+
+Power by class
+~~~~~~~~~~~~~~
+
+=============  =========  ========  ======
+class          mW before  mW after  change
+=============  =========  ========  ======
+macro          54.48      54.49     +0.01
+clock          15.47      11.95     -3.52
+sequential     36.31      24.01     -12.30
+combinational  3.32       3.21      -0.11
+internal       46.22      33.25     -12.96
+switching      13.10      10.11     -2.99
+leakage        3.47       3.50      +0.03
+total          109.58     93.66     -15.92
+=============  =========  ========  ======
+
+The total fell by 15.92 mW, almost all of it in the sequential and clock classes. The SRAM clock
+ports are as in release 2.0 (4.31 mW, every port clocked in its access cycles only). The
+per-instance table sums to 46.86 mW, which with the 46.80 mW that the power check adds for the
+SRAMs gives the total. Split by part:
+
+=================================  ===========  ===========  ======
+part                               2.0 mW       2.1 mW       change
+=================================  ===========  ===========  ======
+flops of the three gated banks     13.81        1.04         -12.77
+their 144 gates                    none         0.07         +0.07
+clock tree buffers                 14.32        10.33        -3.99
+spare clusters and revision cells  none         0.85         +0.85
+all other cells and the SRAMs      34.65        34.58        -0.07
+SRAM power added at 1.8 mW each    46.80        46.80        0.00
+total                              109.58       93.66        -15.92
+=================================  ===========  ===========  ======
+
+The clock tree now ends at 144 gate clock pins in place of 8,304 flop clock pins. It has 1,340
+buffers against 488, but 591 of them draw less than 0.2 uW each (0.02 mW together), and most
+leaf buffers are BUFx8 where release 2.0's were BUFx16f.
+
+The total is 0.8 mW above the 92.9 mW of release 2.0's first layout with the same bank gates,
+about the spare clusters' 0.85 mW. That figure was read only as a sum of its instance table (see
+"Against the estimate"), so the comparison goes no further.
+
+Register-bank gates
+~~~~~~~~~~~~~~~~~~~
+
+====================  =====  ===========  ===========  ========  =======================  ======  =========
+bank                  gates  flops        load share   2.0 mW    estimated with gates mW  2.1 mW  saving mW
+====================  =====  ===========  ===========  ========  =======================  ======  =========
+head prefetch places  64     16 x 4 x 58  0.49%        6.060     0.09                     0.110   5.95
+enqueue staging       16     16 x 63      1.94%        1.662     0.05                     0.125   1.54
+atomic contexts       64     64 x 56      0.02%        6.086     0.07                     0.876   5.21
+all                   144    8,304                     13.808    0.21                     1.111   12.70
+====================  =====  ===========  ===========  ========  =======================  ======  =========
+
+The load share is the mean duty of the gates' ``ENA`` pins, and each gate's clock output runs in
+the same share of cycles. The 2.1 figure is the bank's flops (0.078, 0.116 and 0.845 mW) and its
+gates (31.9, 9.3 and 31.1 uW) together, and the saving is taken against release 2.0's release run.
+The estimate is the one of section "Before". The gates save 12.70 mW where 13.6 mW was estimated.
+
+The 0.90 mW that is missing lies almost all in the atomic contexts. Their gates open as seldom as
+estimated, but with the load-enable multiplexers gone every context's data inputs follow the shared
+context write bus (``ctx_wr_*``), and a flop draws internal power on each toggle of its D input
+whether or not its clock runs. Contexts 4 to 63 never loaded in the run, their gates never opened,
+and their 3,360 flops still draw 0.791 mW (``--bank`` on those contexts alone). In the run's
+activity their D inputs toggle 0.33 times per cycle on average. The enqueue staging's inputs follow
+each vault's enqueue descriptor in the same way (0.09 toggles per cycle, 0.12 uW per flop), while
+the head places load from their queue SRAM's read data, which changes only on a read (0.01 toggles
+per cycle, 0.02 uW per flop). The 144 gates draw 72.2 uW (0.48 to 0.59 uW each), half the 1 uW per
+gate that the estimate charged.
+
+The enable slack was read on the final layout with the sign-off constraints of the functional
+mode (``make -f tools/flow.mk gates STAGE=6_final`` with ``CORNER=slow`` and ``CORNER=fast``, 4
+threads). The report lists the 144 bank gates and the link FIFO's 8 and ends, at SS and then at
+FF::
+
+    gates 152, worst enable setup 99.9 ps, worst enable hold 191.5 ps
+    gates 152, worst enable setup 378.4 ps, worst enable hold 100.4 ps
+
+====================  =====  ========  ==========================  =======  ==========================
+bank                  gates  setup SS  worst gate at SS            hold FF  worst gate at FF
+====================  =====  ========  ==========================  =======  ==========================
+head prefetch places  64     +141.6    ``gen_queue[8]`` place 2    +114.7   ``gen_queue[15]`` place 0
+enqueue staging       16     +150.1    ``gen_queue[2]``            +100.4   ``gen_queue[7]``
+atomic contexts       64     +99.9     ``gen_context[21]``         +138.3   ``gen_context[2]``
+====================  =====  ========  ==========================  =======  ==========================
+
+Slack is in ps, the worst of each kind. Every bank gate meets setup at SS by at least +99.9 ps and
+hold at FF by at least +100.4 ps.
+
+Spare clusters and revision cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are the power check's per-instance output at the typical corner, from the instance
+table of release 2.1's run, not a sum of Liberty leakage.
+
+===================  ========  =========  ===========  ============  ==========  ========
+cells                clusters  instances  internal uW  switching uW  leakage nW  total uW
+===================  ========  =========  ===========  ============  ==========  ========
+RVT spare clusters   41        656        193.53       31.88         88.91       225.50
+SLVT spare clusters  94        1504       522.35       78.74         19543.50    620.63
+revision cells                 16         0.00         0.00          0.02        0.00
+===================  ========  =========  ===========  ============  ==========  ========
+
+The RVT clusters are the 37 on clk_core, 3 on clk_lnk and 1 on clk_cfg, and the SLVT clusters are
+those among the tracker groups and the arbiter. The spare and revision cells draw 0.846 mW in all,
+0.9% of the total. Nearly all of it is the clock power of each cluster's gate and two flops, which
+run on every edge of their clock because the gate's enable is tied high so that the tree balances
+them. On clk_core an RVT gate draws about 2.1 uW and an RVT flop 1.7 uW, an SLVT gate 2.6 uW and
+an SLVT flop 1.9 uW, and the clk_cfg cluster about half the RVT figures. The tied logic cells
+draw leakage only. An SLVT cluster leaks about 208 nW and an RVT cluster about 2.2 nW, so the SLVT
+clusters hold 19.54 uW of the 19.63 uW of leakage. The 16 revision tie cells leak 0.02 nW
+together.
+
+The sum table fails on a damaged input, a copy of the run's report and instance table with the
+leakage field of one spare NAND2 replaced by ``n/a`` beside the run's activity, and on release
+2.0's run, which holds no spare cell::
+
+    $ python3 scripts/power_table.py --run build/power/bad_instances \
+        --sum 'SLVT spare clusters=^gen_spare_loop\['
+    power_table: build/power/bad_instances/power/instances.tsv line 158707 holds a power that is
+    not a number: gen_spare_loop[0].u_spare.gen_cells.u_nand NAND2x1_ASAP7_75t_SL 0.0 0.0 n/a
+    3.6814900017390073e-9
+    (exit status 1)
+    $ python3 scripts/power_table.py --run $BEFORE --sum 'SLVT spare clusters=^gen_spare_loop\['
+    power_table: --sum SLVT spare clusters=^gen_spare_loop\[ matches no instance
+    (exit status 1)
+
+Before this change the script read only the internal and total power of each instance, so the
+damaged field passed unnoticed. On release 2.0's run with the options of section "After" it
+prints exactly what the earlier version printed.
+
+Not checked
+~~~~~~~~~~~
+
+The bank gates' enables were read in the functional mode only, not in shift. The activity comes
+from a run without cell delays, so glitch power is left out, as in release 2.0. The clock tree
+buffers were not traced to tell those behind the bank gates from those above them. Whether the
+contexts' data-input power could be cut by holding the context write bus still between atomic
+grants was not tried.
