@@ -21,6 +21,14 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 
 read_def $::env(GATE_DEF)
 
+# A spare cluster's gate has its enable on a tie cell, and this timer then passes no edge through it,
+# which leaves the spare flops' scan successors unconstrained. The enable is cut in this session only.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^gen_spare_.*u_icg$} [string map {\\ {}} [$inst getName]]]} {
+    [$inst findITerm ENA] disconnect
+  }
+}
+
 # the platform gives the power layers no resistance, which stops the grid check
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
