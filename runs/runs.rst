@@ -199,3 +199,11 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - 1
      - 0
      - 15,047
+   * - signoff_release_2_1 (release 2.1, make signoff from a clean checkout with the release bars; sign-off's own figures)
+     - GDS
+     - +43.3
+     - 0
+     - +7.1
+     - --
+     - 0
+     - 15,047
