@@ -169,6 +169,11 @@ foreach pin $pins {
   if {![string is double -strict $early] || ![string is double -strict $late]} {
     continue
   }
+  # a spare cluster's gate has its enable on a tie cell, and this timer passes no edge through it,
+  # so its two flops carry no finite arrival; they are neither SRAMs nor scheduled registers
+  if {abs($early) > 1e6 || abs($late) > 1e6} {
+    continue
+  }
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   puts $stream [format "%s,%s,%.2f" [get_full_name $pin] $cell [expr {($early + $late) / 2}]]
 }
