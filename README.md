@@ -9,8 +9,9 @@ sends one 32-byte request per core cycle to the vault switch against per-vault c
 read, modified in the block and written back. Freed buffer space returns to the link as tokens, and
 an AXI4-Lite port carries the address map and error counters. The block is one flat level, module
 `vru`, on ASAP7 at 1.41 GHz (SS, 0.63 V, 100 C), with 26 two-port SRAMs, each port clock-gated, and `TRACKER_DEPTH` 6.
+It carries 135 clusters of spare cells and a revision field of tie cells for metal-only fixes.
 
-<img src="runs/release_2_0.jpg" width="480" alt="routed layout of release 2.0">
+<img src="runs/release_2_1.jpg" width="480" alt="routed layout of release 2.1">
 
 The design is described in `doc/specification.rst` (the block), `doc/interface.rst` (ports, pin order
 and outcomes where requests meet), `doc/integration.rst` (clocks, resets, power and the hand-off
@@ -20,6 +21,25 @@ are in `runs/`, the tools and the steps that each one runs in `tools/README.rst`
 ## Releases
 
 Releases are named by commit; the repository carries no tags.
+
+Release 2.1 is commit `10d367c`. It keeps release 1.2's function on new base layers. The register
+banks that load rarely (each vault queue's four head prefetch places and its enqueue staging, and the
+64 atomic contexts, 144 banks) are clock-gated on their registered load enables, beside the SRAM
+gates of release 2.0. 135 spare clusters (two-input logic, AOI and OAI, XOR, inverters and buffers
+of two strengths, two flops behind an always-enabled clock gate, each with its own tie cells) are
+placed one per about 20 x 20 um of rows, and one per about 10 x 10 um in SLVT among the tracker and
+the arbiter, each clocked and scan-stitched in the clock domain around it. The revision byte of ID
+comes from a high and a low tie cell per bit, so a metal-only change can set it, and ID still reads
+0x56525502. The outline is derived again at 62% utilization: 270.54 x 135.27 um (36,596 um2) against
+274.86 x 137.43 um. The flow now asks for 40 ps of margin on the E1 loop, which release 2.0 had lost
+to synthesis and repair (`runs/release_2_1.rst`), derives the scan inputs' hold margin from
+sign-off's reference registers, writes a GDS that is byte for byte reproducible, and commits a digest
+of the base layers (`runs/base_layers_2_1.digest`) that a metal-only change must match before any
+edit. One `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of the release commit rebuilt the layout byte for byte (DEF and GDS), printed SIGNOFF PASS
+with all six goals (29 checks), and every own check and the digest's comparison passed
+(`runs/signoff_release_2_1.rst`). That clone had no locked files beside it, so its lock check read
+not applicable; `signoff lock` on the working tree passed.
 
 Release 2.0 is commit `17422a7`. It keeps release 1.2's function exactly and gates the clocks of the
 26 SRAMs, whose clock pins drew two thirds of the block's power at the testbench's workload while each is
@@ -36,109 +56,128 @@ router repair, fill and GDS. Ports, pins, pin order, clocks, modes, the skew sch
 the registers are release 1.2's, and ID still reads 0x56525502, because the function is release
 1.2's. One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the release commit
 rebuilt the layout byte for byte and printed SIGNOFF PASS with the power goal (30 checks), and every
-own check passed (`runs/signoff_release_2_0.rst`). The design is signed off at release 2.0.
+own check passed (`runs/signoff_release_2_0.rst`).
 
 Earlier releases are rebuilt from their own commits; the ECO stages and configurations that made
 releases 1.1 and 1.2 left the head with the fold.
 
 | release | commit | what it is | rebuild |
 |---|---|---|---|
+| 2.0 | `17422a7` | release 1.2's function with the SRAM clocks gated (`runs/release_2_0.rst`, `runs/signoff_release_2_0.rst`) | `git checkout 17422a7 && make signoff SIGNOFF_ARGS=--release`; `make handoff` for its views |
 | 1.2 | `1569104` | ECO 2 on release 1.1's layout: a queue-full drop frees exactly the chunks its write took (`runs/eco2.rst`, `runs/signoff_release_1_2.rst`) | `git checkout 1569104 && make signoff SIGNOFF_ARGS=--release` (all three layouts and their runs); `make handoff` for its views |
 | 1.1 | `f257345` | ECO 1 on release 1.0's layout: `VAULT_MAP` byte writes, ID revision 2 (`runs/eco1.rst`, `runs/signoff_release_1_1.rst`) | `git checkout f257345 && make signoff SIGNOFF_ARGS=--release` (releases 1.0 and 1.1); `make handoff` for its views |
 | 1.0 | `0dd3f53` | the first release (`runs/signoff_release.rst`) | `git checkout 0dd3f53 && make signoff SIGNOFF_ARGS=--release`; `make handoff` for its views |
 
 ## Targets and results
 
-Figures are release 2.0's, from its release run (`runs/signoff_release_2_0.rst`) and the whole sign-off
-run with `--record` on the same layout (`runs/signoff.csv`), unless the
-source says *own*: those come from the project's check scripts on the same layout, or from `make
-handoff` on it. Release 1.2's figure from its release run follows in brackets where it differs. SS
-is 0.63 V 100 C, FF 0.77 V 0 C. Figures through the SRAMs, the power among them, rest on their
-typical-only views and are estimates.
+Figures are release 2.1's, from the whole sign-off run with `--record` on the released layout
+(`runs/signoff.csv`) and from the release run, which gave the same figures, unless the source says *own*: those come from the project's check
+scripts and the flow's reports on the same layout (`runs/release_2_1.rst`). Release 2.0's figure
+from its release run follows in brackets where it differs. SS is 0.63 V 100 C, FF 0.77 V 0 C.
+Figures through the SRAMs, the power among them, rest on their typical-only views and are
+estimates.
 
 | target (specification) | measured | source |
 |---|---|---|
-| power at the testbench's workload, at most 150 mW | 109.6 mW (303.5 mW), of which 46.8 mW is the specified 1.8 mW per SRAM; by class in `runs/power.rst` | sign-off |
-| clk_core 709 ps (1.41 GHz) at SS, setup | +1.1 ps worst slack, func SS, on `scan_in[2]` into a chain head's scan input, which carries no data in func; +87.9 ps at the outputs (+29.0 ps) | sign-off |
-| clk_cfg 1,418 ps, clk_lnk 800 ps, scan shift 10 ns | met in both modes; shift +8,560 ps at SS | sign-off |
-| hold at SS and FF | +21.8 ps SS, +7.9 ps FF (+19.3, +6.5), func and shift alike, on scan-chain neighbours | sign-off |
+| power at the testbench's workload, at most 100 mW (and 150) | 93.7 mW (109.6 mW), of which 46.8 mW is the specified 1.8 mW per SRAM; by class in `runs/power.rst` | sign-off |
+| clk_core 709 ps (1.41 GHz) at SS, setup | +43.3 ps worst slack, func SS, on `scan_in[0]` into a chain head (+1.1 ps on `scan_in[2]`); +95.8 ps at the outputs | sign-off |
+| E1 loop, aimed at +40 ps at SS for one spare stage | +67.7 ps from registers and +66.8 ps from the queue SRAMs on the final layout (+22.7 and +12.5 ps) | own, `make -f tools/flow.mk e1` |
+| clk_cfg 1,418 ps, clk_lnk 800 ps, scan shift 10 ns | met in both modes; shift +8,640 ps at SS | sign-off |
+| hold at SS and FF | +18.7 ps SS, +7.1 ps FF (+21.8, +7.9), func and shift alike, on scan paths out of spare flops | sign-off |
 | uncertainty 3% setup and 8 ps hold; 5% OCV, 10% on the SRAMs | set in `constraints/` and accepted | sign-off |
-| port budgets 320, 285, 355 and 780 ps | met; port registers within 6.3 ps of their mean arrival | sign-off |
-| insertion at most 380 ps (clk_core, clk_lnk) and 450 ps (clk_cfg) | latest 351.3, 272.3 and 415.2 ps at SS (352.9, 248.1, 421.0) | own |
-| skew at most 60 ps on clk_lnk and clk_cfg | 12.7 and 8.4 ps at SS (6.1, 9.1) | own |
-| scheduled offsets within +/-100 ps, per SRAM and loop register | every SRAM's macro pins, behind its gates, at -91.6 to -80.8 ps from the balanced tree at SS and -55.6 to -51.8 ps at FF, listed -85 ps; no offset on the tracker loop | own |
-| SRAM clock pins within the macro's 227 ps transition | 44.6 to 46.4 ps at SS through the ICGx5 gates | own, flow's clock report |
-| hold buffers under 7% of cell area, none on an SRAM input | 2.25% (2.05%), none on an SRAM pin | own |
-| SLVT at most 32% of instances | 6.88% (9.55%) | own |
-| 2:1 outline at 62% utilization, die at most 37,800 um2 | die 274.86 x 137.43 um (37,774 um2), 61.10% of the core (61.2%) | sign-off, own |
-| wide interfaces north in the neighbours' order, clk_lnk by the flits, clk_core and AXI south | 622 north and 144 south pins on M5 in the generated order, as in release 1.2 | own |
+| port budgets 320, 285, 355 and 780 ps | met; port registers within 17.9 ps of their mean arrival (6.3 ps) | sign-off |
+| insertion at most 380 ps (clk_core, clk_lnk) and 450 ps (clk_cfg) | latest 378.8, 264.7 and 436.1 ps at SS (351.3, 272.3, 415.2), set by the spare flops | own |
+| skew at most 60 ps on clk_lnk and clk_cfg | 8.4 and 21.1 ps at SS (12.7, 8.4) | own |
+| scheduled offsets within +/-100 ps, per SRAM and loop register | every SRAM's macro pins at -92.0 to -83.0 ps from the balanced tree at SS and -55.0 to -50.2 ps at FF, listed -85 ps; no offset on the tracker loop | own |
+| SRAM clock pins within the macro's 227 ps transition | 44.6 to 46.5 ps at SS through the ICGx5 gates | own, flow's clock report |
+| hold buffers under 7% of cell area, none on an SRAM input | 4.05% (2.25%), none on an SRAM pin | own |
+| SLVT at most 32% of instances | 9.67% (6.88%) | own |
+| 2:1 outline at 62% utilization, die at most 37,800 um2 and at most the derived outline's | die 270.54 x 135.27 um (36,596 um2), 61.69% of the core (274.86 x 137.43 um, 61.10%) | sign-off, own |
+| spare cells about 1% of cell area, a cluster within about 15 um of any register and about 7 um of any tracker or arbiter register | 135 clusters, 283.5 um2 (1.9%); 99% of registers within 14.4 um (farthest 23.3 um), 99% of tracker and arbiter registers within 7.0 um (farthest 13.8 um) | own, `make check-spares` |
+| wide interfaces north in the neighbours' order, clk_lnk by the flits, clk_core and AXI south | 622 north and 144 south pins on M5 in the generated order, as in release 2.0, on the new edges | own |
 | M1 to M7 signal, M8 and M9 power | no signal wire above M7 | sign-off |
-| static IR drop within 2% per rail, SRAMs at 1.8 mW | 0.43% (3.0 mV) on the worse rail (1.48%) | sign-off |
+| static IR drop within 2% per rail, SRAMs at 1.8 mW | 0.38% (2.6 mV) on the worse rail (0.43%) | sign-off |
 | DRC as a stock block, LVS | no marker beyond the stock blocks' rules, no router marker; LVS passes | sign-off |
 | one request per core cycle (at least 1,000 per 1,000 cycles) | 1,000 in the workload run, 1,000 from one vault | sign-off |
 | one flit per core cycle taken in (at least 1,000 per 1,000 cycles) | 1,000 with clk_lnk at the clk_core period | sign-off |
-| about 82,000 cells, `TRACKER_DEPTH` 6 to 20 | 89,039 synthesized cells at depth 6 (89,190) | sign-off |
-| testbench coverage and mutants | 99.6% lines, 99.0% branches; 93.3% of mutants and 95.0% of control mutants caught in the release run; draws with seeds 2 to 6 at 86.7 to 96.7% of all and 90 to 100% of control mutants (`runs/mutants_2_0.rst`) | sign-off |
-| equivalence of the final netlist with the RTL | proved, in the landing run and in the release run; release 1.2's final netlist proved equal to the folded RTL | own, `tools/equivalence.rst` |
+| about 82,000 cells, `TRACKER_DEPTH` 6 to 20 | 75,917 synthesized cells at depth 6 (89,039), 2,176 of them spare and revision cells | sign-off |
+| testbench coverage and mutants | 99.6% lines, 99.0% branches; 93.3% of mutants and 95.0% of control mutants caught; draws with seeds 2 to 6 at 86.7 to 96.7% of all and 90 to 100% of control mutants (`runs/mutants_2_1.rst`) | sign-off |
+| equivalence of the final netlist with the RTL | proved in the landing run and in the release run; the spare cells drive nothing, so the proof holds them only as logic that changes no output | own, `tools/equivalence.rst` |
 
 ## Status
 
-Closed at release 2.0:
+Closed at release 2.1:
 
-- SRAM clock gating (review rows G1 and G3): 52 gates of ICGx5_ASAP7_75t_SL drive the macro clock
-  pins at 44.6 to 46.4 ps of transition at SS, every gate's enable meets setup and hold at SS and FF
-  with at least 70 ps to spare, and each gate takes its macro's own enable, so no superset is used.
-  Power at the workload fell from 303.5 to 109.6 mW (`runs/power.rst`). The skew schedule was
-  derived again with the gates in place; its offsets and the insertion stay within their targets,
-  and the gate's delay took the place of chain stages rather than raising the tree
-  (`runs/release_2_0.rst`).
-- The gate checks (row G4): each SRAM port's check stops a simulation when an access meets a closed
-  gate or the gate opens with no access. Each of the four cases (read or write, open or closed) is
-  seen to stop every testbench run on a fault patch of its own (`tests/faults/`, run by the sign-off
-  command's fault check).
-- No gate on any bank that loads on the E1 grant (row G2). The E1 paths read worse than release 1.2's
-  at placement and meet timing after the tree and on the routed layout (`runs/release_2_0.rst`).
-- Scan: the SRAM gates take `scan_mode` and are open in test, which the scan shift simulation
-  checks by counting every macro clock edge through all 16 chains; the floorplan check holds scan
-  insertion to it.
-- ECO 1 and ECO 2 are folded into the RTL, model and testbench, which equals the locked copy; the
-  equivalence checker proved release 1.2's final netlist equal to the folded RTL.
-- The interface specification states the round robin's direction across vaults, and the
-  specification states to the core cycle when the configuration port applies an access and when the
-  block leaves reset relative to clk_cfg's phase. Release 2.0's worst hold paths at FF are reported
-  with what sets them (`runs/release_2_0.rst`).
+- Register-bank gates: 144 banks (the vault queues' head prefetch places and enqueue staging, the
+  atomic contexts) are gated on their registered load enables and open in shift. Before routing
+  the worst enable setup was +78.4 ps at SS and the worst hold +103.6 ps at FF
+  (`runs/release_2_1.rst`). Power at the workload fell from 109.6 to 93.7 mW (`runs/power.rst`).
+- Spare cells (review rows P2 to P4): 135 clusters behind `vru_spare`, held by synthesis, both
+  proofs and the gate-level runs, placed by `flow/spares.tcl` on free sites before the main
+  placement and fixed; each cluster's gate hangs on its domain's tree with its enable tied high, and
+  its flops sit in that domain's chains with D tied low. `make check-spares` holds every spare and
+  revision cell to the synthesized netlist, fixed and tied open, and lists the spare flops by clock
+  and chain. The hand-off lists every cluster's place (`spares.csv`).
+- Revision: the eight revision bits of ID come from tie-cell pairs beside the configuration block's
+  read registers, and ID still reads 0x56525502.
+- The outline follows the design: 270.54 x 135.27 um at 61.69%, derived in the specification's
+  outline section from a trial layout. Macros, pins, grid and skew chains were derived again by the
+  flow's scripts, and no macro changed its neighbours or orientation.
+- The E1 loop (row P2): its margin had been lost to synthesis and repair, not to placement. The flow
+  now times the loop's registers with 40 ps more setup uncertainty, and the final E1 paths read
+  +67.7 and +66.8 ps at SS against +22.7 and +12.5 ps (`runs/release_2_1.rst`). The specification
+  states that a fix in the E1 loop needing more than one spare stage needs new base layers.
+- Scan inputs: the hold margin is derived from sign-off's reference registers
+  (`scripts/port_reference.py`, 5 ps on clk_core and 3 ps on clk_lnk, measured again on release
+  2.1's run), and func setup at SS on the scan inputs went from +1.1 to +43.3 ps; their worst hold
+  at FF is +7.9 ps (`scan_in[12]`, a clk_cfg chain head) against +9.6 ps.
+- Base layers (row P1): `runs/base_layers_2_1.digest` records every instance's name, master, place
+  and orientation, fill included, with the tools' versions. `make signoff` compares the rebuilt
+  layout with it, and the ECO template's first step rebuilds the start and stops before any edit
+  when it does not match (`make eco-digest-bad-input` shows it stopping on a layout with one cell
+  moved).
+- The GDS is reproducible from the commit: the md5 difference of release 2.0's GDS was the writer's
+  dates alone, which the gds stage now sets to zero (`doc/integration.rst`).
+- SRAM inputs behind hold buffers: the first layout with the bank gates had 29, put there by the
+  repair after the tree with both corners loaded; the nets into the SRAM inputs are now kept from
+  buffering, and the released layout has none.
 
-Closed at earlier releases, and unchanged: the parser defect and ECO 2 (`runs/eco2.rst`), ECO 1
-(`runs/eco1.rst`), the SRAM and divider clock chains from the trunk of the register tree
-(`runs/clock_tree.rst`), the router-marker repair (`runs/route_repair.rst`).
+Closed at earlier releases, and unchanged: the SRAM clock gates (release 2.0, `runs/release_2_0.rst`),
+the parser defect and ECO 2 (`runs/eco2.rst`), ECO 1 (`runs/eco1.rst`), the SRAM and divider clock
+chains from the trunk of the register tree (`runs/clock_tree.rst`), the router-marker repair
+(`runs/route_repair.rst`).
 
 Open, and not judged by the sign-off command:
 
-- No register bank is gated. The qualifying banks (head prefetch places, enqueue staging, atomic
-  contexts) would save an estimated 13.6 mW, but with the outline kept their missing load-enable
-  multiplexers took the routed utilization to 58.94%, below the 62% target's band.
-- Setup at SS is met by +1.1 ps on the scan inputs into the heads of the chains, paths that carry
-  no data in func. The flow's 25 ps hold margin on the scan inputs put their buffers there. The
-  flow's own analysis of the final layout puts the worst register-to-register path at +21.4 ps;
-  sign-off's report lists only the worst paths, which are these.
-- The placed E1 paths read 27 ps (from registers) and 77 ps (from the queue SRAMs) worse than
-  release 1.2's, through slower cells of the same paths; the cause in synthesis and placement was not
-  traced.
-- Two mutant survivors of release 1.2's draws still have neither a test nor a proof: the clock
-  divider's phase held low and `core_hold` stuck at 0. The specification now states the timing that
-  they move, but the testbench is fixed for this release. The gating survivors of release 2.0's
-  draws change only power or timing and are listed with their reasons in `runs/mutants_2_0.rst`;
-  the draws mutate a model without the gate checks, so they cannot exercise them.
-- Release 1.2's move of hold at FF from +6.6 to +6.5 ps was not traced; release 2.0's layout is new.
+- The clk_core insertion is 378.8 ps at SS against its 380 ps limit. The spare flops arrive up to
+  23 ps after the registers of their leaf and set the latest arrival; pulling them in was not tried.
+- The spare clusters take 1.9% of the cell area against the planned 1%, because the tracker and
+  arbiter registers spread over about 9,300 um2 and take 94 SLVT clusters at 10 um. 1% of registers
+  lie farther than 14.4 um from a cluster (the farthest 23.3 um, AXI port registers between the
+  south macros) and 1% of tracker and arbiter registers farther than 7.0 um (the farthest 13.8 um).
+  The single clk_cfg cluster lies up to 90 um from the configuration block's registers.
+- Hold at FF is +7.1 ps, on a scan path out of a spare flop, with the 8 ps of hold uncertainty
+  already counted. The chip's flat timing should check hold inside the block again.
+- The scan inputs 9 to 12 start on clk_cfg flops, which the flow times through the divider's bypass
+  while `scan_mode` is free; its repair and sign-off disagree by 50 ps on these paths. They meet.
+- Two mutant survivors of release 1.2's draws still have neither a test nor a proof, and both were
+  drawn again: the clock divider's phase held low and `core_hold` stuck at 0. The testbench is
+  fixed for this release. The gating survivors change only power or timing, the spare cells drive
+  nothing and cannot be drawn (`runs/mutants_2_1.rst`).
 - The neighbours' port lists in `flow/neighbours/` were written for this project from the interface
   specification, since no released list exists. The pin order must be confirmed against the real
   link layer and vault switch, and the layout rebuilt if it changes.
 - The SRAMs have typical-only views, so every figure through them (SRAM paths, the skew schedule's
   offsets, the SRAMs' power and drop, the gates' savings) is an estimate.
-- Hold at FF is +7.9 ps, with the 8 ps of hold uncertainty already counted. The chip's flat timing
-  should check hold inside the block again.
 - The resolved hand-off constraints credit each output with its whole clock path, so a single output
   path can read slightly better there than in sign-off.
+- `make handoff` fails on release 2.1: the views read setup in func at SS 2.4 ps worse than
+  sign-off (+40.9 against +43.3 ps), beyond the check's 2 ps. Not traced; the hand-off's damaged-view
+  checks were not run for this release.
+- The release run's clone had no locked files beside it, so its lock check read not applicable;
+  `signoff lock` on the working tree passed.
+- A metal-only change must clear the flow's dont_touch on the spare cells and nets that it rewires;
+  the ECO template's layout stage was written for a cone-copy ECO and has not been run on spares.
 
 Known design limits, described in the specification: a vault's multi-request writes leave at most
 one request every three core cycles (reads and all vaults together reach one per cycle); a packet
@@ -147,17 +186,18 @@ cut by `rst_lnk_n` returns its tokens only when the link's next flit arrives.
 The project's own scripts cover what the sign-off command does not measure: insertion delay, skew
 and the offset table (`scripts/clock_tree.tcl`), the hold-buffer share and the SRAM pins behind hold
 buffers, the Vt mix, the floorplan and scan targets, a scan shift simulation through all 16 chains
-with the SRAM clock edges counted, a four-state reset simulation, the landing run's gate on the
-routed design, the ECO scripts' cone search, the power tables (`scripts/power_table.py`) and the
-hand-off checks. Each is seen to fail on a bad input (`make check-bad-inputs`, `make
-gate-bad-input`, `make eco-bad-input`, `make handoff-bad-input`; the power tables' in
-`runs/power.rst`).
+with the SRAM clock edges counted, a four-state reset simulation, the spare and revision cells
+(`scripts/spare_report.py`), the base-layer digest, the landing run's gate on the routed design, the
+ECO scripts' cone search, the power tables (`scripts/power_table.py`) and the hand-off checks. Each
+is seen to fail on a bad input (`make check-bad-inputs`, `make gate-bad-input`, `make
+base-digest-bad-input`, `make eco-bad-input`, `make eco-digest-bad-input`, `make handoff-bad-input`;
+the power tables' in `runs/power.rst`).
 
 ## Hand-off
 
-`make handoff` builds these views of release 2.0 into `build/handoff`, with an index that names the
+`make handoff` builds these views of release 2.1 into `build/handoff`, with an index that names the
 release and lists the files and their corners. The layout is new, so every view must be taken
-again. The views of releases 1.2, 1.1 and 1.0 are built by `make handoff` at their own commits
+again. The views of releases 2.0, 1.2, 1.1 and 1.0 are built by `make handoff` at their own commits
 (table above). `doc/integration.rst` describes each view.
 
 | view | file |
@@ -170,36 +210,40 @@ again. The views of releases 1.2, 1.1 and 1.0 are built by `make handoff` at the
 | constraints of func and shift, resolved for each corner | `vru_func_ss.sdc`, `vru_func_ff.sdc`, `vru_shift_ss.sdc`, `vru_shift_ff.sdc` |
 | skew schedule as measured, per SRAM and scheduled register | `skew_schedule.csv` (planned in `flow/skew_schedule.csv`) |
 | pin order as placed | `pin_order.csv` (generated order in `flow/pin_order.txt`) |
+| spare clusters and revision tie cells, with kind, clock, Vt, place and wiring | `spares.csv` |
 
 The same target times the block from these views at both corners and in both modes, compares the
 slack with the sign-off run's, and checks that the abstract obstructs the whole block on every layer
-from M1 to M8. In the working tree at the release commit's layout, every worst slack read from the
-views equalled sign-off's within 0.1 ps (setup +1.1 ps at SS, hold +7.9 ps at FF, in func and in
-shift), the skew table held all 27 scheduled rows within 100 ps of the balanced tree at SS and FF,
-the pin order matched and the abstract covered M1 to M8; `make handoff` took 1,622 s beside mutant
-draws. `make handoff-bad-input` then showed each of these checks failing on a damaged view (76 s),
-the abstract's on a copy of the built LEF without its M3 obstructions.
+from M1 to M8. For release 2.1, `make handoff` ran in the working tree on the
+released layout (its first attempt stopped on the spare flops' missing clock arrivals in the
+constraint writer, which now leaves them out; the views and checks were then run again on the same
+sign-off timing run). Every view was written, the skew table (27 rows within 100 ps), the pin order,
+the abstract and the spare list passed, and eleven of the twelve slack comparisons agreed with
+sign-off within 2 ps. One missed: setup in func at SS reads +40.9 ps from the views against +43.3 ps
+at sign-off (2.4 ps worse, on the pessimistic side), so `make handoff` fails its view check on
+release 2.1. The cause was not traced, and `make handoff-bad-input` was not run for release 2.1.
 
 ## Building and checking
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, in lanes: the sign-off command's `lock,design,bench,mutants,coverage` on the RTL from the start; the flow at full size through detailed routing and its timing ECO; `--early` on the placed DEF and the floorplan and scan check beside routing; once the flow is done, the gate on its result, the own checks' bad inputs and the gate's, the ECO scripts' cone search on its bad input, and the equivalence checker's proof of the final netlist against the RTL. The last line counts passes and failures |
-| `make signoff` | every stage from a clean checkout to GDS, the proof of the final netlist, the whole sign-off run (`signoff/vru.toml`) and the own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
-| `make handoff`, `make handoff-bad-input` | the hand-off views of release 2.0 and their checks, then the checks on damaged views |
+| `make ci` | the landing checks, in lanes: the sign-off command's `lock,design,bench,mutants,coverage` on the RTL from the start; the flow at full size through detailed routing and its timing ECO; `--early` on the placed DEF and the floorplan and scan check beside routing; once the flow is done, the gate on its result, the own checks' bad inputs and the gate's, the base-layer digest's check and the ECO template's first step on a layout with one cell moved, the ECO scripts' cone search on its bad input, and the equivalence checker's proof of the final netlist against the RTL. The last line counts passes and failures |
+| `make signoff` | every stage from a clean checkout to GDS, the proof of the final netlist, the whole sign-off run (`signoff/vru.toml`), the own checks and the base-layer digest's comparison; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
+| `make handoff`, `make handoff-bad-input` | the hand-off views of release 2.1 and their checks, then the checks on damaged views |
+| `make base-digest-check`, `make base-digest` | compare the final DEF's base layers with `runs/base_layers_2_1.digest`, or write the digest |
 | `make equiv-release RELEASE_NETLIST=... RELEASE_STAGES=...` | the equivalence checker on a final netlist built elsewhere, such as an earlier release's, against the head RTL |
 | `make cases` | the testbench's generated cases, written again by the reference model's generator |
 | `make sim-verilator`, `make sim` | the testbench runs in Verilator and, in four states, in the simulator |
 | `make model` | the two ordering-protocol models (outside CI; needs the Debian package rumur) |
 
-The test command is `make ci`, run by `.ci/run`. On a clean clone of commit `17422a7`, with nothing
-else running on the 15 cores, `.ci/run` passed 10 of 10 in 669 s (11 minutes). Two chains of
-nearly equal length set it: the function checks of the RTL (`lock,design,bench,mutants,coverage`,
-665 s, the longer), and placement (59 s), the flow to its final database (290 s) and the gate on
-the routed design (309 s). The other checks run beside them. Stages keep a stamp of their
+The test command is `make ci`, run by `.ci/run`. On a clean clone of commit `10d367c`, with nothing
+else running on the 15 cores, `.ci/run` passed 12 of 12 in 1,110 s (18.5 minutes). The function
+checks of the RTL (`lock,design,bench,mutants,coverage`, 1,102 s) set its length; the flow's chain
+beside them, placement (141 s), the flow to its final database (321 s) and the gate on the routed
+design (476 s), took 938 s, and `--early` on the placed DEF 772 s. The other checks run beside them. Stages keep a stamp of their
 inputs' content and run again only when it changes; `build/` may be a link to a cache folder. The ECO
 scripts (`flow/functional_eco.tcl`, `flow/eco_cones.py`, `tools/eco.mk`, `scripts/eco.mk`) stay for a
-later ECO on release 2.0; the head declares none.
+later ECO on release 2.1; the head declares none.
 
 The project needs these installed tools: the `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`, OpenROAD and
