@@ -1,5 +1,5 @@
 # ECOs on a released layout: the patched copy of the RTL, reference model and testbench, the whole sign-off
-# run and the own checks of the ECO's layout; the layout stages are in tools/. The head has no open ECO.
+# run and the own checks of the ECO's layout; the layout stages are in tools/.
 # An ECO named NAME keeps its patches in eco/NAME/, sets ECO_PATCHES.NAME (those of an ECO before it first),
 # adds signoff/vru_NAME.toml, and is declared here by $(eval $(call eco_source,NAME)) and in tools/eco.mk.
 
@@ -26,6 +26,10 @@ checks-$(1):
 	$$(MAKE) --no-print-directory -f $(ROOT)/scripts/checks.mk checks CHECK_RESULTS=$(ROOT)/build/flow/orfs/results/asap7/vru/$(1) \
 	  CHECKS_BUILD=$(ROOT)/build/checks_$(1) RESET_X_RTL=$(ROOT)/build/$(1)/src/rtl
 endef
+
+# ECO 3 (release 2.2): the map lock and revision 3, made in the metal layers of release 2.1's layout
+ECO_PATCHES.eco3 = $(sort $(wildcard $(ROOT)/eco/eco3/*.patch))
+$(eval $(call eco_source,eco3))
 
 # the cone search is seen to fail on a patched netlist that changes nothing: the released one given twice
 .PHONY: eco-bad-input
