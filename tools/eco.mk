@@ -93,3 +93,62 @@ endef
 #   $(eval $(call eco_stages,NAME,synth,finish,$(RESULTS)/1_2_yosys.v,$(RESULTS),$(BASE_DIGEST)))
 # and one on another ECO's layout names that ECO's synthesis, finish stage, netlist, results and the digest
 # of that ECO's layout instead.
+
+# A metal-only ECO: the start's final layout rewired by an edit list on its spare cells, the touched nets
+# alone routed by laypnr in a scratch session and spliced back into the start's wiring, then the finish
+# and GDS stages as a flow variant. Declared as
+#   $(eval $(call metal_eco_stages,NAME,finish,$(RESULTS),$(BASE_DIGEST),eco/NAME/metal.csv))
+metal_layout_run = mkdir -p $(call eco_results,$(1)) $(call eco_logs,$(1)) $(call eco_reports,$(1)) && \
+  ECO_LEFS='$(CHECK_LEFS)' ECO_INPUT=$(2)/6_final.def ECO_EDITS=$(3) ECO_PREFIX=$(1)_ \
+  ECO_REPORT=$(call eco_reports,$(1))/$(1)_changes.txt ECO_EDITED=$(call eco_results,$(1))/5_1_edited.def \
+  ECO_SCRATCH=$(call eco_results,$(1))/5_2_scratch.def ECO_DRC=$(call eco_reports,$(1))/5_route_drc.rpt \
+  FLOW_DIR=$(FLOW) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5 \
+  $(PNR) $(FLOW)/metal_eco.tcl > $(call eco_logs,$(1))/5_2_$(1).log 2>&1 || \
+  { tail -5 $(call eco_logs,$(1))/5_2_$(1).log; false; } && grep FLW-0997 $(call eco_logs,$(1))/5_2_$(1).log && \
+  python3 $(FLOW)/splice_wires.py --start $(2)/6_final.def --edited $(call eco_results,$(1))/5_1_edited.def \
+  --scratch $(call eco_results,$(1))/5_2_scratch.def --changes $(call eco_reports,$(1))/$(1)_changes.txt \
+  --out $(call eco_results,$(1))/5_3_spliced.def && \
+  ECO_LEFS='$(CHECK_LEFS)' ECO_SPLICED=$(call eco_results,$(1))/5_3_spliced.def ECO_OUTPUT=$(call eco_results,$(1))/5_route.odb \
+  $(PNR) $(FLOW)/metal_eco_db.tcl > $(call eco_logs,$(1))/5_3_$(1)_db.log 2>&1 || \
+  { tail -5 $(call eco_logs,$(1))/5_3_$(1)_db.log; false; } && cp $(2)/5_route.sdc $(call eco_results,$(1))/5_route.sdc
+
+METAL_LAYOUT_FILES = $(addprefix $(FLOW)/,metal_eco.tcl metal_eco_db.tcl splice_wires.py fastroute.tcl)
+
+# stages of one metal-only ECO: name, stage that wrote the start's final layout, start's results, digest of
+# the start's base layers, edit list
+define metal_eco_stages
+.PHONY: $(1) $(1)-base $(1)-synth $(1)-layout $(1)-finish $(1)-gds equiv-$(1)
+
+# The start is held to the digest before anything else runs, because the masks are drawn for the cells
+# on the wafer, not for those of the rebuild.
+$(1)-base: $(STAMPS)/$(2).key
+	$$(call base_digest_check,$(3)/6_final.def,$(4),$(subst /results/,/logs/,$(3)))
+$(1)-src: $(1)-base
+
+# the patched copy, synthesized for the proof's hints and for sign-off's equiv
+$(STAMPS)/$(1)_synth.key: $(1)-src
+$$(eval $$(call stage,$(1)_synth,,$(call eco_rtl,$(1)) $(VRU_ROOT)/tools/synth.tcl $(VRU_ROOT)/flow/dont_use.txt $(SDC),\
+  $(call eco_synth,$(1))/1_2_yosys.v,TRACKER_DEPTH=$(TRACKER_DEPTH),$$(call eco_synth_run,$(1))))
+$(1)-synth: $(1)_synth
+
+$(STAMPS)/$(1)_layout.key: $(STAMPS)/$(2).key $(1)-base
+$$(eval $$(call stage,$(1)_layout,,$(METAL_LAYOUT_FILES) $(5) $(3)/6_final.def,$(call eco_results,$(1))/5_route.odb,,\
+  $$(call metal_layout_run,$(1),$(3),$(5))))
+$(1)-layout: $(1)_layout
+
+$$(eval $$(call stage,$(1)_finish,$(1)_layout,$(FLOW)/final_report_pre.tcl $(COMMON),\
+  $(call eco_results,$(1))/6_final.odb $(call eco_results,$(1))/6_final.def,,$(ORFS) FLOW_VARIANT=$(1) do-finish))
+$(1)-finish: $(1)_finish
+
+$$(eval $$(call stage,$(1)_gds,$(1)_finish,$(FLOW)/gds_dates.py $(COMMON),$(call eco_results,$(1))/6_final.gds,,\
+  $(ORFS) FLOW_VARIANT=$(1) do-gds && python3 $(FLOW)/gds_dates.py $(call eco_results,$(1))/6_final.gds))
+$(1)-gds: $(1)_gds
+
+$(1): $(1)-gds
+
+$$(eval $$(call eco_equiv,$(1)))
+equiv-$(1): $(1)_synth
+endef
+
+# ECO 3 (release 2.2) on release 2.1's routed layout
+$(eval $(call metal_eco_stages,eco3,finish,$(RESULTS),$(BASE_DIGEST),$(VRU_ROOT)/eco/eco3/metal.csv))
