@@ -22,5 +22,5 @@ gen_spare_core[15].u_spare.gen_cells.u_oai,A2,eco3_map_lock_n
 gen_spare_core[15].u_spare.gen_cells.u_oai,B,_008161_
 gen_spare_core[15].u_spare.gen_cells.u_oai,Y,eco3_map_read
 _100392_,A1,eco3_map_read
-u_cfg.u_revision.gen_bit[0].u_tie_lo,L,
 u_cfg.u_revision.gen_bit[0].u_tie_hi,H,u_cfg.u_revision.revision[0]
+u_cfg.u_revision.gen_bit[0].u_tie_lo,L,_025005_
