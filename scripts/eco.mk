@@ -5,17 +5,25 @@
 
 # The copy is written beside the old one and only files whose content changed are replaced, so that the
 # simulator and the synthesis stamps see the same dates for unchanged files.
+# the patched copy: name
+eco_copy = rm -rf $(ROOT)/build/$(1)/src.new && mkdir -p $(ROOT)/build/$(1)/src.new $(ROOT)/build/$(1)/src && \
+  cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(ROOT)/build/$(1)/src.new/ && \
+  for patch in $(ECO_PATCHES.$(1)); do \
+    patch -p1 --no-backup-if-mismatch -s -d $(ROOT)/build/$(1)/src.new < $$$$patch || exit 1; \
+  done && \
+  ! find $(ROOT)/build/$(1)/src.new -name '*.rej' -o -name '*.orig' | grep . && \
+  rsync -rc --delete $(ROOT)/build/$(1)/src.new/ $(ROOT)/build/$(1)/src/ && \
+  rm -rf $(ROOT)/build/$(1)/src.new
+
+# NAME-src is the copy that the layout stages take, after their start has been held to its digest;
+# NAME-rtl is the same copy for the function checks, which need no layout
 define eco_source
-.PHONY: $(1)-src signoff-whole-$(1) checks-$(1)
+.PHONY: $(1)-src $(1)-rtl signoff-whole-$(1) checks-$(1)
 $(1)-src:
-	rm -rf $(ROOT)/build/$(1)/src.new && mkdir -p $(ROOT)/build/$(1)/src.new $(ROOT)/build/$(1)/src
-	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(ROOT)/build/$(1)/src.new/
-	for patch in $(ECO_PATCHES.$(1)); do \
-	  patch -p1 --no-backup-if-mismatch -s -d $(ROOT)/build/$(1)/src.new < $$$$patch || exit 1; \
-	done
-	! find $(ROOT)/build/$(1)/src.new -name '*.rej' -o -name '*.orig' | grep .
-	rsync -rc --delete $(ROOT)/build/$(1)/src.new/ $(ROOT)/build/$(1)/src/
-	rm -rf $(ROOT)/build/$(1)/src.new
+	$$(call eco_copy,$(1))
+
+$(1)-rtl:
+	$$(call eco_copy,$(1))
 
 SIGNOFF_$(1) = signoff run signoff/vru_$(1).toml
 
@@ -30,6 +38,30 @@ endef
 # ECO 3 (release 2.2): the map lock and revision 3, made in the metal layers of release 2.1's layout
 ECO_PATCHES.eco3 = $(sort $(wildcard $(ROOT)/eco/eco3/*.patch))
 $(eval $(call eco_source,eco3))
+
+# the landing checks of its function: its RTL, testbench and mutants, beside release 2.1's
+.PHONY: ci-function-eco3
+ci-function-eco3: eco3-rtl
+	$(SIGNOFF_eco3) --only lock,design,bench,mutants -j 3 --out build/signoff/ci_function_eco3
+
+# the splice is seen to stop on a scratch layout with one cell moved, and on an edited layout that lost
+# the wiring of a net that the change does not touch
+METAL_BAD = $(ROOT)/build/metal_bad
+ECO3_RESULTS = $(WORK_HOME)/results/asap7/vru/eco3
+ECO3_CHANGES = $(WORK_HOME)/reports/asap7/vru/eco3/eco3_changes.txt
+
+.PHONY: metal-eco-bad-input
+metal-eco-bad-input: eco3-layout
+	@rm -rf $(METAL_BAD); mkdir -p $(METAL_BAD); status=0; \
+	python3 $(ROOT)/tests/cases/move_cell.py $(ECO3_RESULTS)/5_2_scratch.def $(METAL_BAD)/moved.def > /dev/null || exit 1; \
+	$(ROOT)/scripts/expect_fail.sh splice-moved $(METAL_BAD)/moved.log "FAIL splice_wires: the components differ" \
+	  python3 $(FLOW)/splice_wires.py --start $(RESULTS)/6_final.def --edited $(ECO3_RESULTS)/5_1_edited.def \
+	  --scratch $(METAL_BAD)/moved.def --changes $(ECO3_CHANGES) --out $(METAL_BAD)/out.def || status=1; \
+	python3 $(ROOT)/tests/cases/unroute_net.py $(ECO3_RESULTS)/5_1_edited.def $(METAL_BAD)/unrouted.def || exit 1; \
+	$(ROOT)/scripts/expect_fail.sh splice-unrouted $(METAL_BAD)/unrouted.log "untouched nets differ from the start" \
+	  python3 $(FLOW)/splice_wires.py --start $(RESULTS)/6_final.def --edited $(METAL_BAD)/unrouted.def \
+	  --scratch $(ECO3_RESULTS)/5_2_scratch.def --changes $(ECO3_CHANGES) --out $(METAL_BAD)/out.def || status=1; \
+	rm -f $(METAL_BAD)/*.def; exit $$status
 
 # the cone search is seen to fail on a patched netlist that changes nothing: the released one given twice
 .PHONY: eco-bad-input
