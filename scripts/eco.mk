@@ -9,7 +9,7 @@
 eco_copy = rm -rf $(ROOT)/build/$(1)/src.new && mkdir -p $(ROOT)/build/$(1)/src.new $(ROOT)/build/$(1)/src && \
   cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(ROOT)/build/$(1)/src.new/ && \
   for patch in $(ECO_PATCHES.$(1)); do \
-    patch -p1 --no-backup-if-mismatch -s -d $(ROOT)/build/$(1)/src.new < $$$$patch || exit 1; \
+    patch -p1 --no-backup-if-mismatch -s -d $(ROOT)/build/$(1)/src.new < $$patch || exit 1; \
   done && \
   ! find $(ROOT)/build/$(1)/src.new -name '*.rej' -o -name '*.orig' | grep . && \
   rsync -rc --delete $(ROOT)/build/$(1)/src.new/ $(ROOT)/build/$(1)/src/ && \
@@ -120,3 +120,36 @@ eco-digest-bad-input:
 	grep -F "  $$cell: digest" $(ECO_DIGEST_BAD)/eco.log || { echo "eco-digest: the moved cell $$cell is not named"; status=1; }; \
 	test ! -e $(ROOT)/build/digest_bad || { echo "eco-digest: the ECO went on past its first step"; status=1; }; \
 	rm -f $(ECO_DIGEST_BAD)/results/base/6_final.def; exit $$status
+
+# slack through every net that ECO 3 touches, at SS and FF, on release 2.1 before the change and on ECO 3's
+# layout, each with the parasitics of its own sign-off timing run (signoff run ... --only slack)
+ECO3_JOINS = $(ROOT)/build/eco3_joins
+ECO3_BASE_PARASITICS ?= $(ROOT)/build/signoff/base_slack/parasitics
+ECO3_PARASITICS ?= $(ROOT)/build/signoff/eco3_slack/parasitics
+
+# layout label, results, corner, parasitics folder
+eco3_join_run = JOIN_LEFS='$(CHECK_LEFS)' JOIN_LIBS='$(call check_libs,$(3))' JOIN_DEF=$(2)/6_final.def \
+  JOIN_SPEF=$(4)/$(3).spef JOIN_SDC=$(ROOT)/constraints/vru_func.sdc JOIN_CORNER=$(3) JOIN_NETS="$$nets" \
+  JOIN_OUT=$(ECO3_JOINS)/$(1)_$(3).csv openroad -exit -no_init -threads 2 $(FLOW)/report_joins.tcl \
+  > $(ECO3_JOINS)/$(1)_$(3).log 2>&1 || { tail -5 $(ECO3_JOINS)/$(1)_$(3).log; exit 1; }; \
+  grep -q '^report_joins:' $(ECO3_JOINS)/$(1)_$(3).log
+
+.PHONY: eco3-joins
+eco3-joins: eco3-layout
+	@mkdir -p $(ECO3_JOINS); nets=$$(awk '$$1 == "touched" {print $$2}' $(ECO3_CHANGES)); \
+	test -n "$$nets" || { echo "eco3-joins: no touched net in $(ECO3_CHANGES)"; exit 1; }; \
+	$(call eco3_join_run,release_2_1,$(RESULTS),SS,$(ECO3_BASE_PARASITICS)); \
+	$(call eco3_join_run,release_2_1,$(RESULTS),FF,$(ECO3_BASE_PARASITICS)); \
+	$(call eco3_join_run,eco3,$(ECO3_RESULTS),SS,$(ECO3_PARASITICS)); \
+	$(call eco3_join_run,eco3,$(ECO3_RESULTS),FF,$(ECO3_PARASITICS)); \
+	cat $(ECO3_JOINS)/*.csv
+
+# the nets that ECO 3 touches, with wires, and the cells that it rewires over the layout
+.PHONY: eco3-picture
+eco3-picture: eco3-layout
+	nets=$$(awk '$$1 == "touched" {print $$2}' $(ECO3_CHANGES)); \
+	cells=$$(awk '$$1 == "rewired" {sub("/[^/]*$$", "", $$2); print $$2}' $(ECO3_CHANGES) | sort -u); \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO3_RESULTS)/6_final.def PICTURE_NETS="$$nets" \
+	PICTURE_CELLS="$$cells" PICTURE_FILE=$(ROOT)/build/eco3_picture.jpg openroad -exit -no_init $(FLOW)/eco_picture.tcl \
+	> $(ROOT)/build/eco3_picture.log 2>&1 || { tail -5 $(ROOT)/build/eco3_picture.log; exit 1; }
+	ls -l $(ROOT)/build/eco3_picture.jpg

@@ -24,9 +24,9 @@
    );
  
    // spare clusters
-+  // The map lock of release 2.2 is the first flip-flop of the clk_core cluster beside VAULT_SHIFT, so that the
++  // The map lock of release 2.2 is the first flip-flop of the clk_core cluster nearest the range check, so that the
 +  // layout's metal-only change and this RTL hold the same register.
-+  localparam int MAP_LOCK_SPARE = 21;
++  localparam int MAP_LOCK_SPARE = 7;
 +
 +  logic [SPARE_CORE-1:0] spare_core_qn;
 +

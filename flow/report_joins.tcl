@@ -1,0 +1,38 @@
+# worst setup and hold slack through each net that a metal-only change joins, at one corner, on a routed
+# layout with sign-off's parasitics and the func constraints
+foreach lef $::env(JOIN_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(JOIN_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(JOIN_DEF)
+read_spef $::env(JOIN_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(JOIN_SDC)
+set_propagated_clock [all_clocks]
+
+proc worst {net delay} {
+  set paths [find_timing_paths -through [get_nets $net] -path_delay $delay -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return [list - - -]
+  }
+  set path [lindex $paths 0]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  return [list [format %.1f [expr {[get_property $path slack] * 1e12 / [sta::time_ui_sta 1]}]] $start $end]
+}
+
+set out [open $::env(JOIN_OUT) w]
+puts $out "net,corner,setup_ps,setup_from,setup_to,hold_ps,hold_from,hold_to"
+foreach net [split [string trim $::env(JOIN_NETS)]] {
+  if {[get_nets -quiet $net] eq ""} {
+    puts $out "$net,$::env(JOIN_CORNER),absent,,,absent,,"
+    continue
+  }
+  lassign [worst $net max] setup setup_from setup_to
+  lassign [worst $net min] hold hold_from hold_to
+  puts $out "$net,$::env(JOIN_CORNER),$setup,$setup_from,$setup_to,$hold,$hold_from,$hold_to"
+}
+close $out
+puts "report_joins: [llength [split [string trim $::env(JOIN_NETS)]]] nets at $::env(JOIN_CORNER)"
