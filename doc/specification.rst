@@ -144,11 +144,14 @@ granularity or coarser, a packet then falls in one vault and in at most four
 Address map
 ===========
 
-The vault of a packet is (ADDR >> VAULT_SHIFT) & 15. VAULT_SHIFT is the
-``VAULT_MAP`` register, 7 to 30, and resets to 7, which interleaves the 16
-vaults at 128 bytes. A packet takes the map that is in effect when its header
-is parsed. Packets already parsed keep their vault, so the map must be changed
-only while no packet is in flight, because ordering is kept per vault.
+The vault of a packet is (ADDR >> VAULT_SHIFT) & 15. VAULT_SHIFT is bits 4:0
+of the ``VAULT_MAP`` register, 7 to 30, and resets to 7, which interleaves the
+16 vaults at 128 bytes. A packet takes the map that is in effect when its
+header is parsed. Packets already parsed keep their vault, so the map must be
+changed only while no packet is in flight, because ordering is kept per vault.
+Once the map is final, software can lock it by setting MAP_LOCK, bit 31 of
+``VAULT_MAP``. No write can then change the map until rst_core_n, so the map
+that ordering depends on stays as it is while the link carries traffic.
 
 Registers
 ---------
@@ -159,8 +162,9 @@ data). They are clk_core registers, reset by rst_core_n.
 =============  ================  ===============  ============  ==================================
 offset         name              access           reset         content
 =============  ================  ===============  ============  ==================================
-0x000          ID                read only        0x56525502    identification, bits 7:0 revision
-0x004          VAULT_MAP         read/write       0x00000007    bits 4:0 VAULT_SHIFT, 7 to 30
+0x000          ID                read only        0x56525503    identification, bits 7:0 revision
+0x004          VAULT_MAP         read/write       0x00000007    bits 4:0 VAULT_SHIFT, 7 to 30,
+                                                                bit 31 MAP_LOCK
 0x010          DROP_MALFORMED    clear on write   0             malformed packets dropped
 0x014          DROP_BOUNDARY     clear on write   0             packets across a 128-byte boundary
 0x018          DROP_CUT          clear on write   0             packets cut by a link reset
@@ -197,26 +201,50 @@ code     access
 DECERR   An offset that is not in the table, unaligned offsets included,
          whatever the strobes. Nothing changes and a read returns 0.
 SLVERR   A write to ID, a write of a counter whose strobes are not all set,
-         a write of VAULT_MAP without byte 0 strobed or with a value outside
-         7 to 30, and every access applied while the core side is in reset or
-         the clock divider is restarting. Nothing changes and a read returns
-         0.
+         a write of VAULT_MAP that the map's write rule refuses (below), and
+         every access applied while the core side is in reset or the clock
+         divider is restarting. Nothing changes and a read returns 0.
 OKAY     Every other access.
 =======  ===================================================================
 
 A write of VAULT_MAP needs only byte 0 strobed, so the map can be written a
-byte at a time. Bytes that are not strobed count as zero in the range check,
-which covers the upper bits as well. A byte write of 0x0C therefore sets
-VAULT_SHIFT to 12, a byte write of 0x05 or 0x1F is refused, and a write with
-all four strobes is checked on its whole value. Release 1.0 refuses every
-VAULT_MAP write whose strobes are not all set, and its ID reads 0x56525501.
+byte at a time. The range check covers bits 30:0, and bytes that are not
+strobed count as zero in it: bits 30:5 must be zero and bits 4:0 within 7 to
+30. A byte write of 0x0C therefore sets VAULT_SHIFT to 12, a byte write of
+0x05 or 0x1F is refused, and a write with all four strobes is checked on bits
+30:0. Bit 31 is MAP_LOCK and lies outside the range check. A write that is
+accepted with byte 3 strobed and bit 31 set sets MAP_LOCK at the same clk_core
+edge at which it writes VAULT_SHIFT. While MAP_LOCK is 1, every write of
+VAULT_MAP is refused, whatever its strobes and data. A refused write changes
+neither field. Only rst_core_n clears MAP_LOCK. A read of VAULT_MAP returns
+MAP_LOCK in bit 31, VAULT_SHIFT in bits 4:0 and 0 in bits 30:5.
+
+===========  =======  ========  ========  ===========  ========
+data         strobes  MAP_LOCK  response  VAULT_SHIFT  MAP_LOCK
+                      before                           after
+===========  =======  ========  ========  ===========  ========
+0x0000000C   0001     0         OKAY      12           0
+0x8000000C   1111     0         OKAY      12           1
+0x8000000C   1001     0         OKAY      12           1
+0x8000000C   0111     0         OKAY      12           0
+0x80000005   1111     0         SLVERR    unchanged    0
+0xC000000C   1001     0         SLVERR    unchanged    0
+0x0000000C   1110     0         SLVERR    unchanged    0
+any          any      1         SLVERR    unchanged    1
+===========  =======  ========  ========  ===========  ========
+
+Releases 1.1 to 2.1 have no MAP_LOCK. Their range check covers bits 31:0, so
+a write with byte 3 strobed and bit 31 set is refused, bit 31 reads 0, and ID
+reads 0x56525502. Release 1.0 refuses every VAULT_MAP write whose strobes are
+not all set, and its ID reads 0x56525501.
 
 The revision byte of ID comes from eight pairs of tie cells in
 ``u_cfg.u_revision`` (module ``vru_revision``), one TIEHIx1_ASAP7_75t_R and
 one TIELOx1_ASAP7_75t_R for each bit, placed beside the read registers that
 the bits reach. Each bit is wired to one cell of its pair, and the other
 cell's output is left open. A metal-only change can therefore set any revision
-by moving one via per bit. Release 2.1 wires them to revision 2.
+by moving one via per bit. Release 2.2 wires bit 0 to its high cell, so ID
+reads revision 3, where release 2.1 wires the byte to revision 2.
 
 Descriptors
 ===========
@@ -789,6 +817,12 @@ The clk_core insertion lies 1.2 ps within its 380 ps limit, set by the spare
 flops. A metal-only fix that gates spare flops through their cluster's gate
 does not move them.
 
+Release 2.2 routes no clock net and changes no clock sink or chain. On its
+layout the project's clock-tree check reads the latest clk_core insertion at
+FIGURE-PENDING ps at SS and FIGURE-PENDING ps at FF, and the SRAM groups and
+the divider flop within FIGURE-PENDING ps of release 2.1's offsets (run record
+"ECO 3: map lock and revision 3").
+
 Spare cells
 ===========
 
@@ -882,14 +916,86 @@ and compares every instance's name, master, location and orientation, fill
 included, with the digest committed with the release; it stops before any edit
 when they differ. The spare cells, their tie nets and the revision cells are
 kept by the flow (dont_touch), and a fix clears that on the cells and nets it
-rewires.
+rewires. No cell is added, removed, moved or resized, fill and taps included.
 
-One SLVT spare NAND2 in series with a grant or hold term of the E1 loop costs
-24 to 35 ps at SS, and a detour to a cluster 15 um away adds about 5 fF and 9
-to 13 ps. The
+Only the nets whose pins change are routed. The router's incremental mode also
+moves neighbouring wires and clock trunks, whatever their wire type or
+dont_touch, and the clk_core insertion has 1.2 ps of room. The touched nets are
+therefore routed in a session of their own, read from the DEF with every other
+net held as special wiring, and their wiring is spliced back into the
+release's DEF. The splice stops when a component, the special wiring or an
+untouched net differs from the start's.
+
+No cell can be resized or added to recover the delay of a spare stage, so each
+term of a fix joins where release 2.1's slack holds its stages. One SLVT spare
+NAND2 in series with a grant or hold term of the E1 loop costs 24 to 35 ps at
+SS, and a detour to a cluster 15 um away adds about 5 fF and 9 to 13 ps. The
 flow times the loop's registers with 40 ps more setup uncertainty than
 sign-off, to leave that room on the final layout. A fix in the E1 loop that
-needs more than one spare stage needs new base layers.
+needs more than one spare stage needs new base layers. An RVT spare stage near
+the configuration block costs about 35 to 50 ps at SS with its detour.
+
+Map lock of release 2.2
+-----------------------
+
+Release 2.2 makes MAP_LOCK and revision 3 from spare cells of three RVT
+clusters and from the revision pair of bit 0. The lock register is the first
+flop of ``gen_spare_core[21]``, the clk_core cluster beside VAULT_SHIFT. Its QN
+output, the only one that the kit's flop has, gives the complement of MAP_LOCK.
+The flop keeps its clock gate, leaf and scan chain.
+
+==========================  ==========  =============================================
+cluster                     cell        use
+==========================  ==========  =============================================
+``gen_spare_cfg[0]``        OR2x2       the byte-3 and bit-31 term of the set term
+                            AND2x2      the lock into the byte-0 strobe leaf of the
+                                        range check, which refuses the write
+                            TIEHIx1     its net ties bit 31's leaf of the range check,
+                                        so that bit 31 counts as zero there
+``gen_spare_core[21]``      OAI21x1     the set term after the VAULT_MAP load
+                                        enable, held by the lock
+                            AND2x2      the synchronous clear by rst_core_n
+                            BUFx4       drives the lock's long branches
+                            SDFHx1      the lock register (``u_flop0``)
+``gen_spare_core[15]``      OAI21x1     the lock and the VAULT_MAP hit into
+                                        ``axi_rdata[31]`` inside its OKAY select
+``u_cfg.u_revision``        tie pair    bit 0 moved from the low to the high cell
+==========================  ==========  =============================================
+
+The read path from the clk_cfg command registers through the address decode
+and the read OR into the clk_core response register is the configuration
+block's tightest (+29.0 ps at SS in releases 1.1 and 1.2), so no term joins
+it. The lock's read joins ``axi_rdata[31]``, a clk_core to clk_cfg path, inside
+its OKAY select, and the refusal joins the byte-0 strobe leaf of the range
+check. The set term follows the VAULT_MAP load enable, so the lock is set at
+the same clk_core edge as VAULT_SHIFT. The slack of every joined path, read on
+release 2.1 before the change was drawn and on release 2.2's final layout, is
+given by ``make eco3-joins`` (run record "ECO 3: map lock and revision 3"):
+
+=====================================  ==============  ==============  ==============  ==============
+joined path                            2.1 SS (ps)     2.2 SS (ps)     2.1 FF (ps)     2.2 FF (ps)
+=====================================  ==============  ==============  ==============  ==============
+set term into the lock register        FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING
+refusal at the byte-0 strobe leaf      FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING
+lock into ``axi_rdata[31]``            FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING
+=====================================  ==============  ==============  ==============  ==============
+
+The other 132 clusters are untouched. The three used clusters keep these
+cells for a later fix:
+
+==========================  =============================================================
+cluster                     cells left
+==========================  =============================================================
+``gen_spare_cfg[0]``        NAND2, NOR2, AOI21, OAI21, XOR2, INVx1, INVx2, BUFx2, BUFx4,
+                            both flops behind the clock gate, the tie cells
+``gen_spare_core[21]``      NAND2, NOR2, OR2, AOI21, XOR2, INVx1, INVx2, BUFx2, the
+                            second flop, the tie cells
+``gen_spare_core[15]``      NAND2, NOR2, AND2, OR2, AOI21, XOR2, INVx1, INVx2, BUFx2,
+                            BUFx4, both flops behind the clock gate, the tie cells
+==========================  =============================================================
+
+Each cluster's tie cells still tie the inputs of its unused cells, and a later
+fix can tie further inputs to them.
 
 Resets
 ======
@@ -913,7 +1019,8 @@ synchronizer      clock     samples                     resets
 ================  ========  ==========================  ========================================
 u_rst_core        clk_core  rst_core_n                  all clk_core logic: queues, tracker,
                                                         lines, credit counters, chunks, token
-                                                        state, ``VAULT_MAP`` and the counters
+                                                        state, ``VAULT_MAP`` with MAP_LOCK and
+                                                        the counters
 u_rst_lnk_core    clk_lnk   rst_core_n                  the flit port registers and the FIFO
                                                         write side
 u_rst_lnk         clk_lnk   rst_lnk_n                   the cut flag only
@@ -936,7 +1043,7 @@ rst_core_n alone
 ----------------
 
 All clk_core state is cleared: queues, tracker, lines, credits, chunks, tokens,
-``VAULT_MAP`` (to 7) and the counters. The flit port registers and the FIFO
+``VAULT_MAP`` (VAULT_SHIFT to 7, MAP_LOCK to 0) and the counters. The flit port registers and the FIFO
 write side are reset through the clk_lnk copy, so no flit is accepted. AXI is
 not ready. clk_cfg and ``cfg_phase`` keep running. The switch's port for this
 link and the link's transmit side are reset by the same pin, so no credit or
@@ -978,8 +1085,10 @@ rst_cfg_n alone
 The AXI4-Lite handshake state is reset. ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` are low and no response is started, and a response pending at
 the assertion is abandoned. An access that was accepted but not answered may
-or may not have been applied. The map and the counters keep their values, and
-clk_cfg and ``cfg_phase`` keep running.
+or may not have been applied. The map, MAP_LOCK included, and the counters
+keep their values, and clk_cfg and ``cfg_phase`` keep running. A write that
+sets MAP_LOCK and is cut in this way may therefore have locked the map, and the
+interface specification gives the host's rule for retrying it.
 
 rst_core_n and rst_cfg_n together
 ---------------------------------
@@ -1302,7 +1411,8 @@ relies on the switch keeping the order of its requests to one block.
 Releases
 ========
 
-This specification describes release 2.1, whose function is release 1.2's.
+This specification describes release 2.2, whose function is release 1.2's
+with the map lock and ID revision 3.
 Release 1.1 differs from release 1.0 only in the configuration registers.
 VAULT_MAP can be written a byte at a time, and ID reads revision 2 (see
 `Registers`_). Release 1.2 differs from release 1.1 only in the chunks that a
@@ -1323,8 +1433,17 @@ cells`_ and `Registers`_), and takes an outline of 270.54 x 135.27 um derived
 again at 62% utilization (see `Outline`_). The macro placement, the pins, the
 power grid and the skew chains are derived again on that outline, with the
 same edges, pin order, groups and offsets. ID still reads 0x56525502, so
-software cannot tell release 2.1 from releases 1.2 and 2.0. The next release is
-planned as a metal-only change on release 2.1's base layers.
+software cannot tell release 2.1 from releases 1.2 and 2.0.
+
+Release 2.2 is a metal-only change on release 2.1's base layers and differs
+from it only in ``VAULT_MAP`` and ID (see `Registers`_). Bit 31 of
+``VAULT_MAP`` is MAP_LOCK, the range check covers bits 30:0, and ID reads
+0x56525503. In release 2.1 bit 31 reads 0 and lies inside the range check, so
+a write with byte 3 strobed and bit 31 set is refused, no write is ever refused
+for a lock, and ID reads 0x56525502. The ports, pins, pin order, outline,
+clocks, modes, skew schedule, base layers and other registers of release 2.2
+are release 2.1's. Its masks differ from release 2.1's in the layers M1 to M7
+and the vias V1 to V6.
 
 Release 1.1 was made as ECO 1 on release 1.0's routed layout. The RTL and the
 testbench stayed as released, so that the flow still rebuilt release 1.0's
@@ -1348,3 +1467,28 @@ by the same stage, with its own patches applied after ECO 1's. Its sign-off
 configuration holds the ports, pins, pin order, outline, placement and clock
 tree to release 1.1's final layout. The testbench run ``+test=drops`` covers
 the queue-full drops of every write size.
+
+Release 2.2 is made as ECO 3 on release 2.1's routed layout. The head's RTL and
+flow scripts stay release 2.1's, so make still rebuilds release 2.1's layout,
+and the changes to the RTL, the reference model and the testbench are patches
+in ``eco/eco3`` that are applied to a copy. In the patched RTL the lock
+register is the spare flop that the layout uses, brought out of its cluster's
+``vru_spare`` (parameter ``FLOP0_USED``), so that both hold the same registers
+under the same names. The ECO stage first holds the rebuilt layout to release
+2.1's base-layer digest and stops before any edit when they differ. It then
+rewires 25 pins of 12 cells from an edit list (``eco/eco3/metal.csv``): the
+spare cells of `Map lock of release 2.2`_, the byte-0 strobe leaf and bit 31's
+leaf of the range check, the read select of ``axi_rdata[31]``, and the revision
+pair of bit 0. The edit touches 21 nets and removes 6 spare output nets, and no
+cell is added, removed, moved or resized. The touched nets alone are routed and
+spliced back, as `Metal-only fixes`_ describes. Release 2.2 has its own
+sign-off configuration with the same limits and release 2.1's goals, which
+holds the ports, pins, pin order, outline, base layers, clock tree and the
+layers V7, M8, V8 and M9 to release 2.1's final layout. Its own goals allow no
+cell added, removed, moved or resized and at most the 21 touched nets
+rerouted, and its frozen check reads 0 for each cell figure and 20 nets
+rerouted (run record "ECO 3: map lock and revision 3"). The equivalence
+checker proves the final netlist equal to the patched RTL (``make
+equiv-eco3``). In the ECO's testbench the byte-write run ``+test=cfg_bytes``
+sets bits 5 to 30 alone, and bit 31 is written in the lock run, with
+rst_core_n after each lock (FIGURE-PENDING: the lock run's plusarg).
