@@ -152,7 +152,7 @@ The switch must keep to these rules:
 The host must keep no more than 64 packets outstanding to any one vault,
 counting each packet from its header until its last request, an atomic's
 write-back included, is on ``req_*``. It may change ``VAULT_MAP`` only while no
-packet is in flight.
+packet is in flight, and can lock the map with MAP_LOCK once it is final.
 
 Configuration interface
 =======================
@@ -201,6 +201,14 @@ and the strobes that a write of each register needs, are given in the
 specification's register section. In a zero-delay simulation clk_cfg rises a
 delta cycle after clk_core, so a testbench must change the ``axi_*`` inputs
 away from the clk_cfg edges.
+
+A ``VAULT_MAP`` write that is accepted with byte 3 strobed and bit 31 set
+sets MAP_LOCK together with VAULT_SHIFT, before its response is given. From
+then until rst_core_n every ``VAULT_MAP`` write completes with SLVERR, and a
+read of ``VAULT_MAP`` returns bit 31 set. rst_cfg_n alone keeps the lock.
+Release 2.1 and the releases before it have no lock. They refuse a write with
+byte 3 strobed and bit 31 set, and their ID reads revision 2 (revision 1 in
+release 1.0) where release 2.2 reads revision 3.
 
 Clocks, resets and scan
 =======================
@@ -259,6 +267,13 @@ in reset completes with SLVERR. A write whose response has not been given when
 rst_cfg_n takes effect may or may not have been applied, and its response is
 lost.
 
+A retried write that sets MAP_LOCK meets the lock when the cut write was
+applied, and completes with SLVERR although the map holds what it asked for.
+The host must therefore read ``VAULT_MAP`` before it retries a write that sets
+MAP_LOCK. If bit 31 reads 1, the write was applied, VAULT_SHIFT holds its value
+and the write must not be retried. If bit 31 reads 0, the write was not applied
+and may be retried.
+
 When rst_core_n and rst_cfg_n are asserted together, ``cfg_phase`` goes low as
 soon as the joint reset takes effect, and clk_cfg runs on for about 9 core
 cycles after the later pin falls, so that the AXI4-Lite port is reset before
@@ -308,6 +323,15 @@ events in consecutive core cycles           each one counts
 a write and a read of one register          the write is taken first
 a ``VAULT_MAP`` write and a header in one   the header takes the old or the new map, and the order is free
 cycle
+a read of ``VAULT_MAP`` whose handshake     the write is taken first, and the read returns bit 31 set with the
+completes at the same edge as that of a     new VAULT_SHIFT
+write that sets MAP_LOCK
+a ``VAULT_MAP`` write while MAP_LOCK is 1   SLVERR, whatever the strobes and data, and nothing changes
+a write that sets MAP_LOCK, cut by          the write may or may not have been applied, and the host reads
+rst_cfg_n                                   ``VAULT_MAP`` before it retries the write (see `Port behaviour in
+                                            reset`_)
+rst_core_n after a write that set MAP_LOCK  MAP_LOCK returns to 0 and VAULT_SHIFT to 7, and the map can be
+                                            written again
 a descriptor for a full queue that frees a  the packet is dropped as full, because the queue's full flag
 place in the same cycle                     shows a freed place only from the next cycle
 an AXI write during rst_core_n or           not accepted until the reset ends
