@@ -337,3 +337,50 @@ are release 2.1's.
      - low
      - Each cluster's ICG is clocked from its domain's leaf before the tree is built, with its enable tied high and its output driving the cluster's spare flops, so that the tree balances it and a fix can gate those flops.
      - The clock-tree report's arrival at the spare flops against their leaf's mean, at SS and FF
+
+Release 2.2
+===========
+
+Release 2.2 adds a lock to the address map and moves ID to revision 3, as a
+metal-only change on release 2.1's layout through its spare cells (ECO 3). The
+change was reviewed from the requirements and the plan in the same way, by
+working cases through it. The strobe and refusal rules, the resets, a read
+right after a locking write, the spare mix, the used flop's clock and chain,
+hold into the lock flop at FF and the digest step were found sound. The runs
+named below are release 2.2's. Its rows reuse the names L1 to L5 of the later
+changes above, and are cited with the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The plan joined the lock's read by a spare OR ahead of ``response_data[31]``, on the path from the clk_cfg command registers through the decode and the read OR into the clk_core response register. That was the block's worst setup path in releases 1.1 and 1.2 (+29.0 ps), and clk_cfg arrives later than clk_core. The plan counted 10 to 15 ps a stage, which is the detour alone. An RVT spare stage near the configuration block costs about 35 to 50 ps at SS with its detour, so the OR left about -10 ps, and a metal-only change can neither resize nor add a cell to recover it.
+     - high
+     - Each RVT spare stage is budgeted at 35 to 50 ps at SS, and no term joins the read path into the response register. The lock's read joins ``axi_rdata[31]`` inside its OKAY select, a clk_core to clk_cfg path. The refusal joins the byte-0 strobe leaf of the range check. The set term follows the VAULT_MAP load enable, so the lock is set at the same edge as VAULT_SHIFT.
+     - The slack of every joined path at SS and FF, read on release 2.1 before the change and on the ECO's final layout (``make eco3-joins``, the run record "ECO 3: map lock and revision 3"), tabulated in the specification's map lock section. The worst after the change is FIGURE-PENDING ps at SS and FIGURE-PENDING ps at FF
+   * - L2
+     - Release 2.1's byte-write run (``+test=cfg_bytes``) sets each bit from 5 to 31 under every strobe pattern that includes byte 0, and expects SLVERR where the bit's byte is strobed. Under the lock the write of bit 31 with strobes 1001 is accepted and sets MAP_LOCK, so the later writes of the same loop are refused where the run expects OKAY.
+     - medium
+     - In the ECO's testbench the loop ends at bit 30, and bit 31 is written in the lock run, with rst_core_n after each lock. The reference model and the specification's range check read bits 30:5.
+     - The ECO's testbench on the patched RTL, with every run of release 2.1 and the lock run passing (FIGURE-PENDING: the lock run's plusarg and the bench's result)
+   * - L3
+     - The patched RTL added a lock register and kept every spare flop tied low, so it held one register more than the netlist, whose lock is a spare flop. Paired by name, that flop's next state differs from the tied flop of the RTL, and the RTL's lock has no partner.
+     - medium
+     - In the patched RTL the lock register is the first flop of ``gen_spare_core[21]``, brought out of ``vru_spare`` by its parameter ``FLOP0_USED``, so both designs hold the same registers under the same names.
+     - ``make equiv-eco3``, which proves the ECO's final netlist equivalent to the patched RTL
+   * - L4
+     - Release 2.1's clk_core insertion is 378.8 ps against 380, set by the spare flops. The router's incremental mode also moves neighbouring wires and clock trunks, whatever their wire type or dont_touch, and ECO 1 and ECO 2 rerouted 293 and 128 nets for 223 and 103 touched. The frozen clock-tree comparison checks cells, places and sinks, not arrivals, so a moved trunk could take clk_core past its limit unseen.
+     - medium
+     - Only the touched nets are routed, in a session read from the DEF with every other net held as special wiring, and their wiring is spliced back into release 2.1's DEF, which stops on any changed component, special wiring or untouched net. Clock arrivals, insertion and offsets are compared with release 2.1's, and the nets rerouted are held to the 21 that the change touches.
+     - Sign-off's frozen check on the ECO's layout: no cell added, removed, moved or resized, 20 nets rerouted against at most 21, and the clock tree, pins, base layers and the layers V7, M8, V8 and M9 unchanged. ``make metal-eco-bad-input``, in which the splice stops on a moved cell and on an untouched net that lost its wiring. The project's clock-tree check on the ECO's layout (``make checks-eco3``) against release 2.1's figures: FIGURE-PENDING
+   * - L5
+     - An access accepted before rst_cfg_n takes effect may or may not be applied, and its response is lost. A locking write cut in this way and retried meets the lock and is refused, although the map holds what was asked.
+     - low
+     - The interface specification tells the host to read ``VAULT_MAP`` before it retries a write that sets MAP_LOCK, and to retry only while bit 31 reads 0.
+     - The cut-and-read-back case of the ECO testbench's lock run (FIGURE-PENDING: its plusarg and result)
