@@ -947,7 +947,8 @@ The flop keeps its clock gate, leaf and scan chain.
 ==========================  ==========  =============================================
 cluster                     cell        use
 ==========================  ==========  =============================================
-``gen_spare_cfg[0]``        OR2x2       the byte-3 and bit-31 term of the set term
+``gen_spare_cfg[0]``        OR2x2       blocks the set term unless byte 3 is strobed
+                                        with bit 31 set
                             AND2x2      the lock into the byte-0 strobe leaf of the
                                         range check, which refuses the write
                             TIEHIx1     its net ties bit 31's leaf of the range check,
