@@ -338,6 +338,39 @@ the writer does with its timestamps turned off. Two runs of the stage on one
 final database in two build folders gave one md5, which is also the md5 of
 release 2.0's GDS with its dates set to zero.
 
+Release 2.2: the map lock in the metal layers
+=============================================
+
+Release 2.2 is ECO 3, made in the metal layers of release 2.1's layout. It
+adds MAP_LOCK, bit 31 of ``VAULT_MAP``, and ID reads 0x56525503. Nothing
+changes at the pins. The ports, the pin positions and order, the outline, the
+clocks, the modes, the resets, the skew schedule and the other registers are
+those of release 2.1, and every instance keeps its master, place and
+orientation, fill and taps included.
+
+Software that has written the map can lock it by setting bit 31 in its last
+``VAULT_MAP`` write, with byte 3 strobed. The map then stays as it is until
+rst_core_n, and every later ``VAULT_MAP`` write completes with SLVERR, also
+after rst_cfg_n alone, which keeps the lock. A boot sequence that writes the
+map more than once must therefore set bit 31 only in its last write. When
+rst_cfg_n cuts the response of a locking write, software reads ``VAULT_MAP``
+before it retries, as the interface specification describes. Release 2.1
+refuses a write with byte 3 strobed and bit 31 set and leaves the map
+unchanged, so software that must run on both releases reads the revision from
+bits 7:0 of ID (2 in release 2.1, 3 in release 2.2) and sets bit 31 only on
+revision 3.
+
+Only the layers M1 to M7 and the vias V1 to V6 differ from release 2.1's, so
+release 2.2 needs new masks for those layers alone. The base layers, and V7,
+M8, V8 and M9, which carry the power grid, keep release 2.1's masks.
+
+The change uses spare cells of three clusters: ``gen_spare_cfg[0]``,
+``gen_spare_core[21]``, whose first flop is the lock register, and
+``gen_spare_core[15]``, together with the revision tie pair of bit 0. The other
+132 clusters are untouched. The specification's section "Map lock of release
+2.2" lists what each used cell does and which cells the three clusters keep
+for a later fix.
+
 Estimates
 =========
 
