@@ -1444,7 +1444,7 @@ a write with byte 3 strobed and bit 31 set is refused, no write is ever refused
 for a lock, and ID reads 0x56525502. The ports, pins, pin order, outline,
 clocks, modes, skew schedule, base layers and other registers of release 2.2
 are release 2.1's. Its masks differ from release 2.1's in the layers M1 to M7
-and the vias V1 to V6.
+and the vias V1 to V6 (run record "ECO 3: map lock and revision 3").
 
 Release 1.1 was made as ECO 1 on release 1.0's routed layout. The RTL and the
 testbench stayed as released, so that the flow still rebuilt release 1.0's
