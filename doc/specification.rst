@@ -974,11 +974,11 @@ release 2.1 before the change was drawn and on release 2.2's final layout, is
 given by ``make eco3-joins`` (run record "ECO 3: map lock and revision 3"):
 
 =====================================  ==============  ==============  ==============  ==============
-joined path                            2.1 SS (ps)     2.2 SS (ps)     2.1 FF (ps)     2.2 FF (ps)
+joined at                              2.1 SS (ps)     2.2 SS (ps)     2.1 FF (ps)     2.2 FF (ps)
 =====================================  ==============  ==============  ==============  ==============
-set term into the lock register        FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING
-refusal at the byte-0 strobe leaf      FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING
-lock into ``axi_rdata[31]``            FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING
+VAULT_MAP load enable (set term)       FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING
+byte-0 strobe leaf (refusal)           FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING
+``axi_rdata[31]`` select (lock read)   FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING
 =====================================  ==============  ==============  ==============  ==============
 
 The other 132 clusters are untouched. The three used clusters keep these
