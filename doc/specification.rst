@@ -938,11 +938,11 @@ the configuration block costs about 35 to 50 ps at SS with its detour.
 Map lock of release 2.2
 -----------------------
 
-Release 2.2 makes MAP_LOCK and revision 3 from spare cells of three RVT
+Release 2.2 makes MAP_LOCK and revision 3 from spare cells of four RVT
 clusters and from the revision pair of bit 0. The lock register is the first
-flop of ``gen_spare_core[21]``, the clk_core cluster beside VAULT_SHIFT. Its QN
-output, the only one that the kit's flop has, gives the complement of MAP_LOCK.
-The flop keeps its clock gate, leaf and scan chain.
+flop of ``gen_spare_core[7]``, the clk_core cluster nearest the range check.
+Its QN output, the only one that the kit's flop has, gives the complement of
+MAP_LOCK. The flop keeps its clock gate, leaf and scan chain.
 
 ==========================  ==========  =============================================
 cluster                     cell        use
@@ -956,8 +956,9 @@ cluster                     cell        use
 ``gen_spare_core[21]``      OAI21x1     the set term after the VAULT_MAP load
                                         enable, held by the lock
                             AND2x2      the synchronous clear by rst_core_n
-                            BUFx4       drives the lock's long branches
-                            SDFHx1      the lock register (``u_flop0``)
+``gen_spare_core[7]``       SDFHx1      the lock register (``u_flop0``)
+                            BUFx4       drives the lock's long branches, to the
+                                        set term and the read
 ``gen_spare_core[15]``      OAI21x1     the lock and the VAULT_MAP hit into
                                         ``axi_rdata[31]`` inside its OKAY select
 ``u_cfg.u_revision``        tie pair    bit 0 moved from the low to the high cell
@@ -969,9 +970,13 @@ block's tightest (+29.0 ps at SS in releases 1.1 and 1.2), so no term joins
 it. The lock's read joins ``axi_rdata[31]``, a clk_core to clk_cfg path, inside
 its OKAY select, and the refusal joins the byte-0 strobe leaf of the range
 check. The set term follows the VAULT_MAP load enable, so the lock is set at
-the same clk_core edge as VAULT_SHIFT. The slack of every joined path, read on
-release 2.1 before the change was drawn and on release 2.2's final layout, is
-given by ``make eco3-joins`` (run record "ECO 3: map lock and revision 3"):
+the same clk_core edge as VAULT_SHIFT. The lock flop's QN reaches the
+refusal's AND2 directly, through a branch of about 25 um. With the lock in
+``gen_spare_core[21]``, beside VAULT_SHIFT, that branch was about 85 um long
+behind a buffer, and it left the counters' write clear 3.8 ps short at SS. The
+slack of every joined path, read on release 2.1 before the change was drawn
+and on release 2.2's final layout, is given by ``make eco3-joins`` (run record
+"ECO 3: map lock and revision 3"):
 
 =====================================  ==============  ==============  ==============  ==============
 joined at                              2.1 SS (ps)     2.2 SS (ps)     2.1 FF (ps)     2.2 FF (ps)
@@ -981,7 +986,7 @@ byte-0 strobe leaf (refusal)           FIGURE-PENDING  FIGURE-PENDING  FIGURE-PE
 ``axi_rdata[31]`` select (lock read)   FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING
 =====================================  ==============  ==============  ==============  ==============
 
-The other 132 clusters are untouched. The three used clusters keep these
+The other 131 clusters are untouched. The four used clusters keep these
 cells for a later fix:
 
 ==========================  =============================================================
@@ -989,8 +994,10 @@ cluster                     cells left
 ==========================  =============================================================
 ``gen_spare_cfg[0]``        NAND2, NOR2, AOI21, OAI21, XOR2, INVx1, INVx2, BUFx2, BUFx4,
                             both flops behind the clock gate, the tie cells
-``gen_spare_core[21]``      NAND2, NOR2, OR2, AOI21, XOR2, INVx1, INVx2, BUFx2, the
-                            second flop, the tie cells
+``gen_spare_core[21]``      NAND2, NOR2, OR2, AOI21, XOR2, INVx1, INVx2, BUFx2, BUFx4,
+                            both flops behind the clock gate, the tie cells
+``gen_spare_core[7]``       NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, INVx1, INVx2,
+                            BUFx2, the second flop, the tie cells
 ``gen_spare_core[15]``      NAND2, NOR2, AND2, OR2, AOI21, XOR2, INVx1, INVx2, BUFx2,
                             BUFx4, both flops behind the clock gate, the tie cells
 ==========================  =============================================================
@@ -1480,15 +1487,15 @@ under the same names. The ECO stage first holds the rebuilt layout to release
 rewires 25 pins of 12 cells from an edit list (``eco/eco3/metal.csv``): the
 spare cells of `Map lock of release 2.2`_, the byte-0 strobe leaf and bit 31's
 leaf of the range check, the read select of ``axi_rdata[31]``, and the revision
-pair of bit 0. The edit touches 21 nets and removes 6 spare output nets, and no
+pair of bit 0. The edit touches 22 nets and removes 6 spare output nets, and no
 cell is added, removed, moved or resized. The touched nets alone are routed and
 spliced back, as `Metal-only fixes`_ describes. Release 2.2 has its own
 sign-off configuration with the same limits and release 2.1's goals, which
 holds the ports, pins, pin order, outline, base layers, clock tree and the
 layers V7, M8, V8 and M9 to release 2.1's final layout. Its own goals allow no
-cell added, removed, moved or resized and at most the 21 touched nets
-rerouted, and its frozen check reads 0 for each cell figure and 20 nets
-rerouted (run record "ECO 3: map lock and revision 3"). The equivalence
+cell added, removed, moved or resized and no more nets rerouted than the change
+touches, and its frozen check reads FIGURE-PENDING for the cell figures and
+FIGURE-PENDING nets rerouted (run record "ECO 3: map lock and revision 3"). The equivalence
 checker proves the final netlist equal to the patched RTL (``make
 equiv-eco3``). In the ECO's testbench the byte-write run ``+test=cfg_bytes``
 sets bits 5 to 30 alone, and bit 31 is written in the lock run, with
