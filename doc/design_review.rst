@@ -372,13 +372,13 @@ changes above, and are cited with the release.
    * - L3
      - The patched RTL added a lock register and kept every spare flop tied low, so it held one register more than the netlist, whose lock is a spare flop. Paired by name, that flop's next state differs from the tied flop of the RTL, and the RTL's lock has no partner.
      - medium
-     - In the patched RTL the lock register is the first flop of ``gen_spare_core[21]``, brought out of ``vru_spare`` by its parameter ``FLOP0_USED``, so both designs hold the same registers under the same names.
+     - In the patched RTL the lock register is the first flop of ``gen_spare_core[7]``, brought out of ``vru_spare`` by its parameter ``FLOP0_USED``, so both designs hold the same registers under the same names.
      - ``make equiv-eco3``, which proves the ECO's final netlist equivalent to the patched RTL
    * - L4
      - Release 2.1's clk_core insertion is 378.8 ps against 380, set by the spare flops. The router's incremental mode also moves neighbouring wires and clock trunks, whatever their wire type or dont_touch, and ECO 1 and ECO 2 rerouted 293 and 128 nets for 223 and 103 touched. The frozen clock-tree comparison checks cells, places and sinks, not arrivals, so a moved trunk could take clk_core past its limit unseen.
      - medium
-     - Only the touched nets are routed, in a session read from the DEF with every other net held as special wiring, and their wiring is spliced back into release 2.1's DEF, which stops on any changed component, special wiring or untouched net. Clock arrivals, insertion and offsets are compared with release 2.1's, and the nets rerouted are held to the 21 that the change touches.
-     - Sign-off's frozen check on the ECO's layout: no cell added, removed, moved or resized, 20 nets rerouted against at most 21, and the clock tree, pins, base layers and the layers V7, M8, V8 and M9 unchanged. ``make metal-eco-bad-input``, in which the splice stops on a moved cell and on an untouched net that lost its wiring. The project's clock-tree check on the ECO's layout (``make checks-eco3``) against release 2.1's figures: FIGURE-PENDING
+     - Only the touched nets are routed, in a session read from the DEF with every other net held as special wiring, and their wiring is spliced back into release 2.1's DEF, which stops on any changed component, special wiring or untouched net. Clock arrivals, insertion and offsets are compared with release 2.1's, and the nets rerouted are held to those that the change touches.
+     - Sign-off's frozen check on the ECO's layout, which holds the clock tree, pins, base layers and the layers V7, M8, V8 and M9 to release 2.1's: cells added, removed, moved and resized FIGURE-PENDING, nets rerouted FIGURE-PENDING against the 22 touched. ``make metal-eco-bad-input``, in which the splice stops on a moved cell and on an untouched net that lost its wiring. The project's clock-tree check on the ECO's layout (``make checks-eco3``) against release 2.1's figures: FIGURE-PENDING
    * - L5
      - An access accepted before rst_cfg_n takes effect may or may not be applied, and its response is lost. A locking write cut in this way and retried meets the lock and is refused, although the map holds what was asked.
      - low
