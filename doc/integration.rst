@@ -367,9 +367,9 @@ M8, V8 and M9, which carry the power grid, keep release 2.1's masks.
 The change uses spare cells of four clusters: ``gen_spare_cfg[0]``,
 ``gen_spare_core[21]``, ``gen_spare_core[7]``, whose first flop is the lock
 register, and ``gen_spare_core[15]``, together with the revision tie pair of
-bit 0. The other 131 clusters are untouched. The specification's section "Map lock of release
-2.2" lists what each used cell does and which cells the three clusters keep
-for a later fix.
+bit 0. The other 131 clusters are untouched. The specification's section "Map
+lock of release 2.2" lists what each used cell does and which cells the four
+clusters keep for a later fix.
 
 Estimates
 =========
