@@ -8,9 +8,20 @@ foreach lib $::env(JOIN_LIBS) {
 }
 read_def $::env(JOIN_DEF)
 read_spef $::env(JOIN_SPEF)
+
+# The timer passes no clock edge through a spare clock gate whose enable is on a tie, which leaves the
+# spare flops unclocked; sign-off times them, so the enables are cut here as the clock-tree check does.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^gen_spare_.*u_icg$} [$inst getName]]} {
+    [$inst findITerm ENA] disconnect
+  }
+}
 set ::clock_tree_built 1
 read_sdc $::env(JOIN_SDC)
 set_propagated_clock [all_clocks]
+
+# slack comes in the time unit of the first library read
+set ps_per_unit [expr {[sta::unit_scale time] / 1e-12}]
 
 proc worst {net delay} {
   set paths [find_timing_paths -through [get_nets $net] -path_delay $delay -group_path_count 1]
@@ -20,7 +31,7 @@ proc worst {net delay} {
   set path [lindex $paths 0]
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  return [list [format %.1f [expr {[get_property $path slack] * 1e12 / [sta::time_ui_sta 1]}]] $start $end]
+  return [list [format %.1f [expr {[get_property $path slack] * $::ps_per_unit}]] $start $end]
 }
 
 set out [open $::env(JOIN_OUT) w]

@@ -111,7 +111,7 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "the change rewires spare cells with signal routing on M1 to M7 and vias V1 to V6 only; V7 and above hold the power grid, whose masks the release keeps"
 
-# the ECO's own targets: no cell added, removed, moved or resized, and at most the 21 nets that the edit
+# the ECO's own targets: no cell added, removed, moved or resized, and at most the 22 nets that the edit
 # list touches routed again (the "touched" lines of the ECO stage's report, eco3_changes.txt)
 [[goal]]
 figure = "cells_added"
@@ -131,4 +131,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 21
+max = 22
