@@ -13,6 +13,9 @@ CHECK_ROUTED_DEF ?= $(CHECK_RESULTS)/6_final.def
 CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_SPEF_SLOW ?= $(CHECK_RESULTS)/6_final.spef
 CHECK_SPEF_FAST ?= $(CHECK_SPEF_SLOW)
+CHECK_SYNTH_NETLIST ?= $(CHECK_RESULTS)/1_2_yosys.v
+# the edit list of a metal change, whose spare flops no longer have their D input tied
+CHECK_SPARES_USED ?=
 
 # the flow's settings and written constraints; the clock tree check sets the functional mode itself
 CHECK_SETTINGS ?= $(CHECKS_ROOT)/flow/config.mk
@@ -72,8 +75,8 @@ check-vt-mix:
 # from the registers to their nearest cluster are reported
 check-spares:
 	@mkdir -p $(CHECKS_BUILD)
-	$(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/spare_report.py --def $(CHECK_ROUTED_DEF) --netlist $(CHECK_RESULTS)/1_2_yosys.v \
-	  --report $(CHECKS_BUILD)/spare_cells.txt
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/spare_report.py --def $(CHECK_ROUTED_DEF) --netlist $(CHECK_SYNTH_NETLIST) \
+	  --report $(CHECKS_BUILD)/spare_cells.txt $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED))
 
 check-scan-shift:
 	$(CHECKS_ROOT)/scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/scan_shift

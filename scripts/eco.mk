@@ -32,7 +32,8 @@ signoff-whole-$(1):
 
 checks-$(1):
 	$$(MAKE) --no-print-directory -f $(ROOT)/scripts/checks.mk checks CHECK_RESULTS=$(ROOT)/build/flow/orfs/results/asap7/vru/$(1) \
-	  CHECKS_BUILD=$(ROOT)/build/checks_$(1) RESET_X_RTL=$(ROOT)/build/$(1)/src/rtl
+	  CHECKS_BUILD=$(ROOT)/build/checks_$(1) RESET_X_RTL=$(ROOT)/build/$(1)/src/rtl \
+	  $(if $(wildcard $(ROOT)/eco/$(1)/metal.csv),CHECK_SPARES_USED=$(ROOT)/eco/$(1)/metal.csv CHECK_SYNTH_NETLIST=$(RESULTS)/1_2_yosys.v)
 endef
 
 # ECO 3 (release 2.2): the map lock and revision 3, made in the metal layers of release 2.1's layout
@@ -45,13 +46,14 @@ ci-function-eco3: eco3-rtl
 	$(SIGNOFF_eco3) --only lock,design,bench,mutants -j 3 --out build/signoff/ci_function_eco3
 
 # the splice is seen to stop on a scratch layout with one cell moved, and on an edited layout that lost
-# the wiring of a net that the change does not touch
+# the wiring of a net that the change does not touch; the spare check on the ECO's layout without its
+# edit list
 METAL_BAD = $(ROOT)/build/metal_bad
 ECO3_RESULTS = $(WORK_HOME)/results/asap7/vru/eco3
 ECO3_CHANGES = $(WORK_HOME)/reports/asap7/vru/eco3/eco3_changes.txt
 
 .PHONY: metal-eco-bad-input
-metal-eco-bad-input: eco3-layout
+metal-eco-bad-input: eco3-finish
 	@rm -rf $(METAL_BAD); mkdir -p $(METAL_BAD); status=0; \
 	python3 $(ROOT)/tests/cases/move_cell.py $(ECO3_RESULTS)/5_2_scratch.def $(METAL_BAD)/moved.def > /dev/null || exit 1; \
 	$(ROOT)/scripts/expect_fail.sh splice-moved $(METAL_BAD)/moved.log "FAIL splice_wires: the components differ" \
@@ -61,6 +63,8 @@ metal-eco-bad-input: eco3-layout
 	$(ROOT)/scripts/expect_fail.sh splice-unrouted $(METAL_BAD)/unrouted.log "untouched nets differ from the start" \
 	  python3 $(FLOW)/splice_wires.py --start $(RESULTS)/6_final.def --edited $(METAL_BAD)/unrouted.def \
 	  --scratch $(ECO3_RESULTS)/5_2_scratch.def --changes $(ECO3_CHANGES) --out $(METAL_BAD)/out.def || status=1; \
+	$(ROOT)/scripts/expect_fail.sh spares-unlisted $(METAL_BAD)/spares.log "has its D input untied" \
+	  python3 $(ROOT)/scripts/spare_report.py --def $(ECO3_RESULTS)/6_final.def --netlist $(RESULTS)/1_2_yosys.v || status=1; \
 	rm -f $(METAL_BAD)/*.def; exit $$status
 
 # the cone search is seen to fail on a patched netlist that changes nothing: the released one given twice

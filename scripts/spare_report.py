@@ -193,7 +193,7 @@ def tied(netlist, instance, pin, kind):
     return len(drivers) == 1 and drivers[0][0] != "PIN" and netlist.master(drivers[0][0]).startswith(kind)
 
 
-def check_scan(report, design, netlist):
+def check_scan(report, design, netlist, used):
     chains = {}
     count = sum(1 for name in design.pins if name.startswith("scan_in["))
     for index in range(count):
@@ -238,13 +238,18 @@ def check_scan(report, design, netlist):
             faults.append(f"{name} is in no chain")
         elif (chain in link_chains) != (clock == "clk_lnk"):
             faults.append(f"{name} ({clock}) is in chain {chain}")
-        if not tied(netlist, name, "D", "TIELO"):
+        if name in used:
+            if tied(netlist, name, "D", "TIELO"):
+                faults.append(f"{name} is listed as used but its D input is still tied low")
+        elif not tied(netlist, name, "D", "TIELO"):
             faults.append(f"{name} has its D input untied")
         listing.append((clock or "none", match.group(1), name[len(match.group(1)) + 1:], chain, position, length,
                         component.x, component.y))
+    flops_used = sum(1 for row in listing if f"{row[1]}.{row[2]}" in used)
     report.item(not faults and listing, "spare scan",
-                f"{len(listing)} spare flops in the chains of their own clock with D tied low, {gates} spare "
-                f"gates tied open" + "".join(f"; {text}" for text in faults[:3]))
+                f"{len(listing)} spare flops in the chains of their own clock, {len(listing) - flops_used} with D "
+                f"tied low and {flops_used} used by a metal change, {gates} spare gates tied open"
+                + "".join(f"; {text}" for text in faults[:3]))
     report.line("")
     report.line(f"{'clock':9s} {'cluster':28s} {'flop':22s} {'chain':>5s} {'position':>8s} {'length':>6s} "
                 f"{'x_um':>8s} {'y_um':>8s}")
@@ -280,6 +285,7 @@ def main():
                         help="fail where a register lies farther from its nearest cluster")
     parser.add_argument("--loop-limit-um", type=float, default=0.0,
                         help="fail where a tracker or arbiter register lies farther from its nearest cluster")
+    parser.add_argument("--used", help="edit list of a metal change (instance,pin,net): the spare flops that it rewires")
     args = parser.parse_args()
 
     report = Report(args.report)
@@ -292,7 +298,16 @@ def main():
         netlist.clock_cache = {}
         check_cells(report, design, netlist_cells)
         check_distances(report, design, library, netlist, args.limit_um, args.loop_limit_um)
-        check_scan(report, design, netlist)
+        used = set()
+        if args.used:
+            with open(args.used) as handle:
+                if handle.readline().strip() != "instance,pin,net":
+                    raise ValueError(f"{args.used} has no instance,pin,net header")
+                used = {line.split(",")[0] for line in handle if line.strip()}
+            unknown = sorted(name for name in used if name not in design.components)
+            if unknown:
+                raise ValueError(f"cells of the edit list not in the layout: {' '.join(unknown[:3])}")
+        check_scan(report, design, netlist, used)
     except (LayoutError, OSError, ValueError, KeyError, IndexError) as error:
         report.line(f"FAIL spare_report: cannot check: {error}")
         return 2
