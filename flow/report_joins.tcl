@@ -23,15 +23,19 @@ set_propagated_clock [all_clocks]
 # slack comes in the time unit of the first library read
 set ps_per_unit [expr {[sta::unit_scale time] / 1e-12}]
 
+# the worst path of every path group through the net, and the worst of those
 proc worst {net delay} {
-  set paths [find_timing_paths -through [get_nets $net] -path_delay $delay -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return [list - - -]
+  set found [list - - -]
+  set least {}
+  foreach path [find_timing_paths -through [get_nets $net] -path_delay $delay -group_path_count 1] {
+    set slack [expr {[get_property $path slack] * $::ps_per_unit}]
+    if {$least eq {} || $slack < $least} {
+      set least $slack
+      set found [list [format %.1f $slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
   }
-  set path [lindex $paths 0]
-  set start [get_full_name [get_property $path startpoint]]
-  set end [get_full_name [get_property $path endpoint]]
-  return [list [format %.1f [expr {[get_property $path slack] * $::ps_per_unit}]] $start $end]
+  return $found
 }
 
 set out [open $::env(JOIN_OUT) w]
