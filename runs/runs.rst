@@ -207,3 +207,19 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - --
      - 0
      - 15,047
+   * - eco3, first edit list (lock in gen_spare_core[21], buffered 85 um refusal branch; dropped, sign-off slack run)
+     - GDS
+     - -3.8
+     - -12.0
+     - +7.1
+     - --
+     - 0
+     - 15,047
+   * - eco3, ECO 3 on release 2.1's layout (lock in gen_spare_core[7]; sign-off slack and frozen runs)
+     - GDS
+     - +10.5
+     - 0
+     - +7.1
+     - --
+     - 0
+     - 15,047
