@@ -363,7 +363,7 @@ changes above, and are cited with the release.
      - The plan joined the lock's read by a spare OR ahead of ``response_data[31]``, on the path from the clk_cfg command registers through the decode and the read OR into the clk_core response register. That was the block's worst setup path in releases 1.1 and 1.2 (+29.0 ps), and clk_cfg arrives later than clk_core. The plan counted 10 to 15 ps a stage, which is the detour alone. An RVT spare stage near the configuration block costs about 35 to 50 ps at SS with its detour, so the OR left about -10 ps, and a metal-only change can neither resize nor add a cell to recover it.
      - high
      - Each RVT spare stage is budgeted at 35 to 50 ps at SS, and no term joins the read path into the response register. The lock's read joins ``axi_rdata[31]`` inside its OKAY select, a clk_core to clk_cfg path. The refusal joins the byte-0 strobe leaf of the range check. The set term follows the VAULT_MAP load enable, so the lock is set at the same edge as VAULT_SHIFT.
-     - The slack of every joined path at SS and FF, read on release 2.1 before the change and on the ECO's final layout (``make eco3-joins``, the run record "ECO 3: map lock and revision 3"), tabulated in the specification's map lock section. The worst after the change is FIGURE-PENDING ps at SS and FIGURE-PENDING ps at FF
+     - The slack of every joined path at SS and FF, read on release 2.1 before the change and on the ECO's final layout (``make eco3-joins``, the run record "ECO 3: map lock and revision 3"), tabulated in the specification's map lock section. The worst setup slack after the change is +10.5 ps at SS, into the lock, and +309.8 ps at FF
    * - L2
      - Release 2.1's byte-write run (``+test=cfg_bytes``) sets each bit from 5 to 31 under every strobe pattern that includes byte 0, and expects SLVERR where the bit's byte is strobed. Under the lock the write of bit 31 with strobes 1001 is accepted and sets MAP_LOCK, so the later writes of the same loop are refused where the run expects OKAY.
      - medium
@@ -378,7 +378,7 @@ changes above, and are cited with the release.
      - Release 2.1's clk_core insertion is 378.8 ps against 380, set by the spare flops. The router's incremental mode also moves neighbouring wires and clock trunks, whatever their wire type or dont_touch, and ECO 1 and ECO 2 rerouted 293 and 128 nets for 223 and 103 touched. The frozen clock-tree comparison checks cells, places and sinks, not arrivals, so a moved trunk could take clk_core past its limit unseen.
      - medium
      - Only the touched nets are routed, in a session read from the DEF with every other net held as special wiring, and their wiring is spliced back into release 2.1's DEF, which stops on any changed component, special wiring or untouched net. Clock arrivals, insertion and offsets are compared with release 2.1's, and the nets rerouted are held to those that the change touches.
-     - Sign-off's frozen check on the ECO's layout, which holds the clock tree, pins, base layers and the layers V7, M8, V8 and M9 to release 2.1's: cells added, removed, moved and resized FIGURE-PENDING, nets rerouted FIGURE-PENDING against the 22 touched. ``make metal-eco-bad-input``, in which the splice stops on a moved cell and on an untouched net that lost its wiring. The project's clock-tree check on the ECO's layout (``make checks-eco3``) against release 2.1's figures: FIGURE-PENDING
+     - Sign-off's frozen check on the ECO's layout, which holds the clock tree, pins, base layers and the layers V7, M8, V8 and M9 to release 2.1's: cells added, removed, moved and resized 0, nets rerouted 21 against the 22 touched. ``make metal-eco-bad-input``, in which the splice stops on a moved cell and on an untouched net that lost its wiring. The project's clock-tree check on the ECO's layout (``make checks-eco3``) reads release 2.1's insertion at both corners (clk_core 378.8 ps at SS, 224.4 ps at FF) and every offset group within 0.1 ps of release 2.1's
    * - L5
      - An access accepted before rst_cfg_n takes effect may or may not be applied, and its response is lost. A locking write cut in this way and retried meets the lock and is refused, although the map holds what was asked.
      - low

@@ -819,8 +819,8 @@ does not move them.
 
 Release 2.2 routes no clock net and changes no clock sink or chain. On its
 layout the project's clock-tree check reads the latest clk_core insertion at
-FIGURE-PENDING ps at SS and FIGURE-PENDING ps at FF, and the SRAM groups and
-the divider flop within FIGURE-PENDING ps of release 2.1's offsets (run record
+378.8 ps at SS and 224.4 ps at FF, as on release 2.1, and the SRAM groups and
+the divider flop within 0.1 ps of release 2.1's offsets (run record
 "ECO 3: map lock and revision 3").
 
 Spare cells
@@ -974,16 +974,17 @@ the same clk_core edge as VAULT_SHIFT. The lock flop's QN reaches the
 refusal's AND2 directly, through a branch of about 25 um. With the lock in
 ``gen_spare_core[21]``, beside VAULT_SHIFT, that branch was about 85 um long
 behind a buffer, and it left the counters' write clear 3.8 ps short at SS. The
-slack of every joined path, read on release 2.1 before the change was drawn
-and on release 2.2's final layout, is given by ``make eco3-joins`` (run record
-"ECO 3: map lock and revision 3"):
+worst setup slack through each joined point, read on release 2.1 before the
+change was drawn and on release 2.2's final layout, is given by ``make
+eco3-joins`` (run record "ECO 3: map lock and revision 3"). The set term and
+the refusal meet in the path into the lock, the worst of the layout at SS:
 
 =====================================  ==============  ==============  ==============  ==============
 joined at                              2.1 SS (ps)     2.2 SS (ps)     2.1 FF (ps)     2.2 FF (ps)
 =====================================  ==============  ==============  ==============  ==============
-VAULT_MAP load enable (set term)       FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING
-byte-0 strobe leaf (refusal)           FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING
-``axi_rdata[31]`` select (lock read)   FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING  FIGURE-PENDING
+VAULT_MAP load enable (set term)       +127.8          +10.5           +371.3          +314.8
+byte-0 strobe leaf (refusal)           +70.6           +10.5           +332.0          +309.8
+``axi_rdata[31]`` select (lock read)   +370.2          +188.5          +531.9          +443.3
 =====================================  ==============  ==============  ==============  ==============
 
 The other 131 clusters are untouched. The four used clusters keep these
@@ -1494,8 +1495,8 @@ sign-off configuration with the same limits and release 2.1's goals, which
 holds the ports, pins, pin order, outline, base layers, clock tree and the
 layers V7, M8, V8 and M9 to release 2.1's final layout. Its own goals allow no
 cell added, removed, moved or resized and no more nets rerouted than the change
-touches, and its frozen check reads FIGURE-PENDING for the cell figures and
-FIGURE-PENDING nets rerouted (run record "ECO 3: map lock and revision 3"). The equivalence
+touches, and its frozen check reads 0 for the cell figures and 21 nets
+rerouted (run record "ECO 3: map lock and revision 3"). The equivalence
 checker proves the final netlist equal to the patched RTL (``make
 equiv-eco3``). In the ECO's testbench the byte-write run ``+test=cfg_bytes``
 sets bits 5 to 30 alone, and bit 31 is written in the lock run, with
