@@ -7,6 +7,30 @@ foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
 read_def $::env(HANDOFF_DEF)
+
+# This timer passes no rising edge through the kit's clock gate while ENA or SE is held at 1: ENA of each
+# spare cluster's gate is on a tie cell, and shift holds SE of every gate. Sign-off times the registers
+# behind them, and its mean clock arrival, from which the port budgets count, includes them, so those pins
+# are cut in this session.
+set cut_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set names SE
+  if {[regexp {^gen_spare_.*u_icg$} [string map {\\ {}} [$inst getName]]]} {
+    lappend names ENA
+  }
+  foreach name $names {
+    set pin [$inst findITerm $name]
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+      incr cut_pins
+    }
+  }
+}
+puts "cut $cut_pins enable pins of clock gates"
+
 read_spef $::env(HANDOFF_SPEF)
 
 # write_sdc leaves out the derates on library cells, so those are recorded as the constraints set them
@@ -166,13 +190,8 @@ foreach sram [get_cells -hierarchical * -filter "ref_name =~ fakeregfile_*"] {
 foreach pin $pins {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    continue
-  }
-  # a spare cluster's gate has its enable on a tie cell, and this timer passes no edge through it,
-  # so its two flops carry no finite arrival; they are neither SRAMs nor scheduled registers
-  if {abs($early) > 1e6 || abs($late) > 1e6} {
-    continue
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+    error "no clock arrival at [get_full_name $pin]"
   }
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   puts $stream [format "%s,%s,%.2f" [get_full_name $pin] $cell [expr {($early + $late) / 2}]]

@@ -1,6 +1,27 @@
 # timing view of one corner, and the abstract once; one corner a session, so the fast view keeps its own delays
 read_db $::env(VIEW_DB)
 
+# This timer passes no rising edge through the kit's clock gate while ENA or SE is held at 1, and ENA of each
+# spare cluster's gate is on a tie cell. The pin is cut in this session, so that the model keeps the arcs of
+# the registers behind it as sign-off times them, after the flow's dont_touch is cleared here.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set names SE
+  if {[regexp {^gen_spare_.*u_icg$} [string map {\\ {}} [$inst getName]]]} {
+    lappend names ENA
+  }
+  $inst setDoNotTouch 0
+  foreach name $names {
+    set pin [$inst findITerm $name]
+    if {[$pin getNet] ne "NULL"} {
+      [$pin getNet] setDoNotTouch 0
+      $pin disconnect
+    }
+  }
+}
+
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }

@@ -37,13 +37,15 @@ def read_load(path):
                     result[words[0]] = float(words[1])
                 elif words[0] == "unannotated_loads":
                     result["unannotated"] = int(words[1])
+                elif words[0] == "unclocked_registers":
+                    result["unclocked"] = (int(words[1]), words[2] if len(words) > 2 else "")
                 elif words[0] == "port":
                     result["ports"][words[1]] = words[2]
                 elif words[0] == "view_pin":
                     result["view_pins"][words[1]] = words[2]
     except (OSError, IndexError, ValueError) as error:
         raise SystemExit(f"check_views: cannot read {path}: {error}")
-    for key in ("setup_ps", "hold_ps", "unannotated"):
+    for key in ("setup_ps", "hold_ps", "unannotated", "unclocked"):
         if key not in result:
             raise SystemExit(f"check_views: {path} has no {key}")
     return result
@@ -145,6 +147,9 @@ def main():
                         f"{ours:+.1f} ps read from the views, {theirs:+.1f} ps at sign-off ({ours - theirs:+.1f})")
         report.item(load["unannotated"] == 0, f"parasitics {load['mode']} {load['corner']}",
                     f"{load['unannotated']} drivers of loaded nets without parasitics")
+        count, first = load["unclocked"]
+        report.item(count == 0, f"clocks {load['mode']} {load['corner']}",
+                    f"{count} registers without a clock arrival" + (f", {first} first" if count else ""))
 
     # one set of ports in the netlist, the abstract and both timing views
     ports = loads[0]["ports"]

@@ -103,9 +103,10 @@ handoff-checks:
 	  --layout $(patsubst $(ROOT)/%,%,$(HANDOFF_RESULTS)) --config $(HANDOFF_CONFIG)
 
 # each check of the hand-off is seen to fail on a damaged input: the load script on constraints whose
-# clk_core period is cut by 100 ps, the skew table on arrivals with one SRAM clocked 200 ps late, the
-# pin order check on an order with two neighbouring pins swapped, the spare list on a layout without one revision
-# cell, and the view check on an abstract without its M3 obstructions; it reads the views of make handoff for the same release
+# clk_core period is cut by 100 ps and on a netlist with one register's clock pin unconnected, the skew table
+# on arrivals with one SRAM clocked 200 ps late, the pin order check on an order with two neighbouring pins
+# swapped, the spare list on a layout without one revision cell, and the view check on an abstract without its M3
+# obstructions; it reads the views of make handoff for the same release
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 handoff-bad-input:
 	head -1 $(HANDOFF)/README.rst | grep -qF "release $(HANDOFF_RELEASE)," \
@@ -120,6 +121,15 @@ handoff-bad-input:
 	scripts/expect_fail.sh handoff-period $(HANDOFF_BAD)/check_views.log "MISS setup func SS" \
 	  python3 scripts/check_views.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/report.json \
 	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) --load $(HANDOFF_BAD)/load_func_ss.txt
+	mkdir -p $(HANDOFF_BAD)/clock
+	python3 tests/cases/cut_clock_pin.py $(HANDOFF)/vru.v $(HANDOFF_BAD)/clock/vru.v 'u_cfg.axi_bvalid$$_DFF_P_'
+	LOAD_LIBS='$(call corner_libs,ss)' LOAD_NETLIST=$(HANDOFF_BAD)/clock/vru.v LOAD_SPEF=$(HANDOFF)/vru_ss.spef \
+	  LOAD_SDC=$(HANDOFF)/vru_func_ss.sdc LOAD_VIEW_LIB=$(HANDOFF)/vru_ss.lib LOAD_RESULT=$(HANDOFF_BAD)/clock/load_func_ss.txt \
+	  $(HANDOFF_STA) $(ROOT)/scripts/load_views.tcl > $(HANDOFF_BAD)/clock/load_func_ss.log 2>&1
+	rm -f $(HANDOFF_BAD)/clock/vru.v
+	scripts/expect_fail.sh handoff-clocks $(HANDOFF_BAD)/check_views_clock.log "MISS clocks func SS: 1 registers" \
+	  python3 scripts/check_views.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/report.json \
+	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) --load $(HANDOFF_BAD)/clock/load_func_ss.txt
 	python3 tests/cases/late_sram.py $(HANDOFF_WORK)/arrivals_ss.csv $(HANDOFF_BAD)/arrivals_ss.csv 200
 	scripts/expect_fail.sh handoff-skew $(HANDOFF_BAD)/skew_table.log "MISS .* more than 100 ps" \
 	  python3 scripts/skew_table.py --schedule flow/skew_schedule.csv --slow $(HANDOFF_BAD)/arrivals_ss.csv \

@@ -11,6 +11,24 @@ if {[catch {
   }
   read_verilog $::env(LOAD_NETLIST)
   link_design vru
+  # The kit's clock gate passes no rising edge in this timer while ENA or SE is held at 1, which leaves the
+  # spare flops (ENA on a tie cell) and in shift every gated register unclocked. Sign-off times them, so SE
+  # of every clock gate and ENA of each spare cluster's gate are cut from their nets.
+  set cut_pins 0
+  foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    set names SE
+    if {[string match gen_spare_*.u_icg [get_full_name $cell]]} {
+      lappend names ENA
+    }
+    foreach name $names {
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name == $name"]
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        disconnect_pin $net $pin
+        incr cut_pins
+      }
+    }
+  }
   read_spef $::env(LOAD_SPEF)
   read_sdc $::env(LOAD_SDC)
 } error]} {
@@ -47,6 +65,15 @@ foreach side {max min} {
 set setup_ps $worst(max)
 set hold_ps $worst(min)
 
+# registers that the clocks do not reach are left out of both figures
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+
 # ports of the netlist, and those of the block's own timing view
 set ports {}
 foreach port [get_ports *] {
@@ -67,6 +94,7 @@ set stream [open $::env(LOAD_RESULT) w]
 puts $stream [format "setup_ps %.2f" $setup_ps]
 puts $stream [format "hold_ps %.2f" $hold_ps]
 puts $stream "unannotated_loads $bare"
+puts $stream "unclocked_registers [llength $unclocked] [lindex [lsort $unclocked] 0]"
 foreach line [lsort $ports] {
   puts $stream "port $line"
 }
@@ -74,5 +102,5 @@ foreach line [lsort $view_pins] {
   puts $stream "view_pin $line"
 }
 close $stream
-puts [format "load_views: worst setup %.1f ps, worst hold %.1f ps, %d ports, %d pins in the timing view" \
-  $setup_ps $hold_ps [llength $ports] [llength $view_pins]]
+puts [format "load_views: %d clock gate pins cut, worst setup %.1f ps, worst hold %.1f ps, %d registers unclocked,\
+  %d ports, %d pins in the timing view" $cut_pins $setup_ps $hold_ps [llength $unclocked] [llength $ports] [llength $view_pins]]
