@@ -69,7 +69,7 @@ set hold_ps $worst(min)
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+  if {![llength [get_property $pin clocks]] || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
     lappend unclocked [get_full_name $pin]
   }
 }
