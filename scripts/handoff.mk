@@ -1,8 +1,24 @@
-# the views of the release that the head builds; an earlier release's come from its own commit
+# the views of a release that the head builds; a release before 2.1 comes from its own commit
 HANDOFF_RELEASE = 2.1
-HANDOFF_LAYOUT = base
-HANDOFF_CONFIG = signoff/vru.toml
-HANDOFF_LAYOUT_TARGET = gds
+
+# release 2.1, the head's layout
+HANDOFF_LAYOUT.2.1 = base
+HANDOFF_CONFIG.2.1 = signoff/vru.toml
+HANDOFF_LAYOUT_TARGET.2.1 = gds
+
+# release 2.2, ECO 3 in the metal layers of release 2.1, with the edit list that marks its spare cells
+HANDOFF_LAYOUT.2.2 = eco3
+HANDOFF_CONFIG.2.2 = signoff/vru_eco3.toml
+HANDOFF_LAYOUT_TARGET.2.2 = eco3-gds
+HANDOFF_EDITS.2.2 = eco/eco3/metal.csv
+
+HANDOFF_LAYOUT = $(HANDOFF_LAYOUT.$(HANDOFF_RELEASE))
+HANDOFF_CONFIG = $(HANDOFF_CONFIG.$(HANDOFF_RELEASE))
+HANDOFF_LAYOUT_TARGET = $(HANDOFF_LAYOUT_TARGET.$(HANDOFF_RELEASE))
+HANDOFF_EDITS = $(HANDOFF_EDITS.$(HANDOFF_RELEASE))
+ifeq ($(HANDOFF_LAYOUT),)
+$(error HANDOFF_RELEASE $(HANDOFF_RELEASE) is not built by this commit; the head builds 2.1 and 2.2)
+endif
 HANDOFF = $(ROOT)/build/handoff
 
 HANDOFF_RESULTS = $(WORK_HOME)/results/asap7/vru/$(HANDOFF_LAYOUT)
@@ -94,7 +110,8 @@ handoff-checks:
 	python3 scripts/skew_table.py --schedule flow/skew_schedule.csv --slow $(HANDOFF_WORK)/arrivals_ss.csv \
 	  --fast $(HANDOFF_WORK)/arrivals_ff.csv --out $(HANDOFF)/skew_schedule.csv
 	python3 scripts/pin_order_check.py --def $(HANDOFF_DEF) --order flow/pin_order.txt --out $(HANDOFF)/pin_order.csv
-	python3 scripts/spare_positions.py --def $(HANDOFF_DEF) --netlist $(HANDOFF)/vru.v --out $(HANDOFF)/spares.csv
+	python3 scripts/spare_positions.py --def $(HANDOFF_DEF) --netlist $(HANDOFF)/vru.v --out $(HANDOFF)/spares.csv \
+	  $(if $(HANDOFF_EDITS),--edits $(HANDOFF_EDITS))
 	rm -f $(HANDOFF_LOADS)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_LOADS)
 	python3 scripts/check_views.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/report.json \
@@ -105,7 +122,8 @@ handoff-checks:
 # each check of the hand-off is seen to fail on a damaged input: the load script on constraints whose
 # clk_core period is cut by 100 ps and on a netlist with one register's clock pin unconnected, the skew table
 # on arrivals with one SRAM clocked 200 ps late, the pin order check on an order with two neighbouring pins
-# swapped, the spare list on a layout without one revision cell, and the view check on an abstract without its M3
+# swapped, the spare list on a layout without one revision cell and on an edit list with one spare pin on
+# another net (a one-row list for a release without one), and the view check on an abstract without its M3
 # obstructions; it reads the views of make handoff for the same release
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 handoff-bad-input:
@@ -143,6 +161,12 @@ handoff-bad-input:
 	  python3 scripts/spare_positions.py --def $(HANDOFF_BAD)/no_revision_cell.def --netlist $(HANDOFF)/vru.v \
 	  --out $(HANDOFF_BAD)/spares.csv
 	rm -f $(HANDOFF_BAD)/no_revision_cell.def
+	if [ -n "$(HANDOFF_EDITS)" ]; then \
+	  awk -F, -v OFS=, 'NR > 1 && /^gen_spare_/ && !done { $$3 = "moved_" $$3; done = 1 } 1' $(HANDOFF_EDITS); \
+	else printf 'instance,pin,net\ngen_spare_core[0].u_spare.gen_cells.u_and,Y,moved_net\n'; fi > $(HANDOFF_BAD)/edits.csv
+	scripts/expect_fail.sh handoff-spare-edits $(HANDOFF_BAD)/spare_edits.log "edits do not match" \
+	  python3 scripts/spare_positions.py --def $(HANDOFF_DEF) --netlist $(HANDOFF)/vru.v --edits $(HANDOFF_BAD)/edits.csv \
+	  --out $(HANDOFF_BAD)/spares.csv
 	python3 tests/cases/drop_obstruction.py $(HANDOFF)/vru.lef $(HANDOFF_BAD)/vru.lef M3
 	scripts/expect_fail.sh handoff-lef $(HANDOFF_BAD)/check_views_lef.log "MISS abstract obstructions: none on M3" \
 	  python3 scripts/check_views.py --views $(HANDOFF) --lef $(HANDOFF_BAD)/vru.lef --signoff $(HANDOFF_SIGNOFF)/report.json \

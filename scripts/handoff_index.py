@@ -22,8 +22,8 @@ VIEWS = [
     ("skew_schedule.csv", "clk_core offsets of the 26 SRAMs and the divider flop as measured, and the tracker loop",
      "SS and FF", "the SRAM clock pins load the tree as their typical view gives"),
     ("pin_order.csv", "every pin as placed: edge, order, layer and position", "all", ""),
-    ("spares.csv", "each spare cluster's kind, clock, Vt and place, and each revision tie cell with its bit and wiring",
-     "all", ""),
+    ("spares.csv", "each spare cluster's kind, clock, Vt, place and the cells that the release's metal-only change "
+     "uses, and each revision tie cell with its bit and wiring", "all", ""),
     ("signoff/report.json", "the sign-off command's timing run on this layout, with its slack figures", "SS, TT, FF",
      ESTIMATE),
 ]
