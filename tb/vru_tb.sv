@@ -1555,6 +1555,37 @@ module vru_tb;
     end
   end
 
+  // The handshake is held in reset while the clk_core copy of rst_core_n is asserted, so a clk_cfg cycle spent
+  // wholly under that copy ends with the port neither ready nor responding. The copy falls at the second rising
+  // edge at which the pin is low and rises at the second at which it is high. Cycles with rst_cfg_n low are left
+  // to the joint reset checks, because clk_cfg may stop in them.
+  int core_pin_low_edges;
+  int core_pin_high_edges;
+  bit core_copy_low;
+  bit [1:0] core_copy_history;
+  bit port_idle_due;
+
+  always @(posedge clk_core) if (started == STARTED) begin
+    core_copy_history = {core_copy_history[0], core_copy_low && rst_cfg_n === 1'b1};
+    port_idle_due = cfg_phase === 1'b1 && core_copy_history == 2'b11;
+    if (rst_core_n !== 1'b1) begin
+      core_pin_low_edges++;
+      core_pin_high_edges = 0;
+    end else begin
+      core_pin_high_edges++;
+      core_pin_low_edges = 0;
+    end
+    if (core_pin_low_edges >= 2) core_copy_low = 1'b1;
+    else if (core_pin_high_edges >= 2) core_copy_low = 1'b0;
+  end
+
+  always @(negedge clk_core) if (started == STARTED && port_idle_due) begin
+    port_idle_due = 1'b0;
+    if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
+      fail($sformatf("AXI port ready or responding after a clk_cfg cycle under the core copy of rst_core_n: ready %b%b%b valid %b%b",
+                     axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+  end
+
   // cfg_phase runs on through every reset but a joint one of rst_core_n and rst_cfg_n, and is low in that one
   // The divider needs a few core cycles to restart after a joint reset, so the check resumes 8 cycles later.
   localparam int PHASE_RESTART = 8;
@@ -2874,8 +2905,24 @@ module vru_tb;
 
     counter_sweep();
     full_count_carry(10, 32'h1_0002);
+    assert_core_reset();
+    wait_cycles(10);
+    release_core_reset();
+    wait_pool_full(400);
+    restart_packet_numbers();
+    full_count_carry(0, 32'h1_0002);
     full_drop_chunks();
   endtask
+
+  // packet numbers start again after a reset, because the records carry 16 bits of them and a carry run passes 65,535
+  function automatic void restart_packet_numbers();
+    next_packet = 0;
+    info.delete();
+    issued_count.delete();
+    first_issue.delete();
+    last_issue.delete();
+    freed_at.delete();
+  endfunction
 
   // the model's queue-full drops of writes whose last flit takes chunk slot 1, 2 or 3, from a reset in which vaults
   // 13 to 15 get no credits, so their queues fill; the credits follow once the whole case is sent
@@ -2889,13 +2936,7 @@ module vru_tb;
     release_core_reset();
     wait_pool_full(400);
 
-    // packet numbers start again, because the records carry 16 bits of them and the carry run passes 65,535
-    next_packet = 0;
-    info.delete();
-    issued_count.delete();
-    first_issue.delete();
-    last_issue.delete();
-    freed_at.delete();
+    restart_packet_numbers();
     load_case("eco2_full_drops");
     while (link_queue.size() != 0 || build_requests.size() != 0) @(negedge clk_core);
     wait_cycles(40);
@@ -3121,6 +3162,61 @@ module vru_tb;
     wait_quiet(6000);
   endtask
 
+  // A read of VAULT_MAP whose handshake completes at clk_cfg edge 0, with rst_core_n falling in the core cycle after
+  // edge `delay`. The read is applied in the cycle that edge 3 ends and answered at edge 4, so it returns the map
+  // when the core copy of the reset is asserted only from edge 4 on (delay 1 and 2). With delay 0 that copy holds
+  // the handshake in reset through the whole clk_cfg cycle before edge 4, and no response is given.
+  task automatic read_into_core_reset(input int delay, input int map);
+    bit taken;
+    bit answered;
+    logic [31:0] data;
+    logic [1:0] response;
+    write_register(12'h004, 32'(map), OKAY);
+    @(negedge clk_core);
+    axi_arvalid = 1'b1;
+    axi_araddr = 12'h004;
+    axi_rready = 1'b1;
+    taken = 1'b0;
+    for (int point = 0; !taken && point < AXI_LIMIT; point++) begin
+      cfg_sample_point();
+      taken = axi_arready === 1'b1;
+      if (!taken) @(negedge clk_core);
+    end
+    if (!taken) fail("the read ahead of rst_core_n was not taken");
+    answered = 1'b0;
+    fork
+      begin
+        wait_cycles(delay);
+        assert_core_reset();
+      end
+      begin
+        @(negedge clk_core);
+        axi_arvalid = 1'b0;
+        for (int point = 0; !answered && point < 4; point++) begin
+          @(negedge clk_core);
+          cfg_sample_point();
+          if (axi_rvalid === 1'b1) begin
+            answered = 1'b1;
+            data = axi_rdata;
+            response = axi_rresp;
+          end
+        end
+        @(negedge clk_core);
+        axi_rready = 1'b0;
+      end
+    join
+    if (delay == 0 && answered)
+      fail($sformatf("a read answered %h (response %0d) although rst_core_n fell one cycle after its handshake", data,
+                     response));
+    if (delay > 0 && (!answered || response !== OKAY || data !== 32'(map)))
+      fail($sformatf("a read with rst_core_n falling %0d cycles after its handshake gave %h (response %0d, answered %0d), expected %0d",
+                     delay + 1, data, response, answered, map));
+    wait_cycles(10);
+    release_core_reset();
+    wait_pool_full(400);
+    read_register(12'h004, 32'd7, OKAY);
+  endtask
+
   task automatic test_resets();
     int cut;
     int after;
@@ -3314,6 +3410,10 @@ module vru_tb;
       release_core_reset();
       wait_pool_full(400);
     end
+    check_counters();
+
+    // reads around the edge at which rst_core_n takes effect
+    for (int delay = 0; delay < 3; delay++) read_into_core_reset(delay, 12 + delay);
     check_counters();
   endtask
 
@@ -3906,6 +4006,11 @@ module vru_tb;
     joint_reset_length = 0;
     joint_pins_low = 1'b0;
     joint_watch = 1'b0;
+    core_pin_low_edges = 0;
+    core_pin_high_edges = 0;
+    core_copy_low = 1'b0;
+    core_copy_history = 2'b00;
+    port_idle_due = 1'b0;
     purge_request = 1'b1;
     started = STARTED;
 
