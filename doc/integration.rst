@@ -63,8 +63,9 @@ so that the clock mux and the clk_cfg tree that follow it stay within 450 ps.
 ``make handoff`` measures the schedule on the released layout and writes one
 row for each SRAM and each scheduled register, with its planned offset, its
 clock arrival and its offset from the balanced tree's mean at SS and at FF.
-Every offset is within 100 ps of that mean. No register of the tracker loop
-has an offset, because the loop starts and ends in the same registers, and
+That mean takes in the spare flops, as the clock-tree check does. Every
+offset is within 100 ps of that mean. No register of the tracker loop has an
+offset, because the loop starts and ends in the same registers, and
 the table gives the loop's worst slack at SS instead. No port register has an
 offset, so the port budgets hold as written.
 
@@ -149,11 +150,13 @@ Hand-off views
 
 ``make handoff`` builds every view of release 2.1 from a clean checkout into
 ``build/handoff``, from the final routed layout and from the parasitics that
-the sign-off command extracted for its timing check of that layout. The views
-of releases 2.0, 1.2, 1.1 and 1.0 are built by ``make handoff`` at their own
-commits, which the README lists. The index (``README.rst`` in each folder) names the
-release, its layout and its configuration, and lists each file with its
-corner.
+the sign-off command extracted for its timing check of that layout. ``make
+handoff HANDOFF_RELEASE=2.2`` builds those of release 2.2 the same way from ECO
+3's layout (``eco3``) and its sign-off configuration (``signoff/vru_eco3.toml``).
+The views of releases 2.0, 1.2, 1.1 and 1.0 are built by ``make handoff`` at
+their own commits, which the README lists. The index (``README.rst`` in each
+folder) names the release, its layout and its configuration, and lists each
+file with its corner.
 
 =====================  =======================================================================
 view                   content
@@ -171,8 +174,9 @@ SDC, func and shift    one file for each mode and corner, resolved on the layout
                        corner (given in a comment), and nothing read from outside the file
 skew schedule          the measured table of the skew schedule section
 pin order              every pin's side, layer and position, against the generated order
-spares                 every spare cluster's kind, clock, Vt and place, and every revision tie
-                       cell's bit, place and wiring (release 2.1 on)
+spares                 every spare cluster's kind, clock, Vt and place, the cells of it that
+                       the release's metal-only change rewires, and every revision tie cell's
+                       bit, place and wiring (release 2.1 on)
 =====================  =======================================================================
 
 M8 is obstructed because the block's own straps fill it, and the chip routes
@@ -185,15 +189,31 @@ shares with the reference registers. A single output path can therefore read
 slightly better in the resolved file than in sign-off. The worst slack of
 each mode and corner is the same.
 
+OpenSTA passes no rising edge through the kit's clock gate while its enable
+(ENA) or its test enable (SE) is held at 1. Each spare cluster's gate has ENA
+on a tie cell, and the shift mode holds SE of every gate, so a plain reading
+of the views leaves the 270 spare flops unclocked in both modes and every
+gated register unclocked in shift. The sign-off command times them. A timing
+run of the views must therefore first cut SE of every clock gate and ENA of
+every ``gen_spare_*.u_icg`` from their nets, as every timing session of ``make
+handoff`` does. The mean clock arrivals from which the port budgets count take
+in those registers too, so the resolved port delays count from the registers
+that sign-off chose. With the spare flops left out, the clk_core mean at SS
+moved by 0.05 ps, and the register nearest it arrived 2.4 ps later at the
+late edge than sign-off's (run record "Hand-off views of release 2.1").
+
 ``make handoff`` also times the block from these views as an integrator reads
 them (netlist, SPEF and resolved constraints with the kit's Liberty, and the
 block's own Liberty) at both corners and in both modes, and fails if the
 worst setup or hold slack differs from the sign-off run's by more than 2 ps,
-or if the abstract leaves any part of the block unobstructed on a layer from
-M1 to M8. ``make handoff-bad-input`` shows that check, the skew table and the
-pin order check failing on damaged inputs, the abstract's on a copy of the
-built LEF without its M3 obstructions. It reads the views of ``make handoff``
-for the same release.
+if any register has no clock arrival, or if the abstract leaves any part of
+the block unobstructed on a layer from M1 to M8. The spare list fails when a
+pin of the release's edit list is not wired as listed in the netlist.
+``make handoff-bad-input`` shows these checks, the skew table and the pin
+order check failing on damaged inputs: a netlist with one register's clock
+pin unconnected, an edit list with one spare pin on another net, and a copy
+of the built LEF without its M3 obstructions among them. It reads the views
+of ``make handoff`` for the same release.
 
 Release 1.1
 ===========
@@ -300,7 +320,9 @@ Spare cells and revision
 
 The hand-off's ``spares.csv`` lists every spare cluster with its kind, clock,
 Vt and the lower left corner of its cells, and each of the 16 revision tie
-cells with its bit and whether it is wired. In summary:
+cells with its bit and whether it is wired. For a metal-only release its
+``used_cells`` column names the cells of each cluster that the release's edit
+list rewires, and it is empty in release 2.1. In summary:
 
 =================  =====  ==================  ======================================
 kind               count  clock, Vt           place
