@@ -82,7 +82,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/vru_model.py",
+  "model": "build/eco3/src/model/vru_model.py",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64"

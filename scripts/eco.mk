@@ -157,3 +157,8 @@ eco3-picture: eco3-layout
 	PICTURE_CELLS="$$cells" PICTURE_FILE=$(ROOT)/build/eco3_picture.jpg openroad -exit -no_init $(FLOW)/eco_picture.tcl \
 	> $(ROOT)/build/eco3_picture.log 2>&1 || { tail -5 $(ROOT)/build/eco3_picture.log; exit 1; }
 	ls -l $(ROOT)/build/eco3_picture.jpg
+
+# ECO 3's generated cases, written by the reference model's generator of the patched copy
+.PHONY: eco3-cases
+eco3-cases: eco3-src
+	python3 $(ROOT)/build/eco3/src/model/gen_cases.py --out $(ROOT)/tests/cases --case eco3_map_lock
