@@ -117,6 +117,30 @@ handoff-bad-input`` then caught every damaged input::
       gen_spare_core[0].u_spare.gen_cells.u_and/Y is on '_043701_', not on 'moved_net'
     caught handoff-lef: MISS abstract obstructions: none on M3
 
+Release 2.2
+-----------
+
+``make handoff HANDOFF_RELEASE=2.2`` built release 2.2's views from ECO 3's final layout
+(``results/asap7/vru/eco3``) with ``signoff/vru_eco3.toml``, into a folder of its own
+(``HANDOFF=build/handoff_2.2``) so that release 2.1's views were kept. The base layers matched the
+digest, the ECO's stages were kept as built, and every check passed. The worst setup path at SS is
+the ECO's own, from ``u_cfg.cmd_strb[0]`` into the lock flop ``gen_spare_core[7].u_spare.gen_cells.u_flop0``,
+which ends at a spare flop and would have gone untimed in the views before the fix::
+
+    ok   setup func SS: +10.6 ps read from the views, +10.5 ps at sign-off (+0.0)
+    ok   hold func FF: +7.1 ps read from the views, +7.1 ps at sign-off (-0.0)
+    ok   clocks func SS: 0 registers without a clock arrival
+    PASS check_views
+    spare_positions: 135 clusters and 16 revision cells written to .../spares.csv; 25 edits, 7 spare cells of 4 clusters used
+
+The spare list marks ``u_and u_or`` of ``gen_spare_cfg[0]``, ``u_buf1 u_flop0`` of
+``gen_spare_core[7]``, ``u_oai`` of ``gen_spare_core[15]`` and ``u_and u_oai`` of
+``gen_spare_core[21]``, and revision bit 0 wired to its high tie cell. ``make handoff-bad-input
+HANDOFF_RELEASE=2.2`` (same folder) caught all seven damaged inputs, the edit list's among them::
+
+    caught handoff-spare-edits: spare_positions: 1 of 25 edits do not match .../vru.v, first
+      gen_spare_cfg[0].u_spare.gen_cells.u_or/A is on '_017245_', not on 'moved__017245_'
+
 Not checked: the block's own Liberty views are read for their pins and their first delay only, and
 are not timed against sign-off. They are now written with the same pins cut, and were not compared
 with those of the failing run. The hand-off sessions reach sign-off's clock arrivals by cutting pins,
