@@ -3,8 +3,8 @@ Hand-off views of release 2.1
 
 ``make handoff`` on release 2.1's final layout (``results/asap7/vru/base``, DEF md5 ``212ef54b``,
 the released layout) failed its view check. Sign-off's own timing run (``signoff run signoff/vru.toml
---only slack -j 2``) gave setup +43.3 ps and hold +7.1 ps, as in the release run, and eleven of the
-twelve slack comparisons agreed within the check's 2 ps::
+--only slack -j 2``) gave setup +43.3 ps and hold +7.1 ps, as in the release run, and seven of the
+eight slack comparisons agreed within the check's 2 ps::
 
     MISS setup func SS: +40.9 ps read from the views, +43.3 ps at sign-off (-2.4)
     ok   hold func SS: +20.4 ps read from the views, +18.7 ps at sign-off (+1.7)
