@@ -1,5 +1,6 @@
-# the views of a release that the head builds; a release before 2.1 comes from its own commit
-HANDOFF_RELEASE = 2.1
+# the views of a release that the head builds (2.2 by default, 2.1 by HANDOFF_RELEASE=2.1); a release
+# before 2.1 comes from its own commit
+HANDOFF_RELEASE = 2.2
 
 # release 2.1, the head's layout
 HANDOFF_LAYOUT.2.1 = base
