@@ -368,7 +368,7 @@ changes above, and are cited with the release.
      - Release 2.1's byte-write run (``+test=cfg_bytes``) sets each bit from 5 to 31 under every strobe pattern that includes byte 0, and expects SLVERR where the bit's byte is strobed. Under the lock the write of bit 31 with strobes 1001 is accepted and sets MAP_LOCK, so the later writes of the same loop are refused where the run expects OKAY.
      - medium
      - In the ECO's testbench the loop ends at bit 30, and bit 31 is written in the lock run, with rst_core_n after each lock. The reference model and the specification's range check read bits 30:5.
-     - The ECO's testbench on the patched RTL, with every run of release 2.1 and the lock run passing (FIGURE-PENDING: the lock run's plusarg and the bench's result)
+     - The ECO's testbench on the patched RTL, with every run of release 2.1 and the lock cases at the end of ``+test=cfg_bytes`` (``+test=map_lock`` runs them alone); sign-off's bench on ``vru_eco3`` passed 16 of 16 items in the whole run with ``--record``
    * - L3
      - The patched RTL added a lock register and kept every spare flop tied low, so it held one register more than the netlist, whose lock is a spare flop. Paired by name, that flop's next state differs from the tied flop of the RTL, and the RTL's lock has no partner.
      - medium
@@ -383,4 +383,4 @@ changes above, and are cited with the release.
      - An access accepted before rst_cfg_n takes effect may or may not be applied, and its response is lost. A locking write cut in this way and retried meets the lock and is refused, although the map holds what was asked.
      - low
      - The interface specification tells the host to read ``VAULT_MAP`` before it retries a write that sets MAP_LOCK, and to retry only while bit 31 reads 0.
-     - The cut-and-read-back case of the ECO testbench's lock run (FIGURE-PENDING: its plusarg and result)
+     - The lock cases of the ECO's ``+test=cfg_bytes`` (alone, ``+test=map_lock``), which sweep a locking write across rst_cfg_n and read ``VAULT_MAP`` back before the retry; they pass on the patched RTL

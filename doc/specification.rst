@@ -1500,4 +1500,5 @@ rerouted (run record "ECO 3: map lock and revision 3"). The equivalence
 checker proves the final netlist equal to the patched RTL (``make
 equiv-eco3``). In the ECO's testbench the byte-write run ``+test=cfg_bytes``
 sets bits 5 to 30 alone, and bit 31 is written in the lock run, with
-rst_core_n after each lock (FIGURE-PENDING: the lock run's plusarg).
+rst_core_n after each lock: the lock cases close the ``+test=cfg_bytes`` run,
+and ``+test=map_lock`` runs them alone.
