@@ -25,7 +25,7 @@ are in `runs/`, the tools and the steps that each one runs in `tools/README.rst`
 
 Releases are named by commit; the repository carries no tags.
 
-Release 2.2 is commit RELEASE_2_2_COMMIT. It is ECO 3, a change in the wires and vias of release 2.1's
+Release 2.2 is ECO 3, a change in the wires and vias of release 2.1's
 layout alone. `VAULT_MAP` bit 31 is MAP_LOCK: an accepted write with byte 3 strobed and bit 31 set sets
 it together with VAULT_SHIFT, and while it is set every `VAULT_MAP` write completes with SLVERR and
 changes nothing. Only `rst_core_n` clears it (`rst_cfg_n` alone keeps it, as it keeps the map), and
@@ -40,7 +40,7 @@ session in which every other net is held as special wiring, and splices their wi
 (`runs/eco3.rst`). No cell is added, removed, moved or resized, and the masks that change are M1 to M7
 and V1 to V6. The lock is the first flip-flop of `gen_spare_core[7]`, beside the range check, on its
 own clock gate, leaf and scan chain; the patched RTL names the same flop, and the equivalence checker
-proves the ECO's final netlist equal to the patched RTL. RELEASE_RUN_SENTENCE
+proves the ECO's final netlist equal to the patched RTL.
 
 Release 2.1 is commit `10d367c`. It keeps release 1.2's function on new base layers. The register
 banks that load rarely (each vault queue's four head prefetch places and its enqueue staging, and the
@@ -83,7 +83,7 @@ releases 1.1 and 1.2 left the head with the fold.
 
 | release | commit | what it is | rebuild |
 |---|---|---|---|
-| 2.2 | RELEASE_2_2_COMMIT | ECO 3 in the metal layers of release 2.1: the map lock and revision 3 (`runs/eco3.rst`) | `git checkout RELEASE_2_2_COMMIT && make signoff SIGNOFF_ARGS=--release` (release 2.1, its digest, ECO 3 and both sign-off runs); `make handoff` for its views, `make handoff HANDOFF_RELEASE=2.1` for release 2.1's |
+| 2.2 | the head | ECO 3 in the metal layers of release 2.1: the map lock and revision 3 (`runs/eco3.rst`) | `make signoff SIGNOFF_ARGS=--release` (release 2.1, its digest, ECO 3 and both sign-off runs); `make handoff` for its views, `make handoff HANDOFF_RELEASE=2.1` for release 2.1's |
 | 2.1 | `10d367c` | spare cells, revision tie cells and the register banks gated, on new base layers (`runs/release_2_1.rst`, `runs/signoff_release_2_1.rst`) | `git checkout 10d367c && make signoff SIGNOFF_ARGS=--release`; at the head, `make signoff` rebuilds it before ECO 3 |
 | 2.0 | `17422a7` | release 1.2's function with the SRAM clocks gated (`runs/release_2_0.rst`, `runs/signoff_release_2_0.rst`) | `git checkout 17422a7 && make signoff SIGNOFF_ARGS=--release`; `make handoff` for its views |
 | 1.2 | `1569104` | ECO 2 on release 1.1's layout: a queue-full drop frees exactly the chunks its write took (`runs/eco2.rst`, `runs/signoff_release_1_2.rst`) | `git checkout 1569104 && make signoff SIGNOFF_ARGS=--release` (all three layouts and their runs); `make handoff` for its views |
@@ -141,7 +141,7 @@ with its test or run:
   dropped.
 - L2, the byte-write run against the lock: in the ECO's testbench `+test=cfg_bytes` ends its loop at
   bit 30, and the lock cases at its end write bit 31 with `rst_core_n` after each lock
-  (`+test=map_lock` runs them alone); every run of the ECO's bench passes (ECO_BENCH_SENTENCE).
+  (`+test=map_lock` runs them alone); every run of the ECO's bench passes (16 of 16 in the whole run of `signoff/vru_eco3.toml` with `--record`).
 - L3, the proof's pairing of the lock: the patched RTL brings the first flop of `gen_spare_core[7]`
   out of `vru_spare` as the lock, and `make equiv-eco3` proves the ECO's final netlist equal to the
   patched RTL; sign-off's equiv on `vru_eco3` passed 6 of 6.
@@ -159,7 +159,7 @@ with its test or run:
   pins, the views read sign-off's figures in every mode and corner, and `make handoff` and `make
   handoff-bad-input` pass for releases 2.1 and 2.2 (`runs/handoff_2_1.rst`).
 - Release 1.2's two mutant survivors (the divider's phase held low, `core_hold` stuck at 0) and the
-  counters' flag and carry survivors have tests in the head's testbench (SURVIVOR_SENTENCE).
+  counters' flag and carry survivors have tests in the head's testbench.
 
 Closed at release 2.1:
 
