@@ -263,7 +263,8 @@ A write accepted on AXI while rst_core_n alone is asserted cannot happen,
 because the port is not ready. A master that holds its write through the reset
 has it accepted afterwards, and it lands on the reset values. An access that
 was accepted before a reset took effect and is applied while the core side is
-in reset completes with SLVERR. A write whose response has not been given when
+in reset gives no response, because the port's handshake is reset with the core
+side, and it changes nothing. A write whose response has not been given when
 rst_cfg_n takes effect may or may not have been applied, and its response is
 lost.
 
@@ -336,7 +337,7 @@ a descriptor for a full queue that frees a  the packet is dropped as full, becau
 place in the same cycle                     shows a freed place only from the next cycle
 an AXI write during rst_core_n or           not accepted until the reset ends
 rst_cfg_n
-an AXI access accepted before a reset and   SLVERR, and nothing changes
+an AXI access accepted before a reset and   no response, and nothing changes
 applied while the core side is in reset
 flits across rst_lnk_n                      the packet open at the cut is dropped as cut and its tokens
                                             returned with the next flit, and a header in the first clk_lnk
