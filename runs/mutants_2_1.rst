@@ -208,3 +208,9 @@ These survivors are caught by no run and were not proved:
 The equivalent survivors rest on the reasons above. Apart from s5#14, which is new with the bank
 gates, every survivor is of a kind that release 2.0's draws with the same seeds list. These draws
 judge ``f7a3fac``'s RTL, so a change to ``rtl/`` before the release commit needs them again.
+
+Release 2.2's testbench catches s2#7 (reads of ``VAULT_MAP`` with rst_core_n falling zero to two core
+cycles after the handshake), s5#19 (the AXI port neither ready nor responding after a clk_cfg cycle
+under the core copy of rst_core_n) and the byte-1 flag of ``DROP_FULL[0]`` (s3#23, s5#108, the drops run
+carrying the counter past 65,535), shown in the draws of the run record "Mutant draws of release 2.2".
+The byte-3 counter survivors stay open.

@@ -159,7 +159,10 @@ with its test or run:
   pins, the views read sign-off's figures in every mode and corner, and `make handoff` and `make
   handoff-bad-input` pass for releases 2.1 and 2.2 (`runs/handoff_2_1.rst`).
 - Release 1.2's two mutant survivors (the divider's phase held low, `core_hold` stuck at 0) and the
-  counters' flag and carry survivors have tests in the head's testbench.
+  byte-1 flag of `DROP_FULL[0]` are caught by new runs of the head's testbench, shown in the draws
+  with seeds 2 and 5. The draws with seeds 2 to 6 on ECO 3's patched RTL caught 27 to 29 of 30 mutants
+  over all modules and 18 to 20 of 20 in control logic, and every mutant drawn in the lock logic
+  (`runs/mutants_2_2.rst`).
 
 Closed at release 2.1:
 
@@ -217,8 +220,10 @@ Open, and not judged by the sign-off command:
   while `scan_mode` is free; its repair and sign-off disagree by 50 ps on these paths. They meet.
 - The lock's set term is the worst path of release 2.2 at SS, +10.5 ps against release 2.1's +43.3
   ps. A metal-only change can neither size nor add a cell, so this is the margin the release keeps.
-- The gating survivors change only power or timing, and the unused spare cells drive nothing and
-  cannot be drawn (`runs/mutants_2_1.rst`).
+- The counters' byte-3 flags and carries need 16.7 million events or more, which no short run
+  reaches and the testbench may not load; they survive in the draws with seeds 2, 4 and 6, and no
+  proof covers them. The gating survivors change only power or timing, and the unused spare cells
+  drive nothing and cannot be drawn (`runs/mutants_2_1.rst`, `runs/mutants_2_2.rst`).
 - The neighbours' port lists in `flow/neighbours/` were written for this project from the interface
   specification, since no released list exists. The pin order must be confirmed against the real
   link layer and vault switch, and the layout rebuilt if it changes.
