@@ -223,3 +223,11 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - --
      - 0
      - 15,047
+   * - signoff_release_2_2 (release 2.2, make signoff from a clean checkout with the release bars: release 2.1 rebuilt, then ECO 3; ECO 3's figures)
+     - GDS
+     - +10.5
+     - 0
+     - +7.1
+     - --
+     - 0
+     - 15,047

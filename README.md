@@ -25,7 +25,7 @@ are in `runs/`, the tools and the steps that each one runs in `tools/README.rst`
 
 Releases are named by commit; the repository carries no tags.
 
-Release 2.2 is ECO 3, a change in the wires and vias of release 2.1's
+Release 2.2 is commit `e55fb42`. It is ECO 3, a change in the wires and vias of release 2.1's
 layout alone. `VAULT_MAP` bit 31 is MAP_LOCK: an accepted write with byte 3 strobed and bit 31 set sets
 it together with VAULT_SHIFT, and while it is set every `VAULT_MAP` write completes with SLVERR and
 changes nothing. Only `rst_core_n` clears it (`rst_cfg_n` alone keeps it, as it keeps the map), and
@@ -40,7 +40,11 @@ session in which every other net is held as special wiring, and splices their wi
 (`runs/eco3.rst`). No cell is added, removed, moved or resized, and the masks that change are M1 to M7
 and V1 to V6. The lock is the first flip-flop of `gen_spare_core[7]`, beside the range check, on its
 own clock gate, leaf and scan chain; the patched RTL names the same flop, and the equivalence checker
-proves the ECO's final netlist equal to the patched RTL.
+proves the ECO's final netlist equal to the patched RTL. One `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of the release commit, with the locked files beside it, rebuilt release 2.1's
+and ECO 3's layouts byte for byte (DEF and GDS), passed both digest comparisons, printed SIGNOFF PASS
+for `vru` (30 checks) and for `vru_eco3` (30 checks, every frozen figure 0 but 21 nets rerouted), and
+every own check passed on both layouts, in 5,690 s (`runs/signoff_release_2_2.rst`).
 
 Release 2.1 is commit `10d367c`. It keeps release 1.2's function on new base layers. The register
 banks that load rarely (each vault queue's four head prefetch places and its enqueue staging, and the
@@ -83,7 +87,7 @@ releases 1.1 and 1.2 left the head with the fold.
 
 | release | commit | what it is | rebuild |
 |---|---|---|---|
-| 2.2 | the head | ECO 3 in the metal layers of release 2.1: the map lock and revision 3 (`runs/eco3.rst`) | `make signoff SIGNOFF_ARGS=--release` (release 2.1, its digest, ECO 3 and both sign-off runs); `make handoff` for its views, `make handoff HANDOFF_RELEASE=2.1` for release 2.1's |
+| 2.2 | `e55fb42` | ECO 3 in the metal layers of release 2.1: the map lock and revision 3 (`runs/eco3.rst`, `runs/signoff_release_2_2.rst`) | `git checkout e55fb42 && make signoff SIGNOFF_ARGS=--release` (release 2.1, its digest, ECO 3 and both sign-off runs); `make handoff` for its views, `make handoff HANDOFF_RELEASE=2.1` for release 2.1's |
 | 2.1 | `10d367c` | spare cells, revision tie cells and the register banks gated, on new base layers (`runs/release_2_1.rst`, `runs/signoff_release_2_1.rst`) | `git checkout 10d367c && make signoff SIGNOFF_ARGS=--release`; at the head, `make signoff` rebuilds it before ECO 3 |
 | 2.0 | `17422a7` | release 1.2's function with the SRAM clocks gated (`runs/release_2_0.rst`, `runs/signoff_release_2_0.rst`) | `git checkout 17422a7 && make signoff SIGNOFF_ARGS=--release`; `make handoff` for its views |
 | 1.2 | `1569104` | ECO 2 on release 1.1's layout: a queue-full drop frees exactly the chunks its write took (`runs/eco2.rst`, `runs/signoff_release_1_2.rst`) | `git checkout 1569104 && make signoff SIGNOFF_ARGS=--release` (all three layouts and their runs); `make handoff` for its views |
@@ -294,11 +298,14 @@ release 2.2's setup in func at SS reads +10.6 ps from the views against +10.5 ps
 | `make sim-verilator`, `make sim` | the testbench runs in Verilator and, in four states, in the simulator |
 | `make model` | the two ordering-protocol models (outside CI; needs the Debian package rumur) |
 
-The test command is `make ci`, run by `.ci/run`. On a clean clone of commit `10d367c`, with nothing
-else running on the 15 cores, `.ci/run` passed 12 of 12 in 1,110 s (18.5 minutes). The function
-checks of the RTL (`lock,design,bench,mutants,coverage`, 1,102 s) set its length; the flow's chain
-beside them, placement (141 s), the flow to its final database (321 s) and the gate on the routed
-design (476 s), took 938 s, and `--early` on the placed DEF 772 s. The other checks run beside them. Stages keep a stamp of their
+The test command is `make ci`, run by `.ci/run`. On a clean clone of commit `e55fb42`, with the
+release run's flow and first whole sign-off run beside it on the 15 cores, `.ci/run` passed 15 of 15
+in 909 s (15.2 minutes). The function checks of ECO 3's patched RTL (`lock,design,bench,mutants`, 904
+s) and of the head RTL (`lock,design,bench,mutants,coverage`, 890 s) set its length; the flow's chain
+beside them, placement (100 s), the flow to its final database (234 s) and the gate on the routed
+design (414 s), took 748 s, and `--early` on the placed DEF 602 s. ECO 3's layout stage with the
+splice and spare checks on their bad inputs took 90 s and its proof 92 s. The other checks run beside
+them. Stages keep a stamp of their
 inputs' content and run again only when it changes; `build/` may be a link to a cache folder. The ECO
 scripts for a change with new cells (`flow/functional_eco.tcl`, `flow/eco_cones.py`) stay beside the
 metal-only ones (`flow/metal_eco.tcl`, `flow/splice_wires.py`); `tools/eco.mk` and `scripts/eco.mk`
