@@ -92,17 +92,18 @@ synchronized reset nor a particular release order from the chip.
 
 At power-up, assert rst_core_n and rst_cfg_n together for at least 8 core
 cycles with clk_core running, because the clock divider and ``cfg_phase``
-start only from the reset of both. They may be released in any order, or in
+start only from the reset of both. clk_lnk must run continuously, also while
+any reset is asserted, because the flit port registers and the FIFO write side
+take rst_core_n on clk_lnk. They may be released in any order, or in
 the same cycle. The block then waits 64 core cycles before it advertises its
 512 tokens to the link, and the switch advertises its credits. After the
 release of rst_core_n alone, the same holds. A reset of one domain alone
 leaves the others running, as the specification describes.
 
 While both resets are asserted clk_cfg stops and ``cfg_phase`` is low, so the
-configuration master must not expect clk_cfg edges then. When both are
-released in the same cycle, ``cfg_phase`` marks the first clk_cfg edge 4 core
-cycles later, and ``axi_arready`` is first offered 17 core cycles after the
-release.
+configuration master must not expect clk_cfg edges then. The edges at which
+clk_cfg restarts and ``axi_arready`` is first offered after each release order
+are given in the specification's release timing.
 
 Pin order
 =========

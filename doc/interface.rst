@@ -45,7 +45,8 @@ Link interface
 =============  ===  =====  =========  ======  ==================================================
 port           dir  bits   clock      budget  meaning
 =============  ===  =====  =========  ======  ==================================================
-clk_lnk        in   1                         forwarded clock, 800 ps, asynchronous to clk_core
+clk_lnk        in   1                         forwarded clock, 800 ps, asynchronous to clk_core,
+                                              running continuously, also in every reset
 rst_lnk_n      in   1      async              reset of the link's forwarded-clock domain, low
 lnk_valid      in   1      clk_lnk    320 ps  a flit is present
 lnk_sop        in   1      clk_lnk    320 ps  first flit of a packet
@@ -73,7 +74,8 @@ wait and 1 of register). From that edge it carries 7 tokens in each of 73
 cycles and 1 in the 74th, 512 in all, and from then on the tokens of freed
 space, within 4 core cycles of the buffer read or drop that frees them. A flit
 is accepted from the cycle before the first token, and every flit before it is
-discarded without a token.
+discarded without a token. Tokens freed during the advertisement wait behind
+it, and the 74th cycle carries them with its 1, up to 7 in all.
 
 A packet that its vault's queue refuses (a queue-full drop, counted in
 DROP_FULL) returns its LNG tokens on ``tok_count`` as any drop does, and the
@@ -230,7 +232,9 @@ clock domain that uses it, so a reset takes effect two cycles after the pin
 falls and ends at the second rising edge of the domain's clock at which the
 pin is high. rst_core_n and rst_cfg_n must each be held for at least 8 core
 cycles (5.7 ns) with clk_core running, and rst_lnk_n for at least 3 clk_lnk
-cycles with clk_lnk running. At power-up rst_core_n and rst_cfg_n must be
+cycles with clk_lnk running. clk_lnk must run continuously, also while any
+reset is asserted, because the flit port registers and the FIFO write side
+take rst_core_n on clk_lnk. At power-up rst_core_n and rst_cfg_n must be
 asserted together for at least 8 core cycles, because the clock divider and
 ``cfg_phase`` start only from their joint reset. They may be released in any
 order, or in the same cycle.

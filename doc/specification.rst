@@ -375,7 +375,8 @@ Every drop but a cut or a queue-full drop leaves the parser discarding the rest
 of the packet. Each discarded flit returns 1 token as it arrives, up to and
 including the eop, or up to the next sop or cut mark, so the packet returns
 exactly the flits that the link sent of it, and it is counted once. A run of
-flits without sop outside a packet is one malformed drop. A cut packet returns
+flits without sop outside a packet is one malformed drop. An eop ends the run,
+and flits without sop after it start another. A cut packet returns
 the whole of its header's length because the link debited the whole packet.
 A queue-full drop is decided one core cycle after the tail arrives. A link that
 keeps its tokens never causes DROP_OVERFLOW, as derived in `Sizes and
