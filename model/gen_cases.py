@@ -326,8 +326,37 @@ def eco2_map_bytes(seed):
     return case
 
 
+class Eco3Case(Case):
+    patch = "eco/eco3/model.patch"
+
+
+def eco3_map_lock(seed):
+    """VAULT_MAP writes between packets around MAP_LOCK: bit 31 without byte 3 strobed, bit 31 with an illegal
+    value, the locking write, and refused writes behind it. Each is followed by a read and a write to every vault
+    at an address that the map before gives to another vault, or for a refused write the map that it asked for.
+    The case ends locked, so the bench follows it with rst_core_n."""
+    case = Eco3Case("eco3_map_lock", seed)
+    writes = [(0x0000000C, 0x1), (0x8000000B, 0x7), (0x80000005, 0xF), (0xC000000D, 0xF),
+              (0x80FFFF0E, 0x9), (0x00000009, 0x1), (0x80000010, 0xF), (0x0000001A, 0x3),
+              (0x00000012, 0xF)]
+    for value, strobe in writes:
+        before = case.model.vault_shift
+        response = case.register_write(vm.REG_VAULT_MAP, value, strobe)
+        after = case.model.vault_shift
+        away = before if response == "OKAY" else value & 0x1F
+        for vault in range(vm.VAULTS):
+            for cmd in (0x11, 0x21):
+                while True:
+                    addr = case.random.getrandbits(34) & ~0x7F | 32 * case.random.randrange(4)
+                    addr = addr & ~(0xF << after) | vault << after
+                    if away == after or addr >> away & 0xF != vault:
+                        break
+                case.packet(cmd, addr)
+    return case
+
+
 CASES = {"basic": basic, "drops": drops, "eco2_full_drops": eco2_full_drops,
-         "eco2_map_bytes": eco2_map_bytes}
+         "eco2_map_bytes": eco2_map_bytes, "eco3_map_lock": eco3_map_lock}
 
 
 def main():

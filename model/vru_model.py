@@ -60,7 +60,7 @@ REG_DROP_OVERFLOW = 0x01C
 REG_CRD_UNEXPECTED = 0x020
 REG_AMO_UNEXPECTED = 0x024
 REG_DROP_FULL = 0x040
-ID_VALUE = 0x56525502
+ID_VALUE = 0x56525503
 
 COUNTER_REGS = [REG_DROP_MALFORMED, REG_DROP_BOUNDARY, REG_DROP_CUT,
                 REG_DROP_OVERFLOW, REG_CRD_UNEXPECTED, REG_AMO_UNEXPECTED] + \
@@ -182,6 +182,7 @@ class Vru:
 
     def __init__(self, vault_shift=VAULT_SHIFT_RESET, memory=None):
         self.vault_shift = vault_shift
+        self.map_lock = False
         self.memory = memory if memory is not None else Memory()
         self.counters = {reg: 0 for reg in COUNTER_REGS}
         self.open = None
@@ -207,13 +208,14 @@ class Vru:
             return "SLVERR"
         if offset == REG_VAULT_MAP:
             # bytes without their strobe count as zero, and byte 0 must be written
-            if not strobe & 1:
+            if self.map_lock or not strobe & 1:
                 return "SLVERR"
             value &= sum(0xFF << 8 * byte for byte in range(4) if strobe >> byte & 1)
             shift = value & 0x1F
-            if value >> 5 or not 7 <= shift <= 30:
+            if value >> 5 & 0x3FFFFFF or not 7 <= shift <= 30:
                 return "SLVERR"
             self.vault_shift = shift
+            self.map_lock = bool(value >> 31)
             return "OKAY"
         if strobe != 0xF:
             return "SLVERR"
@@ -228,7 +230,7 @@ class Vru:
         if offset == REG_ID:
             return ID_VALUE, "OKAY"
         if offset == REG_VAULT_MAP:
-            return self.vault_shift, "OKAY"
+            return self.vault_shift | self.map_lock << 31, "OKAY"
         return self.counters[offset], "OKAY"
 
     def count(self, reg):

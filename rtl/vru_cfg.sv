@@ -203,10 +203,14 @@ module vru_cfg
       end
       if (cmd_valid && !cmd_write) begin
         axi_rresp <= response;
-        axi_rdata <= response == RESP_OKAY ? response_data : 32'd0;
+        axi_rdata <= response == RESP_OKAY ? response_data | {hit_map && map_lock, 31'd0} : 32'd0;
       end
     end
   end
+
+  // The map lock joins bit 31 of the read data inside the OKAY select, because the path into the response register
+  // is the block's tightest.
+  logic map_lock;
 
   // core side: a command is applied in the first clk_core cycle after the clk_cfg edge that launched it
   logic                apply;
@@ -232,7 +236,8 @@ module vru_cfg
     end
   end
 
-  // a VAULT_MAP write needs byte 0 only, and bytes that are not strobed count as zero in the range check
+  // a VAULT_MAP write needs byte 0 only, bytes that are not strobed count as zero in the range check, and bit 31
+  // is the lock, outside the range check
   logic [31:0] map_data;
 
   for (genvar b = 0; b < 4; b++) begin : gen_map_byte
@@ -240,7 +245,7 @@ module vru_cfg
   end
 
   assign hit_any = hit_id || hit_map || hit_counter != '0;
-  assign map_legal = cmd_strb[0] && map_data[31:5] == '0 && map_data[4:0] >= VAULT_SHIFT_MIN && map_data[4:0] <= VAULT_SHIFT_MAX;
+  assign map_legal = cmd_strb[0] && !map_lock && map_data[30:5] == '0 && map_data[4:0] >= VAULT_SHIFT_MIN && map_data[4:0] <= VAULT_SHIFT_MAX;
   assign refused = cmd_write && (hit_id || (hit_map ? !map_legal : cmd_strb != 4'hF));
 
   // revision byte of ID from tie cells
@@ -284,6 +289,16 @@ module vru_cfg
     end
     else if (write_apply && hit_map) begin
       vault_shift <= cmd_data[4:0];
+    end
+  end
+
+  // map lock, set with VAULT_SHIFT and cleared by the core reset alone
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      map_lock <= 1'b0;
+    end
+    else if (write_apply && hit_map && cmd_strb[3] && cmd_data[31]) begin
+      map_lock <= 1'b1;
     end
   end
 

@@ -69,7 +69,7 @@ package vru_pkg;
   localparam logic [11:0] REG_CRD_UNEXPECTED = 12'h020;
   localparam logic [11:0] REG_AMO_UNEXPECTED = 12'h024;
   localparam logic [11:0] REG_DROP_FULL = 12'h040;
-  localparam logic [31:0] ID_VALUE = 32'h5652_5502;
+  localparam logic [31:0] ID_VALUE = 32'h5652_5503;
   localparam logic [4:0] VAULT_SHIFT_RESET = 5'd7;
   localparam logic [4:0] VAULT_SHIFT_MIN = 5'd7;
   localparam logic [4:0] VAULT_SHIFT_MAX = 5'd30;
