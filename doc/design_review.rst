@@ -56,8 +56,8 @@ First review
    * - R7
      - With rst_core_n alone a map write completed OKAY and was lost, and cfg_phase read low while clk_cfg ran.
      - high
-     - AXI is not ready while rst_cfg_n or the clk_cfg copy of rst_core_n is asserted. Map and counters on clk_core. Cfg_phase reset with the divider only.
-     - ``+test=resets`` and ``+test=cfg``: AXI write during rst_core_n alone and in the first clk_cfg cycle after each reset
+     - AXI is not ready and starts no response while rst_cfg_n or the clk_cfg copy of rst_core_n is asserted, and from the first clk_cfg edge at which the clk_core logic takes the reset of rst_core_n: the handshake reads the clk_core copy in the core cycle that ends on a clk_cfg edge, and that cycle's value in the next. Map and counters on clk_core. Cfg_phase reset with the divider only.
+     - ``+test=resets``: a map write presented in the fourth core cycle after rst_core_n falls, at each phase of clk_cfg and of the ready pulse, answered OKAY after the release and read back, and reads with rst_core_n falling zero to two core cycles after the handshake. ``+test=cfg``: AXI write in the first clk_cfg cycle after each reset
    * - R8
      - With 64 lines in use a 65th atomic was granted and its line reused.
      - high

@@ -264,8 +264,12 @@ cfg_phase      runs on                                 runs on                  
 =============  ======================================  ======================================  =======================
 
 A write accepted on AXI while rst_core_n alone is asserted cannot happen,
-because the port is not ready. A master that holds its write through the reset
-has it accepted afterwards, and it lands on the reset values. An access that
+because the port is not ready. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` are low and no response is started from the first clk_cfg edge
+at which the clk_core logic takes its reset values. A handshake that completes
+at that edge with a ready raised before it is an access accepted before the
+reset took effect. A master that holds its write through the reset has it
+accepted afterwards, and it lands on the reset values. An access that
 was accepted before a reset took effect and is applied while the core side is
 in reset gives no response, because the port's handshake is reset with the core
 side, and it changes nothing. A write whose response has not been given when

@@ -1047,7 +1047,12 @@ No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
 handshake is held in reset while either clk_cfg synchronizer is asserted, while
 the clk_core copy of rst_core_n is asserted, and for 8 core cycles after the
 clock divider restarts, because the registers behind the port are clk_core
-registers.
+registers. The clk_core logic takes its reset values at the core edge after the
+clk_core copy falls, and that edge can be a clk_cfg edge. The handshake
+therefore reads the clk_core copy in the core cycle that ends on a clk_cfg edge,
+and in the next cycle the value that the copy had in that one, so that what it
+reads never changes at a clk_cfg edge. It is in reset from the first clk_cfg
+edge at which the clk_core logic takes its reset values.
 
 rst_core_n alone
 ----------------

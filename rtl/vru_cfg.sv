@@ -43,6 +43,8 @@ module vru_cfg
 
   // the handshake also waits for the core side, because the registers behind the port are clk_core registers
   logic core_hold;
+  logic core_reset_last;
+  logic core_reset;
   logic handshake_reset;
 
   // core registers read on clk_cfg change only on clk_core edges between clk_cfg edges, so a zero-delay simulation
@@ -53,7 +55,15 @@ module vru_cfg
     end
   end
 
-  assign handshake_reset = !rst_cfg_n || !rst_cfg_core_n || core_hold;
+  // The clk_core logic takes its reset at the edge after the copy of rst_core_n falls, and that edge can be a
+  // clk_cfg edge. The handshake therefore reads the copy in the core cycle that ends on a clk_cfg edge and the
+  // value of that cycle in the next one, so that what it reads never changes at a clk_cfg edge.
+  always_ff @(posedge clk_core) begin
+    core_reset_last <= !rst_core_n;
+  end
+
+  assign core_reset = phase ? !rst_core_n : core_reset_last;
+  assign handshake_reset = !rst_cfg_n || !rst_cfg_core_n || core_hold || core_reset;
 
   // port registers
   logic        awvalid_q;
