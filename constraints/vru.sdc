@@ -95,19 +95,21 @@ set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_cfg 0 [get_ports rst_cfg_n]
 set_input_delay -clock clk_lnk 0 [get_ports rst_lnk_n]
 # each reset meets a two-flop synchronizer in every domain that it resets, so only a bound of one
-# clk_core period applies, from the pin and without the latency of the synchronizer's clock; the
-# resets' input delays therefore count from the clock source, not from the registers' mean arrival
+# clk_core period, the shortest of the three, applies, from the pin and without the latency of the
+# synchronizer's clock; the resets' input delays therefore count from the clock source, not from the
+# registers' mean arrival
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 # the synchronizers' first stage may go metastable, so the resets have no hold check
 set_false_path -hold -from $reset_ports
 
 # clk_lnk crossings
-# The link FIFO is the only crossing between clk_lnk and clk_core. Its Gray pointers are synchronized
-# and its entries are read only after their pointer has crossed, so each direction is bounded by one
-# period of the destination clock, without clock latency, to keep pointer bits apart by less than a cycle.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_lnk] -to [get_clocks clk_core]
-# the same bound for the read pointer into clk_lnk
-set_max_delay $lnk_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_lnk]
+# The link FIFO is the only crossing between clk_lnk and clk_core. A Gray pointer keeps its one-bit step
+# only while every bit of a step arrives before the next step is launched, so a pointer is bounded by
+# its source's period, without clock latency. The entries are read behind the pointer's two-flop
+# synchronizer, so one destination period bounds them. Both directions take the shorter period.
+set crossing_bound [expr {min($core_period, $lnk_period)}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_lnk] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_lnk]
 # the two clocks have no phase relation, so a hold check between them means nothing
 set_false_path -hold -from [get_clocks clk_lnk] -to [get_clocks clk_core]
 # nor in the other direction

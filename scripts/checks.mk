@@ -22,6 +22,7 @@ CHECK_SETTINGS ?= $(CHECKS_ROOT)/flow/config.mk
 CHECK_PIN_ORDER ?= $(CHECKS_ROOT)/flow/pin_order.txt
 CHECK_SCHEDULE ?= $(CHECKS_ROOT)/flow/skew_schedule.csv
 CHECK_SDC ?= $(CHECK_RESULTS)/6_final.sdc
+CHECK_CONSTRAINTS ?= $(CHECKS_ROOT)/constraints
 
 # kit views, read in place
 CHECK_LEFS ?= $(CHECK_ASAP7)/lef/asap7_tech_1x_201209.lef \
@@ -38,6 +39,7 @@ export SIM_FOUR_STATE
 
 CHECK_PYTHON ?= python3
 CHECK_OPENROAD ?= openroad -exit -no_init -threads 4
+CHECK_STA ?= sta -no_init -no_splash -exit -threads 1
 CHECK_FLOORPLAN = $(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/check_floorplan.py
 CHECK_EXPECT_FAIL = $(CHECKS_ROOT)/scripts/expect_fail.sh
 CHECK_BAD = $(CHECKS_BUILD)/bad
@@ -48,10 +50,10 @@ check_clock_tree = LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,$(2))" DEF=$(CHE
   status=$$(( status | $$? )); grep -E '^(clock_tree|  ok|  MISS|  balanced|PASS|FAIL)' $(5)
 
 .PHONY: checks check-floorplan check-floorplan-routed check-clock-tree check-hold-buffers check-vt-mix \
-  check-scan-shift check-reset-x check-spares check-bad-inputs
+  check-scan-shift check-reset-x check-spares check-crossing-bounds check-bad-inputs
 
 checks: check-floorplan-routed check-clock-tree check-hold-buffers check-vt-mix check-scan-shift check-reset-x \
-  check-spares
+  check-spares check-crossing-bounds
 
 check-floorplan:
 	$(CHECK_FLOORPLAN) --def $(CHECK_PLACED_DEF) --settings $(CHECK_SETTINGS) --pin-order $(CHECK_PIN_ORDER) --stage placed
@@ -77,6 +79,19 @@ check-spares:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/spare_report.py --def $(CHECK_ROUTED_DEF) --netlist $(CHECK_SYNTH_NETLIST) \
 	  --report $(CHECKS_BUILD)/spare_cells.txt $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED))
+
+# every maximum delay of both modes against the limit of its crossing, as the timer resolves the constraints
+CROSSING_BOUNDS = $(CHECKS_BUILD)/crossing_bounds
+
+check-crossing-bounds:
+	@mkdir -p $(CROSSING_BOUNDS); \
+	for mode in func shift; do \
+	  BOUND_LIBS="$(call check_libs,SS)" BOUND_NETLIST=$(CHECK_NETLIST) BOUND_SDC=$(CHECK_CONSTRAINTS)/vru_$$mode.sdc \
+	  BOUND_OUT=$(CROSSING_BOUNDS)/$$mode.sdc $(CHECK_STA) $(CHECKS_ROOT)/scripts/crossing_bounds.tcl \
+	    > $(CROSSING_BOUNDS)/$$mode.log 2>&1 || { tail -3 $(CROSSING_BOUNDS)/$$mode.log; exit 1; }; \
+	done; \
+	$(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/crossing_bounds.py --sdc func=$(CROSSING_BOUNDS)/func.sdc \
+	  --sdc shift=$(CROSSING_BOUNDS)/shift.sdc
 
 check-scan-shift:
 	$(CHECKS_ROOT)/scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/scan_shift
@@ -125,6 +140,11 @@ check-bad-inputs:
 	rm -f $(CHECK_BAD)/resized_spare.def; \
 	$(CHECK_EXPECT_FAIL) reset-x $(CHECK_BAD)/reset_x.log "RESET X FAIL" \
 	  $(CHECKS_ROOT)/scripts/reset_x.sh rtl $(CHECK_BAD)/reset_x +no_core_reset || status=1; \
+	rm -rf $(CHECK_BAD)/constraints; cp -r $(CHECK_CONSTRAINTS) $(CHECK_BAD)/constraints || status=1; \
+	sed -f $(CHECKS_ROOT)/tests/cases/crossing_bound_bad.sed $(CHECK_CONSTRAINTS)/vru.sdc > $(CHECK_BAD)/constraints/vru.sdc || status=1; \
+	$(CHECK_EXPECT_FAIL) crossing-bounds $(CHECK_BAD)/crossing_bounds.log "MISS func clk_core -> clk_lnk" \
+	  $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/scripts/checks.mk check-crossing-bounds \
+	  CHECK_CONSTRAINTS=$(CHECK_BAD)/constraints CHECKS_BUILD=$(CHECK_BAD) || status=1; \
 	exit $$status
 
 .PHONY: check-clock-tree-bad
