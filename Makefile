@@ -18,9 +18,9 @@ PLACED_DEF = $(RESULTS)/3_place.def
 .PHONY: help cases ci gate-bad-input ci-function ci-place ci-flow ci-early ci-floorplan ci-equiv ci-finish signoff signoff-whole model handoff
 
 help:
-	@echo "make ci          the landing checks (bench and mutants of release 2.1 and of ECO 3, flow through detailed"
-	@echo "                 routing and ECO 3's metal change, early sign-off, floorplan and scan targets, bad inputs"
-	@echo "                 of the own checks, equivalence of both layouts)"
+	@echo "make ci          the landing checks (bench, mutants and coverage, flow through detailed routing, early"
+	@echo "                 sign-off, floorplan and scan targets, crossing bounds, bad inputs of the own checks,"
+	@echo "                 equivalence of the final netlist)"
 	@echo "make signoff     every stage from a clean checkout to GDS, the whole sign-off run and the own checks"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, and their checks"
 	@echo "make handoff-bad-input   the hand-off checks on damaged views (after make handoff)"
@@ -29,7 +29,7 @@ help:
 	@echo "make sim-verilator | sim    the testbench runs"
 
 # landing checks, each run even when an earlier one failed; the last line counts them
-# cores: the flow takes THREADS (8), the function checks 4, ECO 3's function checks 3 and the early run 2 beside it
+# cores: the flow takes THREADS (8), the function checks 4 and the early run 2 beside it
 ci:
 	@bash scripts/ci_steps.sh
 

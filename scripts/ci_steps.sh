@@ -9,11 +9,9 @@ rm -f build/ci/*.result
 STEP_FOLDER=build/ci
 source scripts/steps.sh
 
-# function checks beside the flow, release 2.1's and ECO 3's
+# function checks beside the flow
 lane ci-function &
 function_lane=$!
-lane ci-function-eco3 &
-function_eco_lane=$!
 
 # the flow, with the placed checks beside its later stages; once it has finished, the gate on the routed
 # design, the bad inputs and the equivalence proof run side by side
@@ -21,20 +19,20 @@ step ci-place
 lane ci-early ci-floorplan &
 placed_lane=$!
 step ci-finish
-lane ci-flow &
+lane ci-flow check-crossing-bounds &
 gate_lane=$!
 lane check-bad-inputs gate-bad-input base-digest-bad-input &
 routed_lane=$!
-lane eco-bad-input eco-digest-bad-input metal-eco-bad-input equiv-eco3 &
+lane eco-bad-input eco-digest-bad-input &
 eco_lane=$!
 step ci-equiv
 
-wait $function_lane $function_eco_lane $placed_lane $gate_lane $routed_lane $eco_lane
+wait $function_lane $placed_lane $gate_lane $routed_lane $eco_lane
 
 passed=0
 failed=0
-for target in ci-function ci-function-eco3 ci-place ci-early ci-floorplan ci-finish ci-flow check-bad-inputs gate-bad-input \
-  base-digest-bad-input eco-bad-input eco-digest-bad-input metal-eco-bad-input equiv-eco3 ci-equiv; do
+for target in ci-function ci-place ci-early ci-floorplan ci-finish ci-flow check-crossing-bounds check-bad-inputs \
+  gate-bad-input base-digest-bad-input eco-bad-input eco-digest-bad-input ci-equiv; do
   result=$(cut -d' ' -f1 "build/ci/$target.result" 2>/dev/null || echo missing)
   if [ "$result" = passed ]; then
     passed=$((passed + 1))

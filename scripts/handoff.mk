@@ -1,24 +1,17 @@
-# the views of a release that the head builds (2.2 by default, 2.1 by HANDOFF_RELEASE=2.1); a release
-# before 2.1 comes from its own commit
-HANDOFF_RELEASE = 2.2
+# the views of a release that the head builds (2.3); an earlier release comes from its own commit
+HANDOFF_RELEASE = 2.3
 
-# release 2.1, the head's layout
-HANDOFF_LAYOUT.2.1 = base
-HANDOFF_CONFIG.2.1 = signoff/vru.toml
-HANDOFF_LAYOUT_TARGET.2.1 = gds
-
-# release 2.2, ECO 3 in the metal layers of release 2.1, with the edit list that marks its spare cells
-HANDOFF_LAYOUT.2.2 = eco3
-HANDOFF_CONFIG.2.2 = signoff/vru_eco3.toml
-HANDOFF_LAYOUT_TARGET.2.2 = eco3-gds
-HANDOFF_EDITS.2.2 = eco/eco3/metal.csv
+# release 2.3, the head's layout
+HANDOFF_LAYOUT.2.3 = base
+HANDOFF_CONFIG.2.3 = signoff/vru.toml
+HANDOFF_LAYOUT_TARGET.2.3 = gds
 
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT.$(HANDOFF_RELEASE))
 HANDOFF_CONFIG = $(HANDOFF_CONFIG.$(HANDOFF_RELEASE))
 HANDOFF_LAYOUT_TARGET = $(HANDOFF_LAYOUT_TARGET.$(HANDOFF_RELEASE))
 HANDOFF_EDITS = $(HANDOFF_EDITS.$(HANDOFF_RELEASE))
 ifeq ($(HANDOFF_LAYOUT),)
-$(error HANDOFF_RELEASE $(HANDOFF_RELEASE) is not built by this commit; the head builds 2.1 and 2.2)
+$(error HANDOFF_RELEASE $(HANDOFF_RELEASE) is not built by this commit; the head builds 2.3)
 endif
 HANDOFF = $(ROOT)/build/handoff
 

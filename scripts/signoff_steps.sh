@@ -1,8 +1,7 @@
 #!/bin/bash
 # a clean checkout to GDS, the equivalence proof of the final netlist, then the whole sign-off run, the own
-# checks and the comparison of the rebuilt base layers with the committed digest; then ECO 3 on that layout
-# (whose first step compares the digest again), its proof, its whole sign-off run and its own checks; every
-# part runs even when one before it failed
+# checks and the comparison of the rebuilt base layers with the committed digest; every part runs even when
+# one before it failed
 set -u
 mkdir -p build/signoff_parts
 rm -f build/signoff_parts/*.result
@@ -21,14 +20,9 @@ part equiv-final
 part signoff-whole
 part checks
 part base-digest-check
-part eco3-gds
-part equiv-eco3
-part signoff-whole-eco3
-part checks-eco3
 
 failed=""
-for target in gds equiv-final signoff-whole checks base-digest-check eco3-gds equiv-eco3 signoff-whole-eco3 \
-  checks-eco3; do
+for target in gds equiv-final signoff-whole checks base-digest-check; do
   if ! step_passed "$target"; then
     failed="$failed $target"
   fi
