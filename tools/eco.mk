@@ -149,6 +149,3 @@ $(1): $(1)-gds
 $$(eval $$(call eco_equiv,$(1)))
 equiv-$(1): $(1)_synth
 endef
-
-# ECO 3 (release 2.2) on release 2.1's routed layout
-$(eval $(call metal_eco_stages,eco3,finish,$(RESULTS),$(BASE_DIGEST),$(VRU_ROOT)/eco/eco3/metal.csv))
