@@ -41,6 +41,7 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(VRU_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(VRU_FLOW)/fastroute.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VRU_FLOW)/scan_stitch.tcl

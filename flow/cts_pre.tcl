@@ -108,5 +108,31 @@ foreach inst $cells {
     replace_cell [string map {\\ {}} [$inst getName]] ${kind}_ASAP7_75t_SL
   }
 }
+# The divider flop's output also feeds its toggle, the phase registers and its scan successor's buffer,
+# which the placer may leave tens of um away. Their wire loaded the clk_cfg clock path by about 15 fF, 30 ps
+# at SS. The scan buffer, which is kept as it is, moves beside the flop, and the other loads hang behind a
+# buffer there, so that the flop drives the clock path's next cell and two short wires.
+set divider [lindex $cells end]
+set clock_load [lindex $cells end-1]
+set micron [$block getDbUnitsPerMicron]
+set beside [list [expr {($x + $offset) / double($micron)}] [expr {$y / double($micron)}]]
+set data_loads {}
+foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
+  set load [$iterm getInst]
+  if {![$iterm isInputSignal] || $load eq $clock_load} {
+    continue
+  }
+  if {[$load isDoNotTouch]} {
+    $load setLocation [expr {$x + $offset}] [expr {$y + [[$divider getMaster] getHeight]}]
+    $load setPlacementStatus PLACED
+  } else {
+    lappend data_loads [get_pins [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"]]
+  }
+}
+if {[llength $data_loads]} {
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $data_loads -buffer_name divider_data \
+    -net_name divider_data -location $beside]
+  utl::info FLW 945 "clock divider: [llength $data_loads] data loads behind [get_full_name $buffer]"
+}
 detailed_placement
 utl::info FLW 944 "clock divider: [join [lmap inst $cells {$inst getName}] {, }] placed at the clk_cfg registers"
