@@ -384,3 +384,31 @@ changes above, and are cited with the release.
      - low
      - The interface specification tells the host to read ``VAULT_MAP`` before it retries a write that sets MAP_LOCK, and to retry only while bit 31 reads 0.
      - The lock cases of the ECO's ``+test=cfg_bytes`` (alone, ``+test=map_lock``), which sweep a locking write across rst_cfg_n and read ``VAULT_MAP`` back before the retry; they pass on the patched RTL
+
+Release 2.3
+===========
+
+Release 2.3 is a new set of base layers with release 2.2's function, and it
+mends two faults that were found in release 2.2 after its release. Row R7
+above is brought up to date with the first. The runs named below are release
+2.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - rst_core_n falls before a clk_cfg edge e1, the clk_core copy asserts at e2 and the clk_core logic takes its reset at e3, a clk_cfg edge. The handshake saw the reset only at e5, so the idle readies rose at e3, a map write presented after e3 completed its handshake at e5 and was lost, and BVALID never rose. A read whose handshake completed two clk_cfg edges before the clk_core logic took its reset was answered at that edge.
+     - high
+     - The handshake reads the clk_core copy of rst_core_n in the core cycle that ends on a clk_cfg edge, and that cycle's value in the next, so that it is in reset from the first clk_cfg edge at which the clk_core logic takes its reset values and what it reads never changes at a clk_cfg edge. A copy of the synchronizer's first stage would serve as well in simulation, but sign-off's crossing check refuses a first stage that feeds more than the second.
+     - ``+test=resets``: a map write presented in the fourth core cycle after rst_core_n falls, at each phase of clk_cfg and of the ready pulse, must be answered OKAY after the release and read back, and a read must get no response when rst_core_n falls in the core cycle after the clk_cfg edge that follows its handshake. Both fail on the RTL without the mend, and the run passes on the RTL and the final netlist
+   * - M2
+     - The read pointer's Gray code into clk_lnk was bounded by one clk_lnk period (800 ps), but it takes a new code at every clk_core edge (709 ps). Pointers 2, 3 and 4 are 0011, 0010 and 0110, and if bit 2 of the last step lands before bit 0 of the one before, clk_lnk samples 0111, pointer 5.
+     - medium
+     - Both directions of the link FIFO's crossing are bounded by the shorter of the two periods, the source's update interval for a pointer and the destination's period for the entries read behind it. The reset pins keep their bound of one clk_core period, the shortest destination period.
+     - ``make check-crossing-bounds``, which holds every maximum delay of both modes to that rule and fails on release 2.2's constraints, and sign-off's timing of the crossing at both corners

@@ -149,13 +149,12 @@ request per core cycle.
 Hand-off views
 ==============
 
-``make handoff`` builds every view of release 2.1 from a clean checkout into
+``make handoff`` builds every view of release 2.3 from a clean checkout into
 ``build/handoff``, from the final routed layout and from the parasitics that
-the sign-off command extracted for its timing check of that layout. ``make
-handoff HANDOFF_RELEASE=2.2`` builds those of release 2.2 the same way from ECO
-3's layout (``eco3``) and its sign-off configuration (``signoff/vru_eco3.toml``).
-The views of releases 2.0, 1.2, 1.1 and 1.0 are built by ``make handoff`` at
-their own commits, which the README lists. The index (``README.rst`` in each
+the sign-off command extracted for its timing check of that layout. The views
+of earlier releases are built by ``make handoff`` at their own commits, which
+the README lists (``HANDOFF_RELEASE=2.1`` at release 2.2's commit for release
+2.1). The index (``README.rst`` in each
 folder) names the release, its layout and its configuration, and lists each
 file with its corner.
 
@@ -323,7 +322,7 @@ The hand-off's ``spares.csv`` lists every spare cluster with its kind, clock,
 Vt and the lower left corner of its cells, and each of the 16 revision tie
 cells with its bit and whether it is wired. For a metal-only release its
 ``used_cells`` column names the cells of each cluster that the release's edit
-list rewires, and it is empty in release 2.1. In summary:
+list rewires, and it is empty in releases 2.1 and 2.3. In summary:
 
 =================  =====  ==================  ======================================
 kind               count  clock, Vt           place
@@ -390,9 +389,28 @@ M8, V8 and M9, which carry the power grid, keep release 2.1's masks.
 The change uses spare cells of four clusters: ``gen_spare_cfg[0]``,
 ``gen_spare_core[21]``, ``gen_spare_core[7]``, whose first flop is the lock
 register, and ``gen_spare_core[15]``, together with the revision tie pair of
-bit 0. The other 131 clusters are untouched. The specification's section "Map
-lock of release 2.2" lists what each used cell does and which cells the four
-clusters keep for a later fix.
+bit 0. The other 131 clusters are untouched. The run record "ECO 3: map lock
+and revision 3" lists what each used cell does.
+
+Release 2.3: new base layers with the AXI4-Lite reset mended
+=============================================================
+
+Release 2.3 has release 2.2's function on new base layers, laid out from an
+RTL that holds the map lock as a plain register, and it mends two faults of
+release 2.2. The AXI4-Lite port is not ready and starts no response from the
+first clk_cfg edge at which the clk_core logic takes the reset of rst_core_n,
+so a write that the master holds through the reset is accepted after it, where
+release 2.2 could accept it at that edge and lose it. The resolved constraints
+bound the link FIFO's read pointer into clk_lnk by the clk_core period instead
+of the clk_lnk period. Nothing else changes at the ports. The outline, the pin
+edges and order, the clocks, the modes, the skew schedule's groups and offsets
+and the registers are those of release 2.2, and ID reads 0x56525503 as in
+release 2.2, so software cannot tell the two apart and needs no change.
+
+Every instance may have moved, so the chip takes every view again, as for
+release 2.1, and its checks that read them run again. Every spare cluster is
+unused again, and the base layers of release 2.3 are recorded in
+``runs/base_layers_2_3.digest`` for the next metal-only change.
 
 Estimates
 =========

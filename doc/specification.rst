@@ -243,8 +243,8 @@ The revision byte of ID comes from eight pairs of tie cells in
 one TIELOx1_ASAP7_75t_R for each bit, placed beside the read registers that
 the bits reach. Each bit is wired to one cell of its pair, and the other
 cell's output is left open. A metal-only change can therefore set any revision
-by moving one via per bit. Release 2.2 wires bit 0 to its high cell, so ID
-reads revision 3, where release 2.1 wires the byte to revision 2.
+by moving one via per bit. Bits 0 and 1 are wired to their high cells and the
+others to their low cells, so ID reads revision 3.
 
 Descriptors
 ===========
@@ -790,45 +790,32 @@ worst gate enable hold              +244.2 ps           +127.4 ps
 Offsets are from the mean arrival at the registers of the balanced tree. All
 figures through the SRAMs rest on their typical-only view and are estimates.
 
-Offsets and insertion of release 2.1
+Offsets and insertion of release 2.3
 ------------------------------------
 
-Release 2.1 keeps the same groups and offsets on its new outline, and the flow
-derives the chains again. The register-bank gates and the spare clusters'
-gates hang on the leaves of the balanced tree. The spare flops arrive up to
-23.1 ps after the registers of their leaf at SS and 10.3 ps at FF, and they
-give the latest arrivals of clk_core and clk_cfg. On the routed layout,
-measured by the project's clock-tree check and the flow's clock report on the
-flow's extraction:
+Release 2.3 keeps the same groups and offsets on release 2.1's outline, and the
+flow derives the chains again. The register-bank gates and the spare clusters'
+gates hang on the leaves of the balanced tree. The divider flop drives the
+clk_cfg clock path alone: its data loads hang behind a buffer beside it. On the
+routed layout, measured by the project's clock-tree check on the flow's
+extraction:
 
 ==================================  ==================  ==================
 figure                              SS                  FF
 ==================================  ==================  ==================
-clk_core insertion, latest          378.8 ps            224.4 ps
-clk_lnk insertion, latest           264.7 ps            159.4 ps
-clk_cfg insertion, latest           436.1 ps            260.7 ps
-SRAM groups at their macro pins     -92.0 to -83.0 ps   -55.0 to -50.2 ps
-divider flop                        -86.3 ps            -48.1 ps
-SRAM clock pin transition           44.6 to 46.5 ps     23.3 to 25.1 ps
-worst SRAM gate enable setup        +73.9 ps            +345.0 ps
-worst SRAM gate enable hold         +216.6 ps           +120.6 ps
+clk_core insertion, latest          354.5 ps            209.6 ps
+clk_lnk insertion, latest           250.3 ps            152.5 ps
+clk_cfg insertion, latest           419.4 ps            247.9 ps
+clk_lnk and clk_cfg skew            7.5 and 17.9 ps     6.6 and 10.4 ps
+SRAM groups at their macro pins     -93.0 to -80.5 ps   -54.5 to -48.5 ps
+divider flop                        -88.9 ps            -49.0 ps
 ==================================  ==================  ==================
-
-The clk_core insertion lies 1.2 ps within its 380 ps limit, set by the spare
-flops. A metal-only fix that gates spare flops through their cluster's gate
-does not move them.
-
-Release 2.2 routes no clock net and changes no clock sink or chain. On its
-layout the project's clock-tree check reads the latest clk_core insertion at
-378.8 ps at SS and 224.4 ps at FF, as on release 2.1, and the SRAM groups and
-the divider flop within 0.1 ps of release 2.1's offsets (run record
-"ECO 3: map lock and revision 3").
 
 Spare cells
 ===========
 
 The block carries spare cells so that a late functional fix can be made in
-the metal layers alone, on the base layers of release 2.1. The spare cells
+the metal layers alone, on the base layers of the release. The spare cells
 are kit cells instantiated in the RTL, so synthesis, both equivalence proofs
 and the gate-level runs hold them like any other cell.
 
@@ -911,7 +898,7 @@ on the tie, because its enable is already high.
 Metal-only fixes
 ----------------
 
-A fix is made on release 2.1's layout by rewiring spare cells in the metal
+A fix is made on the released layout by rewiring spare cells in the metal
 layers. Its first step rebuilds the release's layout from the release commit
 and compares every instance's name, master, location and orientation, fill
 included, with the digest committed with the release; it stops before any edit
@@ -921,91 +908,20 @@ rewires. No cell is added, removed, moved or resized, fill and taps included.
 
 Only the nets whose pins change are routed. The router's incremental mode also
 moves neighbouring wires and clock trunks, whatever their wire type or
-dont_touch, and the clk_core insertion has 1.2 ps of room. The touched nets are
-therefore routed in a session of their own, read from the DEF with every other
+dont_touch, which would move clock arrivals that the release was signed off
+with. The touched nets are therefore routed in a session of their own, read from the DEF with every other
 net held as special wiring, and their wiring is spliced back into the
 release's DEF. The splice stops when a component, the special wiring or an
 untouched net differs from the start's.
 
 No cell can be resized or added to recover the delay of a spare stage, so each
-term of a fix joins where release 2.1's slack holds its stages. One SLVT spare
+term of a fix joins where the released layout's slack holds its stages. One SLVT spare
 NAND2 in series with a grant or hold term of the E1 loop costs 24 to 35 ps at
 SS, and a detour to a cluster 15 um away adds about 5 fF and 9 to 13 ps. The
 flow times the loop's registers with 40 ps more setup uncertainty than
 sign-off, to leave that room on the final layout. A fix in the E1 loop that
 needs more than one spare stage needs new base layers. An RVT spare stage near
 the configuration block costs about 35 to 50 ps at SS with its detour.
-
-Map lock of release 2.2
------------------------
-
-Release 2.2 makes MAP_LOCK and revision 3 from spare cells of four RVT
-clusters and from the revision pair of bit 0. The lock register is the first
-flop of ``gen_spare_core[7]``, the clk_core cluster nearest the range check.
-Its QN output, the only one that the kit's flop has, gives the complement of
-MAP_LOCK. The flop keeps its clock gate, leaf and scan chain.
-
-==========================  ==========  =============================================
-cluster                     cell        use
-==========================  ==========  =============================================
-``gen_spare_cfg[0]``        OR2x2       blocks the set term unless byte 3 is strobed
-                                        with bit 31 set
-                            AND2x2      the lock into the byte-0 strobe leaf of the
-                                        range check, which refuses the write
-                            TIEHIx1     its net ties bit 31's leaf of the range check,
-                                        so that bit 31 counts as zero there
-``gen_spare_core[21]``      OAI21x1     the set term after the VAULT_MAP load
-                                        enable, held by the lock
-                            AND2x2      the synchronous clear by rst_core_n
-``gen_spare_core[7]``       SDFHx1      the lock register (``u_flop0``)
-                            BUFx4       drives the lock's long branches, to the
-                                        set term and the read
-``gen_spare_core[15]``      OAI21x1     the lock and the VAULT_MAP hit into
-                                        ``axi_rdata[31]`` inside its OKAY select
-``u_cfg.u_revision``        tie pair    bit 0 moved from the low to the high cell
-==========================  ==========  =============================================
-
-The read path from the clk_cfg command registers through the address decode
-and the read OR into the clk_core response register is the configuration
-block's tightest (+29.0 ps at SS in releases 1.1 and 1.2), so no term joins
-it. The lock's read joins ``axi_rdata[31]``, a clk_core to clk_cfg path, inside
-its OKAY select, and the refusal joins the byte-0 strobe leaf of the range
-check. The set term follows the VAULT_MAP load enable, so the lock is set at
-the same clk_core edge as VAULT_SHIFT. The lock flop's QN reaches the
-refusal's AND2 directly, through a branch of about 25 um. With the lock in
-``gen_spare_core[21]``, beside VAULT_SHIFT, that branch was about 85 um long
-behind a buffer, and it left the counters' write clear 3.8 ps short at SS. The
-worst setup slack through each joined point, read on release 2.1 before the
-change was drawn and on release 2.2's final layout, is given by ``make
-eco3-joins`` (run record "ECO 3: map lock and revision 3"). The set term and
-the refusal meet in the path into the lock, the worst of the layout at SS:
-
-=====================================  ==============  ==============  ==============  ==============
-joined at                              2.1 SS (ps)     2.2 SS (ps)     2.1 FF (ps)     2.2 FF (ps)
-=====================================  ==============  ==============  ==============  ==============
-VAULT_MAP load enable (set term)       +127.8          +10.5           +371.3          +314.8
-byte-0 strobe leaf (refusal)           +70.6           +10.5           +332.0          +309.8
-``axi_rdata[31]`` select (lock read)   +370.2          +188.5          +531.9          +443.3
-=====================================  ==============  ==============  ==============  ==============
-
-The other 131 clusters are untouched. The four used clusters keep these
-cells for a later fix:
-
-==========================  =============================================================
-cluster                     cells left
-==========================  =============================================================
-``gen_spare_cfg[0]``        NAND2, NOR2, AOI21, OAI21, XOR2, INVx1, INVx2, BUFx2, BUFx4,
-                            both flops behind the clock gate, the tie cells
-``gen_spare_core[21]``      NAND2, NOR2, OR2, AOI21, XOR2, INVx1, INVx2, BUFx2, BUFx4,
-                            both flops behind the clock gate, the tie cells
-``gen_spare_core[7]``       NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, INVx1, INVx2,
-                            BUFx2, the second flop, the tie cells
-``gen_spare_core[15]``      NAND2, NOR2, AND2, OR2, AOI21, XOR2, INVx1, INVx2, BUFx2,
-                            BUFx4, both flops behind the clock gate, the tie cells
-==========================  =============================================================
-
-Each cluster's tie cells still tie the inputs of its unused cells, and a later
-fix can tie further inputs to them.
 
 Resets
 ======
@@ -1426,8 +1342,8 @@ relies on the switch keeping the order of its requests to one block.
 Releases
 ========
 
-This specification describes release 2.2, whose function is release 1.2's
-with the map lock and ID revision 3.
+This specification describes release 2.3, whose function is release 2.2's
+with the AXI4-Lite handshake's reset mended (see `Resets`_).
 Release 1.1 differs from release 1.0 only in the configuration registers.
 VAULT_MAP can be written a byte at a time, and ID reads revision 2 (see
 `Registers`_). Release 1.2 differs from release 1.1 only in the chunks that a
@@ -1460,6 +1376,17 @@ clocks, modes, skew schedule, base layers and other registers of release 2.2
 are release 2.1's. Its masks differ from release 2.1's in the layers M1 to M7
 and the vias V1 to V6 (run record "ECO 3: map lock and revision 3").
 
+Release 2.3 is a new set of base layers with release 2.2's function, in
+release 2.1's outline, pins, pin order, clocks, modes and skew schedule. It
+mends two faults of release 2.2. The AXI4-Lite handshake now takes its reset at
+the first clk_cfg edge at which the clk_core logic takes the reset of
+rst_core_n, where release 2.2 could take a write presented there and lose it
+(see `Resets`_). The crossing of the link FIFO's read pointer into clk_lnk is
+bounded by the clk_core period, where release 2.2's constraints gave it the
+clk_lnk period. The map lock is an ordinary register of the configuration
+block, and every spare cluster is unused. ID still reads 0x56525503, so
+software cannot tell release 2.3 from release 2.2.
+
 Release 1.1 was made as ECO 1 on release 1.0's routed layout. The RTL and the
 testbench stayed as released, so that the flow still rebuilt release 1.0's
 layout exactly, and the changes to the RTL, the reference model and the
@@ -1483,28 +1410,16 @@ configuration holds the ports, pins, pin order, outline, placement and clock
 tree to release 1.1's final layout. The testbench run ``+test=drops`` covers
 the queue-full drops of every write size.
 
-Release 2.2 is made as ECO 3 on release 2.1's routed layout. The head's RTL and
-flow scripts stay release 2.1's, so make still rebuilds release 2.1's layout,
-and the changes to the RTL, the reference model and the testbench are patches
-in ``eco/eco3`` that are applied to a copy. In the patched RTL the lock
-register is the spare flop that the layout uses, brought out of its cluster's
-``vru_spare`` (parameter ``FLOP0_USED``), so that both hold the same registers
-under the same names. The ECO stage first holds the rebuilt layout to release
-2.1's base-layer digest and stops before any edit when they differ. It then
-rewires 25 pins of 12 cells from an edit list (``eco/eco3/metal.csv``): the
-spare cells of `Map lock of release 2.2`_, the byte-0 strobe leaf and bit 31's
-leaf of the range check, the read select of ``axi_rdata[31]``, and the revision
-pair of bit 0. The edit touches 22 nets and removes 6 spare output nets, and no
-cell is added, removed, moved or resized. The touched nets alone are routed and
-spliced back, as `Metal-only fixes`_ describes. Release 2.2 has its own
-sign-off configuration with the same limits and release 2.1's goals, which
-holds the ports, pins, pin order, outline, base layers, clock tree and the
-layers V7, M8, V8 and M9 to release 2.1's final layout. Its own goals allow no
-cell added, removed, moved or resized and no more nets rerouted than the change
-touches, and its frozen check reads 0 for the cell figures and 21 nets
-rerouted (run record "ECO 3: map lock and revision 3"). The equivalence
-checker proves the final netlist equal to the patched RTL (``make
-equiv-eco3``). In the ECO's testbench the byte-write run ``+test=cfg_bytes``
-sets bits 5 to 30 alone, and bit 31 is written in the lock run, with
-rst_core_n after each lock: the lock cases close the ``+test=cfg_bytes`` run,
-and ``+test=map_lock`` runs them alone.
+Release 2.2 was made as ECO 3 on release 2.1's routed layout, in the same
+way as releases 1.1 and 1.2, with its patches in ``eco/eco3``. The lock
+register was the first spare flop of ``gen_spare_core[7]``, and the edit list
+``eco/eco3/metal.csv`` rewired 25 pins of 12 cells: seven spare gates and one
+spare flop in four clusters, leaves of the range check, the read select of
+``axi_rdata[31]`` and the revision pair of bit 0. Only the 22 touched nets were
+routed, in a session of their own, and spliced back into release 2.1's DEF, as
+`Metal-only fixes`_ describes. Its sign-off configuration ``signoff/vru_eco3.toml``
+held the ports, pins, outline, base layers, clock tree and the layers V7 to M9
+to release 2.1's final layout, and its frozen check read no cell added,
+removed, moved or resized and 21 nets rerouted (run record "ECO 3: map lock and
+revision 3"). These stages run at release 2.2's commit. Release 2.3's RTL holds
+the same function as plain registers.

@@ -1,0 +1,87 @@
+Release 2.3 layout
+==================
+
+Release 2.3 lays out again the RTL of release 2.2's function, with ECO 3's map lock folded in as a plain
+register of the configuration block, and mends two faults of release 2.2: the AXI4-Lite handshake took
+the reset of rst_core_n one clk_cfg cycle late, and the constraints bounded the read pointer's crossing
+into clk_lnk by the clk_lnk period. The floorplan, outline, pins, power grid and skew groups are release
+2.1's. Figures are sign-off's (``signoff run ... --only`` with the checks named) unless marked as the
+flow's.
+
+Faults and tests
+----------------
+
+With the fold alone, ``+test=resets`` of the testbench failed::
+
+   MISMATCH at cycle 5807 (4118000): a read answered 0000000d (response 0) although rst_core_n fell
+   2 cycles after its handshake
+
+The handshake's reset came from ``core_hold``, a copy of the clk_core reset loaded only at the core
+edges between clk_cfg edges, and from the clk_cfg synchronizer of rst_core_n. When the clk_core copy
+falls at a core edge just before a clk_cfg edge, the clk_core logic takes its reset at that clk_cfg edge,
+but ``core_hold`` loads only one core edge later, so the port's registers loaded once more at a clk_cfg
+edge at which the logic behind them was already in reset.
+
+The first mend copied the synchronizer's first stage into a second register loaded between clk_cfg
+edges (layout A). Every testbench run passed on the RTL, but sign-off's crossing check refused it::
+
+   fail reset/rst_core_n: rst_core_n to u_rst_core.stage1: stage 1 of 2 (u_rst_core.stage1) must feed
+   one flip-flop of its own clock and nothing else, and feeds u_cfg.core_first_n, u_rst_core.stage2
+
+A second synchronizer with its own first stage would pass that check, but two first stages can resolve
+one pin edge in different cycles, which leaves the fault in place for a pin edge near a clock edge. The
+released mend reads the synchronizer's output itself: in the core cycle that ends on a clk_cfg edge the
+handshake reads the clk_core copy, and in the next cycle a register holding that cycle's value, so the
+value that it reads does not change at a clk_cfg edge, in the RTL simulation or on silicon. Every run of
+the testbench passes on the RTL (bench 16 of 16), and the run fails on the RTL without the mend.
+
+The crossing bound: ``constraints/vru.sdc`` now bounds both directions of the link FIFO's crossing by the
+shorter period. ``make check-crossing-bounds`` reads both modes' constraints as the timer resolves them::
+
+   ok   func clk_core -> clk_lnk: 709 ps, at most 709
+   ok   func clk_lnk -> clk_core: 709 ps, at most 709
+   ok   func from ports: 709 ps, at most 709
+
+and on release 2.2's constraints it reports ``MISS func clk_core -> clk_lnk: 800 ps, at most 709``.
+
+Layouts
+-------
+
+=====  ===================================================  ==========  ==========  ===========  =============
+name   RTL and flow                                         router      setup SS    hold FF      own checks
+=====  ===================================================  ==========  ==========  ===========  =============
+A      first mend (first-stage copy)                        0           +22.0 ps    -4.6 ps      not run
+B      released mend, 20 ps more hold margin on chains      6 opens     --          --           --
+       10 to 12
+C      as B, packet buffer pin edges kept in global route   0           +34.5 ps    -7.5 ps      clk_cfg
+                                                                                                 459.7 ps
+D      as C, divider's data loads behind a buffer, 20 ps    see below
+       more hold margin on every clk_core scan input
+=====  ===================================================  ==========  ==========  ===========  =============
+
+Hold on the scan inputs (A, C)
+   Sign-off read hold at FF below zero on chain heads that are flops of the configuration block, on
+   clk_cfg behind the divider: ``scan_in[10]`` to ``u_cfg.wdata_q[13]`` at -4.6 ps on A, where the
+   flow's own extraction had read the design's worst hold at +2.5 ps after its repair. Timed in the
+   flow's constraints on sign-off's parasitics the same path read -10.1 ps (-4.0 ps in the functional
+   constraints), so the difference is the flow's extraction on the clk_cfg paths. B and C gave the three
+   chain heads of A 20 ps less input delay in the flow, and on C the placement put a configuration flop
+   at the head of chain 13 instead (``scan_in[13]`` to ``u_cfg.axi_rresp[1]``, -7.5 ps). D gives every
+   clk_core scan input the 20 ps.
+
+Open pins at the packet buffer (B)
+   The router left 11 violations along the pin edges of packet buffer banks 2 and 6, and the repair
+   took them to 4, then 6 opens at SRAM pins, which two more rounds did not clear (``more nets than
+   tracks``). Global routing had planned the gcells along those edges at 121% of what detailed routing
+   can fill, 3% of the die above 100%. Taking out every net routed within 1 um of the opens (213 nets)
+   left 5,663 violations and within 2 um 82,131, so that was dropped. C keeps half of the horizontal
+   tracks and a quarter of the vertical ones within 1.5 um of each packet buffer SRAM's pin edge in
+   global routing (``flow/fastroute.tcl``); the tightest area fell to 105%, 0.1% of the die above 100%,
+   and the router finished with no violation.
+
+clk_cfg insertion (C)
+   The project's clock tree check read the latest clk_cfg sink at 459.7 ps at SS against 450 (release
+   2.1: 436.1 ps). The divider flop, placed among the clk_cfg registers before the tree, also drove its
+   toggle gate and the scan buffer of its chain successor 77 um away, about 15 fF, which took its
+   clock-to-output to 57.8 ps. D moves the kept scan buffer beside the flop and puts the other data
+   loads behind a buffer there (``flow/cts_pre.tcl``).
