@@ -108,6 +108,7 @@ handoff-checks:
 	  $(if $(HANDOFF_EDITS),--edits $(HANDOFF_EDITS))
 	rm -f $(HANDOFF_LOADS)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_LOADS)
+	python3 scripts/crossing_bounds.py $(foreach mode,func shift,$(foreach corner,ss ff,--sdc $(mode)_$(corner)=$(HANDOFF)/vru_$(mode)_$(corner).sdc))
 	python3 scripts/check_views.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/report.json \
 	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) $(foreach load,$(HANDOFF_LOADS),--load $(load))
 	python3 scripts/handoff_index.py $(HANDOFF) --release $(HANDOFF_RELEASE) \
