@@ -85,3 +85,26 @@ clk_cfg insertion (C)
    toggle gate and the scan buffer of its chain successor 77 um away, about 15 fF, which took its
    clock-to-output to 57.8 ps. D moves the kept scan buffer beside the flop and puts the other data
    loads behind a buffer there (``flow/cts_pre.tcl``).
+
+Layout D
+--------
+
+D routed with no router violation. Its final layout, by the project's own checks: clk_core insertion
+354.5 ps and clk_cfg 419.4 ps at SS (limits 380 and 450), every offset group within 8 ps of its listed
+-85 ps, hold buffers 3.61% of the cell area with none on an SRAM input, SLVT 12.35% of instances,
+utilization 62.11%, the spare and revision cells as synthesized, every scan chain shifting, no control
+output unknown after reset, and 6 crossing bounds within their limits. The E1 loop reads +35.4 ps from
+registers and +25.8 ps from the queue SRAMs at SS by the flow's extraction (release 2.1: +67.7 and +66.8
+ps); its cause was not traced.
+
+Sign-off's slack on D, from the whole run with ``--record``::
+
+   func  SS setup  +29.6 ps  scan_in[13] -> gen_queue[13].u_queue.gen_place[0].desc[40]
+   func  SS hold   +18.6 ps  gen_spare_loop[65].u_spare.gen_cells.u_flop0 -> u_tracker...blocks[3]
+   func  FF hold    +4.4 ps  gen_queue[10].u_queue.stage_bits[19] -> gen_queue[9].u_queue.stage_bits[24]
+   shift SS setup  +8,523.1 ps
+
+``make handoff`` on D passed in 2,769 s, beside the whole run and a landing run: the views read
+sign-off's slack within 0.1 ps in both modes at both corners, the skew table has 27 rows within 100 ps,
+the pin order matches, and the resolved constraints hold 12 crossing bounds. ``make handoff-bad-input``
+caught all seven damaged inputs.

@@ -231,3 +231,35 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - --
      - 0
      - 15,047
+   * - release_2_3, layout A (ECO 3 folded, first-stage copy of the core reset; crossings refused, sign-off slack run)
+     - GDS
+     - +22.0
+     - 0
+     - -4.6
+     - --
+     - 0
+     - --
+   * - release_2_3, layout B (released reset mend, 20 ps hold margin on chains 10 to 12)
+     - detailed route (6 opens left, extraction refused)
+     - --
+     - --
+     - --
+     - 4 edges
+     - 6
+     - --
+   * - release_2_3, layout C (as B, packet buffer pin edges kept in global routing; sign-off slack run)
+     - GDS
+     - +34.5
+     - 0
+     - -7.5
+     - --
+     - 0
+     - 15,147
+   * - release_2_3, layout D (as C, divider data loads buffered, 20 ps hold margin on every clk_core scan input; released; sign-off whole run)
+     - GDS
+     - +29.6
+     - 0
+     - +4.4
+     - --
+     - 0
+     - 15,191

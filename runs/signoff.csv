@@ -4,19 +4,19 @@ vru,bench_flit_per_kcycle,606
 vru,bench_input_flit_per_kcycle,1000
 vru,bench_req_per_kcycle,1000
 vru,bench_single_vault_req_per_kcycle,1000
-vru,cell_area_um2,15047.1
+vru,cell_area_um2,15191.3
 vru,core_area_um2,34861.5
 vru,die_area_um2,36595.9
 vru,excepted_endpoints,584
 vru,exceptions,7
-vru,hold_slack_ns,0.007064
-vru,max_delays_ns,11.509
+vru,hold_slack_ns,0.004414
+vru,max_delays_ns,10.709
 vru,period_ns,0.709
-vru,power_mw,93.6646
-vru,setup_slack_ns,0.043303
-vru,synth_cells,75917
-vru,timed_endpoints,94732
-vru,wire_length_um,627583
+vru,power_mw,93.9123
+vru,setup_slack_ns,0.029564
+vru,synth_cells,75941
+vru,timed_endpoints,94740
+vru,wire_length_um,648072
 vru_eco3,bench_cycles,5148
 vru_eco3,bench_flit_per_kcycle,606
 vru_eco3,bench_input_flit_per_kcycle,1000
