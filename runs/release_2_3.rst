@@ -108,3 +108,16 @@ Sign-off's slack on D, from the whole run with ``--record``::
 sign-off's slack within 0.1 ps in both modes at both corners, the skew table has 27 rows within 100 ps,
 the pin order matches, and the resolved constraints hold 12 crossing bounds. ``make handoff-bad-input``
 caught all seven damaged inputs.
+
+The whole sign-off run with ``--record`` on D (4,900 s in the working tree, beside a landing run and the
+hand-off) ended::
+
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  faults       4 of 4 items passed
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+No ``make signoff SIGNOFF_ARGS=--release`` from a clean clone was run for this layout, so its release
+run, and the comparison of a clean rebuild's DEF and GDS with the working tree's, are still to be made.
+The landing run on a clean clone rebuilt the layout and matched ``runs/base_layers_2_3.digest``.

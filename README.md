@@ -36,7 +36,10 @@ pointer's Gray crossing into clk_lnk was bounded by the clk_lnk period; both dir
 by the shorter period, which `make check-crossing-bounds` holds. The flow keeps the packet buffer pin
 edges free in global routing, puts the divider's data loads behind a buffer, and repairs the scan inputs'
 hold with 20 ps more margin (`runs/release_2_3.rst`). ECO 3's patches, edit list, sign-off configuration
-and scripts stay in the tree; they run at release 2.2's commit.
+and scripts stay in the tree; they run at release 2.2's commit. The whole sign-off run with `--record` on the head's
+layout printed SIGNOFF PASS (29 checks) and the own checks and `make handoff` passed in the working tree;
+no release run from a clean clone (`make signoff SIGNOFF_ARGS=--release`) was made, so release 2.3 has
+no release commit yet.
 
 Release 2.2 is commit `e55fb42`. It is ECO 3, a change in the wires and vias of release 2.1's
 layout alone. `VAULT_MAP` bit 31 is MAP_LOCK: an accepted write with byte 3 strobed and bit 31 set sets
