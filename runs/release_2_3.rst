@@ -109,7 +109,7 @@ sign-off's slack within 0.1 ps in both modes at both corners, the skew table has
 the pin order matches, and the resolved constraints hold 12 crossing bounds. ``make handoff-bad-input``
 caught all seven damaged inputs.
 
-The whole sign-off run with ``--record`` on D (4,900 s in the working tree, beside a landing run and the
+The whole sign-off run with ``--record`` on D (5,434 s in the working tree, beside a landing run and the
 hand-off) ended::
 
    PASS  slack        36 of 36 items passed
