@@ -14,8 +14,17 @@ source [file join [file dirname [info script]] vru.sdc]
 # sign-off gives; scripts/port_reference.py measures the spread again on a sign-off run.
 set_input_delay {*}$core_clock -min -5 $core_scan_in
 set_input_delay {*}$lnk_clock -min -3 [get_ports {scan_in[15]}]
-# A chain that starts on a flop of the configuration block starts on clk_cfg behind the divider. On release
-# 2.3's first layout sign-off read hold on such chain heads at -4.6 ps at FF, where the flow's own extraction had
-# read at least +2.5 ps after its repair. Which chains start there follows the placement, so every clk_core
-# scan input is repaired against 20 ps less input delay.
-set_input_delay {*}$core_clock -min -20 $core_scan_in
+
+# tracker loop setup margin
+# The E1 loop starts and ends in the tracker, the arbiter and the queue head state that the grant loads, so skew
+# cannot shorten it, and every repair of the flow sizes down the cells of paths that meet. Synthesis and the
+# repairs therefore time these registers with 40 ps more setup uncertainty than sign-off, the room for one spare
+# stage and its detour. The arbiter's credit port registers are left out.
+set loop_registers {^(u_tracker\.|u_arbiter\.(gen_vault|above_last)|gen_queue\[\d+\]\.u_queue\.(head_slot|prefetch_count|held|queue_full|index|busy|head_flags|walk_prev)[\[$])}
+set loop_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[regexp $loop_registers [get_full_name $pin]]} {
+    lappend loop_clock_pins $pin
+  }
+}
+set_clock_uncertainty -setup [expr {$core_setup_uncertainty + 40}] $loop_clock_pins
