@@ -160,6 +160,33 @@ proc units_of {members} {
   return $units
 }
 
+# a flop of the configuration block: its clock passes the divider's flop
+proc behind_divider {flop} {
+  set pending [list [[$flop findITerm CLK] getNet]]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[is_flop $inst]} {
+      return 1
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
 proc location {inst} {
   lassign [$inst getLocation] x y
   list $x $y
@@ -193,6 +220,13 @@ proc order_chains {units count} {
     set half [expr {[llength $stripe] / 2}]
     set west [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
     set east [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
+    # A chain must not start on a clk_cfg flop. Its scan input is timed from clk_core's port budget into
+    # a clock behind the divider with clk_cfg's uncertainty, and on release 2.3's layouts such chain heads
+    # left a few picoseconds between hold at FF and setup at SS. The lowest unit on clk_core leads instead.
+    set lead [lsearch -exact [lmap entry $west {behind_divider [lindex $entry 2 0]}] 0]
+    if {$lead > 0} {
+      set west [linsert [lreplace $west $lead $lead] 0 [lindex $west $lead]]
+    }
     set order {}
     foreach entry [concat $west $east] {
       lappend order {*}[lindex $entry 2]
@@ -294,6 +328,9 @@ foreach order $orders {
 
 set index 0
 foreach order $orders {
+  if {[behind_divider [lindex $order 0]]} {
+    utl::error FLW 934 "scan chain $index would start on the clk_cfg flop [[lindex $order 0] getName]"
+  }
   set bterm [$block findBTerm "scan_in\[$index\]"]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
