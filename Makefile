@@ -19,7 +19,8 @@ PLACED_DEF = $(RESULTS)/3_place.def
 
 help:
 	@echo "make ci          the landing checks (bench, mutants and coverage, flow through detailed routing, early"
-	@echo "                 sign-off, floorplan and scan targets, crossing bounds, bad inputs of the own checks,"
+	@echo "                 sign-off, floorplan and scan targets, crossing bounds, E1 loop margin, bad inputs of"
+	@echo "                 the own checks,"
 	@echo "                 equivalence of the final netlist)"
 	@echo "make signoff     every stage from a clean checkout to GDS, the whole sign-off run and the own checks"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, and their checks"

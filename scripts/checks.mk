@@ -50,10 +50,10 @@ check_clock_tree = LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,$(2))" DEF=$(CHE
   status=$$(( status | $$? )); grep -E '^(clock_tree|  ok|  MISS|  balanced|PASS|FAIL)' $(5)
 
 .PHONY: checks check-floorplan check-floorplan-routed check-clock-tree check-hold-buffers check-vt-mix \
-  check-scan-shift check-reset-x check-spares check-crossing-bounds check-bad-inputs
+  check-scan-shift check-reset-x check-spares check-crossing-bounds check-e1-loop check-bad-inputs
 
 checks: check-floorplan-routed check-clock-tree check-hold-buffers check-vt-mix check-scan-shift check-reset-x \
-  check-spares check-crossing-bounds
+  check-spares check-crossing-bounds check-e1-loop
 
 check-floorplan:
 	$(CHECK_FLOORPLAN) --def $(CHECK_PLACED_DEF) --settings $(CHECK_SETTINGS) --pin-order $(CHECK_PIN_ORDER) --stage placed
@@ -92,6 +92,16 @@ check-crossing-bounds:
 	done; \
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/crossing_bounds.py --sdc func=$(CROSSING_BOUNDS)/func.sdc \
 	  --sdc shift=$(CROSSING_BOUNDS)/shift.sdc
+
+# the E1 loop's setup slack at SS with sign-off's functional constraints, against the room for one spare stage
+CHECK_E1_SDC ?= $(CHECK_CONSTRAINTS)/vru_func.sdc
+
+check-e1-loop:
+	@mkdir -p $(CHECKS_BUILD)
+	LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,SS)" DEF=$(CHECK_ROUTED_DEF) SDC=$(CHECK_E1_SDC) SPEF=$(CHECK_SPEF_SLOW) \
+	  $(CHECK_OPENROAD) $(CHECKS_ROOT)/scripts/e1_loop.tcl > $(CHECKS_BUILD)/e1_loop.log 2>&1; \
+	status=$$?; grep -E '^(  ok|  MISS|PASS|FAIL)' $(CHECKS_BUILD)/e1_loop.log || tail -n 5 $(CHECKS_BUILD)/e1_loop.log; \
+	exit $$status
 
 check-scan-shift:
 	$(CHECKS_ROOT)/scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/scan_shift
@@ -145,6 +155,11 @@ check-bad-inputs:
 	$(CHECK_EXPECT_FAIL) crossing-bounds $(CHECK_BAD)/crossing_bounds.log "MISS func clk_core -> clk_lnk" \
 	  $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/scripts/checks.mk check-crossing-bounds \
 	  CHECK_CONSTRAINTS=$(CHECK_BAD)/constraints CHECKS_BUILD=$(CHECK_BAD) || status=1; \
+	rm -rf $(CHECK_BAD)/constraints_e1; cp -r $(CHECK_CONSTRAINTS) $(CHECK_BAD)/constraints_e1 || status=1; \
+	sed -f $(CHECKS_ROOT)/tests/cases/e1_uncertainty_bad.sed $(CHECK_CONSTRAINTS)/vru_func.sdc > $(CHECK_BAD)/constraints_e1/vru_func.sdc || status=1; \
+	$(CHECK_EXPECT_FAIL) e1-loop $(CHECK_BAD)/e1_loop.log "FAIL e1_loop: 2 of 2 below" \
+	  $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/scripts/checks.mk check-e1-loop \
+	  CHECK_CONSTRAINTS=$(CHECK_BAD)/constraints_e1 CHECKS_BUILD=$(CHECK_BAD) || status=1; \
 	exit $$status
 
 .PHONY: check-clock-tree-bad

@@ -19,7 +19,7 @@ step ci-place
 lane ci-early ci-floorplan &
 placed_lane=$!
 step ci-finish
-lane ci-flow check-crossing-bounds &
+lane ci-flow check-crossing-bounds check-e1-loop &
 gate_lane=$!
 lane check-bad-inputs gate-bad-input base-digest-bad-input &
 routed_lane=$!
@@ -31,7 +31,7 @@ wait $function_lane $placed_lane $gate_lane $routed_lane $eco_lane
 
 passed=0
 failed=0
-for target in ci-function ci-place ci-early ci-floorplan ci-finish ci-flow check-crossing-bounds check-bad-inputs \
+for target in ci-function ci-place ci-early ci-floorplan ci-finish ci-flow check-crossing-bounds check-e1-loop check-bad-inputs \
   gate-bad-input base-digest-bad-input eco-bad-input eco-digest-bad-input ci-equiv; do
   result=$(cut -d' ' -f1 "build/ci/$target.result" 2>/dev/null || echo missing)
   if [ "$result" = passed ]; then
