@@ -4,8 +4,9 @@ Release 2.3 layout
 Release 2.3 lays out again the RTL of release 2.2's function, with ECO 3's map lock folded in as a plain
 register of the configuration block, and mends two faults of release 2.2: the AXI4-Lite handshake took
 the reset of rst_core_n one clk_cfg cycle late, and the constraints bounded the read pointer's crossing
-into clk_lnk by the clk_lnk period. The floorplan, outline, pins, power grid and skew groups are release
-2.1's. Figures are sign-off's (``signoff run ... --only`` with the checks named) unless marked as the
+into clk_lnk by the clk_lnk period. Its final layout also restores the E1 loop's setup margin, which the
+flow constraints of its first layouts had dropped. The floorplan, outline, pins, power grid and skew
+groups are release 2.1's. Figures are sign-off's (``signoff run ... --only`` with the checks named) unless marked as the
 flow's.
 
 Faults and tests
@@ -55,8 +56,12 @@ B      released mend, 20 ps more hold margin on chains      6 opens     --      
        10 to 12
 C      as B, packet buffer pin edges kept in global route   0           +34.5 ps    -7.5 ps      clk_cfg
                                                                                                  459.7 ps
-D      as C, divider's data loads behind a buffer, 20 ps    see below
-       more hold margin on every clk_core scan input
+D      as C, divider's data loads behind a buffer, 20 ps    0           +29.6 ps    +4.4 ps      all pass; E1
+       more hold margin on every clk_core scan input                                             +35.4 ps
+E      as D, the E1 loop's margin back in the flow          0           +15.6 ps    -1.4 ps      E1 +51.6 ps
+       constraints                                                      (gate)      (gate)
+F      as E, no chain starting on a clk_cfg flop, the       see below
+       scan inputs' hold margin back to 5 ps
 =====  ===================================================  ==========  ==========  ===========  =============
 
 Hold on the scan inputs (A, C)
@@ -95,7 +100,7 @@ D routed with no router violation. Its final layout, by the project's own checks
 utilization 62.11%, the spare and revision cells as synthesized, every scan chain shifting, no control
 output unknown after reset, and 6 crossing bounds within their limits. The E1 loop reads +35.4 ps from
 registers and +25.8 ps from the queue SRAMs at SS by the flow's extraction (release 2.1: +67.7 and +66.8
-ps); its cause was not traced.
+ps); the cause follows under `E1 loop margin (D)`_.
 
 Sign-off's slack on D, from the whole run with ``--record``::
 
@@ -118,6 +123,90 @@ hand-off) ended::
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS vru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-No ``make signoff SIGNOFF_ARGS=--release`` from a clean clone was run for this layout, so its release
-run, and the comparison of a clean rebuild's DEF and GDS with the working tree's, are still to be made.
-The landing run on a clean clone rebuilt the layout and matched ``runs/base_layers_2_3.digest``.
+No release run was made on D. The landing run on a clean clone rebuilt it and matched the base-layer
+digest of that commit.
+
+E1 loop margin (D)
+------------------
+
+The flow constraints of layouts B to D replaced the block that gave the loop's registers (the tracker,
+the arbiter but its credit port registers, and the queue head state that the grant loads) 40 ps more
+setup uncertainty than sign-off with the scan inputs' larger hold margin. Synthesis and every repair then
+sized the loop's cells down to what meets sign-off's uncertainty alone, and a fix that takes one SLVT
+spare stage with its detour (33 to 47 ps) no longer fitted. ``make check-e1-loop`` times the loop on the routed layout at SS with sign-off's
+functional constraints on the flow's parasitics and fails below +40 ps. On D, rebuilt from its commit
+(``afa5410``, base-layer digest matched), it read::
+
+   MISS E1 from registers       37.8 ps (aimed at 40)  gen_queue[9].u_queue.stage_bits[21]$_DFF_P_/QN -> u_tracker.gen_vault[9].gen_entry[5].place_match[3]$_DFFE_PP_/D
+   MISS E1 from queue_srams     28.4 ps (aimed at 40)  gen_queue[9].u_queue.u_sram.u_macro/rdata_out[22] -> u_tracker.gen_vault[9].gen_entry[5].place_match[3]$_DFFE_PP_/D
+   FAIL e1_loop: 2 of 2 below the aimed margin
+
+The flow's own report on the same layout reads +35.4 and +25.8 ps. E puts the block back unchanged.
+
+Chain heads on clk_cfg (E)
+--------------------------
+
+E met the loop (+51.6 and +56.3 ps by the check) and routed with no violation, but the landing gate read
+hold at FF at -1.4 ps::
+
+   u_cfg.axi_rresp[1]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)  286.18  284.78   -1.40 (VIOLATED)
+
+Four chains (10 to 13) started on flops of the configuration block. Their scan inputs are timed from
+clk_core's port budget (355 ps) into clk_cfg, behind the divider, with clk_cfg's 42.6 ps of setup
+uncertainty. The hold repair at FF, with the 20 ps margin, left the flow's worst hold at +3.8 ps, and the
+setup repair at SS then read these four paths at -82.5 ps in the flow's constraints, in which the scan
+mode is left free and clk_cfg's capture clock may come through the divider's scan bypass, and shortened
+them. In sign-off's functional constraints the same paths read -9.5 ps at SS after the hold repair, so
+hold at FF with the margin and setup at SS had no common window. F stitches no chain from a clk_cfg flop
+(``flow/scan_stitch.tcl`` moves the lowest clk_core unit of the stripe to the head, and stops if a chain
+would still start on clk_cfg). The 20 ps hold margin then has no cause left, so the scan inputs take the
+5 ps derived from sign-off's reference registers again, and the flow constraints equal release 2.2's.
+
+Layout F
+--------
+
+F routed with no router violation, and the flow's setup repair at SS found nothing to mend (+3.1 ps in
+the flow's constraints). The landing gate read +24.5 ps setup at SS and +4.9 ps hold at FF in func.
+Its final layout, by the project's own checks (``make checks``, all pass):
+
+==========================================  ====================  ====================
+figure                                      F                     D
+==========================================  ====================  ====================
+E1 loop from registers, SS                  +54.8 ps              +37.8 ps
+E1 loop from the queue SRAMs, SS            +51.0 ps              +28.4 ps
+clk_core, clk_lnk, clk_cfg insertion, SS    356.0, 203.6, 415.0   354.5, 250.3, 419.4
+clk_lnk and clk_cfg skew, SS                7.6 and 15.6 ps       7.5 and 17.9 ps
+SRAM groups at their macro pins, SS         -92.7 to -83.2 ps     -93.0 to -80.5 ps
+hold buffers, share of cell area            3.15%                 3.61%
+SLVT share of instances                     6.90%                 12.35%
+utilization                                 61.53%                62.11%
+==========================================  ====================  ====================
+
+Sign-off's slack on F, from the whole run with ``--record``::
+
+   func  SS setup  +24.5 ps  u_atomic.alloc_line_q[3] -> u_req_path.s1_line[1]
+   func  SS hold   +16.3 ps  gen_spare_loop[68].u_spare.gen_cells.u_flop0 -> u_tracker.gen_vault[5].gen_entry[1].region[6]/SI
+   func  FF hold    +4.9 ps  gen_queue[10].u_queue.stage_bits[30] -> gen_queue[9].u_queue.stage_bits[40]/SI
+   func  FF setup  +203.1 ps scan_in[6] -> gen_spare_core[1].u_spare.gen_cells.u_flop0/SI
+   shift SS setup  +8,602.2 ps
+
+The whole sign-off run with ``--record`` on F took about 2,810 s in the working tree, with a landing run on
+a clean clone beside it, and ended::
+
+   PASS  slack        36 of 36 items passed, 461 s
+   PASS  bench        16 of 16 items passed, 1449 s
+   PASS  gatesim      24 of 24 items passed, 2145 s
+   PASS  power        4 of 4 items passed, 2229 s
+   PASS  mutants      2 of 2 items passed, 2327 s
+   PASS  ir           2 of 2 items passed, 2352 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 455 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures: 75,573 cells in synthesis, cell area 14,988 um2, 93.64 mW at the workload, static drop
+0.35% on VDD and 0.30% on VSS, no DRC marker beyond the stock blocks' rules, LVS passing. The default
+mutant draw left the same three survivors as on D (the test enable of a packet buffer SRAM's read gate
+check inverted, ``rtl/vru_vault_queue.sv:404`` read lane 0 of vault 14's queue stuck at 1, and a
+counter's byte-3 step); the testbench is locked, so no test was added. The landing run on a clean clone
+of the flow's commit passed 14 of 14 in 939 s beside this run.

@@ -255,7 +255,7 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - --
      - 0
      - 15,147
-   * - release_2_3, layout D (as C, divider data loads buffered, 20 ps hold margin on every clk_core scan input; released; sign-off whole run)
+   * - release_2_3, layout D (as C, divider data loads buffered, 20 ps hold margin on every clk_core scan input; sign-off whole run; E1 loop +35.4 ps, superseded by F)
      - GDS
      - +29.6
      - 0
@@ -263,3 +263,19 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - --
      - 0
      - 15,191
+   * - release_2_3, layout E (as D, E1 loop margin back in the flow constraints; landing gate's figures, hold miss on a chain head on clk_cfg)
+     - GDS
+     - +15.6
+     - 0
+     - -1.4
+     - --
+     - 0
+     - --
+   * - release_2_3, layout F (as E, scan inputs' hold margin 5 ps, no chain starting on a clk_cfg flop; sign-off whole run; E1 loop +54.8 ps)
+     - GDS
+     - +24.5
+     - 0
+     - +4.9
+     - --
+     - 0
+     - 14,988
