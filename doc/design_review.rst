@@ -389,7 +389,8 @@ Release 2.3
 ===========
 
 Release 2.3 is a new set of base layers with release 2.2's function, and it
-mends two faults that were found in release 2.2 after its release. Row R7
+mends two faults that were found in release 2.2 after its release, and one of
+its own flow (M3). Row R7
 above is brought up to date with the first. The runs named below are release
 2.3's.
 
@@ -412,3 +413,8 @@ above is brought up to date with the first. The runs named below are release
      - medium
      - Both directions of the link FIFO's crossing are bounded by the shorter of the two periods, the source's update interval for a pointer and the destination's period for the entries read behind it. The reset pins keep their bound of one clk_core period, the shortest destination period.
      - ``make check-crossing-bounds``, which holds every maximum delay of both modes to that rule and fails on release 2.2's constraints, and sign-off's timing of the crossing at both corners
+   * - M3
+     - The flow constraints of release 2.3's first layouts no longer gave the E1 loop's registers 40 ps more setup uncertainty than sign-off, so synthesis and every repair sized the loop down to sign-off's uncertainty alone. The loop read +35.4 ps from registers and +25.8 ps from the queue SRAMs at SS, and one SLVT spare stage with its detour (33 to 47 ps, row P2) no longer fitted.
+     - medium
+     - The margin is back in the flow constraints. With it four scan chains started on clk_cfg flops, where hold at FF and setup at SS left no common window, so no chain starts on a clk_cfg flop.
+     - ``make check-e1-loop`` (own checks and landing run), which fails below +40 ps at SS; it fails on the layout of release 2.3's earlier flow constraints, rebuilt from their commit (+37.8 and +28.4 ps)

@@ -602,6 +602,10 @@ The modes are func and shift. In shift, ``scan_mode`` and ``scan_en`` are
 high, every clock runs at 10 ns, and the divider's clock mux passes clk_core to
 the clk_cfg tree, so every flop shifts at 100 MHz. Every flop is a mux-D scan
 flop on one of 16 chains, and every clock gate is open (see `Clock gating`_).
+The chains are stitched by location: 15 on clk_core, which take the clk_cfg
+flops too, and one on clk_lnk. No chain starts on a clk_cfg flop, because a
+scan input is timed from clk_core's port budget, and into a clk_cfg flop it
+would leave almost no room between hold at FF and setup at SS.
 
 Clock gating
 ============
@@ -803,12 +807,12 @@ extraction:
 ==================================  ==================  ==================
 figure                              SS                  FF
 ==================================  ==================  ==================
-clk_core insertion, latest          354.5 ps            209.6 ps
-clk_lnk insertion, latest           250.3 ps            152.5 ps
-clk_cfg insertion, latest           419.4 ps            247.9 ps
-clk_lnk and clk_cfg skew            7.5 and 17.9 ps     6.6 and 10.4 ps
-SRAM groups at their macro pins     -93.0 to -80.5 ps   -54.5 to -48.5 ps
-divider flop                        -88.9 ps            -49.0 ps
+clk_core insertion, latest          356.0 ps            212.1 ps
+clk_lnk insertion, latest           203.6 ps            123.4 ps
+clk_cfg insertion, latest           415.0 ps            249.9 ps
+clk_lnk and clk_cfg skew            7.6 and 15.6 ps     8.5 and 9.2 ps
+SRAM groups at their macro pins     -92.7 to -83.2 ps   -53.3 to -49.7 ps
+divider flop                        -89.0 ps            -47.6 ps
 ==================================  ==================  ==================
 
 Spare cells

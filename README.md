@@ -34,12 +34,12 @@ lost; the handshake now reads the clk_core copy of the reset in the core cycle t
 edge and that cycle's value in the next, and the locked testbench's new reset cases pass. The read
 pointer's Gray crossing into clk_lnk was bounded by the clk_lnk period; both directions are now bounded
 by the shorter period, which `make check-crossing-bounds` holds. The flow keeps the packet buffer pin
-edges free in global routing, puts the divider's data loads behind a buffer, and repairs the scan inputs'
-hold with 20 ps more margin (`runs/release_2_3.rst`). ECO 3's patches, edit list, sign-off configuration
-and scripts stay in the tree; they run at release 2.2's commit. The whole sign-off run with `--record` on the head's
-layout printed SIGNOFF PASS (29 checks) and the own checks and `make handoff` passed in the working tree;
-no release run from a clean clone (`make signoff SIGNOFF_ARGS=--release`) was made, so release 2.3 has
-no release commit yet.
+edges free in global routing, puts the divider's data loads behind a buffer, times the E1 loop's
+registers with 40 ps more setup uncertainty than sign-off as from release 2.1, and starts no scan chain
+on a clk_cfg flop (`runs/release_2_3.rst`). ECO 3's patches, edit list, sign-off configuration and
+scripts stay in the tree; they run at release 2.2's commit. The whole sign-off run with `--record` on the
+head's layout printed SIGNOFF PASS (29 checks), and the own checks passed in the working tree. No release run from a clean clone (`make signoff SIGNOFF_ARGS=--release`) has been made on
+this layout yet, so release 2.3 has no release commit.
 
 Release 2.2 is commit `e55fb42`. It is ECO 3, a change in the wires and vias of release 2.1's
 layout alone. `VAULT_MAP` bit 31 is MAP_LOCK: an accepted write with byte 3 strobed and bit 31 set sets
@@ -121,28 +121,28 @@ rest on their typical-only views and are estimates.
 
 | target (specification) | measured | source |
 |---|---|---|
-| power at the testbench's workload, at most 100 mW (and 150) | 93.9 mW (93.7 mW), of which 46.8 mW is the specified 1.8 mW per SRAM | sign-off |
-| clk_core 709 ps (1.41 GHz) at SS, setup | +29.6 ps worst slack, func SS, on `scan_in[13]` into a vault queue's descriptor register (+10.5 ps, into the map lock's spare flop) | sign-off |
-| E1 loop, aimed at +40 ps at SS for one spare stage | +35.4 ps from registers and +25.8 ps from the queue SRAMs (release 2.1 +67.7 and +66.8 ps); open, see below | own, `make -f tools/flow.mk e1 STAGE=6_final` |
-| clk_cfg 1,418 ps, clk_lnk 800 ps, scan shift 10 ns | met in both modes; shift +8,523 ps at SS | sign-off |
-| hold at SS and FF | +18.6 ps SS, +4.4 ps FF, on scan paths (+18.7 and +7.1 ps) | sign-off |
+| power at the testbench's workload, at most 100 mW (and 150) | 93.6 mW (93.7 mW), of which 46.8 mW is the specified 1.8 mW per SRAM | sign-off |
+| clk_core 709 ps (1.41 GHz) at SS, setup | +24.5 ps worst slack, func SS, from the atomic line allocation into the request path (+10.5 ps, into the map lock's spare flop) | sign-off |
+| E1 loop, aimed at +40 ps at SS for one spare stage | +54.8 ps from registers and +51.0 ps from the queue SRAMs (release 2.1 +67.7 and +66.8 ps by the flow's report) | own, `make check-e1-loop` |
+| clk_cfg 1,418 ps, clk_lnk 800 ps, scan shift 10 ns | met in both modes; shift +8,602 ps at SS | sign-off |
+| hold at SS and FF | +16.3 ps SS, +4.9 ps FF, on scan paths (+18.7 and +7.1 ps) | sign-off |
 | uncertainty 3% setup and 8 ps hold; 5% OCV, 10% on the SRAMs | set in `constraints/` and accepted | sign-off |
 | port budgets 320, 285, 355 and 780 ps | met | sign-off |
 | link FIFO crossing bounded by the shorter period in both directions | 709 ps each way in func, in the constraints and the hand-off's resolved constraints (release 2.2 gave the read pointer 800 ps) | own, `make check-crossing-bounds` |
-| insertion at most 380 ps (clk_core, clk_lnk) and 450 ps (clk_cfg) | latest 354.5, 250.3 and 419.4 ps at SS (378.8, 264.7 and 436.1 ps) | own |
-| skew at most 60 ps on clk_lnk and clk_cfg | 7.5 and 17.9 ps at SS | own |
-| scheduled offsets within +/-100 ps, per SRAM and loop register | every SRAM group at -93.0 to -80.5 ps from the balanced tree at SS and -54.5 to -48.5 ps at FF, listed -85 ps, and the divider flop at -88.9 ps; no offset on the tracker loop | own |
-| hold buffers under 7% of cell area, none on an SRAM input | 3.61%, none on an SRAM pin (4.05%) | own |
-| SLVT at most 32% of instances | 12.35% (9.67%) | own |
-| 2:1 outline at 62% utilization, die at most 37,800 um2 and at most the derived outline's | die 270.54 x 135.27 um (36,596 um2), 62.11% of the core, release 2.1's outline | sign-off, own |
-| spare cells about 1% of cell area, a cluster within about 15 um of any register and about 7 um of any tracker or arbiter register | 135 clusters, all unused, 1.9%; 99% of registers within 14.5 um (farthest 19.4 um), 99% of tracker and arbiter registers within 9.3 um (farthest 13.2 um) | own, `make check-spares` |
+| insertion at most 380 ps (clk_core, clk_lnk) and 450 ps (clk_cfg) | latest 356.0, 203.6 and 415.0 ps at SS (378.8, 264.7 and 436.1 ps) | own |
+| skew at most 60 ps on clk_lnk and clk_cfg | 7.6 and 15.6 ps at SS | own |
+| scheduled offsets within +/-100 ps, per SRAM and loop register | every SRAM group at -92.7 to -83.2 ps from the balanced tree at SS and -53.3 to -49.7 ps at FF, listed -85 ps, and the divider flop at -89.0 ps; no offset on the tracker loop | own |
+| hold buffers under 7% of cell area, none on an SRAM input | 3.15%, none on an SRAM pin (4.05%) | own |
+| SLVT at most 32% of instances | 6.90% (9.67%) | own |
+| 2:1 outline at 62% utilization, die at most 37,800 um2 and at most the derived outline's | die 270.54 x 135.27 um (36,596 um2), 61.53% of the core, release 2.1's outline | sign-off, own |
+| spare cells about 1% of cell area, a cluster within about 15 um of any register and about 7 um of any tracker or arbiter register | 135 clusters, all unused, 1.9%; 99% of registers within 24.0 um (farthest 33.3 um, a configuration register), 99% of tracker and arbiter registers within 7.2 um (farthest 13.3 um) | own, `make check-spares` |
 | wide interfaces north in the neighbours' order, clk_lnk by the flits, clk_core and AXI south | 622 north and 144 south pins on M5 in the generated order | own |
 | M1 to M7 signal, M8 and M9 power | no signal wire above M7 | sign-off |
-| static IR drop within 2% per rail, SRAMs at 1.8 mW | 0.32% on either rail (0.38%) | sign-off |
+| static IR drop within 2% per rail, SRAMs at 1.8 mW | 0.35% on VDD and 0.30% on VSS (0.38%) | sign-off |
 | DRC as a stock block, LVS | no marker beyond the stock blocks' rules, no router marker; LVS passes | sign-off |
 | one request per core cycle (at least 1,000 per 1,000 cycles) | 1,000 in the workload run, 1,000 from one vault | sign-off |
 | one flit per core cycle taken in (at least 1,000 per 1,000 cycles) | 1,000 with clk_lnk at the clk_core period | sign-off |
-| about 82,000 cells, `TRACKER_DEPTH` 6 to 20 | 75,941 cells in synthesis at depth 6 | sign-off |
+| about 82,000 cells, `TRACKER_DEPTH` 6 to 20 | 75,573 cells in synthesis at depth 6 | sign-off |
 | testbench coverage and mutants | coverage passed (3 of 3 items); 28 of 30 mutants (93.3%) and 19 of 20 control mutants (95.0%) caught, survivors listed below; the locked `+test=resets` cases pass on the RTL and on the netlists (gate-level 24 of 24) | sign-off |
 | equivalence of the final netlist with the RTL | proved in the landing run (`make equiv-final`) and by sign-off's equiv (6 of 6) | own, sign-off |
 
@@ -160,12 +160,18 @@ Closed at release 2.3, with the review rows of its section (`doc/design_review.r
   the shorter period, and `make check-crossing-bounds` (in the landing run and the own checks) holds every
   maximum delay of both modes to that rule; it fails on release 2.2's constraints (`make
   check-bad-inputs`).
+- M3, the E1 loop's margin: the flow constraints of release 2.3's first layouts had dropped the 40 ps
+  of extra setup uncertainty on the loop's registers, and the loop read +35.4 ps from registers and
+  +25.8 ps from the queue SRAMs at SS, too little for one spare stage. The margin is back, the loop reads
+  +54.8 and +51.0 ps, and `make check-e1-loop` (in the landing run and the own checks) fails below +40
+  ps; it fails on the layout of the earlier constraints (+37.8 and +28.4 ps).
 - Layout: the router left six packet buffer SRAM pins open on the first layouts, where global routing
   had planned their pin edges at 121% of what detailed routing fills. The pin edges now keep part of
   their tracks in global routing, and the router finishes with no violation. The clock divider's data
-  loads hang behind a buffer, which took clk_cfg's insertion from 459.7 to 419.4 ps at SS, and every
-  clk_core scan input gets 20 ps more hold margin in the flow, since chains that start on clk_cfg flops
-  read hold about 12 ps worse at sign-off than in the flow's extraction (`runs/release_2_3.rst`).
+  loads hang behind a buffer (clk_cfg's insertion at SS fell from 459.7 to 419.4 ps on the layout that
+  added it). No scan chain starts on a clk_cfg flop, whose scan input left no window between hold at FF
+  and setup at SS, so the scan inputs keep the 5 ps hold margin derived from sign-off's reference
+  registers (`runs/release_2_3.rst`).
 - ECO 3's function is plain RTL: MAP_LOCK is a register beside VAULT_SHIFT, every spare cluster is unused,
   and `runs/base_layers_2_3.digest` records the new base layers for the next metal-only change.
 
@@ -182,19 +188,17 @@ chains from the trunk of the register tree (`runs/clock_tree.rst`), the router-m
 
 Open, and not judged by the sign-off command:
 
-- The E1 loop reads +35.4 ps from registers and +25.8 ps from the queue SRAMs at SS on release 2.3's
-  final layout, by the flow's extraction (`make -f tools/flow.mk e1 STAGE=6_final`), below the 40 ps
-  that the flow aims at for one SLVT spare stage (release 2.1 +67.7 and +66.8 ps). A metal-only fix in
-  the loop may therefore not fit on this layout. The cause was not traced.
 - The spare clusters take 1.9% of the cell area against the planned 1%, because the tracker and
   arbiter registers spread over about 9,300 um2 and take 94 SLVT clusters at 10 um. 1% of registers
-  lie farther than 14.5 um from a cluster (the farthest 19.4 um) and 1% of tracker and arbiter
-  registers farther than 9.3 um (the farthest 13.2 um). The single clk_cfg cluster lies up to 79 um
-  from the configuration block's registers (`make check-spares`).
-- Hold at FF is +4.4 ps, on a scan path between two vault queues, with the 8 ps of hold uncertainty
+  lie farther than 24.0 um from a cluster of their clock (the farthest 33.3 um, a configuration
+  register), because the single clk_cfg cluster lies up to 77.6 um from the configuration block's
+  registers; 1% of tracker and arbiter registers lie farther than 7.2 um (the farthest 13.3 um)
+  (`make check-spares`).
+- Hold at FF is +4.9 ps, on a scan path between two vault queues, with the 8 ps of hold uncertainty
   already counted. The chip's flat timing should check hold inside the block again.
-- The flow reads hold on chains that start on clk_cfg flops about 12 ps better than sign-off; it now
-  repairs every clk_core scan input with 20 ps more margin, which covers the gap but does not remove it.
+- On release 2.3's first layouts sign-off read hold on scan inputs into clk_cfg flops about 12 ps worse
+  than the flow's extraction. No chain starts there now, so no such path remains, but the difference
+  itself was not traced.
 - ID reads 0x56525503 in releases 2.2 and 2.3, so software cannot tell whether its block has the
   AXI4-Lite reset mend. The testbench fixes the value.
 - The default mutant draw of release 2.3's whole run left three survivors: the test enable of a packet
@@ -223,7 +227,8 @@ The project's own scripts cover what the sign-off command does not measure: inse
 and the offset table (`scripts/clock_tree.tcl`), the hold-buffer share and the SRAM pins behind hold
 buffers, the Vt mix, the floorplan and scan targets, a scan shift simulation through all 16 chains
 with the SRAM clock edges counted, a four-state reset simulation, the spare and revision cells
-(`scripts/spare_report.py`), the crossing bounds of both modes (`scripts/crossing_bounds.py`), the base-layer digest, the landing run's gate on the routed design, the
+(`scripts/spare_report.py`), the crossing bounds of both modes (`scripts/crossing_bounds.py`), the E1
+loop's margin at SS (`scripts/e1_loop.tcl`), the base-layer digest, the landing run's gate on the routed design, the
 ECO scripts' cone search, the power tables (`scripts/power_table.py`) and the hand-off checks. Each
 is seen to fail on a bad input (`make check-bad-inputs`, `make gate-bad-input`, `make
 base-digest-bad-input`, `make eco-bad-input`, `make eco-digest-bad-input`, `make handoff-bad-input`;
@@ -262,9 +267,10 @@ hold func FF +4.4 ps), the skew table holds 27 rows within 100 ps, and the resol
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, in lanes: the sign-off command's `lock,design,bench,mutants,coverage` on the RTL from the start; the flow at full size through detailed routing and its timing ECO; `--early` on the placed DEF and the floorplan and scan check beside routing; once the flow is done, the gate on its result and the crossing bounds, the own checks' bad inputs and the gate's, the base-layer digest's check and the ECO template's first step on a layout with one cell moved, the ECO scripts' cone search on its bad input, and the equivalence checker's proof of the final netlist against the RTL. The last line counts passes and failures |
+| `make ci` | the landing checks, in lanes: the sign-off command's `lock,design,bench,mutants,coverage` on the RTL from the start; the flow at full size through detailed routing and its timing ECO; `--early` on the placed DEF and the floorplan and scan check beside routing; once the flow is done, the gate on its result, the crossing bounds and the E1 loop's margin, the own checks' bad inputs and the gate's, the base-layer digest's check and the ECO template's first step on a layout with one cell moved, the ECO scripts' cone search on its bad input, and the equivalence checker's proof of the final netlist against the RTL. The last line counts passes and failures |
 | `make signoff` | every stage from a clean checkout to GDS, the proof of the final netlist, the whole sign-off run (`signoff/vru.toml`), the own checks and the base-layer digest's comparison; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 | `make check-crossing-bounds` | every maximum delay of both modes, as the timer resolves the constraints, against the shorter period of its crossing |
+| `make check-e1-loop` | the E1 loop's worst paths from registers and from the queue SRAMs at SS on the routed layout, against the 40 ps aimed for one spare stage |
 | `make handoff`, `make handoff-bad-input` | the hand-off views of release 2.3 and their checks, then the checks on damaged views |
 | `make base-digest-check`, `make base-digest` | compare the final DEF's base layers with `runs/base_layers_2_3.digest`, or write the digest |
 | `make equiv-release RELEASE_NETLIST=... RELEASE_STAGES=...` | the equivalence checker on a final netlist built elsewhere, such as an earlier release's, against the head RTL |
@@ -272,12 +278,12 @@ hold func FF +4.4 ps), the skew table holds 27 rows within 100 ps, and the resol
 | `make sim-verilator`, `make sim` | the testbench runs in Verilator and, in four states, in the simulator |
 | `make model` | the two ordering-protocol models (outside CI; needs the Debian package rumur) |
 
-The test command is `make ci`, run by `.ci/run`. On a clean clone of commit `bf4168e`, with the whole
-sign-off run of release 2.3 and `make handoff` beside it on the 15 cores, `.ci/run` passed 13 of 13 in
-1,773 s (29.6 minutes). The function checks (`lock,design,bench,mutants,coverage`, 1,767 s) set its
-length; the flow's chain beside them, placement (167 s), the flow to its final database (497 s) and the
-gate on the routed design (623 s), took 1,287 s, and `--early` on the placed DEF 1,063 s. The other
-checks run beside them. Stages keep a stamp of their inputs' content and run again only when it
+The test command is `make ci`, run by `.ci/run`. On a clean clone of commit `f3712e2`, with the whole
+sign-off run of release 2.3 beside it on the 15 cores, `.ci/run` passed 14 of 14 in 939 s (15.7
+minutes). The function checks (`lock,design,bench,mutants,coverage`, 933 s) set its length; the flow's
+chain beside them, placement (94 s), the flow to its final database (189 s), the gate on the routed
+design (322 s), the crossing bounds (21 s) and the E1 loop (119 s), took 745 s, and `--early` on the
+placed DEF 531 s. The other checks run beside them. Stages keep a stamp of their inputs' content and run again only when it
 changes; `build/` may be a link to a cache folder. The ECO scripts for a change with new cells
 (`flow/functional_eco.tcl`, `flow/eco_cones.py`) and for a metal-only change (`flow/metal_eco.tcl`,
 `flow/splice_wires.py`, the templates in `tools/eco.mk`) stay for the next fix; no ECO is declared at
