@@ -210,3 +210,8 @@ mutant draw left the same three survivors as on D (the test enable of a packet b
 check inverted, ``rtl/vru_vault_queue.sv:404`` read lane 0 of vault 14's queue stuck at 1, and a
 counter's byte-3 step); the testbench is locked, so no test was added. The landing run on a clean clone
 of the flow's commit passed 14 of 14 in 939 s beside this run.
+
+``make handoff`` on F passed in 1,238 s, beside the release run: the views read sign-off's slack within
+0.1 ps in both modes at both corners (setup func SS +24.6 ps against +24.5 ps), the skew table has 27
+rows within 100 ps, the pin order matches, and the resolved constraints hold 12 crossing bounds. ``make
+handoff-bad-input`` caught all seven damaged inputs.
