@@ -279,3 +279,11 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - --
      - 0
      - 14,988
+   * - signoff_release_2_3 (release 2.3, make signoff from a clean checkout with the release bars; sign-off's own figures)
+     - GDS
+     - +24.5
+     - 0
+     - +4.9
+     - --
+     - 0
+     - 14,988

@@ -25,7 +25,7 @@ are in `runs/`, the tools and the steps that each one runs in `tools/README.rst`
 
 Releases are named by commit; the repository carries no tags.
 
-Release 2.3 is the head. It is new base layers with release 2.2's function, in release 2.1's outline,
+Release 2.3 is commit `8bba93b`. It is new base layers with release 2.2's function, in release 2.1's outline,
 pins and floorplan. ECO 3's map lock is folded into the RTL as a plain register of the configuration
 block, so every spare cluster is unused again, and ID still reads 0x56525503. Two faults of release 2.2
 are mended. The AXI4-Lite port took the reset of `rst_core_n` one clk_cfg cycle after the clk_core logic
@@ -37,10 +37,11 @@ by the shorter period, which `make check-crossing-bounds` holds. The flow keeps 
 edges free in global routing, puts the divider's data loads behind a buffer, times the E1 loop's
 registers with 40 ps more setup uncertainty than sign-off as from release 2.1, and starts no scan chain
 on a clk_cfg flop (`runs/release_2_3.rst`). ECO 3's patches, edit list, sign-off configuration and
-scripts stay in the tree; they run at release 2.2's commit. The whole sign-off run with `--record` on the
-head's layout printed SIGNOFF PASS (29 checks), and the own checks and `make handoff` passed in the
-working tree. No release run from a clean clone (`make signoff SIGNOFF_ARGS=--release`) has been made on
-this layout yet, so release 2.3 has no release commit.
+scripts stay in the tree; they run at release 2.2's commit. One `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of the release commit, with the locked files beside it, rebuilt the layout byte
+for byte (DEF and GDS), printed SIGNOFF PASS with all six goals (30 checks, record 20 of 20), and every
+own check and the digest's comparison passed, in 3,295 s (`runs/signoff_release_2_3.rst`). `make
+handoff` passed in the working tree on the same layout.
 
 Release 2.2 is commit `e55fb42`. It is ECO 3, a change in the wires and vias of release 2.1's
 layout alone. `VAULT_MAP` bit 31 is MAP_LOCK: an accepted write with byte 3 strobed and bit 31 set sets
@@ -104,7 +105,7 @@ left the build with their folds.
 
 | release | commit | what it is | rebuild |
 |---|---|---|---|
-| 2.3 | the head | release 2.2's function on new base layers, the AXI4-Lite reset and the read pointer's bound mended (`runs/release_2_3.rst`) | `make signoff`; `make handoff` for its views |
+| 2.3 | `8bba93b` | release 2.2's function on new base layers, the AXI4-Lite reset and the read pointer's bound mended, the E1 loop's margin kept (`runs/release_2_3.rst`, `runs/signoff_release_2_3.rst`) | `git checkout 8bba93b && make signoff SIGNOFF_ARGS=--release`; `make handoff` for its views |
 | 2.2 | `e55fb42` | ECO 3 in the metal layers of release 2.1: the map lock and revision 3 (`runs/eco3.rst`, `runs/signoff_release_2_2.rst`) | `git checkout e55fb42 && make signoff SIGNOFF_ARGS=--release` (release 2.1, its digest, ECO 3 and both sign-off runs); `make handoff` for its views, `make handoff HANDOFF_RELEASE=2.1` for release 2.1's; `make eco3-joins`, `make eco3-picture` and `make checks-eco3` there |
 | 2.1 | `10d367c` | spare cells, revision tie cells and the register banks gated, on new base layers (`runs/release_2_1.rst`, `runs/signoff_release_2_1.rst`) | `git checkout 10d367c && make signoff SIGNOFF_ARGS=--release` |
 | 2.0 | `17422a7` | release 1.2's function with the SRAM clocks gated (`runs/release_2_0.rst`, `runs/signoff_release_2_0.rst`) | `git checkout 17422a7 && make signoff SIGNOFF_ARGS=--release`; `make handoff` for its views |
