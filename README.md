@@ -286,7 +286,8 @@ sign-off run of release 2.3 beside it on the 15 cores, `.ci/run` passed 14 of 14
 minutes). The function checks (`lock,design,bench,mutants,coverage`, 933 s) set its length; the flow's
 chain beside them, placement (94 s), the flow to its final database (189 s), the gate on the routed
 design (322 s), the crossing bounds (21 s) and the E1 loop (119 s), took 745 s, and `--early` on the
-placed DEF 531 s. The other checks run beside them. Stages keep a stamp of their inputs' content and run again only when it
+placed DEF 531 s. On a clean clone of commit `cd6f6ed`, with nothing else running, it passed 14 of 14
+in 817 s. The other checks run beside them. Stages keep a stamp of their inputs' content and run again only when it
 changes; `build/` may be a link to a cache folder. The ECO scripts for a change with new cells
 (`flow/functional_eco.tcl`, `flow/eco_cones.py`) and for a metal-only change (`flow/metal_eco.tcl`,
 `flow/splice_wires.py`, the templates in `tools/eco.mk`) stay for the next fix; no ECO is declared at
