@@ -252,6 +252,134 @@ def middle(points, rounds=200):
     return x, y
 
 
+def fitting(grid, bins, depth, width):
+    """For each bin, the centre nearest the bin's own of a free block of depth levels and width columns,
+    where one has its centre in the bin."""
+    best = {}
+    for level in range(grid.levels - depth + 1):
+        if any(grid.orient[level + j] is None for j in range(depth)):
+            continue
+        mask = int.from_bytes(grid.free[level], "big")
+        for j in range(1, depth):
+            mask &= int.from_bytes(grid.free[level + j], "big")
+        if not mask:
+            continue
+        free = mask.to_bytes(grid.columns, "big")
+        y = grid.y0 + (level + depth / 2) * grid.height
+        start = free.find(1)
+        while start >= 0:
+            end = free.find(0, start)
+            end = grid.columns if end < 0 else end
+            if end - start >= width:
+                x1 = grid.x0 + (start + width / 2) * grid.width
+                x2 = grid.x0 + (end - width / 2) * grid.width
+                row, first = bins.index(x1, y)
+                last = bins.index(x2, y)[1]
+                for col in range(first, last + 1):
+                    cx, cy = bins.centre(row, col)
+                    centre = (min(max(cx, x1), x2), y)
+                    offset = (centre[0] - cx) ** 2 + (centre[1] - cy) ** 2
+                    if (row, col) not in best or offset < best[(row, col)][0]:
+                        best[(row, col)] = (offset, centre)
+            start = free.find(1, end)
+    return {key: centre for key, (_, centre) in best.items()}
+
+
+def hull(points):
+    """Corners of the convex hull, which hold the farthest point from any place."""
+    ordered = sorted(set((p[0], p[1]) for p in points))
+    if len(ordered) < 3:
+        return ordered
+
+    def turn(o, a, b):
+        return (a[0] - o[0]) * (b[1] - o[1]) - (a[1] - o[1]) * (b[0] - o[0])
+
+    lower = []
+    upper = []
+    for point in ordered:
+        while len(lower) >= 2 and turn(lower[-2], lower[-1], point) <= 0:
+            lower.pop()
+        lower.append(point)
+    for point in reversed(ordered):
+        while len(upper) >= 2 and turn(upper[-2], upper[-1], point) <= 0:
+            upper.pop()
+        upper.append(point)
+    return lower[:-1] + upper[:-1]
+
+
+def reach(place, corners):
+    return max((x - place[0]) ** 2 + (y - place[1]) ** 2 for x, y in corners)
+
+
+def assign(points, places, fixed):
+    """Each point's nearest place, where no fixed place lies nearer; the regions and the largest squared
+    distance."""
+    parts = [[] for _ in places]
+    worst = 0.0
+    for point in points:
+        index, distance = min(((i, (point[0] - c[0]) ** 2 + (point[1] - c[1]) ** 2) for i, c in enumerate(places)),
+                              key=lambda pair: pair[1])
+        held = min(((point[0] - c[0]) ** 2 + (point[1] - c[1]) ** 2 for c in fixed), default=distance + 1)
+        if held < distance:
+            distance = held
+        else:
+            parts[index].append(point)
+        worst = max(worst, distance)
+    return parts, worst
+
+
+def refine(points, places, fixed, candidates, rounds=40):
+    """Each place moves to the candidate in its region's box that lies nearest the region's farthest
+    point, and every point then joins its nearest place, until the farthest point comes no nearer."""
+    parts, worst = assign(points, places, fixed)
+    for _ in range(rounds):
+        moved = []
+        for part, place in zip(parts, places):
+            if not part:
+                moved.append(place)
+                continue
+            corners = hull(part)
+            x1 = min(p[0] for p in corners)
+            x2 = max(p[0] for p in corners)
+            y1 = min(p[1] for p in corners)
+            y2 = max(p[1] for p in corners)
+            inside = [c for c in candidates if x1 <= c[0] <= x2 and y1 <= c[1] <= y2] or [place]
+            cx, cy = centroid(part)
+            moved.append(min(inside, key=lambda c: (reach(c, corners), (c[0] - cx) ** 2 + (c[1] - cy) ** 2)))
+        moved_parts, moved_worst = assign(points, moved, fixed)
+        if moved_worst > worst or moved == places:
+            break
+        places, parts, worst = moved, moved_parts, moved_worst
+    return places, parts, worst
+
+
+def settle(points, parts, fixed, candidates, moves=60):
+    """Places for the clusters on sites where a cluster fits, so that the farthest point of the rows lies
+    as near its place as can be found: the regions' centres moved onto such sites and refined, then, while
+    that helps, the place whose points its neighbours can best take over moves next to the farthest point."""
+    def nearest(x, y):
+        return min(candidates, key=lambda c: (c[0] - x) ** 2 + (c[1] - y) ** 2)
+
+    places, parts, worst = refine(points, [nearest(*middle(part)) for part in parts], fixed, candidates)
+    for _ in range(moves):
+        far = max(points, key=lambda p: min((p[0] - c[0]) ** 2 + (p[1] - c[1]) ** 2 for c in places + fixed))
+        serving = min(range(len(places)), key=lambda i: (far[0] - places[i][0]) ** 2 + (far[1] - places[i][1]) ** 2)
+
+        def cost(index):
+            others = [c for i, c in enumerate(places) if i != index] + fixed
+            return max((min((p[0] - c[0]) ** 2 + (p[1] - c[1]) ** 2 for c in others) for p in parts[index]),
+                       default=0.0)
+
+        spare = min((i for i in range(len(places)) if i != serving), key=cost)
+        trial = list(places)
+        trial[spare] = nearest(far[0], far[1])
+        trial, trial_parts, trial_worst = refine(points, trial, fixed, candidates)
+        if trial_worst >= worst:
+            break
+        places, parts, worst = trial, trial_parts, trial_worst
+    return places, parts
+
+
 def shape(cells, grid):
     """Cells in k rows of about equal width, k chosen for the squarest block."""
     best = None
@@ -362,6 +490,12 @@ def main():
                 x, y = bins.centre(row, col)
                 (loop_points if (row, col) in loop_bins else other_points).append((x, y, bins.area[row][col]))
 
+    # places where the largest cluster of the other kinds fits, one for each bin outside the loop's rows
+    shapes = [shape(sites.cells[name], grid) for name, kind in sites.clusters.items() if kind != "loop"]
+    fits = fitting(grid, bins, max((len(rows) for rows, _ in shapes), default=1),
+                   max((width for _, width in shapes), default=1))
+    candidates = [centre for key, centre in sorted(fits.items()) if key not in loop_bins]
+
     present = defaultdict(list)
     for name, kind in sites.clusters.items():
         present[kind].append(name)
@@ -373,7 +507,12 @@ def main():
     parts = {"loop": regions(loop_points, loop_count) if loop_count else []}
     other_parts = regions(other_points, other_count) if other_count else []
 
-    centres = [centroid(part) for part in other_parts]
+    # a region's centre can fall on a macro, whose nearest free block may lie far from the region's other
+    # side, so the regions are drawn again around places where a cluster fits
+    if not candidates and other_parts:
+        raise ValueError("no free bin outside the channels takes a cluster")
+    loop_places = [middle(part) for part in parts["loop"]]
+    centres, other_parts = settle(other_points, other_parts, loop_places, candidates) if other_parts else ([], [])
     held = [defaultdict(int) for _ in other_parts]
     for x, y, kind in sites.registers:
         if kind == "loop" or not centres:
@@ -399,6 +538,8 @@ def main():
             kinds[i] = kind
     for kind in ("lnk", "cfg", "core"):
         parts[kind] = [part for part, label in zip(other_parts, kinds) if label == kind]
+    targets = {id(part): centre for part, centre in zip(other_parts, centres)}
+    targets.update((id(part), middle(part)) for part in parts["loop"])
 
     report = open(sys.argv[3], "w")
     places = open(sys.argv[2], "w")
@@ -424,9 +565,10 @@ def main():
     for kind in KINDS:
         # regions from south to north in bands of one region side, west to east in each band
         band = (loop_side if kind == "loop" else side) * unit
-        ordered = sorted(parts[kind], key=lambda part: (int(centroid(part)[1] // band), centroid(part)[0]))
+        spot = centroid if kind == "loop" else lambda part: targets[id(part)]
+        ordered = sorted(parts[kind], key=lambda part: (int(spot(part)[1] // band), spot(part)[0]))
         for name, part in zip(sorted(present[kind], key=index), ordered):
-            target = middle(part)
+            target = targets[id(part)]
             rows, width = shape(sites.cells[name], grid)
             placed, box, distance = place(grid, rows, width, target)
             for cell in placed:
