@@ -73,12 +73,14 @@ check-hold-buffers:
 check-vt-mix:
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/vt_mix.py --def $(CHECK_ROUTED_DEF)
 
-# spare and revision cells as synthesized and fixed, tied open, in their own clock's chains; the distances
-# from the registers to their nearest cluster are reported
+# spare and revision cells as synthesized and fixed, tied open, in their own clock's chains, and a cluster
+# near every register, 99% of them within 15 um and none beyond 20 um
+CHECK_SPARE_LIMITS = --p99-limit-um 15 --limit-um 20
+
 check-spares:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/spare_report.py --def $(CHECK_ROUTED_DEF) --netlist $(CHECK_SYNTH_NETLIST) \
-	  --report $(CHECKS_BUILD)/spare_cells.txt $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED))
+	  --report $(CHECKS_BUILD)/spare_cells.txt $(CHECK_SPARE_LIMITS) $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED))
 
 # every maximum delay of both modes against the limit of its crossing, as the timer resolves the constraints
 CROSSING_BOUNDS = $(CHECKS_BUILD)/crossing_bounds
@@ -148,6 +150,11 @@ check-bad-inputs:
 	  $(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/spare_report.py --def $(CHECK_BAD)/resized_spare.def \
 	  --netlist $(CHECK_RESULTS)/1_2_yosys.v --report $(CHECK_BAD)/spare_cells.txt || status=1; \
 	rm -f $(CHECK_BAD)/resized_spare.def; \
+	sed -f $(CHECKS_ROOT)/tests/cases/spares_far.sed $(CHECK_ROUTED_DEF) > $(CHECK_BAD)/spares_far.def || status=1; \
+	$(CHECK_EXPECT_FAIL) spare-distance $(CHECK_BAD)/spare_distance.log "MISS spare distance: every register: 99%" \
+	  $(CHECK_PYTHON) $(CHECKS_ROOT)/scripts/spare_report.py --def $(CHECK_BAD)/spares_far.def \
+	  --netlist $(CHECK_RESULTS)/1_2_yosys.v --report $(CHECK_BAD)/spare_distance.txt $(CHECK_SPARE_LIMITS) || status=1; \
+	rm -f $(CHECK_BAD)/spares_far.def; \
 	$(CHECK_EXPECT_FAIL) reset-x $(CHECK_BAD)/reset_x.log "RESET X FAIL" \
 	  $(CHECKS_ROOT)/scripts/reset_x.sh rtl $(CHECK_BAD)/reset_x +no_core_reset || status=1; \
 	rm -rf $(CHECK_BAD)/constraints; cp -r $(CHECK_CONSTRAINTS) $(CHECK_BAD)/constraints || status=1; \

@@ -128,7 +128,7 @@ def farthest(registers, centres):
     return worst, distances
 
 
-def check_distances(report, design, library, netlist, limit, loop_limit):
+def check_distances(report, design, library, netlist, limits, loop_limits):
     centres = clusters_of(design, library)
     if not centres:
         report.item(False, "spare distance", "the layout holds no spare cluster")
@@ -142,24 +142,30 @@ def check_distances(report, design, library, netlist, limit, loop_limit):
     def of_clock(clock):
         return {name: xy for name, xy in registers.items() if clock_of(netlist, name) == clock}
 
-    rows = [("every register", registers, centres, limit),
-            ("tracker and arbiter registers", loop_registers, centres, loop_limit),
-            ("tracker and arbiter registers, SLVT clusters", loop_registers, of_kind(("loop",)), loop_limit),
-            ("clk_lnk registers, clk_lnk clusters", of_clock("clk_lnk"), of_kind(("lnk",)), 0),
-            ("clk_cfg registers, clk_cfg clusters", of_clock("clk_cfg"), of_kind(("cfg",)), 0)]
+    rows = [("every register", registers, centres, limits),
+            ("tracker and arbiter registers", loop_registers, centres, loop_limits),
+            ("tracker and arbiter registers, SLVT clusters", loop_registers, of_kind(("loop",)), (0, 0)),
+            ("clk_lnk registers, clk_lnk clusters", of_clock("clk_lnk"), of_kind(("lnk",)), (0, 0)),
+            ("clk_cfg registers, clk_cfg clusters", of_clock("clk_cfg"), of_kind(("cfg",)), (0, 0))]
     report.line("")
     report.line(f"{'registers':46s} {'count':>6s} {'median_um':>9s} {'p99_um':>7s} {'max_um':>7s} "
-                f"{'target':>6s}  farthest register and its nearest cluster")
-    for title, members, targets, bound in rows:
+                f"{'target':>11s}  farthest register and its nearest cluster")
+    checked = []
+    for title, members, targets, (p99_bound, max_bound) in rows:
         if not members or not targets:
             report.item(False, "spare distance", f"{title}: none in the layout")
             continue
         (worst, name, cluster), distances = farthest(members, targets)
+        p99 = distances[int(0.99 * (len(distances) - 1))]
+        target = "/".join(f"{bound:.1f}" if bound else "-" for bound in (p99_bound, max_bound))
         report.line(f"{title:46s} {len(members):6d} {distances[len(distances) // 2]:9.2f} "
-                    f"{distances[int(0.99 * (len(distances) - 1))]:7.2f} {worst:7.2f} "
-                    f"{f'{bound:.1f}' if bound else '-':>6s}  {name} -> {cluster}")
-        if bound and title in (rows[0][0], rows[1][0]):
-            report.item(worst <= bound, "spare distance", f"{title}: {worst:.2f} um at most, limit {bound:.1f}")
+                    f"{p99:7.2f} {worst:7.2f} {target:>11s}  {name} -> {cluster}")
+        if p99_bound:
+            checked.append((p99 <= p99_bound, f"{title}: 99% within {p99:.2f} um, limit {p99_bound:.1f}"))
+        if max_bound:
+            checked.append((worst <= max_bound, f"{title}: {worst:.2f} um at most, limit {max_bound:.1f}"))
+    for ok, text in checked:
+        report.item(ok, "spare distance", text)
 
 
 def clock_of(netlist, instance):
@@ -283,6 +289,8 @@ def main():
     parser.add_argument("--report", help="the report file")
     parser.add_argument("--limit-um", type=float, default=0.0,
                         help="fail where a register lies farther from its nearest cluster")
+    parser.add_argument("--p99-limit-um", type=float, default=0.0,
+                        help="fail where more than 1%% of registers lie farther from their nearest cluster")
     parser.add_argument("--loop-limit-um", type=float, default=0.0,
                         help="fail where a tracker or arbiter register lies farther from its nearest cluster")
     parser.add_argument("--used", help="edit list of a metal change (instance,pin,net): the spare flops that it rewires")
@@ -297,7 +305,7 @@ def main():
         netlist = Netlist(design, library)
         netlist.clock_cache = {}
         check_cells(report, design, netlist_cells)
-        check_distances(report, design, library, netlist, args.limit_um, args.loop_limit_um)
+        check_distances(report, design, library, netlist, (args.p99_limit_um, args.limit_um), (0, args.loop_limit_um))
         used = set()
         if args.used:
             with open(args.used) as handle:
@@ -314,7 +322,9 @@ def main():
     if report.misses:
         report.line(f"FAIL spare_report: {len(report.misses)} misses: {', '.join(report.misses)}")
         return 1
-    report.line("PASS spare_report: spare cells kept as synthesized and fixed, tied open, in the chains of their own clock")
+    limited = any((args.limit_um, args.p99_limit_um, args.loop_limit_um))
+    report.line("PASS spare_report: spare cells kept as synthesized and fixed, tied open, in the chains of their own clock"
+                + (", every register within the distance limits" if limited else ""))
     return 0
 
 
