@@ -126,6 +126,16 @@ foreach iterm [$trunk getITerms] {
     lappend tree_roots [sta_pin $iterm]
   }
 }
+# a stage must also leave the latest register 20 ps under the 380 ps insertion limit, because the routed
+# tree reads about that much later than this estimate (the gated banks' registers arrive up to 25 ps after
+# the mean once routed); a group that the chains then cannot bring to its offset shows it in FLW 951
+set spread 0.0
+foreach pin [all_registers -clock_pins] {
+  set arrival [rise_arrival $pin]
+  if {$arrival ne ""} {
+    set spread [expr {max($spread, $arrival - $core_mean)}]
+  }
+}
 set delay_stages 0
 set delay_buffers {}
 # the stage next to the branches has the trunk buffer's own cell, because it drives the same long wires
@@ -134,10 +144,19 @@ while {$core_mean < $needed - 10.0 && $delay_stages < 12} {
   set master [expr {$delay_stages == 1 ? $trunk_master : "BUFx4_ASAP7_75t_L"}]
   set buffer [insert_buffer -buffer_cell $master -load_pins $tree_roots -location [list $trunk_x [expr {$trunk_y + 2.0}]] \
     -buffer_name clk_core_delay_$delay_stages -net_name clk_core_delay]
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk_core slow]
+  if {$mean + $spread > 360.0} {
+    remove_buffers [get_full_name $buffer]
+    estimate_parasitics -placement
+    incr delay_stages -1
+    utl::info FLW 953 [format "clk_core registers: no further delay stage, the latest register would arrive at %.1f ps" \
+      [expr {$mean + $spread}]]
+    break
+  }
   lappend delay_buffers [get_full_name $buffer]
   set tree_roots [get_pins [get_full_name $buffer]/A]
-  estimate_parasitics -placement
-  set core_mean [mean_clock_arrival clk_core slow]
+  set core_mean $mean
 }
 foreach buffer $delay_buffers {
   set_dont_touch $buffer
