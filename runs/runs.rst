@@ -287,3 +287,27 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - --
      - 0
      - 14,988
+   * - release_2_4, layout G (spare clusters placed again; clk_core insertion 380.3 ps, over its limit)
+     - GDS
+     - +37.0
+     - 0
+     - +2.7
+     - --
+     - 0
+     - --
+   * - release_2_4, layout H (as G, two bank gates moved up a level; clk_core insertion 382.7 ps, dropped)
+     - GDS
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+   * - release_2_4, layout I (as G, three delay stages below the trunk; landing gate's figures; sign-off whole run)
+     - GDS
+     - +42.4
+     - 0
+     - +6.6
+     - --
+     - 0
+     - 14,975
