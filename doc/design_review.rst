@@ -418,3 +418,25 @@ above is brought up to date with the first. The runs named below are release
      - medium
      - The margin is back in the flow constraints. With it four scan chains started on clk_cfg flops, where hold at FF and setup at SS left no common window, so no chain starts on a clk_cfg flop.
      - ``make check-e1-loop`` (own checks and landing run), which fails below +40 ps at SS; it fails on the layout of release 2.3's earlier flow constraints, rebuilt from their commit (+37.8 and +28.4 ps)
+
+Release 2.4
+===========
+
+Release 2.4 is a new set of base layers with release 2.3's function. It mends
+one fault of release 2.3's layout, found after its release. The runs named below
+are release 2.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M4
+     - On release 2.3's final layout a region of 20 um had its centre between the SRAMs of vault queues 12 and 13, and its cluster was placed on the nearest free block, 14 um away above the macros. The channels between the south SRAM pairs of vault queues 10 to 15 then held no cluster, and 226 registers there (AXI4-Lite port registers and the staging of vault queues 11 to 14) lay 24 to 33 um from any cluster. A metal-only fix there needs a detour about twice the 15 um on which the detour's cost of row P2 rests.
+     - medium
+     - The regions are drawn again around places where a cluster fits, and each cluster goes where it lies nearest its region's farthest row. Every channel between the south SRAM pairs now holds a cluster.
+     - ``make check-spares`` (own checks), which fails where more than 1% of registers lie beyond 15 um of a cluster or any beyond 20 um; it fails on release 2.3's layout (24.03 and 33.25 um) and passes on release 2.4's (12.95 and 15.56 um)

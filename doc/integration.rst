@@ -149,7 +149,7 @@ request per core cycle.
 Hand-off views
 ==============
 
-``make handoff`` builds every view of release 2.3 from a clean checkout into
+``make handoff`` builds every view of release 2.4 from a clean checkout into
 ``build/handoff``, from the final routed layout and from the parasitics that
 the sign-off command extracted for its timing check of that layout. The views
 of earlier releases are built by ``make handoff`` at their own commits, which
@@ -322,7 +322,7 @@ The hand-off's ``spares.csv`` lists every spare cluster with its kind, clock,
 Vt and the lower left corner of its cells, and each of the 16 revision tie
 cells with its bit and whether it is wired. For a metal-only release its
 ``used_cells`` column names the cells of each cluster that the release's edit
-list rewires, and it is empty in releases 2.1 and 2.3. In summary:
+list rewires, and it is empty in releases 2.1, 2.3 and 2.4. In summary:
 
 =================  =====  ==================  ======================================
 kind               count  clock, Vt           place
@@ -409,8 +409,23 @@ release 2.2, so software cannot tell the two apart and needs no change.
 
 Every instance may have moved, so the chip takes every view again, as for
 release 2.1, and its checks that read them run again. Every spare cluster is
-unused again, and the base layers of release 2.3 are recorded in
-``runs/base_layers_2_3.digest`` for the next metal-only change.
+unused again. Release 2.4 replaces these base layers.
+
+Release 2.4: new base layers with the spare clusters near every register
+==========================================================================
+
+Release 2.4 has release 2.3's function, ports, pins, clocks, modes, skew
+schedule and registers on new base layers. The spare clusters are placed so
+that every register has one within 20 um, 99% of them within 15 um, where
+release 2.3's layout left the registers between the south SRAM pairs,
+configuration port registers among them, 24 to 33 um from any cluster. A
+metal-only fix there needs a detour about half as long. The clk_core tree
+differs as well. ID reads 0x56525503, as in releases 2.2 and 2.3.
+
+Every instance may have moved, so the chip takes every view again, and its
+checks that read them run again. Every spare cluster is unused, and the base
+layers of release 2.4 are recorded in ``runs/base_layers_2_4.digest`` for the
+next metal-only change.
 
 Estimates
 =========

@@ -794,25 +794,29 @@ worst gate enable hold              +244.2 ps           +127.4 ps
 Offsets are from the mean arrival at the registers of the balanced tree. All
 figures through the SRAMs rest on their typical-only view and are estimates.
 
-Offsets and insertion of release 2.3
+Offsets and insertion of release 2.4
 ------------------------------------
 
-Release 2.3 keeps the same groups and offsets on release 2.1's outline, and the
+Release 2.4 keeps the same groups and offsets on release 2.1's outline, and the
 flow derives the chains again. The register-bank gates and the spare clusters'
-gates hang on the leaves of the balanced tree. The divider flop drives the
-clk_cfg clock path alone: its data loads hang behind a buffer beside it. On the
-routed layout, measured by the project's clock-tree check on the flow's
-extraction:
+gates hang on the leaves of the balanced tree, and the registers behind a gate
+arrive up to about 25 ps after the tree's mean at SS. The register tree is
+delayed below the trunk until the farthest group can reach its offset, but a
+delay stage is added only while the latest register stays 20 ps under the
+380 ps limit on the placement estimate, which the routed tree exceeds by about
+that much. The divider flop drives the clk_cfg clock path alone: its data loads
+hang behind a buffer beside it. On the routed layout, measured by the
+project's clock-tree check on the flow's extraction:
 
 ==================================  ==================  ==================
 figure                              SS                  FF
 ==================================  ==================  ==================
-clk_core insertion, latest          356.0 ps            212.1 ps
-clk_lnk insertion, latest           203.6 ps            123.4 ps
-clk_cfg insertion, latest           415.0 ps            249.9 ps
-clk_lnk and clk_cfg skew            7.6 and 15.6 ps     8.5 and 9.2 ps
-SRAM groups at their macro pins     -92.7 to -83.2 ps   -53.3 to -49.7 ps
-divider flop                        -89.0 ps            -47.6 ps
+clk_core insertion, latest          356.1 ps            208.8 ps
+clk_lnk insertion, latest           257.4 ps            161.6 ps
+clk_cfg insertion, latest           397.6 ps            234.9 ps
+clk_lnk and clk_cfg skew            8.6 and 14.4 ps     9.2 and 8.3 ps
+SRAM groups at their macro pins     -92.7 to -85.9 ps   -55.8 to -50.7 ps
+divider flop                        -89.1 ps            -49.6 ps
 ==================================  ==================  ==================
 
 Spare cells
@@ -880,11 +884,22 @@ chains are stitched, and before the main global placement. The rows left free
 by the macros, their halos, a 5 um channel in front of each macro's pin edge
 and a 5 um channel along each die edge under the pins are cut into regions. A
 region of 10 um is cut within 5 um of a tracker or arbiter register, and one
-of 20 um elsewhere. Each region takes the clock domain that holds most of its
-registers. A cluster is placed on a compact block of free sites near its
-region's centre and fixed, so the placer fills around it and no later step
-moves it. The placement step stops with the counts that it needs when the
-netlist's counts per kind differ from its regions.
+of 20 um elsewhere. A region's centre can fall on a macro, so the 20 um
+regions are then drawn again around places where a cluster fits outside the
+channels. Each cluster moves to the place that lies nearest the farthest row
+of its region, and every row joins its nearest cluster, unless a tracker
+cluster lies nearer still. While the farthest row of the die comes nearer, the
+cluster whose rows its neighbours can best take over moves beside that row.
+Each region then takes the clock domain that holds most of its registers. Each
+cluster is placed on a compact block of free sites at its place, or at its
+region's centre among the tracker and arbiter, and fixed, so the placer fills
+around it and no later step moves it. The placement step stops with the counts
+that it needs when the netlist's counts per kind differ from its regions.
+
+On the final layout 99% of the registers must have a cluster within 15 um and
+none may lie farther than 20 um, which the spare check holds. The tracker
+clusters' 10 um pitch leaves 99% of the tracker and arbiter registers within
+about 7.7 um of one.
 
 Clock and scan
 --------------
@@ -1346,7 +1361,7 @@ relies on the switch keeping the order of its requests to one block.
 Releases
 ========
 
-This specification describes release 2.3, whose function is release 2.2's
+This specification describes release 2.4, whose function is release 2.2's
 with the AXI4-Lite handshake's reset mended (see `Resets`_).
 Release 1.1 differs from release 1.0 only in the configuration registers.
 VAULT_MAP can be written a byte at a time, and ID reads revision 2 (see
@@ -1390,6 +1405,16 @@ bounded by the clk_core period, where release 2.2's constraints gave it the
 clk_lnk period. The map lock is an ordinary register of the configuration
 block, and every spare cluster is unused. ID still reads 0x56525503, so
 software cannot tell release 2.3 from release 2.2.
+
+Release 2.4 is a new set of base layers with release 2.3's RTL, constraints,
+outline, pins, pin order, clocks, modes and skew schedule. The spare clusters
+of ``gen_spare_core``, ``gen_spare_lnk`` and ``gen_spare_cfg`` are placed
+again so that every register has one nearby (see `Placement`_), and the
+clk_core tree takes no delay stage that would bring its latest register too
+near the insertion limit (see `Offsets and insertion of release 2.4`_).
+Release 2.3's layout left the registers between the south SRAM pairs 24 to 33
+um from any cluster. ID still reads 0x56525503, so software cannot tell release
+2.4 from releases 2.2 and 2.3.
 
 Release 1.1 was made as ECO 1 on release 1.0's routed layout. The RTL and the
 testbench stayed as released, so that the flow still rebuilt release 1.0's

@@ -10,11 +10,11 @@ read, modified in the block and written back. Freed buffer space returns to the 
 an AXI4-Lite port carries the address map and error counters. The block is one flat level, module
 `vru`, on ASAP7 at 1.41 GHz (SS, 0.63 V, 100 C), with 26 two-port SRAMs, each port clock-gated, and `TRACKER_DEPTH` 6.
 It carries 135 clusters of spare cells and a revision field of tie cells for metal-only fixes. Release
-2.3 is new base layers with release 2.2's function (the address map's lock, revision 3) and two faults
-of release 2.2 mended: the AXI4-Lite port's reset around `rst_core_n`, and the bound of the link FIFO's
-read pointer crossing.
+2.4 is new base layers with release 2.3's function (release 2.2's address map lock and revision 3, with
+the AXI4-Lite port's reset around `rst_core_n` and the link FIFO's read pointer bound mended), and its
+spare clusters placed so that every register has one within 20 um.
 
-<img src="runs/release_2_3.jpg" width="480" alt="routed layout of release 2.3">
+<img src="runs/release_2_4.jpg" width="480" alt="routed layout of release 2.4">
 
 The design is described in `doc/specification.rst` (the block), `doc/interface.rst` (ports, pin order
 and outcomes where requests meet), `doc/integration.rst` (clocks, resets, power and the hand-off
@@ -24,6 +24,19 @@ are in `runs/`, the tools and the steps that each one runs in `tools/README.rst`
 ## Releases
 
 Releases are named by commit; the repository carries no tags.
+
+Release 2.4 is the head. It is new base layers with release 2.3's RTL and constraints, in
+release 2.1's outline, pins and floorplan, and ID still reads 0x56525503. Release 2.3's layout had placed
+one 20 um region's cluster 14 um off its centre, above the SRAMs of vault queues 12 and 13, so the
+channels between the south SRAM pairs held no cluster and 1% of registers lay farther than 24.0 um from
+any (the farthest 33.3 um, an AXI4-Lite address register). The flow now draws those regions again
+around places where a cluster fits and puts each cluster where it lies nearest its region's farthest
+row; 99% of registers have a cluster within 12.95 um and the farthest lies 15.56 um away, and `make
+check-spares` fails beyond 15 and 20 um. The clk_core tree takes a delay stage below its trunk only while
+its latest register stays clear of the 380 ps limit (`runs/release_2_4.rst`). The whole sign-off run with `--record` on the head's layout
+printed SIGNOFF PASS (29 checks), and the own checks passed in the working tree. No release run from a
+clean clone (`make signoff SIGNOFF_ARGS=--release`) has been made on this layout yet, so release 2.4 has
+no release commit.
 
 Release 2.3 is commit `8bba93b`. It is new base layers with release 2.2's function, in release 2.1's outline,
 pins and floorplan. ECO 3's map lock is folded into the RTL as a plain register of the configuration
@@ -105,6 +118,7 @@ left the build with their folds.
 
 | release | commit | what it is | rebuild |
 |---|---|---|---|
+| 2.4 | the head | release 2.3's function on new base layers, the spare clusters near every register (`runs/release_2_4.rst`) | `make signoff`; `make handoff` for its views |
 | 2.3 | `8bba93b` | release 2.2's function on new base layers, the AXI4-Lite reset and the read pointer's bound mended, the E1 loop's margin kept (`runs/release_2_3.rst`, `runs/signoff_release_2_3.rst`) | `git checkout 8bba93b && make signoff SIGNOFF_ARGS=--release`; `make handoff` for its views |
 | 2.2 | `e55fb42` | ECO 3 in the metal layers of release 2.1: the map lock and revision 3 (`runs/eco3.rst`, `runs/signoff_release_2_2.rst`) | `git checkout e55fb42 && make signoff SIGNOFF_ARGS=--release` (release 2.1, its digest, ECO 3 and both sign-off runs); `make handoff` for its views, `make handoff HANDOFF_RELEASE=2.1` for release 2.1's; `make eco3-joins`, `make eco3-picture` and `make checks-eco3` there |
 | 2.1 | `10d367c` | spare cells, revision tie cells and the register banks gated, on new base layers (`runs/release_2_1.rst`, `runs/signoff_release_2_1.rst`) | `git checkout 10d367c && make signoff SIGNOFF_ARGS=--release` |
@@ -115,32 +129,32 @@ left the build with their folds.
 
 ## Targets and results
 
-Figures are release 2.3's, from the whole sign-off run of `signoff/vru.toml` with `--record` on its
-final layout (`runs/signoff.csv`, `runs/release_2_3.rst`), unless the source says *own*: those come from
-the project's check scripts on the same layout (`make checks`). Release 2.2's figure follows in brackets
+Figures are release 2.4's, from the whole sign-off run of `signoff/vru.toml` with `--record` on its
+final layout (`runs/signoff.csv`, `runs/release_2_4.rst`), unless the source says *own*: those come from
+the project's check scripts on the same layout (`make checks`). Release 2.3's figure follows in brackets
 where it differs. SS is 0.63 V 100 C, FF 0.77 V 0 C. Figures through the SRAMs, the power among them,
 rest on their typical-only views and are estimates.
 
 | target (specification) | measured | source |
 |---|---|---|
-| power at the testbench's workload, at most 100 mW (and 150) | 93.6 mW (93.7 mW), of which 46.8 mW is the specified 1.8 mW per SRAM | sign-off |
-| clk_core 709 ps (1.41 GHz) at SS, setup | +24.5 ps worst slack, func SS, from the atomic line allocation into the request path (+10.5 ps, into the map lock's spare flop) | sign-off |
-| E1 loop, aimed at +40 ps at SS for one spare stage | +54.8 ps from registers and +51.0 ps from the queue SRAMs (release 2.1 +67.7 and +66.8 ps by the flow's report) | own, `make check-e1-loop` |
-| clk_cfg 1,418 ps, clk_lnk 800 ps, scan shift 10 ns | met in both modes; shift +8,602 ps at SS | sign-off |
-| hold at SS and FF | +16.3 ps SS, +4.9 ps FF, on scan paths (+18.7 and +7.1 ps) | sign-off |
+| power at the testbench's workload, at most 100 mW (and 150) | 93.4 mW (93.6 mW), of which 46.8 mW is the specified 1.8 mW per SRAM | sign-off |
+| clk_core 709 ps (1.41 GHz) at SS, setup | +42.4 ps worst slack, func SS, in the request path's data alignment (+24.5 ps, from the atomic line allocation into the request path) | sign-off |
+| E1 loop, aimed at +40 ps at SS for one spare stage | +68.6 ps from registers and +61.3 ps from the queue SRAMs (+54.8 and +51.0 ps) | own, `make check-e1-loop` |
+| clk_cfg 1,418 ps, clk_lnk 800 ps, scan shift 10 ns | met in both modes; shift +8,640 ps at SS | sign-off |
+| hold at SS and FF | +19.5 ps SS, +6.6 ps FF, on a scan path out of a spare flop (+16.3 and +4.9 ps) | sign-off |
 | uncertainty 3% setup and 8 ps hold; 5% OCV, 10% on the SRAMs | set in `constraints/` and accepted | sign-off |
 | port budgets 320, 285, 355 and 780 ps | met | sign-off |
-| link FIFO crossing bounded by the shorter period in both directions | 709 ps each way in func, in the constraints and the hand-off's resolved constraints (release 2.2 gave the read pointer 800 ps) | own, `make check-crossing-bounds` |
-| insertion at most 380 ps (clk_core, clk_lnk) and 450 ps (clk_cfg) | latest 356.0, 203.6 and 415.0 ps at SS (378.8, 264.7 and 436.1 ps) | own |
-| skew at most 60 ps on clk_lnk and clk_cfg | 7.6 and 15.6 ps at SS | own |
-| scheduled offsets within +/-100 ps, per SRAM and loop register | every SRAM group at -92.7 to -83.2 ps from the balanced tree at SS and -53.3 to -49.7 ps at FF, listed -85 ps, and the divider flop at -89.0 ps; no offset on the tracker loop | own |
-| hold buffers under 7% of cell area, none on an SRAM input | 3.15%, none on an SRAM pin (4.05%) | own |
-| SLVT at most 32% of instances | 6.90% (9.67%) | own |
-| 2:1 outline at 62% utilization, die at most 37,800 um2 and at most the derived outline's | die 270.54 x 135.27 um (36,596 um2), 61.53% of the core, release 2.1's outline | sign-off, own |
-| spare cells about 1% of cell area, a cluster within about 15 um of any register and about 7 um of any tracker or arbiter register | 135 clusters, all unused, 1.9%; 99% of registers within 24.0 um (farthest 33.3 um, a configuration register), 99% of tracker and arbiter registers within 7.2 um (farthest 13.3 um) | own, `make check-spares` |
+| link FIFO crossing bounded by the shorter period in both directions | 709 ps each way in func, in the constraints and the hand-off's resolved constraints | own, `make check-crossing-bounds` |
+| insertion at most 380 ps (clk_core, clk_lnk) and 450 ps (clk_cfg) | latest 356.1, 257.4 and 397.6 ps at SS (356.0, 203.6 and 415.0 ps) | own |
+| skew at most 60 ps on clk_lnk and clk_cfg | 8.6 and 14.4 ps at SS (7.6 and 15.6 ps) | own |
+| scheduled offsets within +/-100 ps, per SRAM and loop register | every SRAM group at -92.7 to -85.9 ps from the balanced tree at SS and -55.8 to -50.7 ps at FF, listed -85 ps, and the divider flop at -89.1 ps; no offset on the tracker loop | own |
+| hold buffers under 7% of cell area, none on an SRAM input | 3.42%, none on an SRAM pin (3.15%) | own |
+| SLVT at most 32% of instances | 10.44% (6.90%) | own |
+| 2:1 outline at 62% utilization, die at most 37,800 um2 and at most the derived outline's | die 270.54 x 135.27 um (36,596 um2), 61.49% of the core, release 2.1's outline | sign-off, own |
+| spare cells about 1% of cell area, a cluster within about 15 um of any register and about 7 um of any tracker or arbiter register | 135 clusters, all unused, 1.9%; 99% of registers within 12.95 um and the farthest 15.56 um, held to 15 and 20 um by the check (24.03 and 33.25 um); 99% of tracker and arbiter registers within 7.68 um, the farthest 13.08 um (7.24 and 13.31 um) | own, `make check-spares` |
 | wide interfaces north in the neighbours' order, clk_lnk by the flits, clk_core and AXI south | 622 north and 144 south pins on M5 in the generated order | own |
 | M1 to M7 signal, M8 and M9 power | no signal wire above M7 | sign-off |
-| static IR drop within 2% per rail, SRAMs at 1.8 mW | 0.35% on VDD and 0.30% on VSS (0.38%) | sign-off |
+| static IR drop within 2% per rail, SRAMs at 1.8 mW | 0.46% on VDD and 0.32% on VSS (0.35% and 0.30%) | sign-off |
 | DRC as a stock block, LVS | no marker beyond the stock blocks' rules, no router marker; LVS passes | sign-off |
 | one request per core cycle (at least 1,000 per 1,000 cycles) | 1,000 in the workload run, 1,000 from one vault | sign-off |
 | one flit per core cycle taken in (at least 1,000 per 1,000 cycles) | 1,000 with clk_lnk at the clk_core period | sign-off |
@@ -150,32 +164,24 @@ rest on their typical-only views and are estimates.
 
 ## Status
 
-Closed at release 2.3, with the review rows of its section (`doc/design_review.rst`):
+Closed at release 2.4, with the review row of its section (`doc/design_review.rst`):
 
-- M1 and R7, the AXI4-Lite handshake around `rst_core_n`: the locked testbench's `+test=resets` presents a
-  map write in the fourth core cycle after `rst_core_n` falls, at each phase of clk_cfg and of the ready
-  pulse, and reads with the pin falling zero to two core cycles after the handshake. It failed on the
-  folded RTL before the mend and passes after it, on the RTL and in sign-off's runs on the netlists. A
-  copy of the synchronizer's first stage, the simpler mend, passed the bench but failed sign-off's
-  crossing check, which allows a first stage to feed only the second (`runs/release_2_3.rst`).
-- M2, the read pointer's bound into clk_lnk: both directions of the link FIFO's crossing are bounded by
-  the shorter period, and `make check-crossing-bounds` (in the landing run and the own checks) holds every
-  maximum delay of both modes to that rule; it fails on release 2.2's constraints (`make
-  check-bad-inputs`).
-- M3, the E1 loop's margin: the flow constraints of release 2.3's first layouts had dropped the 40 ps
-  of extra setup uncertainty on the loop's registers, and the loop read +35.4 ps from registers and
-  +25.8 ps from the queue SRAMs at SS, too little for one spare stage. The margin is back, the loop reads
-  +54.8 and +51.0 ps, and `make check-e1-loop` (in the landing run and the own checks) fails below +40
-  ps; it fails on the layout of the earlier constraints (+37.8 and +28.4 ps).
-- Layout: the router left six packet buffer SRAM pins open on the first layouts, where global routing
-  had planned their pin edges at 121% of what detailed routing fills. The pin edges now keep part of
-  their tracks in global routing, and the router finishes with no violation. The clock divider's data
-  loads hang behind a buffer (clk_cfg's insertion at SS fell from 459.7 to 419.4 ps on the layout that
-  added it). No scan chain starts on a clk_cfg flop, whose scan input left no window between hold at FF
-  and setup at SS, so the scan inputs keep the 5 ps hold margin derived from sign-off's reference
-  registers (`runs/release_2_3.rst`).
-- ECO 3's function is plain RTL: MAP_LOCK is a register beside VAULT_SHIFT, every spare cluster is unused,
-  and `runs/base_layers_2_3.digest` records the new base layers for the next metal-only change.
+- M4, the spare clusters' reach: release 2.3's layout left the AXI4-Lite port registers and the staging
+  of vault queues 11 to 14, between the south SRAM pairs, 24 to 33 um from any cluster. Every channel
+  between those pairs now holds a cluster, 99% of registers lie within 12.95 um of one and none farther
+  than 15.56 um, and `make check-spares` fails beyond 15 and 20 um; it fails on release 2.3's layout
+  (24.03 and 33.25 um).
+- With the clusters placed again, the clock tree's top branched at its root, and a fourth delay stage
+  below the trunk put the gated atomic contexts at 380.3 ps at SS, over the 380 ps limit. The flow now
+  adds a delay stage only while the latest register stays 20 ps under the limit on its estimate; every
+  SRAM group still reaches its -85 ps offset (`runs/release_2_4.rst`).
+
+Closed at release 2.3, with the review rows of its section: the AXI4-Lite handshake around `rst_core_n`
+(M1, R7; the locked testbench's `+test=resets` fails on the RTL before the mend and passes after it), the
+read pointer's bound into clk_lnk (M2, `make check-crossing-bounds`), the E1 loop's margin (M3, `make
+check-e1-loop`), the packet buffer pin edges kept in global routing, the divider's data loads behind a
+buffer, no scan chain starting on a clk_cfg flop, and ECO 3's function as plain RTL
+(`runs/release_2_3.rst`).
 
 Closed at release 2.2 (review rows L1 to L5, `runs/eco3.rst`, `runs/signoff_release_2_2.rst`,
 `runs/mutants_2_2.rst`, `runs/handoff_2_1.rst`) and at release 2.1 (rows P1 to P4, `runs/release_2_1.rst`):
@@ -191,19 +197,20 @@ chains from the trunk of the register tree (`runs/clock_tree.rst`), the router-m
 Open, and not judged by the sign-off command:
 
 - The spare clusters take 1.9% of the cell area against the planned 1%, because the tracker and
-  arbiter registers spread over about 9,300 um2 and take 94 SLVT clusters at 10 um. 1% of registers
-  lie farther than 24.0 um from a cluster of their clock (the farthest 33.3 um, a configuration
-  register), because the single clk_cfg cluster lies up to 77.6 um from the configuration block's
-  registers; 1% of tracker and arbiter registers lie farther than 7.2 um (the farthest 13.3 um)
-  (`make check-spares`).
-- Hold at FF is +4.9 ps, on a scan path between two vault queues, with the 8 ps of hold uncertainty
-  already counted. The chip's flat timing should check hold inside the block again.
+  arbiter registers spread over about 9,300 um2 and take 94 SLVT clusters at 10 um. 1% of tracker and
+  arbiter registers lie farther than 7.68 um from a cluster (the farthest 13.08 um), against about 7 um
+  planned. Release 2.3 read 7.24 um, but to the SLVT tracker clusters alone both read about 7.7 um;
+  the clk_core clusters now leave the tracker's rows to them. The single clk_cfg cluster lies up to
+  76.8 um from the configuration block's clk_cfg registers, so a fix there that needs a clk_cfg flop
+  takes a long detour (`make check-spares`).
+- Hold at FF is +6.6 ps, on a scan path from a tracker spare flop into vault queue 9, with the 8 ps of
+  hold uncertainty already counted. The chip's flat timing should check hold inside the block again.
 - On release 2.3's first layouts sign-off read hold on scan inputs into clk_cfg flops about 12 ps worse
   than the flow's extraction. No chain starts there now, so no such path remains, but the difference
   itself was not traced.
-- ID reads 0x56525503 in releases 2.2 and 2.3, so software cannot tell whether its block has the
+- ID reads 0x56525503 in releases 2.2, 2.3 and 2.4, so software cannot tell whether its block has the
   AXI4-Lite reset mend. The testbench fixes the value.
-- The default mutant draw of release 2.3's whole run left three survivors: the test enable of a packet
+- The default mutant draw of release 2.4's whole run left three survivors: the test enable of a packet
   buffer SRAM's read gate check inverted (a gating check of test mode, as in earlier draws), read lane 0
   of vault 14's queue stuck at 1 (`rtl/vru_vault_queue.sv:404`, not classified), and a counter's byte-3
   step (below). The testbench is locked, so no test was added.
@@ -238,7 +245,7 @@ the power tables' in `runs/power.rst`).
 
 ## Hand-off
 
-`make handoff` builds these views of release 2.3 into `build/handoff`, with an index that names the
+`make handoff` builds these views of release 2.4 into `build/handoff`, with an index that names the
 release and lists the files and their corners. The views of earlier releases are built by `make handoff`
 at their own commits (table above). `doc/integration.rst` describes each view.
 
@@ -260,11 +267,11 @@ abstract obstructs the whole block on every layer from M1 to M8. OpenSTA passes 
 through the kit's clock gate while ENA or SE is held at 1, so every timing session of the hand-off
 first cuts SE of every clock gate and ENA of every spare gate, and a timing run of the views must do
 the same (`doc/integration.rst`). The resolved constraints are also held to the crossing bounds. On
-release 2.3's final layout `make handoff` passed in the working tree in 1,238 s, beside the release run:
-every view's slack equals sign-off's within 0.1 ps in both modes at both corners (setup func SS +24.6 ps
-from the views against +24.5 ps, hold func FF +4.9 ps), the skew table holds 27 rows within 100 ps, and
-the resolved constraints give 709 ps for both directions of the link FIFO's crossing. `make
-handoff-bad-input` caught all seven damaged inputs.
+release 2.4's final layout `make handoff` passed in the working tree in 1,163 s, beside the whole sign-off
+run: every view's slack equals sign-off's within 0.1 ps in both modes at both corners (setup func SS
++42.4 ps, hold func FF +6.6 ps), the skew table holds 27 rows within 100 ps, and the resolved constraints
+give 709 ps for both directions of the link FIFO's crossing. `make handoff-bad-input` caught all seven
+damaged inputs.
 
 ## Building and checking
 
@@ -274,20 +281,19 @@ handoff-bad-input` caught all seven damaged inputs.
 | `make signoff` | every stage from a clean checkout to GDS, the proof of the final netlist, the whole sign-off run (`signoff/vru.toml`), the own checks and the base-layer digest's comparison; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 | `make check-crossing-bounds` | every maximum delay of both modes, as the timer resolves the constraints, against the shorter period of its crossing |
 | `make check-e1-loop` | the E1 loop's worst paths from registers and from the queue SRAMs at SS on the routed layout, against the 40 ps aimed for one spare stage |
-| `make handoff`, `make handoff-bad-input` | the hand-off views of release 2.3 and their checks, then the checks on damaged views |
-| `make base-digest-check`, `make base-digest` | compare the final DEF's base layers with `runs/base_layers_2_3.digest`, or write the digest |
+| `make handoff`, `make handoff-bad-input` | the hand-off views of release 2.4 and their checks, then the checks on damaged views |
+| `make base-digest-check`, `make base-digest` | compare the final DEF's base layers with `runs/base_layers_2_4.digest`, or write the digest |
 | `make equiv-release RELEASE_NETLIST=... RELEASE_STAGES=...` | the equivalence checker on a final netlist built elsewhere, such as an earlier release's, against the head RTL |
 | `make cases` | the testbench's generated cases, written again by the reference model's generator |
 | `make sim-verilator`, `make sim` | the testbench runs in Verilator and, in four states, in the simulator |
 | `make model` | the two ordering-protocol models (outside CI; needs the Debian package rumur) |
 
-The test command is `make ci`, run by `.ci/run`. On a clean clone of commit `f3712e2`, with the whole
-sign-off run of release 2.3 beside it on the 15 cores, `.ci/run` passed 14 of 14 in 939 s (15.7
-minutes). The function checks (`lock,design,bench,mutants,coverage`, 933 s) set its length; the flow's
-chain beside them, placement (94 s), the flow to its final database (189 s), the gate on the routed
-design (322 s), the crossing bounds (21 s) and the E1 loop (119 s), took 745 s, and `--early` on the
-placed DEF 531 s. On a clean clone of commit `cd6f6ed`, with nothing else running, it passed 14 of 14
-in 817 s. The other checks run beside them. Stages keep a stamp of their inputs' content and run again only when it
+The test command is `make ci`, run by `.ci/run`. On a clean clone of commit `96e6952` (release 2.4's
+layout, before its documents), with the whole sign-off run of release 2.4 beside it on the 15 cores,
+`.ci/run` passed 14 of 14 in 974 s (16.2 minutes). The function checks
+(`lock,design,bench,mutants,coverage`, 971 s) set its length; the flow's chain beside them, placement (93
+s), the flow to its final database (228 s), the gate on the routed design (311 s), the crossing bounds
+(18 s) and the E1 loop (113 s), took 763 s, and `--early` on the placed DEF 519 s. The other checks run beside them. Stages keep a stamp of their inputs' content and run again only when it
 changes; `build/` may be a link to a cache folder. The ECO scripts for a change with new cells
 (`flow/functional_eco.tcl`, `flow/eco_cones.py`) and for a metal-only change (`flow/metal_eco.tcl`,
 `flow/splice_wires.py`, the templates in `tools/eco.mk`) stay for the next fix; no ECO is declared at
