@@ -311,3 +311,11 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - --
      - 0
      - 14,975
+   * - signoff_release_2_4 (release 2.4, make signoff from a clean checkout with the release bars; sign-off's own figures)
+     - GDS
+     - +42.4
+     - 0
+     - +6.6
+     - --
+     - 0
+     - 14,975

@@ -25,7 +25,7 @@ are in `runs/`, the tools and the steps that each one runs in `tools/README.rst`
 
 Releases are named by commit; the repository carries no tags.
 
-Release 2.4 is the head. It is new base layers with release 2.3's RTL and constraints, in
+Release 2.4 is commit `0926443`. It is new base layers with release 2.3's RTL and constraints, in
 release 2.1's outline, pins and floorplan, and ID still reads 0x56525503. Release 2.3's layout had placed
 one 20 um region's cluster 14 um off its centre, above the SRAMs of vault queues 12 and 13, so the
 channels between the south SRAM pairs held no cluster and 1% of registers lay farther than 24.0 um from
@@ -33,10 +33,11 @@ any (the farthest 33.3 um, an AXI4-Lite address register). The flow now draws th
 around places where a cluster fits and puts each cluster where it lies nearest its region's farthest
 row; 99% of registers have a cluster within 12.95 um and the farthest lies 15.56 um away, and `make
 check-spares` fails beyond 15 and 20 um. The clk_core tree takes a delay stage below its trunk only while
-its latest register stays clear of the 380 ps limit (`runs/release_2_4.rst`). The whole sign-off run with `--record` on the head's layout
-printed SIGNOFF PASS (29 checks), and the own checks passed in the working tree. No release run from a
-clean clone (`make signoff SIGNOFF_ARGS=--release`) has been made on this layout yet, so release 2.4 has
-no release commit.
+its latest register stays clear of the 380 ps limit (`runs/release_2_4.rst`). One `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of the release commit, with the locked files beside it,
+rebuilt the layout byte for byte (DEF and GDS), printed SIGNOFF PASS with all six goals (30 checks, record
+20 of 20), and every own check and the digest's comparison passed, in 3,106 s
+(`runs/signoff_release_2_4.rst`). `make handoff` passed in the working tree on the same layout.
 
 Release 2.3 is commit `8bba93b`. It is new base layers with release 2.2's function, in release 2.1's outline,
 pins and floorplan. ECO 3's map lock is folded into the RTL as a plain register of the configuration
@@ -118,7 +119,7 @@ left the build with their folds.
 
 | release | commit | what it is | rebuild |
 |---|---|---|---|
-| 2.4 | the head | release 2.3's function on new base layers, the spare clusters near every register (`runs/release_2_4.rst`) | `make signoff`; `make handoff` for its views |
+| 2.4 | `0926443` | release 2.3's function on new base layers, the spare clusters near every register (`runs/release_2_4.rst`, `runs/signoff_release_2_4.rst`) | `git checkout 0926443 && make signoff SIGNOFF_ARGS=--release`; `make handoff` for its views |
 | 2.3 | `8bba93b` | release 2.2's function on new base layers, the AXI4-Lite reset and the read pointer's bound mended, the E1 loop's margin kept (`runs/release_2_3.rst`, `runs/signoff_release_2_3.rst`) | `git checkout 8bba93b && make signoff SIGNOFF_ARGS=--release`; `make handoff` for its views |
 | 2.2 | `e55fb42` | ECO 3 in the metal layers of release 2.1: the map lock and revision 3 (`runs/eco3.rst`, `runs/signoff_release_2_2.rst`) | `git checkout e55fb42 && make signoff SIGNOFF_ARGS=--release` (release 2.1, its digest, ECO 3 and both sign-off runs); `make handoff` for its views, `make handoff HANDOFF_RELEASE=2.1` for release 2.1's; `make eco3-joins`, `make eco3-picture` and `make checks-eco3` there |
 | 2.1 | `10d367c` | spare cells, revision tie cells and the register banks gated, on new base layers (`runs/release_2_1.rst`, `runs/signoff_release_2_1.rst`) | `git checkout 10d367c && make signoff SIGNOFF_ARGS=--release` |
