@@ -50,10 +50,10 @@ check_clock_tree = LEFS="$(CHECK_LEFS)" LIBS="$(call check_libs,$(2))" DEF=$(CHE
   status=$$(( status | $$? )); grep -E '^(clock_tree|  ok|  MISS|  balanced|PASS|FAIL)' $(5)
 
 .PHONY: checks check-floorplan check-floorplan-routed check-clock-tree check-hold-buffers check-vt-mix \
-  check-scan-shift check-reset-x check-spares check-crossing-bounds check-e1-loop check-bad-inputs
+  check-scan-shift check-reset-x check-spares check-crossing-bounds check-e1-loop check-clock-slew check-bad-inputs
 
 checks: check-floorplan-routed check-clock-tree check-hold-buffers check-vt-mix check-scan-shift check-reset-x \
-  check-spares check-crossing-bounds check-e1-loop
+  check-spares check-crossing-bounds check-e1-loop check-clock-slew
 
 check-floorplan:
 	$(CHECK_FLOORPLAN) --def $(CHECK_PLACED_DEF) --settings $(CHECK_SETTINGS) --pin-order $(CHECK_PIN_ORDER) --stage placed
@@ -105,6 +105,31 @@ check-e1-loop:
 	status=$$?; grep -E '^(  ok|  MISS|PASS|FAIL)' $(CHECKS_BUILD)/e1_loop.log || tail -n 5 $(CHECKS_BUILD)/e1_loop.log; \
 	exit $$status
 
+# slew on every clock-path pin against the constraints' clock-path limit, in both modes at SS, TT and FF, on the
+# parasitics that the whole sign-off run extracted for each corner (its electrical check does not apply that
+# limit); a missing file or an unreadable run fails
+CHECK_SLEW_SPEF_DIR ?= $(CHECKS_ROOT)/build/signoff/vru/parasitics
+CHECK_SLEW_LIMIT_SDC ?= $(CHECK_CONSTRAINTS)/vru.sdc
+CLOCK_SLEW = $(CHECKS_BUILD)/clock_slew
+
+# one mode at one corner, in the background: mode, corner
+check_clock_slew = LIBS="$(call check_libs,$(2))" NETLIST=$(CHECK_NETLIST) SPEF=$(CHECK_SLEW_SPEF_DIR)/$(2).spef \
+  SDC=$(CHECK_CONSTRAINTS)/vru_$(1).sdc LIMIT_SDC=$(CHECK_SLEW_LIMIT_SDC) MODE=$(1) CORNER=$(2) \
+  $(CHECK_STA) $(CHECKS_ROOT)/scripts/clock_slew.tcl > $(CLOCK_SLEW)/$(1)_$(2).log 2>&1 &
+CLOCK_SLEW_RUNS = func_SS func_TT func_FF shift_SS shift_TT shift_FF
+
+check-clock-slew:
+	@mkdir -p $(CLOCK_SLEW); rm -f $(CLOCK_SLEW)/*.log; status=0; \
+	$(foreach run,$(CLOCK_SLEW_RUNS),$(call check_clock_slew,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))))) \
+	wait; \
+	for run in $(CLOCK_SLEW_RUNS); do \
+	  log=$(CLOCK_SLEW)/$$run.log; item="slew/$${run%_*}/$${run#*_}"; \
+	  if grep -qx "PASS clock_slew $$item" $$log; then grep "^  ok" $$log; \
+	  else status=1; grep -E "^(  MISS|FAIL)" $$log || tail -n 3 $$log; fi; \
+	done; \
+	exit $$status
+
+check-scan-shift:
 check-scan-shift:
 	$(CHECKS_ROOT)/scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECKS_BUILD)/scan_shift
 
@@ -162,6 +187,14 @@ check-bad-inputs:
 	$(CHECK_EXPECT_FAIL) crossing-bounds $(CHECK_BAD)/crossing_bounds.log "MISS func clk_core -> clk_lnk" \
 	  $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/scripts/checks.mk check-crossing-bounds \
 	  CHECK_CONSTRAINTS=$(CHECK_BAD)/constraints CHECKS_BUILD=$(CHECK_BAD) || status=1; \
+	sed -f $(CHECKS_ROOT)/tests/cases/weak_clock_buffer.sed $(CHECK_NETLIST) > $(CHECK_BAD)/weak_clock_buffer.v || status=1; \
+	grep -q "BUFx2_ASAP7_75t_L clkbuf_leaf_0_clk_lnk " $(CHECK_BAD)/weak_clock_buffer.v \
+	  || { echo "check-bad-inputs: no clock buffer was made weak"; status=1; }; \
+	mkdir -p $(CHECK_BAD)/flow_spef; for corner in SS TT FF; do ln -sf $(CHECK_SPEF_SLOW) $(CHECK_BAD)/flow_spef/$$corner.spef; done; \
+	$(CHECK_EXPECT_FAIL) clock-slew $(CHECK_BAD)/clock_slew.log "MISS slew/func/SS: [0-9]* of [0-9]* clock pins over 60 ps" \
+	  $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/scripts/checks.mk check-clock-slew CHECK_NETLIST=$(CHECK_BAD)/weak_clock_buffer.v \
+	  CHECK_SLEW_SPEF_DIR=$(CHECK_BAD)/flow_spef CHECKS_BUILD=$(CHECK_BAD) || status=1; \
+	rm -f $(CHECK_BAD)/weak_clock_buffer.v; \
 	rm -rf $(CHECK_BAD)/constraints_e1; cp -r $(CHECK_CONSTRAINTS) $(CHECK_BAD)/constraints_e1 || status=1; \
 	sed -f $(CHECKS_ROOT)/tests/cases/e1_uncertainty_bad.sed $(CHECK_CONSTRAINTS)/vru_func.sdc > $(CHECK_BAD)/constraints_e1/vru_func.sdc || status=1; \
 	$(CHECK_EXPECT_FAIL) e1-loop $(CHECK_BAD)/e1_loop.log "FAIL e1_loop: 2 of 2 below" \
