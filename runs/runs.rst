@@ -319,3 +319,11 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - --
      - 0
      - 14,975
+   * - clock_slew_2_4 (release 2.4 rebuilt; sign-off's electrical and clocks for its parasitics, then the clock-path slew check: 41 pins over 60 ps at SS, 1 at TT and FF)
+     - GDS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 14,975

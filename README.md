@@ -37,7 +37,10 @@ its latest register stays clear of the 380 ps limit (`runs/release_2_4.rst`). On
 SIGNOFF_ARGS=--release` from a clean checkout of the release commit, with the locked files beside it,
 rebuilt the layout byte for byte (DEF and GDS), printed SIGNOFF PASS with all six goals (30 checks, record
 20 of 20), and every own check and the digest's comparison passed, in 3,106 s
-(`runs/signoff_release_2_4.rst`). `make handoff` passed in the working tree on the same layout.
+(`runs/signoff_release_2_4.rst`). `make handoff` passed in the working tree on the same layout. Release
+2.4 misses the constraints' 60 ps limit on clock paths on 41 pins at SS and one at TT and FF, which
+the sign-off command's electrical check does not apply; `make check-clock-slew`, added after the
+release, fails on it (Known issues, below).
 
 Release 2.3 is commit `8bba93b`. It is new base layers with release 2.2's function, in release 2.1's outline,
 pins and floorplan. ECO 3's map lock is folded into the RTL as a plain register of the configuration
@@ -143,6 +146,7 @@ rest on their typical-only views and are estimates.
 | E1 loop, aimed at +40 ps at SS for one spare stage | +68.6 ps from registers and +61.3 ps from the queue SRAMs (+54.8 and +51.0 ps) | own, `make check-e1-loop` |
 | clk_cfg 1,418 ps, clk_lnk 800 ps, scan shift 10 ns | met in both modes; shift +8,640 ps at SS | sign-off |
 | hold at SS and FF | +19.5 ps SS, +6.6 ps FF, on a scan path out of a spare flop (+16.3 and +4.9 ps) | sign-off |
+| slew on clock paths at most 60 ps (the constraints' `set_max_transition -clock_path`), in both modes at SS, TT and FF | **missed**: 41 pins over at SS (worst 68.07 ps), 1 at TT (63.72 ps) and 1 at FF (62.12 ps), in both modes; see Known issues | own, `make check-clock-slew` |
 | uncertainty 3% setup and 8 ps hold; 5% OCV, 10% on the SRAMs | set in `constraints/` and accepted | sign-off |
 | port budgets 320, 285, 355 and 780 ps | met | sign-off |
 | link FIFO crossing bounded by the shorter period in both directions | 709 ps each way in func, in the constraints and the hand-off's resolved constraints | own, `make check-crossing-bounds` |
@@ -195,6 +199,28 @@ the parser defect and ECO 2 (`runs/eco2.rst`), ECO 1 (`runs/eco1.rst`), the SRAM
 chains from the trunk of the register tree (`runs/clock_tree.rst`), the router-marker repair
 (`runs/route_repair.rst`).
 
+Known issues, missed on release 2.4's final layout and not shown by the sign-off command, by their
+names in its reports. The constraints hold every pin of a clock path to 60 ps (`set_max_transition 60
+-clock_path [all_clocks]`), but sign-off's electrical check passes slew in every mode and corner against
+the Liberty and data limits alone (its worst, a data pin at 238.4 ps against 320 ps at SS). `make
+check-clock-slew` stands in for that limit: it times every pin that a clock reaches, in both modes at SS,
+TT and FF, on the parasitics that sign-off extracted for each corner. These figures come from it on release
+2.4's layout rebuilt byte for byte (DEF md5 5f9af4d4), with the parasitics of `signoff run signoff/vru.toml
+--only electrical,clocks` on that layout; the check fails there, as it does on its bad input, a netlist
+with one clk_lnk tree buffer made the kit's weakest (`make check-bad-inputs`).
+
+- `vru:electrical:slew/func/SS`: 41 pins over; worst `clkbuf_leaf_0_clk_lnk/A` 68.07 ps, then the
+  clock outputs (GCLK) of 40 of the 52 SRAM gates, 60.02 to 62.41 ps (worst
+  `u_pkt_buf.gen_bank[7].u_sram.u_write_gate.u_cell/GCLK`). The clk_lnk pin ends a single 116 um wire
+  from the clk_lnk tree's root buffer at x 6 um to the next buffer at x 122 um, along the north edge. The
+  SRAM gate, ICGx5_ASAP7_75t_SL, drives its macro clock pin and wire with 59.4 to 62.4 ps at SS; the
+  specification's gate budget table gives it 67 ps into 30 fF and holds it only to the macro's 227 ps.
+- `vru:electrical:slew/func/TT`: 1 pin over, `clkbuf_leaf_0_clk_lnk/A` 63.72 ps.
+- `vru:electrical:slew/func/FF`: 1 pin over, `clkbuf_leaf_0_clk_lnk/A` 62.12 ps.
+- `vru:electrical:slew/shift/SS`, `slew/shift/TT` and `slew/shift/FF`: the same pins and figures as in func.
+
+No layout at the head meets the limit yet; mending them changes the base layers and needs a new release.
+
 Open, and not judged by the sign-off command:
 
 - The spare clusters take 1.9% of the cell area against the planned 1%, because the tracker and
@@ -238,7 +264,8 @@ and the offset table (`scripts/clock_tree.tcl`), the hold-buffer share and the S
 buffers, the Vt mix, the floorplan and scan targets, a scan shift simulation through all 16 chains
 with the SRAM clock edges counted, a four-state reset simulation, the spare and revision cells
 (`scripts/spare_report.py`), the crossing bounds of both modes (`scripts/crossing_bounds.py`), the E1
-loop's margin at SS (`scripts/e1_loop.tcl`), the base-layer digest, the landing run's gate on the routed design, the
+loop's margin at SS (`scripts/e1_loop.tcl`), the slew on clock paths against the constraints' limit
+(`scripts/clock_slew.tcl`, on sign-off's parasitics), the base-layer digest, the landing run's gate on the routed design, the
 ECO scripts' cone search, the power tables (`scripts/power_table.py`) and the hand-off checks. Each
 is seen to fail on a bad input (`make check-bad-inputs`, `make gate-bad-input`, `make
 base-digest-bad-input`, `make eco-bad-input`, `make eco-digest-bad-input`, `make handoff-bad-input`;
@@ -281,6 +308,7 @@ damaged inputs.
 | `make ci` | the landing checks, in lanes: the sign-off command's `lock,design,bench,mutants,coverage` on the RTL from the start; the flow at full size through detailed routing and its timing ECO; `--early` on the placed DEF and the floorplan and scan check beside routing; once the flow is done, the gate on its result, the crossing bounds and the E1 loop's margin, the own checks' bad inputs and the gate's, the base-layer digest's check and the ECO template's first step on a layout with one cell moved, the ECO scripts' cone search on its bad input, and the equivalence checker's proof of the final netlist against the RTL. The last line counts passes and failures |
 | `make signoff` | every stage from a clean checkout to GDS, the proof of the final netlist, the whole sign-off run (`signoff/vru.toml`), the own checks and the base-layer digest's comparison; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 | `make check-crossing-bounds` | every maximum delay of both modes, as the timer resolves the constraints, against the shorter period of its crossing |
+| `make check-clock-slew` | the slew on every clock-path pin of the final netlist in both modes at SS, TT and FF against the constraints' clock-path limit, on the parasitics of the whole sign-off run (`build/signoff/vru/parasitics`, set by `CHECK_SLEW_SPEF_DIR`) |
 | `make check-e1-loop` | the E1 loop's worst paths from registers and from the queue SRAMs at SS on the routed layout, against the 40 ps aimed for one spare stage |
 | `make handoff`, `make handoff-bad-input` | the hand-off views of release 2.4 and their checks, then the checks on damaged views |
 | `make base-digest-check`, `make base-digest` | compare the final DEF's base layers with `runs/base_layers_2_4.digest`, or write the digest |
