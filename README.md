@@ -40,7 +40,7 @@ rebuilt the layout byte for byte (DEF and GDS), printed SIGNOFF PASS with all si
 (`runs/signoff_release_2_4.rst`). `make handoff` passed in the working tree on the same layout. Release
 2.4 misses the constraints' 60 ps limit on clock paths on 41 pins at SS and one at TT and FF, which
 the sign-off command's electrical check does not apply; `make check-clock-slew`, added after the
-release, fails on it (Known issues, below).
+release, fails on it (Known issues, below), so release 2.4 is not signed off.
 
 Release 2.3 is commit `8bba93b`. It is new base layers with release 2.2's function, in release 2.1's outline,
 pins and floorplan. ECO 3's map lock is folded into the RTL as a plain register of the configuration
