@@ -88,25 +88,26 @@ $(eval $(call stage,grt,cts,$(FLOW)/fastroute.tcl $(COMMON),$(RESULTS)/5_1_grt.o
 $(eval $(call stage,route,grt,$(COMMON),$(RESULTS)/5_2_route_base.odb,,\
   $(ORFS) do-5_2_route && mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_base.odb))
 
-ECO_RUN = ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_CORNER=$(3) ECO_CHECK=$(4) ECO_SPEF=$(RESULTS)/5_2_eco_$(3).spef \
+ECO_RUN = ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_CORNER=$(3) ECO_CHECK=$(4) ECO_SPEF=$(RESULTS)/5_2_eco_$(4).spef \
   ECO_LIB_FILES='$(if $(filter fast,$(3)),$(FAST_LIBS),$(SLOW_LIBS))' REPORTS_DIR=$(REPORTS) \
   VRU_SDC=$(VRU_ROOT)/constraints/vru_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_DIR=$(FLOW) $(PNR) $(FLOW)/eco.tcl > $(LOGS)/5_2_eco_$(3).log 2>&1
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_DIR=$(FLOW) $(PNR) $(FLOW)/eco.tcl > $(LOGS)/5_2_eco_$(4).log 2>&1
 
 # router violations are mended before the ECO rounds, since extraction refuses a layout with shorts, and
 # again after them; 5_2_route_drc.rpt is the final state
-ROUTE_REPORTS = $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_2_route_clean_drc.rpt $(REPORTS)/5_2_eco_fast_drc.rpt \
-  $(REPORTS)/5_2_eco_slow_drc.rpt
+ROUTE_REPORTS = $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_2_route_clean_drc.rpt $(REPORTS)/5_2_eco_clock_drc.rpt \
+  $(REPORTS)/5_2_eco_hold_drc.rpt $(REPORTS)/5_2_eco_setup_drc.rpt
 REPAIR_RUN = REPAIR_INPUT=$(1) REPAIR_OUTPUT=$(2) REPAIR_REPORTS='$(3)' REPAIR_REPORT=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR) $(FLOW)/route_repair.tcl > $(5) 2>&1 || { tail -5 $(5); false; }
 REPAIR_BEFORE = $(call REPAIR_RUN,$(RESULTS)/5_2_route_base.odb,$(RESULTS)/5_2_route_clean.odb,$(REPORTS)/5_route_drc.rpt,$(REPORTS)/5_2_route_clean_drc.rpt,$(LOGS)/5_2_route_clean.log)
 REPAIR_AFTER = $(call REPAIR_RUN,$(RESULTS)/5_2_route_eco.odb,$(RESULTS)/5_2_route.odb,$(ROUTE_REPORTS),$(REPORTS)/5_2_route_drc.rpt,$(LOGS)/5_2_route_repair.log)
 
 $(eval $(call stage,eco,route,$(FLOW)/eco.tcl $(FLOW)/extract.tcl $(FLOW)/route_repair.tcl $(COMMON),$(RESULTS)/5_2_route.odb,,\
-  rm -f $(REPORTS)/5_2_route_clean_drc.rpt $(REPORTS)/5_2_eco_fast_drc.rpt $(REPORTS)/5_2_eco_slow_drc.rpt \
+  rm -f $(REPORTS)/5_2_route_clean_drc.rpt $(REPORTS)/5_2_eco_*_drc.rpt \
     $(REPORTS)/5_2_route_drc.rpt && \
   $(REPAIR_BEFORE) && grep FLW-097 $(LOGS)/5_2_route_clean.log && \
-  $(call ECO_RUN,$(RESULTS)/5_2_route_clean.odb,$(RESULTS)/5_2_route_hold.odb,fast,hold) && \
+  $(call ECO_RUN,$(RESULTS)/5_2_route_clean.odb,$(RESULTS)/5_2_route_clock.odb,slow,clock) && \
+  $(call ECO_RUN,$(RESULTS)/5_2_route_clock.odb,$(RESULTS)/5_2_route_hold.odb,fast,hold) && \
   $(call ECO_RUN,$(RESULTS)/5_2_route_hold.odb,$(RESULTS)/5_2_route_eco.odb,slow,setup) && \
   $(REPAIR_AFTER) && grep FLW-097 $(LOGS)/5_2_route_repair.log && $(call SAVE_DEF,5_2_route)))
 
