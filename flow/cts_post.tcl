@@ -68,6 +68,84 @@ proc least_stages {distance} {
   expr {max(1, int(ceil($distance / 60.0)) + 1)}
 }
 
+# Clock slew: the constraints hold every pin of a clock path to 60 ps. The placement estimate reads a
+# clock net's slew up to 18 ps under the routed extraction on the gated banks' subtrees, so every net of
+# the tree is held to 48 ps here by sizing its buffer up through the tree's own cells, and the routed ECO
+# sizes what is still over. A net with a single load that the largest cell still leaves over, such as a
+# long wire at the top of a tree, gets a buffer halfway, which delays everything below it alike. A net
+# with several loads is not split onto a copy of its buffer, because each copy loads the net above and
+# the splits climb to the clk_core root.
+set clock_slew_target 48.0
+set ::vru_clock_slew_buffers 0
+set clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+                        BUFx24_ASAP7_75t_L}
+
+proc pin_slew {iterm} {
+  set slew [get_property [sta_pin $iterm] slew_max]
+  expr {[string is double -strict $slew] ? $slew : 0.0}
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set worst [expr {max($worst, [pin_slew $iterm])}]
+  }
+  return $worst
+}
+
+proc repair_clock_slew {insts target sizes} {
+  set block [ord::get_db_block]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set resized 0
+  set added 0
+  set visits [dict create]
+  set work $insts
+  while {[llength $work]} {
+    set inst [lindex $work 0]
+    set work [lrange $work 1 end]
+    set name [string map {\\ {}} [$inst getName]]
+    dict incr visits $name
+    set net [[$inst findITerm Y] getNet]
+    set slew [net_slew $net]
+    while {$slew > $target} {
+      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $sizes] - 1} {
+        break
+      }
+      replace_cell $name [lindex $sizes [expr {$size + 1}]]
+      estimate_parasitics -placement
+      incr resized
+      set slew [net_slew $net]
+    }
+    if {$slew <= $target} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [dict get $visits $name] > 3} {
+      utl::warn FLW 955 [format "clock net %s: %.1f ps left over %.0f ps" [$net getName] $slew $target]
+      continue
+    }
+    lassign [[$inst findITerm Y] getAvgXY] ok dx dy
+    lassign [[lindex $loads 0] getAvgXY] ok lx ly
+    incr added
+    set serial [incr ::vru_clock_slew_buffers]
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [sta_pin [lindex $loads 0]] \
+      -location [list [expr {($dx + $lx) / 2.0 / $unit}] [expr {($dy + $ly) / 2.0 / $unit}]] \
+      -buffer_name clock_slew_$serial -net_name clock_slew]
+    set copy [$block findInst [get_full_name $buffer]]
+    estimate_parasitics -placement
+    lappend work $copy
+    utl::info FLW 956 [format "clock net %s: %.1f ps after sizing, a buffer halfway to its load, %s" [$net getName] \
+      $slew [$copy getName]]
+  }
+  return [list $resized $added]
+}
+
+set tree_buffers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] {expr {[string match clkbuf_* [$inst getName]] ? $inst : [continue]}}]]
+lassign [repair_clock_slew $tree_buffers $clock_slew_target $clock_buffer_sizes] resized added
+utl::info FLW 954 "clock slew: $resized sizing steps and $added buffers on [llength $tree_buffers] tree buffers"
+
 # the trunk: from the clock pin down through the tree's single buffers to the first net that branches
 set trunk $root
 set trunk_x $root_x
@@ -158,6 +236,12 @@ while {$core_mean < $needed - 10.0 && $delay_stages < 12} {
   set tree_roots [get_pins [get_full_name $buffer]/A]
   set core_mean $mean
 }
+lassign [repair_clock_slew [lmap buffer $delay_buffers {$block findInst $buffer}] $clock_slew_target \
+  $clock_buffer_sizes] resized added
+if {$resized + $added} {
+  set core_mean [mean_clock_arrival clk_core slow]
+  utl::info FLW 954 "clock slew: $resized sizing steps and $added buffers on the delay stages"
+}
 foreach buffer $delay_buffers {
   set_dont_touch $buffer
 }
@@ -167,6 +251,31 @@ utl::info FLW 950 [format "clk_core registers: mean arrival %.1f ps at the slow 
 # then each chain gets as many stages as its target asks for, and the last buffer's cell trims it; the
 # chains use the tree's own LVT cells, so that their delay moves with the tree's from corner to corner
 # and an offset set at the slow corner holds in proportion at the fast one
+proc trim_last_buffer {chain sinks target masters slew_target} {
+  set block [ord::get_db_block]
+  set last [[$block findInst [lindex $chain end]] findITerm Y]
+  set best {}
+  set sharpest {}
+  foreach master $masters {
+    replace_cell [lindex $chain end] $master
+    estimate_parasitics -placement
+    set error [expr {[group_arrival $sinks] - $target}]
+    set slew [net_slew [$last getNet]]
+    if {$slew <= $slew_target && ($best eq "" || abs($error) < abs([lindex $best 0]))} {
+      set best [list $error $master]
+    }
+    if {$sharpest eq "" || $slew < [lindex $sharpest 0]} {
+      set sharpest [list $slew $master $error]
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 957 [format "clock chain %s: no last buffer keeps its net within %.0f ps, the least is %.1f ps" \
+      [lindex $chain end] $slew_target [lindex $sharpest 0]]
+    set best [list [lindex $sharpest 2] [lindex $sharpest 1]]
+  }
+  return $best
+}
+
 set last_masters {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                   BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L \
                   BUFx2_ASAP7_75t_L}
@@ -185,16 +294,29 @@ foreach group $groups {
     set stages $wanted
     set chain [build_chain $name $pins $stages $trunk_x $trunk_y $x $y]
   }
-  set best {}
-  foreach master $last_masters {
-    replace_cell [lindex $chain end] $master
-    estimate_parasitics -placement
-    set error [expr {[group_arrival $sinks] - $target}]
-    if {$best eq "" || abs($error) < abs([lindex $best 0])} {
-      set best [list $error $master]
+  # the last buffer's cell is the one nearest the target among those that keep its net within the slew
+  # target, or the one with the least slew where none does; where the strongest cells that the target
+  # allows leave the group early, the chain gets one more stage, and the better of the two stands
+  set tries {}
+  while 1 {
+    set trim [trim_last_buffer $chain $sinks $target $last_masters $clock_slew_target]
+    lappend tries [list $stages {*}$trim]
+    lassign $trim error master
+    if {$error > -4.0 || [llength $tries] == 3} {
+      break
     }
+    remove_buffers {*}$chain
+    incr stages
+    set chain [build_chain $name $pins $stages $trunk_x $trunk_y $x $y]
   }
-  replace_cell [lindex $chain end] [lindex $best 1]
+  set chosen [lindex [lsort -real -index 0 [lmap try $tries {list [expr {abs([lindex $try 1])}] {*}$try}]] 0]
+  lassign $chosen size best_stages error master
+  if {$best_stages != $stages} {
+    remove_buffers {*}$chain
+    set stages $best_stages
+    set chain [build_chain $name $pins $stages $trunk_x $trunk_y $x $y]
+  }
+  replace_cell [lindex $chain end] $master
   foreach buffer $chain {
     set_dont_touch $buffer
   }
@@ -206,6 +328,20 @@ foreach group $groups {
 
 detailed_placement
 estimate_parasitics -placement
+
+# the chains' nets and the SRAM gates' outputs are not repaired above; their worst estimate is reported
+set chain_worst {0.0 none}
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {[string match skew_* [$inst getName]] || ([string match ICG* $cell] && [string match *_gate.u_cell [$inst getName]])} {
+    set net [[$inst findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]] getNet]
+    set slew [net_slew $net]
+    if {$slew > [lindex $chain_worst 0]} {
+      set chain_worst [list $slew [$net getName]]
+    }
+  }
+}
+utl::info FLW 958 [format "clock slew: worst estimate on the chains and SRAM gates %.1f ps, on %s" {*}$chain_worst]
 
 # The SRAM inputs meet their hold through the early macro clock, and the hold budget allows no buffer on
 # them. With both corners loaded the repair here still buffered some, so the nets into the macros' input

@@ -17,7 +17,23 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
-module ICGx5_ASAP7_75t_SL (
+module ICGx2_ASAP7_75t_R (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
+
+endmodule
+
+module ICGx8DC_ASAP7_75t_SL (
   input  wire CLK,
   input  wire ENA,
   input  wire SE,
