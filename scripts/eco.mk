@@ -45,7 +45,7 @@ eco-bad-input: synth finish
 	  $(addprefix --lib ,$(SLOW_LIBS)) --prefix eco_ --work $(ROOT)/build/eco_bad/cones.smt2 --plan $(ROOT)/build/eco_bad/plan.tcl
 
 # base layers: the digest of a release's final layout, which a rebuilt layout and every ECO's start must match
-BASE_DIGEST ?= $(ROOT)/runs/base_layers_2_4.digest
+BASE_DIGEST ?= $(ROOT)/runs/base_layers_2_5.digest
 BASE_DIGEST_DEF ?= $(RESULTS)/6_final.def
 BASE_DIGEST_LOGS ?= $(LOGS)
 BASE_DIGEST_BUILD ?= $(ROOT)/build/digest

@@ -1,17 +1,17 @@
-# the views of a release that the head builds (2.4); an earlier release comes from its own commit
-HANDOFF_RELEASE = 2.4
+# the views of a release that the head builds (2.5); an earlier release comes from its own commit
+HANDOFF_RELEASE = 2.5
 
-# release 2.4, the head's layout
-HANDOFF_LAYOUT.2.4 = base
-HANDOFF_CONFIG.2.4 = signoff/vru.toml
-HANDOFF_LAYOUT_TARGET.2.4 = gds
+# release 2.5, the head's layout
+HANDOFF_LAYOUT.2.5 = base
+HANDOFF_CONFIG.2.5 = signoff/vru.toml
+HANDOFF_LAYOUT_TARGET.2.5 = gds
 
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT.$(HANDOFF_RELEASE))
 HANDOFF_CONFIG = $(HANDOFF_CONFIG.$(HANDOFF_RELEASE))
 HANDOFF_LAYOUT_TARGET = $(HANDOFF_LAYOUT_TARGET.$(HANDOFF_RELEASE))
 HANDOFF_EDITS = $(HANDOFF_EDITS.$(HANDOFF_RELEASE))
 ifeq ($(HANDOFF_LAYOUT),)
-$(error HANDOFF_RELEASE $(HANDOFF_RELEASE) is not built by this commit; the head builds 2.4)
+$(error HANDOFF_RELEASE $(HANDOFF_RELEASE) is not built by this commit; the head builds 2.5)
 endif
 HANDOFF = $(ROOT)/build/handoff
 
