@@ -327,3 +327,27 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - --
      - --
      - 14,975
+   * - release_2_5, layout J (ICGx8DC SRAM gates, clock nets sized at the tree step; not reproducible from a commit; clock-path slew check: 1 pin over 60 ps at SS, 65.72 ps)
+     - GDS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - release_2_5, layout K (J with the routed clock slew session; a bank gate's net left at 60.3 ps on the flow's extraction, dropped)
+     - GDS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - release_2_5, layout L (K with ICGx2 bank gates; clock-path slew at most 54.24 ps; sign-off whole run)
+     - GDS
+     - +38.7
+     - 0
+     - +5.5
+     - --
+     - 0
+     - 15,161
