@@ -277,7 +277,7 @@ runs named below are release 2.0's.
    * - G1
      - An SRAM gate built from ICGx1_ASAP7_75t_R, the cell of ``vru_icg``, drives the macro's 25 fF clock pin and its wire, about 30 fF, with 216 ps of delay and a 427 ps rise at SS, past the macro's 227 ps maximum transition, so all 52 gated pins fail slew. Its delay would also put each gate's clock pin about 300 ps ahead of the balanced leaves and come out of every enable path.
      - high
-     - The SRAM gates are ICGx5_ASAP7_75t_SL (50 ps, 67 ps rise at SS) in a wrapper of their own, ``vru_sram_gate``, placed beside the clock pins. The slew, insertion and enable budgets are derived with its delay in the specification's clock gating section, and the skew schedule is derived again with the gates in place.
+     - The SRAM gates are a larger kit ICG in a wrapper of their own, ``vru_sram_gate``, placed beside the clock pins: ICGx5_ASAP7_75t_SL (50 ps, 67 ps rise at SS) from release 2.0, ICGx8DC_ASAP7_75t_SL (32 ps, 42 ps rise) from release 2.5 (row M5). The slew, insertion and enable budgets are derived with its delay in the specification's clock gating section, and the skew schedule is derived again with the gates in place.
      - The slew check at every SRAM clock pin and the setup and hold checks of every gate's enable in the sign-off run at SS. The gate table of the flow's clock report. ``make check-clock-tree`` for the insertion and the offsets
    * - G2
      - At one request per cycle the request staging loads in every cycle, so a gate on it saves nothing, and its enable is the OR of the grants, the E1 loop's own result. The gate's setup and delay would come out of a loop that skew cannot shorten. A head prefetch place that takes the next packet on the last grant of its predecessor has the same fault.
@@ -440,3 +440,25 @@ are release 2.4's.
      - medium
      - The regions are drawn again around places where a cluster fits, and each cluster goes where it lies nearest its region's farthest row. Every channel between the south SRAM pairs now holds a cluster.
      - ``make check-spares`` (own checks), which fails where more than 1% of registers lie beyond 15 um of a cluster or any beyond 20 um; it fails on release 2.3's layout (24.03 and 33.25 um) and passes on release 2.4's (12.95 and 15.56 um)
+
+Release 2.5
+===========
+
+Release 2.5 is a new set of base layers with release 2.4's function. It mends
+one fault of release 2.4's layout, found after its release. The runs named below
+are release 2.5's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M5
+     - The constraints allow 60 ps on every pin of a clock path, and nothing in the flow held the clock nets to it. On release 2.4's layout, with sign-off's parasitics, the 40 SRAM gate outputs read 60.0 to 62.4 ps at SS, because ICGx5_ASAP7_75t_SL rises 67 ps into 30 fF, and the clk_lnk tree's 116 um wire between two buffers read 68.1 ps at SS, 63.7 at TT and 62.1 at FF. Sign-off's electrical check does not apply the clock-path limit.
+     - medium
+     - The SRAM gates are ICGx8DC_ASAP7_75t_SL and the register-bank gates ICGx2_ASAP7_75t_R. The clock tree step sizes every clock buffer to 48 ps on the placement estimate and splits a long single-load net with a buffer halfway; the routed ECO sizes every clock buffer whose net reads over 54 ps on the flow's extraction.
+     - ``make check-clock-slew`` (own checks), on sign-off's parasitics of every corner in both modes; it fails on release 2.4's layout (41 pins over 60 ps at SS, worst 68.07 ps) and passes on release 2.5's (worst 54.24 ps)

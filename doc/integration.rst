@@ -149,7 +149,7 @@ request per core cycle.
 Hand-off views
 ==============
 
-``make handoff`` builds every view of release 2.4 from a clean checkout into
+``make handoff`` builds every view of release 2.5 from a clean checkout into
 ``build/handoff``, from the final routed layout and from the parasitics that
 the sign-off command extracted for its timing check of that layout. The views
 of earlier releases are built by ``make handoff`` at their own commits, which
@@ -322,7 +322,7 @@ The hand-off's ``spares.csv`` lists every spare cluster with its kind, clock,
 Vt and the lower left corner of its cells, and each of the 16 revision tie
 cells with its bit and whether it is wired. For a metal-only release its
 ``used_cells`` column names the cells of each cluster that the release's edit
-list rewires, and it is empty in releases 2.1, 2.3 and 2.4. In summary:
+list rewires, and it is empty in releases 2.1, 2.3, 2.4 and 2.5. In summary:
 
 =================  =====  ==================  ======================================
 kind               count  clock, Vt           place
@@ -423,8 +423,24 @@ metal-only fix there needs a detour about half as long. The clk_core tree
 differs as well. ID reads 0x56525503, as in releases 2.2 and 2.3.
 
 Every instance may have moved, so the chip takes every view again, and its
+checks that read them run again. Every spare cluster is unused. Release 2.4
+misses the 60 ps that the constraints allow on a clock path, on 41 pins at SS
+and one at TT and FF. Release 2.5 replaces these base layers.
+
+Release 2.5: new base layers with every clock-path pin within 60 ps
+===================================================================
+
+Release 2.5 has release 2.4's function, ports, pins, clocks, modes, skew
+schedule and registers on new base layers. The SRAM gates are
+ICGx8DC_ASAP7_75t_SL and the register-bank gates ICGx2_ASAP7_75t_R, and the
+clock buffers are sized so that every pin of a clock path reads at most 60 ps
+in both modes at SS, TT and FF (54.24 ps at most, at SS). The latest clk_core
+and clk_cfg registers arrive at 370.0 and 447.3 ps at SS, against 380 and
+450 ps, 10.0 and 2.7 ps inside the specification's insertion limits. ID reads 0x56525503, as in releases 2.2 to 2.4.
+
+Every instance may have moved, so the chip takes every view again, and its
 checks that read them run again. Every spare cluster is unused, and the base
-layers of release 2.4 are recorded in ``runs/base_layers_2_4.digest`` for the
+layers of release 2.5 are recorded in ``runs/base_layers_2_5.digest`` for the
 next metal-only change.
 
 Estimates

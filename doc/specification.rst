@@ -621,7 +621,7 @@ SRAM gates
 
 Each SRAM wrapper holds two gates of module ``vru_sram_gate``:
 ``u_read_gate`` on ``rclk`` and ``u_write_gate`` on ``wclk``. Each is an
-ICGx5_ASAP7_75t_SL placed beside the macro's clock pins. The enable of the read
+ICGx8DC_ASAP7_75t_SL placed beside the macro's clock pins. The enable of the read
 gate is the macro's ``ren_in`` and that of the write gate its ``wen_in``, so a
 gate opens exactly in the cycles in which its port is accessed, and the macro
 sees the same enables as in release 1.2. Every enable is a register or a decode
@@ -661,7 +661,7 @@ Register banks
 
 Release 2.1 gates the register banks of at least 16 flops that load on one
 enable, idle in most cycles of the workload, from registers and not from the
-grant of the same cycle. Each gate is a ``vru_icg`` (ICGx1_ASAP7_75t_R) whose
+grant of the same cycle. Each gate is a ``vru_icg`` (ICGx2_ASAP7_75t_R) whose
 test enable is ``scan_en``, so every bank is clocked in shift. The gate takes
 the place of the bank's load-enable multiplexers.
 
@@ -714,7 +714,8 @@ Gate budgets
 ------------
 
 The macro's clock pins are 25 fF each, and its view allows at most 227 ps of
-transition. A gate beside the pins drives about 30 fF with its wire. The kit's
+transition. The constraints allow 60 ps on every pin of a clock path, which
+binds first. A gate beside the pins drives about 30 fF with its wire. The kit's
 SS Liberty gives these figures at 40 ps of input slew and 30 fF, for the rising
 output and for a rising enable at 20 ps of slew, the larger of the two setups:
 
@@ -724,18 +725,31 @@ cell                   delay (ps)  transition (ps)  ENA setup (ps)   area (um2)
 ICGx1_ASAP7_75t_R      216         427              67               0.262
 ICGx4_ASAP7_75t_SL     53          80               45               0.306
 ICGx5_ASAP7_75t_SL     50          67               44               0.321
+ICGx8DC_ASAP7_75t_SL   32          42               76               0.700
 =====================  ==========  ===============  ===============  ==========
 
-ICGx1_ASAP7_75t_R, the cell of the link FIFO's entry gates, misses the macro's
-maximum transition by 200 ps. The SRAM gates are ICGx5_ASAP7_75t_SL, which
-leaves 160 ps of margin on the transition. Its 52 instances add less than 0.1%
-to the SLVT share of the instances.
+ICGx1_ASAP7_75t_R misses the macro's maximum transition by 200 ps, and
+ICGx5_ASAP7_75t_SL the clock-path limit by 7 ps. The SRAM gates are
+ICGx8DC_ASAP7_75t_SL, which leaves 18 ps under the clock-path limit. Its 52
+instances add less than 0.1% to the SLVT share of the instances.
+
+The register-bank gates drive the root buffer of their bank's subtree, a few
+fF with the wire up to the clock layers. ICGx1_ASAP7_75t_R rises about 14 ps
+per fF there at SS, so a root buffer 5 um away reads close to 60 ps; the bank
+gates are ICGx2_ASAP7_75t_R, which rises half as fast per fF with the same
+2.06 fF clock pin.
+
+The flow sizes every clock buffer until its net reads at most 48 ps on the
+placement estimate at the clock tree step, which reads up to 18 ps under the
+routed extraction on the gated banks' subtrees, and again until it reads at
+most 54 ps on the routed extraction, which reads up to 3.7 ps under
+sign-off's on release 2.5's clock pins.
 
 The skew schedule holds each SRAM's early clock at its macro pins, 85 ps ahead
 of the balanced leaves at SS in release 1.2. The gate's delay lies between the
-chain and the pins, so a chain must reach its gates' clock pins 85 + 50 = 135
-ps ahead of the leaves. For a clk_core tree of about 343 ps that is about 208
-ps after the clk_core pin, within which the trunk of the tree and a chain from
+chain and the pins, so a chain must reach its gates' clock pins 85 + 32 = 117
+ps ahead of the leaves (135 ps with release 2.0's ICGx5). For a clk_core tree
+of about 343 ps that is about 226 ps after the clk_core pin, within which the trunk of the tree and a chain from
 it must reach the farthest gates, at the line store in the north-east corner.
 With ICGx1_ASAP7_75t_R the lead would be 85 + 216 = 301 ps, and the gates would
 have to be reached about 42 ps after the clk_core pin, which no route from the
@@ -743,7 +757,7 @@ south centre can do. The 380 ps limit would allow the balanced tree to be
 raised, but the clk_cfg tree gets 409 ps less the clk_core insertion (see
 `Timing budgets`_), so every picosecond gained there is lost on clk_cfg.
 
-The enable is checked at the gate's clock pin, 135 ps ahead of the balanced
+The enable is checked at the gate's clock pin, 117 ps ahead of the balanced
 leaves that clock the register launching it:
 
 =================================================  ===========
@@ -751,18 +765,18 @@ item                                               ps
 =================================================  ===========
 clk_core period less setup uncertainty             687.7
 SRAM offset at the macro pins                      -85
-gate delay                                         -50
-gate setup of a rising enable                      -44
-available                                          508.7
-after the 5% late derate                           about 485
+gate delay                                         -32
+gate setup of a rising enable                      -76
+available                                          494.7
+after the 5% late derate                           about 470
 clock-to-output of the launching flop              about -50
-decode and wire to the gate's enable               about 435
+decode and wire to the gate's enable               about 420
 =================================================  ===========
 
 Against a register-to-register path the enable loses the SRAM's offset, the
-gate's delay and the gate's setup, 179 ps in all. Against the macro's own
+gate's delay and the gate's setup, 193 ps in all. Against the macro's own
 ``ren_in`` and ``wen_in``, which already lose the offset and the macro's 50 ps
-setup, it loses 44 ps. Because the gate's clock pin is earlier than the macro's,
+setup, it loses 58 ps. Because the gate's clock pin is earlier than the macro's,
 an enable's hold check at FF has more margin than the macro's own inputs.
 
 Offsets and insertion of release 2.0
@@ -794,30 +808,37 @@ worst gate enable hold              +244.2 ps           +127.4 ps
 Offsets are from the mean arrival at the registers of the balanced tree. All
 figures through the SRAMs rest on their typical-only view and are estimates.
 
-Offsets and insertion of release 2.4
+Offsets and insertion of release 2.5
 ------------------------------------
 
-Release 2.4 keeps the same groups and offsets on release 2.1's outline, and the
+Release 2.5 keeps the same groups and offsets on release 2.1's outline, and the
 flow derives the chains again. The register-bank gates and the spare clusters'
 gates hang on the leaves of the balanced tree, and the registers behind a gate
 arrive up to about 25 ps after the tree's mean at SS. The register tree is
 delayed below the trunk until the farthest group can reach its offset, but a
 delay stage is added only while the latest register stays 20 ps under the
 380 ps limit on the placement estimate, which the routed tree exceeds by about
-that much. The divider flop drives the clk_cfg clock path alone: its data loads
-hang behind a buffer beside it. On the routed layout, measured by the
-project's clock-tree check on the flow's extraction:
+that much. Each chain's last buffer is chosen among the cells that keep its
+net within the 48 ps of the clock tree step. The divider flop drives the
+clk_cfg clock path alone: its data loads hang behind a buffer beside it. On
+the routed layout, measured by the project's clock-tree check on the flow's
+extraction:
 
 ==================================  ==================  ==================
 figure                              SS                  FF
 ==================================  ==================  ==================
-clk_core insertion, latest          356.1 ps            208.8 ps
-clk_lnk insertion, latest           257.4 ps            161.6 ps
-clk_cfg insertion, latest           397.6 ps            234.9 ps
-clk_lnk and clk_cfg skew            8.6 and 14.4 ps     9.2 and 8.3 ps
-SRAM groups at their macro pins     -92.7 to -85.9 ps   -55.8 to -50.7 ps
-divider flop                        -89.1 ps            -49.6 ps
+clk_core insertion, latest          370.0 ps            230.0 ps
+clk_lnk insertion, latest           231.1 ps            142.8 ps
+clk_cfg insertion, latest           447.3 ps            269.0 ps
+clk_lnk and clk_cfg skew            5.9 and 19.2 ps     8.4 and 12.7 ps
+SRAM groups at their macro pins     -94.3 to -84.1 ps   -57.6 to -48.6 ps
+divider flop                        -87.4 ps            -52.6 ps
 ==================================  ==================  ==================
+
+clk_cfg's latest register lies 2.7 ps under its limit. The divider's clock
+pin arrives about 31 ps later than in release 2.4, with the register tree's
+mean, and the clk_cfg tree has three buffer levels where release 2.4's had
+two.
 
 Spare cells
 ===========
@@ -1218,13 +1239,13 @@ vault queue read               the same access into the head prefetch, without t
                                (estimate)
 SRAM write and address inputs  687.7 - 85 ps early capture - 50 ps setup = about 553 ps
                                (estimate)
-SRAM gate enable               about 435 ps from the launching flop's output to the gate's
-                               enable, after 135 ps of early gate clock and 44 ps of setup
+SRAM gate enable               about 420 ps from the launching flop's output to the gate's
+                               enable, after 117 ps of early gate clock and 76 ps of setup
                                (see `Gate budgets`_)
-SRAM gate clock pin            reached 135 ps ahead of the balanced leaves, about 208 ps
+SRAM gate clock pin            reached 117 ps ahead of the balanced leaves, about 226 ps
                                after the clk_core pin at SS
-SRAM clock pin transition      67 ps from ICGx5_ASAP7_75t_SL into about 30 fF, against 227
-                               ps
+SRAM clock pin transition      42 ps from ICGx8DC_ASAP7_75t_SL into about 30 fF, against
+                               the 60 ps that the constraints allow on a clock path
 token return                   4 core cycles, 2,836 ps, pipelined
 flit input                     800 - 320 - 24.0 = 456 ps from pin to port register
 request output                 709 - 355 - 21.3 = 332.7 ps from port register to pin
@@ -1361,7 +1382,7 @@ relies on the switch keeping the order of its requests to one block.
 Releases
 ========
 
-This specification describes release 2.4, whose function is release 2.2's
+This specification describes release 2.5, whose function is release 2.2's
 with the AXI4-Lite handshake's reset mended (see `Resets`_).
 Release 1.1 differs from release 1.0 only in the configuration registers.
 VAULT_MAP can be written a byte at a time, and ID reads revision 2 (see
@@ -1411,10 +1432,19 @@ outline, pins, pin order, clocks, modes and skew schedule. The spare clusters
 of ``gen_spare_core``, ``gen_spare_lnk`` and ``gen_spare_cfg`` are placed
 again so that every register has one nearby (see `Placement`_), and the
 clk_core tree takes no delay stage that would bring its latest register too
-near the insertion limit (see `Offsets and insertion of release 2.4`_).
-Release 2.3's layout left the registers between the south SRAM pairs 24 to 33
-um from any cluster. ID still reads 0x56525503, so software cannot tell release
-2.4 from releases 2.2 and 2.3.
+near the insertion limit. Release 2.3's layout left the registers between the
+south SRAM pairs 24 to 33 um from any cluster. ID still reads 0x56525503, so
+software cannot tell release 2.4 from releases 2.2 and 2.3. Release 2.4 misses
+the 60 ps that the constraints allow on a clock path, on 41 pins at SS and one
+at TT and FF (run record "Clock-path slew of release 2.4").
+
+Release 2.5 is a new set of base layers with release 2.4's function, outline,
+pins, pin order, clocks, modes and skew schedule, and every clock-path pin
+within 60 ps (see `Gate budgets`_ and `Offsets and insertion of release
+2.5`_). The SRAM gates are ICGx8DC_ASAP7_75t_SL and the register-bank gates
+ICGx2_ASAP7_75t_R, and the flow sizes the clock buffers for slew at the clock
+tree step and on the routed layout. ID still reads 0x56525503, so software
+cannot tell release 2.5 from releases 2.2 to 2.4.
 
 Release 1.1 was made as ECO 1 on release 1.0's routed layout. The RTL and the
 testbench stayed as released, so that the flow still rebuilt release 1.0's

@@ -10,11 +10,11 @@ read, modified in the block and written back. Freed buffer space returns to the 
 an AXI4-Lite port carries the address map and error counters. The block is one flat level, module
 `vru`, on ASAP7 at 1.41 GHz (SS, 0.63 V, 100 C), with 26 two-port SRAMs, each port clock-gated, and `TRACKER_DEPTH` 6.
 It carries 135 clusters of spare cells and a revision field of tie cells for metal-only fixes. Release
-2.4 is new base layers with release 2.3's function (release 2.2's address map lock and revision 3, with
-the AXI4-Lite port's reset around `rst_core_n` and the link FIFO's read pointer bound mended), and its
-spare clusters placed so that every register has one within 20 um.
+2.5 is new base layers with release 2.4's function (release 2.2's address map lock and revision 3, with
+the AXI4-Lite port's reset around `rst_core_n` and the link FIFO's read pointer bound mended), its spare
+clusters within 20 um of every register, and every pin of a clock path within the constraints' 60 ps.
 
-<img src="runs/release_2_4.jpg" width="480" alt="routed layout of release 2.4">
+<img src="runs/release_2_5.jpg" width="480" alt="routed layout of release 2.5">
 
 The design is described in `doc/specification.rst` (the block), `doc/interface.rst` (ports, pin order
 and outcomes where requests meet), `doc/integration.rst` (clocks, resets, power and the hand-off
@@ -24,6 +24,18 @@ are in `runs/`, the tools and the steps that each one runs in `tools/README.rst`
 ## Releases
 
 Releases are named by commit; the repository carries no tags.
+
+Release 2.5 is the head. It is new base layers with release 2.4's function, constraints, outline, pins
+and floorplan, and ID still reads 0x56525503. Release 2.4 missed the constraints' 60 ps limit on clock
+paths (below). The SRAM gates are now ICGx8DC_ASAP7_75t_SL (42 ps of rise into the macro pin at SS,
+against 67 ps for ICGx5) and the register-bank gates ICGx2_ASAP7_75t_R, the clock tree step sizes every
+clock buffer to 48 ps on its placement estimate and splits a long single-load clock net with a buffer
+halfway, and the routed ECO starts with a session that sizes clock buffers until every clock net reads
+at most 54 ps on the flow's extraction (`runs/release_2_5.rst`). `make check-clock-slew` passes in both
+modes at SS, TT and FF (worst 54.24 ps at SS). The whole sign-off run with `--record` on the head's
+layout printed SIGNOFF PASS (29 checks), and the own checks passed in the working tree. No release run
+from a clean clone (`make signoff SIGNOFF_ARGS=--release`) has been made on this layout yet, so release
+2.5 has no release commit.
 
 Release 2.4 is commit `0926443`. It is new base layers with release 2.3's RTL and constraints, in
 release 2.1's outline, pins and floorplan, and ID still reads 0x56525503. Release 2.3's layout had placed
@@ -40,7 +52,8 @@ rebuilt the layout byte for byte (DEF and GDS), printed SIGNOFF PASS with all si
 (`runs/signoff_release_2_4.rst`). `make handoff` passed in the working tree on the same layout. Release
 2.4 misses the constraints' 60 ps limit on clock paths on 41 pins at SS and one at TT and FF, which
 the sign-off command's electrical check does not apply; `make check-clock-slew`, added after the
-release, fails on it (Known issues, below), so release 2.4 is not signed off.
+release, fails on it (`runs/clock_slew_2_4.rst`), so release 2.4 is not signed off. Release 2.5
+replaces its base layers.
 
 Release 2.3 is commit `8bba93b`. It is new base layers with release 2.2's function, in release 2.1's outline,
 pins and floorplan. ECO 3's map lock is folded into the RTL as a plain register of the configuration
@@ -122,6 +135,7 @@ left the build with their folds.
 
 | release | commit | what it is | rebuild |
 |---|---|---|---|
+| 2.5 | the head | release 2.4's function on new base layers, every clock-path pin within 60 ps (`runs/release_2_5.rst`) | `make signoff`; `make handoff` for its views |
 | 2.4 | `0926443` | release 2.3's function on new base layers, the spare clusters near every register (`runs/release_2_4.rst`, `runs/signoff_release_2_4.rst`) | `git checkout 0926443 && make signoff SIGNOFF_ARGS=--release`; `make handoff` for its views |
 | 2.3 | `8bba93b` | release 2.2's function on new base layers, the AXI4-Lite reset and the read pointer's bound mended, the E1 loop's margin kept (`runs/release_2_3.rst`, `runs/signoff_release_2_3.rst`) | `git checkout 8bba93b && make signoff SIGNOFF_ARGS=--release`; `make handoff` for its views |
 | 2.2 | `e55fb42` | ECO 3 in the metal layers of release 2.1: the map lock and revision 3 (`runs/eco3.rst`, `runs/signoff_release_2_2.rst`) | `git checkout e55fb42 && make signoff SIGNOFF_ARGS=--release` (release 2.1, its digest, ECO 3 and both sign-off runs); `make handoff` for its views, `make handoff HANDOFF_RELEASE=2.1` for release 2.1's; `make eco3-joins`, `make eco3-picture` and `make checks-eco3` there |
@@ -133,43 +147,52 @@ left the build with their folds.
 
 ## Targets and results
 
-Figures are release 2.4's, from the whole sign-off run of `signoff/vru.toml` with `--record` on its
-final layout (`runs/signoff.csv`, `runs/release_2_4.rst`), unless the source says *own*: those come from
-the project's check scripts on the same layout (`make checks`). Release 2.3's figure follows in brackets
+Figures are release 2.5's, from the whole sign-off run of `signoff/vru.toml` with `--record` on its
+final layout (`runs/signoff.csv`, `runs/release_2_5.rst`), unless the source says *own*: those come from
+the project's check scripts on the same layout (`make checks`). Release 2.4's figure follows in brackets
 where it differs. SS is 0.63 V 100 C, FF 0.77 V 0 C. Figures through the SRAMs, the power among them,
 rest on their typical-only views and are estimates.
 
 | target (specification) | measured | source |
 |---|---|---|
-| power at the testbench's workload, at most 100 mW (and 150) | 93.4 mW (93.6 mW), of which 46.8 mW is the specified 1.8 mW per SRAM | sign-off |
-| clk_core 709 ps (1.41 GHz) at SS, setup | +42.4 ps worst slack, func SS, in the request path's data alignment (+24.5 ps, from the atomic line allocation into the request path) | sign-off |
-| E1 loop, aimed at +40 ps at SS for one spare stage | +68.6 ps from registers and +61.3 ps from the queue SRAMs (+54.8 and +51.0 ps) | own, `make check-e1-loop` |
-| clk_cfg 1,418 ps, clk_lnk 800 ps, scan shift 10 ns | met in both modes; shift +8,640 ps at SS | sign-off |
-| hold at SS and FF | +19.5 ps SS, +6.6 ps FF, on a scan path out of a spare flop (+16.3 and +4.9 ps) | sign-off |
-| slew on clock paths at most 60 ps (the constraints' `set_max_transition -clock_path`), in both modes at SS, TT and FF | **missed**: 41 pins over at SS (worst 68.07 ps), 1 at TT (63.72 ps) and 1 at FF (62.12 ps), in both modes; see Known issues | own, `make check-clock-slew` |
+| power at the testbench's workload, at most 100 mW (and 150) | 95.4 mW (93.4 mW), of which 46.8 mW is the specified 1.8 mW per SRAM | sign-off |
+| clk_core 709 ps (1.41 GHz) at SS, setup | +38.7 ps worst slack, func SS, from the atomic line allocation into the request path (+42.4 ps, in the request path's data alignment) | sign-off |
+| E1 loop, aimed at +40 ps at SS for one spare stage | +69.8 ps from registers and +59.5 ps from the queue SRAMs (+68.6 and +61.3 ps) | own, `make check-e1-loop` |
+| clk_cfg 1,418 ps, clk_lnk 800 ps, scan shift 10 ns | met in both modes; shift +8,578 ps at SS (+8,640 ps) | sign-off |
+| hold at SS and FF | +14.2 ps SS, +5.5 ps FF, on scan paths out of spare flops (+19.5 and +6.6 ps) | sign-off |
+| slew on clock paths at most 60 ps (the constraints' `set_max_transition -clock_path`), in both modes at SS, TT and FF | worst 54.24 ps at SS, 48.71 ps at TT and 47.54 ps at FF, in both modes (missed: 41 pins over at SS, worst 68.07 ps, and one at TT and FF) | own, `make check-clock-slew` |
 | uncertainty 3% setup and 8 ps hold; 5% OCV, 10% on the SRAMs | set in `constraints/` and accepted | sign-off |
 | port budgets 320, 285, 355 and 780 ps | met | sign-off |
 | link FIFO crossing bounded by the shorter period in both directions | 709 ps each way in func, in the constraints and the hand-off's resolved constraints | own, `make check-crossing-bounds` |
-| insertion at most 380 ps (clk_core, clk_lnk) and 450 ps (clk_cfg) | latest 356.1, 257.4 and 397.6 ps at SS (356.0, 203.6 and 415.0 ps) | own |
-| skew at most 60 ps on clk_lnk and clk_cfg | 8.6 and 14.4 ps at SS (7.6 and 15.6 ps) | own |
-| scheduled offsets within +/-100 ps, per SRAM and loop register | every SRAM group at -92.7 to -85.9 ps from the balanced tree at SS and -55.8 to -50.7 ps at FF, listed -85 ps, and the divider flop at -89.1 ps; no offset on the tracker loop | own |
-| hold buffers under 7% of cell area, none on an SRAM input | 3.42%, none on an SRAM pin (3.15%) | own |
-| SLVT at most 32% of instances | 10.44% (6.90%) | own |
-| 2:1 outline at 62% utilization, die at most 37,800 um2 and at most the derived outline's | die 270.54 x 135.27 um (36,596 um2), 61.49% of the core, release 2.1's outline | sign-off, own |
-| spare cells about 1% of cell area, a cluster within about 15 um of any register and about 7 um of any tracker or arbiter register | 135 clusters, all unused, 1.9%; 99% of registers within 12.95 um and the farthest 15.56 um, held to 15 and 20 um by the check (24.03 and 33.25 um); 99% of tracker and arbiter registers within 7.68 um, the farthest 13.08 um (7.24 and 13.31 um) | own, `make check-spares` |
+| insertion at most 380 ps (clk_core, clk_lnk) and 450 ps (clk_cfg) | latest 370.0, 231.1 and 447.3 ps at SS (356.1, 257.4 and 397.6 ps) | own |
+| skew at most 60 ps on clk_lnk and clk_cfg | 5.9 and 19.2 ps at SS (8.6 and 14.4 ps) | own |
+| scheduled offsets within +/-100 ps, per SRAM and loop register | every SRAM group at -94.3 to -84.1 ps from the balanced tree at SS and -57.6 to -48.6 ps at FF, listed -85 ps, and the divider flop at -87.4 ps; no offset on the tracker loop | own |
+| hold buffers under 7% of cell area, none on an SRAM input | 3.69%, none on an SRAM pin (3.42%) | own |
+| SLVT at most 32% of instances | 8.31% (10.44%) | own |
+| 2:1 outline at 62% utilization, die at most 37,800 um2 and at most the derived outline's | die 270.54 x 135.27 um (36,596 um2), 62.02% of the core (61.49%), release 2.1's outline | sign-off, own |
+| spare cells about 1% of cell area, a cluster within about 15 um of any register and about 7 um of any tracker or arbiter register | 135 clusters, all unused, 1.9%; 99% of registers within 12.61 um and the farthest 14.74 um, held to 15 and 20 um by the check (12.95 and 15.56 um); 99% of tracker and arbiter registers within 7.91 um, the farthest 11.65 um (7.68 and 13.08 um) | own, `make check-spares` |
 | wide interfaces north in the neighbours' order, clk_lnk by the flits, clk_core and AXI south | 622 north and 144 south pins on M5 in the generated order | own |
 | M1 to M7 signal, M8 and M9 power | no signal wire above M7 | sign-off |
-| static IR drop within 2% per rail, SRAMs at 1.8 mW | 0.46% on VDD and 0.32% on VSS (0.35% and 0.30%) | sign-off |
+| static IR drop within 2% per rail, SRAMs at 1.8 mW | 0.37% on VDD and 0.38% on VSS (0.46% and 0.32%) | sign-off |
 | DRC as a stock block, LVS | no marker beyond the stock blocks' rules, no router marker; LVS passes | sign-off |
 | one request per core cycle (at least 1,000 per 1,000 cycles) | 1,000 in the workload run, 1,000 from one vault | sign-off |
 | one flit per core cycle taken in (at least 1,000 per 1,000 cycles) | 1,000 with clk_lnk at the clk_core period | sign-off |
-| about 82,000 cells, `TRACKER_DEPTH` 6 to 20 | 75,573 cells in synthesis at depth 6 | sign-off |
-| testbench coverage and mutants | coverage passed (3 of 3 items); 28 of 30 mutants (93.3%) and 19 of 20 control mutants (95.0%) caught, survivors listed below; the locked `+test=resets` cases pass on the RTL and on the netlists (gate-level 24 of 24) | sign-off |
+| about 82,000 cells, `TRACKER_DEPTH` 6 to 20 | 75,934 cells in synthesis at depth 6 (75,573) | sign-off |
+| testbench coverage and mutants | coverage passed (3 of 3 items); 29 of 30 mutants (96.7%) and 19 of 20 control mutants (95.0%) caught, survivors listed below; the locked `+test=resets` cases pass on the RTL and on the netlists (gate-level 24 of 24) | sign-off |
 | equivalence of the final netlist with the RTL | proved in the landing run (`make equiv-final`) and by sign-off's equiv (6 of 6) | own, sign-off |
 
 ## Status
 
-Closed at release 2.4, with the review row of its section (`doc/design_review.rst`):
+Closed at release 2.5, with the review row of its section (`doc/design_review.rst`):
+
+- M5, the clock-path slew: on release 2.4's layout, with sign-off's parasitics, 41 pins at SS read over
+  the 60 ps that the constraints allow on a clock path (the 40 SRAM gate outputs at 60.02 to 62.41 ps
+  and a 116 um clk_lnk wire at 68.07 ps), and that wire also at TT (63.72 ps) and FF (62.12 ps).
+  Sign-off's electrical check does not apply that limit; `make check-clock-slew` does, and it fails on
+  release 2.4's layout and passes on release 2.5's, worst 54.24 ps at SS (`runs/clock_slew_2_4.rst`,
+  `runs/release_2_5.rst`).
+
+Closed at release 2.4, with the review row of its section:
 
 - M4, the spare clusters' reach: release 2.3's layout left the AXI4-Lite port registers and the staging
   of vault queues 11 to 14, between the south SRAM pairs, 24 to 33 um from any cluster. Every channel
@@ -199,28 +222,6 @@ the parser defect and ECO 2 (`runs/eco2.rst`), ECO 1 (`runs/eco1.rst`), the SRAM
 chains from the trunk of the register tree (`runs/clock_tree.rst`), the router-marker repair
 (`runs/route_repair.rst`).
 
-Known issues, missed on release 2.4's final layout and not shown by the sign-off command, by their
-names in its reports. The constraints hold every pin of a clock path to 60 ps (`set_max_transition 60
--clock_path [all_clocks]`), but sign-off's electrical check passes slew in every mode and corner against
-the Liberty and data limits alone (its worst, a data pin at 238.4 ps against 320 ps at SS). `make
-check-clock-slew` stands in for that limit: it times every pin that a clock reaches, in both modes at SS,
-TT and FF, on the parasitics that sign-off extracted for each corner. These figures come from it on release
-2.4's layout rebuilt byte for byte (DEF md5 5f9af4d4), with the parasitics of `signoff run signoff/vru.toml
---only electrical,clocks` on that layout; the check fails there, as it does on its bad input, a netlist
-with one clk_lnk tree buffer made the kit's weakest (`make check-bad-inputs`).
-
-- `vru:electrical:slew/func/SS`: 41 pins over; worst `clkbuf_leaf_0_clk_lnk/A` 68.07 ps, then the
-  clock outputs (GCLK) of 40 of the 52 SRAM gates, 60.02 to 62.41 ps (worst
-  `u_pkt_buf.gen_bank[7].u_sram.u_write_gate.u_cell/GCLK`). The clk_lnk pin ends a single 116 um wire
-  from the clk_lnk tree's root buffer at x 6 um to the next buffer at x 122 um, along the north edge. The
-  SRAM gate, ICGx5_ASAP7_75t_SL, drives its macro clock pin and wire with 59.4 to 62.4 ps at SS; the
-  specification's gate budget table gives it 67 ps into 30 fF and holds it only to the macro's 227 ps.
-- `vru:electrical:slew/func/TT`: 1 pin over, `clkbuf_leaf_0_clk_lnk/A` 63.72 ps.
-- `vru:electrical:slew/func/FF`: 1 pin over, `clkbuf_leaf_0_clk_lnk/A` 62.12 ps.
-- `vru:electrical:slew/shift/SS`, `slew/shift/TT` and `slew/shift/FF`: the same pins and figures as in func.
-
-No layout at the head meets the limit yet; mending them changes the base layers and needs a new release.
-
 Open, and not judged by the sign-off command:
 
 - The spare clusters take 1.9% of the cell area against the planned 1%, because the tracker and
@@ -230,17 +231,25 @@ Open, and not judged by the sign-off command:
   the clk_core clusters now leave the tracker's rows to them. The single clk_cfg cluster lies up to
   76.8 um from the configuration block's clk_cfg registers, so a fix there that needs a clk_cfg flop
   takes a long detour (`make check-spares`).
-- Hold at FF is +6.6 ps, on a scan path from a tracker spare flop into vault queue 9, with the 8 ps of
+- Hold at FF is +5.5 ps, on a scan path from a tracker spare flop into vault queue 12, with the 8 ps of
   hold uncertainty already counted. The chip's flat timing should check hold inside the block again.
 - On release 2.3's first layouts sign-off read hold on scan inputs into clk_cfg flops about 12 ps worse
   than the flow's extraction. No chain starts there now, so no such path remains, but the difference
   itself was not traced.
-- ID reads 0x56525503 in releases 2.2, 2.3 and 2.4, so software cannot tell whether its block has the
+- clk_cfg's latest register arrives at 447.3 ps at SS, 2.7 ps inside the 450 ps limit, and clk_core's at
+  370.0 ps, 10.0 ps inside 380 ps (release 2.4: 397.6 and 356.1 ps). The register tree's mean, from which
+  the divider flop hangs at its offset, came out later, and the clk_cfg tree has a third buffer level; the
+  cause of either was not traced (`runs/release_2_5.rst`).
+- Clock-path slew reads 54.24 ps at worst at SS, 5.8 ps inside the limit. The flow holds clock nets to 54
+  ps on its own extraction, which read up to 3.7 ps under sign-off's on release 2.5's clock pins; a long
+  wire with a single load read 14.5 ps under on release 2.4, and the flow splits such wires at the clock
+  tree step.
+- ID reads 0x56525503 in releases 2.2 to 2.5, so software cannot tell whether its block has the
   AXI4-Lite reset mend. The testbench fixes the value.
-- The default mutant draw of release 2.4's whole run left three survivors: the test enable of a packet
-  buffer SRAM's read gate check inverted (a gating check of test mode, as in earlier draws), read lane 0
-  of vault 14's queue stuck at 1 (`rtl/vru_vault_queue.sv:404`, not classified), and a counter's byte-3
-  step (below). The testbench is locked, so no test was added.
+- The default mutant draw of release 2.5's whole run left two survivors: read lane 0 of vault 14's
+  queue stuck at 1 (`rtl/vru_vault_queue.sv:404`, not classified) and a counter's byte-3 step (below).
+  Release 2.4's draw also left the test enable of a packet buffer SRAM's read gate check inverted (a
+  gating check of test mode, as in earlier draws). The testbench is locked, so no test was added.
 - The counters' byte-3 flags and carries need 16.7 million events or more, which no short run
   reaches and the testbench may not load; they survive in the draws with seeds 2, 4 and 6, and no
   proof covers them. The gating survivors change only power or timing, and the unused spare cells
@@ -273,7 +282,7 @@ the power tables' in `runs/power.rst`).
 
 ## Hand-off
 
-`make handoff` builds these views of release 2.4 into `build/handoff`, with an index that names the
+`make handoff` builds these views of release 2.5 into `build/handoff`, with an index that names the
 release and lists the files and their corners. The views of earlier releases are built by `make handoff`
 at their own commits (table above). `doc/integration.rst` describes each view.
 
@@ -310,8 +319,8 @@ damaged inputs.
 | `make check-crossing-bounds` | every maximum delay of both modes, as the timer resolves the constraints, against the shorter period of its crossing |
 | `make check-clock-slew` | the slew on every clock-path pin of the final netlist in both modes at SS, TT and FF against the constraints' clock-path limit, on the parasitics of the whole sign-off run (`build/signoff/vru/parasitics`, set by `CHECK_SLEW_SPEF_DIR`) |
 | `make check-e1-loop` | the E1 loop's worst paths from registers and from the queue SRAMs at SS on the routed layout, against the 40 ps aimed for one spare stage |
-| `make handoff`, `make handoff-bad-input` | the hand-off views of release 2.4 and their checks, then the checks on damaged views |
-| `make base-digest-check`, `make base-digest` | compare the final DEF's base layers with `runs/base_layers_2_4.digest`, or write the digest |
+| `make handoff`, `make handoff-bad-input` | the hand-off views of release 2.5 and their checks, then the checks on damaged views |
+| `make base-digest-check`, `make base-digest` | compare the final DEF's base layers with `runs/base_layers_2_5.digest`, or write the digest |
 | `make equiv-release RELEASE_NETLIST=... RELEASE_STAGES=...` | the equivalence checker on a final netlist built elsewhere, such as an earlier release's, against the head RTL |
 | `make cases` | the testbench's generated cases, written again by the reference model's generator |
 | `make sim-verilator`, `make sim` | the testbench runs in Verilator and, in four states, in the simulator |
