@@ -304,11 +304,11 @@ abstract obstructs the whole block on every layer from M1 to M8. OpenSTA passes 
 through the kit's clock gate while ENA or SE is held at 1, so every timing session of the hand-off
 first cuts SE of every clock gate and ENA of every spare gate, and a timing run of the views must do
 the same (`doc/integration.rst`). The resolved constraints are also held to the crossing bounds. On
-release 2.4's final layout `make handoff` passed in the working tree in 1,163 s, beside the whole sign-off
-run: every view's slack equals sign-off's within 0.1 ps in both modes at both corners (setup func SS
-+42.4 ps, hold func FF +6.6 ps), the skew table holds 27 rows within 100 ps, and the resolved constraints
-give 709 ps for both directions of the link FIFO's crossing. `make handoff-bad-input` caught all seven
-damaged inputs.
+release 2.5's final layout `make handoff` passed in the working tree in 1,275 s, beside a release run on a
+clean clone: every view's slack equals sign-off's within 0.1 ps in both modes at both corners (setup func
+SS +38.7 ps, hold func FF +5.5 ps), the skew table holds 27 rows within 100 ps, and the resolved
+constraints give 709 ps for both directions of the link FIFO's crossing. `make handoff-bad-input` caught
+all seven damaged inputs.
 
 ## Building and checking
 
