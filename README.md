@@ -226,10 +226,9 @@ Open, and not judged by the sign-off command:
 
 - The spare clusters take 1.9% of the cell area against the planned 1%, because the tracker and
   arbiter registers spread over about 9,300 um2 and take 94 SLVT clusters at 10 um. 1% of tracker and
-  arbiter registers lie farther than 7.68 um from a cluster (the farthest 13.08 um), against about 7 um
-  planned. Release 2.3 read 7.24 um, but to the SLVT tracker clusters alone both read about 7.7 um;
-  the clk_core clusters now leave the tracker's rows to them. The single clk_cfg cluster lies up to
-  76.8 um from the configuration block's clk_cfg registers, so a fix there that needs a clk_cfg flop
+  arbiter registers lie farther than 7.91 um from a cluster (the farthest 11.65 um), against about 7 um
+  planned; to the SLVT tracker clusters alone the figure is 7.99 um. The single clk_cfg cluster lies up to
+  76.7 um from the configuration block's clk_cfg registers, so a fix there that needs a clk_cfg flop
   takes a long detour (`make check-spares`).
 - Hold at FF is +5.5 ps, on a scan path from a tracker spare flop into vault queue 12, with the 8 ps of
   hold uncertainty already counted. The chip's flat timing should check hold inside the block again.
