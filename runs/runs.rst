@@ -351,3 +351,11 @@ functional mode at SS for setup and the worse of SS and FF for hold, from the fl
      - --
      - 0
      - 15,161
+   * - signoff_release_2_5 (release 2.5, make signoff from a clean checkout with the release bars; sign-off's own figures)
+     - GDS
+     - +38.7
+     - 0
+     - +5.5
+     - --
+     - 0
+     - 15,161

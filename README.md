@@ -25,17 +25,18 @@ are in `runs/`, the tools and the steps that each one runs in `tools/README.rst`
 
 Releases are named by commit; the repository carries no tags.
 
-Release 2.5 is the head. It is new base layers with release 2.4's function, constraints, outline, pins
-and floorplan, and ID still reads 0x56525503. Release 2.4 missed the constraints' 60 ps limit on clock
-paths (below). The SRAM gates are now ICGx8DC_ASAP7_75t_SL (42 ps of rise into the macro pin at SS,
-against 67 ps for ICGx5) and the register-bank gates ICGx2_ASAP7_75t_R, the clock tree step sizes every
-clock buffer to 48 ps on its placement estimate and splits a long single-load clock net with a buffer
-halfway, and the routed ECO starts with a session that sizes clock buffers until every clock net reads
-at most 54 ps on the flow's extraction (`runs/release_2_5.rst`). `make check-clock-slew` passes in both
-modes at SS, TT and FF (worst 54.24 ps at SS). The whole sign-off run with `--record` on the head's
-layout printed SIGNOFF PASS (29 checks), and the own checks passed in the working tree. No release run
-from a clean clone (`make signoff SIGNOFF_ARGS=--release`) has been made on this layout yet, so release
-2.5 has no release commit.
+Release 2.5 is commit `7d2d0a9`. It is new base layers with release 2.4's function, constraints, outline,
+pins and floorplan, and ID still reads 0x56525503. Release 2.4 missed the constraints' 60 ps limit on
+clock paths (below). The SRAM gates are now ICGx8DC_ASAP7_75t_SL (42 ps of rise into the macro pin at
+SS, against 67 ps for ICGx5) and the register-bank gates ICGx2_ASAP7_75t_R, the clock tree step sizes
+every clock buffer to 48 ps on its placement estimate and splits a long single-load clock net with a
+buffer halfway, and the routed ECO starts with a session that sizes clock buffers until every clock net
+reads at most 54 ps on the flow's extraction (`runs/release_2_5.rst`). One `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of the release commit, with the locked files beside it,
+rebuilt the layout byte for byte (DEF and GDS), printed SIGNOFF PASS with all six goals (30 checks,
+record 20 of 20), and every own check and the digest's comparison passed, `make check-clock-slew` among
+them (worst 54.24 ps at SS), in 3,957 s (`runs/signoff_release_2_5.rst`). `make handoff` passed in the
+working tree on the same layout.
 
 Release 2.4 is commit `0926443`. It is new base layers with release 2.3's RTL and constraints, in
 release 2.1's outline, pins and floorplan, and ID still reads 0x56525503. Release 2.3's layout had placed
@@ -135,7 +136,7 @@ left the build with their folds.
 
 | release | commit | what it is | rebuild |
 |---|---|---|---|
-| 2.5 | the head | release 2.4's function on new base layers, every clock-path pin within 60 ps (`runs/release_2_5.rst`) | `make signoff`; `make handoff` for its views |
+| 2.5 | `7d2d0a9` | release 2.4's function on new base layers, every clock-path pin within 60 ps (`runs/release_2_5.rst`, `runs/signoff_release_2_5.rst`) | `git checkout 7d2d0a9 && make signoff SIGNOFF_ARGS=--release`; `make handoff` for its views |
 | 2.4 | `0926443` | release 2.3's function on new base layers, the spare clusters near every register (`runs/release_2_4.rst`, `runs/signoff_release_2_4.rst`) | `git checkout 0926443 && make signoff SIGNOFF_ARGS=--release`; `make handoff` for its views |
 | 2.3 | `8bba93b` | release 2.2's function on new base layers, the AXI4-Lite reset and the read pointer's bound mended, the E1 loop's margin kept (`runs/release_2_3.rst`, `runs/signoff_release_2_3.rst`) | `git checkout 8bba93b && make signoff SIGNOFF_ARGS=--release`; `make handoff` for its views |
 | 2.2 | `e55fb42` | ECO 3 in the metal layers of release 2.1: the map lock and revision 3 (`runs/eco3.rst`, `runs/signoff_release_2_2.rst`) | `git checkout e55fb42 && make signoff SIGNOFF_ARGS=--release` (release 2.1, its digest, ECO 3 and both sign-off runs); `make handoff` for its views, `make handoff HANDOFF_RELEASE=2.1` for release 2.1's; `make eco3-joins`, `make eco3-picture` and `make checks-eco3` there |
