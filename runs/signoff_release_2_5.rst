@@ -3,7 +3,7 @@ Release run of release 2.5
 
 Release 2.5 is commit ``7d2d0a9``. ``make signoff SIGNOFF_ARGS=--release`` ran on a clean clone of it on
 15 cores, with a copy of the locked files beside the clone and ``make handoff`` in the working tree
-beside it for its first 8 minutes, and ended ``make signoff: every part passed`` after 3,957 s. The parts
+beside it for its first 11 minutes, and ended ``make signoff: every part passed`` after 3,957 s. The parts
 took, in order: the flow to GDS 265 s, the equivalence proof 23 s (EQUIVALENT), the whole sign-off run
 3,315 s, the own checks 352 s and the base-layer digest's comparison 2 s.
 
