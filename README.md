@@ -326,15 +326,13 @@ all seven damaged inputs.
 | `make sim-verilator`, `make sim` | the testbench runs in Verilator and, in four states, in the simulator |
 | `make model` | the two ordering-protocol models (outside CI; needs the Debian package rumur) |
 
-The test command is `make ci`, run by `.ci/run`. On a clean clone of commit `96e6952` (release 2.4's
-layout, before its documents), with the whole sign-off run of release 2.4 beside it on the 15 cores,
-`.ci/run` passed 14 of 14 in 974 s (16.2 minutes). The function checks
-(`lock,design,bench,mutants,coverage`, 971 s) set its length; the flow's chain beside them, placement (93
-s), the flow to its final database (228 s), the gate on the routed design (311 s), the crossing bounds
-(18 s) and the E1 loop (113 s), took 763 s, and `--early` on the placed DEF 519 s. On a clean clone of
-commit `a9c2f8b`, with nothing else running, it passed 14 of 14 in 761 s. On a clean clone of commit `363506d`, with the clock-path
-slew check's bad input among the own checks' bad inputs (caught) and a sign-off timing run of 4 cores
-beside it, it passed 14 of 14 in 1,166 s; the function checks took 1,160 s of it. The other checks run beside them. Stages keep a stamp of their inputs' content and run again only when it
+The test command is `make ci`, run by `.ci/run`. On a clean clone of commit `5e046f5` (release 2.5's
+layout and documents), with nothing else running on the 15 cores, `.ci/run` passed 14 of 14 in 779 s
+(13.0 minutes), with the clock-path slew check's bad input among the own checks' bad inputs (caught). The
+function checks (`lock,design,bench,mutants,coverage`, 776 s) set its length; the flow's chain beside
+them, placement (71 s), the flow to its final database (145 s), the gate on the routed design (239 s),
+the crossing bounds (15 s) and the E1 loop (88 s), rebuilt release 2.5's DEF byte for byte, and `--early`
+on the placed DEF took 420 s. The other checks run beside them. Stages keep a stamp of their inputs' content and run again only when it
 changes; `build/` may be a link to a cache folder. The ECO scripts for a change with new cells
 (`flow/functional_eco.tcl`, `flow/eco_cones.py`) and for a metal-only change (`flow/metal_eco.tcl`,
 `flow/splice_wires.py`, the templates in `tools/eco.mk`) stay for the next fix; no ECO is declared at
